@@ -1,0 +1,21 @@
+// simulation model of the fakeram_256x128 macro: a write replaces the word, and read_data holds while the macro is idle
+module fakeram_256x128 (
+  output reg [128-1:0] rd_out,
+  input  [7:0] addr_in,
+  input  we_in,
+  input  [128-1:0] wd_in,
+  input  clk,
+  input  ce_in
+);
+
+  reg [128-1:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
