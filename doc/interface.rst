@@ -384,7 +384,7 @@ The partitions connect to the top's units and to each other through the top, wit
      - a written line in four beats of two words, word 2k in bits [63:0] of beat k. lw_addr is host address bits [31:2] and is the same on every beat. lw_last marks beat 3
    * - mp_
      - mp_valid, mp_kind[1:0], mp_status[1:0], mp_page[23:0], mp_offset[14:0], mp_size[9:0]
-     - the mapping of a read, with no ready. mp_kind 0: read the line from mp_page at mp_offset, mp_size bits. 1: a never-written line, return zeros with status OK. 2: no data, return zeros with mp_status. The top sends at most MAP_CREDITS (8) mappings to a lane that has not finished reading them
+     - the mapping of a read, with no ready. mp_kind 0: read the line from mp_page at mp_offset, mp_size bits. 1: a never-written line, return zeros with status OK. 2: no data, return zeros with mp_status. The top sends at most MAP_CREDITS (12) mappings to a lane that has not finished reading them
    * - cfg_
      - cfg_seal_residue[5:0], cfg_compress_en, cfg_flush, cfg_flush_done
      - CTRL and SEAL_RESIDUE as levels. cfg_flush is a one-cycle pulse that seals the open page, if it holds a line, once every line already accepted on lw_ is packed. cfg_flush_done is a one-cycle pulse when no page is open and the last beat of every sealed page has been accepted on pg_wr_

@@ -82,6 +82,6 @@ package clp_pkg;
   localparam int ENTRY_CHECK_BITS = 7;
 
   // flow control
-  localparam int MAP_CREDITS = 4;
+  localparam int MAP_CREDITS = 12;
 
 endpackage

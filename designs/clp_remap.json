@@ -1,0 +1,79 @@
+{
+  "top": "clp_remap",
+  "files": [
+    "rtl/common/clp_pkg.sv",
+    "rtl/common/clp_clock_gate.sv",
+    "rtl/common/clp_sync.sv",
+    "rtl/common/clp_reset_sync.sv",
+    "rtl/common/clp_dram_phase.sv",
+    "rtl/common/clp_sram_256x128.sv",
+    "rtl/common/clp_sram_256x64.sv",
+    "rtl/common/clp_sram_256x32.sv",
+    "rtl/remap/clp_remap_*.sv",
+    "rtl/remap/clp_remap.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "clk_dram",
+      "period_ns": 1.882,
+      "target_ns": 1.882
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_dram_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "clp_tb",
+    "files": [
+      "rtl/lane/clp_lane_*.sv",
+      "rtl/lane/clp_lane.sv",
+      "rtl/top/clp_*.sv",
+      "model/clp_ref_pkg.sv",
+      "tb/clp_tb*.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_remap"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/clp_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/clp_remap/setup.tcl",
+    "sdc": [
+      "constraints/clp_remap.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

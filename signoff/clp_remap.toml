@@ -1,0 +1,33 @@
+include = "signoff/clp_remap.limits.toml"
+design = "designs/clp_remap.json"
+
+[files]
+synth = "build/flow/clp_remap/synth.v"
+odb = "build/flow/clp_remap/final.odb"
+gds = "build/flow/clp_remap/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/clp_remap.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clp_remap.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after global placement"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]

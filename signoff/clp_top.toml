@@ -1,0 +1,46 @@
+include = "signoff/clp_top.limits.toml"
+design = "designs/clp_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/clp_top/synth.v"
+odb = "build/flow/clp_top/final.odb"
+gds = "build/flow/clp_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/clp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clp_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after global placement"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "clp_lane"
+lef = "build/flow/clp_lane/clp_lane.lef"
+gds = "build/flow/clp_lane/final.gds"
+lib = { slow = "build/flow/clp_lane/clp_lane_SS.lib", typical = "build/flow/clp_lane/clp_lane_TT.lib", fast = "build/flow/clp_lane/clp_lane_FF.lib" }
+
+[[macro]]
+name = "clp_remap"
+lef = "build/flow/clp_remap/clp_remap.lef"
+gds = "build/flow/clp_remap/final.gds"
+lib = { slow = "build/flow/clp_remap/clp_remap_SS.lib", typical = "build/flow/clp_remap/clp_remap_TT.lib", fast = "build/flow/clp_remap/clp_remap_FF.lib" }
