@@ -7,6 +7,9 @@ module clp_remap_tb;
   localparam int MAX_SEQ = 1 << 20;
   localparam int QDEPTH = 256;
 
+  // mpN_ is registered 5 edges after lk_ acceptance, and the top's repeater makes it 7 cycles at the lane
+  localparam int HIT_EDGES = 5;
+
   // clocks: every clk_dram rising edge falls on a clk_core rising edge
   logic clk_core;
   logic clk_dram;
@@ -580,10 +583,34 @@ module clp_remap_tb;
           if (latency > hit_latency_max)
             hit_latency_max = latency;
           hit_latency_count[latency > 15 ? 15 : latency]++;
-          if (latency > 6)
+          if (latency > HIT_EDGES)
             fail($sformatf("hit on lane %0d registered %0d edges after lk_ accepted it at %0d", n, latency, exp_accept[n][slot]));
         end
       end
+    end
+  end
+
+  // lookups issued while an allocation write is due, and those of them that read its victim
+  int yield_count;
+  int yield_victim_count;
+  int yield_same_set_count;
+  logic yielded_s2;
+  logic yielded_s3;
+
+  always @(negedge clk_core) begin
+    if (!rst_core_n) begin
+      yielded_s2 = 1'b0;
+      yielded_s3 = 1'b0;
+    end else begin
+      if (yielded_s3 && dut.u_pipe.lookup_hit && (dut.u_pipe.set == dut.u_pipe.write_addr[7:0])) begin
+        yield_same_set_count++;
+        if (dut.u_pipe.hit_way == dut.u_pipe.write_way)
+          yield_victim_count++;
+      end
+      yielded_s3 = yielded_s2;
+      yielded_s2 = dut.u_pipe.write_valid && dut.u_pipe.sel_lookup;
+      if (yielded_s2)
+        yield_count++;
     end
   end
 
@@ -1283,6 +1310,50 @@ module clp_remap_tb;
       fail("the allocation was never at stage 3 with both lookups behind it");
     $display("RESULT ordering: allocation at stage 3 with the lookups to 0x100 and 0x004 at stages 2 and 1 in %0d rounds", saw_scenario);
 
+    phase("lookups passing an allocation write in its own set");
+    // Two updates allocate in one full set while its resident lines are looked up one a cycle from
+    // a varied offset, so lookups issue ahead of the write pass, behind it, and read its victim.
+    default_knobs();
+    store_ready_rate = 100;
+    for (int t = 0; t < 4; t++)
+      script_update(make_addr(1, 50, 600 + t), 1'b0);
+    settle("own set fill");
+    yield_count = 0;
+    yield_same_set_count = 0;
+    yield_victim_count = 0;
+    miss_before = ev_miss_count;
+    for (int round = 0; round < 24; round++) begin
+      logic [31:0] resident [4];
+      logic [127:0] row;
+      logic [7:0] own_set;
+      own_set = 8'(make_addr(1, 50, 0));
+      row = dut.u_pipe.u_tag.u_ram.mem[own_set];
+      for (int w = 0; w < 4; w++) begin
+        if (!row[32 * w + 24])
+          fail("own set has an invalid way");
+        resident[w] = {row[32 * w +: 24], own_set};
+      end
+      @(negedge clk_core);
+      a = make_addr(1, 50, 640 + 2 * round);
+      b = make_addr(1, 50, 641 + 2 * round);
+      script_update(a, 1'b0);
+      script_update(b, 1'b0);
+      repeat (round % 8)
+        @(negedge clk_core);
+      for (int k = 0; k < 4; k++)
+        script_lookup(resident[(k + round) % 4]);
+      wait_ops("own set round");
+      if ((find_way(a) < 0) || (find_way(b) < 0))
+        fail($sformatf("own set round %0d: the two allocated lines are not both in the tag row", round));
+      script_lookup(a);
+      script_lookup(b);
+      settle("own set round");
+    end
+    $display("RESULT own set: %0d lookups issued while the allocation write was due, %0d of them hit its set, %0d read its victim; %0d misses",
+             yield_count, yield_same_set_count, yield_victim_count, ev_miss_count - miss_before);
+    if ((yield_count == 0) || (yield_victim_count == 0))
+      fail("no lookup passed an allocation write and read its victim, the case is not covered");
+
     phase("hit latency under a stream of allocating updates");
     default_knobs();
     warm_count = 0;
@@ -1305,15 +1376,16 @@ module clp_remap_tb;
     hit_latency_max = 0;
     for (int l = 0; l < 16; l++)
       hit_latency_count[l] = 0;
+    yield_count = 0;
     wb_count = writebacks_seen;
     run_traffic(6000);
     settle("latency");
     if (ev_miss_count != miss_before)
       fail("a warm lookup missed");
-    $display("RESULT hit latency under updates: worst %0d edges from lk_ acceptance to the mpN_ register; 5 edges: %0d, 6 edges: %0d; write-backs during the run %0d",
-             hit_latency_max, hit_latency_count[5], hit_latency_count[6], writebacks_seen - wb_count);
-    if (hit_latency_count[6] == 0)
-      fail("no lookup waited behind an allocation write, the case is not covered");
+    $display("RESULT hit latency under updates: worst %0d edges from lk_ acceptance to the mpN_ register; 5 edges: %0d, 6 edges: %0d; issued while an allocation write was due: %0d; write-backs during the run %0d",
+             hit_latency_max, hit_latency_count[5], hit_latency_count[6], yield_count, writebacks_seen - wb_count);
+    if (yield_count == 0)
+      fail("no lookup arrived while an allocation write was due, the case is not covered");
     if (latency_max_before > hit_latency_max)
       hit_latency_max = latency_max_before;
 

@@ -113,15 +113,20 @@ module clp_reset_x_tb;
     names[20] = "clk_dram_rm";
   end
 
-  // every half cycle from the release on
+  // every half cycle once the reset has left the distribution pipeline, 9 edges after the release;
+  // the divider's clear acts within those edges, and clk_dram is unknown before it from power-up
   initial begin
     int failures;
+    int settle;
     if (!$value$plusargs("window=%d", window))
       window = 400;
+    if (!$value$plusargs("settle=%d", settle))
+      settle = 10;
     for (int n = 0; n < SIGNALS; n++)
       first_bad[n] = -1;
 
     wait (released === 1'b1);
+    repeat (settle) @(posedge clk_core);
     for (int half = 0; half < 2 * window; half++) begin
       @(clk_core);
       #0.1;
@@ -136,7 +141,7 @@ module clp_reset_x_tb;
     for (int n = 0; n < SIGNALS; n++)
       if (first_bad[n] >= 0) begin
         $display("CHECK FAIL: %s is %b at cycle %0d after release", names[n],
-                 bad_value[n], first_bad[n] / 2);
+                 bad_value[n], settle + first_bad[n] / 2);
         failures++;
       end
     if (failures == 0)
