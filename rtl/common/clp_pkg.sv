@@ -1,7 +1,7 @@
 package clp_pkg;
 
   // sizing
-  localparam int WORDS_PER_CYCLE = 2;
+  localparam int WORDS_PER_CYCLE = 1;
   localparam int LINK_BITS = 64 * WORDS_PER_CYCLE;
   localparam int BEATS_PER_LINE = 8 / WORDS_PER_CYCLE;
   localparam int LINE_BITS = 512;
