@@ -201,7 +201,9 @@ A page is 32,768 bits, held as 256 rows of 128 bits in a lane's page buffer and 
 
 Each lane keeps one open page and a fill pointer F, the number of bits used. A compressed line starts at F. A raw line starts at F rounded up to a multiple of 256. When the line would end beyond bit 32,768, the open page is sealed and the line starts at bit 0 of the next page. A sealed page becomes the draining page, is written to DRAM in beat order, and stays readable from its buffer until its last beat has been accepted and every read that chose it has finished. Lines never straddle pages.
 
-The next page comes from the lane's free-page list in the remap. A lane that has no page when a line needs one does not store the line: its mapping is written with the poison flag, a later read of it returns POISON, and CNT_POISONED counts it. A free-list push by a configuration write makes the next line stored again.
+A page that ends exactly at bit 32,768 is sealed by the next line or by a flush. Bits in a raw line's alignment gap and beyond the last line of a sealed page are never written, and their content in DRAM is undefined. A flush seals the open page if it holds a line.
+
+A lane takes its first page when its first line needs one, and requests the next page from its free-page list as soon as it opens a page, so it holds at most one prefetched page. A line that needs a page when none is prefetched requests one and waits for the answer. The next page comes from the lane's free-page list in the remap. A lane that has no page when a line needs one does not store the line: its mapping is written with the poison flag, a later read of it returns POISON, and CNT_POISONED counts it. A free-list push by a configuration write makes the next line stored again.
 
 Remap entries
 -------------
@@ -442,4 +444,105 @@ A write of 1 to FLUSH holds every later host operation at ingress until the flus
 Clocks and resets
 -----------------
 
-clk_dram is clk_core divided by two at the top. Every rising edge of clk_dram coincides with a rising edge of clk_core. rst_core_n and rst_dram_n are asynchronous at the top and reach each partition synchronized and pipelined. While a domain is in reset every port whose logic lies in that domain holds its valid and ready low. After rst_core_n the remap writes every tag row invalid, one row a cycle for 256 cycles, and hw_ is not ready until that sweep ends.
+clk_dram is clk_core divided by two at the top. Every rising edge of clk_dram coincides with a rising edge of clk_core. The divider is never held in reset, so clk_dram runs through every reset. Its phase is fixed as a joint reset ends: counting the first clk_core edge that samples either reset released as edge 1, clk_dram first rises at edge 4 and then at every second edge. At power-up both resets must be asserted together, because the phase of clk_dram is unknown before the first joint reset ends. In shift mode (test_mode at 1) clk_dram is clk_core. Counting the first clk_core edge after test_mode falls as edge 1, clk_dram first rises at edge 2 and then at every second edge. scan_en must be low before test_mode falls.
+
+rst_core_n and rst_dram_n are asynchronous at the top. Each is synchronized in its own domain (two stages), passes two further stages, and reaches every partition and the top's own logic through five pipeline registers, so a port of either domain goes to its reset state 9 edges of its own clock after the edge that first samples the reset asserted, and leaves it 9 edges after the edge that first samples it released. While a domain is in reset, every port whose logic lies in that domain holds its valid and ready low.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum assertion
+     - what it covers
+   * - rst_core_n alone
+     - 12 clk_core cycles
+     - synchronizer, distribution pipeline, one full clk_dram cycle for the DRAM-side logic to see the core reset
+   * - rst_dram_n alone
+     - 12 clk_dram cycles (24 clk_core cycles)
+     - synchronizer and distribution pipeline in clk_dram
+   * - both together
+     - 26 clk_core cycles
+     - the above, the divider clear and the first clk_dram edge after it
+
+After rst_core_n the remap writes every tag row invalid, one row a cycle for 256 cycles, and hw_ is not ready until that sweep has ended. The first operation can be accepted 256 cycles after the remap leaves reset.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - rst_core_n alone
+     - Every operation in flight at the top, in the lanes and in the remap is lost, and reads not yet answered on hr_ get no answer. Registers and counters return to their reset values. The open pages and every mapping that was not written back are lost, so a core reset must follow a flush. The DRAM side keeps running: a lane finishes the page-write beat that it holds and starts no new one, and discards every page-read beat still owed for requests sent before the reset before it accepts a later one. The remap's DRAM side finishes a transfer that it holds and discards the responses owed for fetches sent before the reset (up to 3).
+   * - rst_dram_n alone
+     - The top's logic and host traffic go on. A lane restarts the page it was draining from beat 0 once rst_dram_n is released. Every read of a lane that waits for DRAM beats, from the cycle its mapping arrives until its last beat is accepted, returns ABORTED on hr_, in order. Reads from the page buffers complete normally. The remap sends again, whole, a fetch or write-back that had not completed. The channel front ends and the backing store share rst_dram_n, so no beat or response owed before the reset arrives after it.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - clk_core cycles
+   * - hw_ write accepted to its first lw_ beat at the lane
+     - 3
+   * - hw_ read accepted to its lookup at the remap's lk_
+     - 2
+   * - lk_ accepted to the mapping at the lane's mp_ (a hit)
+     - at most 7, one of them the top's repeater
+   * - update accepted at upN_ to its ack_ (hit)
+     - 5
+   * - update accepted at upN_ to its ack_ (allocation)
+     - 8
+   * - fpN_req to fpN_valid (no contention)
+     - 2
+   * - lane lr_last accepted to hr_valid of that line
+     - 1
+   * - configuration read accepted to hr_valid (nothing ahead)
+     - 2
+
+Each link between the top's units and a partition, and between the partitions through the top, is registered once in the top near the partition. A lane takes a line every 8 / WORDS_PER_CYCLE cycles in each direction. A lane reading only lines of code 4 or 6 from DRAM reads one line every 8 cycles at W = 1 (three beats at half rate take 6 cycles, which the 8-cycle link hides). Streaming writes to lines that are not resident run at a quarter of a line a cycle, set by the two-beat write-back on rm_.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a write, then a read of the same line
+     - the read is held at ingress until the remap has acknowledged the write's update, then returns that write's line
+   * - a read, then a write of the same line
+     - the read's lookup is accepted before the write is dispatched, and the read returns the older line
+   * - write, read, write of one line
+     - the read returns the first write's line, and a later read the second's
+   * - a read of a line in the open page
+     - served from the open page buffer; the partial row comes from the packer's residue register as it stood when the read took its mapping
+   * - a read of a line in the draining page, the drain ending meanwhile
+     - the read pins the buffer when it takes its mapping; the buffer is not reused until the read has its rows, whatever the drain does. A read that takes its mapping after the drain's last beat was accepted goes to DRAM
+   * - a read of a poisoned line
+     - POISON with zero data
+   * - a read of a line never written
+     - zeros with OK
+   * - updates and lookups on one remap set
+     - taken in queue order, with lookups ahead of waiting updates but never ahead of an earlier lookup, and never an update ahead of an earlier lookup. An allocation replays every younger update in its order, whatever its set
+   * - a lookup miss on a line in the write-back buffer
+     - the entry is taken from the buffer (the youngest if there are two) and filled clean; its write-back still goes out
+   * - a line written when its lane has no free page
+     - the line is not stored, its update carries the poison flag with page, offset and size zero, and CNT_POISONED counts it. An empty answer to a background prefetch poisons nothing
+   * - a FREE_PAGE write, then a write to that lane
+     - the line finds the page
+   * - a configuration write in mid-traffic
+     - takes effect in order: CTRL and SEAL_RESIDUE reach the lanes before the first beat of any later write
+   * - a configuration read of FREE_PAGEn or STATUS after a FREE_PAGE or LOW_WATER write
+     - returns the updated value
+   * - a FLUSH write
+     - every later operation waits at ingress until the flush has ended, so FLUSH and STATUS bit 9 read as 0
+
+SEC-DED code
+------------
+
+The remap's entries use a Hsiao code of 64 bits with 57 data bits. Check bit j is the parity of the data bits whose column has bit j set, and the all-zero entry is a codeword. A syndrome of odd weight is corrected, and a non-zero syndrome of even weight is uncorrectable. The columns of data bits 0 to 56, in hexadecimal, are: 07 0b 13 23 43 0d 15 25 45 19 29 49 31 51 61 0e 16 26 46 1a 2a 4a 32 52 62 1c 2c 4c 34 54 64 38 58 68 70 1f 2f 4f 37 57 67 3b 5b 6b 73 3d 5d 6d 75 79 3e 5e 6e 76 7a 7c 7f.
+
+A fetched entry with an uncorrectable error gives MAP_NONE with DATA_ERROR and is not kept. A single-bit error is corrected in the mapping and counted; it is not written back in place.
