@@ -69,7 +69,7 @@ module clp_remap_pipe
   localparam logic [2:0] KIND_WRITE = 3'd3;
   localparam logic [2:0] KIND_PROBE = 3'd4;
 
-  // allocation write, issued ahead of everything but the sweep
+  // allocation write, issued ahead of everything but the sweep and lookups
   logic write_valid;
   logic [31:0] write_addr;
   logic [1:0] write_way;
@@ -86,6 +86,7 @@ module clp_remap_pipe
 
   logic [7:0] sweep_set;
 
+  logic write_yield;
   logic sel_write;
   logic sel_fill;
   logic sel_probe;
@@ -248,12 +249,17 @@ module clp_remap_pipe
   assign up_pick_data = up_head_data[up_pick];
 
   // lookups go ahead of waiting updates, and an update never passes a waiting lookup
-  assign sel_write = !sweep_busy && write_valid;
+  assign lookup_allowed = !sweep_busy && !miss_busy && !flush_walking;
+
+  // A waiting lookup also goes ahead of an update's allocation write, which keeps its hit at
+  // five edges. Nothing else issues while the write waits, and the lookups issued before it
+  // read the old row and the victim's entry, as those behind the allocation in stages 1 and 2 do.
+  assign write_yield = write_ack && lookup_allowed && lk_head_valid;
+  assign sel_write = !sweep_busy && write_valid && !write_yield;
   assign sel_fill = !sweep_busy && !write_valid && fill_request;
   assign sel_probe = !sweep_busy && !write_valid && flush_request;
-  assign lookup_allowed = !sweep_busy && !write_valid && !miss_busy && !flush_walking;
-  assign sel_lookup = lookup_allowed && lk_head_valid;
-  assign update_allowed = lookup_allowed && !lk_head_valid && !wb_wait;
+  assign sel_lookup = lookup_allowed && lk_head_valid && (!write_valid || write_yield);
+  assign update_allowed = lookup_allowed && !write_valid && !lk_head_valid && !wb_wait;
   assign sel_update = update_allowed && up_any;
 
   always_comb begin

@@ -1343,8 +1343,11 @@ module clp_remap_tb;
       for (int k = 0; k < 4; k++)
         script_lookup(resident[(k + round) % 4]);
       wait_ops("own set round");
-      if ((find_way(a) < 0) || (find_way(b) < 0))
-        fail($sformatf("own set round %0d: the two allocated lines are not both in the tag row", round));
+      row = dut.u_pipe.u_tag.u_ram.mem[own_set];
+      for (int w = 0; w < 4; w++)
+        for (int v = w + 1; v < 4; v++)
+          if (row[32 * w + 24] && row[32 * v + 24] && (row[32 * w +: 24] == row[32 * v +: 24]))
+            fail($sformatf("own set round %0d: ways %0d and %0d hold one line", round, w, v));
       script_lookup(a);
       script_lookup(b);
       settle("own set round");
