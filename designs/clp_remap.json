@@ -50,7 +50,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic +seed=1",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
+      "+test=rates",
+      "+test=remap +seed=3",
+      "+test=poison +seed=4",
+      "+test=persist +seed=5",
+      "+test=reset_alone +seed=6",
+      "+test=reset_min +seed=7 +verilator+rand+reset+2"
     ],
     "instance": "dut.u_remap"
   },

@@ -444,7 +444,7 @@ A write of 1 to FLUSH holds every later host operation at ingress until the flus
 Clocks and resets
 -----------------
 
-clk_dram is clk_core divided by two at the top. Every rising edge of clk_dram coincides with a rising edge of clk_core. The divider is never held in reset, so clk_dram runs through every reset. Its phase is fixed as a joint reset ends: counting the first clk_core edge that samples either reset released as edge 1, clk_dram first rises at edge 4 and then at every second edge. At power-up both resets must be asserted together, because the phase of clk_dram is unknown before the first joint reset ends. In shift mode (test_mode at 1) clk_dram is clk_core. Counting the first clk_core edge after test_mode falls as edge 1, clk_dram first rises at edge 2 and then at every second edge. scan_en must be low before test_mode falls.
+clk_dram is clk_core divided by two at the top. Every rising edge of clk_dram coincides with a rising edge of clk_core. The divider is never held in reset, so clk_dram runs through every reset. Its phase is fixed as a joint reset ends: counting the first clk_core edge that samples either reset released as edge 1, clk_dram rises at edge 5 and then at every second edge. Before edge 5 it rises at most once, at edge 1, 2 or 3, in its old phase. At power-up both resets must be asserted together, because the phase of clk_dram is unknown before the first joint reset ends. In shift mode (test_mode at 1) clk_dram is clk_core. Counting the first clk_core edge after test_mode falls as edge 1, clk_dram first rises at edge 2 and then at every second edge. scan_en must be low before test_mode falls.
 
 rst_core_n and rst_dram_n are asynchronous at the top. Each is synchronized in its own domain (two stages), passes two further stages, and reaches every partition and the top's own logic through five pipeline registers, so a port of either domain goes to its reset state 9 edges of its own clock after the edge that first samples the reset asserted, and leaves it 9 edges after the edge that first samples it released. While a domain is in reset, every port whose logic lies in that domain holds its valid and ready low.
 

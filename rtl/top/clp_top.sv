@@ -312,6 +312,7 @@ module clp_top
     .value_full(value_full),
     .flush_busy(flush_busy),
     .settle_busy(settle_busy),
+    .writes_idle(writes_idle),
     .dispatch_write(dispatch_write),
     .dispatch_read(dispatch_read),
     .dispatch_cfg_write(dispatch_cfg_write),

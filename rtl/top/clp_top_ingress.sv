@@ -22,6 +22,7 @@ module clp_top_ingress
   input  logic value_full,
   input  logic flush_busy,
   input  logic settle_busy,
+  input  logic writes_idle,
 
   // dispatch
   output logic dispatch_write,
@@ -52,6 +53,7 @@ module clp_top_ingress
   logic [1:0] head_op;
   logic [1:0] head_lane;
   logic status_register;
+  logic lane_register;
   logic op_ok;
   logic take;
   logic take_port;
@@ -110,6 +112,10 @@ module clp_top_ingress
   assign head_data = skid_valid ? skid_data : port_data;
   assign head_lane = head_addr[1:0];
 
+  // the lanes sample CTRL and SEAL_RESIDUE as levels at a line's first beat, so a write to either
+  // waits until every earlier line has been acknowledged and cannot reach a line sent before it
+  assign lane_register = head_addr[7:0] == CFG_CTRL || head_addr[7:0] == CFG_SEAL_RESIDUE;
+
   // free-list counts settle after a push before they are read
   assign status_register = head_addr[7:2] == CFG_FREE_PAGE0[7:2] || head_addr[7:0] == CFG_STATUS;
 
@@ -120,7 +126,7 @@ module clp_top_ingress
       OP_READ:
         op_ok = !hazard && credit_ok[head_lane];
       OP_CFG_WRITE:
-        op_ok = 1'b1;
+        op_ok = writes_idle || !lane_register;
       default:
         op_ok = !value_full && !(settle_busy && status_register);
     endcase

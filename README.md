@@ -1,0 +1,36 @@
+# Tonguefish-CLP
+
+Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controller. It compresses each 64-byte host line into the smallest of seven encodings or stores it raw, packs it bit-aligned into the open 4 KB page of one of four lanes, writes sealed pages to the lane's DRAM channel, and keeps the page, offset and size of every line in a four-way remap cache with SEC-DED. Reads return in request order. The block is implemented in ASAP7 at 1.0625 GHz (941 ps) as a top level, clp_top, holding four hardened lanes (clp_lane) and one hardened remap partition (clp_remap) with 14 SRAMs.
+
+![clp_top placed](runs/img/clp_top_place.png)
+
+It is **not signed off**. The figures below are from the runs named in the table. signoff/pending lists every open item.
+
+## Targets and results
+
+STATUS_TABLE
+
+## Layout
+
+| path | content |
+|---|---|
+| rtl/ | SystemVerilog: common wrappers and package, lane, remap, top |
+| sim/ | simulation models of the SRAM macros and the clock-gate cell |
+| tb/ | the system testbench (tb/clp_tb.sv) and the unit benches (tb/unit/) |
+| model/ | the reference model (clp_ref_pkg.sv) and the Murphi protocol models |
+| constraints/ | SDC of each level and mode (func, shift) |
+| flow/ | the Tcl flow library (flow/lib/) and each level's setup, floorplan, clock and ECO files |
+| designs/, signoff/ | sign-off design descriptions and configurations, with the locked limits |
+| scripts/ | the project's own checks and the test command |
+| doc/ | specification, interface, integration notes, design review, protocol models |
+| runs/ | run table and run records |
+
+## Use
+
+The test command is `make check` (CI runs it through .ci/run). It runs `signoff run --only lock,design,bench,mutants` on the top, lock and design on the partitions, the unit benches, the lane flow through global placement, synthesis of the remap and the top, `signoff run --early` on every level, and the floorplan check, and ends with a line of passed and failed steps.
+
+Other targets: `make synth`, `make floorplan`, `make place` (every level, or `place-clp_lane` and so on), `make model` (the Murphi models, outside CI; needs the Debian package rumur), `make signoff` (every level from a clean checkout, then the sign-off command and the own checks), `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of each level). THREADS sets the thread count of every tool run (default 4). Stages rerun when the content of their inputs changes.
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in $FLOW_HOME, and rumur for `make model`.
