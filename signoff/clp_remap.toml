@@ -31,3 +31,17 @@ model = ["sim/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
+
+# the DRAM-side ports pass the top's south band unregistered: the top's budget plus the band
+[[timing.port]]
+name = "rm_*"
+input_ns = [0.0, 1.070]
+output_ns = [0.0, 1.070]
+
+# every other port is registered in the top within about 25 um of the partition
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.170]
+output_ns = [0.0, 0.130]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0

@@ -44,3 +44,14 @@ name = "clp_remap"
 lef = "build/flow/clp_remap/clp_remap.lef"
 gds = "build/flow/clp_remap/final.gds"
 lib = { slow = "build/flow/clp_remap/clp_remap_SS.lib", typical = "build/flow/clp_remap/clp_remap_TT.lib", fast = "build/flow/clp_remap/clp_remap_FF.lib" }
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]

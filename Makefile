@@ -1,0 +1,126 @@
+THREADS ?= 4
+LEVELS := clp_lane clp_remap clp_top
+PARTITIONS := clp_lane clp_remap
+BUILD := build/flow
+CORNERS := SS TT FF
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+export THREADS
+
+OPENROAD := openroad -no_init -exit
+GUI := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit
+
+RTL_common := rtl/common/clp_pkg.sv $(filter-out rtl/common/clp_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_clp_lane := $(RTL_common) $(sort $(wildcard rtl/lane/*.sv))
+RTL_clp_remap := $(RTL_common) $(sort $(wildcard rtl/remap/*.sv))
+# the partitions are black boxes at the top, but slang resolves their whole hierarchy
+RTL_clp_top := $(RTL_common) $(sort $(wildcard rtl/top/*.sv)) $(filter-out $(RTL_common),$(RTL_clp_lane) $(RTL_clp_remap))
+
+FLOW_common := flow/lib/settings.tcl flow/lib/flow.tcl
+VIEWS_clp_top := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef $(foreach corner,$(CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
+SYNTH_INPUTS = flow/lib/settings.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl $(RTL_$(1))
+FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth.v $(FLOW_common) flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl \
+  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc $(VIEWS_$(1))
+PLACE_INPUTS = $(BUILD)/$(1)/floorplan.odb $(FLOW_common) flow/lib/scan.tcl flow/lib/place.tcl \
+  flow/$(1)/setup.tcl constraints/$(1).func.sdc $(VIEWS_$(1))
+ABSTRACT_INPUTS = $(BUILD)/$(1)/place.odb $(FLOW_common) flow/lib/abstract.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc
+
+# a stage reruns when the content of its inputs changes: its stamp is rewritten only then
+define stamp
+@mkdir -p $(@D)
+@cat $(1) > /dev/null
+@sha256sum $(1) | sha256sum | cut -d' ' -f1 > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run
+@echo "$(1) $(2)"
+@$(3) > $(BUILD)/$(2)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(2)/$(1).log; exit 1; }
+endef
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth floorplan place abstract ci-flow check-floorplan check-floorplan-ci test-floorplan-bad clean-flow
+
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+place-$(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
+
+$(BUILD)/$(1)/synth.sha: FORCE
+	$$(call stamp,$(call SYNTH_INPUTS,$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
+	$$(call run,synth,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) RTL="$(RTL_$(1))" yosys -c flow/lib/synth.tcl)
+
+$(BUILD)/$(1)/floorplan.sha: $(call FLOORPLAN_INPUTS,$(1)) FORCE
+	$$(call stamp,$(call FLOORPLAN_INPUTS,$(1)))
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha
+	$$(call run,floorplan,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) flow/lib/floorplan.tcl)
+
+$(BUILD)/$(1)/place.sha: $(call PLACE_INPUTS,$(1)) FORCE
+	$$(call stamp,$(call PLACE_INPUTS,$(1)))
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha
+	$$(call run,place,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) flow/lib/place.tcl)
+
+$(BUILD)/$(1)/image.sha: $(BUILD)/$(1)/place.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/place.odb flow/lib/image.tcl)
+
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/image.sha
+	$$(call run,image,$(1),OUT=$(BUILD)/$(1) STAGE=place $(GUI) flow/lib/image.tcl)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# partition abstracts for the top: LEF from the placed database, one timing view per corner
+define abstract_rules
+.PHONY: abstract-$(1)
+abstract-$(1): $(BUILD)/$(1)/$(1).lef
+
+$(BUILD)/$(1)/abstract.sha: $(call ABSTRACT_INPUTS,$(1)) FORCE
+	$$(call stamp,$(call ABSTRACT_INPUTS,$(1)))
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract.sha
+	$$(call run,abstract_SS,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=SS $(OPENROAD) -threads $(THREADS) flow/lib/abstract.tcl)
+	$$(call run,abstract_TT,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=TT $(OPENROAD) -threads $(THREADS) flow/lib/abstract.tcl)
+	$$(call run,abstract_FF,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=FF $(OPENROAD) -threads $(THREADS) flow/lib/abstract.tcl)
+
+$(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib): $(BUILD)/$(1)/$(1).lef
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+abstract: $(foreach level,$(PARTITIONS),abstract-$(level))
+
+# lane through placement; the flow stops on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply
+ci-flow: $(BUILD)/clp_lane/place.odb
+
+check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+	@for level in $(LEVELS); do \
+	  DESIGN=$$level DB=$(BUILD)/$$level/place.odb $(OPENROAD) scripts/check_floorplan.tcl || exit 1; \
+	done
+
+check-floorplan-ci: $(BUILD)/clp_lane/place.odb test-floorplan-bad
+	@DESIGN=clp_lane DB=$(BUILD)/clp_lane/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# the checker must reject a floorplan that breaks the targets
+test-floorplan-bad:
+	@mkdir -p $(BUILD)/clp_lane
+	@if DESIGN=clp_lane DB=tests/cases/floorplan_bad.def SETTINGS=tests/cases/floorplan_bad.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/clp_lane/floorplan_bad.log 2>&1; then \
+	  cat $(BUILD)/clp_lane/floorplan_bad.log; echo "check_floorplan accepted tests/cases/floorplan_bad.def"; exit 1; \
+	elif grep "^FLOORPLAN FAIL" $(BUILD)/clp_lane/floorplan_bad.log; then \
+	  echo "check_floorplan rejected tests/cases/floorplan_bad.def as expected"; \
+	else \
+	  cat $(BUILD)/clp_lane/floorplan_bad.log; echo "check_floorplan stopped on tests/cases/floorplan_bad.def without a finding"; exit 1; \
+	fi
+
+clean-flow:
+	rm -rf $(BUILD)
+
+include mk/project.mk mk/checks.mk

@@ -1,0 +1,1 @@
+error "no ECO is defined for clp_top"
