@@ -1,0 +1,63 @@
+Runs
+====
+
+One row for each run that decided something. Timing at placement is at SS with ideal clocks, the scan flops and clock gates in, 5% derates (10% on the SRAMs) and 30 ps of setup uncertainty. Hold, overflow and DRC are not measured before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2, cells / core)
+     - record
+   * - first synthesis
+     - all
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - lane 38,065 at W = 2, 35,464 at W = 1; remap 16,518; top 31,762 at W = 2
+     -
+     - first_synthesis.rst
+   * - placement 1
+     - clp_lane
+     - global and detailed placement
+     - +16.6
+     - 0
+     - not measured
+     - not measured
+     - not measured
+     - 33,615
+     - 5,545 / 19,281 (43.4% with the SRAMs)
+     - placement_1.rst
+   * - placement 1
+     - clp_remap
+     - global and detailed placement
+     - +54.2
+     - 0
+     - not measured
+     - not measured
+     - not measured
+     - 15,836
+     - 2,421 / 14,085 (49.6% with the SRAMs)
+     - placement_1.rst
+   * - placement 1
+     - clp_top
+     - global and detailed placement
+     - -656.6
+     - -177,058
+     - not measured
+     - not measured
+     - not measured
+     - 43,014
+     - 1014.34 x 143.64 um die (69.0% with the partitions)
+     - placement_1.rst
