@@ -1,0 +1,64 @@
+Verification
+============
+
+The system testbench (tb/clp_tb.sv) drives clp_top at its ports and checks every response against the reference model (model/clp_ref_pkg.sv), which was written from the interface document. The DRAM channel models and the backing-store model run on the forwarded clocks clk_dram_ch0 to clk_dram_ch3 and clk_dram_rm, answer after 4 clk_dram cycles, and are reset with rst_dram_n. The bench does not reach inside the design.
+
+On every run the bench checks each hr_ response and its status in order, each page written to DRAM against the reference packing in beat order, that each DRAM read asks for exactly the beats of one stored line, every write-back record with its check bits, that valid and payload hold until a transfer, that ports go quiet within 10 clk_core cycles (20 on the DRAM side) of a reset, and the phase and period of the forwarded clocks.
+
+The workload data mix, mix-a, is 10% zero lines, 10% repeated words, 20% code 2, 15% code 5, 15% code 3, 10% code 6, 10% code 4 and 10% raw.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - plusargs
+     - content
+   * - +test=workload
+     - mix-a; a warm-up writes all 1,024 lines of the window, then 8,192 reads and writes with no read of a line written in the last 192 operations. Prints FIGURE lines_per_kcycle and words_per_cycle
+   * - +test=basic +seed=1
+     - register reset values and unlisted registers; every encoding, the edge of each delta range and one value past it; compression disabled; read-after-write and write-after-read back to back; neighbouring lines of all four lanes (DR-01); 288 reads on one lane (DR-09); a page filled to exactly 32,768 bits and read while open, while draining and from DRAM; the raw-alignment seal; exact counters
+   * - +test=stress +seed=1, +seed=2
+     - random gaps, hr_ stalls, DRAM and backing-store back-pressure and latencies; hot lines; configuration reads and writes in mid-traffic; one lane starved of pages; flushes
+   * - +test=rates
+     - a raw stream written and read back, and lines of codes 4 and 6 read from DRAM, each with its rate
+   * - +test=remap +seed=3
+     - 4,096 lines, beyond the cache, with the write rate and the mixed rate; a read that hits the write-back buffer while the backing store stalls; back-to-back updates and lookups on one set (DR-02); the cross-set replay case (R2-2)
+   * - +test=poison +seed=4
+     - writes before any page is configured (DR-05), refill, a seal with an empty list, pages pushed during traffic, STATUS flags, CNT_POISONED
+   * - +test=persist +seed=5
+     - 1,536 lines, some poisoned; flush, with pages and mappings checked in DRAM and the backing store; core reset; every line read back (R2-1); 12 stored headers overwritten with reserved codes; 24 single and 8 double bit flips in fetched entries
+   * - +test=reset_alone +seed=6
+     - rst_core_n alone in mid-traffic with an operation waiting at hw_; rst_dram_n alone during drains and DRAM reads; operations from the first cycle after each reset (R2-3)
+   * - +test=reset_min +seed=7
+     - from a random start state, resets at their minimum length, core alone, DRAM alone and both together, started just after a page-write, page-read or backing-store beat, in both clk_dram phases and both release phases
+
+Unit benches under tb/unit/ test each unit against a reference written in the bench: the compressor and decompressor at W = 1 and 2 with a round trip, the read side at every alignment and source, the lane's write side and the whole lane, the remap (including the 5-edge hit under allocating updates), and the top's units with stand-ins for the partitions. `make unit` runs them.
+
+Checks that the bench leaves loose
+----------------------------------
+
+Some outcomes depend on timing that the interface document leaves free, and the bench checks them only within bounds. A read outstanding within 64 cycles of a DRAM-side reset may return ABORTED. FREE_PAGEn and STATUS are compared exactly only when traffic has settled, since the prefetched page may lower a count by one. CNT_HITS has an upper bound only, CNT_MISSES a lower bound of the fetch count, and the ECC counters lower bounds. The order in which a lane uses its free pages is not checked. Before pushing pages to an empty lane, the bench waits for the lane's last line to be answered, because which line a push serves is open while earlier lines are in flight. The latency table of the interface document is not checked by the bench; the hit latency has its own check (scripts/check_hit_latency.sh).
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - checks
+     - bad input that it rejects
+   * - scripts/check_reset_x.sh
+     - four-state Icarus simulation of clp_top from unknown state with both resets held 64 cycles from time 0: no valid, ready or forwarded clock is unknown from 10 cycles after the release for 400 cycles
+     - tests/cases/reset_x_no_assert.sv (release without a reset)
+   * - scripts/check_hit_latency.sh
+     - whole-top simulation: every remap hit reaches its lane's mp_ within 7 cycles of lk_ under a stream of updates
+     - the same run held to 5 cycles
+   * - scripts/check_slvt.tcl
+     - SLVT share of the standard cells of a placed or routed level, at most 25%
+     - tests/cases/slvt_bad.def
+   * - scripts/check_scan_shift.sh
+     - a pattern shifted through every chain of the stitched netlist returns after exactly the chain's length with the chain's inversion
+     - the netlist with two scan connections swapped
+   * - scripts/check_floorplan.tcl
+     - utilization, keep-outs, channel width, pin sides and layers, macro orientation, chain count and routing layers of a placed level
+     - tests/cases/floorplan_bad.def with tests/cases/floorplan_bad.tcl
