@@ -437,9 +437,10 @@ module clp_remap_pipe
   assign victim = any_free ? free_way : plru_way;
   assign victim_valid = !any_free;
 
-  always_comb begin
-    new_row = p3_row;
-    new_row[32*victim +: 32] = {7'd0, 1'b1, tag};
+  // Each way takes the new tag through its own constant slice. Yosys writes a store at the
+  // offset 32*victim back out as a part-select at a negative offset, which Verilator gets wrong.
+  for (genvar w = 0; w < 4; w++) begin : g_new_row
+    assign new_row[32*w +: 32] = (victim == w) ? {7'd0, 1'b1, tag} : p3_row[32*w +: 32];
   end
 
   assign is_lookup = p3_valid && (p3_kind == KIND_LOOKUP);
