@@ -50,13 +50,13 @@ set_input_delay {*}$dram -min 0.0 $store_inputs
 set_output_delay {*}$dram -max 940.0 $store_outputs
 set_output_delay {*}$dram -min 0.0 $store_outputs
 
-# test ports; scan_in and scan_out serve only while shifting, so in functional mode they
-# keep the bound of a whole cycle
+# test ports; scan_in and scan_out carry data only while shifting, so in functional mode they
+# get a nominal 10 ps outside and keep nearly the whole cycle
 set_input_delay {*}$core -max 380.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max 0.0 [get_ports scan_in*]
+set_input_delay {*}$core -max 10.0 [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 0.0 [get_ports scan_out*]
+set_output_delay {*}$core -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # resets

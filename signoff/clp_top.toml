@@ -45,10 +45,12 @@ lef = "build/flow/clp_remap/clp_remap.lef"
 gds = "build/flow/clp_remap/final.gds"
 lib = { slow = "build/flow/clp_remap/clp_remap_SS.lib", typical = "build/flow/clp_remap/clp_remap_TT.lib", fast = "build/flow/clp_remap/clp_remap_FF.lib" }
 
+# scan ports carry data only while shifting, where the entry below budgets them
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.380]
+modes = ["func"]
+input_ns = [0.0, 0.010]
+output_ns = [0.0, 0.010]
 
 [[timing.port]]
 name = "*"
