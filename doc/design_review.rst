@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each found fault is listed with its failing case, its severity, the fix that the plan took, and the test or run that covers it. A second set of cases, R2-1 to R2-5, was found later by reading the plan and the requirements. A test named here is a run of the system testbench (tb/clp_tb.sv, selected by +test=NAME) unless another file is named. A cell that reads "planned" names a test that does not exist yet.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each found fault is listed with its failing case, its severity, the fix that the plan took, and the test or run that covers it. A second set of cases, R2-1 to R2-5, was found later by reading the plan and the requirements, and R3-1 by the workload run of the system bench, which changed the plan's write hub. A test named here is a run of the system testbench (tb/clp_tb.sv, selected by +test=NAME) unless another file is named. A cell that reads "planned" names a test that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,8 @@ The plan was reviewed before design work by readers who had only the requirement
      - medium
      - The shift constraints fix only test_mode by case analysis and leave scan_en free, so capture paths are timed for hold with the test clock.
      - planned: shift-mode hold at SS and FF
+   * - R3-1
+     - With one line buffer per lane in the write hub and a drain that had priority over reads on the draining buffer, the workload reached 391 lines per 1,000 cycles at one word a cycle against 475: hw_ was held in 61% of the window, mostly by writes waiting for their lane's single buffer, while reads of the draining page waited up to 1,481 cycles for the drain.
+     - high
+     - The write hub holds two lines per lane, and reads come before the drain on the draining buffer. The workload reaches 512.
+     - bench run test=workload (FIGURE lines_per_kcycle)

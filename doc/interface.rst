@@ -485,7 +485,7 @@ Latencies
    * - path
      - clk_core cycles
    * - hw_ write accepted to its first lw_ beat at the lane
-     - 3
+     - 4
    * - hw_ read accepted to its lookup at the remap's lk_
      - 2
    * - lk_ accepted to the mapping at the lane's mp_ (a hit)
@@ -532,7 +532,7 @@ Collisions
    * - a line written when its lane has no free page
      - the line is not stored, its update carries the poison flag with page, offset and size zero, and CNT_POISONED counts it. An empty answer to a background prefetch poisons nothing
    * - a FREE_PAGE write, then a write to that lane
-     - the line finds the page
+     - the line finds the page. A line written before the push while the list was empty may be stored in the pushed page or poisoned, because its page decision can come arbitrarily late behind remap misses; a read of the lane's last written line settles every earlier line of the lane
    * - a configuration write in mid-traffic
      - takes effect in order: CTRL and SEAL_RESIDUE reach the lanes before the first beat of any later write
    * - a configuration read of FREE_PAGEn or STATUS after a FREE_PAGE or LOW_WATER write

@@ -92,7 +92,7 @@ Lane
    * - packer
      - the fill pointer and seal decision in one cycle, a funnel shifter that places each chunk at the fill offset, a residue register for the partial row, full-row writes to the open page, the remap update, and a prefetched free page
    * - page buffers
-     - two fakeram_256x128, one open and one draining, swapped at each seal. The packer has priority on the open buffer and the drain on the draining buffer; reads use the free cycles
+     - two fakeram_256x128, one open and one draining, swapped at each seal. The packer has priority on the open buffer. Reads come before the drain on the draining buffer, and the drain skips each cycle that a read takes, so a page that no read touches drains in 256 cycles
    * - drain
      - reads the sealed page a row a cycle and writes two rows per beat on pg_wr_, 128 beats a page
    * - read issue

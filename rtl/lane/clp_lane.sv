@@ -120,6 +120,7 @@ module clp_lane
   logic seal_valid;
   logic seal_buf;
   logic [PAGE_BITS-1:0] seal_page;
+  logic drain_yield;
   logic drain_read;
   logic drain_buf;
   logic [7:0] drain_row;
@@ -285,6 +286,8 @@ module clp_lane
     .buf_free(buf_free)
   );
 
+  assign drain_yield = rd_req && buf_draining[rd_buf];
+
   clp_lane_drain u_drain (
     .clk_core(clk_core),
     .clk_dram(clk_dram),
@@ -295,6 +298,7 @@ module clp_lane
     .seal_buf(seal_buf),
     .seal_page(seal_page),
     .buf_draining(buf_draining),
+    .read_yield(drain_yield),
     .read_en(drain_read),
     .read_buf(drain_buf),
     .read_row(drain_row),

@@ -14,6 +14,7 @@ module clp_lane_drain
   output logic [1:0] buf_draining,
 
   // page buffer reads
+  input  logic read_yield = 1'b0,
   output logic read_en,
   output logic read_buf,
   output logic [7:0] read_row,
@@ -68,8 +69,8 @@ module clp_lane_drain
   // a reset of the clk_dram side alone drops the beats in flight, and the page starts again at beat 0
   assign restart = active_q && !rst_dram_n && !done;
 
-  // row reads
-  assign read_en = active_q && rst_dram_n && !row_q[8] && (row_q[0] || (alloc_q != 2'd2) || pop);
+  // row reads, after the read side's: a read that waits here holds every later read of the lane
+  assign read_en = active_q && rst_dram_n && !read_yield && !row_q[8] && (row_q[0] || (alloc_q != 2'd2) || pop);
   assign read_buf = buf_q;
   assign read_row = row_q[7:0];
   assign arrive = issued_q && rst_dram_n;

@@ -40,7 +40,7 @@ module clp_lane_pagebuf
   logic rd_buf_q;
   logic drain_buf_q;
 
-  // port arbitration: packer, then drain, then read side
+  // port arbitration: packer, then read side, then drain, which yields to a read of its buffer
   assign drain_hit[0] = drain_read && !drain_buf;
   assign drain_hit[1] = drain_read && drain_buf;
   assign rd_gnt = rd_req && !pack_write[rd_buf] && !drain_hit[rd_buf];

@@ -21,36 +21,52 @@ module clp_top_write_buffer
 
   localparam int COUNT_BITS = $clog2(BEATS_PER_LINE);
 
+  logic waiting;
   logic valid;
   logic [COUNT_BITS-1:0] beat;
   logic accept;
   logic last;
+  logic move;
+  logic [ADDR_BITS-3:0] waiting_addr;
+  logic [LINE_BITS-1:0] waiting_line;
   logic [LINE_BITS-1:0] line;
 
   assign last = beat == COUNT_BITS'(BEATS_PER_LINE - 1);
   assign accept = valid && out_ready;
 
-  // the next line loads in the cycle the last beat leaves
-  assign load_ready = !valid || (out_ready && last);
+  // a second line waits here while the first is serialized. Every line passes through this register, which
+  // keeps a mux off the line register at the cost of one cycle of latency
+  assign move = waiting && (!valid || (accept && last));
+  assign load_ready = !waiting || move;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      waiting <= 1'b0;
       valid <= 1'b0;
       beat <= '0;
     end else begin
-      valid <= load || (valid && !(accept && last));
-      if (load)
+      waiting <= load || (waiting && !move);
+      valid <= move || (valid && !(accept && last));
+      if (move)
         beat <= '0;
       else if (accept)
         beat <= beat + 1'b1;
     end
   end
 
-  clp_top_register #(.WIDTH(LINE_BITS + ADDR_BITS - 2)) u_line (
+  clp_top_register #(.WIDTH(LINE_BITS + ADDR_BITS - 2)) u_waiting (
     .clk(clk),
     .scan_en(scan_en),
     .load(load),
     .d({load_addr, load_data}),
+    .q({waiting_addr, waiting_line})
+  );
+
+  clp_top_register #(.WIDTH(LINE_BITS + ADDR_BITS - 2)) u_line (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load(move),
+    .d({waiting_addr, waiting_line}),
     .q({out_addr, line})
   );
 
