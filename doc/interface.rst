@@ -386,7 +386,7 @@ The partitions connect to the top's units and to each other through the top, wit
      - a written line in four beats of two words, word 2k in bits [63:0] of beat k. lw_addr is host address bits [31:2] and is the same on every beat. lw_last marks beat 3
    * - mp_
      - mp_valid, mp_kind[1:0], mp_status[1:0], mp_page[23:0], mp_offset[14:0], mp_size[9:0]
-     - the mapping of a read, with no ready. mp_kind 0: read the line from mp_page at mp_offset, mp_size bits. 1: a never-written line, return zeros with status OK. 2: no data, return zeros with mp_status. The top sends at most MAP_CREDITS (12) mappings to a lane that has not finished reading them
+     - the mapping of a read, with no ready. mp_kind 0: read the line from mp_page at mp_offset, mp_size bits. 1: a never-written line, return zeros with status OK. 2: no data, return zeros with mp_status. Each lane has exactly MAP_CREDITS (12) mapping credits after reset: the top sends a mapping only while the lane has fewer than 12 unfinished reads, and holds a read at ingress otherwise
    * - cfg_
      - cfg_seal_residue[5:0], cfg_compress_en, cfg_flush, cfg_flush_done
      - CTRL and SEAL_RESIDUE as levels. cfg_flush is a one-cycle pulse that seals the open page, if it holds a line, once every line already accepted on lw_ is packed. cfg_flush_done is a one-cycle pulse when no page is open and the last beat of every sealed page has been accepted on pg_wr_
@@ -545,4 +545,4 @@ SEC-DED code
 
 The remap's entries use a Hsiao code of 64 bits with 57 data bits. Check bit j is the parity of the data bits whose column has bit j set, and the all-zero entry is a codeword. A syndrome of odd weight is corrected, and a non-zero syndrome of even weight is uncorrectable. The columns of data bits 0 to 56, in hexadecimal, are: 07 0b 13 23 43 0d 15 25 45 19 29 49 31 51 61 0e 16 26 46 1a 2a 4a 32 52 62 1c 2c 4c 34 54 64 38 58 68 70 1f 2f 4f 37 57 67 3b 5b 6b 73 3d 5d 6d 75 79 3e 5e 6e 76 7a 7c 7f.
 
-A fetched entry with an uncorrectable error gives MAP_NONE with DATA_ERROR and is not kept. A single-bit error is corrected in the mapping and counted; it is not written back in place.
+A fetched entry with an uncorrectable error gives MAP_NONE with DATA_ERROR and is not kept. A single-bit error is corrected in the mapping and counted; it is not written back in place. An entry is counted each time it is decoded: a fetched entry when the remap takes it on rm_rsp_, or a cached entry that the pipeline reads for a hit or as a victim. A syndrome of odd weight, a check-bit error included, counts in CNT_ECC_CORRECTED, and a non-zero syndrome of even weight in CNT_ECC_FATAL. A line fetched again counts again. A miss served from the write-back buffer and a response discarded after a core reset are not counted. A write-back under way on rm_ when a core reset reaches the remap is finished but not counted in CNT_WRITEBACKS.

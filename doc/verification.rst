@@ -15,7 +15,7 @@ The workload data mix, mix-a, is 10% zero lines, 10% repeated words, 20% code 2,
    * - +test=workload
      - mix-a; a warm-up writes all 1,024 lines of the window, then 8,192 reads and writes with no read of a line written in the last 192 operations. Prints FIGURE lines_per_kcycle and words_per_cycle
    * - +test=basic +seed=1
-     - register reset values and unlisted registers; every encoding, the edge of each delta range and one value past it; compression disabled; read-after-write and write-after-read back to back; neighbouring lines of all four lanes (DR-01); 288 reads on one lane (DR-09); a page filled to exactly 32,768 bits and read while open, while draining and from DRAM; the raw-alignment seal; exact counters
+     - register reset values and unlisted registers; every encoding, the edge of each delta range and one value past it; compression disabled; read-after-write and write-after-read back to back; neighbouring lines of all four lanes (DR-01); 288 reads on one lane (DR-09); a page filled to exactly 32,768 bits and read while open, while draining and from DRAM; the raw-alignment seal; exact counters; the mapping credits of each lane, with its page reads accepted and never answered, so that exactly 12 requests go out on pgN_rq_ before hw_ stops
    * - +test=stress +seed=1, +seed=2
      - random gaps, hr_ stalls, DRAM and backing-store back-pressure and latencies; hot lines; configuration reads and writes in mid-traffic; one lane starved of pages; flushes
    * - +test=rates
@@ -25,9 +25,9 @@ The workload data mix, mix-a, is 10% zero lines, 10% repeated words, 20% code 2,
    * - +test=poison +seed=4
      - writes before any page is configured (DR-05), refill, a seal with an empty list, pages pushed during traffic, STATUS flags, CNT_POISONED
    * - +test=persist +seed=5
-     - 1,536 lines, some poisoned; flush, with pages and mappings checked in DRAM and the backing store; core reset; every line read back (R2-1); 12 stored headers overwritten with reserved codes; 24 single and 8 double bit flips in fetched entries
+     - 1,536 lines, some poisoned; flush, with pages and mappings checked in DRAM and the backing store; core reset; every line read back (R2-1); 12 stored headers overwritten with reserved codes; in fetched entries a single-bit error at each of the 64 bit positions, data and check bits, each read back exactly, and 8 double errors; exact ECC counters
    * - +test=reset_alone +seed=6
-     - rst_core_n alone in mid-traffic with an operation waiting at hw_; rst_dram_n alone during drains and DRAM reads; operations from the first cycle after each reset (R2-3)
+     - rst_core_n alone in mid-traffic with an operation waiting at hw_ and a write-back held on rm_ until after the reset; rst_dram_n alone during drains and DRAM reads; operations from the first cycle after each reset (R2-3); six rst_dram_n pulses with 12 reads of one lane held behind a stalled hr_, each read's outcome exact
    * - +test=reset_min +seed=7
      - from a random start state, resets at their minimum length, core alone, DRAM alone and both together, started just after a page-write, page-read or backing-store beat, in both clk_dram phases and both release phases
 
@@ -36,7 +36,7 @@ Unit benches under tb/unit/ test each unit against a reference written in the be
 Checks that the bench leaves loose
 ----------------------------------
 
-Some outcomes depend on timing that the interface document leaves free, and the bench checks them only within bounds. A read outstanding within 64 cycles of a DRAM-side reset may return ABORTED. FREE_PAGEn and STATUS are compared exactly only when traffic has settled, since the prefetched page may lower a count by one. CNT_HITS has an upper bound only, CNT_MISSES a lower bound of the fetch count, and the ECC counters lower bounds. The order in which a lane uses its free pages is not checked. Before pushing pages to an empty lane, the bench waits for the lane's last line to be answered, because which line a push serves is open while earlier lines are in flight. The latency table of the interface document is not checked by the bench; the hit latency has its own check (scripts/check_hit_latency.sh).
+Some outcomes depend on timing that the interface document leaves free, and the bench checks them only within bounds. A read outstanding within 64 cycles of a DRAM-side reset may return ABORTED, except in the directed case of reset_alone: there hr_ is held until the lane's reads stop moving, and a read whose last beat was accepted on pgN_rd_ before rst_dram_n fell must return its line while every later read of the lane returns ABORTED. FREE_PAGEn and STATUS are compared exactly only when traffic has settled, since the prefetched page may lower a count by one. CNT_HITS has an upper bound only and CNT_MISSES a lower bound of the fetch count. The ECC counters are exact once traffic has settled, since every entry response taken on rm_rsp_ is decoded once. A transfer first offered on rm_ before rst_core_n reached the remap belongs to the state before the reset, so its write-back is finished but not counted and the response to its fetch is discarded. The order in which a lane uses its free pages is not checked. Before pushing pages to an empty lane, the bench waits for the lane's last line to be answered, because which line a push serves is open while earlier lines are in flight. The latency table of the interface document is not checked by the bench; the hit latency has its own check (scripts/check_hit_latency.sh).
 
 Own checks
 ----------

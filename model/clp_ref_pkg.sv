@@ -389,7 +389,7 @@ package clp_ref_pkg;
     // memories behind the DRAM ports
     beat_t dram [logic [32:0]];
     logic [63:0] store [logic [31:0]];
-    int flip_count [logic [31:0]];
+    logic [63:0] flips [logic [31:0]];
 
     // channel knobs
     int wr_ready_pct = 100;
@@ -397,6 +397,9 @@ package clp_ref_pkg;
     int rd_gap_pct = 0;
     int dram_latency = 4;
     bit wr_hold [LANES];
+    bit rd_hold [LANES];
+    int request_counts [LANES][$];
+    longint beats_taken [LANES];
     int rm_ready_pct = 100;
     int rm_latency = 4;
     bit rm_hold;
@@ -410,6 +413,8 @@ package clp_ref_pkg;
       for (int l = 0; l < LANES; l++) begin
         lanes[l] = new(l);
         wr_hold[l] = 0;
+        rd_hold[l] = 0;
+        beats_taken[l] = 0;
       end
       epoch = 0;
       next_page_number = 24'h010000;
@@ -766,8 +771,8 @@ package clp_ref_pkg;
         CFG_CNT_HITS: counter(expect_value, 0, count_reads + count_writes);
         CFG_CNT_MISSES: counter(expect_value, dram_reset_seen ? 0 : seen_fetches, count_reads);
         CFG_CNT_WRITEBACKS: counter(expect_value, seen_writebacks, seen_writebacks);
-        CFG_CNT_ECC_CORRECTED: counter(expect_value, seen_single_flips, 64'hffff_ffff);
-        CFG_CNT_ECC_FATAL: counter(expect_value, seen_double_flips, 64'hffff_ffff);
+        CFG_CNT_ECC_CORRECTED: counter(expect_value, seen_single_flips, seen_single_flips);
+        CFG_CNT_ECC_FATAL: counter(expect_value, seen_double_flips, seen_double_flips);
         default: value = 0;
       endcase
       expect_value.data = line_t'(value);
@@ -887,6 +892,13 @@ package clp_ref_pkg;
                      lane, beat, beat + count - 1, number));
     endfunction
 
+    // beat counts of the last page reads of each lane, in request order
+    function void log_request(int lane, int count);
+      request_counts[lane].push_back(count);
+      if (request_counts[lane].size() > 64)
+        void'(request_counts[lane].pop_front());
+    endfunction
+
     function beat_t dram_read(int lane, int number, int beat);
       logic [32:0] key;
       key = {2'(lane), 24'(number), 7'(beat)};
@@ -918,26 +930,30 @@ package clp_ref_pkg;
 
     // backing store
 
-    function logic [63:0] store_fetch(logic [31:0] addr);
+    // an entry as fetched, with the bits that a test flips on its way back. A fetch that a core reset made
+    // stale is not counted and keeps its flips for the next fetch of the line
+    function logic [63:0] store_fetch(logic [31:0] addr, bit stale, output int flipped);
       logic [63:0] entry;
-      int first;
-      int second;
-      if (!core_window)
+      if (!core_window && !stale)
         seen_fetches++;
       entry = store.exists(addr) ? store[addr] : '0;
-      if (flip_count.exists(addr) && entry != '0) begin
-        first = below(64);
-        entry[first] = !entry[first];
-        if (flip_count[addr] == 2) begin
-          second = (first + 1 + below(63)) % 64;
-          entry[second] = !entry[second];
-          seen_double_flips++;
-        end else begin
-          seen_single_flips++;
-        end
-        flip_count.delete(addr);
+      flipped = 0;
+      if (!stale && flips.exists(addr) && entry != '0) begin
+        entry ^= flips[addr];
+        flipped = $countones(flips[addr]);
+        flips.delete(addr);
       end
       return entry;
+    endfunction
+
+    // a response taken on rm_rsp_ is decoded once, unless it is owed to a fetch from before a core reset
+    function void store_answered(int flipped, bit stale);
+      if (core_window || stale)
+        return;
+      if (flipped == 1)
+        seen_single_flips++;
+      else if (flipped > 1)
+        seen_double_flips++;
     endfunction
 
     function bit entry_matches(logic [63:0] entry, clp_ref_line line, bit claim);
@@ -956,12 +972,13 @@ package clp_ref_pkg;
       return 1;
     endfunction
 
-    function void store_writeback(logic [31:0] addr, logic [63:0] entry);
+    // a write-back that a core reset found under way is finished on rm_ but not counted
+    function void store_writeback(logic [31:0] addr, logic [63:0] entry, bit stale);
       clp_ref_line line;
       bit found;
       if (trace)
-        $display("trace %0d: write-back %08h %016h", cycle, addr, entry);
-      if (!core_window)
+        $display("trace %0d: write-back %08h %016h%s", cycle, addr, entry, stale ? ", stale" : "");
+      if (!core_window && !stale)
         seen_writebacks++;
       store[addr] = entry;
       if (entry[63:57] != entry_check(entry[56:0]))

@@ -12,6 +12,7 @@ module clp_tb;
   localparam int JOINT_RESET_MIN_CYCLES = 26;
   localparam int FIRST_READY_CYCLES = 10 + 256;
   localparam int DRAM_FIRST_RISE_EDGE = 5;
+  localparam int MAPPING_CREDITS = 12;
 
   // outcomes that the specification does not fix yet, checked as set here
   localparam int FIRST_READY_SLACK = 4;
@@ -159,6 +160,7 @@ module clp_tb;
   int gap_pct = 0;
   int stall_pct = 0;
   bit host_pause = 0;
+  bit hr_hold = 0;
   bit randomize_ignored = 0;
   int pushes_queued [LANES];
   bit starved [LANES];
@@ -357,7 +359,7 @@ module clp_tb;
         hw_addr = host_queue[0].addr;
         hw_data = host_queue[0].data;
       end
-      hr_ready = !model.chance(stall_pct);
+      hr_ready = !hr_hold && !model.chance(stall_pct);
     end
   end
 
@@ -511,6 +513,128 @@ module clp_tb;
     for (int l = 0; l < LANES; l++)
       if (!starved[l] && model.lanes[l].available + pushes_queued[l] < low)
         push_pages(l, high - model.lanes[l].available - pushes_queued[l]);
+  endtask
+
+  // a stored line whose page has been written to DRAM in full, so that a read of it goes to DRAM
+  function automatic bit in_dram(logic [31:0] addr);
+    clp_ref_line line;
+    if (!model.current.exists(addr) || model.unknown.exists(addr) || model.ecc_fatal.exists(addr))
+      return 0;
+    line = model.current[addr];
+    return !line.poison && !line.corrupt && line.page != null && line.page.drained && !line.page.abandoned;
+  endfunction
+
+  function automatic void pick_lines(int lane, logic [31:0] base, int span, int count, ref logic [31:0] picked [$]);
+    int first;
+    logic [31:0] addr;
+    picked.delete();
+    first = model.below(span);
+    for (int i = 0; i < span && picked.size() < count; i++) begin
+      addr = base + 32'(4 * ((first + i) % span) + lane);
+      if (in_dram(addr))
+        picked.push_back(addr);
+    end
+    if (picked.size() < count)
+      model.fail($sformatf("only %0d lines of lane %0d found in DRAM", picked.size(), lane));
+  endfunction
+
+  // wait until a lane's page-read requests reach the given total, and then it sends none and takes no beat for
+  // 64 cycles
+  task automatic wait_lane_settled(int lane, longint total);
+    longint requests;
+    longint beats;
+    longint since;
+    requests = -1;
+    beats = -1;
+    since = cycle;
+    while (cycle - since < 64 || (dram_requests[lane] < total && cycle - since < 1000)) begin
+      @(posedge clk_core);
+      if (dram_requests[lane] != requests || model.beats_taken[lane] != beats) begin
+        requests = dram_requests[lane];
+        beats = model.beats_taken[lane];
+        since = cycle;
+      end
+    end
+  endtask
+
+  // with a lane's page reads accepted but never answered, exactly MAPPING_CREDITS requests go out before hw_ stops
+  task automatic credit_check(int lane, logic [31:0] base, int span);
+    logic [31:0] picked [$];
+    longint requests;
+    wait_idle(8);
+    pick_lines(lane, base, span, MAPPING_CREDITS + 4, picked);
+    model.rd_hold[lane] = 1;
+    requests = dram_requests[lane];
+    foreach (picked[k])
+      read_line(picked[k]);
+    wait_lane_settled(lane, requests + MAPPING_CREDITS);
+    @(negedge clk_core);
+    $display("FIGURE lane%0d_reads_held_by_credit %0d", lane, dram_requests[lane] - requests);
+    if (dram_requests[lane] - requests != MAPPING_CREDITS)
+      model.fail($sformatf("lane %0d sent %0d page-read requests with none answered, not %0d", lane,
+                           dram_requests[lane] - requests, MAPPING_CREDITS));
+    if (!(hw_valid && !hw_ready))
+      model.fail($sformatf("hw_ took every read of lane %0d while its reads were unanswered", lane));
+    model.rd_hold[lane] = 0;
+    wait_idle(8);
+  endtask
+
+  // rst_dram_n while reads of one lane wait behind a stalled hr_: a read whose last beat was taken on pgN_rd_
+  // returns its line, every later one ABORTED
+  task automatic dram_reset_reads(int lane, logic [31:0] base, int span);
+    logic [31:0] picked [$];
+    clp_ref_expect reads [$];
+    longint requests;
+    longint beats;
+    int total;
+    int received;
+    wait_idle(8);
+    pick_lines(lane, base, span, MAPPING_CREDITS, picked);
+    model.request_counts[lane].delete();
+    requests = dram_requests[lane];
+    beats = model.beats_taken[lane];
+    hr_hold = 1;
+    foreach (picked[k])
+      read_line(picked[k]);
+    wait_sent();
+    wait_lane_settled(lane, requests + picked.size());
+    if (expected.size() != picked.size() || model.request_counts[lane].size() != picked.size())
+      model.fail($sformatf("lane %0d: %0d reads accepted and %0d page reads sent for %0d lines", lane, expected.size(),
+                           model.request_counts[lane].size(), picked.size()));
+    foreach (expected[k])
+      reads.push_back(expected[k]);
+
+    // lines whose beats were all taken before the reset
+    total = 0;
+    received = 0;
+    for (int k = 0; k < model.request_counts[lane].size(); k++) begin
+      total += model.request_counts[lane][k];
+      if (total > model.beats_taken[lane] - beats)
+        break;
+      received++;
+    end
+    $display("FIGURE lane%0d_lines_received_before_dram_reset %0d", lane, received);
+    reset_pulse(0, 1, 0, DRAM_RESET_MIN_CYCLES + 8, clp_ref_pkg::drive_skew * 3);
+    foreach (reads[k]) begin
+      reads[k].abort_ok = 0;
+      if (k >= received) begin
+        reads[k].status = ST_ABORTED;
+        reads[k].data = '0;
+      end
+    end
+    wait_cycles(DRAM_RESET_ACTS_CYCLES);
+    hr_hold = 0;
+    wait_idle(8);
+  endtask
+
+  // wait for a write-back to stand on rm_ while the backing store takes nothing
+  task automatic wait_writeback_offered();
+    for (int c = 0; c < 3000; c++) begin
+      @(negedge clk_core);
+      if (rm_req_valid === 1'b1 && rm_req_data[63:60] == RM_WRITEBACK)
+        return;
+    end
+    model.fail("no write-back reached rm_ while the backing store was held");
   endtask
 
   // drop what waits, except an operation already offered on hw_
@@ -887,6 +1011,10 @@ module clp_tb;
     for (int i = 0; i < 100; i++)
       read_line(32'h0100_0000 + 32'(i));
     wait_idle();
+
+    // mapping credits, one lane at a time
+    for (int l = 0; l < LANES; l++)
+      credit_check(l, 32'h0100_0000, 25);
     read_counters();
   endtask
 
@@ -1174,6 +1302,7 @@ module clp_tb;
     int corrupted;
     int singles;
     int doubles;
+    int first;
     logic [31:0] addr;
     start(32, 32);
     for (int l = 0; l < 3; l++)
@@ -1196,7 +1325,8 @@ module clp_tb;
     after_core_reset(16);
     wait_idle();
 
-    // stored headers with reserved codes, and SEC-DED errors in fetched entries
+    // stored headers with reserved codes; in fetched entries a single-bit error at each of the 64 bit positions, and
+    // double errors
     corrupted = 0;
     singles = 0;
     doubles = 0;
@@ -1205,19 +1335,22 @@ module clp_tb;
       if (corrupted < 12 && model.corrupt_header(addr, 7 + corrupted % 9))
         corrupted++;
     end
-    for (int i = 5; i < 1536; i += 13) begin
+    for (int i = 3; i < 1536 && (singles < 64 || doubles < 8); i += 7) begin
       addr = base + 32'(i);
-      if (!model.current.exists(addr) || model.unknown.exists(addr) || model.current[addr].corrupt)
+      if (!in_dram(addr))
         continue;
-      if (doubles < 8 && i % 2 == 0) begin
-        model.flip_count[addr] = 2;
+      if (doubles < 8 && i % 5 == 0) begin
+        first = model.below(64);
+        model.flips[addr] = (64'd1 << first) | (64'd1 << ((first + 1 + model.below(63)) % 64));
         model.ecc_fatal[addr] = 1;
         doubles++;
-      end else if (singles < 24) begin
-        model.flip_count[addr] = 1;
+      end else if (singles < 64) begin
+        model.flips[addr] = 64'd1 << singles;
         singles++;
       end
     end
+    if (singles < 64 || doubles < 8)
+      model.fail($sformatf("only %0d single and %0d double errors placed", singles, doubles));
     $display("FIGURE corrupted_headers %0d", corrupted);
     $display("FIGURE ecc_single %0d", singles);
     $display("FIGURE ecc_double %0d", doubles);
@@ -1242,14 +1375,21 @@ module clp_tb;
       write_line(base + 32'(i), mix_line());
     flush();
 
-    // core reset alone in mid-traffic; the operation waiting at hw_ enters after the sweep
+    // core reset alone in mid-traffic, with dirty victims of one set held on rm_; the operation waiting at hw_
+    // enters after the sweep, and the write-back under way is finished only then
     gap_pct = 10;
+    model.rm_hold = 1;
+    for (int k = 0; k < 7; k++)
+      write_line(base + 32'h1_0000 + 32'(k) * 32'h100 + 32'h35, mix_line());
     random_traffic(400, base, 512, 50, 0, 0);
+    wait_writeback_offered();
     wait_cycles(150);
     reset_pulse(1, 0, 40, 0, clp_ref_pkg::drive_skew * 3);
     drop_queue();
     write_line(base + 32'h0800, mix_line());
     read_line(base + 32'h0800);
+    wait_cycles(CORE_RESET_ACTS_CYCLES + 20);
+    model.rm_hold = 0;
     after_core_reset(12);
     $display("FIGURE core_reset_to_ready_cycles %0d", last_ready_wait);
     random_traffic(400, base, 512, 50, 0, 0);
@@ -1281,6 +1421,11 @@ module clp_tb;
     for (int i = 0; i < 512; i++)
       read_line(base + 32'(i));
     wait_idle();
+    read_counters();
+
+    // DRAM reset with one lane's reads frozen at every point of its read path
+    for (int round = 0; round < 6; round++)
+      dram_reset_reads((round % 2 == 0) ? 3 : round / 2, base, 128);
     read_counters();
   endtask
 

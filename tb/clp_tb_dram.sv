@@ -115,6 +115,7 @@ module clp_tb_dram
           clp_ref_pkg::the_model().fail($sformatf("pg%0d_rq_ asked for %0d beats from beat %0d", LANE, seen_rq_count, seen_rq_beat));
         else
           clp_ref_pkg::the_model().dram_request(LANE, int'(seen_rq_page), int'(seen_rq_beat), int'(seen_rq_count));
+        clp_ref_pkg::the_model().log_request(LANE, int'(seen_rq_count));
         for (int k = 0; k < int'(seen_rq_count); k++) begin
           pending_beat_t next;
           next.data = clp_ref_pkg::the_model().dram_read(LANE, int'(seen_rq_page), (int'(seen_rq_beat) + k) % BEATS_PER_PAGE);
@@ -128,9 +129,10 @@ module clp_tb_dram
       // read beats in request order
       if (rd_valid && seen_rd_ready) begin
         rd_valid = 0;
+        clp_ref_pkg::the_model().beats_taken[LANE]++;
         void'(pending.pop_front());
       end
-      if (!rd_valid && pending.size() != 0 && pending[0].due <= tick
+      if (!rd_valid && pending.size() != 0 && pending[0].due <= tick && !clp_ref_pkg::the_model().rd_hold[LANE]
           && !clp_ref_pkg::the_model().chance(clp_ref_pkg::the_model().rd_gap_pct)) begin
         rd_valid = 1;
         rd_data = pending[0].data;

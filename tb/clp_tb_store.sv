@@ -23,6 +23,8 @@ module clp_tb_store
   typedef struct {
     logic [63:0] entry;
     longint due;
+    int flipped;
+    bit stale;
   } pending_entry_t;
 
   pending_entry_t pending [$];
@@ -36,6 +38,11 @@ module clp_tb_store
   logic [63:0] held_data;
   logic second_beat;
   logic [31:0] writeback_addr;
+
+  // a transfer first offered before the last core reset, or while it acted, belongs to the state before it
+  int offer_epoch;
+  bit offer_window;
+  bit stale;
 
   always @(negedge clk_core) begin
     seen_req_valid = req_valid;
@@ -55,6 +62,8 @@ module clp_tb_store
     held_data = '0;
     second_beat = 0;
     writeback_addr = '0;
+    offer_epoch = 0;
+    offer_window = 0;
     forever begin
       @(posedge clk_dram);
       #(clp_ref_pkg::drive_skew / 2);
@@ -73,15 +82,22 @@ module clp_tb_store
       if (held && !clp_ref_pkg::the_model().dram_window && !(seen_req_valid && seen_req_data == held_data))
         clp_ref_pkg::the_model().fail("rm_req_ dropped or changed a beat before it was accepted");
 
+      if (seen_req_valid && !held && !second_beat) begin
+        offer_epoch = clp_ref_pkg::the_model().epoch;
+        offer_window = clp_ref_pkg::the_model().core_window;
+      end
+      stale = offer_window || offer_epoch != clp_ref_pkg::the_model().epoch;
+
       if (seen_req_valid && req_ready) begin
         if (second_beat) begin
           writebacks++;
-          clp_ref_pkg::the_model().store_writeback(writeback_addr, seen_req_data);
+          clp_ref_pkg::the_model().store_writeback(writeback_addr, seen_req_data, stale);
           second_beat = 0;
         end else if (seen_req_data[63:60] == RM_FETCH && seen_req_data[59:32] == 0) begin
           pending_entry_t next;
           fetches++;
-          next.entry = clp_ref_pkg::the_model().store_fetch(seen_req_data[31:0]);
+          next.entry = clp_ref_pkg::the_model().store_fetch(seen_req_data[31:0], stale, next.flipped);
+          next.stale = stale;
           next.due = tick + clp_ref_pkg::the_model().rm_latency;
           pending.push_back(next);
         end else if (seen_req_data[63:60] == RM_WRITEBACK && seen_req_data[59:32] == 0) begin
@@ -97,6 +113,7 @@ module clp_tb_store
       // responses in fetch order
       if (rsp_valid && seen_rsp_ready) begin
         rsp_valid = 0;
+        clp_ref_pkg::the_model().store_answered(pending[0].flipped, pending[0].stale);
         void'(pending.pop_front());
       end
       if (!rsp_valid && pending.size() != 0 && pending[0].due <= tick) begin
