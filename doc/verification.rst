@@ -38,6 +38,11 @@ Checks that the bench leaves loose
 
 Some outcomes depend on timing that the interface document leaves free, and the bench checks them only within bounds. A read outstanding within 64 cycles of a DRAM-side reset may return ABORTED, except in the directed case of reset_alone: there hr_ is held until the lane's reads stop moving, and a read whose last beat was accepted on pgN_rd_ before rst_dram_n fell must return its line while every later read of the lane returns ABORTED. FREE_PAGEn and STATUS are compared exactly only when traffic has settled, since the prefetched page may lower a count by one. CNT_HITS has an upper bound only and CNT_MISSES a lower bound of the fetch count. The ECC counters are exact once traffic has settled, since every entry response taken on rm_rsp_ is decoded once. A transfer first offered on rm_ before rst_core_n reached the remap belongs to the state before the reset, so its write-back is finished but not counted and the response to its fetch is discarded. The order in which a lane uses its free pages is not checked. Before pushing pages to an empty lane, the bench waits for the lane's last line to be answered, because which line a push serves is open while earlier lines are in flight. The latency table of the interface document is not checked by the bench; the hit latency has its own check (scripts/check_hit_latency.sh).
 
+Mutants
+-------
+
+The sign-off mutant check catches 28 of 30 drawn mutants and 20 of 20 in control logic on the system bench (run of commit "Bench: tests for five surviving mutants"). Two survive, and no test at the top's ports can reach them. In clp_lane_update, up_valid stuck at 0 in the queue's empty test changes only when cfg_flush_done fires, but the top sends cfg_flush only after every write has been acknowledged, when that queue is always empty. In clp_remap_freelist, an fp_page loaded on an empty answer is never used, because the lane takes a page only when fp_empty is clear. A bench of the partition could reach both once the interface document fixes those two behaviours.
+
 Own checks
 ----------
 
