@@ -115,7 +115,11 @@ module clp_top
   logic dispatch_cfg_read;
   logic [ADDR_BITS-1:0] head_addr;
   logic [LINE_BITS-1:0] head_data;
-  logic hazard;
+  logic check_load;
+  logic [ADDR_BITS-1:0] check_addr;
+  logic head_write;
+  logic [LANES-1:0] hazard_entered;
+  logic [LANES-1:0] hazard_held;
   logic writes_idle;
   logic lookup_free;
   logic value_full;
@@ -307,12 +311,16 @@ module clp_top
     .lookup_free(lookup_free),
     .buffer_ready(buffer_ready),
     .scoreboard_full(scoreboard_full),
-    .hazard(hazard),
+    .hazard_entered(hazard_entered),
+    .hazard_held(hazard_held),
     .credit_ok(credit_ok),
     .value_full(value_full),
     .flush_busy(flush_busy),
     .settle_busy(settle_busy),
     .writes_idle(writes_idle),
+    .check_load(check_load),
+    .check_addr(check_addr),
+    .head_write(head_write),
     .dispatch_write(dispatch_write),
     .dispatch_read(dispatch_read),
     .dispatch_cfg_write(dispatch_cfg_write),
@@ -329,8 +337,11 @@ module clp_top
     .push_addr(head_addr),
     .ack_valid(top_ack_valid),
     .ack_lane(top_ack_lane),
-    .check_addr(head_addr),
-    .hazard(hazard),
+    .check_load(check_load),
+    .check_addr(check_addr),
+    .head_write(head_write),
+    .hazard_entered(hazard_entered),
+    .hazard_held(hazard_held),
     .full(scoreboard_full),
     .idle(writes_idle)
   );

@@ -65,6 +65,7 @@ module clp_top_config
   logic [3:0] empty;
   logic [7:0] increment;
   logic [7:0][31:0] count;
+  logic count_rst_n;
 
   // register writes
   assign write_ctrl = dispatch_cfg_write && head_register == CFG_CTRL;
@@ -114,6 +115,7 @@ module clp_top_config
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_state <= FLUSH_IDLE;
+      flush_busy <= 1'b0;
       flush_seen <= '0;
       lane_flush <= 1'b0;
       cf_flush <= 1'b0;
@@ -122,8 +124,10 @@ module clp_top_config
       cf_flush <= 1'b0;
       case (flush_state)
         FLUSH_IDLE: begin
-          if (write_flush)
+          if (write_flush) begin
             flush_state <= FLUSH_DRAIN;
+            flush_busy <= 1'b1;
+          end
         end
         FLUSH_DRAIN: begin
           flush_seen <= '0;
@@ -140,23 +144,29 @@ module clp_top_config
           end
         end
         default: begin
-          if (cf_flush_done)
+          if (cf_flush_done) begin
             flush_state <= FLUSH_IDLE;
+            flush_busy <= 1'b0;
+          end
         end
       endcase
     end
   end
 
-  assign flush_busy = flush_state != FLUSH_IDLE;
-
   // counters, in register order from CNT_WRITES
   assign increment = {ev_ecc_fatal, ev_ecc_corrected, ev_writeback, ev_miss, ev_hit, ev_poisoned,
                       dispatch_read, dispatch_write};
 
+  // The counters take reset through a register of their own, a cycle after the rest, because the
+  // reset net of the top's units is long and their clock gates open on it. No op is dispatched then.
+  always_ff @(posedge clk) begin
+    count_rst_n <= rst_n;
+  end
+
   for (genvar i = 0; i < 8; i++) begin : g_counter
     clp_top_counter #(.WIDTH(32)) u_counter (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(count_rst_n),
       .scan_en(scan_en),
       .increment(increment[i]),
       .value(count[i])

@@ -17,14 +17,20 @@ module clp_top_ingress
   input  logic lookup_free,
   input  logic [LANES-1:0] buffer_ready,
   input  logic [LANES-1:0] scoreboard_full,
-  input  logic hazard,
+  input  logic [LANES-1:0] hazard_entered,
+  input  logic [LANES-1:0] hazard_held,
   input  logic [LANES-1:0] credit_ok,
   input  logic value_full,
   input  logic flush_busy,
   input  logic settle_busy,
   input  logic writes_idle,
 
-  // dispatch
+  // op entering the check register, for the scoreboard's compare
+  output logic check_load,
+  output logic [ADDR_BITS-1:0] check_addr,
+  output logic head_write,
+
+  // dispatch from the check register
   output logic dispatch_write,
   output logic dispatch_read,
   output logic dispatch_cfg_write,
@@ -49,14 +55,29 @@ module clp_top_ingress
   logic [ADDR_BITS-1:0] skid_addr;
   logic [LINE_BITS-1:0] skid_data;
 
-  logic head_valid;
-  logic [1:0] head_op;
-  logic [1:0] head_lane;
-  logic status_register;
-  logic lane_register;
-  logic op_ok;
-  logic take;
+  logic next_valid;
+  logic [1:0] next_op;
+  logic [LINE_BITS-1:0] next_data;
+  logic next_lane_register;
+  logic next_status_register;
   logic take_port;
+
+  logic check_clk;
+  logic check_valid;
+  logic check_new;
+  logic check_free;
+  logic [3:0] check_op;
+  logic [LANES-1:0] check_lane;
+  logic check_lane_register;
+  logic check_status_register;
+  logic common_ok;
+  logic [LANES-1:0] write_lane;
+  logic [LANES-1:0] hazard;
+  logic read_ok;
+  logic cfg_write_ok;
+  logic cfg_read_ok;
+  logic take;
+
   logic [1:0] hold_count;
   logic settled;
 
@@ -88,9 +109,9 @@ module clp_top_ingress
   assign port_valid = port_valid_raw && !port_taken;
 
   // skid register, holds the older op while the port register takes a new one
-  assign take_port = take && !skid_valid;
+  assign take_port = check_load && !skid_valid;
   assign skid_load = hw_ready && port_valid && !take_port;
-  assign skid_valid_next = skid_valid ? !take : skid_load;
+  assign skid_valid_next = skid_valid ? !check_load : skid_load;
 
   clp_clock_gate u_skid_gate (
     .clk(clk),
@@ -105,40 +126,59 @@ module clp_top_ingress
     skid_data <= port_data;
   end
 
-  // head of the queue
-  assign head_valid = skid_valid || port_valid;
-  assign head_op = skid_valid ? skid_op : port_op;
-  assign head_addr = skid_valid ? skid_addr : port_addr;
-  assign head_data = skid_valid ? skid_data : port_data;
-  assign head_lane = head_addr[1:0];
+  // oldest op not yet in the check register
+  assign next_valid = skid_valid || port_valid;
+  assign next_op = skid_valid ? skid_op : port_op;
+  assign check_addr = skid_valid ? skid_addr : port_addr;
+  assign next_data = skid_valid ? skid_data : port_data;
 
   // the lanes sample CTRL and SEAL_RESIDUE as levels at a line's first beat, so a write to either
   // waits until every earlier line has been acknowledged and cannot reach a line sent before it
-  assign lane_register = head_addr[7:0] == CFG_CTRL || head_addr[7:0] == CFG_SEAL_RESIDUE;
+  assign next_lane_register = check_addr[7:0] == CFG_CTRL || check_addr[7:0] == CFG_SEAL_RESIDUE;
 
   // free-list counts settle after a push before they are read
-  assign status_register = head_addr[7:2] == CFG_FREE_PAGE0[7:2] || head_addr[7:0] == CFG_STATUS;
+  assign next_status_register = check_addr[7:2] == CFG_FREE_PAGE0[7:2] || check_addr[7:0] == CFG_STATUS;
 
-  always_comb begin
-    case (head_op)
-      OP_WRITE:
-        op_ok = buffer_ready[head_lane] && !scoreboard_full[head_lane];
-      OP_READ:
-        op_ok = !hazard && credit_ok[head_lane];
-      OP_CFG_WRITE:
-        op_ok = writes_idle || !lane_register;
-      default:
-        op_ok = !value_full && !(settle_busy && status_register);
-    endcase
+  // check register, the head op with its decoded fields
+  assign check_free = !check_valid || take;
+  assign check_load = next_valid && check_free;
+
+  clp_clock_gate u_check_gate (
+    .clk(clk),
+    .enable(check_load),
+    .scan_en(scan_en),
+    .gated_clk(check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    for (int op = 0; op < 4; op++)
+      check_op[op] <= next_op == 2'(op);
+    for (int lane = 0; lane < LANES; lane++)
+      check_lane[lane] <= check_addr[1:0] == 2'(lane);
+    check_lane_register <= next_lane_register;
+    check_status_register <= next_status_register;
+    head_addr <= check_addr;
+    head_data <= next_data;
   end
 
-  // a read's lookup must leave on lk_ before the next op is dispatched
-  assign take = head_valid && lookup_free && !flush_busy && op_ok;
+  // holds of the head op. Each kind is dispatched by its own term, so that the write buffers'
+  // ready, which comes from far along the band, reaches only the write's dispatch.
+  assign common_ok = check_valid && lookup_free && !flush_busy;
+  assign hazard = check_new ? hazard_entered : hazard_held;
+  assign write_lane = {LANES{common_ok && check_op[OP_WRITE]}} & check_lane & ~scoreboard_full;
+  assign read_ok = |(check_lane & credit_ok & ~hazard);
+  assign cfg_write_ok = writes_idle || !check_lane_register;
+  assign cfg_read_ok = !value_full && !(settle_busy && check_status_register);
 
-  assign dispatch_write = take && head_op == OP_WRITE;
-  assign dispatch_read = take && head_op == OP_READ;
-  assign dispatch_cfg_write = take && head_op == OP_CFG_WRITE;
-  assign dispatch_cfg_read = take && head_op == OP_CFG_READ;
+  // a read's lookup must leave on lk_ before the next op is dispatched
+  assign dispatch_write = |(write_lane & buffer_ready);
+  assign dispatch_read = common_ok && check_op[OP_READ] && read_ok;
+  assign dispatch_cfg_write = common_ok && check_op[OP_CFG_WRITE] && cfg_write_ok;
+  assign dispatch_cfg_read = common_ok && check_op[OP_CFG_READ] && cfg_read_ok;
+  assign take = dispatch_write || dispatch_read || dispatch_cfg_write || dispatch_cfg_read;
+
+  // a write held here is dispatched in any cycle in which the next op enters
+  assign head_write = check_valid && check_op[OP_WRITE];
 
   // hw_ready waits three cycles after reset for the remap's sweep flag to arrive
   assign settled = hold_count == 2'd3;
@@ -146,10 +186,14 @@ module clp_top_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
+      check_valid <= 1'b0;
+      check_new <= 1'b0;
       hw_ready <= 1'b0;
       hold_count <= 2'd0;
     end else begin
       skid_valid <= skid_valid_next;
+      check_valid <= check_load || (check_valid && !take);
+      check_new <= check_load;
       hw_ready <= settled && !sweep_busy && !skid_valid_next;
       if (!settled)
         hold_count <= hold_count + 2'd1;

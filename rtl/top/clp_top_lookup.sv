@@ -34,6 +34,8 @@ module clp_top_lookup
   // the order FIFO holds every credited read and every queued value, so it never fills
   localparam int ORDER_DEPTH = LANES * MAP_CREDITS + VALUE_DEPTH;
 
+  logic [LANES-1:0] credit_back;
+
   // lookup register on the remap port
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -52,30 +54,58 @@ module clp_top_lookup
 
   assign lookup_free = !lk_valid || lk_ready;
 
-  // mapping credits, taken at dispatch and returned when the read hub accepts lr_last
+  // Mapping credits are taken at dispatch and returned when the read hub merges the line. The read
+  // hub lies across the partition row, so a return is registered first and counts a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credit_back <= '0;
+    else
+      credit_back <= credit_return;
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_credit
     logic [CREDIT_BITS-1:0] credits;
+    logic [CREDIT_BITS-1:0] credits_next;
+    logic [CREDIT_BITS-1:0] credits_less;
+    logic [CREDIT_BITS-1:0] credits_more;
+    logic ok_next;
     logic take;
 
     assign take = dispatch_read && head_addr[1:0] == 2'(lane);
 
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        credits <= CREDIT_BITS'(MAP_CREDITS);
-      else if (take && !credit_return[lane])
-        credits <= credits - 1'b1;
-      else if (credit_return[lane] && !take)
-        credits <= credits + 1'b1;
+    // the flag is registered from the next count, and dispatch only selects
+    assign credits_less = credits - 1'b1;
+    assign credits_more = credits + 1'b1;
+
+    always_comb begin
+      credits_next = credits;
+      ok_next = credits != '0;
+      if (take && !credit_back[lane]) begin
+        credits_next = credits_less;
+        ok_next = credits_less != '0;
+      end else if (credit_back[lane] && !take) begin
+        credits_next = credits_more;
+        ok_next = 1'b1;
+      end
     end
 
-    assign credit_ok[lane] = credits != '0;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits <= CREDIT_BITS'(MAP_CREDITS);
+        credit_ok[lane] <= 1'b1;
+      end else begin
+        credits <= credits_next;
+        credit_ok[lane] <= ok_next;
+      end
+    end
   end
 
-  // response order
+  // response order, written a cycle after dispatch and read from registers
   clp_top_fifo #(
     .WIDTH(3),
     .DEPTH(ORDER_DEPTH),
-    .GATED(1'b0)
+    .GATED(1'b0),
+    .REGISTERED(1'b1)
   ) u_order (
     .clk(clk),
     .rst_n(rst_n),
@@ -92,7 +122,8 @@ module clp_top_lookup
   clp_top_fifo #(
     .WIDTH(64),
     .DEPTH(VALUE_DEPTH),
-    .GATED(1'b1)
+    .GATED(1'b1),
+    .REGISTERED(1'b0)
   ) u_value (
     .clk(clk),
     .rst_n(rst_n),

@@ -10,6 +10,11 @@ module clp_top_units_tb;
   localparam int DRAM_RESET_CYCLES = 26;
   localparam int RESET_DEPTH = 9;
 
+  // latencies with nothing ahead, in clk_core edges from the hw_ acceptance
+  localparam int WRITE_TO_BEAT = 5;
+  localparam int READ_TO_LOOKUP = 3;
+  localparam int CFG_READ_TO_RESPONSE = 3;
+
   logic clk_core = 1'b0;
   logic rst_core_n = 1'b1;
   logic rst_dram_n = 1'b1;
@@ -478,29 +483,100 @@ module clp_top_units_tb;
     int beats_before;
     int beats_after;
     int start;
-    $display("test: write stream at one line a cycle");
+    $display("test: write stream at the lanes' rate");
     beats_before = dut.u_lane0.beats_received + dut.u_lane1.beats_received + dut.u_lane2.beats_received + dut.u_lane3.beats_received;
     first_accept = -1;
     for (int i = 0; i < 128; i++)
       add_write(i);
     start = cycle;
     run_program(1000);
-    check(last_accept - first_accept == 127, $sformatf("128 writes took %0d cycles", last_accept - first_accept + 1));
-    idle(10);
+    check(last_accept - first_accept < 128 * BEATS_PER_LINE / LANES, $sformatf("128 writes took %0d cycles", last_accept - first_accept + 1));
+    idle(4 * BEATS_PER_LINE + 10);
     beats_after = dut.u_lane0.beats_received + dut.u_lane1.beats_received + dut.u_lane2.beats_received + dut.u_lane3.beats_received;
     check(beats_after - beats_before == 128 * BEATS_PER_LINE, "every beat reached its lane");
     $display("  128 writes accepted in %0d cycles", last_accept - first_accept + 1);
   endtask
 
   task automatic test_read_rate();
-    $display("test: read stream at one line a cycle");
+    $display("test: read stream at the lanes' rate");
     responses = 0;
     first_response = -1;
     for (int i = 0; i < 128; i++)
       add_read(i);
     run_program(2000);
-    check(last_response - first_response == 127, $sformatf("128 responses took %0d cycles", last_response - first_response + 1));
+    check(last_response - first_response < 128 * BEATS_PER_LINE / LANES, $sformatf("128 responses took %0d cycles", last_response - first_response + 1));
     $display("  128 responses in %0d cycles", last_response - first_response + 1);
+  endtask
+
+  // configuration reads wait on no lane, so they show the ingress rate
+  task automatic test_ingress_rate();
+    $display("test: configuration reads at one a cycle");
+    first_accept = -1;
+    responses = 0;
+    first_response = -1;
+    for (int i = 0; i < 128; i++)
+      add_cfg_read(i % 2 == 0 ? CFG_CTRL : CFG_LOW_WATER, i % 2 == 0 ? 64'h1 : 64'h4, 1'b1);
+    run_program(400);
+    check(last_accept - first_accept == 127, $sformatf("128 configuration reads accepted in %0d cycles", last_accept - first_accept + 1));
+    check(last_response - first_response == 127, $sformatf("128 configuration reads answered in %0d cycles", last_response - first_response + 1));
+    $display("  128 configuration reads accepted in %0d cycles", last_accept - first_accept + 1);
+  endtask
+
+  // first event of each kind after the monitor is armed
+  bit latency_armed = 1'b0;
+  int latency_accept;
+  int latency_lookup;
+  int latency_beat;
+  int latency_response;
+
+  always @(posedge clk_core) begin
+    if (latency_armed) begin
+      if (hw_valid === 1'b1 && hw_ready === 1'b1 && latency_accept < 0)
+        latency_accept = cycle;
+      if (dut.lk_valid === 1'b1 && dut.lk_ready === 1'b1 && latency_lookup < 0)
+        latency_lookup = cycle;
+      if ((|(dut.lw_valid & dut.lw_ready)) === 1'b1 && latency_beat < 0)
+        latency_beat = cycle;
+      if (hr_valid === 1'b1 && latency_response < 0)
+        latency_response = cycle - 1;
+    end
+  end
+
+  task automatic measure(input logic [1:0] op, input int addr, output int lookup, output int beat, output int response);
+    idle(20);
+    latency_accept = -1;
+    latency_lookup = -1;
+    latency_beat = -1;
+    latency_response = -1;
+    latency_armed = 1'b1;
+    if (op == OP_WRITE)
+      add_write(addr);
+    else if (op == OP_READ)
+      add_read(addr);
+    else
+      add_cfg_read(CFG_CTRL, 64'h1, 1'b1);
+    run_program(200);
+    idle(20);
+    latency_armed = 1'b0;
+    lookup = latency_lookup - latency_accept;
+    beat = latency_beat - latency_accept;
+    response = latency_response - latency_accept;
+  endtask
+
+  task automatic test_latency();
+    int lookup;
+    int beat;
+    int response;
+    $display("test: latencies with nothing ahead");
+    measure(OP_WRITE, 45, lookup, beat, response);
+    check(beat == WRITE_TO_BEAT, $sformatf("hw_ write to its first lw_ beat %0d cycles", beat));
+    $display("  hw_ write to its first lw_ beat: %0d", beat);
+    measure(OP_READ, 46, lookup, beat, response);
+    check(lookup == READ_TO_LOOKUP, $sformatf("hw_ read to its lookup at lk_ %0d cycles", lookup));
+    $display("  hw_ read to its lookup at lk_: %0d", lookup);
+    measure(OP_CFG_READ, 0, lookup, beat, response);
+    check(response == CFG_READ_TO_RESPONSE, $sformatf("configuration read to hr_valid %0d cycles", response));
+    $display("  configuration read to hr_valid: %0d", response);
   endtask
 
   task automatic test_random(input int count, input int space);
@@ -526,6 +602,8 @@ module clp_top_units_tb;
     add_read(12);
     add_write(13);
     add_read(13);
+    add_write(14);
+    add_read(14);
     held = 0;
     while (program_next < program_count) begin
       @(posedge clk_core);
@@ -534,6 +612,47 @@ module clp_top_units_tb;
     end
     run_program(400);
     check(held > 30, $sformatf("hw_ stalled %0d cycles behind the acknowledgment", held));
+    dut.u_remap.ack_delay = 3;
+  endtask
+
+  // a read at every distance behind a write to its line, with writes of the same lane between them,
+  // and acknowledgments as early as the stand-ins allow
+  task automatic test_hazard_distance();
+    $display("test: reads at every distance behind a write to their line");
+    dut.u_remap.ack_delay = 0;
+    dut.u_lane2.up_delay = 0;
+    for (int gap = 0; gap < 12; gap++) begin
+      add_write(302);
+      for (int k = 0; k < gap; k++) begin
+        if (k % 3 == 0)
+          add_write(306 + 4 * k);
+        else if (k % 3 == 1)
+          add_read(303 + 4 * k);
+        else
+          add_cfg_read(CFG_CTRL, 64'h1, 1'b1);
+      end
+      add_read(302);
+      add_write(302);
+      add_read(302);
+    end
+    run_program(4000);
+    dut.u_remap.ack_delay = 3;
+    dut.u_lane2.up_delay = 4;
+  endtask
+
+  // more writes to one lane than the scoreboard holds, each read back while acknowledgments lag
+  task automatic test_scoreboard_full();
+    int lines;
+    $display("test: writes beyond the scoreboard depth of a lane");
+    dut.u_remap.ack_delay = 120;
+    lines = dut.u_lane0.lines_received;
+    for (int i = 0; i < 11; i++)
+      add_write(400 + 4 * i);
+    for (int i = 0; i < 11; i++)
+      add_read(400 + 4 * i);
+    idle(100);
+    check(dut.u_lane0.lines_received - lines == 8, $sformatf("%0d lines reached lane 0 before the first acknowledgment", dut.u_lane0.lines_received - lines));
+    run_program(3000);
     dut.u_remap.ack_delay = 3;
   endtask
 
@@ -749,6 +868,8 @@ module clp_top_units_tb;
     $display("test: rst_dram_n alone, in traffic, at its minimum length");
     traffic_in_background(300, 64);
     idle(60);
+    // more traffic, so that the host has ops to send through the whole reset
+    traffic_in_background(100, 64);
     snapshot_resets();
     rise = next_dram_edge(cycle - 4);
     accepted = program_next;
@@ -761,6 +882,7 @@ module clp_top_units_tb;
     rst_dram_n = 1'b1;
     idle(40);
     check(program_next - accepted > 10, $sformatf("host traffic continued through the dram reset (%0d ops)", program_next - accepted));
+    $display("  %0d ops accepted during the dram reset", program_next - accepted);
     check(top_resets == top_resets_before, "the top's own logic stayed out of reset");
     dram_release = next_dram_edge(release_edge);
     check_dram_reset_edges(next_dram_edge(assert_edge) + 2 * RESET_DEPTH, dram_release + 2 * RESET_DEPTH);
@@ -816,8 +938,12 @@ module clp_top_units_tb;
     dut.u_lane3.lr_delay_max = 1;
     test_read_rate();
     dut.u_remap.map_delay = 5;
+    test_ingress_rate();
+    test_latency();
 
     test_hazard();
+    test_hazard_distance();
+    test_scoreboard_full();
     test_credits();
     test_lookup_order();
     test_config();

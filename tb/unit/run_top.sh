@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/../.."
-out=build/top/unit
+out=${OUT:-build/top/unit}
 mkdir -p "$out"
 
 sources="rtl/common/clp_pkg.sv rtl/common/clp_clock_gate.sv rtl/common/clp_sync.sv rtl/common/clp_reset_sync.sv
