@@ -382,8 +382,8 @@ The partitions connect to the top's units and to each other through the top, wit
      - ports
      - function
    * - lw_
-     - lw_valid, lw_ready, lw_addr[29:0], lw_data[127:0], lw_last
-     - a written line in four beats of two words, word 2k in bits [63:0] of beat k. lw_addr is host address bits [31:2] and is the same on every beat. lw_last marks beat 3
+     - lw_valid, lw_ready, lw_addr[29:0], lw_data[64*WORDS_PER_CYCLE-1:0], lw_last
+     - a written line in 8 / WORDS_PER_CYCLE beats (eight beats of one word at W = 1; at W = 2 four beats of two words, word 2k in bits [63:0] of beat k). lw_addr is host address bits [31:2] and is the same on every beat. lw_last marks the last beat
    * - mp_
      - mp_valid, mp_kind[1:0], mp_status[1:0], mp_page[23:0], mp_offset[14:0], mp_size[9:0]
      - the mapping of a read, with no ready. mp_kind 0: read the line from mp_page at mp_offset, mp_size bits. 1: a never-written line, return zeros with status OK. 2: no data, return zeros with mp_status. Each lane has exactly MAP_CREDITS (12) mapping credits after reset: the top sends a mapping only while the lane has fewer than 12 unfinished reads, and holds a read at ingress otherwise
@@ -391,8 +391,8 @@ The partitions connect to the top's units and to each other through the top, wit
      - cfg_seal_residue[5:0], cfg_compress_en, cfg_flush, cfg_flush_done
      - CTRL and SEAL_RESIDUE as levels. cfg_flush is a one-cycle pulse that seals the open page, if it holds a line, once every line already accepted on lw_ is packed. cfg_flush_done is a one-cycle pulse when no page is open and the last beat of every sealed page has been accepted on pg_wr_
    * - lr_
-     - lr_valid, lr_ready, lr_data[127:0], lr_last, lr_status[1:0]
-     - a read line in four beats, in mapping order, status the same on every beat. A finished read (lr_last accepted) returns its mapping credit
+     - lr_valid, lr_ready, lr_data[64*WORDS_PER_CYCLE-1:0], lr_last, lr_status[1:0]
+     - a read line in 8 / WORDS_PER_CYCLE beats, in mapping order, status the same on every beat. A read returns its mapping credit one cycle after the read hub merges its line onto hr_
    * - up_
      - up_valid, up_ready, up_addr[29:0], up_page[23:0], up_offset[14:0], up_size[9:0], up_poison
      - the update of the remap for each stored line, in lw_ order
@@ -485,9 +485,9 @@ Latencies
    * - path
      - clk_core cycles
    * - hw_ write accepted to its first lw_ beat at the lane
-     - 4
+     - 5
    * - hw_ read accepted to its lookup at the remap's lk_
-     - 2
+     - 3
    * - lk_ accepted to the mapping at the lane's mp_ (a hit)
      - at most 7, one of them the top's repeater
    * - update accepted at upN_ to its ack_ (hit)
@@ -499,7 +499,7 @@ Latencies
    * - lane lr_last accepted to hr_valid of that line
      - 1
    * - configuration read accepted to hr_valid (nothing ahead)
-     - 2
+     - 3
 
 Each link between the top's units and a partition, and between the partitions through the top, is registered once in the top near the partition. A lane takes a line every 8 / WORDS_PER_CYCLE cycles in each direction. A lane reading only lines of code 4 or 6 from DRAM reads one line every 8 cycles at W = 1 (three beats at half rate take 6 cycles, which the 8-cycle link hides). Streaming writes to lines that are not resident run at a quarter of a line a cycle, set by the two-beat write-back on rm_.
 

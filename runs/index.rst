@@ -61,3 +61,25 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 43,014
      - 1014.34 x 143.64 um die (69.0% with the partitions)
      - placement_1.rst
+   * - placement 2
+     - clp_remap
+     - global and detailed placement
+     - +32.2
+     - 0
+     - not measured
+     - not measured
+     - not measured
+     - 15,958
+     - 2,421 / 14,085 (49.6% with the SRAMs)
+     - placement_2.rst
+   * - placement 2
+     - clp_top
+     - global and detailed placement
+     - -52.3
+     - -113.7
+     - not measured
+     - not measured
+     - not measured
+     - 39,439
+     - 1014.34 x 143.64 um die (68.4% with the partitions)
+     - placement_2.rst

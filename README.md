@@ -4,11 +4,25 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_top placed](runs/img/clp_top_place.png)
 
-It is **not signed off**. The figures below are from the runs named in the table. signoff/pending lists every open item.
+It is **not signed off**. The levels are placed but not yet routed, so no whole sign-off run has been made. The figures below are from the runs named in the table, on the commit that last changed this file. signoff/pending lists every open item.
 
 ## Targets and results
 
-STATUS_TABLE
+| target | limit | measured | run |
+|---|---|---|---|
+| clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
+| setup slack at placement, SS, ideal clocks | no worse than -47 ps | lane +16.6 ps, remap +32.2 ps, top -52.3 ps (scan feedthroughs of lane 3; functional paths +46 ps or better) | runs/placement_1.rst, runs/placement_2.rst |
+| throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
+| remap hit to the farthest lane | at most 7 cycles | 7 | scripts/check_hit_latency.sh |
+| lane cells (planned 25,000; limit 75,000) | | 35,309 synthesized, 33,615 placed | runs/first_synthesis.rst |
+| remap cells (planned 19,000; limit 57,000) | | 16,518 synthesized, 15,958 placed | runs/first_synthesis.rst |
+| top cells (planned 20,000; limit 30,000 synthesized) | | **34,376** (buffers and ties aside) | signoff --only size |
+| starting utilization | lane 44%, remap 50% | 43.4%, 49.6% | runs/placement_1.rst |
+| SLVT share | at most 25% | 0% at every level | placement reports |
+| channels between partitions | at most 12 um | 10.8 um | flow/clp_top/floorplan.tcl, check_floorplan |
+| outline | strip of about 7:1 | 1014.34 x 143.64 um, 7.1:1 | runs/placement_1.rst |
+| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | bench passes (10 runs); coverage passes; mutants 28 of 30 and 20 of 20 | signoff --only bench, coverage, mutants |
+| routing, clock trees, IR drop, DRC, LVS, gate-level simulation, equivalence | sign-off | **not run** | |
 
 ## Layout
 
