@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each found fault is listed with its failing case, its severity, the fix that the plan took, and the test or run that covers it. A second set of cases, R2-1 to R2-5, was found later by reading the plan and the requirements, and R3-1 by the workload run of the system bench, which changed the plan's write hub. A test named here is a run of the system testbench (tb/clp_tb.sv, selected by +test=NAME) unless another file is named. A cell that reads "planned" names a test that does not exist yet.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each found fault is listed with its failing case, its severity, the fix that the plan took, and the test or run that covers it. A second set of cases, R2-1 to R2-5, was found later by reading the plan and the requirements, and R3-1 by the workload run of the system bench, which changed the plan's write hub. A test named here is a run of the system testbench (tb/clp_tb.sv, selected by +test=NAME) unless another file is named. A cell that reads "planned" names a run that needs a routed database, which does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -16,67 +16,67 @@ The plan was reviewed before design work by readers who had only the requirement
      - The remap key left out the lane bits. A write of 0x400 (lane 0) and then 0x401 (lane 1) fell in one set with one tag, so the second update overwrote the first and a read of 0x400 returned a lane-1 page.
      - high
      - The set is address bits [7:0] and the tag bits [31:8]. rm_ carries the whole address.
-     - planned: bench run writing and reading neighbouring lines of all four lanes; messages model with two lanes
+     - bench run basic (neighbouring lines of all four lanes); messages model with two lanes
    * - DR-02
      - The single-port tag row without a write mask was written for dirty bits and allocations, so an update took the next op's tag read, two allocations to one set a cycle apart lost a tag, and a lookup read the entry of a line that had just taken its way.
      - high
      - Valid bits in the tag row, the dirty bit in the data entry, the tag row written only at allocation. An allocation takes a bubble for its tag write and one for its victim read. Younger ops are replayed (see R2-2).
-     - remap pipeline model; planned: bench run of back-to-back updates and lookups on one set with eviction
+     - remap pipeline model (P1); bench run remap; remap unit bench
    * - DR-03
      - With lookups queued behind updates at one op a cycle, a hit took 10 or more cycles under load against the limit of 7, and the allocation bubbles cut streaming writes beyond the cache.
      - high
      - Lookups go ahead of waiting updates, an update never passes an earlier lookup, and the rates of allocation and write-back are stated. The throughput window has at most 1,024 resident lines.
-     - planned: own check of the 7-cycle hit under load; workload figure; out-of-cache rate
+     - scripts/check_hit_latency.sh (7 cycles); bench run workload (512 lines per 1,000 cycles); bench run remap (out-of-cache rates 251 and 88)
    * - DR-04
      - A raw line with a header spans three beats and five rows, so four lanes read 0.67 line a cycle and a raw page filled faster than it drained.
      - high
      - Raw lines carry no header, start on a 256-bit boundary and are known by their size of 512. The read rate of codes 4 and 6 is stated.
-     - planned: bench run of a raw stream in both directions with its rate
+     - bench run rates (raw writes 500, raw reads 514 lines per 1,000 cycles)
    * - DR-05
      - An empty free-page list stalled the seal, the lane and hw_, so the configuration write that refills it could never enter.
      - high
      - An empty list never holds hw_. The line is poisoned and counted, a later read returns POISON, and a low-water flag warns first.
-     - planned: bench run with no free pages, refill and reads of poisoned and later lines
+     - bench run poison
    * - DR-06
      - A divider held in reset stopped clk_dram before the pipelined reset reached its flops, and stayed unknown in four-state simulation.
      - high
      - The divider is never held in reset. A one-cycle clear from a clk_core synchronizer of both resets fixes its phase, and the minimum rst_dram_n length covers it.
-     - planned: four-state Icarus reset simulation; bench resets at minimum length
+     - scripts/check_reset_x.sh; bench run reset_min
    * - DR-07
      - No port carried clk_dram, so a channel front end dividing clk_core itself could take the wrong edge.
      - high
      - clk_dram is forwarded on clk_dram_ch0 to clk_dram_ch3 and clk_dram_rm, as generated clocks on the output ports, and its phase after reset and after shift is specified.
-     - planned: timing of the forwarded clocks in both modes; bench check of the clock outputs' phase
+     - bench check of the forwarded clocks' phase on every run; planned: timing of the forwarded clocks after the clock tree
    * - DR-08
      - SRAM contents survive reset, so stale valid dirty tags after rst_core_n, or random ones at power-up, wrote back garbage.
      - high
      - After rst_core_n the remap writes all 256 tag rows invalid with lk_ and upN_ not ready. A core reset discards mappings that were not written back, and a flush must precede a planned one.
-     - planned: bench reset in mid-traffic, access after the sweep, flush then reset then read
+     - bench runs reset_alone and persist
    * - DR-09
      - mp_ had no flow control, so a read stream to one lane overflowed its mapping queue.
      - medium
      - The top keeps mapping credits for each lane and holds a read at ingress while its lane has none.
-     - planned: bench run of a single-lane read stream
+     - bench run basic (288 reads on one lane); bench run basic credit check (12 requests)
    * - DR-10
      - The 84 um SRAMs left no north or south third of a 96 um lane for the compressor or the read side.
      - medium
      - The lane is laid out west to east: compressor, SRAM pair with the shifter channel, then drain, read issue and decompressor.
-     - planned: lane floorplan picture and the floorplan check
+     - runs/placement_1.rst picture; scripts/check_floorplan.tcl
    * - DR-11
      - Bands of 18 um gave too few M4 and M6 tracks for the link, scan and test wires at the busiest cut.
      - medium
      - Bands of about 22 um. The outline becomes about 830 x 144 um, 5.8:1 against the required 7:1.
-     - planned: global-route congestion of the top; outline derivation in the specification
+     - outline derivation in the specification; planned: global-route congestion of the top
    * - DR-12
      - The top's buffers, port buffers, repeaters and clock tree exceed the 10,000-cell estimate.
      - medium
      - Estimate corrected to about 12,000 synthesized and 20,000 placed cells. The first synthesis decides.
-     - planned: first synthesis cell count by unit
+     - runs/first_synthesis.rst (the top synthesizes to 34,376 cells, open in signoff/pending)
    * - DR-13
      - A residue compare after the remainder adds six gate levels to the one-cycle fill-pointer loop.
      - medium
      - The seal is the carry out of the fill plus an operand computed a stage earlier. See R2-4 for the first ECO.
-     - planned: placed and routed slack of the loop; the first ECO's timing run
+     - planned: routed slack of the loop; the first ECO's timing run
    * - DR-14
      - The hw_ group is 548 bits, not 546.
      - low
@@ -86,22 +86,22 @@ The plan was reviewed before design work by readers who had only the requirement
      - The platform's fakeram models OR each write into the old word, so a reused buffer read OR-ed data.
      - low
      - The SRAM wrappers carry their own simulation models, named as the macros.
-     - sim/fakeram_256x128.v, sim/fakeram_256x64.v, sim/fakeram7_256x32.v; planned: bench reuse cases
+     - sim/fakeram_256x128.v, sim/fakeram_256x64.v, sim/fakeram7_256x32.v; bench runs remap and persist, which reuse pages, entries and free-list slots
    * - R2-1
      - A flush wrote back the mappings but left the open pages in the lanes, so a core reset after the flush lost up to 4 KB a lane, and the line read back from DRAM was stale with good status.
      - high
      - A flush holds new operations, waits for writes in flight, seals and drains every open page, then writes back every dirty entry.
-     - messages model (failing variant kept as a switch); planned: bench run of flush, core reset and reads
+     - messages model (M1, failing variant kept as a switch); bench run persist
    * - R2-2
      - Replaying only younger ops of the allocating set let a later lookup of another set overtake an earlier one for the same lane, so the lane returned the two lines swapped with good status.
      - high
      - On an allocation or a lookup miss every younger op is replayed or stalled in its order, whatever its set. The pipeline model has two sets of one lane.
-     - remap pipeline model (failing variant kept as a switch); planned: bench run of the cross-set case
+     - remap pipeline model (P3, failing variant kept as a switch); bench run remap; remap unit bench
    * - R2-3
      - Beats owed by a neighbour when one clock domain was reset alone were taken as the data of later reads, offsetting every later read of the lane.
      - high
      - The channel front ends and the backing store share rst_dram_n. After rst_core_n alone the clk_dram side discards the beats still owed.
-     - planned: bench runs of each reset alone in mid-traffic
+     - messages model (M2 to M5); bench run reset_alone
    * - R2-4
      - Adding 8 x residue to the seal operand gives wrong seals for raw lines: a line that must seal does not, and one that fits moves to the next page.
      - medium
@@ -111,7 +111,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - Hold on functional paths was never checked with the test clock selected, so capture between clk_dram and clk_core could fail at any test frequency.
      - medium
      - The shift constraints fix only test_mode by case analysis and leave scan_en free, so capture paths are timed for hold with the test clock.
-     - planned: shift-mode hold at SS and FF
+     - constraints/clp_top.shift.sdc leaves scan_en free; planned: shift-mode hold at SS and FF after routing
    * - R3-1
      - With one line buffer per lane in the write hub and a drain that had priority over reads on the draining buffer, the workload reached 391 lines per 1,000 cycles at one word a cycle against 475: hw_ was held in 61% of the window, mostly by writes waiting for their lane's single buffer, while reads of the draining page waited up to 1,481 cycles for the drain.
      - high
