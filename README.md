@@ -24,6 +24,14 @@ It is **not signed off**. The levels are placed but not yet routed, so no whole 
 | bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | bench passes (10 runs); coverage passes; mutants 28 of 30 and 20 of 20 | signoff --only bench, coverage, mutants |
 | routing, clock trees, IR drop, DRC, LVS, gate-level simulation, equivalence | sign-off | **not run** | |
 
+## Status
+
+Closed: the specification and interface (doc/), the Murphi models, the reference model, the RTL of every unit at full size with WORDS_PER_CYCLE at 1, the system testbench (ten runs, all passing, with coverage and mutants passing), the constraints of both modes, the flow to placement with scan stitched by location, the floorplans, the own checks (reset, hit latency, SLVT, scan shift, floorplan), CI.
+
+Open (signoff/pending): the top's size (34,376 cells against 30,000); the top's placement slack (-52.3 ps against -47 ps, all on scan feedthroughs of lane 3 in functional mode); clock trees, routing, GDS and every check that needs them, so no whole sign-off run has been made; RTL freeze has not been declared.
+
+The figures come from the RTL of commit 540588f ("Top: ingress and dispatch pipelined for 941 ps") and the runs recorded in runs/.
+
 ## Layout
 
 | path | content |
