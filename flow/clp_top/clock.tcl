@@ -1,37 +1,52 @@
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
+# a buffer of the clock structure, placed and connected by hand
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc output_net {buffer} {
+  return [[$buffer findITerm Y] getNet]
+}
+
 # the central tap sits in the middle of the north band, above the remap; the divider and the
 # test clock mux are placed there, so that clk_dram starts where clk_core is distributed
 set tap_x [microns [$die xCenter]]
 set tap_y [expr {[microns [$die yMax]] - $core_margin - $band_height / 2.0}]
+set tap_cells {}
 foreach inst [$block getInsts] {
   if {[string match u_clock.* [$inst getName]]} {
     $inst setLocation [dbu $tap_x] [dbu $tap_y]
     $inst setPlacementStatus PLACED
+    lappend tap_cells $inst
   }
 }
 
 # trunk of the top's own buffers from clk_core at the west end to the tap: up from the port
 # into the north band, then east along it, a buffer every trunk_spacing um
 set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_spacing 90.0
+set trunk_spacing 60.0
 set port [$block findBTerm clk_core]
-set source [$port getNet]
-set tap [odb::dbNet_create $block clk_core_tap]
-$tap setSigType CLOCK
-foreach load [$source getITerms] {
-  $load disconnect
-  $load connect $tap
-}
+set loads [$port getNet]
 set port_x [microns [[$port getBBox] xMax]]
 set port_y [microns [[$port getBBox] yCenter]]
 set rise [expr {abs($tap_y - $port_y)}]
 set length [expr {$rise + $tap_x - $port_x}]
 set count [expr {int(ceil($length / $trunk_spacing))}]
-set net $source
+set net [odb::dbNet_create $block clk_core_port]
+$port disconnect
+$port connect $net
 for {set i 0} {$i < $count} {incr i} {
-  set distance [expr {2.0 + $i * ($length - 2.0) / $count}]
+  set distance [expr {1.0 + ($i + 1) * ($length - 1.0) / $count}]
   if {$distance <= $rise} {
     set x [expr {$port_x + 1.0}]
     set y [expr {$port_y + ($tap_y > $port_y ? $distance : -$distance)}]
@@ -39,80 +54,126 @@ for {set i 0} {$i < $count} {incr i} {
     set x [expr {$port_x + 1.0 + $distance - $rise}]
     set y $tap_y
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] clk_core_trunk_$i]
-  [$buffer findITerm A] connect $net
-  if {$i == $count - 1} {
-    set net $tap
-  } else {
-    set net [odb::dbNet_create $block clk_core_trunk_$i]
-    $net setSigType CLOCK
+  if {$i == 0} {
+    set x [expr {$port_x + 1.0}]
+    set y $port_y
   }
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [dbu $x] [dbu $y]
-  $buffer setPlacementStatus PLACED
+  set net [output_net [clock_buffer clk_core_trunk_$i $trunk_buffer $net $x $y]]
 }
-global_connect
-detailed_placement
-puts [format "clock: tap at %.1f %.1f um, trunk of %d %s over %.1f um" $tap_x $tap_y $count $trunk_buffer $length]
+set trunk_end $net
 
-# forwarded clocks are driven again after the tree, from the partition that each one serves
+# at the tap the trunk feeds the divider's gate, the test clock mux and the partitions' spines
+# directly, and the top's registers through a root buffer of their own, below which the tree is built
+set tree_root [clock_buffer clk_core_root BUFx12_ASAP7_75t_L $trunk_end $tap_x [expr {$tap_y - 1.08}]]
+foreach load [$loads getITerms] {
+  set inst [$load getInst]
+  $load disconnect
+  if {[string match u_clock.* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
+    $load connect $trunk_end
+  } else {
+    $load connect [output_net $tree_root]
+  }
+}
+odb::dbNet_destroy $loads
+
+# clk_dram leaves the test clock mux for the partitions' spines; the top's clk_dram registers
+# hang on a root buffer of their own
+set dram_root [[[$block findInst u_remap] findITerm clk_dram] getNet]
+set dram_tree_root [clock_buffer clk_dram_root BUFx12_ASAP7_75t_L $dram_root $tap_x [expr {$tap_y - 2.16}]]
+foreach load [$dram_root getITerms] {
+  set inst [$load getInst]
+  if {[$load isOutputSignal] || [$inst getName] eq "clk_dram_root" || [[$inst getMaster] isBlock]} continue
+  $load disconnect
+  $load connect [output_net $dram_tree_root]
+}
+
+# each partition's clk_core and clk_dram pins are driven by twin chains of buffers that run
+# from the tap along the north band to a point above the pins, so that both clocks reach a
+# partition over the same wires; every chain has as many stages as the farthest needs
+set spine_buffer BUFx12_ASAP7_75t_L
+set spine_spacing 60.0
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [[$inst findITerm clk_core] getAvgXY] found x y
+  set farthest [expr {max($farthest, abs([microns $x] - $tap_x))}]
+}
+set stages [expr {int(ceil($farthest / $spine_spacing))}]
+set spines {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach clock {clk_core clk_dram} root [list $trunk_end $dram_root] offset {3.24 4.32} {
+    set pin [$inst findITerm $clock]
+    lassign [$pin getAvgXY] found x y
+    set net $root
+    $pin disconnect
+    for {set i 0} {$i < $stages} {incr i} {
+      set position [expr {$tap_x + ([microns $x] - $tap_x) * ($i + 1) / double($stages)}]
+      set buffer [clock_buffer [$inst getName]_${clock}_spine_$i $spine_buffer $net $position [expr {$tap_y - $offset}]]
+      lappend spines $buffer
+      set net [output_net $buffer]
+    }
+    $pin connect $net
+  }
+}
+
+# forwarded clocks are driven from the net that clocks their partition, through a buffer beside
+# the partition's pin and one beside the port; synthesis' buffers on them are removed
 set forwarded {clk_dram_ch0 u_lane0 clk_dram_ch1 u_lane1 clk_dram_ch2 u_lane2 clk_dram_ch3 u_lane3 clk_dram_rm u_remap}
 foreach {name partition} $forwarded {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   $bterm disconnect
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      break
-    }
+  if {[llength [$net getITerms]] == 1 && [[lindex [$net getITerms] 0] isOutputSignal]} {
+    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
   }
-}
-
-# trees below the tap: clk_core and every gated branch, and clk_dram from the test mux. A net
-# left out of the list gets no tree; the trunk is not in it, so it is not buffered again
-set clock_nets [list [$tap getName] [[[$block findInst u_remap] findITerm clk_dram] getNet]]
-foreach inst [instances_of ICG*] {
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL"} {
-    lappend clock_nets $gated
-  }
-}
-set names {}
-foreach net $clock_nets {
-  lappend names [$net getName]
-}
-clock_tree_synthesis -clk_nets [lsort -unique $names] -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
-
-# each forwarded clock takes the net that clocks its partition, through a buffer beside the
-# partition's pin and one beside the port
-set forward_buffer BUFx12_ASAP7_75t_L
-foreach {name partition} $forwarded {
   set pin [[$block findInst $partition] findITerm clk_dram]
-  set bterm [$block findBTerm $name]
-  set net [$pin getNet]
-  lassign [$pin getAvgXY] found x0 y0
-  set x1 [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
-  set y1 [expr {[[$bterm getBBox] yMax] + [dbu 1.0]}]
-  foreach stage {0 1} x [list $x0 $x1] y [list [expr {$y0 + [dbu 2.0]}] $y1] {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $forward_buffer] ${name}_buffer_$stage]
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_$stage]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  $bterm connect $net
+  lassign [$pin getAvgXY] found x y
+  set near [clock_buffer ${name}_buffer_0 BUFx12_ASAP7_75t_L [$pin getNet] [microns $x] [expr {[microns $y] + 2.16}]]
+  set port_x [microns [[$bterm getBBox] xCenter]]
+  set far [clock_buffer ${name}_buffer_1 BUFx12_ASAP7_75t_L [output_net $near] $port_x 2.16]
+  $bterm connect [output_net $far]
 }
 global_connect
 detailed_placement
 
-# evening out after the tree, in steps of about one buffer
-set sram_clock_buffer BUFx12_ASAP7_75t_L
+# the hand-placed structure stays where it is while the tree is built, so that the builder
+# neither moves nor clones the divider's gate and mux
+set hand_placed [concat $tap_cells $spines]
+foreach inst $hand_placed {
+  $inst setPlacementStatus FIRM
+}
+puts [format "clock: tap at %.1f %.1f um, trunk of %d %s over %.1f um, partition spines of %d %s" \
+  $tap_x $tap_y $count $trunk_buffer $length $stages $spine_buffer]
+
+# trees below the two root buffers and every clock gate; a net left out of the list gets no
+# tree, and the trunk and spines are not in it
+set names [list [[output_net $tree_root] getName] [[output_net $dram_tree_root] getName]]
+foreach inst [instances_of ICG*] {
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL" && [llength [$gated getITerms]] > 2} {
+    lappend names [$gated getName]
+  }
+}
+clock_tree_synthesis -clk_nets [join [lsort -unique $names]] -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+# long wires are split with LVT buffers, the flavour of the whole tree
+set other_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}]
+set_dont_use $other_buffers
+repair_clock_nets -max_wire_length 60
+unset_dont_use $other_buffers
+foreach inst $hand_placed {
+  $inst setPlacementStatus PLACED
+}
+
+# evening out after the tree: the partitions' pins to the latest of them, then the top's
+# registers to the partitions' registers, in steps of about one buffer
 set balance_buffer BUFx8_ASAP7_75t_L
 set balance_step 22
+set balance_percentile 50
+
+# repair margins after the tree
+set setup_margin 10
+set hold_margin 5

@@ -26,7 +26,7 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 # an SRAM on the register tree's root net gets a macro tree of its own, which ran ahead of
-# the flops; its clock pin is taken off here and joined to the nearest leaf of its net after the tree
+# the flops; its clock pin is taken off here and joined to the register tree after it is built
 set sram_clocks {}
 foreach inst [instances_of fakeram*] {
   set pin [$inst findITerm clk]
@@ -35,17 +35,24 @@ foreach inst [instances_of fakeram*] {
 }
 
 # the tree builder rewires the clock pins of the kept clock gates and synchronizer flops, and
-# the resizer buffers scan_en only with all its loads free, so they are released until then
+# the resizer buffers scan_en only with all its loads free, so they are released until then.
+# while the tree is built they are held in place, since the builder clones a movable clock
+# gate for each distant group of its registers
 set kept {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isDoNotTouch]} {
     lappend kept $inst
     $inst setDoNotTouch 0
+    $inst setPlacementStatus FIRM
   }
 }
 
 # the level's own tree
 source flow/$design/clock.tcl
+
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
 
 # the clock buffers below a net, through buffers only
 proc tree_buffers {root} {
@@ -128,6 +135,15 @@ puts "cts: insertion delays of the partitions $block_insertion"
 # pin counts with its insertion delay
 proc sink_latencies {} {
   set found {}
+  dict for {clock pins} [::clock_arrival::latencies {}] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} continue
+      set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+      if {$iterm ne "" && $iterm ne "NULL"} {
+        dict set found $iterm [expr {[dict get $corners slow] * 1e12}]
+      }
+    }
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $::block_insertion $master]} continue
@@ -140,21 +156,23 @@ proc sink_latencies {} {
       }
     }
   }
-  dict for {clock pins} [::clock_arrival::latencies {}] {
-    dict for {pin corners} $pins {
-      if {![dict exists $corners slow]} continue
-      set iterm [lindex [sta::sta_to_db_pin $pin] 0]
-      if {$iterm ne "" && $iterm ne "NULL"} {
-        dict set found $iterm [expr {[dict get $corners slow] * 1e12}]
-      }
-    }
-  }
   return $found
 }
 
-# latencies of the register clock pins below a net, through clock buffers and clock gates
+# the output net of a clock buffer, clock gate or clock mux
+proc clock_output {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      return [$pin getNet]
+    }
+  }
+  return NULL
+}
+
+# register clock pins below a net with their latencies, through the clock network's cells
 proc sinks_below {net latencies} {
   set sinks {}
+  set seen {}
   set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending end]
@@ -162,15 +180,13 @@ proc sinks_below {net latencies} {
     foreach pin [$net getITerms] {
       if {![$pin isInputSignal]} continue
       if {[dict exists $latencies $pin]} {
-        lappend sinks [dict get $latencies $pin]
+        dict set sinks $pin [dict get $latencies $pin]
         continue
       }
-      set master [[[$pin getInst] getMaster] getName]
-      if {[regexp {^(BUF|ICG)} $master]} {
-        set output [[$pin getInst] findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
+      set below [clock_output [$pin getInst]]
+      if {$below ne "NULL" && ![dict exists $seen $below]} {
+        dict set seen $below 1
+        lappend pending $below
       }
     }
   }
@@ -187,26 +203,37 @@ proc balance_pass {roots target step} {
   set latencies [sink_latencies]
   set changes 0
   set pending $roots
+  set seen {}
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
     foreach pin [$net getITerms] {
       if {![$pin isInputSignal]} continue
       set inst [$pin getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|ICG)} $master]} continue
-      set below [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {[dict exists $latencies $pin] || [[$inst getMaster] isBlock]} continue
+      set below [clock_output $inst]
       if {$below eq "NULL"} continue
       set sinks [sinks_below $below $latencies]
       if {![llength $sinks]} continue
-      set offset [expr {[mean $sinks] - $target}]
-      if {$offset > 0.6 * $step && [string match delaybuf* [$inst getName]]} {
-        puts [format "balance: %s removed, %d registers %.1f ps late" [$inst getName] [llength $sinks] $offset]
+      set partitions 0
+      foreach sink [dict keys $sinks] {
+        if {[[[$sink getInst] getMaster] isBlock] && [dict exists $::block_insertion [[[$sink getInst] getMaster] getName]]} {
+          incr partitions
+        }
+      }
+      set offset [expr {[mean [dict values $sinks]] - $target}]
+      if {$partitions} {
+        # a branch that reaches a partition moves with it and is only looked into
+        lappend pending $below
+      } elseif {$offset > 0.6 * $step && [string match delaybuf* [$inst getName]]} {
+        puts [format "balance: %s removed, %d registers %.1f ps late" [$inst getName] [dict size $sinks] $offset]
         remove_buffers [get_cells [$inst getName]]
         incr changes
       } elseif {$offset < -0.6 * $step} {
         set count [expr {max(1, round(-$offset / $step))}]
-        puts [format "balance: %s delayed by %d buffers, %d registers %.1f ps early" [$inst getName] $count [llength $sinks] [expr {-$offset}]]
+        puts [format "balance: %s delayed by %d buffers, %d registers %.1f ps early" [$inst getName] $count [dict size $sinks] [expr {-$offset}]]
         for {set i 0} {$i < $count} {incr i} {
           insert_buffer -buffer_cell $::balance_buffer -load_pins [get_pins [$pin getName /]] \
             -buffer_name balancebuf -net_name balancenet
@@ -221,8 +248,7 @@ proc balance_pass {roots target step} {
 }
 
 # the builder's balancer pads gated subtrees in whole buffers and overshoots, so the tree is
-# evened out against the mean arrival of all registers, clk_dram with clk_core since their
-# edges coincide
+# evened out from the clock ports down, clk_dram with clk_core since their edges coincide
 set roots {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -232,8 +258,34 @@ foreach clock [all_clocks] {
     }
   }
 }
-# the target is a high percentile of all registers, since only the builder's delay buffers can
-# be taken out and the late branches stay; at the top it is the mean of the partitions' registers
+# a partition's clock pins are padded up to the latest of them, counted with their insertion
+# delays, so that every partition and both its clocks see one edge
+for {set pass 0} {[dict size $block_insertion] && $pass < 3} {incr pass} {
+  set pins {}
+  dict for {pin latency} [sink_latencies] {
+    if {[dict exists $block_insertion [[[$pin getInst] getMaster] getName]]} {
+      dict set pins $pin $latency
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $pins]]
+  set changes 0
+  dict for {pin latency} $pins {
+    set count [expr {round(($latest - $latency) / $balance_step)}]
+    if {$count < 1} continue
+    puts [format "balance: %s/%s delayed by %d buffers, %.1f ps early" [[$pin getInst] getName] [[$pin getMTerm] getName] $count [expr {$latest - $latency}]]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$pin getName /]] \
+        -buffer_name balancebuf -net_name balancenet
+    }
+    incr changes
+  }
+  if {!$changes} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# the target is a percentile of all registers, set by the level; at the top it is the mean
+# arrival at the partitions' registers, which are most of the design
 set latencies [sink_latencies]
 set ordered [lsort -real [dict values $latencies]]
 set target [lindex $ordered [expr {int([llength $ordered] * $balance_percentile / 100.0)}]]

@@ -1,0 +1,64 @@
+CTS_INPUTS = $(BUILD)/$(1)/place.odb $(FLOW_common) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+  constraints/$(1).func.sdc $(VIEWS_$(1))
+ROUTE_INPUTS = $(BUILD)/$(1)/cts.odb $(FLOW_common) flow/lib/route.tcl flow/$(1)/setup.tcl \
+  constraints/$(1).func.sdc $(VIEWS_$(1))
+FINAL_INPUTS = $(BUILD)/$(1)/route.odb $(FLOW_common) flow/lib/final.tcl flow/lib/gds.py flow/$(1)/setup.tcl \
+  constraints/$(1).func.sdc $(VIEWS_$(1)) $(GDS_$(1))
+HANDOFF_INPUTS = $(BUILD)/$(1)/final.odb $(FLOW_common) flow/lib/views.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc
+GDS_clp_top := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
+
+.PHONY: cts route final handoff signoff
+
+define backend_rules
+.PHONY: cts-$(1) route-$(1) final-$(1) handoff-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+final-$(1): $(BUILD)/$(1)/final.gds
+handoff-$(1): $(BUILD)/$(1)/$(1).lef
+
+$(BUILD)/$(1)/cts.sha: $(call CTS_INPUTS,$(1)) FORCE
+	$$(call stamp,$(call CTS_INPUTS,$(1)))
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
+	$$(call run,cts,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) flow/lib/cts.tcl)
+
+$(BUILD)/$(1)/route.sha: $(call ROUTE_INPUTS,$(1)) FORCE
+	$$(call stamp,$(call ROUTE_INPUTS,$(1)))
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
+	$$(call run,route,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) flow/lib/route.tcl)
+
+$(BUILD)/$(1)/final.sha: $(call FINAL_INPUTS,$(1)) FORCE
+	$$(call stamp,$(call FINAL_INPUTS,$(1)))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.sha
+	$$(call run,final,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) flow/lib/final.tcl)
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.sdc: $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/handoff.sha: $(call HANDOFF_INPUTS,$(1)) FORCE
+	$$(call stamp,$(call HANDOFF_INPUTS,$(1)))
+
+# the slow view comes last and writes the LEF, which stands for the set
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/handoff.sha
+	$$(call run,views_FF,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=FF $(OPENROAD) -threads $(THREADS) flow/lib/views.tcl)
+	$$(call run,views_TT,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=TT $(OPENROAD) -threads $(THREADS) flow/lib/views.tcl)
+	$$(call run,views_SS,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=SS $(OPENROAD) -threads $(THREADS) flow/lib/views.tcl)
+
+$(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).spef): $(BUILD)/$(1)/$(1).lef
+endef
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+cts: $(foreach level,$(LEVELS),cts-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
+handoff: $(foreach level,$(LEVELS),handoff-$(level) $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.sdc)
+
+# the top's check of its levels reads the partitions' own runs, so they go first; every level
+# runs even when an earlier one fails
+signoff: final handoff
+	@status=0; \
+	for level in $(PARTITIONS) clp_top; do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	exit $$status
