@@ -83,3 +83,36 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 39,439
      - 1014.34 x 143.64 um die (68.4% with the partitions)
      - placement_2.rst
+   * - back-end trial
+     - clp_lane
+     - GDS (scratch)
+     - +7.1
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 46,704
+     -
+     - backend_trial.rst
+   * - back-end trial
+     - clp_remap
+     - GDS (scratch)
+     - +20.7
+     - 0
+     - +0.4
+     - 0
+     - 2
+     - 21,124
+     -
+     - backend_trial.rst
+   * - back-end trial
+     - clp_top
+     - clock tree; global route did not converge (scratch)
+     - -843
+     - -417,000
+     - -32.6
+     - 666,908
+     - not run
+     - 56,329
+     -
+     - backend_trial.rst

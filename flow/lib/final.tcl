@@ -51,9 +51,11 @@ check_antennas
 write_db $out/final.odb
 write_def $out/final.def
 set physical {}
-foreach master [[lindex [[ord::get_db] getLibs] 0] getMasters] {
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
-    lappend physical [$master getName]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+      lappend physical [$master getName]
+    }
   }
 }
 write_verilog -remove_cells $physical $out/final.v

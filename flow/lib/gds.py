@@ -40,6 +40,7 @@ output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(design).copy_tree(top)
 
+# the platform's SRAMs ship no layout and stay black boxes
 errors = 0
 for cell in output.each_cell():
     if cell.is_empty() and not cell.name.startswith("fakeram"):

@@ -47,9 +47,11 @@ set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -setup_margin 10 -hold_margin 12 -repair_tns 100 -max_buffer_percent 40 -verbose
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
+
+# repair moves most cells a little, and an incremental route of nearly every net ran for an
+# hour, so the design is routed afresh after legalization
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+global_route -congestion_iterations 30 -congestion_report_file $out/congestion_repair.rpt -verbose
 check_placement -verbose
 global_connect
 
