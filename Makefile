@@ -24,7 +24,6 @@ FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth.v $(FLOW_common) flow/lib/scan.tcl flow/l
   flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc $(VIEWS_$(1))
 PLACE_INPUTS = $(BUILD)/$(1)/floorplan.odb $(FLOW_common) flow/lib/scan.tcl flow/lib/place.tcl \
   flow/$(1)/setup.tcl constraints/$(1).func.sdc $(VIEWS_$(1))
-ABSTRACT_INPUTS = $(BUILD)/$(1)/place.odb $(FLOW_common) flow/lib/abstract.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc
 
 # a stage reruns when the content of its inputs changes: its stamp is rewritten only then
 define stamp
@@ -40,6 +39,7 @@ define run
 endef
 
 .DELETE_ON_ERROR:
+# the partitions' views (LEF and one Liberty per corner) come from their final layouts, in mk/backend.mk
 .PHONY: FORCE synth floorplan place abstract ci-flow check-floorplan check-floorplan-ci test-floorplan-bad clean-flow
 
 define level_rules
@@ -74,27 +74,10 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/image.sha
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# partition abstracts for the top: LEF from the placed database, one timing view per corner
-define abstract_rules
-.PHONY: abstract-$(1)
-abstract-$(1): $(BUILD)/$(1)/$(1).lef
-
-$(BUILD)/$(1)/abstract.sha: $(call ABSTRACT_INPUTS,$(1)) FORCE
-	$$(call stamp,$(call ABSTRACT_INPUTS,$(1)))
-
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract.sha
-	$$(call run,abstract_SS,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=SS $(OPENROAD) -threads $(THREADS) flow/lib/abstract.tcl)
-	$$(call run,abstract_TT,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=TT $(OPENROAD) -threads $(THREADS) flow/lib/abstract.tcl)
-	$$(call run,abstract_FF,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=FF $(OPENROAD) -threads $(THREADS) flow/lib/abstract.tcl)
-
-$(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib): $(BUILD)/$(1)/$(1).lef
-endef
-$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
-
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
-abstract: $(foreach level,$(PARTITIONS),abstract-$(level))
+abstract: $(foreach level,$(PARTITIONS),handoff-$(level))
 
 # lane through placement; the flow stops on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply
@@ -124,3 +107,5 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include mk/project.mk mk/checks.mk
+
+include mk/backend.mk

@@ -54,7 +54,9 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # resets
 set resets [get_ports {rst_core_n rst_dram_n}]
-set_input_delay {*}$core 0.0 $resets
+# timed from the clock port's edge: the bound below ignores clock latency, so a delay taken from
+# the tree's mean arrival (about 1.1 ns) could never meet it
+set_input_delay 0.0 -clock clk_core $resets
 # the resets are asynchronous and enter reset synchronizers; the bound keeps their skew along the strip within a cycle
 set_max_delay 10000.0 -ignore_clock_latency -from $resets
 # asynchronous resets have no hold relation to either clock

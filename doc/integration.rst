@@ -28,7 +28,7 @@ The block assumes that a channel serves a page read after every page-write beat 
 Power
 -----
 
-The block's M7 straps are fed from the chip's M8 grid where they cross it. The static drop analysis assumes M8 straps at a pitch of 40 um running north to south over the whole strip, with a feed point at each crossing with an M7 strap of the same net. The block's own share of the 3% drop limit is 2.0% at the top level and 1.0% in each partition. The SRAMs count 6 mW for a fakeram_256x128 and 4 mW for each smaller SRAM.
+The block's M7 straps run north to south and are fed from the chip's M8 grid where they cross it. The static drop analysis assumes M8 straps running west to east over the whole strip at a pitch of 40 um for each net, VDD from y = 12 um and VSS 20 um above each VDD strap, with a feed point at each crossing with an M7 strap of the same net. scripts/feed_points.tcl writes these points from the floorplan into the top's sign-off configuration. The block's own share of the 3% drop limit is 2.0% at the top level and 1.0% in each partition. The SRAMs count 6 mW for a fakeram_256x128 and 4 mW for each smaller SRAM.
 
 Views
 -----

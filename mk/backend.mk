@@ -1,10 +1,12 @@
-CTS_INPUTS = $(BUILD)/$(1)/place.odb $(FLOW_common) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+CTS_INPUTS = $(BUILD)/$(1)/place.odb $(FLOW_common) flow/lib/scan.tcl flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1))
-ROUTE_INPUTS = $(BUILD)/$(1)/cts.odb $(FLOW_common) flow/lib/route.tcl flow/$(1)/setup.tcl \
+ROUTE_INPUTS = $(BUILD)/$(1)/cts.odb $(FLOW_common) $(call route_script,$(1)) flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1))
 FINAL_INPUTS = $(BUILD)/$(1)/route.odb $(FLOW_common) flow/lib/final.tcl flow/lib/gds.py flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1)) $(GDS_$(1))
 HANDOFF_INPUTS = $(BUILD)/$(1)/final.odb $(FLOW_common) flow/lib/views.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc
+# the top routes with a script of its own
+route_script = $(if $(wildcard flow/$(1)/route.tcl),flow/$(1)/route.tcl,flow/lib/route.tcl)
 GDS_clp_top := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
 
 .PHONY: cts route final handoff signoff
@@ -26,7 +28,7 @@ $(BUILD)/$(1)/route.sha: $(call ROUTE_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call ROUTE_INPUTS,$(1)))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
-	$$(call run,route,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) flow/lib/route.tcl)
+	$$(call run,route,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) $(call route_script,$(1)))
 
 $(BUILD)/$(1)/final.sha: $(call FINAL_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call FINAL_INPUTS,$(1)))

@@ -1,5 +1,5 @@
-.PHONY: check-reset-x check-hit-latency check-slvt check-scan-shift test-checks-bad
-.PHONY: test-bad-reset-x test-bad-hit-latency test-bad-slvt test-bad-scan-shift
+.PHONY: check-reset-x check-hit-latency check-slvt check-scan-shift check-flat-timing test-checks-bad
+.PHONY: test-bad-reset-x test-bad-hit-latency test-bad-slvt test-bad-scan-shift test-bad-flat-timing
 
 CHECK_LEVELS ?= clp_lane clp_remap clp_top
 CHECK_FLOW ?= build/flow
@@ -30,6 +30,9 @@ check-slvt:
 check-scan-shift:
 	@scripts/check_scan_shift.sh $(CHECK_LEVELS)
 
+check-flat-timing:
+	@FLAT_FLOW=$(CHECK_FLOW) scripts/check_flat_timing.sh
+
 # every check must reject its bad input with its own finding, not stop for another reason
 define expect_rejection
 	@mkdir -p $(CHECK_BAD)
@@ -42,7 +45,7 @@ define expect_rejection
 	fi
 endef
 
-test-checks-bad: test-bad-reset-x test-bad-hit-latency test-bad-slvt test-bad-scan-shift
+test-checks-bad: test-bad-reset-x test-bad-hit-latency test-bad-slvt test-bad-scan-shift test-bad-flat-timing
 
 test-bad-reset-x:
 	$(call expect_rejection,check_reset_x,scripts/check_reset_x.sh --bad,^CHECK FAIL: hw_ready is [xz])
@@ -55,3 +58,6 @@ test-bad-slvt:
 
 test-bad-scan-shift:
 	$(call expect_rejection,check_scan_shift,scripts/check_scan_shift.sh --bad clp_lane,^CHECK FAIL: chain)
+
+test-bad-flat-timing:
+	$(call expect_rejection,check_flat_timing,FLAT_TOP=clp_lane FLAT_FLOW=$(CHECK_FLOW) scripts/check_flat_timing.sh --bad,^CHECK FAIL: .*setup WNS -)

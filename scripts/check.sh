@@ -34,7 +34,7 @@ signoff_step() {
 
 threads=${THREADS:-4}
 
-step "top lock, design, bench, mutants" signoff_step top_function signoff/clp_top.toml --only lock,design,bench,mutants
+step "top lock, design, bench, coverage, mutants" signoff_step top_function signoff/clp_top.toml --only lock,design,bench,coverage,mutants
 step "lane lock, design" signoff_step lane_design signoff/clp_lane.toml --only lock,design
 step "remap lock, design" signoff_step remap_design signoff/clp_remap.toml --only lock,design
 step "unit benches" make --no-print-directory unit

@@ -24,7 +24,16 @@ for tool in openroad iverilog vvp python3 timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 
-flow=build/flow
+flow=${CHECK_FLOW:-build/flow}
+
+# the last stage's database and chain list: the clock-tree stage restitches the chains by
+# clock leaf, so a routed level is judged by the list written there
+database_of() {
+  if [ -s "$flow/$1/final.odb" ]; then echo "$flow/$1/final.odb"; else echo "$flow/$1/place.odb"; fi
+}
+chains_of() {
+  if [ -s "$flow/$1/final.odb" ]; then echo "$flow/$1/scan_chains_cts.txt"; else echo "$flow/$1/scan_chains.txt"; fi
+}
 name=scan_shift
 [ $bad -eq 0 ] || name=scan_shift_bad
 out=build/checks/$name
@@ -34,9 +43,10 @@ mkdir -p "$out"
 # netlist of one placed level, written from its database
 write_netlist() {
   local level=$1
-  local database=$flow/$level/place.odb
-  [ -s "$database" ] || fail "no placed database $database"
-  [ -s "$flow/$level/scan_chains.txt" ] || fail "no chain list $flow/$level/scan_chains.txt"
+  local database
+  database=$(database_of $level)
+  [ -s "$database" ] || fail "no database $database"
+  [ -s "$(chains_of $level)" ] || fail "no chain list $(chains_of $level)"
   cat > "$out/write_$level.tcl" <<EOF
 read_db $database
 write_verilog $out/$level.v
@@ -48,11 +58,12 @@ EOF
 # two scan connections of one chain swapped, at the list's 10th and 12th flop
 write_swapped_netlist() {
   local level=$1
-  local database=$flow/$level/place.odb
-  [ -s "$database" ] || fail "no placed database $database"
+  local database
+  database=$(database_of $level)
+  [ -s "$database" ] || fail "no database $database"
   mapfile -t pair < <(awk '/^chain/ {n++} n == 1 && /^  / {k++; if (k == 10 || k == 12) print $2}' \
-    "$flow/$level/scan_chains.txt")
-  [ ${#pair[@]} -eq 2 ] || fail "the first chain of $flow/$level/scan_chains.txt is too short to swap"
+    "$(chains_of $level)")
+  [ ${#pair[@]} -eq 2 ] || fail "the first chain of $(chains_of $level) is too short to swap"
   cat > "$out/swap_$level.tcl" <<EOF
 read_db $database
 set block [ord::get_db_block]
@@ -95,7 +106,7 @@ for level in "${levels[@]}"; do
     write_netlist "$level"
   fi
   netlists+=("$out/$level.v")
-  chains+=("$flow/$level/scan_chains.txt@0")
+  chains+=("$(chains_of $level)@0")
 
   # at the top each partition stands as the chains that its own level proved: lane N on ports 8N to
   # 8N+7, the remap on 32 to 37
@@ -104,11 +115,11 @@ for level in "${levels[@]}"; do
     for partition in clp_lane clp_remap; do
       write_netlist $partition
       python3 tests/scan_shift/scan_bench.py model "$out/${partition}_chains.v" "$out/$partition.v" $partition \
-        "$flow/$partition/scan_chains.txt" || exit 1
+        "$(chains_of $partition)" || exit 1
       netlists+=("$out/${partition}_chains.v")
     done
-    modelled=("$flow/clp_lane/scan_chains.txt@0" "$flow/clp_lane/scan_chains.txt@8" "$flow/clp_lane/scan_chains.txt@16"
-              "$flow/clp_lane/scan_chains.txt@24" "$flow/clp_remap/scan_chains.txt@32")
+    lane_chains=$(chains_of clp_lane)
+    modelled=("$lane_chains@0" "$lane_chains@8" "$lane_chains@16" "$lane_chains@24" "$(chains_of clp_remap)@32")
   fi
 
   run=$out/$level

@@ -41,15 +41,23 @@ set list_x [expr {$die_width - $core_margin - [snap $list_width 0.432]}]
 set logic_east_start [expr {$ways_east_x + $sram_width}]
 
 place_macro -macro_name [[lindex $tags 0] getName] -location [list $tag_x $sram_y] -orientation MY
-foreach way $ways x [list $ways_x $ways_x $ways_east_x $ways_east_x] y [list $sram_y [expr {$sram_y + $way_height}] $sram_y [expr {$sram_y + $way_height}]] orient {R0 R0 MY MY} {
+# stacked ways stand 2.16 um apart: abutting, the upper way's lowest pin lay 48 nm from the
+# lower way's edge and broke M4 spacing in the routed trial
+set way_gap 2.16
+set upper_y [expr {$sram_y + $way_height + $way_gap}]
+foreach way $ways x [list $ways_x $ways_x $ways_east_x $ways_east_x] y [list $sram_y $upper_y $sram_y $upper_y] orient {R0 R0 MY MY} {
   place_macro -macro_name [$way getName] -location [list $x $y] -orientation $orient
 }
 place_macro -macro_name [[lindex $lists 0] getName] -location [list $list_x $sram_y] -orientation R0
 puts [format "floorplan: die %.3f x %.3f um, cells %.1f um2, logic columns %.1f um" $die_width $die_height $all_cells $logic_width]
 
-# pins over the logic that uses them
+# pins over the logic columns. over the SRAMs they left only the 3 um strip between an SRAM and
+# the die edge for their wires, and global routing overflowed there
 set pin_pitch 0.096
-set ways_middle [expr {$ways_east_x}]
-constrain_pin_groups top $north_pins [list [list 0 [expr {$ways_middle - 10.0}]] [list [expr {$ways_middle - 10.0}] [expr {$ways_middle + 10.0}]] [list [expr {$ways_middle + 10.0}] $die_width]] $pin_pitch $die_width
-constrain_pin_groups bottom $south_pins [list [list 0 $ways_middle] [list $ways_middle $die_width]] $pin_pitch $die_width
+set west_from [expr {$tag_x + $sram_width + $macro_halo}]
+set west_to [expr {$ways_x - $macro_halo}]
+set east_from [expr {$ways_east_x + $sram_width + $macro_halo}]
+set east_to [expr {$list_x - $macro_halo}]
+constrain_pin_groups top $north_pins [list [list $west_from $west_to] [list $east_from [expr {$east_from + 2.0}]] [list [expr {$east_from + 2.0}] $east_to]] $pin_pitch $die_width
+constrain_pin_groups bottom $south_pins [list [list $west_from $west_to] [list $east_from $east_to]] $pin_pitch $die_width
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks

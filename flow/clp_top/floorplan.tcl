@@ -57,3 +57,4 @@ foreach pattern {clk_core rst_core_n rst_dram_n scan_en test_mode scan_in* scan_
 }
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$row_y}]-[expr {$row_y + $row_height}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+

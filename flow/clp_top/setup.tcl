@@ -9,14 +9,14 @@ set separate_registers {clp_top_reset_fanout clp_top_reset_pipe clp_top_stage}
 # floorplan: bands north and south of the partition row, west to east lane 0, lane 1,
 # remap, lane 2, lane 3
 set partition_order {u_lane0 u_lane1 u_remap u_lane2 u_lane3}
-set band_height 22.68
+set band_height 27.0
 set end_width 10.8
 set channel_width 10.8
 set core_margin 1.08
 # rows stop half a channel short of each partition, so the channels hold no cells
 set row_halo {5.4 0.54}
 set macro_halo 0.54
-set place_density 0.50
+set place_density 0.40
 set macro_orients {R0}
 
 # scan: the top's own chains use the last four scan ports

@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/lib/scan.tcl
 
 read_db $out/place.odb
 
@@ -111,6 +112,10 @@ foreach {pin root} $sram_clocks {
 }
 detailed_placement
 global_connect
+
+# the chains follow the clock leaves; the chain list of this stage stands for the layout from here on
+set synchronizers [split [string trim [exec cat $out/synchronizers.txt]] \n]
+scan_restitch_by_leaf $out/scan_chains.txt $out/scan_chains_cts.txt $synchronizers $scan_first_port
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -244,3 +244,61 @@ proc constrain_pin_groups {edge groups spans pitch length} {
     set next $from
   }
 }
+
+# every signal port meets one buffer of its own: an input drives only the buffer's input, an
+# output is driven only by a buffer's output. clock ports are left to the tree. buffer_ports
+# skips inputs under case analysis (scan_en, test_mode), so the buffers are made here in odb
+proc buffer_port_nets {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $buffer_cell 0]]
+  set in_pin [lindex $buffer_cell 1]
+  set out_pin [lindex $buffer_cell 2]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set name [$bterm getName]
+    if {$name in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {[llength [$net getBTerms]] > 1} {
+      fail "port $name shares its net with another port"
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]
+          && [[[lindex $iterms 0] getMTerm] getName] eq $in_pin} continue
+      if {![llength $iterms]} continue
+      set inner [odb::dbNet_create $block ${name}_buffered]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      set buffer [odb::dbInst_create $block $master port_buffer_$added]
+      [$buffer findITerm $in_pin] connect $net
+      [$buffer findITerm $out_pin] connect $inner
+    } else {
+      if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]
+          && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+      set inner [odb::dbNet_create $block ${name}_buffered]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      set buffer [odb::dbInst_create $block $master port_buffer_$added]
+      [$buffer findITerm $in_pin] connect $inner
+      [$buffer findITerm $out_pin] connect $net
+    }
+    # beside the port, for the legalizer to settle
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "ports: $added buffers added"
+  return $added
+}

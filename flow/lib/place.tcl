@@ -9,11 +9,18 @@ source $platform/setRC.tcl
 
 global_placement -timing_driven -density $place_density
 
+# fences guide global placement only, so that repair and clock buffers are legalized freely
+foreach region [[ord::get_db_block] getRegions] {
+  puts "place: fence [$region getName] released"
+  odb::dbRegion_destroy $region
+}
+
 set synchronizers [split [string trim [exec cat $out/synchronizers.txt]] \n]
 scan_stitch $scan_chains $scan_first_port $scan_domains $synchronizers $scan_shape
 global_connect
 check_constraints
 
+buffer_port_nets $min_buffer
 estimate_parasitics -placement
 repair_design
 detailed_placement

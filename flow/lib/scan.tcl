@@ -242,3 +242,192 @@ proc scan_untie {chains first} {
     }
   }
 }
+
+# once the clock tree is built, each chain is restitched so that flops on one clock leaf net
+# follow each other: a hop between two leaves carries their skew, and hold repair had put 8,126
+# buffers on such hops in a routed lane. the leaves keep the order in which the placed chain
+# first reached them, the flops of a leaf their placed order, and every chain keeps its members,
+# its domain order and lockup latch. repair buffers left without a load are removed
+proc scan_restitch_by_leaf {chain_list chain_list_out synchronizers first} {
+  set block [ord::get_db_block]
+  set first_stages {}
+  foreach path $synchronizers {
+    lappend first_stages "$path.stage\[0\]_reg"
+  }
+  set by_name {}
+  foreach inst [scan_flops] {
+    dict set by_name [string map {\\ {}} [$inst getName]] $inst
+  }
+
+  # chains as listed at placement
+  set chains {}
+  set file [open $chain_list]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^chain (\d+) } $line -> port]} {
+      lappend chains $port {}
+    } elseif {[regexp {^  (\S+) (\S+)$} $line -> domain name]} {
+      if {![dict exists $by_name $name]} {
+        fail "scan flop $name of $chain_list is not in the database"
+      }
+      dict lappend chains $port [list $domain [dict get $by_name $name]]
+    }
+  }
+  close $file
+
+  set old_drivers {}
+  set report [open $chain_list_out w]
+  set hops_before 0
+  set hops_after 0
+  dict for {port members} $chains {
+    # segments of one domain, each with the net that feeds it and the pin that its end feeds
+    set segments {}
+    set segment {}
+    set previous_domain [lindex $members 0 0]
+    foreach member $members {
+      if {[lindex $member 0] ne $previous_domain} {
+        lappend segments $segment
+        set segment {}
+        set previous_domain [lindex $member 0]
+      }
+      lappend segment $member
+    }
+    lappend segments $segment
+
+    set new_members {}
+    set count [llength $segments]
+    for {set s 0} {$s < $count} {incr s} {
+      set segment [lindex $segments $s]
+      set head [lindex $segment 0 1]
+      set feed [[$head findITerm SI] getNet]
+      # the pin that the segment's end feeds: the lockup latch ahead of the next segment, or the
+      # chain's scan_out buffer
+      set end_net [[[lindex $segment end 1] findITerm QN] getNet]
+      if {$s < $count - 1} {
+        set next_head [lindex $segments [expr {$s + 1}] 0 1]
+        set latch [scan_driver_inst [[$next_head findITerm SI] getNet]]
+        while {$latch ne "" && [string match BUF* [[$latch getMaster] getName]]} {
+          set latch [scan_driver_inst [[$latch findITerm A] getNet]]
+        }
+        if {$latch eq "" || [[$latch getMaster] getName] ne $::lockup_latch} {
+          fail "chain $port has no lockup latch between its domains"
+        }
+        set sink [$latch findITerm D]
+      } else {
+        set port_net [scan_net scan_out\[$port\]]
+        set buffer [scan_driver_inst $port_net]
+        if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+          fail "scan_out\[$port\] is not driven by a buffer"
+        }
+        # through any repair buffers back to the chain's end
+        while {[[$buffer findITerm A] getNet] ne $end_net} {
+          set upstream [scan_driver_inst [[$buffer findITerm A] getNet]]
+          if {$upstream eq "" || ![string match BUF* [[$upstream getMaster] getName]]} {
+            fail "scan_out\[$port\] does not lead back to the chain's last flop"
+          }
+          set buffer $upstream
+        }
+        set sink [$buffer findITerm A]
+      }
+
+      # group by leaf net in order of first appearance
+      set leaves {}
+      foreach member $segment {
+        set leaf [[[lindex $member 1] findITerm CLK] getNet]
+        dict lappend leaves [$leaf getName] $member
+      }
+      set ordered {}
+      foreach leaf [dict keys $leaves] {
+        lappend ordered {*}[dict get $leaves $leaf]
+      }
+      # a chain does not end on a synchronizer's first stage
+      if {$s == $count - 1} {
+        set k [expr {[llength $ordered] - 1}]
+        while {$k >= 0 && [string map {\\ {}} [[lindex $ordered $k 1] getName]] in $first_stages} {
+          incr k -1
+        }
+        if {$k < 0} {
+          fail "chain $port has no flop to end on outside the synchronizers"
+        }
+        set moved [lindex $ordered $k]
+        set ordered [linsert [lreplace $ordered $k $k] end $moved]
+      }
+      for {set i 1} {$i < [llength $segment]} {incr i} {
+        if {[[[lindex $segment $i 1] findITerm CLK] getNet] ne [[[lindex $segment [expr {$i - 1}] 1] findITerm CLK] getNet]} {
+          incr hops_before
+        }
+        if {[[[lindex $ordered $i 1] findITerm CLK] getNet] ne [[[lindex $ordered [expr {$i - 1}] 1] findITerm CLK] getNet]} {
+          incr hops_after
+        }
+      }
+
+      # rewire: the old scan inputs are freed, then joined in the new order
+      foreach member $segment {
+        set si [[lindex $member 1] findITerm SI]
+        set net [$si getNet]
+        if {$net ne "NULL"} {
+          lappend old_drivers $net
+          $si disconnect
+        }
+      }
+      lappend old_drivers [$sink getNet]
+      $sink disconnect
+      set net $feed
+      foreach member $ordered {
+        [[lindex $member 1] findITerm SI] connect $net
+        set net [[[lindex $member 1] findITerm QN] getNet]
+      }
+      $sink connect $net
+      lappend new_members {*}$ordered
+    }
+
+    set domains {}
+    foreach member $new_members {
+      if {[lindex $member 0] ni $domains} {
+        lappend domains [lindex $member 0]
+      }
+    }
+    puts $report "chain $port length [llength $new_members] domains [join $domains ,] inversions [llength $new_members]"
+    foreach member $new_members {
+      puts $report "  [lindex $member 0] [string map {\\ {}} [[lindex $member 1] getName]]"
+    }
+  }
+  close $report
+
+  # repair buffers that fed only scan inputs now drive nothing
+  set removed 0
+  set pending $old_drivers
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[catch {$net getName}]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    set driver [scan_driver_inst $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$upstream ne "NULL"} {
+      lappend pending $upstream
+    }
+  }
+  puts "scan: restitched by clock leaf, $hops_before hops between leaves before, $hops_after after, $removed buffers removed"
+}
+
+proc scan_driver_inst {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}

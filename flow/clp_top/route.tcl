@@ -1,0 +1,74 @@
+source flow/lib/flow.tcl
+
+read_db $out/cts.odb
+
+define_corners slow fast
+source $platform/liberty_suppressions.tcl
+foreach {corner lib_corner} {slow SS fast FF} {
+  foreach lib [cell_libs $lib_corner $vts] {
+    read_liberty -corner $corner $lib
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+  foreach block $blocks {
+    read_liberty -corner $corner build/flow/$block/${block}_$lib_corner.lib
+  }
+}
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# layers: signals from M2 to M7, the clock tree from M4. the global router blocks the layer just
+# above a macro's top obstruction when that layer is the top routing layer, which shut M7 over the
+# partitions and sent every north-to-south wire through the channels. it is given M8 with no
+# capacity, so M7 stays open over the partitions, and the detailed router stops at M7
+set_routing_layers -signal $min_layer-M8 -clock M4-$max_layer
+foreach {layer adjustment} {M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.15 M7 0.10 M8 1.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# a global route that ends with overflow stops the run here (GRT-0116)
+pin_access -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose
+
+# repair on global-route parasitics, with margins for what routing adds to this estimate: up to
+# 14 ps of hold at some endpoints, and slew on long nets. scan_en is left free as after the tree
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -setup_margin 10 -hold_margin 12 -repair_tns 100 -max_buffer_percent 40 -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# repair moves most cells a little, and an incremental route of nearly every net ran for an
+# hour, so the design is routed afresh after legalization
+detailed_placement
+global_route -congestion_iterations 30 -congestion_report_file $out/congestion_repair.rpt -verbose
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $out/grt_setup.rpt
+
+# the platform's LEF has no antenna rules, so both find nothing unless the technology gains them
+repair_antennas -iterations 3 -ratio_margin 10
+check_antennas
+
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+  -droute_end_iter 64 -verbose 1
+check_antennas
+
+set violations 0
+if {[file exists $out/route_drc.rpt]} {
+  set violations [regexp -all -line {^\s*violation type} [exec cat $out/route_drc.rpt]]
+}
+puts "route: $violations violations after detailed routing"
+write_db $out/route.odb
+report_stage route
