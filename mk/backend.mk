@@ -2,7 +2,9 @@ CTS_INPUTS = $(BUILD)/$(1)/place.odb $(FLOW_common) flow/lib/scan.tcl flow/lib/c
   constraints/$(1).func.sdc $(VIEWS_$(1))
 ROUTE_INPUTS = $(BUILD)/$(1)/cts.odb $(FLOW_common) $(call route_script,$(1)) flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1))
-FINAL_INPUTS = $(BUILD)/$(1)/route.odb $(FLOW_common) flow/lib/final.tcl flow/lib/gds.py flow/$(1)/setup.tcl \
+FIX_INPUTS = $(BUILD)/$(1)/route.odb $(FLOW_common) flow/lib/fix.tcl flow/lib/extract.tcl flow/$(1)/setup.tcl \
+  constraints/$(1).func.sdc $(VIEWS_$(1))
+FINAL_INPUTS = $(BUILD)/$(1)/fix.odb $(FLOW_common) flow/lib/final.tcl flow/lib/gds.py flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1)) $(GDS_$(1))
 HANDOFF_INPUTS = $(BUILD)/$(1)/final.odb $(FLOW_common) flow/lib/views.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc
 # the top routes with a script of its own
@@ -12,9 +14,10 @@ GDS_clp_top := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
 .PHONY: cts route final handoff signoff
 
 define backend_rules
-.PHONY: cts-$(1) route-$(1) final-$(1) handoff-$(1)
+.PHONY: cts-$(1) route-$(1) fix-$(1) final-$(1) handoff-$(1)
 cts-$(1): $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/route.odb
+fix-$(1): $(BUILD)/$(1)/fix.odb
 final-$(1): $(BUILD)/$(1)/final.gds
 handoff-$(1): $(BUILD)/$(1)/$(1).lef
 
@@ -29,6 +32,13 @@ $(BUILD)/$(1)/route.sha: $(call ROUTE_INPUTS,$(1)) FORCE
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 	$$(call run,route,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) $(call route_script,$(1)))
+
+# the last timing misses are repaired on the routed database
+$(BUILD)/$(1)/fix.sha: $(call FIX_INPUTS,$(1)) FORCE
+	$$(call stamp,$(call FIX_INPUTS,$(1)))
+
+$(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.sha
+	$$(call run,fix,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) flow/lib/fix.tcl)
 
 $(BUILD)/$(1)/final.sha: $(call FINAL_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call FINAL_INPUTS,$(1)))

@@ -1,6 +1,10 @@
 include = "signoff/clp_lane.limits.toml"
 design = "designs/clp_lane.json"
 
+# clk_dram is clk_core divided by two at the central tap, and its rising edges coincide with
+# clk_core's, so paths between them are single-cycle paths of clk_core
+related_clocks = [["clk_core", "clk_dram"]]
+
 [files]
 synth = "build/flow/clp_lane/synth.v"
 odb = "build/flow/clp_lane/final.odb"
@@ -20,9 +24,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from its clk_core flops to its clk_dram flops"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_seal_residue"]
+reason = "the seal residue is reserved and delivered to every lane for the first ECO, which adds 8 x residue to the seal decision"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition has the same test ports; the lane has no clock mux, so test_mode reaches nothing inside it"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
+
+# the bench is the whole block's, whose remap holds the other two SRAMs
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
 
 # the DRAM-side ports pass the top's south band unregistered: the top's budget plus the band
 [[timing.port]]

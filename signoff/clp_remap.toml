@@ -1,6 +1,10 @@
 include = "signoff/clp_remap.limits.toml"
 design = "designs/clp_remap.json"
 
+# clk_dram is clk_core divided by two at the central tap, and its rising edges coincide with
+# clk_core's, so paths between them are single-cycle paths of clk_core
+related_clocks = [["clk_core", "clk_dram"]]
+
 [files]
 synth = "build/flow/clp_remap/synth.v"
 odb = "build/flow/clp_remap/final.odb"
@@ -19,6 +23,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from its clk_core flops to its clk_dram flops"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition has the same test ports; the remap has no clock mux, so test_mode reaches nothing inside it"
 
 [[macro]]
 name = "fakeram_256x128"

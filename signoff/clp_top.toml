@@ -2,6 +2,10 @@ include = "signoff/clp_top.limits.toml"
 design = "designs/clp_top.json"
 patience = 4
 
+# clk_dram is clk_core divided by two at the central tap, and its rising edges coincide with
+# clk_core's, so paths between them are single-cycle paths of clk_core
+related_clocks = [["clk_core", "clk_dram"]]
+
 [files]
 synth = "build/flow/clp_top/synth.v"
 odb = "build/flow/clp_top/final.odb"

@@ -26,12 +26,12 @@ source $platform/setRC.tcl
 # partitions and sent every north-to-south wire through the channels. it is given M8 with no
 # capacity, so M7 stays open over the partitions, and the detailed router stops at M7
 set_routing_layers -signal $min_layer-M8 -clock M4-$max_layer
-foreach {layer adjustment} {M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.15 M7 0.10 M8 1.0} {
+foreach {layer adjustment} {M2 0.50 M3 0.30 M4 0.10 M5 0.15 M6 0.10 M7 0.10 M8 1.0} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # a global route that ends with overflow stops the run here (GRT-0116)
-pin_access -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+pin_access
 global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose
 
 # repair on global-route parasitics, with margins for what routing adds to this estimate: up to
@@ -61,7 +61,9 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -for
 repair_antennas -iterations 3 -ratio_margin 10
 check_antennas
 
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+# the detailed router stops at M7
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+detailed_route -output_drc $out/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 check_antennas
 

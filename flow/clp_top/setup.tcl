@@ -16,7 +16,7 @@ set core_margin 1.08
 # rows stop half a channel short of each partition, so the channels hold no cells
 set row_halo {5.4 0.54}
 set macro_halo 0.54
-set place_density 0.40
+set place_density 0.45
 set macro_orients {R0}
 
 # scan: the top's own chains use the last four scan ports

@@ -1,6 +1,6 @@
 source flow/lib/flow.tcl
 
-read_db $out/route.odb
+read_db $out/fix.odb
 
 define_corners slow fast
 source $platform/liberty_suppressions.tcl

@@ -14,7 +14,7 @@ module clp_lane_drain
   output logic [1:0] buf_draining,
 
   // page buffer reads
-  input  logic read_yield = 1'b0,
+  input  logic read_yield,
   output logic read_en,
   output logic read_buf,
   output logic [7:0] read_row,

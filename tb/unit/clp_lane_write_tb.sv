@@ -230,6 +230,7 @@ module clp_lane_write_tb;
     .seal_valid(seal_valid),
     .seal_buf(seal_buf),
     .seal_page(seal_page),
+    .read_yield(1'b0),
     .buf_draining(buf_draining),
     .read_en(drain_read),
     .read_buf(drain_buf),
