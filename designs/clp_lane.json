@@ -59,14 +59,17 @@
       "+test=poison +seed=4",
       "+test=persist +seed=5",
       "+test=reset_alone +seed=6",
-      "+test=reset_min +seed=7 +verilator+rand+reset+2"
+      "+test=reset_min +seed=7 +verilator+rand+reset+2",
+      "+test=directed +seed=8"
     ],
     "instance": "dut.u_lane0"
   },
   "spec": "doc/specification.rst",
   "model": "model/clp_ref_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {

@@ -54,7 +54,8 @@
       "+test=poison +seed=4",
       "+test=persist +seed=5",
       "+test=reset_alone +seed=6",
-      "+test=reset_min +seed=7 +verilator+rand+reset+2"
+      "+test=reset_min +seed=7 +verilator+rand+reset+2",
+      "+test=directed +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

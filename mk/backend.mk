@@ -1,17 +1,17 @@
-CTS_INPUTS = $(BUILD)/$(1)/place.odb $(FLOW_common) flow/lib/scan.tcl flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+CTS_INPUTS = $(BUILD)/$(1)/place.odb $(FLOW_common) flow/lib/scan.tcl $(call stage_script,$(1),cts) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1))
-ROUTE_INPUTS = $(BUILD)/$(1)/cts.odb $(FLOW_common) $(call route_script,$(1)) flow/$(1)/setup.tcl \
+ROUTE_INPUTS = $(BUILD)/$(1)/cts.odb $(FLOW_common) $(call stage_script,$(1),route) flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1))
-FIX_INPUTS = $(BUILD)/$(1)/route.odb $(FLOW_common) flow/lib/fix.tcl flow/lib/extract.tcl flow/$(1)/setup.tcl \
+FIX_INPUTS = $(BUILD)/$(1)/route.odb $(FLOW_common) $(call stage_script,$(1),fix) flow/lib/extract.tcl flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1))
 FINAL_INPUTS = $(BUILD)/$(1)/fix.odb $(FLOW_common) flow/lib/final.tcl flow/lib/gds.py flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1)) $(GDS_$(1))
 HANDOFF_INPUTS = $(BUILD)/$(1)/final.odb $(FLOW_common) flow/lib/views.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc
-# the top routes with a script of its own
-route_script = $(if $(wildcard flow/$(1)/route.tcl),flow/$(1)/route.tcl,flow/lib/route.tcl)
+# the top builds its clock tree, routes and repairs with scripts of its own
+stage_script = $(if $(wildcard flow/$(1)/$(2).tcl),flow/$(1)/$(2).tcl,flow/lib/$(2).tcl)
 GDS_clp_top := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
 
-.PHONY: cts route final handoff signoff
+.PHONY: cts route fix final handoff signoff own-checks
 
 define backend_rules
 .PHONY: cts-$(1) route-$(1) fix-$(1) final-$(1) handoff-$(1)
@@ -25,20 +25,20 @@ $(BUILD)/$(1)/cts.sha: $(call CTS_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call CTS_INPUTS,$(1)))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
-	$$(call run,cts,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) flow/lib/cts.tcl)
+	$$(call run,cts,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) $(call stage_script,$(1),cts))
 
 $(BUILD)/$(1)/route.sha: $(call ROUTE_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call ROUTE_INPUTS,$(1)))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
-	$$(call run,route,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) $(call route_script,$(1)))
+	$$(call run,route,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) $(call stage_script,$(1),route))
 
 # the last timing misses are repaired on the routed database
 $(BUILD)/$(1)/fix.sha: $(call FIX_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call FIX_INPUTS,$(1)))
 
 $(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.sha
-	$$(call run,fix,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) flow/lib/fix.tcl)
+	$$(call run,fix,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) $(call stage_script,$(1),fix))
 
 $(BUILD)/$(1)/final.sha: $(call FINAL_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call FINAL_INPUTS,$(1)))
@@ -67,10 +67,23 @@ final: $(foreach level,$(LEVELS),final-$(level))
 handoff: $(foreach level,$(LEVELS),handoff-$(level) $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.sdc)
 
 # the top's check of its levels reads the partitions' own runs, so they go first; every level
-# runs even when an earlier one fails
+# runs even when an earlier one fails, and the project's own checks follow
+FINAL_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
+
 signoff: final handoff
 	@status=0; \
 	for level in $(PARTITIONS) clp_top; do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# each check runs even when an earlier one fails
+own-checks:
+	@status=0; \
+	for target in check-reset-x check-hit-latency check-slvt check-scan-shift check-flat-timing \
+	    check-floorplan check-utilization test-checks-bad; do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target RESET_X_NETLISTS="$(FINAL_NETLISTS)" || { status=1; echo "--- $$target: FAIL"; }; \
 	done; \
 	exit $$status

@@ -1,5 +1,5 @@
-.PHONY: check-reset-x check-hit-latency check-slvt check-scan-shift check-flat-timing test-checks-bad
-.PHONY: test-bad-reset-x test-bad-hit-latency test-bad-slvt test-bad-scan-shift test-bad-flat-timing
+.PHONY: check-reset-x check-hit-latency check-slvt check-scan-shift check-flat-timing check-utilization test-checks-bad
+.PHONY: test-bad-reset-x test-bad-hit-latency test-bad-slvt test-bad-scan-shift test-bad-flat-timing test-bad-utilization
 
 CHECK_LEVELS ?= clp_lane clp_remap clp_top
 CHECK_FLOW ?= build/flow
@@ -30,6 +30,9 @@ check-slvt:
 check-scan-shift:
 	@scripts/check_scan_shift.sh $(CHECK_LEVELS)
 
+check-utilization:
+	@scripts/check_utilization.sh $(CHECK_FLOW)
+
 check-flat-timing:
 	@FLAT_FLOW=$(CHECK_FLOW) scripts/check_flat_timing.sh
 
@@ -45,7 +48,7 @@ define expect_rejection
 	fi
 endef
 
-test-checks-bad: test-bad-reset-x test-bad-hit-latency test-bad-slvt test-bad-scan-shift test-bad-flat-timing
+test-checks-bad: test-bad-reset-x test-bad-hit-latency test-bad-slvt test-bad-scan-shift test-bad-flat-timing test-bad-utilization
 
 test-bad-reset-x:
 	$(call expect_rejection,check_reset_x,scripts/check_reset_x.sh --bad,^CHECK FAIL: hw_ready is [xz])
@@ -61,3 +64,6 @@ test-bad-scan-shift:
 
 test-bad-flat-timing:
 	$(call expect_rejection,check_flat_timing,FLAT_TOP=clp_lane FLAT_FLOW=$(CHECK_FLOW) scripts/check_flat_timing.sh --bad,^CHECK FAIL: .*setup WNS -)
+
+test-bad-utilization:
+	$(call expect_rejection,check_utilization,scripts/check_utilization.sh tests/cases/utilization_bad,^CHECK FAIL: clp_lane starts at)

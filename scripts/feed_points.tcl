@@ -34,5 +34,9 @@ foreach name {VDD VSS} {
     puts "FEED FAIL: $name has [llength $points] feed points"
     exit 1
   }
-  puts "sources.$name = \[[join $points {, }]\]"
+  puts "sources.$name = \["
+  foreach point $points {
+    puts "  $point,"
+  }
+  puts "\]"
 }

@@ -62,13 +62,15 @@ for {set i 0} {$i < $count} {incr i} {
 }
 set trunk_end $net
 
-# at the tap the trunk feeds the divider's gate, the test clock mux and the partitions' spines
-# directly, and the top's registers through a root buffer of their own, below which the tree is built
+# at the tap the trunk feeds the divider with its gate and test clock mux and the partitions'
+# spines directly, and the top's registers through a root buffer of their own, below which the
+# tree is built. the divider's registers stay with its gate: balanced with the other registers
+# they were clocked 840 ps after it and missed setup at its enable
 set tree_root [clock_buffer clk_core_root BUFx12_ASAP7_75t_L $trunk_end $tap_x [expr {$tap_y - 1.08}]]
 foreach load [$loads getITerms] {
   set inst [$load getInst]
   $load disconnect
-  if {[string match u_clock.* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match u_clock.* [$inst getName]]} {
     $load connect $trunk_end
   } else {
     $load connect [output_net $tree_root]

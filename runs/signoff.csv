@@ -1,0 +1,93 @@
+name,figure,value
+clp_lane,bench_code4_dram_requests,1024
+clp_lane,bench_code4_read_lines_per_kcycle,514
+clp_lane,bench_code6_dram_requests,1024
+clp_lane,bench_code6_read_lines_per_kcycle,514
+clp_lane,bench_core_reset_to_ready_cycles,267
+clp_lane,bench_corrupted_headers,12
+clp_lane,bench_cycles,27739
+clp_lane,bench_ecc_double,8
+clp_lane,bench_ecc_single,64
+clp_lane,bench_fetches,0
+clp_lane,bench_host_reads,4392
+clp_lane,bench_host_writes,5080
+clp_lane,bench_lane0_lines_received_before_dram_reset,8
+clp_lane,bench_lane0_reads_held_by_credit,12
+clp_lane,bench_lane1_lines_received_before_dram_reset,8
+clp_lane,bench_lane1_reads_held_by_credit,12
+clp_lane,bench_lane2_lines_received_before_dram_reset,8
+clp_lane,bench_lane2_reads_held_by_credit,12
+clp_lane,bench_lane3_lines_received_before_dram_reset,8
+clp_lane,bench_lane3_reads_held_by_credit,12
+clp_lane,bench_lines_per_kcycle,512
+clp_lane,bench_out_of_cache_lines_per_kcycle,88
+clp_lane,bench_out_of_cache_write_lines_per_kcycle,251
+clp_lane,bench_raw_dram_requests,1024
+clp_lane,bench_raw_read_lines_per_kcycle,514
+clp_lane,bench_raw_write_lines_per_kcycle,500
+clp_lane,bench_reset_pulses,12
+clp_lane,bench_window_cycles,15970
+clp_lane,bench_words_per_cycle,1
+clp_lane,bench_writeback_buffer_hit_0,1
+clp_lane,bench_writeback_buffer_hit_1,1
+clp_lane,bench_writeback_buffer_hit_2,1
+clp_lane,bench_writeback_buffer_hit_3,1
+clp_lane,bench_writebacks,1024
+clp_lane,cell_area_um2,5826.65
+clp_lane,core_area_um2,18468.8
+clp_lane,die_area_um2,19101
+clp_lane,excepted_endpoints,0
+clp_lane,exceptions,1
+clp_lane,hold_slack_ns,0.0059
+clp_lane,period_ns,0.941
+clp_lane,power_mw,23.6915
+clp_lane,setup_slack_ns,0.011494
+clp_lane,synth_cells,35307
+clp_lane,timed_endpoints,40089
+clp_lane,wire_length_um,289692
+clp_remap,bench_code4_dram_requests,1024
+clp_remap,bench_code4_read_lines_per_kcycle,514
+clp_remap,bench_code6_dram_requests,1024
+clp_remap,bench_code6_read_lines_per_kcycle,514
+clp_remap,bench_core_reset_to_ready_cycles,267
+clp_remap,bench_corrupted_headers,12
+clp_remap,bench_cycles,27739
+clp_remap,bench_ecc_double,8
+clp_remap,bench_ecc_single,64
+clp_remap,bench_fetches,0
+clp_remap,bench_host_reads,4392
+clp_remap,bench_host_writes,5080
+clp_remap,bench_lane0_lines_received_before_dram_reset,8
+clp_remap,bench_lane0_reads_held_by_credit,12
+clp_remap,bench_lane1_lines_received_before_dram_reset,8
+clp_remap,bench_lane1_reads_held_by_credit,12
+clp_remap,bench_lane2_lines_received_before_dram_reset,8
+clp_remap,bench_lane2_reads_held_by_credit,12
+clp_remap,bench_lane3_lines_received_before_dram_reset,8
+clp_remap,bench_lane3_reads_held_by_credit,12
+clp_remap,bench_lines_per_kcycle,512
+clp_remap,bench_out_of_cache_lines_per_kcycle,88
+clp_remap,bench_out_of_cache_write_lines_per_kcycle,251
+clp_remap,bench_raw_dram_requests,1024
+clp_remap,bench_raw_read_lines_per_kcycle,514
+clp_remap,bench_raw_write_lines_per_kcycle,500
+clp_remap,bench_reset_pulses,12
+clp_remap,bench_window_cycles,15970
+clp_remap,bench_words_per_cycle,1
+clp_remap,bench_writeback_buffer_hit_0,1
+clp_remap,bench_writeback_buffer_hit_1,1
+clp_remap,bench_writeback_buffer_hit_2,1
+clp_remap,bench_writeback_buffer_hit_3,1
+clp_remap,bench_writebacks,1024
+clp_remap,cell_area_um2,2805.8
+clp_remap,core_area_um2,14085
+clp_remap,die_area_um2,14616.4
+clp_remap,excepted_endpoints,0
+clp_remap,exceptions,1
+clp_remap,hold_slack_ns,0.00047
+clp_remap,period_ns,0.941
+clp_remap,power_mw,48.8473
+clp_remap,setup_slack_ns,0.015087
+clp_remap,synth_cells,16669
+clp_remap,timed_endpoints,19493
+clp_remap,wire_length_um,143635
