@@ -151,20 +151,22 @@ The die is a strip between the CXL transaction layer to the north and the four c
    * - region
      - place
      - content
-   * - north band, about 22 um
+   * - north band, 27 um
      - whole length
      - host ingress, write hub, scoreboard, lookup path and order FIFO at the middle; write links and mapping links with their repeaters toward each lane
    * - partition row, about 96 um
      - lane 0, lane 1, remap, lane 2, lane 3, west to east
      - channels of at most 12 um between partitions, kept free of cells
-   * - south band, about 22 um
+   * - south band, 27 um
      - whole length
      - read hub at the middle, read and update links with repeaters, port buffers of the pgN_ and rm_ ports
    * - west end
      -
      - clk_core, resets and scan ports, reset synchronizers, start of the clock trunk
 
-The partition height follows from the SRAMs: a fakeram_256x128 is 84 um tall, and 6 um above and below it leave room for the power rails and the pins, so a partition is 96 um tall. The bands are about 22 um each, because the busiest cut of a band must carry the 548-bit host write channel or the 516-bit read response besides the link, scan and test wires of two partitions, and 22 um gives about 540 usable tracks on M4 and M6 together. The outline is therefore about 144 um tall. Its length is the sum of the partition widths and four channels, about 830 um, which gives an aspect ratio of about 5.8:1 against the 7:1 of the requirements. A strip of 7:1 at this area would be about 120 um tall and could not hold the 96 um partitions with two bands.
+The partition height follows from the SRAMs: a fakeram_256x128 is 84 um tall, and 6 um above and below it leave room for the power rails and the pins, so a partition is 96.12 um tall. The busiest cut of a band must carry the 548-bit host write channel or the 516-bit read response besides the link, scan and test wires of two partitions. The plan's bands of about 22 um give about 540 usable tracks on M4 and M6 together, but a trial global route of the placed top with 22.68 um bands left overflow in the north band's middle, where the hubs, the scoreboard and the lookup path meet the host ports. With 27 um bands (100 rows) at a placement density of 0.5 the same trial came within 145 overflows of a clean route, so the bands are 27 um and the top is placed at a density of 0.45. Only M7 crosses the partitions, so every horizontal wire of the top runs in a band.
+
+The outline is 1014.34 x 152.28 um: the five partitions and four channels of 10.8 um are 990.1 um long, with an end of 10.8 um and the core margin at each end. Its aspect ratio is 6.7:1 against the requirements' 7:1. A strip of 7:1 at this length would be about 145 um tall and leave bands of about 23 um, which did not route.
 
 Host ports sit on the north edge above the remap. The merged 512-bit read response rises from the south band to hr_ on M7 over the remap. Each lane's pgN_ ports sit on the south edge below that lane, and rm_ below the remap.
 

@@ -48,6 +48,13 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.sha
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.sdc: $(BUILD)/$(1)/final.gds
 
+# the layout picture of the run records (runs/img/LEVEL_final.png is this, resized to 900 pixels)
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.gds flow/lib/image.tcl
+	$$(call run,image_final,$(1),OUT=$(BUILD)/$(1) STAGE=final $(GUI) flow/lib/image.tcl)
+
+runs/img/$(1)_final.png: $(BUILD)/$(1)/final.png
+	convert $$< -resize 900x -colors 64 $$@
+
 $(BUILD)/$(1)/handoff.sha: $(call HANDOFF_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call HANDOFF_INPUTS,$(1)))
 

@@ -329,12 +329,12 @@ foreach inst $kept {
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
-# timing repair holds scan_en at 0: the top's clk_dram registers sit about 300 ps after the mean
-# of its clk_core registers, and repairing scan_en's hold against that spread took 20,000 buffers
-# without converging. a repair that runs out of buffers leaves the rest to routing, and says so
+# the top's tree leaves its registers spread over several hundred ps against the partitions'
+# registers, and hold repair against that spread took 20,000 buffers without converging (with
+# scan_en held at 0 as well as free). they crowded the bands until global routing overflowed by
+# 50,000, so this pass repairs setup only and leaves hold to the sign-off run's list
 set_case_analysis 0 [get_ports scan_en]
-if {[catch {repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
-    -max_buffer_percent 40 -verbose} message]} {
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose} message]} {
   puts "cts: repair stopped: $message"
 }
 

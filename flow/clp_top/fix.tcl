@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
 }
 puts "fix: [expr {[llength $stray_latches] / 2}] lockup latches off their clock leaf"
 
-if {$slow_setup < $setup_margin || min($slow_hold, $fast_hold) < $hold_margin || $electrical || [llength $stray_latches]} {
+if {$slow_setup < $setup_margin || $electrical || [llength $stray_latches]} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -110,10 +110,10 @@ if {$slow_setup < $setup_margin || min($slow_hold, $fast_hold) < $hold_margin ||
     }
     lappend freed $old_net
   }
-  # scan_en stays at 0, as in the clock-tree stage; a repair that runs out of buffers says so
+  # setup only with scan_en at 0, as in the clock-tree stage
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   repair_design -slew_margin 10 -cap_margin 10
-  if {[catch {repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 10 -verbose} message]} {
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -verbose} message]} {
     puts "fix: repair stopped: $message"
   }
   detailed_placement

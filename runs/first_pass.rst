@@ -1,0 +1,85 @@
+First full pass
+===============
+
+Every level was built by make from its synthesized netlist through placement, the clock tree, routing, the timing fix stage and GDS, and the partitions' views (LEF and one Liberty per corner, each written in a session of its own) were taken from their routed layouts. The partitions are the layouts of commit fa1b213 ("Timing fix stage on the routed database"), whose RTL is the frozen RTL. `signoff run` ran on each level with every check in both modes at SS, TT and FF.
+
+.. list-table:: partitions
+   :header-rows: 1
+
+   * - figure
+     - clp_lane
+     - clp_remap
+   * - placed cells (fill and taps aside)
+     - 39,468
+     - 19,955
+   * - utilization, start and final (cells and macros over the core)
+     - 43.7%, 46.8%
+     - 50.1%, 52.3%
+   * - hold buffers at the tree and at routing
+     - 1,999 and 1,517
+     - 1,912 and 468
+   * - global-route overflow, router violations
+     - 0, 0
+     - 0, 0
+   * - setup slack at SS (func, shift)
+     - +11.5 ps, +4,754 ps
+     - +15.1 ps, +4,696 ps
+   * - hold slack at SS and FF
+     - +27.0 ps, +5.9 ps
+     - +4.7 ps, +0.5 ps
+   * - clock slew, skew, port skew at SS
+     - 44.4 ps, 88.1 ps, 59.6 ps
+     - 43.3 ps, 114.6 ps, 48.3 ps
+   * - power at the workload, macros included
+     - 23.7 mW (18.0 mW in the SRAMs)
+     - 48.8 mW (44.0 mW in the SRAMs)
+   * - static drop, worst rail (limit 1.0%)
+     - 0.44%
+     - 0.91%
+   * - DRC (judged rules), LVS
+     - 0, pass
+     - 0, pass
+   * - coverage, lines and branches
+     - 99.7%, 99.7%
+     - 99.6%, 98.3%
+   * - mutants, all and control
+     - 86.7%, 95.0%
+     - 80.0%, 85.0%
+
+The figures are from signoff's report.json of each partition's whole run (build/signoff/clp_lane and clp_remap), recorded in runs/signoff.csv.
+
+Partition failures
+------------------
+
+The lane's first whole run found 164 registers whose next state differed from the RTL, behind the read issue unit. Synthesis renamed the unit's slot_first_row array (84 registers without a partner) and recoded piece_type, so the check could not pair them and every register that reads them failed to prove. equiv (final against synthesized netlist) and gatesim pass. The drain's read_yield input also carried a default value; it was removed first, which left the synthesized netlist unchanged and did not clear the failure. Keeping register names through synthesis is the fix.
+
+Port skew fails at both partitions: 59.6 ps in the lane (8 of 1,640 port registers) and 48.3 ps in the remap (11 of 1,284) against 47.05 ps. The late registers hang on leaves behind the tree builder's wire-length buffers. Slew and capacitance fail on 20 pins of the lane, all on one net of the read side (37.4 fF against 23.04 fF), which routing detoured after repair_design had judged it by its estimate. A trial of the fix stage on a copy of the lane's routed database moved the 15 late port registers to leaves near the mean and put buffers beside the 20 overloaded drivers, but its detailed route stopped with DRT-1231 (a pin without access point on a net it had not touched). These changes are not in the flow; they need the router's retry on such nets first.
+
+The remap's mutants reach 80% (24 of 30) against 85%. The survivors are in the hit event, the free list beyond 32 pages, the pseudo-LRU state and one clock gate's clock.
+
+A first run of the lane also failed its clock slew (101 ps at a lockup latch, left at stitching on a long clock wire of its own) and found 4,801 crossings between clk_core and clk_dram with no entry; the fix stage now moves each lockup latch onto its launching flop's leaf, and the configurations state the two clocks as related. Its run had 84 slew and capacitance misses and -3.5 ps of setup before the fix stage.
+
+.. image:: img/clp_lane_final.png
+
+.. image:: img/clp_remap_final.png
+
+Own checks on the partitions
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (scripts/check_scan_shift.sh, final databases)
+     - lane 8 chains of 961 and 962 flops, remap 6 chains of 585 and 586, every pattern back after the chain's length
+   * - flat timing, each partition alone (scripts/check_flat_timing.sh)
+     - lane setup +11.5 ps, hold +5.9 ps; remap setup +15.1 ps, hold +1.4 ps; func and shift, SS, TT and FF
+   * - SLVT share
+     - lane 0.33%, remap 0.12%
+   * - reset four-state simulation (RTL)
+     - 21 control outputs known for 400 cycles after release
+   * - remap hit latency
+     - at most 7 cycles over 2,000 hits
+   * - bad inputs
+     - every check above rejects its bad input with its own finding (make test-checks-bad)
