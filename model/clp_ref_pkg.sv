@@ -8,6 +8,8 @@ package clp_ref_pkg;
   // raw lines carry no header, so they get a code outside the 4-bit range
   localparam int CODE_RAW = 16;
 
+  localparam int FREE_LIST_PAGES = 64;
+
   typedef struct packed {
     logic [4:0] code;
     logic [9:0] size;
@@ -295,6 +297,7 @@ package clp_ref_pkg;
     int order;
     clp_ref_page unbound [$];
     clp_ref_page last_bound;
+    bit asked;
 
     function new(int index);
       this.index = index;
@@ -306,6 +309,7 @@ package clp_ref_pkg;
       fill = 0;
       available = 0;
       last_bound = null;
+      asked = 0;
     endfunction
   endclass
 
@@ -634,6 +638,7 @@ package clp_ref_pkg;
 
       // fill pointer, raw alignment and seal
       state = lanes[addr[1:0]];
+      state.asked = 1;
       start = 0;
       if (state.open != null) begin
         start = (line.size == SIZE_RAW) ? ((state.fill + BEAT_BITS - 1) / BEAT_BITS) * BEAT_BITS : state.fill;
@@ -700,7 +705,14 @@ package clp_ref_pkg;
       return expect_line;
     endfunction
 
+    // a push to a full list is dropped. Once the lane has asked for a page it may hold one of its pages as a
+    // prefetch, so the bench pushes no 64th page to such a lane
     function void push_page(int lane, int number);
+      if (lanes[lane].available >= FREE_LIST_PAGES) begin
+        if (lanes[lane].asked)
+          fail($sformatf("page %06h pushed to lane %0d, whose list may or may not be full", number, lane));
+        return;
+      end
       page_lane[number] = lane;
       page_epoch[number] = epoch;
       lanes[lane].available++;

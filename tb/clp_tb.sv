@@ -153,6 +153,9 @@ module clp_tb;
     logic [31:0] addr;
     line_t data;
     bit counted;
+    bit exact;
+    logic [63:0] value;
+    logic [63:0] mask;
   } host_op_t;
 
   host_op_t host_queue [$];
@@ -389,6 +392,11 @@ module clp_tb;
       end
       default: begin
         expected.push_back(model.config_read(op.addr[7:0]));
+        if (op.exact && !expected[$].any) begin
+          expected[$].ranged = 0;
+          expected[$].data = line_t'(op.value);
+          expected[$].mask = op.mask;
+        end
         mark_flush();
       end
     endcase
@@ -461,6 +469,9 @@ module clp_tb;
     item.addr = addr;
     item.data = data;
     item.counted = counted;
+    item.exact = 0;
+    item.value = '0;
+    item.mask = '0;
     host_queue.push_back(item);
     if (op == OP_WRITE)
       last_written[addr[1:0]] = addr;
@@ -489,6 +500,14 @@ module clp_tb;
     addr = randomize_ignored ? 32'(model.next64()) : '0;
     addr[7:0] = address;
     send(OP_CFG_READ, addr, filler());
+  endtask
+
+  // a register read whose value the run knows exactly, under a mask
+  task automatic config_read_exact(logic [7:0] address, logic [63:0] value, logic [63:0] mask = '1);
+    config_read(address);
+    host_queue[$].exact = 1;
+    host_queue[$].value = value;
+    host_queue[$].mask = mask;
   endtask
 
   task automatic push_pages(int lane, int count);
@@ -1506,6 +1525,292 @@ module clp_tb;
     flush();
   endtask
 
+  // directed run
+
+  // remap shadow with the replacement rule that the run checks: an allocation takes the lowest invalid way, and
+  // once all four ways are valid, the way that the set's tree points to. The tree has a bit that names the pair
+  // of the next victim (0 for ways 0 and 1) and a bit for the way within each pair, and every hit or allocation
+  // turns the bits on its path away from its way.
+  logic [31:0] shadow_line [256][4];
+  bit shadow_valid [256][4];
+  bit shadow_dirty [256][4];
+  bit shadow_pair [256];
+  bit shadow_low [256];
+  bit shadow_high [256];
+  longint shadow_hits = 0;
+  longint shadow_misses = 0;
+  logic [31:0] shadow_victims [$];
+  int victims_checked = 0;
+  int writebacks_before = 0;
+
+  localparam int VICTIM_WAIT_CYCLES = 400;
+  localparam int VICTIM_SETTLE_CYCLES = 100;
+  localparam logic [31:0] VICTIM_BASE = 32'h0500_0000;
+  localparam logic [31:0] STREAM_BASE = 32'h0a00_0000;
+  localparam logic [31:0] ALLOCATE_BASE = 32'h0600_0040;
+  localparam int STREAM_LINES = 64;
+
+  function automatic void shadow_touch(int set, int way);
+    shadow_pair[set] = (way < 2);
+    if (way < 2)
+      shadow_low[set] = (way == 0);
+    else
+      shadow_high[set] = (way == 2);
+  endfunction
+
+  function automatic void shadow_access(logic [31:0] addr, bit update);
+    int set;
+    int way;
+    set = int'(addr[7:0]);
+    way = -1;
+    for (int w = 0; w < 4; w++)
+      if (shadow_valid[set][w] && shadow_line[set][w] == addr)
+        way = w;
+    if (way >= 0) begin
+      shadow_hits++;
+      if (update)
+        shadow_dirty[set][way] = 1;
+      shadow_touch(set, way);
+      return;
+    end
+
+    // a lookup miss fills clean, an update allocates dirty
+    if (!update)
+      shadow_misses++;
+    for (int w = 3; w >= 0; w--)
+      if (!shadow_valid[set][w])
+        way = w;
+    if (way < 0)
+      way = shadow_pair[set] ? 2 + int'(shadow_high[set]) : int'(shadow_low[set]);
+    if (shadow_valid[set][way] && shadow_dirty[set][way])
+      shadow_victims.push_back(shadow_line[set][way]);
+    shadow_line[set][way] = addr;
+    shadow_valid[set][way] = 1;
+    shadow_dirty[set][way] = update;
+    shadow_touch(set, way);
+  endfunction
+
+  task automatic directed_write(logic [31:0] addr, line_t data);
+    write_line(addr, data);
+    shadow_access(addr, 1);
+  endtask
+
+  task automatic directed_read(logic [31:0] addr);
+    read_line(addr);
+    shadow_access(addr, 0);
+  endtask
+
+  // the write-backs on rm_ since the last check are the shadow's dirty victims, in order
+  task automatic check_victims(string step);
+    int seen;
+    longint since;
+    since = cycle;
+    while (u_store.writeback_lines.size() - writebacks_before < shadow_victims.size() && cycle - since < VICTIM_WAIT_CYCLES)
+      @(posedge clk_core);
+    wait_cycles(VICTIM_SETTLE_CYCLES);
+    seen = u_store.writeback_lines.size() - writebacks_before;
+    for (int k = victims_checked; k < seen || k < shadow_victims.size(); k++) begin
+      if (k >= seen)
+        model.fail($sformatf("%s: line %08h was not written back", step, shadow_victims[k]));
+      else if (k >= shadow_victims.size())
+        model.fail($sformatf("%s: line %08h was written back, none expected", step, u_store.writeback_lines[writebacks_before + k]));
+      else if (u_store.writeback_lines[writebacks_before + k] != shadow_victims[k])
+        model.fail($sformatf("%s: line %08h was written back, expected %08h", step, u_store.writeback_lines[writebacks_before + k],
+                             shadow_victims[k]));
+    end
+    // after a difference the next step is judged on its own
+    victims_checked = shadow_victims.size();
+    writebacks_before = u_store.writeback_lines.size() - shadow_victims.size();
+  endtask
+
+  task automatic victim_step(byte kind, int set, int tag);
+    logic [31:0] addr;
+    string what;
+    addr = VICTIM_BASE + 32'(tag) * 32'h100 + 32'(set);
+    what = "read";
+    if (kind == "W") begin
+      what = "write";
+      directed_write(addr, mix_line());
+    end else
+      directed_read(addr);
+    wait_idle(0);
+    check_victims($sformatf("set %02h, %s of line %08h", set, what, addr));
+  endtask
+
+  // two sets whose index differs in bit 5, stepped in turn; each step is a write or read of tag 0 to 7 of its set
+  task automatic victim_order();
+    string first;
+    string second;
+    first = "W0W1W2W3R0W4W1W5R4R2W6R1W7W0W3R5R6W2W4R3W1W6";
+    second = "W0W1W2W3W4R1W3W5R2R0W6W4W7R3W1R6W0W2R7W5W3W6";
+    for (int k = 0; k < first.len(); k += 2) begin
+      victim_step(first[k], 8'h04, int'(first[k + 1]) - int'("0"));
+      victim_step(second[k], 8'h24, int'(second[k + 1]) - int'("0"));
+    end
+  endtask
+
+  // free lists
+  int pushed [LANES][$];
+
+  task automatic push_listed(int lane, int count);
+    int page;
+    for (int i = 0; i < count; i++) begin
+      page = model.new_page_number();
+      config_write(8'(CFG_FREE_PAGE0 + lane), 64'(page));
+      pushes_queued[lane]++;
+      pushed[lane].push_back(page);
+    end
+  endtask
+
+  // a lane with an open page holds the next one as its prefetch once traffic has settled
+  function automatic int settled_free_count(int lane);
+    int count;
+    count = model.lanes[lane].available;
+    return (model.lanes[lane].open != null && count > 0) ? count - 1 : count;
+  endfunction
+
+  task automatic lists_exact();
+    logic [63:0] status;
+    int count;
+    wait_idle(300);
+    status = '0;
+    for (int l = 0; l < LANES; l++) begin
+      count = settled_free_count(l);
+      status[l] = (count <= int'(model.low_water));
+      status[4 + l] = (count == 0);
+      config_read_exact(8'(CFG_FREE_PAGE0 + l), 64'(count));
+    end
+    config_read_exact(CFG_STATUS, status);
+    wait_idle(0);
+  endtask
+
+  // the pages that a lane began to write to DRAM are the first of its pushed pages, in push order
+  task automatic check_pages(int lane, int count);
+    int begun [$];
+    case (lane)
+      0: begun = u_channel0.pages_begun;
+      1: begun = u_channel1.pages_begun;
+      2: begun = u_channel2.pages_begun;
+      default: begun = u_channel3.pages_begun;
+    endcase
+    if (begun.size() != count)
+      model.fail($sformatf("lane %0d began %0d pages in DRAM, expected %0d", lane, begun.size(), count));
+    for (int k = 0; k < begun.size() && k < count && k < pushed[lane].size(); k++)
+      if (begun[k] != pushed[lane][k]) begin
+        model.fail($sformatf("lane %0d took page %06h as its page %0d, but page %06h was pushed in that place", lane, begun[k], k,
+                             pushed[lane][k]));
+        break;
+      end
+  endtask
+
+  // the lowest tag of the victim lines that its set no longer holds
+  function automatic logic [31:0] absent_line(logic [7:0] set);
+    logic [31:0] addr;
+    bit held;
+    for (int tag = 0; tag < 8; tag++) begin
+      addr = VICTIM_BASE + 32'(tag) * 32'h100 + 32'(set);
+      held = 0;
+      for (int way = 0; way < 4; way++)
+        if (shadow_valid[set][way] && shadow_line[set][way] == addr)
+          held = 1;
+      if (!held)
+        return addr;
+    end
+    return addr;
+  endfunction
+
+  function automatic logic [31:0] stream_line(int lane, int index);
+    return STREAM_BASE + 32'(4 * index + lane);
+  endfunction
+
+  task automatic remap_counters_exact();
+    wait_idle(256);
+    config_read_exact(CFG_CNT_HITS, 64'(shadow_hits));
+    config_read_exact(CFG_CNT_MISSES, 64'(shadow_misses));
+    config_read_exact(CFG_CNT_WRITEBACKS, 64'(shadow_victims.size()));
+    read_counters();
+  endtask
+
+  task automatic run_directed();
+    start(32, 32);
+    lists_exact();
+
+    // lane 1 list filled to its capacity; one more push is dropped
+    push_listed(1, FREE_LIST_PAGES);
+    config_write(CFG_FREE_PAGE1, 64'(model.new_page_number()));
+    pushes_queued[1]++;
+    lists_exact();
+    config_write(CFG_LOW_WATER, 64'(FREE_LIST_PAGES));
+    lists_exact();
+    config_write(CFG_LOW_WATER, 64'(FREE_LIST_PAGES - 1));
+    lists_exact();
+    config_write(CFG_LOW_WATER, 64'd4);
+
+    // victims of the pseudo-LRU
+    push_listed(0, 8);
+    victim_order();
+    remap_counters_exact();
+    lists_exact();
+
+    // lane 2 pushes a page ahead of each page it opens, so its list stays at one or two pages while the head
+    // passes every slot; lane 1 uses its 64 pages and then poisons a line
+    push_listed(2, 3);
+    for (int k = 0; k < STREAM_LINES; k++) begin
+      directed_write(stream_line(1, k), model.line_of_code(CODE_RAW));
+      directed_write(stream_line(2, k), model.line_of_code(CODE_RAW));
+    end
+    wait_idle(64);
+    for (int n = STREAM_LINES; n <= FREE_LIST_PAGES * STREAM_LINES; n++) begin
+      if (n % STREAM_LINES == 0)
+        push_listed(2, 1);
+      directed_write(stream_line(1, n % STREAM_LINES), model.line_of_code(CODE_RAW));
+      directed_write(stream_line(2, n % STREAM_LINES), model.line_of_code(CODE_RAW));
+      if (n == 4 * STREAM_LINES || n == 33 * STREAM_LINES) begin
+        lists_exact();
+        check_pages(1, n / STREAM_LINES);
+        check_pages(2, n / STREAM_LINES);
+      end
+      while (host_queue.size() > 32)
+        @(posedge clk_core);
+    end
+    lists_exact();
+    check_pages(1, FREE_LIST_PAGES);
+    check_pages(2, FREE_LIST_PAGES);
+    check_victims("line stream");
+    remap_counters_exact();
+
+    // hits back to back, poisoned updates on lane 1 among them
+    for (int k = 0; k < STREAM_LINES; k++) begin
+      directed_read(stream_line(1, k));
+      directed_read(stream_line(2, k));
+    end
+    for (int k = 0; k < 16; k++) begin
+      directed_write(stream_line(1 + k % 2, k), mix_line());
+      directed_read(stream_line(1 + k % 2, k));
+    end
+    check_victims("hit stream");
+    remap_counters_exact();
+
+    // hits right behind allocations and lookup misses, which replay or stall them
+    for (int round = 0; round < 8; round++) begin
+      directed_write(ALLOCATE_BASE + 32'(4 * round), mix_line());
+      for (int k = 0; k < 4; k++)
+        directed_read(stream_line(2, 4 * round + k));
+      directed_read(absent_line(8'h04));
+      for (int k = 0; k < 4; k++)
+        directed_write(stream_line(2, 32 + 4 * round + k), mix_line());
+      directed_read(absent_line(8'h24));
+      for (int k = 0; k < 4; k++)
+        directed_read(stream_line(1, 4 * round + k));
+    end
+    check_victims("hits behind misses");
+    remap_counters_exact();
+    lists_exact();
+    $display("FIGURE directed_hits %0d", shadow_hits);
+    $display("FIGURE directed_misses %0d", shadow_misses);
+    $display("FIGURE directed_victims %0d", shadow_victims.size());
+  endtask
+
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE host_reads %0d", host_read_count);
@@ -1557,6 +1862,7 @@ module clp_tb;
       "persist": run_persist();
       "reset_alone": run_reset_alone();
       "reset_min": run_reset_min();
+      "directed": run_directed();
       default: model.fail($sformatf("unknown run %s", test_name));
     endcase
     wait_idle();

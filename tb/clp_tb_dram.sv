@@ -30,6 +30,9 @@ module clp_tb_dram
   output logic busy
 );
 
+  // page of every beat 0 taken, in order
+  int pages_begun [$];
+
   typedef struct {
     beat_t data;
     longint due;
@@ -104,6 +107,8 @@ module clp_tb_dram
       // page-write beats go in before any read that follows them
       if (seen_wr_valid && wr_ready) begin
         beats_written++;
+        if (seen_wr_beat == 0)
+          pages_begun.push_back(int'(seen_wr_page));
         clp_ref_pkg::the_model().dram_write(LANE, int'(seen_wr_page), int'(seen_wr_beat), seen_wr_data);
       end
       held_wr = seen_wr_valid && !wr_ready;

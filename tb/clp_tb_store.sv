@@ -20,6 +20,9 @@ module clp_tb_store
   output logic busy
 );
 
+  // line addresses of the write-backs, in order
+  logic [31:0] writeback_lines [$];
+
   typedef struct {
     logic [63:0] entry;
     longint due;
@@ -91,6 +94,7 @@ module clp_tb_store
       if (seen_req_valid && req_ready) begin
         if (second_beat) begin
           writebacks++;
+          writeback_lines.push_back(writeback_addr);
           clp_ref_pkg::the_model().store_writeback(writeback_addr, seen_req_data, stale);
           second_beat = 0;
         end else if (seen_req_data[63:60] == RM_FETCH && seen_req_data[59:32] == 0) begin

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/bench
+out=${BENCH_OUT:-$root/build/bench}
 mkdir -p "$out"
 cd "$root"
 
@@ -18,6 +18,7 @@ runs=(
   "+test=persist +seed=5"
   "+test=reset_alone +seed=6"
   "+test=reset_min +seed=7 +verilator+rand+reset+2"
+  "+test=directed +seed=8"
 )
 
 # the design's files in the order of its design description, then the macro models and the bench
