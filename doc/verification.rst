@@ -30,18 +30,22 @@ The workload data mix, mix-a, is 10% zero lines, 10% repeated words, 20% code 2,
      - rst_core_n alone in mid-traffic with an operation waiting at hw_ and a write-back held on rm_ until after the reset; rst_dram_n alone during drains and DRAM reads; operations from the first cycle after each reset (R2-3); six rst_dram_n pulses with 12 reads of one lane held behind a stalled hr_, each read's outcome exact
    * - +test=reset_min +seed=7
      - from a random start state, resets at their minimum length, core alone, DRAM alone and both together, started just after a page-write, page-read or backing-store beat, in both clk_dram phases and both release phases
+   * - +test=directed +seed=8
+     - a lane's free list filled to 64 pages and one push dropped, pages used in push order through a wrap of the list, exact FREE_PAGEn and STATUS; pseudo-LRU victims of two sets predicted and checked on rm_; CNT_HITS, CNT_MISSES and CNT_WRITEBACKS exact
 
 Unit benches under tb/unit/ test each unit against a reference written in the bench: the compressor and decompressor at W = 1 and 2 with a round trip, the read side at every alignment and source, the lane's write side and the whole lane, the remap (including the 5-edge hit under allocating updates), and the top's units with stand-ins for the partitions. `make unit` runs them.
 
 Checks that the bench leaves loose
 ----------------------------------
 
-Some outcomes depend on timing that the interface document leaves free, and the bench checks them only within bounds. A read outstanding within 64 cycles of a DRAM-side reset may return ABORTED, except in the directed case of reset_alone: there hr_ is held until the lane's reads stop moving, and a read whose last beat was accepted on pgN_rd_ before rst_dram_n fell must return its line while every later read of the lane returns ABORTED. FREE_PAGEn and STATUS are compared exactly only when traffic has settled, since the prefetched page may lower a count by one. CNT_HITS has an upper bound only and CNT_MISSES a lower bound of the fetch count. The ECC counters are exact once traffic has settled, since every entry response taken on rm_rsp_ is decoded once. A transfer first offered on rm_ before rst_core_n reached the remap belongs to the state before the reset, so its write-back is finished but not counted and the response to its fetch is discarded. The order in which a lane uses its free pages is not checked. Before pushing pages to an empty lane, the bench waits for the lane's last line to be answered, because which line a push serves is open while earlier lines are in flight. The latency table of the interface document is not checked by the bench; the hit latency has its own check (scripts/check_hit_latency.sh).
+Some outcomes depend on timing that the interface document leaves free, and the bench checks them only within bounds. A read outstanding within 64 cycles of a DRAM-side reset may return ABORTED, except in the directed case of reset_alone: there hr_ is held until the lane's reads stop moving, and a read whose last beat was accepted on pgN_rd_ before rst_dram_n fell must return its line while every later read of the lane returns ABORTED. FREE_PAGEn and STATUS are compared exactly only when traffic has settled, since the prefetched page may lower a count by one. Outside the directed run, CNT_HITS has an upper bound only and CNT_MISSES a lower bound of the fetch count. The ECC counters are exact once traffic has settled, since every entry response taken on rm_rsp_ is decoded once. A transfer first offered on rm_ before rst_core_n reached the remap belongs to the state before the reset, so its write-back is finished but not counted and the response to its fetch is discarded. The order in which a lane uses its free pages is checked in the directed run only. Before pushing pages to an empty lane, the bench waits for the lane's last line to be answered, because which line a push serves is open while earlier lines are in flight. The latency table of the interface document is not checked by the bench; the hit latency has its own check (scripts/check_hit_latency.sh).
 
 Mutants
 -------
 
 The sign-off mutant check catches 28 of 30 drawn mutants and 20 of 20 in control logic on the system bench (run of commit "Bench: tests for five surviving mutants"). Two survive, and no test at the top's ports can reach them. In clp_lane_update, up_valid stuck at 0 in the queue's empty test changes only when cfg_flush_done fires, but the top sends cfg_flush only after every write has been acknowledged, when that queue is always empty. In clp_remap_freelist, an fp_page loaded on an empty answer is never used, because the lane takes a page only when fp_empty is clear. A bench of the partition could reach both once the interface document fixes those two behaviours.
+
+The remap's own whole sign-off run drew other mutants and caught 24 of 30 (80%): the hit event stuck at 0, two faults in the free list's tail beyond 32 pages, two in the pseudo-LRU state and one inverted clock at a lookup queue's clock gate survived. The directed run (+test=directed +seed=8) reads CNT_HITS, CNT_MISSES and CNT_WRITEBACKS exactly over a sequence whose hits and victims it predicts, fills a lane's free list to 64 pages and checks the pages in push order on the DRAM channel, and checks each dirty victim of two sets that differ in set-address bit 5 against the write-backs on rm_. Each of the first five survivors, applied by hand to a copy of the RTL, fails it. The clock-gate inversion is not caught, and no whole sign-off run has yet included the directed run. The rules it pins down (first-in first-out free lists that drop a 65th push, one prefetched page, a tree pseudo-LRU of three bits a set with the lowest invalid way taken first, and exact hit and miss counts) are the ones the specification states or that the run asserts, and the last two need a sentence each in the specification.
 
 Own checks
 ----------

@@ -83,3 +83,14 @@ Own checks on the partitions
      - at most 7 cycles over 2,000 hits
    * - bad inputs
      - every check above rejects its bad input with its own finding (make test-checks-bad)
+
+Top
+---
+
+The top was placed with the partitions' routed views: 42,807 cells at 64.6% (macros included), +21.2 ps at SS with ideal clocks, on 27 um bands at a density of 0.5 in the trial and 0.45 in make. The global router had shut M7 over the partitions, because it blocks the layer just above a macro's top obstruction when that layer is the top routing layer, and every north-to-south wire went through the channels (trial overflow 251,950, vertical capacity 0 over every partition). The top's routing script gives the router an empty M8 instead, which opened M7 over the partitions (M7 resources 1.34 to 2.29 million) and left 145 overflows in the trial.
+
+The clock tree is not yet right. The divider's registers, balanced with the others, were clocked 840 ps after their own clock gate (setup -843 ps at its enable); they now stay on the trunk. The balancer still leaves the top's registers spread by several hundred ps against the partitions' (the lane 3 links at 1,438 ps against 1,023 ps inside lane 3), and hold repair against that spread inserted 20,423 buffers, whether scan_en was free or held at 0, and left 50,880 overflows in global routing. This pass therefore repairs setup only at the top. After the tree: 45,218 cells, setup -316 ps (scan_in[38] into the divider's reset synchronizer, reset fan-out registers into lanes 0 and 3, scan inputs of lane 3), hold -313 ps. The first global route of that tree left 30,285 overflows, mostly on M6 in the bands, and routing had not finished when this record was written, so the top has no GDS and no sign-off run in this pass.
+
+What will fix it: a tree whose registers sit within about 30 ps of the partitions' internal arrival (a delay at the tree's root for the partitions' insertion, then trims at the leaves instead of subtree padding), then hold repair, then routing.
+
+Not checked in this pass: the top's routing, DRC, LVS, power and drop at its feed points, scan shift through all 42 chains, flat timing of the whole hierarchy, gate-level simulation of the top.

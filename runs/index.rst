@@ -116,3 +116,36 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 56,329
      -
      - backend_trial.rst
+   * - first full pass
+     - clp_lane
+     - GDS, whole sign-off run
+     - +11.5
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 39,468
+     - 5,827 / 18,469 (46.8% with the SRAMs)
+     - first_pass.rst
+   * - first full pass
+     - clp_remap
+     - GDS, whole sign-off run
+     - +15.1
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 19,955
+     - 2,806 / 14,085 (52.3% with the SRAMs)
+     - first_pass.rst
+   * - first full pass
+     - clp_top
+     - clock tree; routing not finished
+     - -316
+     - -2,057
+     - -313 (not repaired)
+     - 30,285 at the first global route
+     - not run
+     - 45,218
+     - 7,704 / 151,948 (65.0% with the partitions)
+     - first_pass.rst

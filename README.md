@@ -2,35 +2,41 @@
 
 Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controller. It compresses each 64-byte host line into the smallest of seven encodings or stores it raw, packs it bit-aligned into the open 4 KB page of one of four lanes, writes sealed pages to the lane's DRAM channel, and keeps the page, offset and size of every line in a four-way remap cache with SEC-DED. Reads return in request order. The block is implemented in ASAP7 at 1.0625 GHz (941 ps) as a top level, clp_top, holding four hardened lanes (clp_lane) and one hardened remap partition (clp_remap) with 14 SRAMs.
 
-![clp_top placed](runs/img/clp_top_place.png)
+![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off**. The levels are placed but not yet routed, so no whole sign-off run has been made. The figures below are from the runs named in the table, on the commit that last changed this file. signoff/pending lists every open item.
+It is **not signed off**. The lane and the remap are routed to GDS by make and have had whole sign-off runs in both modes; the top has been placed and its clock tree built, and its routing had not finished when these records were written, so the top has no GDS and no whole sign-off run yet. The figures below are from the runs named in the table. signoff/pending lists every open item.
+
+RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
-| setup slack at placement, SS, ideal clocks | no worse than -47 ps | lane +16.6 ps, remap +32.2 ps, top -52.3 ps (scan feedthroughs of lane 3; functional paths +46 ps or better) | runs/placement_1.rst, runs/placement_2.rst |
+| setup and hold slack, routed, SS / FF | 0 | lane +11.5 / +5.9 ps, remap +15.1 / +0.5 ps; top not routed | runs/first_pass.rst |
+| top setup slack at placement, SS, ideal clocks | | +21.2 ps | runs/first_pass.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
 | remap hit to the farthest lane | at most 7 cycles | 7 | scripts/check_hit_latency.sh |
-| lane cells (planned 25,000; limit 75,000) | | 35,309 synthesized, 33,615 placed | runs/first_synthesis.rst |
-| remap cells (planned 19,000; limit 57,000) | | 16,518 synthesized, 15,958 placed | runs/first_synthesis.rst |
+| lane cells (planned 25,000; limit 37,500 synthesized) | | 35,307 synthesized, 39,468 placed with scan, tree and repair | runs/first_pass.rst |
+| remap cells (planned 19,000; limit 28,500 synthesized) | | 16,669 synthesized, 19,955 placed | runs/first_pass.rst |
 | top cells (planned 20,000; limit 30,000 synthesized) | | **34,376** (buffers and ties aside) | signoff --only size |
-| starting utilization | lane 44%, remap 50% | 43.4%, 49.6% | runs/placement_1.rst |
-| SLVT share | at most 25% | 0% at every level | placement reports |
+| utilization, start and final | lane 44%, remap 50% at start | lane 43.7% / 46.8%, remap 50.1% / 52.3% | scripts/check_utilization.sh |
+| static drop per rail | 1.0% per partition, 2.0% top | lane 0.44%, remap 0.91%; top not run | runs/first_pass.rst |
+| port skew at SS | 47.05 ps | **lane 59.6 ps, remap 48.3 ps** | runs/first_pass.rst |
+| SLVT share | at most 25% | lane 0.33%, remap 0.12% | scripts/check_slvt.tcl |
 | channels between partitions | at most 12 um | 10.8 um | flow/clp_top/floorplan.tcl, check_floorplan |
-| outline | strip of about 7:1 | 1014.34 x 143.64 um, 7.1:1 | runs/placement_1.rst |
-| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | bench passes (10 runs); coverage passes; mutants 28 of 30 and 20 of 20 | signoff --only bench, coverage, mutants |
-| routing, clock trees, IR drop, DRC, LVS, gate-level simulation, equivalence | sign-off | **not run** | |
+| outline | strip of about 7:1 | 1014.34 x 152.28 um, 6.7:1 (27 um bands, doc/specification.rst) | flow/clp_top/floorplan.tcl |
+| coverage, lines and branches | 90% | lane 99.7% / 99.7%, remap 99.6% / 98.3% | partitions' whole runs |
+| mutants | 85% and 70% | lane 86.7% / 95.0%, **remap 80.0%** / 85.0% before the directed run | partitions' whole runs |
+| DRC, LVS, routing | clean | lane and remap clean; top not run | runs/first_pass.rst |
 
 ## Status
 
-Closed: the specification and interface (doc/), the Murphi models, the reference model, the RTL of every unit at full size with WORDS_PER_CYCLE at 1, the system testbench (ten runs, all passing, with coverage and mutants passing), the constraints of both modes, the flow to placement with scan stitched by location, the floorplans, the own checks (reset, hit latency, SLVT, scan shift, floorplan), CI.
+Closed: specification and interface, the Murphi models, reference model and system testbench (eleven runs), RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make (placement with port buffers, scan chains restitched by clock leaf after the tree, a timing fix stage on the routed database), the partitions' layouts and whole sign-off runs, and the own checks with their bad inputs: scan shift through the partitions' chains, flat timing (each partition alone so far), four-state reset simulation, SLVT share, utilization, remap hit latency, floorplan.
 
-Open (signoff/pending): the top's size (34,376 cells against 30,000); the top's placement slack (-52.3 ps against -47 ps, all on scan feedthroughs of lane 3 in functional mode); clock trees, routing, GDS and every check that needs them, so no whole sign-off run has been made; RTL freeze has not been declared.
+Open (signoff/pending and runs/first_pass.rst): the top's routing, GDS and whole sign-off run, with its clock tree, whose registers spread by several hundred ps against the partitions' (this pass repairs setup only at the top, so its hold is not repaired); port skew at both partitions; one detoured lane net over its slew and capacitance limits; the lane's RTL proof behind registers that synthesis renamed; the remap's mutants until a whole run with the directed test; the top's size. Scan shift through all 42 chains and flat timing of the whole hierarchy need the top's final netlist.
 
-The figures come from the RTL of commit 540588f ("Top: ingress and dispatch pipelined for 941 ps") and the runs recorded in runs/.
+The figures come from the partitions' layouts of commit fa1b213 and their sign-off runs recorded in runs/signoff.csv; the top's from the run of commit 291f5c5.
 
 ## Layout
 
@@ -49,10 +55,10 @@ The figures come from the RTL of commit 540588f ("Top: ingress and dispatch pipe
 
 ## Use
 
-The test command is `make check` (CI runs it through .ci/run). It runs `signoff run --only lock,design,bench,mutants` on the top, lock and design on the partitions, the unit benches, the lane flow through global placement, synthesis of the remap and the top, `signoff run --early` on every level, and the floorplan check, and ends with a line of passed and failed steps.
+The test command is `make check` (CI runs it through .ci/run). It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, lock and design on the partitions, the unit benches, the lane flow through global placement, synthesis of the remap and the top, `signoff run --early` on every level, and the floorplan check, and ends with a line of passed and failed steps.
 
-Other targets: `make synth`, `make floorplan`, `make place` (every level, or `place-clp_lane` and so on), `make model` (the Murphi models, outside CI; needs the Debian package rumur), `make signoff` (every level from a clean checkout, then the sign-off command and the own checks), `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of each level). THREADS sets the thread count of every tool run (default 4). Stages rerun when the content of their inputs changes.
+Other targets: `make synth`, `make floorplan`, `make place` (every level, or `place-clp_lane` and so on), `make model` (the Murphi models, outside CI; needs the Debian package rumur), `make signoff` (every level from a clean checkout, then the sign-off command on each level and `make own-checks`: reset, hit latency, SLVT, scan shift, flat timing, floorplan, utilization and every check against its bad input), `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of each level). THREADS sets the thread count of every tool run (default 4). Stages rerun when the content of their inputs changes.
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in $FLOW_HOME, and rumur for `make model`.
+The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, ImageMagick (convert, for the run records' pictures), the ASAP7 platform of OpenROAD-flow-scripts in $FLOW_HOME, and rumur for `make model`.
