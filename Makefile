@@ -97,7 +97,8 @@ test-floorplan-bad:
 	@if DESIGN=clp_lane DB=tests/cases/floorplan_bad.def SETTINGS=tests/cases/floorplan_bad.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/clp_lane/floorplan_bad.log 2>&1; then \
 	  cat $(BUILD)/clp_lane/floorplan_bad.log; echo "check_floorplan accepted tests/cases/floorplan_bad.def"; exit 1; \
-	elif grep "^FLOORPLAN FAIL" $(BUILD)/clp_lane/floorplan_bad.log; then \
+	elif grep "^FLOORPLAN FAIL" $(BUILD)/clp_lane/floorplan_bad.log && \
+	     grep -q "^FLOORPLAN FAIL clock gate u_compress.gate1 has SE off scan_en" $(BUILD)/clp_lane/floorplan_bad.log; then \
 	  echo "check_floorplan rejected tests/cases/floorplan_bad.def as expected"; \
 	else \
 	  cat $(BUILD)/clp_lane/floorplan_bad.log; echo "check_floorplan stopped on tests/cases/floorplan_bad.def without a finding"; exit 1; \

@@ -282,11 +282,29 @@ foreach inst [$block getInsts] {
     incr flops
   }
 }
+# scan_en and the nets that the placement's port buffers and repair drive from it
 set enable [$block findNet scan_en]
+set enable_nets {}
+if {$enable ne "NULL"} {
+  set todo [list $enable]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[lsearch -exact $enable_nets $net] >= 0} { continue }
+    lappend enable_nets $net
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "A" &&
+          [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set out [[[$iterm getInst] findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend todo $out }
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_cell} {
     set se [[$inst findITerm SE] getNet]
-    if {$enable eq "NULL" || $se ne $enable} {
+    if {$se eq "NULL" || [lsearch -exact $enable_nets $se] < 0} {
       problem "clock gate [$inst getName] has SE off scan_en"
     }
   }

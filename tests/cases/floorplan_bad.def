@@ -6,10 +6,11 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100224 96120 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1816 BY 1 STEP 54 0 ;
 ROW ROW_347 asap7sc7p5t 1080 94770 FS DO 1816 BY 1 STEP 54 0 ;
-COMPONENTS 3 ;
+COMPONENTS 4 ;
 - u_pagebuf.u_page0.u_ram fakeram_256x128 + FIXED ( 20304 6480 ) S ;
 - u_pagebuf.u_page1.u_ram fakeram_256x128 + FIXED ( 30240 6480 ) N ;
 - u_compress.cell1 INVx1_ASAP7_75t_L + PLACED ( 48000 40000 ) N ;
+- u_compress.gate1 ICGx1_ASAP7_75t_L + PLACED ( 52000 40000 ) N ;
 END COMPONENTS
 PINS 4 ;
 - lw_valid + NET lw_valid + DIRECTION INPUT + USE SIGNAL
@@ -22,7 +23,7 @@ PINS 4 ;
   + LAYER M4 ( -500 -12 ) ( 500 12 ) + PLACED ( 500 48000 ) N ;
 END PINS
 NETS 3 ;
-- lw_valid ( PIN lw_valid ) ( u_compress.cell1 A ) ;
+- lw_valid ( PIN lw_valid ) ( u_compress.cell1 A ) ( u_compress.gate1 SE ) ;
 - scan_in[0] ( PIN scan_in[0] ) ;
 - scan_out[0] ( PIN scan_out[0] ) ;
 END NETS
