@@ -62,31 +62,40 @@ for {set i 0} {$i < $count} {incr i} {
 }
 set trunk_end $net
 
-# at the tap the trunk feeds the divider with its gate and test clock mux and the partitions'
-# spines directly, and the top's registers through a root buffer of their own, below which the
-# tree is built. the divider's registers stay with its gate: balanced with the other registers
-# they were clocked 840 ps after it and missed setup at its enable
-set tree_root [clock_buffer clk_core_root BUFx12_ASAP7_75t_L $trunk_end $tap_x [expr {$tap_y - 1.08}]]
+# at the tap the trunk feeds the partitions' spines directly, and the divider's clock gate and
+# test clock mux through a few delay buffers. the divider's registers join the top's other
+# registers, which are collected here and hung below the partitions' spines further down. clocked
+# at the gate, they stood 815 ps ahead of every other register, on the reset and scan port paths;
+# the delay gives their enable path into the gate 150 ps more than the 100 ps that it had when
+# the gate stayed on the trunk
+set divider_clock $trunk_end
+set divider_delay {}
+for {set i 0} {$i < 6} {incr i} {
+  set buffer [clock_buffer clk_core_divider_$i BUFx8_ASAP7_75t_L $divider_clock $tap_x [expr {$tap_y + 1.08}]]
+  lappend divider_delay $buffer
+  set divider_clock [output_net $buffer]
+}
+set core_loads {}
 foreach load [$loads getITerms] {
   set inst [$load getInst]
   $load disconnect
-  if {[string match u_clock.* [$inst getName]]} {
-    $load connect $trunk_end
+  if {[string match u_clock.* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
+    $load connect $divider_clock
   } else {
-    $load connect [output_net $tree_root]
+    lappend core_loads $load
   }
 }
 odb::dbNet_destroy $loads
 
 # clk_dram leaves the test clock mux for the partitions' spines; the top's clk_dram registers
-# hang on a root buffer of their own
+# are collected likewise
 set dram_root [[[$block findInst u_remap] findITerm clk_dram] getNet]
-set dram_tree_root [clock_buffer clk_dram_root BUFx12_ASAP7_75t_L $dram_root $tap_x [expr {$tap_y - 2.16}]]
+set dram_loads {}
 foreach load [$dram_root getITerms] {
   set inst [$load getInst]
-  if {[$load isOutputSignal] || [$inst getName] eq "clk_dram_root" || [[$inst getMaster] isBlock]} continue
+  if {[$load isOutputSignal] || [[$inst getMaster] isBlock]} continue
   $load disconnect
-  $load connect [output_net $dram_tree_root]
+  lappend dram_loads $load
 }
 
 # each partition's clk_core and clk_dram pins are driven by twin chains of buffers that run
@@ -102,6 +111,7 @@ foreach inst [$block getInsts] {
 }
 set stages [expr {int(ceil($farthest / $spine_spacing))}]
 set spines {}
+set spine_ends {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach clock {clk_core clk_dram} root [list $trunk_end $dram_root] offset {3.24 4.32} {
@@ -109,13 +119,61 @@ foreach inst [$block getInsts] {
     lassign [$pin getAvgXY] found x y
     set net $root
     $pin disconnect
+    dict set spine_ends [$inst getName] $clock $root
     for {set i 0} {$i < $stages} {incr i} {
       set position [expr {$tap_x + ([microns $x] - $tap_x) * ($i + 1) / double($stages)}]
       set buffer [clock_buffer [$inst getName]_${clock}_spine_$i $spine_buffer $net $position [expr {$tap_y - $offset}]]
       lappend spines $buffer
       set net [output_net $buffer]
+      # the top's registers of this partition are fed two stages before its pin, so that their
+      # local tree starts early and is only ever delayed to the partition's edge, never hastened
+      if {$i == $stages - 3} {
+        dict set spine_ends [$inst getName] $clock $net
+      }
     }
     $pin connect $net
+  }
+}
+
+# the top's registers and clock gates hang on local roots, one for each partition and clock, fed
+# from the end of that partition's spine: a register takes the partition nearest to it along the
+# strip. with one root at the tap, the tree to the strip's ends left the top's registers spread
+# over 750 ps against the partitions' registers, and hold repair did not converge. each local tree
+# spans one partition's width and is delayed at its root to the arrival at the partition's
+# registers
+set partition_x {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict set partition_x [$inst getName] [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+proc nearest_partition {x} {
+  set best ""
+  set distance 1e12
+  dict for {name px} $::partition_x {
+    if {abs($px - $x) < $distance} {
+      set distance [expr {abs($px - $x)}]
+      set best $name
+    }
+  }
+  return $best
+}
+set local_roots {}
+foreach clock {clk_core clk_dram} clock_loads [list $core_loads $dram_loads] offset {5.40 6.48} {
+  set groups {}
+  foreach load $clock_loads {
+    lassign [$load getAvgXY] found x y
+    dict lappend groups [nearest_partition [microns $x]] $load
+  }
+  dict for {name group} $groups {
+    set end [dict get $spine_ends $name $clock]
+    set x [dict get $partition_x $name]
+    set root [clock_buffer ${name}_${clock}_local BUFx12_ASAP7_75t_L $end $x [expr {$tap_y - $offset}]]
+    foreach load $group {
+      $load connect [output_net $root]
+    }
+    lappend local_roots $root
+    puts [format "clock: %d %s loads of the top on the local root of %s" [llength $group] $clock $name]
   }
 }
 
@@ -142,16 +200,19 @@ detailed_placement
 
 # the hand-placed structure stays where it is while the tree is built, so that the builder
 # neither moves nor clones the divider's gate and mux
-set hand_placed [concat $tap_cells $spines]
+set hand_placed [concat $tap_cells $divider_delay $spines $local_roots]
 foreach inst $hand_placed {
   $inst setPlacementStatus FIRM
 }
 puts [format "clock: tap at %.1f %.1f um, trunk of %d %s over %.1f um, partition spines of %d %s" \
   $tap_x $tap_y $count $trunk_buffer $length $stages $spine_buffer]
 
-# trees below the two root buffers and every clock gate; a net left out of the list gets no
+# trees below the local roots and every clock gate; a net left out of the list gets no
 # tree, and the trunk and spines are not in it
-set names [list [[output_net $tree_root] getName] [[output_net $dram_tree_root] getName]]
+set names {}
+foreach root $local_roots {
+  lappend names [[output_net $root] getName]
+}
 foreach inst [instances_of ICG*] {
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL" && [llength [$gated getITerms]] > 2} {

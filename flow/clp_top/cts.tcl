@@ -202,15 +202,79 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# one pass from the roots down: a subtree that is late as a whole loses a delay buffer of the
-# builder's balancer, one that is early as a whole gets a buffer in front of it
-proc balance_pass {roots target step} {
+# slow-corner arrival of the clock at a database pin
+proc clock_arrival_ps {iterm} {
+  set pin [get_pins [$iterm getName /]]
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    if {[dict exists $corners slow]} {
+      return [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  return ""
+}
+
+# a late subtree is hastened by moving its input up the buffers that feed it, as far as its
+# lateness and never above a local root, a spine or a clock gate: padding alone left gated
+# subtrees of the read hub 260 ps late
+proc hasten {pin offset} {
+  set here [clock_arrival_ps $pin]
+  if {$here eq ""} { return 0 }
+  set net [$pin getNet]
+  set target $net
+  set gain 0
+  while {1} {
+    set driver [driving_inst $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    if {[regexp {_local$|_spine_|_trunk_} [$driver getName]]} break
+    set input [$driver findITerm A]
+    set earlier [clock_arrival_ps $input]
+    if {$earlier eq "" || $here - $earlier > $offset} break
+    set target [$input getNet]
+    set gain [expr {$here - $earlier}]
+    set net $target
+  }
+  if {$target eq [$pin getNet]} { return 0 }
+  puts [format "balance: %s moved up %.1f ps, %.1f ps late" [$pin getName /] $gain $offset]
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect $target
+
+  # buffers left without loads go. the parasitics are estimated again at once: a resizer's edit
+  # after these database edits left them inconsistent (EST-0104)
+  while {[llength [$old getITerms]] == 1} {
+    set driver [driving_inst $old]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $upstream
+  }
+  estimate_parasitics -placement
+  return 1
+}
+
+proc driving_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# one pass from the roots down, each root with its own target: a subtree that is late as a whole
+# loses a delay buffer of the builder's balancer, one that is early as a whole gets a buffer in
+# front of it
+proc balance_pass {root_targets step} {
   set latencies [sink_latencies]
   set changes 0
-  set pending $roots
+  set pending {}
+  dict for {net target} $root_targets {
+    lappend pending [list $net $target]
+  }
   set seen {}
   while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net target
     set pending [lrange $pending 1 end]
     if {[dict exists $seen $net]} continue
     dict set seen $net 1
@@ -231,10 +295,12 @@ proc balance_pass {roots target step} {
       set offset [expr {[mean [dict values $sinks]] - $target}]
       if {$partitions} {
         # a branch that reaches a partition moves with it and is only looked into
-        lappend pending $below
+        lappend pending [list $below $target]
       } elseif {$offset > 0.6 * $step && [string match delaybuf* [$inst getName]]} {
         puts [format "balance: %s removed, %d registers %.1f ps late" [$inst getName] [dict size $sinks] $offset]
         remove_buffers [get_cells [$inst getName]]
+        incr changes
+      } elseif {$offset > 0.6 * $step && [hasten $pin $offset]} {
         incr changes
       } elseif {$offset < -0.6 * $step} {
         # at most max_balance_buffers a pass: a subtree's mean hides its spread, and larger steps
@@ -247,24 +313,13 @@ proc balance_pass {roots target step} {
         }
         incr changes
       } else {
-        lappend pending $below
+        lappend pending [list $below $target]
       }
     }
   }
   return $changes
 }
 
-# the builder's balancer pads gated subtrees in whole buffers and overshoots, so the tree is
-# evened out from the clock ports down, clk_dram with clk_core since their edges coincide
-set roots {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set port [[ord::get_db_block] findBTerm [get_full_name $source]]
-    if {$port ne "NULL" && [$port getIoType] eq "INPUT"} {
-      lappend roots [$port getNet]
-    }
-  }
-}
 # a partition's clock pins are padded up to the latest of them, counted with their insertion
 # delays, so that every partition and both its clocks see one edge
 for {set pass 0} {[dict size $block_insertion] && $pass < 3} {incr pass} {
@@ -291,26 +346,53 @@ for {set pass 0} {[dict size $block_insertion] && $pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 
-# the target is a percentile of all registers, set by the level; at the top it is the mean
-# arrival at the partitions' registers, which are most of the design
+# each local root of the top's registers is evened out to the arrival at its partition's
+# registers (the partition's clock pin with its insertion delay); after the padding above these
+# are one edge. a level without partitions takes a percentile of all registers from the ports
 set latencies [sink_latencies]
-set ordered [lsort -real [dict values $latencies]]
-set target [lindex $ordered [expr {int([llength $ordered] * $balance_percentile / 100.0)}]]
+set root_targets {}
 if {[dict size $block_insertion]} {
-  set inside {}
-  dict for {pin latency} $latencies {
-    if {[dict exists $block_insertion [[[$pin getInst] getMaster] getName]]} {
-      lappend inside $latency
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(.*)_(clk_core|clk_dram)_local$} [$inst getName] match partition clock]} continue
+    # the tree's own buffers below a local root carry its name after a prefix
+    set owner [[ord::get_db_block] findInst $partition]
+    if {$owner eq "NULL" || ![[$owner getMaster] isBlock]} continue
+    set pin [$owner findITerm $clock]
+    dict set root_targets [[$inst findITerm A] getNet] [dict get $latencies $pin]
+    puts [format "balance: target of %s %.1f ps" [$inst getName] [dict get $latencies $pin]]
+  }
+} else {
+  set ordered [lsort -real [dict values $latencies]]
+  set target [lindex $ordered [expr {int([llength $ordered] * $balance_percentile / 100.0)}]]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [[ord::get_db_block] findBTerm [get_full_name $source]]
+      if {$port ne "NULL" && [$port getIoType] eq "INPUT"} {
+        dict set root_targets [$port getNet] $target
+      }
     }
   }
-  set target [mean $inside]
 }
-puts [format "balance: target %.1f ps" $target]
 set max_balance_buffers 6
 for {set pass 0} {$pass < 8} {incr pass} {
-  if {![balance_pass $roots $target $balance_step]} break
+  if {![balance_pass $root_targets $balance_step]} break
   detailed_placement
   estimate_parasitics -placement
+}
+
+# each root's registers against its target after the evening out
+set latencies [sink_latencies]
+dict for {net target} $root_targets {
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal] || [[[$pin getInst] getMaster] isBlock]} continue
+    set below [clock_output [$pin getInst]]
+    if {$below eq "NULL"} continue
+    set values [dict values [sinks_below $below $latencies]]
+    if {![llength $values]} continue
+    puts [format "balance: below %s, %d registers from %.1f to %.1f ps, mean %.1f, target %.1f" \
+      [$pin getName /] [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [mean $values] $target]
+  }
 }
 
 report_clock_skew -setup
@@ -329,28 +411,30 @@ foreach inst $kept {
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
-# the top's tree leaves its registers spread over several hundred ps against the partitions'
-# registers, and hold repair against that spread took 20,000 buffers without converging (with
-# scan_en held at 0 as well as free). they crowded the bands until global routing overflowed by
-# 50,000, so this pass repairs setup only and leaves hold to the sign-off run's list
+# setup with scan_en at 0: free, its 13,000 enable pins across the strip were timed as data
+# within one cycle (-2.5 ns), which neither mode asks for
 set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
 if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose} message]} {
-  puts "cts: repair stopped: $message"
+  puts "cts: setup repair stopped: $message"
 }
-
 detailed_placement
 check_placement -verbose
 global_connect
 check_supplies
-
 estimate_parasitics -placement
 report_clock_skew -setup
-report_clock_skew -hold
 report_tns
 report_wns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $out/cts_setup.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $out/cts_hold.rpt
-write_db $out/cts.odb
-report_stage cts
+write_db $out/cts_setup.odb
+
+# hold in a session for each corner, fast first, then slow, which also mends setup. the first
+# pass with one root at the tap left the top's registers spread over 750 ps against the
+# partitions', and hold repair took 20,000 buffers without converging; with the local roots it is
+# bounded to 8% of the cells a corner, and what it leaves stands in the reports
+foreach corner {fast slow} input [list $out/cts_setup.odb $out/cts_fast.odb] output [list $out/cts_fast.odb $out/cts.odb] {
+  set report [expr {$corner eq "slow" ? "HOLD_REPORT=cts" : "HOLD_NONE=1"}]
+  exec env HOLD_IN=$input HOLD_OUT=$output HOLD_CORNER=$corner HOLD_STAGE=cts $report \
+    openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/hold.tcl > $out/cts_hold_$corner.log 2>@1
+}

@@ -21,10 +21,44 @@ read_constraints func
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
+# guides above the top routing layer go down to it. the global router sees M8 (with no capacity)
+# only so that M7 stays open over the partitions, but an incremental route put a few guides there
+# all the same, which the detailed router, limited to M7, refuses (DRT-0155)
+proc guides_to_top_layer {} {
+  set tech [[ord::get_db] getTech]
+  set top [$tech findLayer $::max_layer]
+  set top_level [$top getRoutingLevel]
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    set high {}
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+        lappend high $guide
+      }
+    }
+    if {![llength $high]} continue
+    incr moved
+    foreach guide $high {
+      set via [$guide getViaLayer]
+      if {$via ne "NULL" && [$via getRoutingLevel] > $top_level} {
+        set via $top
+      }
+      odb::dbGuide_create $net $top $via [$guide getBox] [$guide isCongested]
+      odb::dbGuide_destroy $guide
+    }
+  }
+  puts "guides: $moved nets had guides above $::max_layer, now on it"
+  return $moved
+}
+
 # layers: signals from M2 to M7, the clock tree from M4. the global router blocks the layer just
 # above a macro's top obstruction when that layer is the top routing layer, which shut M7 over the
 # partitions and sent every north-to-south wire through the channels. it is given M8 with no
-# capacity, so M7 stays open over the partitions, and the detailed router stops at M7
+# capacity, so M7 stays open over the partitions, and the detailed router stops at M7.
+# pin access is found first with M7 as the top, since the detailed router keeps the layer range
+# of its first call: found with M8 in range, the detailed router laid 13.6 mm of wire on M8
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+pin_access
 set_routing_layers -signal $min_layer-M8 -clock M4-$max_layer
 foreach {layer adjustment} {M2 0.50 M3 0.30 M4 0.10 M5 0.15 M6 0.10 M7 0.10 M8 1.0} {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -32,18 +66,17 @@ foreach {layer adjustment} {M2 0.50 M3 0.30 M4 0.10 M5 0.15 M6 0.10 M7 0.10 M8 1
 
 # the first pass routes on with what overflow is left after 15 iterations, which the detailed
 # router then meets as spacing violations; the report names the places
-pin_access
 global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
 # repair on global-route parasitics, with margins for what routing adds to this estimate: up to
-# 14 ps of hold at some endpoints, and slew on long nets. scan_en stays at 0, as in the clock-tree
-# stage
+# 14 ps of hold at some endpoints, and slew on long nets
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-# setup only, as in the clock-tree stage
+# setup only: this session holds both corners, where clk_dram's latency at the fast corner is
+# the slow one's, so hold waits for the fix stage's sessions of one corner each
 if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose} message]} {
-  puts "route: repair stopped: $message"
+  puts "route: setup repair stopped: $message"
 }
 
 # repair moves most cells a little, and an incremental route of nearly every net ran for an
@@ -65,6 +98,7 @@ check_antennas
 
 # the detailed router stops at M7
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+guides_to_top_layer
 detailed_route -output_drc $out/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 check_antennas

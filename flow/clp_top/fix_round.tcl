@@ -1,0 +1,189 @@
+source flow/lib/flow.tcl
+
+# one round of repair on the routed database with one corner loaded. with both loaded, clk_dram
+# took the slow corner's latency up to the divider at the fast corner too, which hid hold misses
+# from clk_dram into clk_core and showed false ones the other way
+read_db $::env(ROUND_IN)
+set corner $::env(ROUND_CORNER)
+set lib_corner [dict get {slow SS fast FF} $corner]
+define_corners $corner
+source $platform/liberty_suppressions.tcl
+foreach lib [cell_libs $lib_corner $vts] {
+  read_liberty -corner $corner $lib
+}
+foreach macro $macros {
+  read_liberty -corner $corner $lib_dir/$macro.lib
+}
+foreach block $blocks {
+  read_liberty -corner $corner build/flow/$block/${block}_$lib_corner.lib
+}
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# guides above the top routing layer go down to it. the global router sees M8 (with no capacity)
+# only so that M7 stays open over the partitions, but an incremental route put a few guides there
+# all the same, which the detailed router, limited to M7, refuses (DRT-0155)
+proc guides_to_top_layer {} {
+  set tech [[ord::get_db] getTech]
+  set top [$tech findLayer $::max_layer]
+  set top_level [$top getRoutingLevel]
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    set high {}
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+        lappend high $guide
+      }
+    }
+    if {![llength $high]} continue
+    incr moved
+    foreach guide $high {
+      set via [$guide getViaLayer]
+      if {$via ne "NULL" && [$via getRoutingLevel] > $top_level} {
+        set via $top
+      }
+      odb::dbGuide_create $net $top $via [$guide getBox] [$guide isCongested]
+      odb::dbGuide_destroy $guide
+    }
+  }
+  puts "guides: $moved nets had guides above $::max_layer, now on it"
+  return $moved
+}
+
+# extracted parasitics of the routed layout, one read for each corner. extraction drops the
+# router's patches from the database, which then broke the repaired nets' routing, so it runs
+# in a session of its own
+exec env DB=$::env(ROUND_IN) SPEF=$out/fix_${corner}_before.spef openroad -no_init -exit -threads $::env(THREADS) \
+  flow/lib/extract.tcl > $out/fix_${corner}_extract.log 2>@1
+read_spef -corner $corner $out/fix_${corner}_before.spef
+
+set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+puts [format "fix: before, %s setup %.1f ps, hold %.1f ps" $corner $setup_before $hold_before]
+
+# the last few endpoints are repaired in place: the changed cells are legalized, the nets whose
+# pins changed or moved lose their wires, and only they are routed again. a layout that already
+# meets its margins passes through unchanged
+set setup_margin 3
+set hold_margin 3
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "fix: $electrical slew and capacitance violations"
+
+# a lockup latch belongs beside the last flop of the chain's first domain, on that flop's clock
+# leaf. placed at stitching, it was left on a long clock wire of its own (101 ps of clock slew)
+proc driving_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set block [ord::get_db_block]
+set stray_latches {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lockup_latch} continue
+  set flop [driving_inst [[$inst findITerm D] getNet]]
+  while {$flop ne "" && [string match BUF* [[$flop getMaster] getName]]} {
+    set flop [driving_inst [[$flop findITerm A] getNet]]
+  }
+  if {$flop eq "" || ![string match SDF* [[$flop getMaster] getName]]} {
+    fail "lockup latch [$inst getName] is not fed by a scan flop"
+  }
+  if {[[$inst findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
+    lappend stray_latches $inst $flop
+  }
+}
+puts "fix: [expr {[llength $stray_latches] / 2}] lockup latches off their clock leaf"
+
+# setup and electrical limits are judged at the slow corner only
+if {$corner ne "slow"} {
+  set electrical 0
+}
+if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold_margin || $electrical || [llength $stray_latches]} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # the top gives the global router an empty M8, as in its routing stage
+  set global_top $max_layer
+  if {[llength $blocks]} {
+    set global_top M8
+    set_global_routing_layer_adjustment M8 1.0
+  }
+  set_routing_layers -signal $min_layer-$global_top -clock M4-$max_layer
+  global_route -start_incremental
+
+  set freed {}
+  foreach {latch flop} $stray_latches {
+    set old_net [[$latch findITerm CLK] getNet]
+    [$latch findITerm CLK] disconnect
+    [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+    $latch setLocation {*}[$flop getLocation]
+    $latch setPlacementStatus PLACED
+    # the clock buffers that fed only the latch go
+    while {![llength [$old_net getITerms]] || [llength [$old_net getITerms]] == 1} {
+      set driver [driving_inst $old_net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      set old_net $upstream
+    }
+    lappend freed $old_net
+  }
+  # setup with scan_en at 0 and hold with it free, as in the clock-tree stage
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  if {$corner eq "slow"} {
+    repair_design -slew_margin 10 -cap_margin 10
+    if {[catch {repair_timing -setup -setup_margin $setup_margin -verbose} message]} {
+      puts "fix: setup repair stopped: $message"
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose} message]} {
+    puts "fix: hold repair stopped: $message"
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  check_placement -verbose
+
+  # nets on changed, new or moved cells are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net $freed {
+    dict set touched [$net getName] $net
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "fix: [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $out/congestion_fix_$corner.rpt
+  global_connect
+  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+  guides_to_top_layer
+  detailed_route -output_drc $out/fix_${corner}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+write_db $::env(ROUND_OUT)
+if {$corner eq "slow"} {
+  report_stage fix
+}
