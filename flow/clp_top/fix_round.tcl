@@ -180,7 +180,29 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   global_connect
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
   guides_to_top_layer
-  detailed_route -output_drc $out/fix_${corner}_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # the router can stop on a pin without access point on a net that was not touched (DRT-1231);
+  # that net loses its wire too and routing starts again
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out/fix_${corner}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      break
+    }
+    set log [open $out/fix_$corner.log]
+    set text [read $log]
+    close $log
+    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
+    set freed 0
+    foreach {match pin} $pins {
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      incr freed
+    }
+    puts "fix: detailed routing stopped ($message), $freed nets routed again"
+    if {!$freed} {
+      error "fix: detailed routing stopped: $message"
+    }
+  }
 }
 
 write_db $::env(ROUND_OUT)

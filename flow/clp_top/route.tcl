@@ -68,21 +68,9 @@ foreach {layer adjustment} {M2 0.50 M3 0.30 M4 0.10 M5 0.15 M6 0.10 M7 0.10 M8 1
 # router then meets as spacing violations; the report names the places
 global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
-# repair on global-route parasitics, with margins for what routing adds to this estimate: up to
-# 14 ps of hold at some endpoints, and slew on long nets
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-# setup only: this session holds both corners, where clk_dram's latency at the fast corner is
-# the slow one's, so hold waits for the fix stage's sessions of one corner each
-if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose} message]} {
-  puts "route: setup repair stopped: $message"
-}
-
-# repair moves most cells a little, and an incremental route of nearly every net ran for an
-# hour, so the design is routed afresh after legalization
-detailed_placement
-global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $out/congestion_repair.rpt -verbose
+# no repair between global and detailed routing: repair_design on global-route parasitics ran for
+# 40 minutes on one thread without ending its first pass, so the repair of setup, hold, slew and
+# capacitance is left to the fix stage, on extracted parasitics
 check_placement -verbose
 global_connect
 
