@@ -1811,6 +1811,273 @@ module clp_tb;
     $display("FIGURE directed_victims %0d", shadow_victims.size());
   endtask
 
+  // corner cases
+
+  localparam logic [31:0] COMPARE_BASE = 32'h0b00_0000;
+  localparam logic [31:0] FULL_PAGE_BASE = 32'h0b10_0000;
+  localparam logic [31:0] HELD_FLUSH_BASE = 32'h0b20_0000;
+  localparam logic [31:0] STORE_HELD_BASE = 32'h0c00_0000;
+  localparam logic [31:0] LIST_BASE = 32'h0b40_0000;
+  localparam int DRAIN_WAIT_CYCLES = 2000;
+  localparam int FLUSH_HOLD_CYCLES = 3000;
+  localparam int STORE_HOLD_CYCLES = 600;
+  localparam int STORE_HELD_TRIES = 16;
+  localparam int LIST_PAGES = 40;
+  localparam int LIST_PAGES_USED = 34;
+
+  // A line whose words sit close to the base but one, whose 64-bit delta fits no wide code because the high half
+  // of the delta is -2^position, with a borrow out of the low half (up), or 2^position - 1 without one (down).
+  // One line for each bit position of the high half, so that a fit test wrong at a single position shows.
+  function automatic line_t compare_edge_line(bit up, int position, int word);
+    line_t line;
+    logic [63:0] base;
+    logic [63:0] far;
+    if (up) begin
+      base = {32'hffff_ffff, 32'hffff_fffe};
+      far = {-(32'd1 << position), 32'h0000_0003};
+    end else begin
+      base = {-(32'd1 << position), 32'h0000_0000};
+      far = {32'hffff_ffff, 32'hffff_fff8};
+    end
+    line[63:0] = base;
+    for (int i = 1; i < 8; i++)
+      line[64*i +: 64] = base + 64'(model.below(16)) - 64'd8;
+    line[64*word +: 64] = far;
+    return line;
+  endfunction
+
+  // the far word is even and odd in turn, since at two words a beat they are tested in different halves of a beat
+  task automatic compare_edges();
+    int index;
+    int word;
+    index = 0;
+    for (int position = 0; position < 32; position++)
+      for (int up = 0; up < 2; up++)
+        for (int odd = 0; odd < 2; odd++) begin
+          word = odd ? 1 + 2 * (position % 4) : 2 + 2 * (position % 3);
+          for (int l = 0; l < LANES; l++)
+            write_line(COMPARE_BASE + 32'(4 * index + l), compare_edge_line(up[0], position, word));
+          index++;
+        end
+    for (int i = 0; i < 4 * index; i++)
+      read_line(COMPARE_BASE + 32'(i));
+    wait_idle();
+  endtask
+
+  // wait for every response due, up to a limit
+  task automatic wait_answered(int limit, output bit answered);
+    longint since;
+    since = cycle;
+    while ((host_queue.size() != 0 || hw_valid || expected.size() != 0) && cycle - since < limit)
+      @(posedge clk_core);
+    answered = (host_queue.size() == 0 && !hw_valid && expected.size() == 0);
+  endtask
+
+  task automatic answered_within(int limit, string what);
+    bit answered;
+    wait_answered(limit, answered);
+    if (!answered)
+      model.fail($sformatf("%s: %0d operations and %0d responses still due after %0d cycles", what, host_queue.size(),
+                           expected.size(), limit));
+  endtask
+
+  // lane 0 fills a page to exactly 32,768 bits, with its first two lines in row 0, and the lines are read while
+  // the page is open, while it drains and from DRAM
+  task automatic full_page_rows();
+    logic [31:0] addr;
+    logic [31:0] sealing;
+    logic [31:0] lines [$];
+    longint beats_before;
+    longint since;
+    addr = FULL_PAGE_BASE;
+    write_line(addr, model.line_of_code(1));
+    write_line(addr + 4, '0);
+    addr += 8;
+    for (int i = 0; i < 63; i++) begin
+      write_line(addr, model.line_of_code(CODE_RAW));
+      addr += 4;
+    end
+    write_line(addr, model.line_of_code(2));
+    addr += 4;
+    for (int i = 0; i < 31; i++) begin
+      write_line(addr, '0);
+      addr += 4;
+    end
+    for (logic [31:0] a = FULL_PAGE_BASE; a < addr; a += 4)
+      lines.push_back(a);
+
+    // the last line first: its read waits for its update, so the page is full when the others take their mappings
+    read_line(lines[$]);
+    for (int k = 0; k < 8; k++)
+      read_line(lines[k]);
+    read_line(lines[$ - 1]);
+    read_line(lines[$ - 31]);
+    wait_idle();
+
+    // reads come before the drain on the draining buffer, so reads that arrive as the drain starts are answered
+    // long before its last beat
+    beats_before = dram_beats[0];
+    sealing = addr;
+    write_line(sealing, model.line_of_code(3));
+    wait_sent();
+    wait_cycles(24);
+    for (int k = 0; k < 12; k++)
+      read_line(lines[k]);
+    answered_within(DRAIN_WAIT_CYCLES, "reads of the draining page");
+    $display("FIGURE draining_page_reads_done_at_beat %0d", dram_beats[0] - beats_before);
+    if (dram_beats[0] - beats_before >= BEATS_PER_PAGE)
+      model.fail($sformatf("reads of lane 0's draining page were answered only after %0d of its beats", dram_beats[0] - beats_before));
+    since = cycle;
+    while (dram_beats[0] - beats_before < BEATS_PER_PAGE && cycle - since < DRAIN_WAIT_CYCLES)
+      @(posedge clk_core);
+    foreach (lines[k])
+      read_line(lines[k]);
+    read_line(sealing);
+    wait_idle();
+  endtask
+
+  // a flush ends only when every lane has written its sealed pages, however long a channel holds a page write
+  task automatic held_flush();
+    for (int i = 0; i < 8; i++)
+      write_line(HELD_FLUSH_BASE + 32'(4 * i), mix_line());
+    wait_idle();
+    model.wr_hold[0] = 1;
+    config_write(CFG_FLUSH, 64'd1);
+    config_read(CFG_FLUSH);
+    wait_sent();
+    wait_cycles(FLUSH_HOLD_CYCLES);
+    if (expected.size() == 0 && host_queue.size() == 0)
+      model.fail($sformatf("a flush ended while pg0_wr_ took no beat for %0d cycles", FLUSH_HOLD_CYCLES));
+    model.wr_hold[0] = 0;
+    wait_idle();
+    for (int i = 0; i < 8; i++)
+      read_line(HELD_FLUSH_BASE + 32'(4 * i));
+    wait_idle();
+  endtask
+
+  // With the backing store taking nothing, dirty victims fill the write-back buffer. Updates that hit need no
+  // room, so with the buffer full and no allocation waiting they go on. Once an update waits there for room to
+  // allocate, every younger update of every lane waits behind it.
+  function automatic logic [31:0] store_held_line(int lane, int tag);
+    return STORE_HELD_BASE + 32'(tag) * 32'h100 + 32'h30 + 32'(lane);
+  endfunction
+
+  task automatic held_store();
+    int tag;
+    int entries;
+    int unanswered;
+    bit answered;
+    flush();
+
+    // four allocations fill every way of a set, and four more into the full set take four different ways, so
+    // each set then holds exactly tags 0 to 3. No lookup may touch the set in between.
+    for (int l = 0; l < LANES; l++)
+      for (tag = 12; tag < 16; tag++)
+        write_line(store_held_line(l, tag), mix_line());
+    for (int l = 0; l < LANES; l++)
+      for (tag = 0; tag < 4; tag++)
+        write_line(store_held_line(l, tag), mix_line());
+    wait_idle(200);
+    for (int l = 0; l < LANES; l++)
+      for (tag = 0; tag < 4; tag++)
+        read_line(store_held_line(l, tag));
+    wait_idle();
+
+    // the depth of the write-back buffer: allocations of lane 0 with dirty victims, each read back, until one
+    // has to wait for room
+    model.rm_hold = 1;
+    entries = -1;
+    for (tag = 4; tag < 4 + STORE_HELD_TRIES && entries < 0; tag++) begin
+      write_line(store_held_line(0, tag), mix_line());
+      read_line(store_held_line(0, tag));
+      wait_answered(STORE_HOLD_CYCLES, answered);
+      if (!answered)
+        entries = tag - 4;
+    end
+    $display("FIGURE writeback_buffer_entries %0d", entries);
+    model.rm_hold = 0;
+    wait_idle();
+    if (entries < 0) begin
+      model.fail($sformatf("with rm_ held, %0d allocations with dirty victims all found room", STORE_HELD_TRIES));
+      return;
+    end
+
+    // the buffer full again and no allocation waiting: hits in the full sets of every lane
+    model.rm_hold = 1;
+    for (int k = 0; k < entries; k++) begin
+      write_line(store_held_line(0, tag), mix_line());
+      read_line(store_held_line(0, tag));
+      tag++;
+    end
+    answered_within(STORE_HOLD_CYCLES, "allocations into a write-back buffer with room");
+    wait_writeback_offered();
+    for (int k = tag - 4; k < tag; k++)
+      write_line(store_held_line(0, k), mix_line());
+    for (int l = 1; l < LANES; l++)
+      for (int k = 0; k < 4; k++)
+        write_line(store_held_line(l, k), mix_line());
+    for (int k = tag - 4; k < tag; k++)
+      read_line(store_held_line(0, k));
+    for (int l = 1; l < LANES; l++)
+      for (int k = 0; k < 4; k++)
+        read_line(store_held_line(l, k));
+    answered_within(STORE_HOLD_CYCLES, "updates that hit while the write-back buffer was full");
+
+    // One more allocation waits, and hits of lanes 1 to 3 behind it. A read held for its write stalls every
+    // later operation, so only the first read shows whether its update was taken. Lane 3 goes first, as the last
+    // after lane 0 in the remap's turn among lanes.
+    write_line(store_held_line(0, tag), mix_line());
+    wait_sent();
+    wait_cycles(64);
+    for (int l = 1; l < LANES; l++)
+      write_line(store_held_line(l, 0), mix_line());
+    for (int l = LANES - 1; l > 0; l--)
+      read_line(store_held_line(l, 0));
+    wait_cycles(STORE_HOLD_CYCLES);
+    unanswered = host_queue.size() + expected.size();
+    if (unanswered != LANES - 1)
+      model.fail($sformatf("%0d of %0d reads of younger hits were answered while an allocation of lane 0 waited for write-back room",
+                           LANES - 1 - unanswered, LANES - 1));
+    model.rm_hold = 0;
+    wait_idle();
+    read_line(store_held_line(0, tag));
+    wait_idle();
+  endtask
+
+  // lane 0 uses more than half of a full list of pages, all in push order
+  task automatic long_list();
+    int begun;
+    int pages;
+    flush();
+    begun = u_channel0.pages_begun.size();
+    pages = LIST_PAGES_USED - begun;
+    for (int i = 0; i < 64 * pages; i++) begin
+      write_line(LIST_BASE + 32'(4 * (i % 256)), model.line_of_code(CODE_RAW));
+      while (host_queue.size() > 32)
+        @(posedge clk_core);
+    end
+    wait_idle(300);
+    config_read_exact(CFG_FREE_PAGE0, 64'(settled_free_count(0)));
+    flush();
+    check_pages(0, LIST_PAGES_USED);
+  endtask
+
+  task automatic run_corners();
+    start(32, 32);
+    push_listed(0, LIST_PAGES);
+    for (int l = 1; l < LANES; l++)
+      push_pages(l, 16);
+    wait_sent();
+    compare_edges();
+    flush();
+    check_pages(0, u_channel0.pages_begun.size());
+    full_page_rows();
+    held_flush();
+    held_store();
+    long_list();
+    read_counters();
+  endtask
+
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE host_reads %0d", host_read_count);
@@ -1863,6 +2130,7 @@ module clp_tb;
       "reset_alone": run_reset_alone();
       "reset_min": run_reset_min();
       "directed": run_directed();
+      "corners": run_corners();
       default: model.fail($sformatf("unknown run %s", test_name));
     endcase
     wait_idle();

@@ -19,6 +19,7 @@ runs=(
   "+test=reset_alone +seed=6"
   "+test=reset_min +seed=7 +verilator+rand+reset+2"
   "+test=directed +seed=8"
+  "+test=corners +seed=9"
 )
 
 # the design's files in the order of its design description, then the macro models and the bench
