@@ -34,7 +34,7 @@ Levels
 
 clp_lane and clp_remap are hardened partitions routed on M1 to M6. clp_top holds them as macros and routes on M1 to M7. The sign-off limits allow each level 1.5 times its locked planned size (clp_lane 50,000, clp_remap 38,000, clp_top 20,000 cells).
 
-The sizing parameter is clp_pkg::WORDS_PER_CYCLE, the number of 64-bit words that the compressor and decompressor handle in a cycle. It is 2, which makes each lane link 128 bits wide and lets a lane take one line every 4 cycles in each direction, so four lanes carry one line a cycle, reads and writes together.
+The sizing parameter is clp_pkg::WORDS_PER_CYCLE, the number of 64-bit words that the compressor and decompressor handle in a cycle. It is 1, which makes each lane link 64 bits wide and lets a lane take one line every 8 cycles in each direction, so four lanes carry half a line a cycle in each direction. It was set to 1 after the first synthesis, because the lane at 2 exceeded its cell budget; the throughput goal is met at 1 (512 lines per 1,000 cycles per word in the workload run).
 
 Clocks
 ------
@@ -127,9 +127,9 @@ Lookups from the top (lk_) and updates from the four lanes (upN_) enter one op q
    * - 5
      - correction, mapping out to the lane's mpN_ port
 
-The tag SRAM has one port and no write mask, so its row is written only when a way is allocated, and an update that hits writes only its data way. An allocation takes a bubble for its tag write and another for reading its victim. On an allocation or a lookup miss every younger op is replayed or stalled in its original order, whatever its set, so that the mappings for one lane leave in lookup order. An update hits and rewrites its entry in place, or allocates a way with no fetch and puts a dirty victim in the write-back buffer. A lookup that misses blocks the queue, checks the write-back buffer, fetches the entry over rm_, fills it and returns it. rm_ carries a write-back in two beats, so streaming writes beyond the 1,024 resident lines run at a quarter of a line a cycle.
+The tag SRAM has one port and no write mask, so its row is written only when a way is allocated, and an update that hits writes only its data way. An allocation takes a bubble for its tag write and another for reading its victim. On an allocation or a lookup miss every younger op is replayed or stalled in its original order, whatever its set, so that the mappings for one lane leave in lookup order. An update hits and rewrites its entry in place, or allocates a way with no fetch and puts a dirty victim in the write-back buffer, which holds four entries. An update that hits needs no room in that buffer. An allocation that finds the buffer full waits until an entry has left on rm_, and every younger update of every lane waits behind it in order, while lookups go on. A lookup that misses blocks the queue, checks the write-back buffer, fetches the entry over rm_, fills it and returns it. rm_ carries a write-back in two beats, so streaming writes beyond the 1,024 resident lines run at a quarter of a line a cycle.
 
-The fakeram7_256x32 holds four free-page lists of 64 entries, one for each lane, written by configuration and popped by the lanes over fpN_.
+The fakeram7_256x32 holds four free-page lists of 64 entries, one for each lane, written by configuration and popped by the lanes over fpN_. Each list is first in, first out over all 64 entries, so a lane uses its pages in the order in which they were pushed. A read that takes its mapping while its page drains gets its rows ahead of the drain's remaining rows.
 
 A hit must reach the farthest lane's mp_ input within 7 clk_core cycles of its arrival at lk_, the top's repeater included.
 

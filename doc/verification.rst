@@ -32,6 +32,8 @@ The workload data mix, mix-a, is 10% zero lines, 10% repeated words, 20% code 2,
      - from a random start state, resets at their minimum length, core alone, DRAM alone and both together, started just after a page-write, page-read or backing-store beat, in both clk_dram phases and both release phases
    * - +test=directed +seed=8
      - a lane's free list filled to 64 pages and one push dropped, pages used in push order through a wrap of the list, exact FREE_PAGEn and STATUS; pseudo-LRU victims of two sets predicted and checked on rm_; CNT_HITS, CNT_MISSES and CNT_WRITEBACKS exact
+   * - +test=corners +seed=9
+     - a 64-bit delta that misses a wide code at each of the 32 positions of its high half, with and without a borrow, on every lane; a page filled to exactly 32,768 bits and read while open, draining and from DRAM; reads of a draining page answered before its last beat; a flush held by pg0_wr_ready low for 3,000 cycles; hits of every lane answered with the write-back buffer full, and younger updates held behind an allocation that waits for buffer room; 40 pages pushed to lane 0 and 34 used in push order
 
 Unit benches under tb/unit/ test each unit against a reference written in the bench: the compressor and decompressor at W = 1 and 2 with a round trip, the read side at every alignment and source, the lane's write side and the whole lane, the remap (including the 5-edge hit under allocating updates), and the top's units with stand-ins for the partitions. `make unit` runs them.
 
@@ -45,7 +47,9 @@ Mutants
 
 The sign-off mutant check catches 28 of 30 drawn mutants and 20 of 20 in control logic on the system bench (run of commit "Bench: tests for five surviving mutants"). Two survive, and no test at the top's ports can reach them. In clp_lane_update, up_valid stuck at 0 in the queue's empty test changes only when cfg_flush_done fires, but the top sends cfg_flush only after every write has been acknowledged, when that queue is always empty. In clp_remap_freelist, an fp_page loaded on an empty answer is never used, because the lane takes a page only when fp_empty is clear. A bench of the partition could reach both once the interface document fixes those two behaviours.
 
-The remap's own whole sign-off run drew other mutants and caught 24 of 30 (80%): the hit event stuck at 0, two faults in the free list's tail beyond 32 pages, two in the pseudo-LRU state and one inverted clock at a lookup queue's clock gate survived. The directed run (+test=directed +seed=8) reads CNT_HITS, CNT_MISSES and CNT_WRITEBACKS exactly over a sequence whose hits and victims it predicts, fills a lane's free list to 64 pages and checks the pages in push order on the DRAM channel, and checks each dirty victim of two sets that differ in set-address bit 5 against the write-backs on rm_. Each of the first five survivors, applied by hand to a copy of the RTL, fails it. The clock-gate inversion is not caught, and no whole sign-off run has yet included the directed run. The rules it pins down (first-in first-out free lists that drop a 65th push, one prefetched page, a tree pseudo-LRU of three bits a set with the lowest invalid way taken first, and exact hit and miss counts) are the ones the specification states or that the run asserts, and the last two need a sentence each in the specification.
+The remap's own whole sign-off run drew other mutants and caught 24 of 30 (80%): the hit event stuck at 0, two faults in the free list's tail beyond 32 pages, two in the pseudo-LRU state and one inverted clock at a lookup queue's clock gate survived. The directed run (+test=directed +seed=8) reads CNT_HITS, CNT_MISSES and CNT_WRITEBACKS exactly over a sequence whose hits and victims it predicts, fills a lane's free list to 64 pages and checks the pages in push order on the DRAM channel, and checks each dirty victim of two sets that differ in set-address bit 5 against the write-backs on rm_. Each of the first five survivors, applied by hand to a copy of the RTL, fails it. The clock-gate inversion is not caught. A run of the remap's mutant check that included the directed run (signoff --only mutants at commit d304482's parent) caught 28 of 30 and 18 of 20 in control logic.
+
+Four of those and five survivors of the lane's whole run were then taken on by the corners run (+test=corners +seed=9). Applied by hand to a copy of the RTL, seven fail it: the free count's bit 5 where a push is placed, '!hit' stuck at 1 in the update retry, the retry terms stuck at 0 in the wait for write-back room, a fit step stuck at 1, cfg_flush_done inverted, the drain's yield to reads stuck at 0, and the pack's spill term stuck at 1. Two are equivalent in practice and have no test. An inverted clock at a lookup entry's clock gate loads the entry on the falling edge of the push cycle from rising-edge flops, and the entry is never read while it is written, so only a half-cycle timing path and scan shift could show it. early_close stuck at 0 writes the partial row one cycle later through the alignment write ahead of the raw line, which a lane hides at one word a cycle (8 cycles a line, a raw line needs 5); it must be looked at again if two words a cycle return. No whole sign-off run has yet included the corners run. The rules it pins down (first-in first-out free lists that drop a 65th push, one prefetched page, a tree pseudo-LRU of three bits a set with the lowest invalid way taken first, and exact hit and miss counts) are the ones the specification states or that the run asserts, and the last two need a sentence each in the specification.
 
 Own checks
 ----------
