@@ -129,7 +129,7 @@ Lookups from the top (lk_) and updates from the four lanes (upN_) enter one op q
 
 The tag SRAM has one port and no write mask, so its row is written only when a way is allocated, and an update that hits writes only its data way. An allocation takes a bubble for its tag write and another for reading its victim. On an allocation or a lookup miss every younger op is replayed or stalled in its original order, whatever its set, so that the mappings for one lane leave in lookup order. An update hits and rewrites its entry in place, or allocates a way with no fetch and puts a dirty victim in the write-back buffer, which holds four entries. An update that hits needs no room in that buffer. An allocation that finds the buffer full waits until an entry has left on rm_, and every younger update of every lane waits behind it in order, while lookups go on. A lookup that misses blocks the queue, checks the write-back buffer, fetches the entry over rm_, fills it and returns it. rm_ carries a write-back in two beats, so streaming writes beyond the 1,024 resident lines run at a quarter of a line a cycle.
 
-The fakeram7_256x32 holds four free-page lists of 64 entries, one for each lane, written by configuration and popped by the lanes over fpN_. Each list is first in, first out over all 64 entries, so a lane uses its pages in the order in which they were pushed. A read that takes its mapping while its page drains gets its rows ahead of the drain's remaining rows.
+The fakeram7_256x32 holds four free-page lists of 64 entries, one for each lane, written by configuration and popped by the lanes over fpN_. Each list is first in, first out over all 64 entries, so a lane uses its pages in the order in which they were pushed.
 
 A hit must reach the farthest lane's mp_ input within 7 clk_core cycles of its arrival at lk_, the top's repeater included.
 
