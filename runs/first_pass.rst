@@ -93,4 +93,6 @@ The clock tree is not yet right. The divider's registers, balanced with the othe
 
 What will fix it: a tree whose registers sit within about 30 ps of the partitions' internal arrival (a delay at the tree's root for the partitions' insertion, then trims at the leaves instead of subtree padding), then hold repair, then routing.
 
+The tree was rebuilt with local roots in the next run of the top, recorded in top_pass.rst.
+
 Not checked in this pass: the top's routing, DRC, LVS, power and drop at its feed points, scan shift through all 42 chains, flat timing of the whole hierarchy, gate-level simulation of the top.

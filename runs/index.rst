@@ -149,3 +149,25 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 45,218
      - 7,704 / 151,948 (65.0% with the partitions)
      - first_pass.rst
+   * - remap mutants with the directed run
+     - clp_remap
+     - signoff --only mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 28 of 30 and 18 of 20 in control caught (93.3%, 90.0%)
+     - verification notes, Mutants
+   * - top, local clock roots
+     - clp_top
+     - clock tree, hold in one-corner sessions; detailed routing not finished
+     - -146.8 (-334.4 at global route)
+     - -947 (-46,312 at global route)
+     - +1.1 SS, -106 FF
+     - 44,773 at the global route
+     - 33,275 after the 4th detailed-route iteration
+     - 57,645
+     - 8,658 / 151,948 (65.6% with the partitions)
+     - top_pass.rst

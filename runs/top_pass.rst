@@ -1,0 +1,93 @@
+Top, first full pass
+====================
+
+The top was taken from its placement through a new clock tree, routing, the fix stage and GDS with the partitions' views of commit fa1b213. The flow is that of commit 21c484d; the figures below come from its make run (build/flow/clp_top: cts.log, cts_hold_fast.log, cts_hold_slow.log, route.log, fix_fast.log, fix_slow.log, final.log) unless a row names another run.
+
+Clock tree
+----------
+
+The first pass hung all the top's registers on one root at the central tap and padded subtrees towards the partitions' internal arrival. The tree then spanned the whole 1 mm strip, the registers spread over 750 ps against the partitions' registers, and hold repair did not converge. The tree is now built from local roots, one for each partition and clock. A local root is fed two stages before the end of its partition's spine and drives the top's registers and clock gates that lie nearest that partition along the strip, so each local tree spans one partition's width. The evening out then delays each local root to the arrival at its partition's registers (the partition's clock pin with the insertion delay of its slow view), trims early leaves with buffers in front of them and moves late subtrees up the buffers that feed them.
+
+The divider's registers were clocked at the tap, 815 ps ahead of every other register, and they are on the reset and scan port paths (scan_in[38] into the joint synchronizer missed setup by 509 ps in func). They now hang on the remap's local root with the other registers, and the divider's clock gate and test mux take their clock through six delay buffers from the trunk's end, which gives the enable path into the gate about 250 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - local root
+     - registers
+     - target (ps, SS)
+     - mean after evening out (ps)
+     - range (ps)
+   * - u_lane0 clk_core
+     - 213
+     - 1194.2
+     - 1197.7
+     - 1190.1 to 1337.3
+   * - u_lane1 clk_core
+     - 7,511
+     - 1178.6
+     - 1185.9
+     - 1141.0 to 1316.2
+   * - u_lane2 clk_core
+     - 1,212
+     - 1194.5
+     - 1207.5
+     - 1180.7 to 1247.1
+   * - u_remap clk_core
+     - 3,767
+     - 1185.3
+     - 1203.6
+     - 1169.2 to 1353.5
+   * - u_lane3 clk_core
+     - 14
+     - 1177.9
+     - 1181.2
+     - 1177.3 to 1182.5
+
+The clk_dram roots carry 1 to 10 registers each and end within 12 ps of their targets. The means meet their targets, but gated subtrees that spread over a wide area (the read hub's response skid, the write hub's line buffers) still reach 140 to 170 ps past them.
+
+Hold in sessions of one corner
+------------------------------
+
+With the slow and fast corners in one session, clk_dram, a clock generated at the divider's gate, took the slow corner's latency up to the divider at the fast corner too: the capture clock of a clk_core to clk_dram path at the fast corner showed 7.74, 57.85 and 87.29 ps at the port and the first trunk wires, the slow corner's figures. Repair then chased hold misses that no corner has (the reset fan-out into the lanes' clk_dram side, -180 ps) and could not see misses the other way. Hold is therefore repaired in sessions of one corner each (flow/clp_top/hold.tcl after the tree, flow/clp_top/fix_round.tcl on the routed database), fast first, then slow, which also mends setup.
+
+After the tree, at the fast corner, 5,397 endpoints missed hold with scan_en free: 4,378 D pins (the write hub's line buffers 1,523, the ingress skid, port and head registers 1,055, the read hub's hr_data 411), 981 SI pins and 26 SE pins. The fast session inserted 4,123 hold buffers, reached its cap of 8% of the cells and left -106 ps; the slow session took its misses (1,881 endpoints, TNS -71.2 ns) to TNS -2.2 ns, with -207.7 ps left at u_dram_sync's SE pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree (commit e5a2981's run)
+     - one root at the tap (commit 291f5c5)
+     - local roots
+   * - cells
+     - 45,218
+     - 57,645
+   * - setup, SS (ps)
+     - -316
+     - -146.8
+   * - hold, SS (ps)
+     - -313
+     - +1.1 (scan_en at 0)
+   * - hold, FF (ps)
+     - not repaired
+     - -106 at the buffer cap
+
+Routing
+-------
+
+The detailed router keeps the layer range of its first call. Pin access had been found with M8 in range (the global router needs M8 so that M7 stays open over the partitions), and the router laid 13.6 mm of wire on M8 in the last pass, against a top layer of M7. Pin access now runs with M7 as the top, and guides above M7 from an incremental route are moved down to it (DRT-0155 had stopped the fix stage). repair_design on global-route parasitics ran for 40 minutes on one thread without ending its first pass, so the routing stage no longer repairs; the fix stage does, on extracted parasitics.
+
+The global route of the new tree left 44,773 overflows, 33,950 of them on M6 in the bands, with 1,276,620 um of wire. The bands carry every east-west wire, since M6 and below are blocked over the partitions and M8 is out of range. Its estimate gave setup -334.4 ps: the scan inputs of lanes 2 and 3 taken across the strip from the west edge with the 10 ps that the func constraints give them, the read hub's clock-gate enables and the reset fan-out into the lanes' clk_dram side.
+
+The placement shows why. Of the top's 57,645 cells after the tree, 46,790 stand in the north band and 10,854 in the south band, and 39,050 of the northern ones lie between x = 300 and 700 um, above lane 1, the remap and lane 2, where the host ports and the ingress, write hub and read hub meet. Those tiles are full, while the bands over lanes 0 and 3 and most of the south band stay nearly empty (counts per 100 um of x from the clock-tree database; picture made by scripts/density_image.tcl, placement density in 4 um tiles).
+
+.. image:: img/clp_top_cts_density.png
+
+What will fix it: regions that keep each lane's slices of the write hub and read hub over or beside that lane and use the south band, so that the 512-bit paths leave the centre before they turn east or west, then the global route judged again before detailed routing.
+
+Detailed routing
+----------------
+
+Detailed routing was started on the global route above, since the last pass had routed clean from 30,285 overflows. Its violations fell from 140,938 after the first iteration to 94,980, 45,238 and 33,275 after the fourth, at 15 to 20 minutes an iteration on 8 threads. It had not finished when this record was written, so the fix stage, GDS, the sign-off run and the own checks of the whole hierarchy (scan shift through the 42 chains, flat timing, power and drop at the feed points) have not run on this top.
+
+Not checked in this run: everything after detailed routing. The scan inputs of lanes 2 and 3 are judged in func mode with the 10 ps that the constraints give scan ports, and the global route's estimate missed them by 334 ps, from the west edge across the strip; in func mode they carry no data, and whether to give them a wider budget or an exception is open.

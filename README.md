@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off**. The lane and the remap are routed to GDS by make and have had whole sign-off runs in both modes; the top has been placed and its clock tree built, and its routing had not finished when these records were written, so the top has no GDS and no whole sign-off run yet. The figures below are from the runs named in the table. signoff/pending lists every open item.
+It is **not signed off**. The lane and the remap are routed to GDS by make and have had whole sign-off runs in both modes. The top has a new clock tree and was in detailed routing when these records were written, so it has no GDS and no whole sign-off run yet. The figures below are from the runs named in the table. signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
@@ -14,6 +14,7 @@ RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed
 |---|---|---|---|
 | clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
 | setup and hold slack, routed, SS / FF | 0 | lane +11.5 / +5.9 ps, remap +15.1 / +0.5 ps; top not routed | runs/first_pass.rst |
+| top slack after its clock tree, SS setup / SS hold / FF hold | 0 | -146.8 / +1.1 / -106 ps (FF hold at the repair's buffer cap) | runs/top_pass.rst |
 | top setup slack at placement, SS, ideal clocks | | +21.2 ps | runs/first_pass.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
 | remap hit to the farthest lane | at most 7 cycles | 7 | scripts/check_hit_latency.sh |
@@ -27,16 +28,16 @@ RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed
 | channels between partitions | at most 12 um | 10.8 um | flow/clp_top/floorplan.tcl, check_floorplan |
 | outline | strip of about 7:1 | 1014.34 x 152.28 um, 6.7:1 (27 um bands, doc/specification.rst) | flow/clp_top/floorplan.tcl |
 | coverage, lines and branches | 90% | lane 99.7% / 99.7%, remap 99.6% / 98.3% | partitions' whole runs |
-| mutants | 85% and 70% | lane 86.7% / 95.0%, **remap 80.0%** / 85.0% before the directed run | partitions' whole runs |
+| mutants | 85% and 70% | lane 86.7% / 95.0% (whole run); remap 93.3% / 90.0% with the directed run | lane's whole run; remap signoff --only mutants |
 | DRC, LVS, routing | clean | lane and remap clean; top not run | runs/first_pass.rst |
 
 ## Status
 
-Closed: specification and interface, the Murphi models, reference model and system testbench (eleven runs), RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make (placement with port buffers, scan chains restitched by clock leaf after the tree, a timing fix stage on the routed database), the partitions' layouts and whole sign-off runs, and the own checks with their bad inputs: scan shift through the partitions' chains, flat timing (each partition alone so far), four-state reset simulation, SLVT share, utilization, remap hit latency, floorplan.
+Closed: specification and interface, the Murphi models, reference model and system testbench (twelve runs), RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make (placement with port buffers, scan chains restitched by clock leaf after the tree, a timing fix stage on the routed database), the partitions' layouts and whole sign-off runs, and the own checks with their bad inputs: scan shift through the partitions' chains, flat timing (each partition alone so far), four-state reset simulation, SLVT share, utilization, remap hit latency, floorplan.
 
-Open (signoff/pending and runs/first_pass.rst): the top's routing, GDS and whole sign-off run, with its clock tree, whose registers spread by several hundred ps against the partitions' (this pass repairs setup only at the top, so its hold is not repaired); port skew at both partitions; one detoured lane net over its slew and capacitance limits; the lane's RTL proof behind registers that synthesis renamed; the remap's mutants until a whole run with the directed test; the top's size. Scan shift through all 42 chains and flat timing of the whole hierarchy need the top's final netlist.
+Open (signoff/pending, runs/first_pass.rst and runs/top_pass.rst): the top's routing, GDS and whole sign-off run. Its clock tree now hangs the top's registers on a local root for each partition, delayed to the partition's internal arrival, and hold is repaired in sessions of one corner each; after the tree the top missed setup by 146.8 ps and fast-corner hold by 106 ps, and its global route left 44,773 overflows, mostly on M6 in the bands. In func mode the scan inputs of lanes 2 and 3 cross the strip from the west edge within the 10 ps that the constraints give them, which the global route's estimate missed by 334 ps. Also open: port skew at both partitions; one detoured lane net over its slew and capacitance limits; the lane's RTL proof behind registers that synthesis renamed; the top's size. Scan shift through all 42 chains, flat timing of the whole hierarchy and the top's power and drop need the top's final netlist. The corners bench run has not yet been in a whole sign-off run.
 
-The figures come from the partitions' layouts of commit fa1b213 and their sign-off runs recorded in runs/signoff.csv; the top's from the run of commit 291f5c5.
+The partitions' figures come from their layouts of commit fa1b213 and their sign-off runs recorded in runs/signoff.csv; the top's from the make run of the flow of commit 21c484d (runs/top_pass.rst); the remap's mutants from signoff --only mutants after commit de454d6.
 
 ## Layout
 
