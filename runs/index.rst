@@ -167,7 +167,18 @@ One row for each run that decided something. Timing at placement is at SS with i
      - -947 (-46,312 at global route)
      - +1.1 SS, -106 FF
      - 44,773 at the global route
-     - 33,275 after the 4th detailed-route iteration
+     - 24,135 after the 6th detailed-route iteration
      - 57,645
      - 8,658 / 151,948 (65.6% with the partitions)
+     - top_pass.rst
+   * - top, lane slices in regions (trial, scratch copy)
+     - clp_top
+     - global and detailed placement
+     - -764.5
+     - -138,246
+     - not measured
+     - not measured
+     - not measured
+     -
+     -
      - top_pass.rst

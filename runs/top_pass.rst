@@ -83,11 +83,13 @@ The placement shows why. Of the top's 57,645 cells after the tree, 46,790 stand 
 
 .. image:: img/clp_top_cts_density.png
 
-What will fix it: regions that keep each lane's slices of the write hub and read hub over or beside that lane and use the south band, so that the 512-bit paths leave the centre before they turn east or west, then the global route judged again before detailed routing.
+A trial placement kept each lane's slices of the write hub and read hub and its links (2,743 synthesized cells a lane) in an inclusive region over that lane. With a region of two boxes, one in each band, global placement diverged (GPL-0305). With the north band's box alone it placed, but setup at placement fell from +21.2 ps to -764.5 ps: a lane's write slice and the ingress share single-cycle handshakes (hub_lw_ready of lane 0's links through the ingress back into u_write_hub.g_lane[0].u_buffer.waiting_reg), so the slice cannot leave the centre without a register stage on that loop. The trial was run in a scratch copy of the flow and is not in the repository.
+
+What will fix it: a floorplan for the centre of the north band rather than regions, for example a taller north band over the remap and the inner lanes, the host ports spread over a wider span, or the 512-bit data registers of each lane's slices (not their handshakes) moved towards the lane, each judged by the global route and the placement's slack before detailed routing.
 
 Detailed routing
 ----------------
 
-Detailed routing was started on the global route above, since the last pass had routed clean from 30,285 overflows. Its violations fell from 140,938 after the first iteration to 94,980, 45,238 and 33,275 after the fourth, at 15 to 20 minutes an iteration on 8 threads. It had not finished when this record was written, so the fix stage, GDS, the sign-off run and the own checks of the whole hierarchy (scan shift through the 42 chains, flat timing, power and drop at the feed points) have not run on this top.
+Detailed routing was started on the global route above, since the last pass had routed clean from 30,285 overflows. Its violations fell from 140,938 after the first iteration to 94,980, 45,238, 33,275, 26,692 and 24,135 after the sixth, at 10 to 20 minutes an iteration on 8 threads, so it was converging slowly. It had not finished when this record was written, so the fix stage, GDS, the sign-off run and the own checks of the whole hierarchy (scan shift through the 42 chains, flat timing, power and drop at the feed points) have not run on this top.
 
 Not checked in this run: everything after detailed routing. The scan inputs of lanes 2 and 3 are judged in func mode with the 10 ps that the constraints give scan ports, and the global route's estimate missed them by 334 ps, from the west edge across the strip; in func mode they carry no data, and whether to give them a wider budget or an exception is open.
