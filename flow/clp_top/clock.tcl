@@ -21,7 +21,7 @@ proc output_net {buffer} {
 # the central tap sits in the middle of the north band, above the remap; the divider and the
 # test clock mux are placed there, so that clk_dram starts where clk_core is distributed
 set tap_x [microns [$die xCenter]]
-set tap_y [expr {[microns [$die yMax]] - $core_margin - $band_height / 2.0}]
+set tap_y [expr {[microns [$die yMax]] - $core_margin - $north_band_height / 2.0}]
 set tap_cells {}
 foreach inst [$block getInsts] {
   if {[string match u_clock.* [$inst getName]]} {

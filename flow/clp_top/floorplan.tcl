@@ -13,8 +13,8 @@ foreach name $partition_order {
 set row_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
 set row_width [expr {$row_width + ([llength $partitions] - 1) * $channel_width}]
 set die_width [snap [expr {$row_width + 2 * ($end_width + $core_margin)}] 1.728]
-set die_height [expr {$row_height + 2 * ($band_height + $core_margin)}]
-set row_y [expr {$core_margin + $band_height}]
+set die_height [expr {$row_height + $north_band_height + $south_band_height + 2 * $core_margin}]
+set row_y [expr {$core_margin + $south_band_height}]
 puts [format "floorplan: die %.3f x %.3f um (%.1f:1), partition row %.1f x %.1f um" $die_width $die_height [expr {$die_width / $die_height}] $row_width $row_height]
 
 initialize_floorplan -site $site \

@@ -9,7 +9,10 @@ set separate_registers {clp_top_reset_fanout clp_top_reset_pipe clp_top_stage}
 # floorplan: bands north and south of the partition row, west to east lane 0, lane 1,
 # remap, lane 2, lane 3
 set partition_order {u_lane0 u_lane1 u_remap u_lane2 u_lane3}
-set band_height 27.0
+# the north band, under the host ports, holds most of the top's logic: with equal bands of 27 um
+# its centre overflowed in global routing, while the south band stayed nearly empty
+set north_band_height 33.48
+set south_band_height 20.52
 set end_width 10.8
 set channel_width 10.8
 set core_margin 1.08
