@@ -182,3 +182,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      -
      -
      - top_pass.rst
+   * - top, bands 33.48 / 20.52 um (trial, scratch copy)
+     - clp_top
+     - placement and global route
+     - -21.5
+     - -116.9
+     - not measured
+     - 0 (5,813 with equal bands)
+     - not measured
+     -
+     - 64.6% with the partitions
+     - top_pass.rst

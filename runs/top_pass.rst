@@ -85,7 +85,31 @@ The placement shows why. Of the top's 57,645 cells after the tree, 46,790 stand 
 
 A trial placement kept each lane's slices of the write hub and read hub and its links (2,743 synthesized cells a lane) in an inclusive region over that lane. With a region of two boxes, one in each band, global placement diverged (GPL-0305). With the north band's box alone it placed, but setup at placement fell from +21.2 ps to -764.5 ps: a lane's write slice and the ingress share single-cycle handshakes (hub_lw_ready of lane 0's links through the ingress back into u_write_hub.g_lane[0].u_buffer.waiting_reg), so the slice cannot leave the centre without a register stage on that loop. The trial was run in a scratch copy of the flow and is not in the repository.
 
-What will fix it: a floorplan for the centre of the north band rather than regions, for example a taller north band over the remap and the inner lanes, the host ports spread over a wider span, or the 512-bit data registers of each lane's slices (not their handshakes) moved towards the lane, each judged by the global route and the placement's slack before detailed routing.
+The global route of the placement itself (before the tree) had left only 5,813 overflows, 3,086 of them on M6, so most of the 44,773 came with the tree's buffers and the 4,124 hold buffers, in the same crowded tiles. A second trial kept the outline and moved the partition row 6.48 um (24 rows) south, which makes the north band 33.48 um and the south band 20.52 um. Its placement met setup within 21.5 ps with ideal clocks (+21.2 ps before) and passed the floorplan check, and its global route, with the routing stage's layers and adjustments, left no overflow on any layer. The floorplan of commit 30d78b9 takes these bands; the layout in detailed routing above is still that of equal bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of the placed top (one thread, 15 congestion iterations)
+     - bands 27 / 27 um
+     - bands 33.48 / 20.52 um
+   * - M2 overflow
+     - 1,370
+     - 0
+   * - M4 overflow
+     - 1,340
+     - 0
+   * - M6 overflow
+     - 3,086
+     - 0
+   * - total overflow
+     - 5,813
+     - 0
+   * - wirelength
+     - 1,076,913 um
+     - 1,023,019 um
+
+What will fix it beyond the bands: a floorplan for the centre of the north band rather than regions, for example a taller north band over the remap and the inner lanes, the host ports spread over a wider span, or the 512-bit data registers of each lane's slices (not their handshakes) moved towards the lane, each judged by the global route and the placement's slack before detailed routing.
 
 Detailed routing
 ----------------

@@ -26,7 +26,7 @@ RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed
 | port skew at SS | 47.05 ps | **lane 59.6 ps, remap 48.3 ps** | runs/first_pass.rst |
 | SLVT share | at most 25% | lane 0.33%, remap 0.12% | scripts/check_slvt.tcl |
 | channels between partitions | at most 12 um | 10.8 um | flow/clp_top/floorplan.tcl, check_floorplan |
-| outline | strip of about 7:1 | 1014.34 x 152.28 um, 6.7:1 (27 um bands, doc/specification.rst) | flow/clp_top/floorplan.tcl |
+| outline | strip of about 7:1 | 1014.34 x 152.28 um, 6.7:1 (north band 33.48 um, south band 20.52 um, doc/specification.rst) | flow/clp_top/floorplan.tcl |
 | coverage, lines and branches | 90% | lane 99.7% / 99.7%, remap 99.6% / 98.3% | partitions' whole runs |
 | mutants | 85% and 70% | lane 86.7% / 95.0% (whole run); remap 93.3% / 90.0% with the directed run | lane's whole run; remap signoff --only mutants |
 | DRC, LVS, routing | clean | lane and remap clean; top not run | runs/first_pass.rst |
@@ -35,7 +35,7 @@ RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed
 
 Closed: specification and interface, the Murphi models, reference model and system testbench (twelve runs), RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make (placement with port buffers, scan chains restitched by clock leaf after the tree, a timing fix stage on the routed database), the partitions' layouts and whole sign-off runs, and the own checks with their bad inputs: scan shift through the partitions' chains, flat timing (each partition alone so far), four-state reset simulation, SLVT share, utilization, remap hit latency, floorplan.
 
-Open (signoff/pending, runs/first_pass.rst and runs/top_pass.rst): the top's routing, GDS and whole sign-off run. Its clock tree now hangs the top's registers on a local root for each partition, delayed to the partition's internal arrival, and hold is repaired in sessions of one corner each; after the tree the top missed setup by 146.8 ps and fast-corner hold by 106 ps, and its global route left 44,773 overflows, mostly on M6 where the top's logic crowds the north band's centre; detailed routing stood at 24,135 violations after six iterations. A trial that kept each lane's hub slices over that lane broke single-cycle handshakes with the ingress (-764.5 ps at placement), so the centre of the north band needs its own floorplan. In func mode the scan inputs of lanes 2 and 3 cross the strip from the west edge within the 10 ps that the constraints give them, which the global route's estimate missed by 334 ps. Also open: port skew at both partitions; one detoured lane net over its slew and capacitance limits; the lane's RTL proof behind registers that synthesis renamed; the top's size. Scan shift through all 42 chains, flat timing of the whole hierarchy and the top's power and drop need the top's final netlist. The corners bench run has not yet been in a whole sign-off run.
+Open (signoff/pending, runs/first_pass.rst and runs/top_pass.rst): the top's routing, GDS and whole sign-off run. Its clock tree now hangs the top's registers on a local root for each partition, delayed to the partition's internal arrival, and hold is repaired in sessions of one corner each; after the tree the top missed setup by 146.8 ps and fast-corner hold by 106 ps, and its global route left 44,773 overflows, mostly on M6 where the top's logic crowds the north band's centre; detailed routing stood at 24,135 violations after six iterations. A trial that kept each lane's hub slices over that lane broke single-cycle handshakes with the ingress (-764.5 ps at placement), so the centre of the north band needs its own floorplan. Moving the partition row 24 rows south (north band 33.48 um, south band 20.52 um, same outline) left no overflow in the placed top's global route, where equal bands left 5,813; the floorplan of commit 30d78b9 takes it, and the next top run starts from it. In func mode the scan inputs of lanes 2 and 3 cross the strip from the west edge within the 10 ps that the constraints give them, which the global route's estimate missed by 334 ps. Also open: port skew at both partitions; one detoured lane net over its slew and capacitance limits; the lane's RTL proof behind registers that synthesis renamed; the top's size. Scan shift through all 42 chains, flat timing of the whole hierarchy and the top's power and drop need the top's final netlist. The corners bench run has not yet been in a whole sign-off run.
 
 The partitions' figures come from their layouts of commit fa1b213 and their sign-off runs recorded in runs/signoff.csv; the top's from the make run of the flow of commit 21c484d (runs/top_pass.rst); the remap's mutants from signoff --only mutants after commit de454d6.
 
