@@ -167,7 +167,7 @@ One row for each run that decided something. Timing at placement is at SS with i
      - -947 (-46,312 at global route)
      - +1.1 SS, -106 FF
      - 44,773 at the global route
-     - 24,135 after the 6th detailed-route iteration
+     - 21,554 after the 7th detailed-route iteration, then stopped
      - 57,645
      - 8,658 / 151,948 (65.6% with the partitions)
      - top_pass.rst

@@ -77,7 +77,17 @@ Routing
 
 The detailed router keeps the layer range of its first call. Pin access had been found with M8 in range (the global router needs M8 so that M7 stays open over the partitions), and the router laid 13.6 mm of wire on M8 in the last pass, against a top layer of M7. Pin access now runs with M7 as the top, and guides above M7 from an incremental route are moved down to it (DRT-0155 had stopped the fix stage). repair_design on global-route parasitics ran for 40 minutes on one thread without ending its first pass, so the routing stage no longer repairs; the fix stage does, on extracted parasitics.
 
-The global route of the new tree left 44,773 overflows, 33,950 of them on M6 in the bands, with 1,276,620 um of wire. The bands carry every east-west wire, since M6 and below are blocked over the partitions and M8 is out of range. Its estimate gave setup -334.4 ps: the scan inputs of lanes 2 and 3 taken across the strip from the west edge with the 10 ps that the func constraints give them, the read hub's clock-gate enables and the reset fan-out into the lanes' clk_dram side.
+The global route of the new tree left 44,773 overflows, 33,950 of them on M6 in the bands, with 1,276,620 um of wire. From route.log:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1152208        324978           28.20%             4 /  0 / 4607
+   M4             1925914        626948           32.55%             5 /  0 / 5867
+   M6             1365854        356333           26.09%             6 /  1 / 33950
+   M7             2084091         62744            3.01%             1 /  2 / 185
+   Total         10417042       1946714           18.69%            18 /  9 / 44773
+ The bands carry every east-west wire, since M6 and below are blocked over the partitions and M8 is out of range. Its estimate gave setup -334.4 ps: the scan inputs of lanes 2 and 3 taken across the strip from the west edge with the 10 ps that the func constraints give them, the read hub's clock-gate enables and the reset fan-out into the lanes' clk_dram side.
 
 The placement shows why. Of the top's 57,645 cells after the tree, 46,790 stand in the north band and 10,854 in the south band, and 39,050 of the northern ones lie between x = 300 and 700 um, above lane 1, the remap and lane 2, where the host ports and the ingress, write hub and read hub meet. Those tiles are full, while the bands over lanes 0 and 3 and most of the south band stay nearly empty (counts per 100 um of x from the clock-tree database; picture made by scripts/density_image.tcl, placement density in 4 um tiles).
 
@@ -114,6 +124,6 @@ What will fix it beyond the bands: a floorplan for the centre of the north band 
 Detailed routing
 ----------------
 
-Detailed routing was started on the global route above, since the last pass had routed clean from 30,285 overflows. Its violations fell from 140,938 after the first iteration to 94,980, 45,238, 33,275, 26,692 and 24,135 after the sixth, at 10 to 20 minutes an iteration on 8 threads, so it was converging slowly. It had not finished when this record was written, so the fix stage, GDS, the sign-off run and the own checks of the whole hierarchy (scan shift through the 42 chains, flat timing, power and drop at the feed points) have not run on this top.
+Detailed routing was started on the global route above, since the last pass had routed clean from 30,285 overflows. Its violations fell from 140,938 after the first iteration to 94,980, 45,238, 33,275, 26,692, 24,135 and 21,554 after the seventh, at 10 to 20 minutes an iteration on 8 threads, so it was converging slowly. It was stopped there once the band trial above had routed globally without overflow, and the top was started again from the new floorplan. Therefore the fix stage, GDS, the sign-off run and the own checks of the whole hierarchy (scan shift through the 42 chains, flat timing, power and drop at the feed points) have not run on this top.
 
 Not checked in this run: everything after detailed routing. The scan inputs of lanes 2 and 3 are judged in func mode with the 10 ps that the constraints give scan ports, and the global route's estimate missed them by 334 ps, from the west edge across the strip; in func mode they carry no data, and whether to give them a wider budget or an exception is open.

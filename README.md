@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off**. The lane and the remap are routed to GDS by make and have had whole sign-off runs in both modes. The top has a new clock tree and was in detailed routing when these records were written, so it has no GDS and no whole sign-off run yet. The figures below are from the runs named in the table. signoff/pending lists every open item.
+It is **not signed off**. The lane and the remap are routed to GDS by make and have had whole sign-off runs in both modes. The top has a new clock tree; its detailed routing was stopped for a new floorplan of its bands, so it has no GDS and no whole sign-off run yet. The figures below are from the runs named in the table. signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
@@ -35,7 +35,7 @@ RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed
 
 Closed: specification and interface, the Murphi models, reference model and system testbench (twelve runs), RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make (placement with port buffers, scan chains restitched by clock leaf after the tree, a timing fix stage on the routed database), the partitions' layouts and whole sign-off runs, and the own checks with their bad inputs: scan shift through the partitions' chains, flat timing (each partition alone so far), four-state reset simulation, SLVT share, utilization, remap hit latency, floorplan.
 
-Open (signoff/pending, runs/first_pass.rst and runs/top_pass.rst): the top's routing, GDS and whole sign-off run. Its clock tree now hangs the top's registers on a local root for each partition, delayed to the partition's internal arrival, and hold is repaired in sessions of one corner each; after the tree the top missed setup by 146.8 ps and fast-corner hold by 106 ps, and its global route left 44,773 overflows, mostly on M6 where the top's logic crowds the north band's centre; detailed routing stood at 24,135 violations after six iterations. A trial that kept each lane's hub slices over that lane broke single-cycle handshakes with the ingress (-764.5 ps at placement), so the centre of the north band needs its own floorplan. Moving the partition row 24 rows south (north band 33.48 um, south band 20.52 um, same outline) left no overflow in the placed top's global route, where equal bands left 5,813; the floorplan of commit 30d78b9 takes it, and the next top run starts from it. In func mode the scan inputs of lanes 2 and 3 cross the strip from the west edge within the 10 ps that the constraints give them, which the global route's estimate missed by 334 ps. Also open: port skew at both partitions; one detoured lane net over its slew and capacitance limits; the lane's RTL proof behind registers that synthesis renamed; the top's size. Scan shift through all 42 chains, flat timing of the whole hierarchy and the top's power and drop need the top's final netlist. The corners bench run has not yet been in a whole sign-off run.
+Open (signoff/pending, runs/first_pass.rst and runs/top_pass.rst): the top's routing, GDS and whole sign-off run. Its clock tree now hangs the top's registers on a local root for each partition, delayed to the partition's internal arrival, and hold is repaired in sessions of one corner each; after the tree the top missed setup by 146.8 ps and fast-corner hold by 106 ps, and its global route left 44,773 overflows, mostly on M6 where the top's logic crowds the north band's centre; detailed routing stood at 21,554 violations after seven iterations when it was stopped for the new floorplan. A trial that kept each lane's hub slices over that lane broke single-cycle handshakes with the ingress (-764.5 ps at placement), so the centre of the north band needs its own floorplan. Moving the partition row 24 rows south (north band 33.48 um, south band 20.52 um, same outline) left no overflow in the placed top's global route, where equal bands left 5,813; the floorplan of commit 30d78b9 takes it, and the next top run starts from it. In func mode the scan inputs of lanes 2 and 3 cross the strip from the west edge within the 10 ps that the constraints give them, which the global route's estimate missed by 334 ps. Also open: port skew at both partitions; one detoured lane net over its slew and capacitance limits; the lane's RTL proof behind registers that synthesis renamed; the top's size. Scan shift through all 42 chains, flat timing of the whole hierarchy and the top's power and drop need the top's final netlist. The corners bench run has not yet been in a whole sign-off run.
 
 The partitions' figures come from their layouts of commit fa1b213 and their sign-off runs recorded in runs/signoff.csv; the top's from the make run of the flow of commit 21c484d (runs/top_pass.rst); the remap's mutants from signoff --only mutants after commit de454d6.
 
