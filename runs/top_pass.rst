@@ -127,3 +127,8 @@ Detailed routing
 Detailed routing was started on the global route above, since the last pass had routed clean from 30,285 overflows. Its violations fell from 140,938 after the first iteration to 94,980, 45,238, 33,275, 26,692, 24,135 and 21,554 after the seventh, at 10 to 20 minutes an iteration on 8 threads, so it was converging slowly. It was stopped there once the band trial above had routed globally without overflow, and the top was started again from the new floorplan. Therefore the fix stage, GDS, the sign-off run and the own checks of the whole hierarchy (scan shift through the 42 chains, flat timing, power and drop at the feed points) have not run on this top.
 
 Not checked in this run: everything after detailed routing. The scan inputs of lanes 2 and 3 are judged in func mode with the 10 ps that the constraints give scan ports, and the global route's estimate missed them by 334 ps, from the west edge across the strip; in func mode they carry no data, and whether to give them a wider budget or an exception is open.
+
+New bands, clock tree
+---------------------
+
+make ran the top again from the floorplan of commit 30d78b9 through its clock tree before this record was landed (build/flow/clp_top cts.log, cts_hold_fast.log, cts_hold_slow.log): placement -21.5 ps with ideal clocks; after the tree 61,118 cells, setup -124.7 ps at SS, hold -46.5 ps at SS (749 endpoints left by the slow session) and -112.7 ps at FF, where the fast session inserted 4,112 hold buffers and reached its cap again (6,255 endpoints had missed). The local roots' means ended within 16 ps of their targets. Its routing has not run.

@@ -14,7 +14,7 @@ RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed
 |---|---|---|---|
 | clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
 | setup and hold slack, routed, SS / FF | 0 | lane +11.5 / +5.9 ps, remap +15.1 / +0.5 ps; top not routed | runs/first_pass.rst |
-| top slack after its clock tree, SS setup / SS hold / FF hold | 0 | -146.8 / +1.1 / -106 ps (FF hold at the repair's buffer cap) | runs/top_pass.rst |
+| top slack after its clock tree, SS setup / SS hold / FF hold | 0 | -124.7 / -46.5 / -112.7 ps with the new bands (FF hold at the repair's buffer cap); -146.8 / +1.1 / -106 ps with equal bands | runs/top_pass.rst |
 | top setup slack at placement, SS, ideal clocks | | +21.2 ps | runs/first_pass.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
 | remap hit to the farthest lane | at most 7 cycles | 7 | scripts/check_hit_latency.sh |
