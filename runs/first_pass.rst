@@ -84,6 +84,43 @@ Own checks on the partitions
    * - bad inputs
      - every check above rejects its bad input with its own finding (make test-checks-bad)
 
+Partitions again, current configuration
+---------------------------------------
+
+Both partitions' whole runs were repeated on the same layouts (commit fa1b213) with the configuration and pending list of commit c5fa78b, since the earlier runs had been judged against pending rows that no longer exist and an older list of macros. signoff run -j 3 --record on each (build/signoff/clp_lane, clp_remap):
+
+.. code-block:: text
+
+   SIGNOFF OPEN clp_lane (not signed off): 24 passed; open: rtl, clocks, electrical
+   SIGNOFF OPEN clp_remap (not signed off): 26 passed; open: clocks
+
+Every failure is a listed pending row, so both partitions stand OPEN for the top's check of its levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clp_lane
+     - clp_remap
+   * - setup / hold slack
+     - +11.5 / +5.9 ps
+     - +15.1 / +0.5 ps
+   * - mutants, all / control
+     - 100% / 95%
+     - 96.7% / 100%
+   * - coverage, lines / branches
+     - 99.7% / 99.7%
+     - 99.6% / 98.3%
+   * - port skew of clk_core at SS
+     - 59.6 ps, 8 of 1,640 port registers over 47.05 ps
+     - 48.3 ps, 11 of 1,284 over
+   * - static drop, VDD / VSS
+     - 0.44% / 0.41%
+     - 0.65% / 0.91%
+   * - power on the workload, TT
+     - 23.69 mW
+     - 48.85 mW
+
 Top
 ---
 

@@ -193,3 +193,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      -
      - 64.6% with the partitions
      - top_pass.rst
+   * - partitions' whole runs again (configuration of c5fa78b)
+     - clp_lane, clp_remap
+     - whole sign-off run on the layouts of fa1b213
+     - +11.5 / +15.1
+     - 0
+     - +5.9 / +0.5
+     - 0
+     - 0
+     -
+     -
+     - first_pass.rst, Partitions again

@@ -6,6 +6,10 @@ clp_lane,bench_code6_read_lines_per_kcycle,514
 clp_lane,bench_core_reset_to_ready_cycles,267
 clp_lane,bench_corrupted_headers,12
 clp_lane,bench_cycles,27739
+clp_lane,bench_directed_hits,8329
+clp_lane,bench_directed_misses,24
+clp_lane,bench_directed_victims,29
+clp_lane,bench_draining_page_reads_done_at_beat,40
 clp_lane,bench_ecc_double,8
 clp_lane,bench_ecc_single,64
 clp_lane,bench_fetches,0
@@ -28,6 +32,7 @@ clp_lane,bench_raw_write_lines_per_kcycle,500
 clp_lane,bench_reset_pulses,12
 clp_lane,bench_window_cycles,15970
 clp_lane,bench_words_per_cycle,1
+clp_lane,bench_writeback_buffer_entries,4
 clp_lane,bench_writeback_buffer_hit_0,1
 clp_lane,bench_writeback_buffer_hit_1,1
 clp_lane,bench_writeback_buffer_hit_2,1
@@ -52,6 +57,10 @@ clp_remap,bench_code6_read_lines_per_kcycle,514
 clp_remap,bench_core_reset_to_ready_cycles,267
 clp_remap,bench_corrupted_headers,12
 clp_remap,bench_cycles,27739
+clp_remap,bench_directed_hits,8329
+clp_remap,bench_directed_misses,24
+clp_remap,bench_directed_victims,29
+clp_remap,bench_draining_page_reads_done_at_beat,40
 clp_remap,bench_ecc_double,8
 clp_remap,bench_ecc_single,64
 clp_remap,bench_fetches,0
@@ -74,6 +83,7 @@ clp_remap,bench_raw_write_lines_per_kcycle,500
 clp_remap,bench_reset_pulses,12
 clp_remap,bench_window_cycles,15970
 clp_remap,bench_words_per_cycle,1
+clp_remap,bench_writeback_buffer_entries,4
 clp_remap,bench_writeback_buffer_hit_0,1
 clp_remap,bench_writeback_buffer_hit_1,1
 clp_remap,bench_writeback_buffer_hit_2,1
