@@ -182,9 +182,10 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   guides_to_top_layer
 
   # the router can stop on a pin without access point on a net that was not touched (DRT-1231);
-  # that net loses its wire too and routing starts again
+  # that net loses its wire too and routing starts again. the router's search is bounded at 16
+  # iterations, because markers left by the routing stage are searched again in every round
   for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $out/fix_${corner}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $out/fix_${corner}_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
       break
     }
     set log [open $out/fix_$corner.log]
