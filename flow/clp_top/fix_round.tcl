@@ -182,10 +182,16 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   guides_to_top_layer
 
   # the router can stop on a pin without access point on a net that was not touched (DRT-1231);
-  # that net loses its wire too and routing starts again. the router's search is bounded at 16
-  # iterations, because markers left by the routing stage are searched again in every round
+  # that net loses its wire too and routing starts again. markers left by the routing stage are
+  # searched again in every iteration, so a layout that still has them gets 3 iterations, enough
+  # for the new wires, and a clean one 16
+  set markers 0
+  if {[file exists $out/route_drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type} [exec cat $out/route_drc.rpt]]
+  }
+  set iterations [expr {$markers ? 3 : 16}]
   for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $out/fix_${corner}_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $out/fix_${corner}_drc.rpt -droute_end_iter $iterations -verbose 1} message]} {
       break
     }
     set log [open $out/fix_$corner.log]

@@ -66,6 +66,7 @@ foreach {layer adjustment} {M2 0.50 M3 0.30 M4 0.10 M5 0.15 M6 0.10 M7 0.10 M8 1
 
 # the first pass routes on with what overflow is left after 15 iterations, which the detailed
 # router then meets as spacing violations; the report names the places
+file delete -force $out/congestion.rpt $out/route_drc.rpt
 global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 
 # no repair between global and detailed routing: repair_design on global-route parasitics ran for
@@ -84,11 +85,20 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -for
 repair_antennas -iterations 3 -ratio_margin 10
 check_antennas
 
-# the detailed router stops at M7
+# the detailed router stops at M7. while the global route overflows, the router's search is
+# bounded at 8 iterations: on the first layout with the new bands it stood near 2,800 violations
+# from the 9th on, at 8 minutes an iteration, mostly shorts on M6 where the global route had
+# overflowed, and the layout goes on with them for its sign-off run
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 guides_to_top_layer
+set overflowed 0
+if {[file exists $out/congestion.rpt]} {
+  set overflowed [regexp -all -line {^violation type} [exec cat $out/congestion.rpt]]
+}
+set iterations [expr {$overflowed ? 8 : 64}]
+puts "route: $overflowed congested places after global routing, up to $iterations router iterations"
 detailed_route -output_drc $out/route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $iterations -verbose 1
 check_antennas
 
 set violations 0
