@@ -13,6 +13,21 @@ foreach net [$block getNets] {
   }
 }
 puts "fix: $renamed nets renamed apart from their drivers"
+
+# the tree's trunk and forwarded clocks reconnected the clock ports to new nets, and the netlist
+# writer joins a port only to the net of its name: clk_core drove nothing in the netlist, and
+# clk_dram_ch0 had two drivers, since the test mux's output net kept that name
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq $name} continue
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    $other rename ${name}_inner
+  }
+  $net rename $name
+  puts "fix: the net of port $name takes its name"
+}
 write_db $out/fix_named.odb
 
 # a round of repair for each corner, each in a session with that corner alone: hold at the fast
