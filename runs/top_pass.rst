@@ -132,3 +132,42 @@ New bands, clock tree
 ---------------------
 
 make ran the top again from the floorplan of commit 30d78b9 through its clock tree before this record was landed (build/flow/clp_top cts.log, cts_hold_fast.log, cts_hold_slow.log): placement -21.5 ps with ideal clocks; after the tree 61,118 cells, setup -124.7 ps at SS, hold -46.5 ps at SS (749 endpoints left by the slow session) and -112.7 ps at FF, where the fast session inserted 4,112 hold buffers and reached its cap again (6,255 endpoints had missed). The local roots' means ended within 16 ps of their targets. Its routing has not run.
+
+New bands, routing
+------------------
+
+make routed the clock-tree database above (build/flow/clp_top route.log, route_unbounded.log). The global route left 8,520 overflows in 7,045 places, against none at placement with the same bands, so once again the tree's buffers and the hold buffers brought the overflow. Every overflowed place lies between x = 400 and 600 um: in the north band over the remap and lane 2's west end, and on M6 over the remap itself.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1152931        332081           28.80%             3 /  0 / 2173
+   M4             1919240        624609           32.54%             4 /  0 / 2622
+   M6             1357581        326313           24.04%             3 /  0 / 3695
+   Total         10376829       1827594           17.61%            13 /  1 / 8520
+   Total wirelength: 1193562 um
+
+Detailed routing with up to 64 iterations went from 44,868 violations after the first to 16,562, 13,998, 6,752, 5,576, 4,755, 4,089, 3,709, 3,099 and 2,855 after the tenth, at 5 to 8 minutes an iteration, and was stopped there. The routing stage now bounds the router at 8 iterations while the global route overflows (commit 1c18edf), and the fix stage's rounds at 3, so that the layout reaches its GDS and sign-off run with the violations known. The bounded run ended with 3,099 violations, the same figure as the 8th iteration of the unbounded one:
+
+.. code-block:: text
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0    117      0     52      0      4      0     86      0
+   EOL                 68      0     50      0     68      0     19      0      3      0      1
+   Metal Spacing       69      0     83      0     41      0     15      0      5      0     32
+   Short              316     20    142      5    193      3     16      0    640      1     37
+   eolKeepOut         264      0    187      0    409      0     81      0     24      0      3
+
+Where the markers are (the router's markers of each kind, from the routed database by scripts/drc_image.tcl; global-route overflow first, then detailed-route violations):
+
+.. image:: img/clp_top_route_overflow.png
+
+.. image:: img/clp_top_route_drc.png
+
+The M6 shorts are top nets laid over the remap, against its M6 obstruction and supply straps (316 markers name u_remap). The global router took only 12% of M6 away for the partitions' obstructions, where the partitions cover about 60% of the area, so it planned east-west wires over the remap when the bands filled, and the detailed router could not move them off. The same happens on M2 to M5 in the north band over the remap, where the wires crowd.
+
+The routed database holds 15,572 hold buffers, a quarter of the top's cells, and 12,747 of them stand in the north band between x = 300 and 700 um. They answer the clock tree rather than the logic: a top register's clock passes the trunk, a spine and a chain of about 20 balance buffers (1.2 to 1.5 ns in all at SS), and the 5% early and late derates act on every part of it that launch and capture do not share.
+
+What will fix it, each step judged at global route: the partitions' boxes blocked on M2 to M6 for the global router (a region adjustment of 1.0 for each), so that its overflow shows the bands' real capacity; a clock tree whose launch and capture share more of their path, so that hold needs far fewer buffers; and the host ports spread wider along the north edge.
+
+The global route's estimate gave setup -448.0 ps and hold -195.8 ps. The worst setup paths: lane 3's write-buffer valid, whose register hangs on the remap's local clock root, into lane 3's link clock gate (495 ps of wire on one unbuffered net across the strip); scan_in[26] into lane 3 in func mode (-329.5 ps); the read hub's response data from the lookup's order register (-321.8 ps); the reset fan-out into the lanes' clk_dram side (-171.2 ps).
