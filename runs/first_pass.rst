@@ -51,7 +51,42 @@ The figures are from signoff's report.json of each partition's whole run (build/
 Partition failures
 ------------------
 
-The lane's first whole run found 164 registers whose next state differed from the RTL, behind the read issue unit. Synthesis renamed the unit's slot_first_row array (84 registers without a partner) and recoded piece_type, so the check could not pair them and every register that reads them failed to prove. equiv (final against synthesized netlist) and gatesim pass. The drain's read_yield input also carried a default value; it was removed first, which left the synthesized netlist unchanged and did not clear the failure. Keeping register names through synthesis is the fix.
+The lane's first whole run found 164 registers whose next state differed from the RTL, behind the read issue unit. The check's own pairing list (rtl/points.txt) shows two causes. Synthesis merged head_first_row[7:1] into head_beat[6:0], which hold the same bits under the same enable, so 7 RTL registers had no partner and the 84 slot_first_row bits loaded from them could not be paired; and the FSM pass recoded piece_type one-hot, adding piece_type[2] and [3] with no partner in the RTL. Every register that reads either failed to prove, among them the drain's and the page buffers' addresses. equiv (final against synthesized netlist) and gatesim pass. The drain's read_yield input also carried a default value; it was removed first, which left the synthesized netlist unchanged and did not clear the failure. An earlier reading of this record blamed a renaming of slot_first_row, which the pairing list does not bear out.
+
+Synthesizing the lane without FSM recoding and with the read issue unit's flops kept apart (branch lane-rtl-names, commit 471c0c9; remap and top netlists byte-identical) gave 35,569 synthesized cells against 35,309, and signoff --only rtl on a lane routed from that netlist proved 7,707 of 7,707 registers and 278 of 278 macro inputs. Its fix stage then stopped in the incremental global route (GRT-0232, congestion) and was not pursued, and the lane's die grows by one step of 1.728 um to 200.448 um, which widens the top. It joins the flow with the partitions' next rebuild.
+
+A fix-stage change for the port skew and the overloaded read-side net (branch partition-fix, commit ddaddb1) was run on copies of both routed partitions: port registers more than three quarters of the limit from the clock's mean move to a leaf near the mean (9 in the lane, 14 in the remap), and every signal net over its slew or capacitance limit on extracted parasitics gets a buffer beside its driver, since repair_design sizes its cure on its own wire estimate (48 um for a net that routing took 199 um round). signoff --only clocks,electrical,slack on the results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane before
+     - lane after
+     - remap before
+     - remap after
+   * - port skew of clk_core at SS
+     - 59.6 ps
+     - 34.2 ps
+     - 48.3 ps
+     - 34.8 ps
+   * - slew and capacitance misses at SS
+     - 20 and 1
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+   * - setup at SS
+     - +11.5 ps
+     - +12.6 ps
+     - +15.1 ps
+     - +14.5 ps
+   * - hold at FF
+     - +5.9 ps
+     - +5.9 ps
+     - +0.5 ps
+     - +1.3 ps
+
+The moved registers' clock wires run 40 to 70 um to their new leaves, and the lane's worst data slew is 314 ps against 320 ps. The other sign-off groups were not run on these trial layouts.
 
 Port skew fails at both partitions: 59.6 ps in the lane (8 of 1,640 port registers) and 48.3 ps in the remap (11 of 1,284) against 47.05 ps. The late registers hang on leaves behind the tree builder's wire-length buffers. Slew and capacitance fail on 20 pins of the lane, all on one net of the read side (37.4 fF against 23.04 fF), which routing detoured after repair_design had judged it by its estimate. A trial of the fix stage on a copy of the lane's routed database moved the 15 late port registers to leaves near the mean and put buffers beside the 20 overloaded drivers, but its detailed route stopped with DRT-1231 (a pin without access point on a net it had not touched). These changes are not in the flow; they need the router's retry on such nets first.
 
