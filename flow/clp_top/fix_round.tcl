@@ -150,7 +150,11 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
     puts "fix: hold repair stopped: $message"
   }
   set_case_analysis 0 [get_ports scan_en]
-  detailed_placement
+
+  # only the new and resized cells are legalized: a full legalization after 2,200 hold buffers
+  # moved enough neighbours that 26,703 nets lost their wires, and their incremental global
+  # route ran for more than 15 minutes on one thread
+  detailed_placement -incremental
   check_placement -verbose
 
   # nets on changed, new or moved cells are routed again
