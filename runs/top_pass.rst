@@ -171,3 +171,28 @@ The routed database holds 15,572 hold buffers, a quarter of the top's cells, and
 What will fix it, each step judged at global route: the partitions' boxes blocked on M2 to M6 for the global router (a region adjustment of 1.0 for each), so that its overflow shows the bands' real capacity; a clock tree whose launch and capture share more of their path, so that hold needs far fewer buffers; and the host ports spread wider along the north edge.
 
 The global route's estimate gave setup -448.0 ps and hold -195.8 ps. The worst setup paths: lane 3's write-buffer valid, whose register hangs on the remap's local clock root, into lane 3's link clock gate (495 ps of wire on one unbuffered net across the strip); scan_in[26] into lane 3 in func mode (-329.5 ps); the read hub's response data from the lookup's order register (-321.8 ps); the reset fan-out into the lanes' clk_dram side (-171.2 ps).
+
+Trial final and flat timing
+---------------------------
+
+The top's final stage (flow/lib/final.tcl: fill, netlist, SPEF, GDS with the partitions' GDS) had never run. It was run on a copy of the earlier equal-band routed database, taken as the fix stage's output in a scratch folder, on one thread: it wrote the GDS (189 cells) in five minutes. Flat timing of the whole hierarchy (scripts/check_flat_timing.sh with that folder as FLAT_FLOW) then failed on parasitics in every session, and showed two faults of the top's netlist that the layout tools do not see:
+
+- The clock tree's hand-placed buffers drive nets of their own names, so that a SPEF node such as u_lane2_clk_core_spine_1:56 reads as a pin of the buffer (13,451 warnings, the nets' parasitics lost).
+- The tree reconnects the clock ports to new nets, and the netlist writer joins a port only to the net of its name. clk_core drove nothing in final.v, and clk_dram_ch0 had two drivers, since the test mux's output net had kept that name.
+
+The fix stage now renames both kinds of net before its rounds (commits 36d3564 and d67c725), and the trial final written after the same renaming timed cleanly. These figures are from the equal-band layout before any fix stage, so they show that the check runs on the whole hierarchy, not the slack of the layout now in make:
+
+.. code-block:: text
+
+   corner mode     setup_wns_ps   setup_tns_ps   hold_wns_ps  failing_endpoints
+   SS     func           -343.4      -104370.4        -377.3               7766
+   SS     shift          1148.8            0.0        -377.3               7960
+   TT     func           -159.5         -802.6        -313.6               6850
+   FF     func            -47.3         -141.6        -277.3               8092
+
+A trial of the top's sign-off groups levels, macros and lvs on that GDS (signoff run --only, its own folder) passed macros and lvs, and levels stood OPEN on the partitions' OPEN runs, as it should.
+
+Fix stage
+---------
+
+The fix stage's first round at the fast corner (flow of commit 36d3564) started from setup -137.7 ps and hold -155.0 ps at FF with 4,089 hold endpoints; hold repair inserted about 2,200 buffers in 25 minutes on one thread and left -99.6 ps on a scan input of lane 1's write skid. The full legalization that followed moved enough cells that 26,703 nets lost their wires, and their incremental global route had run 16 minutes on one thread when the stage was stopped. It now legalizes incrementally (commit 83c7722), which still left 20,032 nets to route again. That run had not finished when this record was landed.
