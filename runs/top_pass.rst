@@ -180,7 +180,7 @@ The top's final stage (flow/lib/final.tcl: fill, netlist, SPEF, GDS with the par
 - The clock tree's hand-placed buffers drive nets of their own names, so that a SPEF node such as u_lane2_clk_core_spine_1:56 reads as a pin of the buffer (13,451 warnings, the nets' parasitics lost).
 - The tree reconnects the clock ports to new nets, and the netlist writer joins a port only to the net of its name. clk_core drove nothing in final.v, and clk_dram_ch0 had two drivers, since the test mux's output net had kept that name.
 
-The fix stage now renames both kinds of net before its rounds (commits 36d3564 and d67c725), and the trial final written after the same renaming timed cleanly. These figures are from the equal-band layout before any fix stage, so they show that the check runs on the whole hierarchy, not the slack of the layout now in make:
+The fix stage now renames both kinds of net before its rounds (commits 36d3564 and d67c725), and flat timing of a trial final written after the same renaming read every parasitic without a warning. These figures are from the equal-band layout before any fix stage, so they show that the check runs on the whole hierarchy, not the slack of the layout now in make:
 
 .. code-block:: text
 
@@ -195,4 +195,4 @@ A trial of the top's sign-off groups levels, macros and lvs on that GDS (signoff
 Fix stage
 ---------
 
-The fix stage's first round at the fast corner (flow of commit 36d3564) started from setup -137.7 ps and hold -155.0 ps at FF with 4,089 hold endpoints; hold repair inserted about 2,200 buffers in 25 minutes on one thread and left -99.6 ps on a scan input of lane 1's write skid. The full legalization that followed moved enough cells that 26,703 nets lost their wires, and their incremental global route had run 16 minutes on one thread when the stage was stopped. It now legalizes incrementally (commit 83c7722), which still left 20,032 nets to route again. That run had not finished when this record was landed.
+The fix stage's first round at the fast corner (flow of commit d67c725) started from setup -137.7 ps and hold -155.0 ps at FF with 4,089 hold endpoints; hold repair inserted about 2,200 buffers in 25 minutes on one thread and left -99.6 ps on a scan input of lane 1's write skid. The full legalization that followed moved enough cells that 26,703 nets lost their wires, and their incremental global route had run 16 minutes on one thread when the stage was stopped. It now legalizes incrementally (commit 83c7722), which still left 20,032 nets to route again. That run had not finished when this record was landed.
