@@ -196,3 +196,30 @@ Fix stage
 ---------
 
 The fix stage's first round at the fast corner (flow of commit d67c725) started from setup -137.7 ps and hold -155.0 ps at FF with 4,089 hold endpoints; hold repair inserted about 2,200 buffers in 25 minutes on one thread and left -99.6 ps on a scan input of lane 1's write skid. The full legalization that followed moved enough cells that 26,703 nets lost their wires, and their incremental global route had run 16 minutes on one thread when the stage was stopped. It now legalizes incrementally (commit 83c7722), which still left 20,032 nets to route again. That run had not finished when this record was landed.
+
+Own checks in this pass
+-----------------------
+
+make own-checks ran while the fix stage was running (build/own_checks.log). The checks that read the top's final netlist or report failed for want of it, as they should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset simulation
+     - RTL: 21 control outputs known for 400 cycles after release; gate level: CHECK FAIL, no netlist build/flow/clp_top/final.v
+   * - remap hit latency
+     - at most 7 cycles over 2,000 hits
+   * - SLVT share
+     - lane 0.33%, remap 0.12% (final databases); top 0.00% on its placed database (0.5% in the routing stage's report)
+   * - scan shift
+     - lane 8 chains (962 flops at most), remap 6 (586), and the placed top with the partitions' chains: 42 chains shift their pattern through, longest 3,183 flops
+   * - flat timing of the whole hierarchy
+     - CHECK FAIL: missing build/flow/clp_top/final.v
+   * - floorplan
+     - pass on every level; top 64.7% at its floorplan, 4 chains over 12,730 flops, channels within 12 um
+   * - utilization
+     - lane 43.7% / 46.8%, remap 50.1% / 52.3%; top CHECK FAIL, no final report
+   * - bad inputs
+     - every check rejects its bad input with its own finding
