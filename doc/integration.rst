@@ -15,7 +15,7 @@ clk_core is the only clock input. clk_dram is made inside the block and forwarde
 
 In scan shift mode (test_mode and scan_en at 1) the forwarded clocks carry clk_core.
 
-The scan ports carry data only in shift mode. In functional mode the chip must hold scan_en at 0 and must not sample scan_out, and scan_in is then read by no register, so the block's functional constraints time neither for setup.
+The scan ports carry data only in shift mode. In functional mode the chip must hold scan_en at 0 and must not sample scan_out, and scan_in is then read by no register, so neither needs a setup budget in functional mode.
 
 Resets
 ------
