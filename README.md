@@ -37,8 +37,8 @@ Closed: specification and interface, the Murphi models, reference model and syst
 
 Open (signoff/pending, runs/first_pass.rst and runs/top_pass.rst):
 
-- The top's fix stage, GDS, whole sign-off run, and the own checks that need its final netlist (scan shift through all 42 chains, flat timing of the whole hierarchy, gate-level reset simulation). Its global route left 8,520 overflows between x = 400 and 600 um, in the north band and on M6 over the remap, and detailed routing, bounded at 8 iterations while the global route overflows, left 3,099 violations. The routed top holds 15,572 hold buffers, 12,747 of them in the north band's centre; they answer a clock tree whose launch and capture share little of their 1.2 to 1.5 ns, and they crowd the bands. The global route's estimate gave setup -448.0 ps.
-- In func mode the scan inputs of lanes 2 and 3 cross the strip from the west edge within one cycle (-329.5 ps at the global route's estimate).
+- The top's fix stage, GDS, whole sign-off run, and the own checks that need its final netlist (flat timing of the whole hierarchy, gate-level reset simulation, scan shift through all 42 chains of the final netlist; on the placed top every chain shifts through). Its global route left 8,520 overflows between x = 400 and 600 um, in the north band and on M6 over the remap, and detailed routing, bounded at 8 iterations while the global route overflows, left 3,099 violations. The routed top holds 15,572 hold buffers, 12,747 of them in the north band's centre; they answer a clock tree whose launch and capture share little of their 1.2 to 1.5 ns, and they crowd the bands. The global route's estimate gave setup -448.0 ps.
+- In func mode the scan inputs of lanes 2 and 3 cross the strip from the west edge within one cycle (-329.5 ps at the global route's estimate). Branch top-next leaves their setup to shift mode, with the rtl check's proof at scan_en = 0 as its reason; it joins the top's next run.
 - The lane's RTL proof, port skew at both partitions and one detoured lane net: fixed on branches lane-rtl-names (synthesis keeps every register; 7,707 of 7,707 proved) and partition-fix (port skew 34.2 and 34.8 ps, no electrical miss, slack met), each shown on trial layouts and waiting for the partitions' rebuild. The lane's die grows by 1.728 um with the first.
 - The top's size (34,376 cells against 30,000).
 
