@@ -204,3 +204,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      -
      -
      - first_pass.rst, Partitions again
+   * - top, new bands (make, flow of commit 1c18edf)
+     - clp_top
+     - clock tree, global and detailed routing (8 bounded iterations); fix stage running
+     - -124.7 after the tree (-448.0 at global route)
+     - -78,056 at global route
+     - -46.5 SS, -112.7 FF after the tree
+     - 8,520
+     - 3,099 after the 8th iteration (2,855 after the 10th unbounded)
+     - 61,118
+     - 8,914 / 151,948 (65.8% with the partitions)
+     - top_pass.rst, New bands, routing
