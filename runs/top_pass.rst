@@ -168,7 +168,9 @@ The M6 shorts are top nets laid over the remap, against its M6 obstruction and s
 
 The routed database holds 15,572 hold buffers, a quarter of the top's cells, and 12,747 of them stand in the north band between x = 300 and 700 um. They answer the clock tree rather than the logic: a top register's clock passes the trunk, a spine and a chain of about 20 balance buffers (1.2 to 1.5 ns in all at SS), and the 5% early and late derates act on every part of it that launch and capture do not share.
 
-What will fix it, each step judged at global route: the partitions' boxes blocked on M2 to M6 for the global router (a region adjustment of 1.0 for each), so that its overflow shows the bands' real capacity; a clock tree whose launch and capture share more of their path, so that hold needs far fewer buffers; and the host ports spread wider along the north edge.
+The tree's own report shows where the spread comes from. The balance pass aimed every local root at about 1,237 ps (1,232.5 to 1,254.6 ps over the ten roots), and yet the registers below one root spread from 1,195.6 to 1,369.0 ps (remap's clk_core root, 5,283 registers) and from 1,177.1 to 1,395.2 ps (lane 1's, 5,920 registers) on the placement's estimate. On the global route's parasitics the spread grew further: the worst setup path launches from a write-hub register of lane 3 that hangs on the remap's root at 1,526.5 ps and is captured at lane 3's link clock gate at 1,180.5 ps, so 346 ps of its 448 ps miss are clock skew, and the same skew, the other way round, is what thousands of hold buffers pay for.
+
+What will fix it, each step judged at global route: the partitions' boxes blocked on M2 to M6 for the global router (a region adjustment of 1.0 for each), so that its overflow shows the bands' real capacity; a clock tree whose registers sit within a few tens of ps of their root's target after routing, and whose launch and capture share more of their path, so that hold needs far fewer buffers (a register takes the root of the partition nearest to it, whatever its logic talks to, and the local trees span a whole partition's width); and the host ports spread wider along the north edge.
 
 The global route's estimate gave setup -448.0 ps and hold -195.8 ps. The worst setup paths: lane 3's write-buffer valid, whose register hangs on the remap's local clock root, into lane 3's link clock gate (495 ps of wire on one unbuffered net across the strip); scan_in[26] into lane 3 in func mode (-329.5 ps); the read hub's response data from the lookup's order register (-321.8 ps); the reset fan-out into the lanes' clk_dram side (-171.2 ps).
 
