@@ -197,7 +197,9 @@ A trial of the top's sign-off groups levels, macros and lvs on that GDS (signoff
 Fix stage
 ---------
 
-The fix stage's first round at the fast corner (flow of commit d67c725) started from setup -137.7 ps and hold -155.0 ps at FF with 4,089 hold endpoints; hold repair inserted about 2,200 buffers in 25 minutes on one thread and left -99.6 ps on a scan input of lane 1's write skid. The full legalization that followed moved enough cells that 26,703 nets lost their wires, and their incremental global route had run 16 minutes on one thread when the stage was stopped. It now legalizes incrementally (commit 83c7722), which still left 20,032 nets to route again, and that incremental global route had run 22 minutes on one thread without an end when it was stopped in turn; without -allow_congestion it would most likely have stopped on GRT-0232, as the lane's did after two hours in a branch trial. The fix rounds now go on with what overflow is left after 15 congestion iterations, as the routing stage does (commit 8c2ef26), and the stage was started again from the routed database. It had not finished when this record was landed.
+The fix stage's first round at the fast corner (flow of commit d67c725) started from setup -137.7 ps and hold -155.0 ps at FF with 4,089 hold endpoints; hold repair inserted about 2,200 buffers in 25 minutes on one thread and left -99.6 ps on a scan input of lane 1's write skid. The full legalization that followed moved enough cells that 26,703 nets lost their wires, and their incremental global route had run 16 minutes on one thread when the stage was stopped. It now legalizes incrementally (commit 83c7722), which still left 20,032 nets to route again, and that incremental global route had run 22 minutes on one thread without an end when it was stopped in turn; without -allow_congestion it would most likely have stopped on GRT-0232, as the lane's did after two hours in a branch trial. The fix rounds now go on with what overflow is left after 15 congestion iterations, as the routing stage does (commit 8c2ef26), and the stage was started again from the routed database. The rerun repeated the round's hold repair with the same figures and again left 20,032 nets to route: about 4,400 are the new buffers' own nets, and the rest belong to neighbours that even the incremental legalizer moved in the crowded north band. Their incremental global route, bounded as above, was still running on one thread after 31 minutes when this record was landed, so the fix stage, the final stage and the top's sign-off run did not run in this pass.
+
+The fix stage cannot serve this layout as it stands. Inserting thousands of hold buffers into full rows moves their neighbours, and every moved cell's nets go back through a single-threaded incremental global route. The remedy is the one for the hold buffers above: a clock tree that needs few of them. Failing that, the fix stage should route the whole design again from the legalized placement, which took 12 minutes in the routing stage.
 
 Own checks in this pass
 -----------------------

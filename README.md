@@ -42,7 +42,7 @@ Open (signoff/pending, runs/first_pass.rst and runs/top_pass.rst):
 - The lane's RTL proof, port skew at both partitions and one detoured lane net: fixed on branches lane-rtl-names (synthesis keeps every register; 7,707 of 7,707 proved) and partition-fix (port skew 34.2 and 34.8 ps, no electrical miss, slack met), each shown on trial layouts and waiting for the partitions' rebuild. The lane's die grows by 1.728 um with the first.
 - The top's size (34,376 cells against 30,000).
 
-The partitions' figures come from their layouts of commit fa1b213 and their whole sign-off runs with the configuration of commit c5fa78b (runs/signoff.csv); the top's from the make run of the flow of commit 1c18edf (routing) and 8c2ef26 (fix stage, running); the trial figures from the branches named above.
+The partitions' figures come from their layouts of commit fa1b213 and their whole sign-off runs with the configuration of commit c5fa78b (runs/signoff.csv); the top's from the make run of the flow of commit 1c18edf (routing) and 8c2ef26 (fix stage, whose incremental global route of 20,032 nets was still running after 31 minutes when this was landed); the trial figures from the branches named above.
 
 ## Layout
 
