@@ -4,7 +4,10 @@ set blocks {}
 set blackboxes {}
 set wrappers {clp_clock_gate clp_clock_mux clp_clock_divider clp_sync clp_reset_sync clp_dram_phase}
 set abc_period 941
-set separate_registers {}
+# the read issue unit keeps head_first_row apart from head_beat, which holds the same bits,
+# and piece_type keeps its two-bit code, so that the RTL comparison pairs every register
+set separate_registers {clp_lane_read_issue}
+set fsm_recoding 0
 
 # floorplan
 set utilization 0.44

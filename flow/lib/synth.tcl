@@ -50,8 +50,8 @@ foreach module $kept {
   setattr -mod -set keep_hierarchy 1 $module
 }
 
-# registers of the listed modules stay apart although they hold equal values, since each
-# is placed near the partition it drives
+# registers of the listed modules stay apart although they hold equal values, because the top
+# places each copy near the partition it drives and the lane keeps every RTL register by name
 foreach module [tee -q -s result.string select -list-mod =A:*] {
   if {[lindex [split $module \$] 0] in $separate_registers} {
     setattr -set keep 1 "$module/t:\$*dff*"
@@ -67,7 +67,13 @@ foreach module [tee -q -s result.string select -list-mod =A:*] {
 }
 close $file
 
-synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# a block that sets fsm_recoding to 0 keeps the state encodings of its RTL, so that a
+# register-by-register comparison with the RTL finds a partner for every state bit
+set synth_args {}
+if {[info exists fsm_recoding] && !$fsm_recoding} {
+  lappend synth_args -nofsm
+}
+synth -top $design -flatten -noabc {*}$synth_args -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # flops take the names of the registers they hold
