@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/lib/port_skew.tcl
 
 read_db $out/route.odb
 
@@ -42,16 +43,10 @@ proc slack_figures {} {
 lassign [slack_figures] slow_setup slow_hold fast_setup fast_hold
 puts [format "fix: before, setup %.1f ps, hold %.1f ps (slow) %.1f ps (fast)" $slow_setup $slow_hold $fast_hold]
 
-# the last few endpoints are repaired in place: the changed cells are legalized, the nets whose
-# pins changed or moved lose their wires, and only they are routed again. a layout that already
-# meets its margins passes through unchanged
-set setup_margin 3
-set hold_margin 3
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "fix: $electrical slew and capacitance violations"
+# port registers whose clock arrives far from the mean move to a leaf near it
+set port_pins [port_register_pins]
+set port_moves [plan_port_register_moves [port_skew_report before $port_pins]]
 
-# a lockup latch belongs beside the last flop of the chain's first domain, on that flop's clock
-# leaf. placed at stitching, it was left on a long clock wire of its own (101 ps of clock slew)
 proc driving_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -60,24 +55,78 @@ proc driving_inst {net} {
   }
   return ""
 }
-set block [ord::get_db_block]
-set stray_latches {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $lockup_latch} continue
-  set flop [driving_inst [[$inst findITerm D] getNet]]
-  while {$flop ne "" && [string match BUF* [[$flop getMaster] getName]]} {
-    set flop [driving_inst [[$flop findITerm A] getNet]]
-  }
-  if {$flop eq "" || ![string match SDF* [[$flop getMaster] getName]]} {
-    fail "lockup latch [$inst getName] is not fed by a scan flop"
-  }
-  if {[[$inst findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
-    lappend stray_latches $inst $flop
-  }
-}
-puts "fix: [expr {[llength $stray_latches] / 2}] lockup latches off their clock leaf"
 
-if {$slow_setup < $setup_margin || min($slow_hold, $fast_hold) < $hold_margin || $electrical || [llength $stray_latches]} {
+# repair_design finds these misses on the extracted parasitics but sizes its cure on its own
+# estimate of the wire: 8 fF for a net that spans 48 um, which routing took 199 um round
+# (37.8 fF). it also can't upsize an AOI21x1 or a scan flop, so it leaves such nets as they
+# are. every signal net over its slew or capacitance limit at the slow corner gets a buffer
+# beside its driver instead, which takes the routed wire
+proc overloaded_nets {} {
+  tee -quiet -variable ::check_log {report_check_types -max_slew -max_capacitance -violators -corner slow}
+  set nets {}
+  foreach line [split $::check_log \n] {
+    if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set net [get_nets -of_objects [get_pins $name]]
+    set clocked 0
+    foreach pin [get_pins -of_objects $net] {
+      if {[sta::is_clock $pin]} {
+        set clocked 1
+      }
+    }
+    if {!$clocked && [driving_inst [sta::sta_to_db_net $net]] ne ""} {
+      dict set nets $net 1
+    }
+  }
+  return [dict keys $nets]
+}
+set overloaded [overloaded_nets]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "fix: $electrical slew and capacitance violations, [llength $overloaded] signal nets over their limits"
+
+# the last few endpoints are repaired in place: the changed cells are legalized, the nets whose
+# pins changed or moved lose their wires, and only they are routed again. a layout that already
+# meets its margins passes through unchanged
+set setup_margin 3
+set hold_margin 3
+
+# a lockup latch belongs beside the last flop of the chain's first domain, on that flop's clock
+# leaf. placed at stitching, it was left on a long clock wire of its own (101 ps of clock slew)
+proc stray_latches {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::lockup_latch} continue
+    set flop [driving_inst [[$inst findITerm D] getNet]]
+    while {$flop ne "" && [string match BUF* [[$flop getMaster] getName]]} {
+      set flop [driving_inst [[$flop findITerm A] getNet]]
+    }
+    if {$flop eq "" || ![string match SDF* [[$flop getMaster] getName]]} {
+      fail "lockup latch [$inst getName] is not fed by a scan flop"
+    }
+    if {[[$inst findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
+      lappend found $inst $flop
+    }
+  }
+  return $found
+}
+set block [ord::get_db_block]
+puts "fix: [expr {[llength [stray_latches]] / 2}] lockup latches off their clock leaf"
+
+# a clock net left without loads goes, with the buffers above it that fed nothing else
+proc prune_clock_branch {net} {
+  while {[llength [$net getITerms]] <= 1} {
+    set driver [driving_inst $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+  return $net
+}
+
+set changed [expr {$slow_setup < $setup_margin || min($slow_hold, $fast_hold) < $hold_margin || $electrical ||
+  [llength $port_moves] || [llength [stray_latches]]}]
+if {$changed} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -92,31 +141,58 @@ if {$slow_setup < $setup_margin || min($slow_hold, $fast_hold) < $hold_margin ||
   set_routing_layers -signal $min_layer-$global_top -clock M4-$max_layer
   global_route -start_incremental
 
+  # both clock nets of a moved register are routed again, and a leaf left empty goes
   set freed {}
-  foreach {latch flop} $stray_latches {
+  set vacated {}
+  foreach {iterm net} $port_moves {
+    dict set vacated [[$iterm getNet] getName] [$iterm getNet]
+    lappend freed $net
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict for {name net} $vacated {
+    lappend freed [prune_clock_branch $net]
+  }
+
+  # a latch follows its flop, also where the flop has just moved
+  foreach {latch flop} [stray_latches] {
     set old_net [[$latch findITerm CLK] getNet]
     [$latch findITerm CLK] disconnect
     [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
     $latch setLocation {*}[$flop getLocation]
     $latch setPlacementStatus PLACED
-    # the clock buffers that fed only the latch go
-    while {![llength [$old_net getITerms]] || [llength [$old_net getITerms]] == 1} {
-      set driver [driving_inst $old_net]
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-      set upstream [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old_net
-      set old_net $upstream
-    }
-    lappend freed $old_net
+    lappend freed [prune_clock_branch $old_net]
   }
+
+  # the buffers beside the overloaded drivers are kept from the repairs below, which judge
+  # their nets without wires
+  set slew_buffers {}
+  foreach net $overloaded {
+    lassign [[driving_inst [sta::sta_to_db_net $net]] getLocation] x y
+    lappend slew_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net \
+      -location [list [microns $x] [microns $y]] -buffer_name slew_buffer -net_name slew_net]
+  }
+  puts "fix: [llength $slew_buffers] buffers beside overloaded drivers"
+  if {[llength $slew_buffers]} {
+    set_dont_touch $slew_buffers
+  }
+
+  # the hold cells are freed after repair_design, which otherwise takes an HB1xp67 as a wire
+  # buffer (one left the lane's drain_data[78] loads at 335 ps of slew once routed)
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
-  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
   set_case_analysis 0 [get_ports scan_en]
-  detailed_placement
+  if {[llength $slew_buffers]} {
+    unset_dont_touch $slew_buffers
+  }
+
+  # only new and changed cells are placed, in the nearest gaps. a full legalization shifted 380
+  # cells along the lane's packed south rows for two buffers there, and the port region's
+  # reroute then stopped at 548 violations
+  detailed_placement -incremental
   check_placement -verbose
 
   # nets on changed, new or moved cells are routed again
@@ -145,8 +221,43 @@ if {$slow_setup < $setup_margin || min($slow_hold, $fast_hold) < $hold_margin ||
   global_route -end_incremental -congestion_report_file $out/congestion_fix.rpt
   global_connect
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-  detailed_route -output_drc $out/fix_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # the router can stop on a pin without access point on a net that was not touched (DRT-1231);
+  # that net loses its wire too and routing starts again
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out/fix_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      break
+    }
+    set log [open $out/fix.log]
+    set text [read $log]
+    close $log
+    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
+    set rerouted 0
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      incr rerouted
+    }
+    puts "fix: detailed routing stopped ($message), $rerouted nets routed again"
+    if {!$rerouted} {
+      fail "detailed routing stopped: $message"
+    }
+  }
 }
 
 write_db $out/fix.odb
+
+# the figures after the fix, on the repaired layout's own extraction
+if {$changed} {
+  exec env DB=$out/fix.odb SPEF=$out/fix_after.spef openroad -no_init -exit -threads $::env(THREADS) \
+    flow/lib/extract.tcl > $out/fix_extract_after.log 2>@1
+  read_spef -corner slow $out/fix_after.spef
+  read_spef -corner fast $out/fix_after.spef
+  lassign [slack_figures] slow_setup slow_hold fast_setup fast_hold
+  puts [format "fix: after, setup %.1f ps, hold %.1f ps (slow) %.1f ps (fast)" $slow_setup $slow_hold $fast_hold]
+  port_skew_report after [port_register_pins]
+  puts "fix: after, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
+  report_check_types -max_slew -max_capacitance -violators -corner slow
+}
 report_stage fix
