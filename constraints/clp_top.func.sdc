@@ -58,6 +58,12 @@ set_input_delay {*}$core -max 10.0 [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# with scan_en held at 0 no register reads scan_in, as the rtl check proves register by register
+# with scan_en = 0, and nothing outside reads scan_out in functional mode (integration notes). the
+# chains cross the strip from the west edge in more than a cycle, so setup is left to shift mode
+# and hold stays timed
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # resets
 set resets [get_ports {rst_core_n rst_dram_n}]
