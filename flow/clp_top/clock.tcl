@@ -75,10 +75,16 @@ for {set i 0} {$i < 6} {incr i} {
   lappend divider_delay $buffer
   set divider_clock [output_net $buffer]
 }
+# the partitions' clk_core pins are left for their spines below. on the first routed layout they
+# were collected with the top's registers and hung on the local roots' trees, which left the
+# spines' last stages driving nothing and made every local root look like a partition's branch to
+# the balancer, so that it delayed each subtree by a chain of its own (up to 18 buffers) instead of
+# the root as a whole
 set core_loads {}
 foreach load [$loads getITerms] {
   set inst [$load getInst]
   $load disconnect
+  if {[[$inst getMaster] isBlock]} continue
   if {[string match u_clock.* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
     $load connect $divider_clock
   } else {

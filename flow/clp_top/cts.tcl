@@ -373,6 +373,32 @@ if {[dict size $block_insertion]} {
     }
   }
 }
+# a local root's tree ends well ahead of its partition's registers, since the root leaves the
+# spine before its last stages and the partition's own tree is deep: the whole root is delayed
+# first, by one chain shared by all its registers, so that what the passes below add per subtree
+# is only the subtree's own spread
+if {[dict size $block_insertion]} {
+  set latencies [sink_latencies]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {_(clk_core|clk_dram)_local$} [$inst getName]]} continue
+    set input [$inst findITerm A]
+    if {![dict exists $root_targets [$input getNet]]} continue
+    set values [dict values [sinks_below [clock_output $inst] $latencies]]
+    if {![llength $values]} continue
+    set early [expr {[dict get $root_targets [$input getNet]] - [mean $values]}]
+    set count [expr {round($early / $balance_step)}]
+    if {$count < 1} continue
+    puts [format "balance: %s delayed as a whole by %d buffers, %d registers %.1f ps early" \
+      [$inst getName] $count [llength $values] $early]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$inst getName]/A] \
+        -buffer_name rootdelaybuf -net_name rootdelaynet
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set max_balance_buffers 6
 for {set pass 0} {$pass < 8} {incr pass} {
   if {![balance_pass $root_targets $balance_step]} break
