@@ -164,22 +164,43 @@ proc nearest_partition {x} {
   }
   return $best
 }
+# the top's registers share as much of their clock path as they can: each clock has a root of
+# the top's own at the tap, fed beside the partitions' spines, and from it one chain runs west and
+# one east along the north band; a local root takes the stage nearest its partition. launch and
+# capture on two local roots then part only at the chains, not at the tap's partition spines, so
+# the 5% derates act on less unshared path
 set local_roots {}
-foreach clock {clk_core clk_dram} clock_loads [list $core_loads $dram_loads] offset {5.40 6.48} {
+set top_roots {}
+set top_chain_buffers {}
+foreach clock {clk_core clk_dram} clock_loads [list $core_loads $dram_loads] offset {5.40 6.48} source [list $trunk_end $dram_root] {
   set groups {}
   foreach load $clock_loads {
     lassign [$load getAvgXY] found x y
     dict lappend groups [nearest_partition [microns $x]] $load
   }
+  set top_root [clock_buffer top_${clock}_root BUFx12_ASAP7_75t_L $source $tap_x [expr {$tap_y - $offset}]]
+  lappend top_roots $top_root
+  # stage nets of the west and east chains, stage 0 being the top root's output
+  set chain_nets [dict create west [list [output_net $top_root]] east [list [output_net $top_root]]]
   dict for {name group} $groups {
-    set end [dict get $spine_ends $name $clock]
     set x [dict get $partition_x $name]
-    set root [clock_buffer ${name}_${clock}_local BUFx12_ASAP7_75t_L $end $x [expr {$tap_y - $offset}]]
+    set side [expr {$x < $tap_x ? "west" : "east"}]
+    set stage [expr {int(round(abs($x - $tap_x) / $spine_spacing))}]
+    set nets [dict get $chain_nets $side]
+    while {[llength $nets] <= $stage} {
+      set i [llength $nets]
+      set position [expr {$side eq "west" ? $tap_x - $i * $spine_spacing : $tap_x + $i * $spine_spacing}]
+      set buffer [clock_buffer top_${clock}_${side}_$i $spine_buffer [lindex $nets end] $position [expr {$tap_y - $offset}]]
+      lappend top_chain_buffers $buffer
+      lappend nets [output_net $buffer]
+    }
+    dict set chain_nets $side $nets
+    set root [clock_buffer ${name}_${clock}_local BUFx12_ASAP7_75t_L [lindex $nets $stage] $x [expr {$tap_y - $offset - 1.08}]]
     foreach load $group {
       $load connect [output_net $root]
     }
     lappend local_roots $root
-    puts [format "clock: %d %s loads of the top on the local root of %s" [llength $group] $clock $name]
+    puts [format "clock: %d %s loads of the top on the local root of %s, stage %d of the %s chain" [llength $group] $clock $name $stage $side]
   }
 }
 
@@ -206,7 +227,7 @@ detailed_placement
 
 # the hand-placed structure stays where it is while the tree is built, so that the builder
 # neither moves nor clones the divider's gate and mux
-set hand_placed [concat $tap_cells $divider_delay $spines $local_roots]
+set hand_placed [concat $tap_cells $divider_delay $spines $top_roots $top_chain_buffers $local_roots]
 foreach inst $hand_placed {
   $inst setPlacementStatus FIRM
 }

@@ -225,7 +225,7 @@ proc hasten {pin offset} {
   while {1} {
     set driver [driving_inst $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-    if {[regexp {_local$|_spine_|_trunk_} [$driver getName]]} break
+    if {[regexp {_local$|_spine_|_trunk_|^top_clk_} [$driver getName]]} break
     set input [$driver findITerm A]
     set earlier [clock_arrival_ps $input]
     if {$earlier eq "" || $here - $earlier > $offset} break
@@ -282,6 +282,8 @@ proc balance_pass {root_targets step} {
       if {![$pin isInputSignal]} continue
       set inst [$pin getInst]
       if {[dict exists $latencies $pin] || [[$inst getMaster] isBlock]} continue
+      # the chains to the other local roots are judged from those roots
+      if {[string match top_clk_* [$inst getName]]} continue
       set below [clock_output $inst]
       if {$below eq "NULL"} continue
       set sinks [sinks_below $below $latencies]
@@ -373,23 +375,49 @@ if {[dict size $block_insertion]} {
     }
   }
 }
-# a local root's tree ends well ahead of its partition's registers, since the root leaves the
-# spine before its last stages and the partition's own tree is deep: the whole root is delayed
-# first, by one chain shared by all its registers, so that what the passes below add per subtree
-# is only the subtree's own spread
-if {[dict size $block_insertion]} {
+# a local root's tree ends well ahead of its partition's registers, since the partition's own
+# tree is deep. the delay that every local root of a clock needs goes in front of the top's root
+# of that clock, where all its registers share it; what each root needs beyond that goes in front
+# of the local root, shared by its registers; what the passes below add per subtree is then only
+# the subtree's own spread
+proc root_deficits {root_targets} {
   set latencies [sink_latencies]
+  set deficits {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {_(clk_core|clk_dram)_local$} [$inst getName]]} continue
+    if {![regexp {_(clk_core|clk_dram)_local$} [$inst getName] match clock]} continue
     set input [$inst findITerm A]
     if {![dict exists $root_targets [$input getNet]]} continue
     set values [dict values [sinks_below [clock_output $inst] $latencies]]
     if {![llength $values]} continue
-    set early [expr {[dict get $root_targets [$input getNet]] - [mean $values]}]
+    dict set deficits $inst [list $clock [expr {[dict get $root_targets [$input getNet]] - [mean $values]}] [llength $values]]
+  }
+  return $deficits
+}
+if {[dict size $block_insertion]} {
+  set common {}
+  dict for {inst figures} [root_deficits $root_targets] {
+    lassign $figures clock early count
+    if {![dict exists $common $clock] || $early < [dict get $common $clock]} {
+      dict set common $clock $early
+    }
+  }
+  dict for {clock early} $common {
+    set count [expr {int(floor($early / $balance_step))}]
+    if {$count < 1} continue
+    puts [format "balance: top_%s_root delayed by %d buffers, its earliest local root %.1f ps early" $clock $count $early]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins top_${clock}_root/A] \
+        -buffer_name topdelaybuf -net_name topdelaynet
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  dict for {inst figures} [root_deficits $root_targets] {
+    lassign $figures clock early registers
     set count [expr {round($early / $balance_step)}]
     if {$count < 1} continue
     puts [format "balance: %s delayed as a whole by %d buffers, %d registers %.1f ps early" \
-      [$inst getName] $count [llength $values] $early]
+      [$inst getName] $count $registers $early]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$inst getName]/A] \
         -buffer_name rootdelaybuf -net_name rootdelaynet
