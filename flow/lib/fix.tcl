@@ -1,7 +1,11 @@
 source flow/lib/flow.tcl
 source flow/lib/port_skew.tcl
 
-read_db $out/route.odb
+# a round reads the routed database, and a later round the fix stage's own output
+set round [expr {[info exists ::env(FIX_ROUND)] ? $::env(FIX_ROUND) : 1}]
+set fix_input [expr {$round > 1 ? "$out/fix.odb" : "$out/route.odb"}]
+puts "fix: round $round on $fix_input"
+read_db $fix_input
 
 define_corners slow fast
 source $platform/liberty_suppressions.tcl
@@ -25,7 +29,7 @@ source $platform/setRC.tcl
 # extracted parasitics of the routed layout, one read for each corner. extraction drops the
 # router's patches from the database, which then broke the repaired nets' routing, so it runs
 # in a session of its own
-exec env DB=$out/route.odb SPEF=$out/fix_before.spef openroad -no_init -exit -threads $::env(THREADS) \
+exec env DB=$fix_input SPEF=$out/fix_before.spef openroad -no_init -exit -threads $::env(THREADS) \
   flow/lib/extract.tcl > $out/fix_extract.log 2>@1
 read_spef -corner slow $out/fix_before.spef
 read_spef -corner fast $out/fix_before.spef
@@ -166,13 +170,24 @@ if {$changed} {
 
   # the buffers beside the overloaded drivers are kept from the repairs below, which judge
   # their nets without wires
+  # a buffer that drives such a net takes the strongest buffer of its flavour instead: a BUFx5
+  # driving 51 loads over 21 um left them at 333 ps of slew once routed, with a BUFx4 beside it
+  # it would stay as weak
   set slew_buffers {}
+  set resized 0
   foreach net $overloaded {
-    lassign [[driving_inst [sta::sta_to_db_net $net]] getLocation] x y
+    set driver [driving_inst [sta::sta_to_db_net $net]]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(\w+)$} $master -> flavour] && $master ne "BUFx12f_ASAP7_75t_$flavour"} {
+      $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]
+      incr resized
+      continue
+    }
+    lassign [$driver getLocation] x y
     lappend slew_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net \
       -location [list [microns $x] [microns $y]] -buffer_name slew_buffer -net_name slew_net]
   }
-  puts "fix: [llength $slew_buffers] buffers beside overloaded drivers"
+  puts "fix: [llength $slew_buffers] buffers beside overloaded drivers, $resized overloaded buffers made stronger"
   if {[llength $slew_buffers]} {
     set_dont_touch $slew_buffers
   }
@@ -257,7 +272,16 @@ if {$changed} {
   lassign [slack_figures] slow_setup slow_hold fast_setup fast_hold
   puts [format "fix: after, setup %.1f ps, hold %.1f ps (slow) %.1f ps (fast)" $slow_setup $slow_hold $fast_hold]
   port_skew_report after [port_register_pins]
-  puts "fix: after, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
+  set electrical_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "fix: after, $electrical_after slew and capacitance violations"
   report_check_types -max_slew -max_capacitance -violators -corner slow
 }
 report_stage fix
+
+# nets that the round's own changes left over a limit get another round on the repaired layout's
+# extraction, up to three rounds in all: after one round the rebuilt lane kept 31 pins at up to
+# 333 ps of slew against 320 ps, none of them on a net that was over its limit before
+if {$changed && $electrical_after && $round < 3} {
+  puts "fix: round [expr {$round + 1}] for $electrical_after slew and capacitance violations"
+  exec env FIX_ROUND=[expr {$round + 1}] openroad -no_init -exit -threads $::env(THREADS) flow/lib/fix.tcl >@stdout 2>@1
+}
