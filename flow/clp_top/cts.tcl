@@ -459,7 +459,11 @@ report_worst_slack -min
 # freed delay cells give cheaply
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
+# test_mode is held at 0 in func, and a net under case analysis is not repaired: on the first
+# routed top one BUFx2 drove it 910 um to the five partitions and the clock mux (3.64 ns of slew)
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
