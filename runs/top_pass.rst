@@ -227,3 +227,36 @@ make own-checks ran while the fix stage was running (build/own_checks.log). The 
      - lane 43.7% / 46.8%, remap 50.1% / 52.3%; top CHECK FAIL, no final report
    * - bad inputs
      - every check rejects its bad input with its own finding
+
+Clock tree: the partitions' pins and shared roots
+-------------------------------------------------
+
+Tracing the clock of the partitions' clk_core pins back from the routed top of commit 1c18edf showed that none of them was on its spine. The tree stage collected every load of the clk_core port for the top's local roots, the partitions' clock pins among them, so each pin was hung on a leaf of its local root's tree (u_remap/clk_core behind clkbuf_leaf_2_u_remap_clk_core_local and ten balance buffers; u_lane1/clk_core behind clkbuf_leaf_7_u_lane1_clk_core_local and four), and the last stages of the clk_core spines drove nothing. Every local root then reached a partition, which the balance pass only looks into, so instead of delaying a root as a whole it delayed each subtree by a chain of its own: 741 balance buffers, up to 18 in a row in front of one clock gate (the read hub's body gate of lane 2).
+
+Three trials of the tree stage on the placed top of main (the partitions of fa1b213, scratch folder /var/cache/tonguefish/clocktrial, 4 threads, the stage's own hold rounds included), against the make run of commit 1c18edf:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - FF hold before repair, endpoints / worst
+     - hold buffers
+     - cells after the stage
+     - SS setup after the stage (WNS / TNS)
+   * - commit 1c18edf (make run)
+     - 6,255 / -149.3 ps
+     - 15,572
+     - 61,118
+     - -124.7 / -902.3 ps
+   * - pins on their spines, each local root delayed as a whole (commit c8fa7a7)
+     - 6,475 / -177.3 ps
+     - 19,175
+     - 64,321
+     - -56.2 / -236.9 ps
+   * - and a root of the top's own for each clock at the tap, with one chain west and one east, the delay common to all local roots in front of it (commit a51f660)
+     - 4,780 / -144.3 ps
+     - 15,002
+     - 60,206
+     - -66.3 / -202.6 ps
+
+The pins now hang on their spines. Delaying each root as a whole was not enough on its own: launch and capture on two roots still parted at the tap, and the delay that each root needed stood unshared in front of it. With the shared root and chains the common delay (four BUFx8 for clk_core, three for clk_dram) sits where every register of the top shares it, and the far roots take their delay from the chain stages. The hold buffers fell only a little: the fast corner's worst paths are now within one unit whose registers took two local roots (u_ingress.skid_data on lane 1's root at 659 ps against u_ingress.port_data on the remap's root at 837 ps, -80.5 ps before repair), and the spread below each root is still 150 to 300 ps (1,101.6 to 1,276.2 ps below the remap's root). A register takes the root of the partition nearest to it, whatever unit it belongs to; a root for each cluster of connected logic, and trees whose gated branches are balanced against each other, are what the hold count needs next.
