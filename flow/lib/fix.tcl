@@ -168,26 +168,49 @@ if {$changed} {
     lappend freed [prune_clock_branch $old_net]
   }
 
-  # the buffers beside the overloaded drivers are kept from the repairs below, which judge
-  # their nets without wires
-  # a buffer that drives such a net takes the strongest buffer of its flavour instead: a BUFx5
-  # driving 51 loads over 21 um left them at 333 ps of slew once routed, with a BUFx4 beside it
-  # it would stay as weak
+  # the buffers for the overloaded nets are kept from the repairs below, which judge their nets
+  # without wires. a net with many loads is split: each half of its loads, taken west to east, gets a buffer at
+  # its centre. a buffer beside the driver serves a long net of few loads, but a BUFx5 driving 51
+  # loads over 21 um kept them at 333 ps of slew, and the same net with a BUFx12f for its driver
+  # went to 597 ps
   set slew_buffers {}
-  set resized 0
+  set split 0
   foreach net $overloaded {
-    set driver [driving_inst [sta::sta_to_db_net $net]]
-    set master [[$driver getMaster] getName]
-    if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(\w+)$} $master -> flavour] && $master ne "BUFx12f_ASAP7_75t_$flavour"} {
-      $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]
-      incr resized
+    set db_net [sta::sta_to_db_net $net]
+    set driver [driving_inst $db_net]
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [$iterm getName /]]
+      }
+    }
+    if {[llength $loads] > 8} {
+      set loads [lsort -integer -index 0 $loads]
+      set half [expr {[llength $loads] / 2}]
+      foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        set sx 0
+        set sy 0
+        set pins {}
+        foreach load $group {
+          lassign $load x y name
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+          lappend pins $name
+        }
+        set cx [microns [expr {$sx / [llength $group]}]]
+        set cy [microns [expr {$sy / [llength $group]}]]
+        lappend slew_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
+          -location [list $cx $cy] -buffer_name slew_buffer -net_name slew_net]
+      }
+      incr split
       continue
     }
     lassign [$driver getLocation] x y
     lappend slew_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net \
       -location [list [microns $x] [microns $y]] -buffer_name slew_buffer -net_name slew_net]
   }
-  puts "fix: [llength $slew_buffers] buffers beside overloaded drivers, $resized overloaded buffers made stronger"
+  puts "fix: [llength $slew_buffers] buffers for overloaded nets, $split of the nets split in two"
   if {[llength $slew_buffers]} {
     set_dont_touch $slew_buffers
   }
