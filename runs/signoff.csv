@@ -89,15 +89,15 @@ clp_remap,bench_writeback_buffer_hit_1,1
 clp_remap,bench_writeback_buffer_hit_2,1
 clp_remap,bench_writeback_buffer_hit_3,1
 clp_remap,bench_writebacks,1024
-clp_remap,cell_area_um2,2805.8
+clp_remap,cell_area_um2,2805.78
 clp_remap,core_area_um2,14085
 clp_remap,die_area_um2,14616.4
 clp_remap,excepted_endpoints,0
 clp_remap,exceptions,1
-clp_remap,hold_slack_ns,0.00047
+clp_remap,hold_slack_ns,0.001341
 clp_remap,period_ns,0.941
-clp_remap,power_mw,48.8473
-clp_remap,setup_slack_ns,0.015087
+clp_remap,power_mw,48.8609
+clp_remap,setup_slack_ns,0.014491
 clp_remap,synth_cells,16669
 clp_remap,timed_endpoints,19493
-clp_remap,wire_length_um,143635
+clp_remap,wire_length_um,143629
