@@ -38,18 +38,18 @@ clp_lane,bench_writeback_buffer_hit_1,1
 clp_lane,bench_writeback_buffer_hit_2,1
 clp_lane,bench_writeback_buffer_hit_3,1
 clp_lane,bench_writebacks,1024
-clp_lane,cell_area_um2,5826.65
-clp_lane,core_area_um2,18468.8
-clp_lane,die_area_um2,19101
+clp_lane,cell_area_um2,5825.19
+clp_lane,core_area_um2,18631.1
+clp_lane,die_area_um2,19267.1
 clp_lane,excepted_endpoints,0
 clp_lane,exceptions,1
-clp_lane,hold_slack_ns,0.0059
+clp_lane,hold_slack_ns,0.000106
 clp_lane,period_ns,0.941
-clp_lane,power_mw,23.6915
-clp_lane,setup_slack_ns,0.011494
-clp_lane,synth_cells,35307
-clp_lane,timed_endpoints,40089
-clp_lane,wire_length_um,289692
+clp_lane,power_mw,23.7406
+clp_lane,setup_slack_ns,0.015435
+clp_lane,synth_cells,35567
+clp_lane,timed_endpoints,40114
+clp_lane,wire_length_um,292489
 clp_remap,bench_code4_dram_requests,1024
 clp_remap,bench_code4_read_lines_per_kcycle,514
 clp_remap,bench_code6_dram_requests,1024
