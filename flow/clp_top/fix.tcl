@@ -30,10 +30,26 @@ foreach bterm [$block getBTerms] {
 }
 write_db $out/fix_named.odb
 
-# a round of repair for each corner, each in a session with that corner alone: hold at the fast
-# corner first, then setup, slew, capacitance and hold at the slow one
-foreach corner {fast slow} input [list $out/fix_named.odb $out/fix_fast.odb] output [list $out/fix_fast.odb $out/fix.odb] {
-  exec env ROUND_IN=$input ROUND_OUT=$output ROUND_CORNER=$corner \
-    openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/fix_round.tcl > $out/fix_$corner.log 2>@1
-  puts "fix: round at the $corner corner done"
+# a layout whose detailed routing left violations is not repaired: each round's new cells would
+# be legalized among them and routed again over the open markers, and on the first layout with the
+# new bands the incremental global route of the 20,032 nets so touched ran on one thread for more
+# than 31 minutes without an end. such a layout goes on to its GDS and sign-off run with the
+# routing stage's figures, and this log says so
+set markers 0
+if {[file exists $out/route_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type} [exec cat $out/route_drc.rpt]]
+}
+if {$markers} {
+  puts "fix: not run: detailed routing left $markers violations (route_drc.rpt), so the layout is not repaired"
+  write_db $out/fix.odb
+  report_stage fix
+} else {
+
+  # a round of repair for each corner, each in a session with that corner alone: hold at the fast
+  # corner first, then setup, slew, capacitance and hold at the slow one
+  foreach corner {fast slow} input [list $out/fix_named.odb $out/fix_fast.odb] output [list $out/fix_fast.odb $out/fix.odb] {
+    exec env ROUND_IN=$input ROUND_OUT=$output ROUND_CORNER=$corner \
+      openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/fix_round.tcl > $out/fix_$corner.log 2>@1
+    puts "fix: round at the $corner corner done"
+  }
 }
