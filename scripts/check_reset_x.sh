@@ -72,18 +72,30 @@ STRIP
   echo "design: netlists ${netlists[*]}"
 fi
 
-timeout 300 iverilog -g2012 -o "$out/sim.vvp" -s clp_reset_x_tb \
-  "${sources[@]}" sim/*.v tests/reset_x/clp_reset_x_tb.sv "$hold" > "$out/compile.log" 2>&1
+defines=()
+[ ${#netlists[@]} -eq 0 ] || defines=(-DNETLIST)
+timeout 300 iverilog -g2012 "${defines[@]}" -o "$out/sim.vvp" -s clp_reset_x_tb -s clp_reset_x_power_up \
+  "${sources[@]}" sim/*.v tests/reset_x/clp_reset_x_tb.sv tests/reset_x/clp_reset_x_power_up.sv "$hold" \
+  > "$out/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
   grep -v "sorry: constant selects" "$out/compile.log" | tail -20
   fail "iverilog stopped with status $status"
 fi
 
-timeout 600 vvp -n "$out/sim.vvp" +reset_cycles="$reset_cycles" > "$out/sim.log" 2>&1
-status=$?
-grep -E "^(reset:|CHECK)" "$out/sim.log"
-[ $status -eq 0 ] || fail "vvp stopped with status $status"
-grep -q "^CHECK FAIL" "$out/sim.log" && exit 1
-grep -q "^CHECK PASS" "$out/sim.log" || fail "no verdict in $out/sim.log"
-exit 0
+# one run for each power-up value of the divider flop
+verdict=0
+for value in 0 1; do
+  log=$out/sim_$value.log
+  timeout 600 vvp -n "$out/sim.vvp" +reset_cycles="$reset_cycles" +divider_power_up=$value > "$log" 2>&1
+  status=$?
+  grep -E "^(reset:|power-up:|CHECK)" "$log"
+  [ $status -eq 0 ] || fail "vvp stopped with status $status"
+  grep -q "^power-up: divider flop at $value" "$log" || fail "no power-up value in $log"
+  if grep -q "^CHECK FAIL" "$log"; then
+    verdict=1
+  elif ! grep -q "^CHECK PASS" "$log"; then
+    fail "no verdict in $log"
+  fi
+done
+exit $verdict
