@@ -25,6 +25,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after global placement"
 
+# a lockup latch where a chain passes from clk_core flops to clk_dram flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from its clk_core flops to its clk_dram flops"
+
+# both resets are asserted asynchronously and released through two-stage reset synchronizers in
+# the clock domain that they reset, and the joint synchronizer that fixes the divider's phase
+# (architecture, Clocks, resets and modes)
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clock.u_joint_sync.stage[*]_reg", "u_core_sync.u_sync.stage[*]_reg"]
+reason = "asynchronous active-low core reset, released in clk_core by the core reset synchronizer and the joint synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dram_n"]
+to = ["u_clock.u_joint_sync.stage[*]_reg", "u_dram_sync.u_sync.stage[*]_reg"]
+reason = "asynchronous active-low DRAM-side reset, released by the DRAM reset synchronizer and the joint synchronizer"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
