@@ -215,3 +215,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 61,118
      - 8,914 / 151,948 (65.8% with the partitions)
      - top_pass.rst, New bands, routing
+   * - top, first GDS and whole sign-off run (flow of commit 4f2901d)
+     - clp_top
+     - GDS, views, whole sign-off run (SIGNOFF FAIL on stale pending rows; open: size, structure, crossings, routing, ir, drc, lvs, slack, clocks, electrical, levels), own checks on the final netlists
+     - -430.7 SS, -245.2 TT, -137.7 FF
+     - -124,470.7 at SS (final stage's report)
+     - -170.7 SS, -155.0 FF
+     - 8,520
+     - 3,359 router violations; deck 276 markers in 327 of 1,632 windows; 185 LVS shorts
+     - 61,118 (180,248 with the partitions)
+     - 8,914 / 151,948 (65.9% with the partitions)
+     - top_pass.rst, First GDS and whole sign-off run

@@ -101,3 +101,56 @@ clp_remap,setup_slack_ns,0.015087
 clp_remap,synth_cells,16669
 clp_remap,timed_endpoints,19493
 clp_remap,wire_length_um,143635
+clp_top,bench_code4_dram_requests,1024
+clp_top,bench_code4_read_lines_per_kcycle,514
+clp_top,bench_code6_dram_requests,1024
+clp_top,bench_code6_read_lines_per_kcycle,514
+clp_top,bench_core_reset_to_ready_cycles,267
+clp_top,bench_corrupted_headers,12
+clp_top,bench_cycles,27739
+clp_top,bench_directed_hits,8329
+clp_top,bench_directed_misses,24
+clp_top,bench_directed_victims,29
+clp_top,bench_draining_page_reads_done_at_beat,40
+clp_top,bench_ecc_double,8
+clp_top,bench_ecc_single,64
+clp_top,bench_fetches,0
+clp_top,bench_host_reads,4392
+clp_top,bench_host_writes,5080
+clp_top,bench_lane0_lines_received_before_dram_reset,8
+clp_top,bench_lane0_reads_held_by_credit,12
+clp_top,bench_lane1_lines_received_before_dram_reset,8
+clp_top,bench_lane1_reads_held_by_credit,12
+clp_top,bench_lane2_lines_received_before_dram_reset,8
+clp_top,bench_lane2_reads_held_by_credit,12
+clp_top,bench_lane3_lines_received_before_dram_reset,8
+clp_top,bench_lane3_reads_held_by_credit,12
+clp_top,bench_lines_per_kcycle,512
+clp_top,bench_out_of_cache_lines_per_kcycle,88
+clp_top,bench_out_of_cache_write_lines_per_kcycle,251
+clp_top,bench_raw_dram_requests,1024
+clp_top,bench_raw_read_lines_per_kcycle,514
+clp_top,bench_raw_write_lines_per_kcycle,500
+clp_top,bench_reset_pulses,12
+clp_top,bench_window_cycles,15970
+clp_top,bench_words_per_cycle,1
+clp_top,bench_writeback_buffer_entries,4
+clp_top,bench_writeback_buffer_hit_0,1
+clp_top,bench_writeback_buffer_hit_1,1
+clp_top,bench_writeback_buffer_hit_2,1
+clp_top,bench_writeback_buffer_hit_3,1
+clp_top,bench_writebacks,1024
+clp_top,cell_area_um2,8914.43
+clp_top,core_area_um2,151948
+clp_top,die_area_um2,154463
+clp_top,excepted_endpoints,12
+clp_top,exceptions,7
+clp_top,hold_slack_ns,-0.170667
+clp_top,lines_per_kcycle_per_word,512
+clp_top,max_delays_ns,10.941
+clp_top,period_ns,0.941
+clp_top,power_mw,161.239
+clp_top,setup_slack_ns,-0.430742
+clp_top,synth_cells,36040
+clp_top,timed_endpoints,72141
+clp_top,wire_length_um,1.04454e+06

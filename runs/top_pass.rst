@@ -227,3 +227,68 @@ make own-checks ran while the fix stage was running (build/own_checks.log). The 
      - lane 43.7% / 46.8%, remap 50.1% / 52.3%; top CHECK FAIL, no final report
    * - bad inputs
      - every check rejects its bad input with its own finding
+
+First GDS and whole sign-off run
+--------------------------------
+
+The fix stage now passes a layout whose detailed routing left violations to its GDS unrepaired, and says so in its log (commit 4f2901d): each round's new cells would be legalized among the open markers and routed again over them, and the incremental global route of the 20,032 nets so touched did not end. make final-clp_top then wrote the top's first final database, netlist, SPEF and GDS in four minutes on one thread, and make handoff-clp_top its views. The layout is the one of the routing stage above (flow of commit 1c18edf, 61,118 cells, 3,099 router violations), on the partitions of commit fa1b213.
+
+The final layout (flow/lib/image.tcl on final.odb):
+
+.. image:: img/clp_top_final.png
+
+The whole sign-off run of this top (signoff run signoff/clp_top.toml -j 3 --record, configuration of commit 4f2901d, build/signoff/clp_top) took 3 hours 4 minutes, the deck's windows most of it. Its results, with the pending rows of that commit set aside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - lock, design, bench, coverage, mutants, equiv, rtl, gatesim
+     - pass (coverage 99.6% of lines and 99.1% of branches, mutants 93.3% and 100%)
+   * - size
+     - open: 34,376 cells against 30,000
+   * - structure, crossings
+     - failed: the scan lockup latch was not listed under [[allow]], and neither reset input had a [[crossing]] entry. Both entries are in the configuration of commit b73daab, and signoff --only structure,crossings with it passed both (build/signoff/top_logic_try)
+   * - placement, macros, grid, power, parasitics, corners, exceptions, constrained, sdc
+     - pass (power: 161 mW at the workload's activity, each lane counted at 23.69 mW and the remap at 48.85 mW)
+   * - lvs
+     - open: 185 shorts, among them VDD to VSS, where the router's violations were left
+   * - electrical
+     - open: 751 pins over the slew limit at SS (511 at TT, 490 at FF), median 0.39 ns; the worst is test_mode, one BUFx2 driving 910 um to the five partitions and the clock mux (3.64 ns), which repair_design had left because the net is under case analysis
+   * - slack
+     - open: setup -430.7 ps at SS (1,104 of 27,746 endpoints), -245.2 ps at TT, -137.7 ps at FF; hold -170.7 ps at SS, -155.0 ps at FF (3,660 endpoints in func, 4,733 in shift); scan_out[23] from lane 2 in func -184.9 ps
+   * - clocks
+     - open: port skew 74.3 ps at SS against 47.05 ps (89 of 1,072 port registers, the joint synchronizer earliest), clock slew 71.1 ps at TT against 60 ps on 23 pins of the remap links
+   * - ir
+     - open: VDD 4.39% (30.8 mV at the remap's centre) and VSS 29.5% (206 mV at a clock buffer of lane 1's root in the north band, where the router left a VDD to VSS short), against 2%
+   * - drc
+     - open: 276 markers in 12 rules on the 327 of 1,632 windows that the deck draws (M4 spacing 136, M5 spacing 38, V4 spacing 27, M4 bends 26), beside the router's violations
+   * - routing
+     - open: 3,359 router violations in 34 of 38 rule classes, 3,308 of them between x = 455 and 585 um
+   * - levels
+     - open: the partitions' own runs in this build are OPEN
+
+The failures are those of the layout, not new ones: the router's violations (lvs, drc, VSS drop), the repair that the fix stage did not make (electrical, slack), and the clock tree (hold, port skew). The drop at the remap is the first figure for the top's grid at its feed points. The two configuration entries were missing because the top had never reached these checks before.
+
+Own checks on the final netlists (flow of commit 4f2901d, run by the make targets one by one while the sign-off run went on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, whole hierarchy
+     - 42 chains shift their pattern through, longest 3,183 flops
+   * - four-state reset, RTL and the final netlists of every level
+     - pass with the divider flop powered up at 0 and at 1 (commit 9270801); before that change the gate-level run failed, see below
+   * - flat timing, whole hierarchy
+     - CHECK FAIL: setup -430.7 ps at SS func (1,615 endpoints), hold -170.7 ps at SS func and -155.0 ps at FF func (6,207 endpoints); the same worst figures as the sign-off run's timing with the partitions' views
+   * - SLVT share
+     - top 0.49% (298 of 61,118 cells), lane 0.33%, remap 0.12%
+   * - utilization, start and final
+     - top 64.6% / 65.8%, lane 43.7% / 46.8%, remap 50.1% / 52.3%
+   * - remap hit latency
+     - at most 7 cycles over 2,000 hits
+
+The gate-level reset run first reported every clk_dram control output unknown ten cycles after release (pg0 to pg3 wr_valid, rq_valid and rd_ready, rm_req_valid, rm_rsp_ready). The divider flop (u_clock.phase_reg) has no reset, by design, and its next state during the joint reset is the inverse of its own output, so in four-state simulation it stays unknown until the joint clear at release. clk_dram then swings between 0 and x, the gate-level flop models take no edge from that, and the clk_dram reset pipeline never captures its asserted reset. The RTL run had passed only because Icarus takes a change from 0 to x as a rising edge in always_ff. In silicon the flop powers up at 0 or 1 and the joint clear fixes its phase either way, so the check now holds it at each value in turn for its first three cycles and lets it run (tests/reset_x/clp_reset_x_power_up.sv); forced to 0 or 1, the phase after the clear is the same. The check names the flop by its netlist name and fails to compile if the flow renames it, and it still rejects its bad input.

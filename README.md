@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off**. The lane and the remap are routed to GDS by make and have had whole sign-off runs in both modes, which stand OPEN with every failure listed. The top is routed on its new bands with 3,099 router violations left; its fix stage, GDS and whole sign-off run had not finished when this was landed. The figures below are from the runs named in the table. signoff/pending lists every open item.
+It is **not signed off**. Every level is routed to GDS by make and has had a whole sign-off run in both modes with every failure listed: the lane and the remap stand OPEN on their layouts of commit fa1b213, and the top, routed with 3,359 router violations left, failed (open: size, routing, drop, DRC, LVS, slack, clocks, electrical, levels; its structure and crossings entries have been added since). The figures below are from the runs named in the table. signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
@@ -13,7 +13,7 @@ RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
-| setup and hold slack, routed, SS / FF | 0 | lane +11.5 / +5.9 ps, remap +15.1 / +0.5 ps; top -448.0 ps setup at SS on its global route's estimate, fix stage not finished | runs/first_pass.rst, runs/top_pass.rst |
+| setup and hold slack, routed, SS / FF | 0 | lane +11.5 / +5.9 ps, remap +15.1 / +0.5 ps; **top setup -430.7 / -137.7 ps, hold -170.7 / -155.0 ps** | partitions' whole runs, the top's whole run (runs/top_pass.rst) |
 | top slack after its clock tree, SS setup / SS hold / FF hold | 0 | -124.7 / -46.5 / -112.7 ps with the new bands (FF hold at the repair's buffer cap) | runs/top_pass.rst |
 | top setup slack at placement, SS, ideal clocks | | +21.2 ps | runs/first_pass.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
@@ -22,27 +22,27 @@ RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed
 | remap cells (planned 19,000; limit 28,500 synthesized) | | 16,669 synthesized, 19,955 placed | runs/first_pass.rst |
 | top cells (planned 20,000; limit 30,000 synthesized) | | **34,376** (buffers and ties aside) | signoff --only size |
 | utilization, start and final | lane 44%, remap 50% at start | lane 43.7% / 46.8%, remap 50.1% / 52.3% | scripts/check_utilization.sh |
-| static drop per rail | 1.0% per partition, 2.0% top | lane 0.44% / 0.41%, remap 0.65% / 0.91% (VDD / VSS); top not run | partitions' whole runs |
-| port skew at SS | 47.05 ps | **lane 59.6 ps, remap 48.3 ps**; 34.2 and 34.8 ps with the fix stage of branch partition-fix on trial layouts | partitions' whole runs, runs/first_pass.rst |
+| static drop per rail | 1.0% per partition, 2.0% top | lane 0.44% / 0.41%, remap 0.65% / 0.91%, **top 4.39% / 29.5%** (VDD / VSS; the VSS figure beside a routing short) | whole runs |
+| port skew at SS | 47.05 ps | **lane 59.6 ps, remap 48.3 ps, top 74.3 ps**; 34.2 and 34.8 ps with the fix stage of branch partition-fix on trial layouts | whole runs, runs/first_pass.rst |
 | SLVT share | at most 25% | lane 0.33%, remap 0.12% | scripts/check_slvt.tcl |
 | channels between partitions | at most 12 um | 10.8 um | flow/clp_top/floorplan.tcl, check_floorplan |
 | outline | strip of about 7:1 | 1014.34 x 152.28 um, 6.7:1 (north band 33.48 um, south band 20.52 um, doc/specification.rst) | flow/clp_top/floorplan.tcl |
 | coverage, lines and branches | 90% | lane 99.7% / 99.7%, remap 99.6% / 98.3% | partitions' whole runs |
 | mutants | 85% and 70% | lane 100% / 95%, remap 96.7% / 100% | partitions' whole runs |
-| DRC, LVS, routing | clean | lane and remap clean; top 3,099 router violations after 8 bounded iterations, from 8,520 global-route overflows | partitions' whole runs, runs/top_pass.rst |
+| DRC, LVS, routing | clean | lane and remap clean; **top 3,359 router violations, 276 deck markers in the 327 windows drawn, 185 LVS shorts**, from 8,520 global-route overflows | whole runs, runs/top_pass.rst |
 
 ## Status
 
-Closed: specification and interface, the Murphi models, reference model and system testbench (twelve runs, the corners run among them), RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make (placement with port buffers, scan chains restitched by clock leaf after the tree, a timing fix stage on the routed database), the partitions' layouts and whole sign-off runs, and the own checks with their bad inputs: scan shift through the partitions' chains, flat timing (each partition alone, and the whole hierarchy on a trial layout of the top), four-state reset simulation, SLVT share, utilization, remap hit latency, floorplan.
+Closed: specification and interface, the Murphi models, reference model and system testbench (twelve runs, the corners run among them), RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make for every level (placement with port buffers, scan chains restitched by clock leaf after the tree, a timing fix stage on the routed database), a whole sign-off run of every level, and the own checks with their bad inputs on the final netlists of the whole hierarchy: scan shift through all 42 chains (longest 3,183 flops), four-state reset simulation at RTL and gate level (the resetless divider flop powered up at 0 and at 1), SLVT share (top 0.49%), utilization (top 64.6% / 65.8%), remap hit latency, floorplan. Flat timing of the whole hierarchy runs and fails with the top's own figures.
 
 Open (signoff/pending, runs/first_pass.rst and runs/top_pass.rst):
 
-- The top's fix stage, GDS, whole sign-off run, and the own checks that need its final netlist (flat timing of the whole hierarchy, gate-level reset simulation, scan shift through all 42 chains of the final netlist; on the placed top every chain shifts through). Its global route left 8,520 overflows between x = 400 and 600 um, in the north band and on M6 over the remap, and detailed routing, bounded at 8 iterations while the global route overflows, left 3,099 violations. The routed top holds 15,572 hold buffers, 12,747 of them in the north band's centre; they answer a clock tree whose launch and capture share little of their 1.2 to 1.5 ns, and they crowd the bands. The global route's estimate gave setup -448.0 ps.
-- In func mode the scan inputs of lanes 2 and 3 cross the strip from the west edge within one cycle (-329.5 ps at the global route's estimate). Branch top-next leaves their setup to shift mode, with the rtl check's proof at scan_en = 0 as its reason; it joins the top's next run.
-- The lane's RTL proof, port skew at both partitions and one detoured lane net: fixed on branches lane-rtl-names (synthesis keeps every register; 7,707 of 7,707 proved) and partition-fix (port skew 34.2 and 34.8 ps, no electrical miss, slack met), each shown on trial layouts and waiting for the partitions' rebuild. The lane's die grows by 1.728 um with the first.
+- The top's layout. Its global route overflows by 8,520 between x = 400 and 600 um, in the north band and on M6 over the remap, and the router left 3,359 violations there, which bring the deck's markers, the LVS shorts (VDD to VSS among them) and the VSS drop. The fix stage does not repair a layout with router violations, so 751 pins exceed the slew limit and setup misses by 430.7 ps at SS. Hold misses by up to 170.7 ps at 3,660 endpoints and port skew is 74.3 ps: the clock tree's launch and capture share little of their 1.4 ns, and 15,572 hold buffers crowd the north band. VDD drop reaches 4.39% at the remap's centre.
+- The partitions' clk_core pins had been hung on the top's local clock trees instead of their spines, and test_mode was left unbuffered; both are fixed on branch next, with a root of the top's own for each clock (runs/top_pass.rst, Clock tree).
+- The lane's RTL proof, port skew at both partitions and one detoured lane net: fixed on branch next, where the partitions are rebuilt. There the remap is signed off (SIGNOFF PASS) and the lane fails one clock leaf's slew (149.9 ps against 60 ps at TT).
 - The top's size (34,376 cells against 30,000).
 
-The partitions' figures come from their layouts of commit fa1b213 and their whole sign-off runs with the configuration of commit c5fa78b (runs/signoff.csv); the top's from the make run of the flow of commit 1c18edf (routing) and 8c2ef26 (fix stage, whose incremental global route of 20,032 nets was still running after 31 minutes when this was landed); the trial figures from the branches named above.
+The partitions' figures come from their layouts of commit fa1b213 and their whole sign-off runs with the configuration of commit c5fa78b; the top's from its make run (flow of commit 1c18edf to routing, 4f2901d to GDS) and its whole sign-off run with the configuration of commit 4f2901d (runs/signoff.csv); the own checks from their make targets on those final netlists; the branch figures from the runs named in runs/top_pass.rst.
 
 ## Layout
 
