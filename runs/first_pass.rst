@@ -168,3 +168,42 @@ What will fix it: a tree whose registers sit within about 30 ps of the partition
 The tree was rebuilt with local roots in the next run of the top, recorded in top_pass.rst.
 
 Not checked in this pass: the top's routing, DRC, LVS, power and drop at its feed points, scan shift through all 42 chains, flat timing of the whole hierarchy, gate-level simulation of the top.
+
+Partitions rebuilt
+------------------
+
+Branches lane-rtl-names, partition-fix and top-next were merged (branch next), and both partitions were rebuilt by make: the lane from synthesis, the remap from its fix stage (its synthesized netlist came out byte-identical). The lane's die is 200.448 um wide, one step of 1.728 um more than before.
+
+The rebuilt lane's first fix stage, in one round, left 31 pins at up to 333 ps of slew against 320 ps, on nets that were within their limits before the round: its own legalization and routing had lengthened them. The fix stage now repeats itself on its own extraction while nets stay over a limit, up to three rounds (flow/lib/fix.tcl). A first version made the driver of an overloaded buffer-driven net a BUFx12f; on the lane that took a 41-load net to 612 ps of slew, and it was replaced by splitting any overloaded net of more than 8 loads into two halves, each with a buffer at its centre. With that version (commit 18aba94) the lane's three rounds went from 166 slew and capacitance violations to 16, 4 and 0, with setup +15.4 ps, hold +17.7 ps (SS) and +5.3 ps (FF), and port skew 32.6 ps (clk_core) and 63.4 ps (clk_dram) on the stage's own extraction. The remap's fix stage with this version wrote the same database as before.
+
+Whole runs of the rebuilt partitions (signoff run -j 3 --record, each in its own build folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane (flow of 18aba94)
+     - remap (flow of ef5f17a, same database with 18aba94)
+   * - verdict
+     - SIGNOFF FAIL: 26 passed, clocks failed
+     - SIGNOFF PASS: 27 passed
+   * - setup / hold slack
+     - +15.4 / +0.1 ps
+     - +14.5 / +1.3 ps
+   * - port skew at SS
+     - 32.6 ps (clk_core), 63.4 ps (clk_dram, limit 94.1 ps)
+     - 34.8 ps (clk_core), 6.9 ps (clk_dram)
+   * - rtl
+     - pass
+     - pass
+   * - slew and capacitance
+     - pass
+     - pass, worst 0.284 ns
+   * - static drop VDD / VSS
+     - 0.43% / 0.52%
+     - 0.65% / 0.91%
+   * - power
+     - 23.74 mW
+     - 48.86 mW
+
+The lane's one failure is clock slew at TT: 149.9 ps against 60 ps on five flops of one clock leaf (clknet_2_0__leaf_u_read.u_dram.g_request[1].gated_clk). Its BUFx12 switches in 13 ps, but the routed leaf carries 25.6 fF of wire for a span of 28 x 12 um, so the far cluster of five flops, at the lane's south edge among the port pins, sees 150 ps; the sixth flop, near the driver, sees 40 ps. The fix stage looks at signal nets only and knows no clock slew limit. A pass for clock leaves over the limit, routing them again or splitting them, is the next change; it is in signoff/pending.
