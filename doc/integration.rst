@@ -6,7 +6,7 @@ Tonguefish-CLP is delivered as one hardened block, clp_top, with its partitions 
 Placement and pins
 ------------------
 
-The block is a strip of 1014.34 x 152.28 um (the derivation is in the specification, section Floorplan). The CXL transaction layer abuts the north edge, where the hw_ and hr_ ports sit above the middle of the strip. The four channel front ends abut the south edge, each below its lane's pgN_ ports, and the remap's backing store connects to rm_ below the middle. clk_core, the resets and the scan ports are on the west edge. The block routes on M1 to M7, and the chip may route over it on M8 and above.
+The block is a strip of 1021.25 x 152.28 um (the derivation is in the specification, section Floorplan). The CXL transaction layer abuts the north edge, where the hw_ and hr_ ports sit above the middle of the strip. The four channel front ends abut the south edge, each below its lane's pgN_ ports, and the remap's backing store connects to rm_ below the middle. clk_core, the resets and the scan ports are on the west edge. The block routes on M1 to M7, and the chip may route over it on M8 and above.
 
 Clocks
 ------

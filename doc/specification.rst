@@ -166,7 +166,7 @@ The die is a strip between the CXL transaction layer to the north and the four c
 
 The partition height follows from the SRAMs: a fakeram_256x128 is 84 um tall, and 6 um above and below it leave room for the power rails and the pins, so a partition is 96.12 um tall. The busiest cut of a band must carry the 548-bit host write channel or the 516-bit read response besides the link, scan and test wires of two partitions. The plan's bands of about 22 um give about 540 usable tracks on M4 and M6 together, but a trial global route of the placed top with 22.68 um bands left overflow in the north band's middle, where the hubs, the scoreboard and the lookup path meet the host ports. With 27 um bands (100 rows) at a placement density of 0.5 the same trial came within 145 overflows of a clean route. The make run of the placed top with 27 um bands and a density of 0.45 left 5,813 overflows at placement, 3,086 of them on M6, and 44,773 once the clock tree and hold buffers were in, nearly all in the north band's middle, while the south band stayed almost empty. The bands therefore share their 54 um unequally: the north band is 33.48 um (124 rows) and the south band 20.52 um (76 rows), which left no overflow in the global route of the placed top, and the top is placed at a density of 0.45. Only M7 crosses the partitions, so every horizontal wire of the top runs in a band.
 
-The outline is 1014.34 x 152.28 um: the five partitions and four channels of 10.8 um are 990.1 um long, with an end of 10.8 um and the core margin at each end. Its aspect ratio is 6.7:1 against the requirements' 7:1. A strip of 7:1 at this length would be about 145 um tall and leave bands of about 23 um, which did not route.
+The outline is 1021.25 x 152.28 um: the five partitions and four channels of 10.8 um are 997.1 um long, with an end of 10.8 um and the core margin at each end. Its aspect ratio is 6.7:1 against the requirements' 7:1. A strip of 7:1 at this length would be about 145 um tall and leave bands of about 23 um, which did not route.
 
 Host ports sit on the north edge above the remap. The merged 512-bit read response rises from the south band to hr_ on M7 over the remap. Each lane's pgN_ ports sit on the south edge below that lane, and rm_ below the remap.
 
