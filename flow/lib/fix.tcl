@@ -87,6 +87,25 @@ set overloaded [overloaded_nets]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "fix: $electrical slew and capacitance violations, [llength $overloaded] signal nets over their limits"
 
+# clock slew is judged at sign-off against 60 ps, which no constraint gives the flow. the
+# rebuilt lane's request registers by the south ports sat on leaves whose routed wire took them
+# to 150 ps, so register clock pins over the limit at the slow corner are gathered by leaf
+set clock_slew_limit 60.0
+proc slow_clock_pins {limit} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew <= $limit} continue
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
+  return $leaves
+}
+set slow_leaves [slow_clock_pins $clock_slew_limit]
+set slow_clock [llength [concat {*}[dict values $slow_leaves]]]
+puts "fix: $slow_clock register clock pins over $clock_slew_limit ps of slew on [dict size $slow_leaves] leaves"
+
 # the last few endpoints are repaired in place: the changed cells are legalized, the nets whose
 # pins changed or moved lose their wires, and only they are routed again. a layout that already
 # meets its margins passes through unchanged
@@ -129,7 +148,7 @@ proc prune_clock_branch {net} {
 }
 
 set changed [expr {$slow_setup < $setup_margin || min($slow_hold, $fast_hold) < $hold_margin || $electrical ||
-  [llength $port_moves] || [llength [stray_latches]]}]
+  $slow_clock || [llength $port_moves] || [llength [stray_latches]]}]
 if {$changed} {
   set before {}
   foreach inst [$block getInsts] {
@@ -211,6 +230,26 @@ if {$changed} {
       -location [list [microns $x] [microns $y]] -buffer_name slew_buffer -net_name slew_net]
   }
   puts "fix: [llength $slew_buffers] buffers for overloaded nets, $split of the nets split in two"
+
+  # the slow flops of a leaf get a clock buffer of their own at their centre, which takes the
+  # long wire off them for one buffer's delay; the repairs below see its effect on hold
+  dict for {leaf iterms} $slow_leaves {
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins [$iterm getName /]
+    }
+    set cx [microns [expr {$sx / [llength $iterms]}]]
+    set cy [microns [expr {$sy / [llength $iterms]}]]
+    lappend slew_buffers [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $pins] \
+      -location [list $cx $cy] -buffer_name clock_slew_buffer -net_name clock_slew_net]
+    [[lindex $iterms 0] getNet] setSigType CLOCK
+  }
+  puts "fix: [dict size $slow_leaves] clock buffers beside slow flops"
   if {[llength $slew_buffers]} {
     set_dont_touch $slew_buffers
   }
@@ -295,8 +334,9 @@ if {$changed} {
   lassign [slack_figures] slow_setup slow_hold fast_setup fast_hold
   puts [format "fix: after, setup %.1f ps, hold %.1f ps (slow) %.1f ps (fast)" $slow_setup $slow_hold $fast_hold]
   port_skew_report after [port_register_pins]
-  set electrical_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "fix: after, $electrical_after slew and capacitance violations"
+  set slow_clock_after [llength [concat {*}[dict values [slow_clock_pins $clock_slew_limit]]]]
+  set electrical_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $slow_clock_after}]
+  puts "fix: after, $electrical_after slew and capacitance violations, $slow_clock_after of them register clock pins over $clock_slew_limit ps"
   report_check_types -max_slew -max_capacitance -violators -corner slow
 }
 report_stage fix
