@@ -215,11 +215,11 @@ if {$changed} {
           lassign $load x y name
           set sx [expr {$sx + $x}]
           set sy [expr {$sy + $y}]
-          lappend pins $name
+          lappend pins [get_pins $name]
         }
         set cx [microns [expr {$sx / [llength $group]}]]
         set cy [microns [expr {$sy / [llength $group]}]]
-        lappend slew_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
+        lappend slew_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
           -location [list $cx $cy] -buffer_name slew_buffer -net_name slew_net]
       }
       incr split
@@ -232,7 +232,8 @@ if {$changed} {
   puts "fix: [llength $slew_buffers] buffers for overloaded nets, $split of the nets split in two"
 
   # the slow flops of a leaf get a clock buffer of their own at their centre, which takes the
-  # long wire off them for one buffer's delay; the repairs below see its effect on hold
+  # long wire off them for one buffer's delay; the repairs below see its effect on hold. pins
+  # are looked up one at a time, since a list of the database's escaped names is escaped twice
   dict for {leaf iterms} $slow_leaves {
     set sx 0
     set sy 0
@@ -241,12 +242,16 @@ if {$changed} {
       lassign [$iterm getAvgXY] found x y
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
-      lappend pins [$iterm getName /]
+      lappend pins [get_pins [$iterm getName /]]
     }
     set cx [microns [expr {$sx / [llength $iterms]}]]
     set cy [microns [expr {$sy / [llength $iterms]}]]
-    lappend slew_buffers [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $pins] \
+    set old_net [[lindex $iterms 0] getNet]
+    lappend slew_buffers [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
       -location [list $cx $cy] -buffer_name clock_slew_buffer -net_name clock_slew_net]
+    if {[[lindex $iterms 0] getNet] eq $old_net} {
+      fail "no clock buffer went in on $leaf"
+    }
     [[lindex $iterms 0] getNet] setSigType CLOCK
   }
   puts "fix: [dict size $slow_leaves] clock buffers beside slow flops"
