@@ -234,7 +234,12 @@ if {$changed} {
   # the slow flops of a leaf get a clock buffer of their own at their centre, which takes the
   # long wire off them for one buffer's delay; the repairs below see its effect on hold. pins
   # are looked up one at a time, since a list of the database's escaped names is escaped twice
-  dict for {leaf iterms} $slow_leaves {
+  # the leaves are taken afresh, since a port register may have moved to another leaf above
+  set current {}
+  foreach iterm [concat {*}[dict values $slow_leaves]] {
+    dict lappend current [[$iterm getNet] getName] $iterm
+  }
+  dict for {leaf iterms} $current {
     set sx 0
     set sy 0
     set pins {}
@@ -254,7 +259,7 @@ if {$changed} {
     }
     [[lindex $iterms 0] getNet] setSigType CLOCK
   }
-  puts "fix: [dict size $slow_leaves] clock buffers beside slow flops"
+  puts "fix: [dict size $current] clock buffers beside slow flops"
   if {[llength $slew_buffers]} {
     set_dont_touch $slew_buffers
   }
