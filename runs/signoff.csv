@@ -38,18 +38,18 @@ clp_lane,bench_writeback_buffer_hit_1,1
 clp_lane,bench_writeback_buffer_hit_2,1
 clp_lane,bench_writeback_buffer_hit_3,1
 clp_lane,bench_writebacks,1024
-clp_lane,cell_area_um2,5825.19
+clp_lane,cell_area_um2,5825.31
 clp_lane,core_area_um2,18631.1
 clp_lane,die_area_um2,19267.1
 clp_lane,excepted_endpoints,0
 clp_lane,exceptions,1
-clp_lane,hold_slack_ns,0.000106
+clp_lane,hold_slack_ns,0.003474
 clp_lane,period_ns,0.941
-clp_lane,power_mw,23.7406
-clp_lane,setup_slack_ns,0.015435
+clp_lane,power_mw,23.7403
+clp_lane,setup_slack_ns,0.01548
 clp_lane,synth_cells,35567
 clp_lane,timed_endpoints,40114
-clp_lane,wire_length_um,292489
+clp_lane,wire_length_um,292215
 clp_remap,bench_code4_dram_requests,1024
 clp_remap,bench_code4_read_lines_per_kcycle,514
 clp_remap,bench_code6_dram_requests,1024

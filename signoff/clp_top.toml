@@ -46,6 +46,13 @@ from = ["rst_dram_n"]
 to = ["u_clock.u_joint_sync.stage[*]_reg", "u_dram_sync.u_sync.stage[*]_reg"]
 reason = "asynchronous active-low DRAM-side reset, released by the DRAM reset synchronizer and the joint synchronizer"
 
+# in func mode the scan inputs carry no data, and their setup is left to shift mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan inputs are read only while scan_en is 1; in func mode scan_en is 0, no register takes them (the rtl check proves every register at scan_en = 0), and their setup is judged in shift mode"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
