@@ -206,4 +206,7 @@ Whole runs of the rebuilt partitions (signoff run -j 3 --record, each in its own
      - 23.74 mW
      - 48.86 mW
 
-The lane's one failure is clock slew at TT: 149.9 ps against 60 ps on five flops of one clock leaf (clknet_2_0__leaf_u_read.u_dram.g_request[1].gated_clk). Its BUFx12 switches in 13 ps, but the routed leaf carries 25.6 fF of wire for a span of 28 x 12 um, so the far cluster of five flops, at the lane's south edge among the port pins, sees 150 ps; the sixth flop, near the driver, sees 40 ps. The fix stage looks at signal nets only and knows no clock slew limit. A pass for clock leaves over the limit, routing them again or splitting them, is the next change; it is in signoff/pending.
+The lane's one failure in that run was clock slew at TT: 149.9 ps against 60 ps on five flops of one clock leaf (clknet_2_0__leaf_u_read.u_dram.g_request[1].gated_clk). Its BUFx12 switches in 13 ps, but the routed leaf carries 25.6 fF of wire for a span of 28 x 12 um, so the far cluster of five flops, at the lane's south edge among the port pins, sees 150 ps; the sixth flop, near the driver, sees 40 ps. The fix stage looks at signal nets only and knows no clock slew limit. A pass for clock leaves over the limit, routing them again or splitting them, is the next change; it is in signoff/pending.
+
+The fix stage then gathered register clock pins over 60 ps of slew at the slow corner leaf by leaf and gave each group a BUFx8 at its centre (commit 62b79d8; the first try found no pins, because a Tcl list of the database's escaped names was escaped twice, which had also kept the 51-load net above from being split). On the rebuilt lane its first round found 24 such pins on 5 leaves and put in 6 buffers, and the rounds went from 166 violations to 10 and 0, with setup +15.5 ps and hold +4.9 ps (SS) and +4.2 ps (FF) on the stage's own extraction. The lane's next whole run is SIGNOFF PASS (27 passed): setup +15.5 ps, hold +3.5 ps, clock slew 42.5 ps at TT, port skew 62.9 ps (clk_dram, limit 94.1 ps), drop 0.52%, 23.74 mW, coverage 99.7% of lines and branches, mutants 100% and 95%. The remap's pass predates commit 62b79d8; its fix stage reruns with it at the next build.
+

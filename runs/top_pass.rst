@@ -233,9 +233,9 @@ First GDS and whole sign-off run
 
 The fix stage now passes a layout whose detailed routing left violations to its GDS unrepaired, and says so in its log (commit 4f2901d): each round's new cells would be legalized among the open markers and routed again over them, and the incremental global route of the 20,032 nets so touched did not end. make final-clp_top then wrote the top's first final database, netlist, SPEF and GDS in four minutes on one thread, and make handoff-clp_top its views. The layout is the one of the routing stage above (flow of commit 1c18edf, 61,118 cells, 3,099 router violations), on the partitions of commit fa1b213.
 
-The final layout (flow/lib/image.tcl on final.odb):
+The final layout (make runs/img/clp_top_final.png on this final.odb, renamed once the next layout was routed):
 
-.. image:: img/clp_top_final.png
+.. image:: img/clp_top_first_final.png
 
 The whole sign-off run of this top (signoff run signoff/clp_top.toml -j 3 --record, configuration of commit 4f2901d, build/signoff/clp_top) took 3 hours 4 minutes, the deck's windows most of it. Its results, with the pending rows of that commit set aside:
 
@@ -325,3 +325,52 @@ Three trials of the tree stage on the placed top of main (the partitions of fa1b
      - -66.3 / -202.6 ps
 
 The pins now hang on their spines. Delaying each root as a whole was not enough on its own: launch and capture on two roots still parted at the tap, and the delay that each root needed stood unshared in front of it. With the shared root and chains the common delay (four BUFx8 for clk_core, three for clk_dram) sits where every register of the top shares it, and the far roots take their delay from the chain stages. The hold buffers fell only a little: the fast corner's worst paths are now within one unit whose registers took two local roots (u_ingress.skid_data on lane 1's root at 659 ps against u_ingress.port_data on the remap's root at 837 ps, -80.5 ps before repair), and the spread below each root is still 150 to 300 ps (1,101.6 to 1,276.2 ps below the remap's root). A register takes the root of the partition nearest to it, whatever unit it belongs to; a root for each cluster of connected logic, and trees whose gated branches are balanced against each other, are what the hold count needs next.
+
+Top on the rebuilt partitions
+-----------------------------
+
+The top was built again by make on the rebuilt partitions (the lane of commit 18aba94) with the clock tree of commit a51f660: placement, tree, routing and GDS, then a sign-off run of the groups that the first run had left open, without the deck and the power groups (signoff run --only slack,clocks,electrical,ir,routing,lvs,structure,crossings, build_next/signoff/top_partial). The routing stage ran twice: the first run was stopped by the kernel's out-of-memory killer in detailed routing while the first top's sign-off run and a lane fix stage shared the machine, and the second ran alone with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first top (flow of 1c18edf)
+     - top on the rebuilt partitions
+   * - die
+     - 1014.34 x 152.28 um
+     - 1021.25 x 152.28 um
+   * - FF hold before repair at the tree, endpoints / worst
+     - 6,255 / -149.3 ps
+     - 5,122 / -206.2 ps
+   * - hold buffers in the final database
+     - 15,572
+     - 14,790
+   * - cells
+     - 61,118
+     - 59,930
+   * - global-route overflow (M2 / M4 / M6)
+     - 8,520
+     - 7,847 (1,528 / 2,309 / 3,992)
+   * - setup at the global route's estimate
+     - -448.0 ps
+     - -323.1 ps
+   * - router violations after 8 iterations
+     - 3,099
+     - 1,953
+   * - setup at SS, sign-off
+     - -430.7 ps (1,104 endpoints)
+     - -250.4 ps (959 endpoints)
+   * - hold at FF, sign-off
+     - -155.0 ps (3,660 endpoints)
+     - -204.6 ps (3,430 endpoints)
+   * - slew, pins over at SS
+     - 751 (test_mode 3.64 ns)
+     - 792 (read hub 1.40 ns), 1 capacitance
+   * - LVS shorts
+     - 185
+     - 126
+
+.. image:: img/clp_top_final.png
+
+Setup improved by 180 ps and the router's violations fell by a third, but the layout is no closer to sign-off: hold is worse at its worst, and the slew misses stand because the fix stage does not run on a layout with router violations. The worst hold path runs from lane 1's links into lane 2's (fp_page into remap_up_addr on the scan input), two local roots apart. The structure and crossings groups pass with the configuration of this branch, where scan_in in func mode is listed as a static crossing: the func-mode setup exception of branch top-next made the scan inputs asynchronous to the crossings check (38 unlisted crossings until the entry went in).
