@@ -329,7 +329,7 @@ The pins now hang on their spines. Delaying each root as a whole was not enough 
 Top on the rebuilt partitions
 -----------------------------
 
-The top was built again by make on the rebuilt partitions (the lane of commit 18aba94) with the clock tree of commit a51f660: placement, tree, routing and GDS, then a sign-off run of the groups that the first run had left open, without the deck and the power groups (signoff run --only slack,clocks,electrical,ir,routing,lvs,structure,crossings, build_next/signoff/top_partial). The routing stage ran twice: the first run was stopped by the kernel's out-of-memory killer in detailed routing while the first top's sign-off run and a lane fix stage shared the machine, and the second ran to its end. The lane has been rebuilt once more since (commit 62b79d8, its clock buffers), so the top's next make starts again from its clock tree.
+The top was built again by make on the rebuilt partitions (the lane of commit 18aba94) with the flow of commit 5fc140a to routing (the clock tree of a51f660, test_mode freed for repair) and of a5dafff from the fix stage on: placement, tree, routing and GDS, then a sign-off run of the groups that the first run had left open, without the deck and the power groups (signoff run --only slack,clocks,electrical,ir,routing,lvs,structure,crossings, build_next/signoff/top_partial). The routing stage ran twice: the first run was stopped by the kernel's out-of-memory killer in detailed routing while the first top's sign-off run and a lane fix stage shared the machine, and the second ran to its end. The lane has been rebuilt once more since (commit 62b79d8, its clock buffers), so the top's next make starts again from its clock tree.
 
 .. list-table::
    :header-rows: 1

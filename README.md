@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off**. Every level is routed to GDS by make and has had a whole sign-off run in both modes with every failure listed: the lane and the remap stand OPEN on their layouts of commit fa1b213, and the top, routed with 3,359 router violations left, failed (open: size, routing, drop, DRC, LVS, slack, clocks, electrical, levels; its structure and crossings entries have been added since). The figures below are from the runs named in the table. signoff/pending lists every open item.
+It is **not signed off**. Both partitions are signed off: the lane and the remap, rebuilt with the fix stage of this branch, each have a whole sign-off run that says SIGNOFF PASS. The top is routed to GDS by make with router violations left; its whole sign-off run (first layout) failed with every failure listed, and a partial run of its second layout, on the rebuilt partitions, stands open in the same groups. The figures below are from the runs named in the table. signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
@@ -13,36 +13,36 @@ RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
-| setup and hold slack, routed, SS / FF | 0 | lane +11.5 / +5.9 ps, remap +15.1 / +0.5 ps; **top setup -430.7 / -137.7 ps, hold -170.7 / -155.0 ps** | partitions' whole runs, the top's whole run (runs/top_pass.rst) |
+| setup and hold slack, routed, worst corner | 0 | lane +15.5 / +3.5 ps, remap +14.5 / +1.3 ps; **top setup -250.4 ps, hold -204.6 ps** (second layout; -430.7 / -170.7 ps on the first) | partitions' whole runs (runs/signoff.csv), runs/top_pass.rst |
 | top slack after its clock tree, SS setup / SS hold / FF hold | 0 | -124.7 / -46.5 / -112.7 ps with the new bands (FF hold at the repair's buffer cap) | runs/top_pass.rst |
 | top setup slack at placement, SS, ideal clocks | | +21.2 ps | runs/first_pass.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
 | remap hit to the farthest lane | at most 7 cycles | 7 | scripts/check_hit_latency.sh |
-| lane cells (planned 25,000; limit 37,500 synthesized) | | 35,307 synthesized, 39,468 placed with scan, tree and repair | runs/first_pass.rst |
+| lane cells (planned 25,000; limit 37,500 synthesized) | | 35,567 synthesized, 39,342 placed with scan, tree and repair | lane's whole run |
 | remap cells (planned 19,000; limit 28,500 synthesized) | | 16,669 synthesized, 19,955 placed | runs/first_pass.rst |
 | top cells (planned 20,000; limit 30,000 synthesized) | | **34,376** (buffers and ties aside) | signoff --only size |
-| utilization, start and final | lane 44%, remap 50% at start | lane 43.7% / 46.8%, remap 50.1% / 52.3% | scripts/check_utilization.sh |
-| static drop per rail | 1.0% per partition, 2.0% top | lane 0.44% / 0.41%, remap 0.65% / 0.91%, **top 4.39% / 29.5%** (VDD / VSS; the VSS figure beside a routing short) | whole runs |
-| port skew at SS | 47.05 ps | **lane 59.6 ps, remap 48.3 ps, top 74.3 ps**; 34.2 and 34.8 ps with the fix stage of branch partition-fix on trial layouts | whole runs, runs/first_pass.rst |
-| SLVT share | at most 25% | lane 0.33%, remap 0.12% | scripts/check_slvt.tcl |
+| utilization, start and final | lane 44%, remap 50% at start | lane 43.7% / 46.8%, remap 50.1% / 52.7%, top 64.6% / 65.8% (first layout) | scripts/check_utilization.sh, whole runs |
+| static drop per rail | 1.0% per partition, 2.0% top | lane 0.43% / 0.52%, remap 0.65% / 0.91%, **top 4.39% / 29.5%** (VDD / VSS, first layout; the VSS figure beside a routing short) | whole runs |
+| port skew at SS, clk_core | 47.05 ps | lane 32.6 ps, remap 34.8 ps, **top 74.3 ps** (first layout) | whole runs |
+| SLVT share | at most 25% | lane 0.2%, remap 0.12%, top 0.2% | stage reports, scripts/check_slvt.tcl |
 | channels between partitions | at most 12 um | 10.8 um | flow/clp_top/floorplan.tcl, check_floorplan |
-| outline | strip of about 7:1 | 1014.34 x 152.28 um, 6.7:1 (north band 33.48 um, south band 20.52 um, doc/specification.rst) | flow/clp_top/floorplan.tcl |
+| outline | strip of about 7:1 | 1021.25 x 152.28 um, 6.7:1 (north band 33.48 um, south band 20.52 um, doc/specification.rst) | flow/clp_top/floorplan.tcl |
 | coverage, lines and branches | 90% | lane 99.7% / 99.7%, remap 99.6% / 98.3% | partitions' whole runs |
 | mutants | 85% and 70% | lane 100% / 95%, remap 96.7% / 100% | partitions' whole runs |
-| DRC, LVS, routing | clean | lane and remap clean; **top 3,359 router violations, 276 deck markers in the 327 windows drawn, 185 LVS shorts**, from 8,520 global-route overflows | whole runs, runs/top_pass.rst |
+| DRC, LVS, routing | clean | lane and remap clean; **top 1,953 router violations and 126 LVS shorts from 7,847 global-route overflows** (second layout; 3,359, 185 and 276 deck markers on the first) | whole runs, runs/top_pass.rst |
 
 ## Status
 
-Closed: specification and interface, the Murphi models, reference model and system testbench (twelve runs, the corners run among them), RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make for every level (placement with port buffers, scan chains restitched by clock leaf after the tree, a timing fix stage on the routed database), a whole sign-off run of every level, and the own checks with their bad inputs on the final netlists of the whole hierarchy: scan shift through all 42 chains (longest 3,183 flops), four-state reset simulation at RTL and gate level (the resetless divider flop powered up at 0 and at 1), SLVT share (top 0.49%), utilization (top 64.6% / 65.8%), remap hit latency, floorplan. Flat timing of the whole hierarchy runs and fails with the top's own figures.
+Closed: specification and interface, the Murphi models, reference model and system testbench (twelve runs, the corners run among them), RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make for every level, the partitions (SIGNOFF PASS for clp_lane and clp_remap), a whole sign-off run of every level, and the own checks with their bad inputs on the final netlists of the whole hierarchy (first top layout): scan shift through all 42 chains (longest 3,183 flops), four-state reset simulation at RTL and gate level (the resetless divider flop powered up at 0 and at 1), SLVT share, utilization, remap hit latency, floorplan. Flat timing of the whole hierarchy runs and fails with the top's own figures. The SDC sets no clock-path slew limit, so there is no own clock-slew check; sign-off judges clock slew.
 
-Open (signoff/pending, runs/first_pass.rst and runs/top_pass.rst):
+Open (signoff/pending, runs/top_pass.rst):
 
-- The top's layout. Its global route overflows by 8,520 between x = 400 and 600 um, in the north band and on M6 over the remap, and the router left 3,359 violations there, which bring the deck's markers, the LVS shorts (VDD to VSS among them) and the VSS drop. The fix stage does not repair a layout with router violations, so 751 pins exceed the slew limit and setup misses by 430.7 ps at SS. Hold misses by up to 170.7 ps at 3,660 endpoints and port skew is 74.3 ps: the clock tree's launch and capture share little of their 1.4 ns, and 15,572 hold buffers crowd the north band. VDD drop reaches 4.39% at the remap's centre.
-- The partitions' clk_core pins had been hung on the top's local clock trees instead of their spines, and test_mode was left unbuffered; both are fixed on branch next, with a root of the top's own for each clock (runs/top_pass.rst, Clock tree).
-- The lane's RTL proof, port skew at both partitions and one detoured lane net: fixed on branch next, where the partitions are rebuilt. There the remap is signed off (SIGNOFF PASS) and the lane fails one clock leaf's slew (149.9 ps against 60 ps at TT).
+- The top's layout. The global route of its second layout overflows by 7,847 in the north band's centre and on M6 over the remap, and the router left 1,953 violations there, which bring the deck's markers, the LVS shorts and, on the first layout, a VDD to VSS short and 29.5% of VSS drop. The fix stage does not repair a layout with router violations, so 792 pins exceed the slew limit and setup misses by 250.4 ps at SS. Hold misses by up to 204.6 ps: the top's registers hang on local roots by the nearest partition, whatever unit they belong to, and launch and capture share little of their 1.4 ns. VDD drop reached 4.39% at the remap's centre on the first layout.
+- The top's clock tree now keeps the partitions' pins on their spines and shares a root among the top's registers; the next steps are a root for each cluster of connected logic and gated branches balanced against each other, judged by the hold count before routing.
+- The top's next make starts from its clock tree, since the lane was rebuilt after the second top layout; the remap's fix stage reruns with the clock-slew pass of commit 62b79d8.
 - The top's size (34,376 cells against 30,000).
 
-The partitions' figures come from their layouts of commit fa1b213 and their whole sign-off runs with the configuration of commit c5fa78b; the top's from its make run (flow of commit 1c18edf to routing, 4f2901d to GDS) and its whole sign-off run with the configuration of commit 4f2901d (runs/signoff.csv); the own checks from their make targets on those final netlists; the branch figures from the runs named in runs/top_pass.rst.
+The partitions' figures come from their whole runs (lane with the flow of commit 62b79d8, remap of ef5f17a; runs/signoff.csv). The top's come from its make runs (first layout: flow of 1c18edf to routing and 4f2901d to GDS, with its whole sign-off run; second layout: flow of 5fc140a to routing and a5dafff to GDS, with a partial sign-off run; runs/top_pass.rst) and the own checks from their make targets on the first layout's final netlists.
 
 ## Layout
 
