@@ -370,7 +370,13 @@ The top was built again by make on the rebuilt partitions (the lane of commit 18
    * - LVS shorts
      - 185
      - 126
+   * - port skew at SS (clk_core)
+     - 74.3 ps (89 registers over)
+     - 55.3 ps (33 registers over)
+   * - clock slew at TT
+     - 71.1 ps (23 pins)
+     - 128.5 ps (79 pins, lane 3's write link registers)
 
 .. image:: img/clp_top_final.png
 
-Setup improved by 180 ps and the router's violations fell by a third, but the layout is no closer to sign-off: hold is worse at its worst, and the slew misses stand because the fix stage does not run on a layout with router violations. The worst hold path runs from lane 1's links into lane 2's (fp_page into remap_up_addr on the scan input), two local roots apart. The structure and crossings groups pass with the configuration of this branch, where scan_in in func mode is listed as a static crossing: the func-mode setup exception of branch top-next made the scan inputs asynchronous to the crossings check (38 unlisted crossings until the entry went in).
+Setup improved by 180 ps and the router's violations fell by a third, but the layout is no closer to sign-off: hold is worse at its worst, and the slew misses stand because the fix stage does not run on a layout with router violations. The drop group was still running when this record was landed and is not reported here. The worst hold path runs from lane 1's links into lane 2's (fp_page into remap_up_addr on the scan input), two local roots apart. The structure and crossings groups pass with the configuration of this branch, where scan_in in func mode is listed as a static crossing: the func-mode setup exception of branch top-next made the scan inputs asynchronous to the crossings check (38 unlisted crossings until the entry went in).
