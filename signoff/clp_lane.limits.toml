@@ -29,3 +29,7 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw.fakeram_256x128 = 6.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 19300

@@ -31,3 +31,7 @@ uncertainty_ns = [0.008, 0.030]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram7_256x32 = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 14650

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 20000
+cells = 36000
 
 [limits]
 ir_drop_pct = 2.0
@@ -60,3 +60,7 @@ load_ff = 4.0
 figure = "lines_per_kcycle_per_word"
 value = "bench_lines_per_kcycle / bench_words_per_cycle"
 min = 475
+
+[[goal]]
+figure = "die_area_um2"
+max = 157000

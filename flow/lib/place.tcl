@@ -15,6 +15,11 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# a level's spare cells go in after global placement, beside the logic that they serve
+if {[file exists flow/$design/spares.tcl]} {
+  source flow/$design/spares.tcl
+}
+
 set synchronizers [split [string trim [exec cat $out/synchronizers.txt]] \n]
 scan_stitch $scan_chains $scan_first_port $scan_domains $synchronizers $scan_shape
 global_connect
