@@ -110,3 +110,4 @@ clean-flow:
 include mk/project.mk mk/checks.mk
 
 include mk/backend.mk
+include mk/eco.mk
