@@ -32,6 +32,7 @@ set core [$block getCoreArea]
 set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
 set tie_pin [lindex $tie_low 1]
 set spare_total 0
+set kept {}
 foreach {region patterns} $spare_regions {
   set xs 0.0
   set ys 0.0
@@ -78,7 +79,7 @@ foreach {region patterns} $spare_regions {
           set tie [odb::dbInst_create $block $tie_master spare_${region}_tie$ties]
           $tie setLocation $x $y
           $tie setPlacementStatus PLACED
-          $tie setDoNotTouch 1
+          lappend kept $tie
           set tie_net [odb::dbNet_create $block spare_${region}_low$ties]
           [$tie findITerm $tie_pin] connect $tie_net
           incr ties
@@ -87,12 +88,16 @@ foreach {region patterns} $spare_regions {
         $iterm connect $tie_net
         incr tie_loads
       }
-      $inst setDoNotTouch 1
+      lappend kept $inst
       incr index
     }
   }
   puts [format "spares: %s, %d spares and %d ties about (%.1f, %.1f) um, from %d instances" \
     $region $index $ties [microns $cx] [microns $cy] $found]
   incr spare_total $index
+}
+# dont_touch only once every pin is connected
+foreach inst $kept {
+  $inst setDoNotTouch 1
 }
 puts "spares: $spare_total spare cells placed"
