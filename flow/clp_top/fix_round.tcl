@@ -174,6 +174,19 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   foreach net $freed {
     dict set touched [$net getName] $net
   }
+  # a round that touches more nets than an incremental global route takes in reasonable time
+  # routes the whole design again from the legalized placement, in the routing stage's script:
+  # 20,032 touched nets had not ended their incremental global route after 31 minutes, where the
+  # routing stage's whole global route takes about 12
+  set reroute_limit 3000
+  if {[dict size $touched] > $reroute_limit} {
+    puts "fix: [dict size $touched] nets touched, more than $reroute_limit: the layout is routed again from its placement"
+    write_db $out/fix_${corner}_placed.odb
+    exec env ROUTE_IN=$out/fix_${corner}_placed.odb ROUTE_OUT=$::env(ROUND_OUT) ROUTE_NAME=fix_${corner}_route \
+      openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/route.tcl > $out/fix_${corner}_route.log 2>@1
+    exit
+  }
+
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -1,6 +1,24 @@
 source flow/lib/flow.tcl
 
-read_db $out/cts.odb
+# the fix stage reuses this stage to route a repaired placement again from scratch
+set route_in [expr {[info exists ::env(ROUTE_IN)] ? $::env(ROUTE_IN) : "$out/cts.odb"}]
+set route_out [expr {[info exists ::env(ROUTE_OUT)] ? $::env(ROUTE_OUT) : "$out/route.odb"}]
+set route_name [expr {[info exists ::env(ROUTE_NAME)] ? $::env(ROUTE_NAME) : "route"}]
+set congestion_report [expr {$route_name eq "route" ? "$out/congestion.rpt" : "$out/${route_name}_congestion.rpt"}]
+set drc_report $out/${route_name}_drc.rpt
+read_db $route_in
+
+# wires of an earlier route go, so that every net is routed again on the new placement
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+if {$cleared} {
+  puts "route: wires of $cleared nets removed before routing again"
+}
 
 define_corners slow fast
 source $platform/liberty_suppressions.tcl
@@ -66,8 +84,8 @@ foreach {layer adjustment} {M2 0.50 M3 0.30 M4 0.10 M5 0.15 M6 0.10 M7 0.10 M8 1
 
 # the first pass routes on with what overflow is left after 15 iterations, which the detailed
 # router then meets as spacing violations; the report names the places
-file delete -force $out/congestion.rpt $out/route_drc.rpt
-global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+file delete -force $congestion_report $drc_report
+global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $congestion_report -verbose
 
 # no repair between global and detailed routing: repair_design on global-route parasitics ran for
 # 40 minutes on one thread without ending its first pass, so the repair of setup, hold, slew and
@@ -79,7 +97,7 @@ estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $out/grt_setup.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > [expr {$route_name eq "route" ? "$out/grt_setup.rpt" : "$out/${route_name}_grt_setup.rpt"}]
 
 # the platform's LEF has no antenna rules, so both find nothing unless the technology gains them
 repair_antennas -iterations 3 -ratio_margin 10
@@ -92,19 +110,19 @@ check_antennas
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 guides_to_top_layer
 set overflowed 0
-if {[file exists $out/congestion.rpt]} {
-  set overflowed [regexp -all -line {^violation type} [exec cat $out/congestion.rpt]]
+if {[file exists $congestion_report]} {
+  set overflowed [regexp -all -line {^violation type} [exec cat $congestion_report]]
 }
 set iterations [expr {$overflowed ? 8 : 64}]
 puts "route: $overflowed congested places after global routing, up to $iterations router iterations"
-detailed_route -output_drc $out/route_drc.rpt \
+detailed_route -output_drc $drc_report \
   -droute_end_iter $iterations -verbose 1
 check_antennas
 
 set violations 0
-if {[file exists $out/route_drc.rpt]} {
-  set violations [regexp -all -line {^\s*violation type} [exec cat $out/route_drc.rpt]]
+if {[file exists $drc_report]} {
+  set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
 }
 puts "route: $violations violations after detailed routing"
-write_db $out/route.odb
-report_stage route
+write_db $route_out
+report_stage $route_name
