@@ -96,7 +96,8 @@ foreach {region patterns} $spare_regions {
     $region $index $ties [microns $cx] [microns $cy] $found]
   incr spare_total $index
 }
-# dont_touch only once every pin is connected
+# dont_touch only once every pin is connected, supplies too, since global_connect skips such cells
+global_connect
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
