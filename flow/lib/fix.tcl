@@ -109,8 +109,10 @@ puts "fix: $slow_clock register clock pins over $clock_slew_limit ps of slew on 
 # the last few endpoints are repaired in place: the changed cells are legalized, the nets whose
 # pins changed or moved lose their wires, and only they are routed again. a layout that already
 # meets its margins passes through unchanged
+# hold keeps 10 ps: the lane with spares left this stage at +2.3 ps at FF and missed sign-off by
+# 3.0 ps at FF and 1.1 ps at TT, which this stage does not load
 set setup_margin 3
-set hold_margin 3
+set hold_margin 10
 
 # a lockup latch belongs beside the last flop of the chain's first domain, on that flop's clock
 # leaf. placed at stitching, it was left on a long clock wire of its own (101 ps of clock slew)
