@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/lib/rows.tcl
 
 # one round of repair on the routed database with one corner loaded. with both loaded, clk_dram
 # took the slow corner's latency up to the divider at the fast corner too, which hid hold misses
@@ -155,6 +156,7 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   # moved enough neighbours that 26,703 nets lost their wires, and their incremental global
   # route ran for more than 15 minutes on one thread
   detailed_placement -incremental
+  orient_to_rows
   check_placement -verbose
 
   # nets on changed, new or moved cells are routed again

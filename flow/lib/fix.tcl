@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/lib/rows.tcl
 source flow/lib/port_skew.tcl
 
 # a round reads the routed database, and a later round the fix stage's own output
@@ -282,6 +283,7 @@ if {$changed} {
   # cells along the lane's packed south rows for two buffers there, and the port region's
   # reroute then stopped at 548 violations
   detailed_placement -incremental
+  orient_to_rows
   check_placement -verbose
 
   # nets on changed, new or moved cells are routed again
@@ -353,10 +355,11 @@ if {$changed} {
 }
 report_stage fix
 
-# nets that the round's own changes left over a limit get another round on the repaired layout's
-# extraction, up to three rounds in all: after one round the rebuilt lane kept 31 pins at up to
-# 333 ps of slew against 320 ps, none of them on a net that was over its limit before
-if {$changed && $electrical_after && $round < 3} {
-  puts "fix: round [expr {$round + 1}] for $electrical_after slew and capacitance violations"
+# nets that the round's own changes left over a limit, or a negative slack, get another round on
+# the repaired layout's extraction, up to three rounds in all: after one round the rebuilt lane
+# kept 31 pins at up to 333 ps of slew against 320 ps, none of them on a net over its limit before
+if {$changed && ($electrical_after || min($slow_setup, $slow_hold, $fast_hold) < 0) && $round < 3} {
+  puts [format "fix: round %d for %d slew and capacitance violations, setup %.1f ps, hold %.1f ps" \
+    [expr {$round + 1}] $electrical_after $slow_setup [expr {min($slow_hold, $fast_hold)}]]
   exec env FIX_ROUND=[expr {$round + 1}] openroad -no_init -exit -threads $::env(THREADS) flow/lib/fix.tcl >@stdout 2>@1
 }
