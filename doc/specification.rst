@@ -175,7 +175,45 @@ Inside a lane the SRAMs take almost the full height, so the lane is laid out wes
 Power
 -----
 
-The partitions carry M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top adds M7 straps over the whole strip, joined to the partitions' M6 pins by macro grids. The static drop limit of 3% per rail is shared as 2.0% for the top and 1.0% for each partition, because their drops add. The top's feed points are the crossings of its M7 straps with the chip's M8 grid at the pitch stated in the integration notes. For analysis a fakeram_256x128 counts 6 mW and the smaller SRAMs 4 mW each.
+The partitions carry M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top has the same rails and straps in its bands and channels, and adds M7 straps over the whole strip, which are its supply pins and are joined to the partitions' M6 pins by macro grids. The static drop limit of 3% per rail is shared as 2.0% for the top and 1.0% for each partition, because their drops add. The top's feed points are the crossings of its M7 straps with the chip's M8 grid at the pitch stated in the integration notes. For analysis a fakeram_256x128 counts 6 mW and the smaller SRAMs 4 mW each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top's layer
+     - direction
+     - strap width and VDD to VSS spacing (um)
+     - pitch of a VDD and VSS pair (um)
+     - extent
+   * - M1, M2
+     - east-west
+     - 0.018
+     - 0.54, on the row edges
+     - rows of the bands
+   * - M5
+     - north-south
+     - 0.12, 0.072
+     - 5.4
+     - bands and channels
+   * - M6
+     - east-west
+     - 0.288, 0.096
+     - 5.4
+     - bands and channels
+   * - M7
+     - north-south
+     - 0.544, 0.096
+     - 10.8
+     - whole strip
+   * - M7 spine
+     - north-south
+     - 0.544, 0.096
+     - 1.344
+     - three pairs on each side of the 10.8 um pair nearest the middle of each partition's supply pins
+
+Every crossing of an M6 and an M7 strap or pin of one net is joined by six V6 cuts at a pitch of 0.34 by 0.08 um, which meets the V6 spacing of the kit's deck where pdngen's own arrays do not. The grid keeps 0.54 um from the east and west edges of the partitions and 0.27 um from their north and south edges, so that the M5 straps of the bands reach the ground rail of the row next to each partition.
+
+The M7 straps are derived as follows. The drop analysis takes the whole current of a partition at the middle of its M6 supply pins, 69.8 mA for the remap (48.86 mW at 0.7 V) and 33.9 mA for a lane. A 0.288 um M6 pin has 1.32 ohm per um, a 0.544 um M7 strap, the widest that the M7 width table allows, 0.74 ohm per um, and six V6 cuts 1.37 ohm. With straps at a 10.8 um pitch alone, a pin reaches the next strap of its net through 14 ohm of M6, so the one strap that crosses near the middle of the remap's pins carries about half of the remap's current, over up to 20 um from a feed point, and the drop there is 3.2%. The spine spreads that current over seven straps of each net. Three pairs on each side bring the remap to 1.5% on VDD and 1.3% on VSS and every lane below 0.9%, and a fourth pair would gain less than 0.1% (run record Top power grid). The spine pitch of 1.344 um (21 M7 tracks) leaves 0.16 um between a spine strap and a 10.8 um strap, because pdngen drops a strap that comes within 0.096 um of a strap of another set. Over the remap the grid takes 430 of the 2,376 M7 tracks (18.1%), and the read response needs 516 of the rest.
 
 Budgets
 -------

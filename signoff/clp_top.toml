@@ -134,10 +134,34 @@ sources.VDD = [
   ["M7", 99.920, 52.000],
   ["M7", 99.920, 92.000],
   ["M7", 99.920, 132.000],
+  ["M7", 106.688, 12.000],
+  ["M7", 106.688, 52.000],
+  ["M7", 106.688, 92.000],
+  ["M7", 106.688, 132.000],
+  ["M7", 108.032, 12.000],
+  ["M7", 108.032, 52.000],
+  ["M7", 108.032, 92.000],
+  ["M7", 108.032, 132.000],
+  ["M7", 109.376, 12.000],
+  ["M7", 109.376, 52.000],
+  ["M7", 109.376, 92.000],
+  ["M7", 109.376, 132.000],
   ["M7", 110.720, 12.000],
   ["M7", 110.720, 52.000],
   ["M7", 110.720, 92.000],
   ["M7", 110.720, 132.000],
+  ["M7", 112.064, 12.000],
+  ["M7", 112.064, 52.000],
+  ["M7", 112.064, 92.000],
+  ["M7", 112.064, 132.000],
+  ["M7", 113.408, 12.000],
+  ["M7", 113.408, 52.000],
+  ["M7", 113.408, 92.000],
+  ["M7", 113.408, 132.000],
+  ["M7", 114.752, 12.000],
+  ["M7", 114.752, 52.000],
+  ["M7", 114.752, 92.000],
+  ["M7", 114.752, 132.000],
   ["M7", 121.520, 12.000],
   ["M7", 121.520, 52.000],
   ["M7", 121.520, 92.000],
@@ -214,10 +238,34 @@ sources.VDD = [
   ["M7", 315.920, 52.000],
   ["M7", 315.920, 92.000],
   ["M7", 315.920, 132.000],
+  ["M7", 322.688, 12.000],
+  ["M7", 322.688, 52.000],
+  ["M7", 322.688, 92.000],
+  ["M7", 322.688, 132.000],
+  ["M7", 324.032, 12.000],
+  ["M7", 324.032, 52.000],
+  ["M7", 324.032, 92.000],
+  ["M7", 324.032, 132.000],
+  ["M7", 325.376, 12.000],
+  ["M7", 325.376, 52.000],
+  ["M7", 325.376, 92.000],
+  ["M7", 325.376, 132.000],
   ["M7", 326.720, 12.000],
   ["M7", 326.720, 52.000],
   ["M7", 326.720, 92.000],
   ["M7", 326.720, 132.000],
+  ["M7", 328.064, 12.000],
+  ["M7", 328.064, 52.000],
+  ["M7", 328.064, 92.000],
+  ["M7", 328.064, 132.000],
+  ["M7", 329.408, 12.000],
+  ["M7", 329.408, 52.000],
+  ["M7", 329.408, 92.000],
+  ["M7", 329.408, 132.000],
+  ["M7", 330.752, 12.000],
+  ["M7", 330.752, 52.000],
+  ["M7", 330.752, 92.000],
+  ["M7", 330.752, 132.000],
   ["M7", 337.520, 12.000],
   ["M7", 337.520, 52.000],
   ["M7", 337.520, 92.000],
@@ -282,10 +330,34 @@ sources.VDD = [
   ["M7", 499.520, 52.000],
   ["M7", 499.520, 92.000],
   ["M7", 499.520, 132.000],
+  ["M7", 506.288, 12.000],
+  ["M7", 506.288, 52.000],
+  ["M7", 506.288, 92.000],
+  ["M7", 506.288, 132.000],
+  ["M7", 507.632, 12.000],
+  ["M7", 507.632, 52.000],
+  ["M7", 507.632, 92.000],
+  ["M7", 507.632, 132.000],
+  ["M7", 508.976, 12.000],
+  ["M7", 508.976, 52.000],
+  ["M7", 508.976, 92.000],
+  ["M7", 508.976, 132.000],
   ["M7", 510.320, 12.000],
   ["M7", 510.320, 52.000],
   ["M7", 510.320, 92.000],
   ["M7", 510.320, 132.000],
+  ["M7", 511.664, 12.000],
+  ["M7", 511.664, 52.000],
+  ["M7", 511.664, 92.000],
+  ["M7", 511.664, 132.000],
+  ["M7", 513.008, 12.000],
+  ["M7", 513.008, 52.000],
+  ["M7", 513.008, 92.000],
+  ["M7", 513.008, 132.000],
+  ["M7", 514.352, 12.000],
+  ["M7", 514.352, 52.000],
+  ["M7", 514.352, 92.000],
+  ["M7", 514.352, 132.000],
   ["M7", 521.120, 12.000],
   ["M7", 521.120, 52.000],
   ["M7", 521.120, 92.000],
@@ -350,10 +422,34 @@ sources.VDD = [
   ["M7", 683.120, 52.000],
   ["M7", 683.120, 92.000],
   ["M7", 683.120, 132.000],
+  ["M7", 689.888, 12.000],
+  ["M7", 689.888, 52.000],
+  ["M7", 689.888, 92.000],
+  ["M7", 689.888, 132.000],
+  ["M7", 691.232, 12.000],
+  ["M7", 691.232, 52.000],
+  ["M7", 691.232, 92.000],
+  ["M7", 691.232, 132.000],
+  ["M7", 692.576, 12.000],
+  ["M7", 692.576, 52.000],
+  ["M7", 692.576, 92.000],
+  ["M7", 692.576, 132.000],
   ["M7", 693.920, 12.000],
   ["M7", 693.920, 52.000],
   ["M7", 693.920, 92.000],
   ["M7", 693.920, 132.000],
+  ["M7", 695.264, 12.000],
+  ["M7", 695.264, 52.000],
+  ["M7", 695.264, 92.000],
+  ["M7", 695.264, 132.000],
+  ["M7", 696.608, 12.000],
+  ["M7", 696.608, 52.000],
+  ["M7", 696.608, 92.000],
+  ["M7", 696.608, 132.000],
+  ["M7", 697.952, 12.000],
+  ["M7", 697.952, 52.000],
+  ["M7", 697.952, 92.000],
+  ["M7", 697.952, 132.000],
   ["M7", 704.720, 12.000],
   ["M7", 704.720, 52.000],
   ["M7", 704.720, 92.000],
@@ -430,10 +526,34 @@ sources.VDD = [
   ["M7", 899.120, 52.000],
   ["M7", 899.120, 92.000],
   ["M7", 899.120, 132.000],
+  ["M7", 905.888, 12.000],
+  ["M7", 905.888, 52.000],
+  ["M7", 905.888, 92.000],
+  ["M7", 905.888, 132.000],
+  ["M7", 907.232, 12.000],
+  ["M7", 907.232, 52.000],
+  ["M7", 907.232, 92.000],
+  ["M7", 907.232, 132.000],
+  ["M7", 908.576, 12.000],
+  ["M7", 908.576, 52.000],
+  ["M7", 908.576, 92.000],
+  ["M7", 908.576, 132.000],
   ["M7", 909.920, 12.000],
   ["M7", 909.920, 52.000],
   ["M7", 909.920, 92.000],
   ["M7", 909.920, 132.000],
+  ["M7", 911.264, 12.000],
+  ["M7", 911.264, 52.000],
+  ["M7", 911.264, 92.000],
+  ["M7", 911.264, 132.000],
+  ["M7", 912.608, 12.000],
+  ["M7", 912.608, 52.000],
+  ["M7", 912.608, 92.000],
+  ["M7", 912.608, 132.000],
+  ["M7", 913.952, 12.000],
+  ["M7", 913.952, 52.000],
+  ["M7", 913.952, 92.000],
+  ["M7", 913.952, 132.000],
   ["M7", 920.720, 12.000],
   ["M7", 920.720, 52.000],
   ["M7", 920.720, 92.000],
@@ -470,6 +590,10 @@ sources.VDD = [
   ["M7", 1007.120, 52.000],
   ["M7", 1007.120, 92.000],
   ["M7", 1007.120, 132.000],
+  ["M7", 1017.920, 12.000],
+  ["M7", 1017.920, 52.000],
+  ["M7", 1017.920, 92.000],
+  ["M7", 1017.920, 132.000],
 ]
 sources.VSS = [
   ["M7", 2.080, 32.000],
@@ -502,9 +626,27 @@ sources.VSS = [
   ["M7", 99.280, 32.000],
   ["M7", 99.280, 72.000],
   ["M7", 99.280, 112.000],
+  ["M7", 106.048, 32.000],
+  ["M7", 106.048, 72.000],
+  ["M7", 106.048, 112.000],
+  ["M7", 107.392, 32.000],
+  ["M7", 107.392, 72.000],
+  ["M7", 107.392, 112.000],
+  ["M7", 108.736, 32.000],
+  ["M7", 108.736, 72.000],
+  ["M7", 108.736, 112.000],
   ["M7", 110.080, 32.000],
   ["M7", 110.080, 72.000],
   ["M7", 110.080, 112.000],
+  ["M7", 111.424, 32.000],
+  ["M7", 111.424, 72.000],
+  ["M7", 111.424, 112.000],
+  ["M7", 112.768, 32.000],
+  ["M7", 112.768, 72.000],
+  ["M7", 112.768, 112.000],
+  ["M7", 114.112, 32.000],
+  ["M7", 114.112, 72.000],
+  ["M7", 114.112, 112.000],
   ["M7", 120.880, 32.000],
   ["M7", 120.880, 72.000],
   ["M7", 120.880, 112.000],
@@ -562,9 +704,27 @@ sources.VSS = [
   ["M7", 315.280, 32.000],
   ["M7", 315.280, 72.000],
   ["M7", 315.280, 112.000],
+  ["M7", 322.048, 32.000],
+  ["M7", 322.048, 72.000],
+  ["M7", 322.048, 112.000],
+  ["M7", 323.392, 32.000],
+  ["M7", 323.392, 72.000],
+  ["M7", 323.392, 112.000],
+  ["M7", 324.736, 32.000],
+  ["M7", 324.736, 72.000],
+  ["M7", 324.736, 112.000],
   ["M7", 326.080, 32.000],
   ["M7", 326.080, 72.000],
   ["M7", 326.080, 112.000],
+  ["M7", 327.424, 32.000],
+  ["M7", 327.424, 72.000],
+  ["M7", 327.424, 112.000],
+  ["M7", 328.768, 32.000],
+  ["M7", 328.768, 72.000],
+  ["M7", 328.768, 112.000],
+  ["M7", 330.112, 32.000],
+  ["M7", 330.112, 72.000],
+  ["M7", 330.112, 112.000],
   ["M7", 336.880, 32.000],
   ["M7", 336.880, 72.000],
   ["M7", 336.880, 112.000],
@@ -613,9 +773,27 @@ sources.VSS = [
   ["M7", 498.880, 32.000],
   ["M7", 498.880, 72.000],
   ["M7", 498.880, 112.000],
+  ["M7", 505.648, 32.000],
+  ["M7", 505.648, 72.000],
+  ["M7", 505.648, 112.000],
+  ["M7", 506.992, 32.000],
+  ["M7", 506.992, 72.000],
+  ["M7", 506.992, 112.000],
+  ["M7", 508.336, 32.000],
+  ["M7", 508.336, 72.000],
+  ["M7", 508.336, 112.000],
   ["M7", 509.680, 32.000],
   ["M7", 509.680, 72.000],
   ["M7", 509.680, 112.000],
+  ["M7", 511.024, 32.000],
+  ["M7", 511.024, 72.000],
+  ["M7", 511.024, 112.000],
+  ["M7", 512.368, 32.000],
+  ["M7", 512.368, 72.000],
+  ["M7", 512.368, 112.000],
+  ["M7", 513.712, 32.000],
+  ["M7", 513.712, 72.000],
+  ["M7", 513.712, 112.000],
   ["M7", 520.480, 32.000],
   ["M7", 520.480, 72.000],
   ["M7", 520.480, 112.000],
@@ -664,9 +842,27 @@ sources.VSS = [
   ["M7", 682.480, 32.000],
   ["M7", 682.480, 72.000],
   ["M7", 682.480, 112.000],
+  ["M7", 689.248, 32.000],
+  ["M7", 689.248, 72.000],
+  ["M7", 689.248, 112.000],
+  ["M7", 690.592, 32.000],
+  ["M7", 690.592, 72.000],
+  ["M7", 690.592, 112.000],
+  ["M7", 691.936, 32.000],
+  ["M7", 691.936, 72.000],
+  ["M7", 691.936, 112.000],
   ["M7", 693.280, 32.000],
   ["M7", 693.280, 72.000],
   ["M7", 693.280, 112.000],
+  ["M7", 694.624, 32.000],
+  ["M7", 694.624, 72.000],
+  ["M7", 694.624, 112.000],
+  ["M7", 695.968, 32.000],
+  ["M7", 695.968, 72.000],
+  ["M7", 695.968, 112.000],
+  ["M7", 697.312, 32.000],
+  ["M7", 697.312, 72.000],
+  ["M7", 697.312, 112.000],
   ["M7", 704.080, 32.000],
   ["M7", 704.080, 72.000],
   ["M7", 704.080, 112.000],
@@ -724,9 +920,27 @@ sources.VSS = [
   ["M7", 898.480, 32.000],
   ["M7", 898.480, 72.000],
   ["M7", 898.480, 112.000],
+  ["M7", 905.248, 32.000],
+  ["M7", 905.248, 72.000],
+  ["M7", 905.248, 112.000],
+  ["M7", 906.592, 32.000],
+  ["M7", 906.592, 72.000],
+  ["M7", 906.592, 112.000],
+  ["M7", 907.936, 32.000],
+  ["M7", 907.936, 72.000],
+  ["M7", 907.936, 112.000],
   ["M7", 909.280, 32.000],
   ["M7", 909.280, 72.000],
   ["M7", 909.280, 112.000],
+  ["M7", 910.624, 32.000],
+  ["M7", 910.624, 72.000],
+  ["M7", 910.624, 112.000],
+  ["M7", 911.968, 32.000],
+  ["M7", 911.968, 72.000],
+  ["M7", 911.968, 112.000],
+  ["M7", 913.312, 32.000],
+  ["M7", 913.312, 72.000],
+  ["M7", 913.312, 112.000],
   ["M7", 920.080, 32.000],
   ["M7", 920.080, 72.000],
   ["M7", 920.080, 112.000],
@@ -754,4 +968,7 @@ sources.VSS = [
   ["M7", 1006.480, 32.000],
   ["M7", 1006.480, 72.000],
   ["M7", 1006.480, 112.000],
+  ["M7", 1017.280, 32.000],
+  ["M7", 1017.280, 72.000],
+  ["M7", 1017.280, 112.000],
 ]
