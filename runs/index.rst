@@ -226,3 +226,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 61,118 (180,248 with the partitions)
      - 8,914 / 151,948 (65.9% with the partitions)
      - top_pass.rst, First GDS and whole sign-off run
+   * - top power grid (grid of flow/clp_top/pdn.tcl rebuilt on the routed top of the rebuilt partitions)
+     - clp_top
+     - signoff --only ir: VDD 1.47%, VSS 1.45% (3.17% and 46.9% with the old grid)
+     -
+     -
+     -
+     -
+     - not run on the new grid
+     - 59,930
+     - M7 over the remap 18.1% taken by the grid (12.8% before)
+     - top_pdn3.rst
