@@ -20,7 +20,7 @@ RTL_clp_top := $(RTL_common) $(sort $(wildcard rtl/top/*.sv)) $(filter-out $(RTL
 FLOW_common := flow/lib/settings.tcl flow/lib/flow.tcl
 VIEWS_clp_top := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef $(foreach corner,$(CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
 SYNTH_INPUTS = flow/lib/settings.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl $(RTL_$(1))
-FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth.v $(FLOW_common) flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl \
+FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth.v $(FLOW_common) flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl $(wildcard flow/$(1)/pdn.tcl) \
   flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc $(VIEWS_$(1))
 PLACE_INPUTS = $(BUILD)/$(1)/floorplan.odb $(FLOW_common) flow/lib/scan.tcl flow/lib/place.tcl \
   $(wildcard flow/$(1)/spares.tcl) flow/$(1)/setup.tcl constraints/$(1).func.sdc $(VIEWS_$(1))

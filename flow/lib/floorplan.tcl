@@ -15,7 +15,12 @@ source flow/$design/floorplan.tcl
 
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x [lindex $row_halo 0] -halo_width_y [lindex $row_halo 1]
-source flow/lib/pdn.tcl
+# a level with a grid of its own builds it in place of the library's
+if {[file exists flow/$design/pdn.tcl]} {
+  source flow/$design/pdn.tcl
+} else {
+  source flow/lib/pdn.tcl
+}
 
 check_supplies
 check_macros $macro_orients
