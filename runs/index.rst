@@ -237,3 +237,25 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 59,930
      - M7 over the remap 18.1% taken by the grid (12.8% before)
      - top_pdn3.rst
+   * - lane revision A (spares, flow of c10f3c0)
+     - clp_lane
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +8.7
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 39,258
+     - 5,817 / 18,631 (46.8% with the SRAMs)
+     - revision_a.rst
+   * - remap revision A (flow of c10f3c0)
+     - clp_remap
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +14.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 20,017
+     - 2,806 / 14,085 (52.7% with the SRAMs)
+     - revision_a.rst

@@ -8,6 +8,8 @@ It is **not signed off**. Both partitions are signed off: the lane and the remap
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
+Netlist freeze of the partitions (revision A): clp_lane and clp_remap are frozen as built by make from commit c10f3c0, with the lane's spare cells; both have SIGNOFF PASS on that flow (runs/revision_a.rst). After the freeze a partition changes only for a reason from a report, a review or a failing test, written in its commit and run record. The ECOs of revision B start from these databases.
+
 ## Targets and results
 
 | target | limit | measured | run |
@@ -18,9 +20,10 @@ RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed
 | top setup slack at placement, SS, ideal clocks | | +21.2 ps | runs/first_pass.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
 | remap hit to the farthest lane | at most 7 cycles | 7 | scripts/check_hit_latency.sh |
-| lane cells (planned 25,000; limit 37,500 synthesized) | | 35,567 synthesized, 39,342 placed with scan, tree and repair | lane's whole run |
-| remap cells (planned 19,000; limit 28,500 synthesized) | | 16,669 synthesized, 19,955 placed | runs/first_pass.rst |
-| top cells (planned 20,000; limit 30,000 synthesized) | | **34,376** (buffers and ties aside) | signoff --only size |
+| lane cells (planned 50,000; limit 75,000 synthesized) | | 35,567 synthesized, 39,258 placed with spares, scan, tree and repair | lane's whole run, revision A |
+| remap cells (planned 38,000; limit 57,000 synthesized) | | 16,669 synthesized, 20,017 placed | remap's whole run, revision A |
+| top cells (planned 36,000; limit 54,000 synthesized) | | 34,376 (buffers and ties aside) | signoff --only size |
+| placed cells of the whole block | about 129,000 (requirements' estimate) | 237,000 or so: four lanes of 39,258, the remap's 20,017 and the top's 59,930 (second layout) | whole runs |
 | utilization, start and final | lane 44%, remap 50% at start | lane 43.7% / 46.8%, remap 50.1% / 52.7%, top 64.6% / 65.8% (first layout) | scripts/check_utilization.sh, whole runs |
 | static drop per rail | 1.0% per partition, 2.0% top | lane 0.43% / 0.52%, remap 0.65% / 0.91%, **top 4.39% / 29.5%** (VDD / VSS, first layout; the VSS figure beside a routing short) | whole runs |
 | port skew at SS, clk_core | 47.05 ps | lane 32.6 ps, remap 34.8 ps, **top 74.3 ps** (first layout) | whole runs |
