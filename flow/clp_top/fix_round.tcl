@@ -109,13 +109,8 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # the top gives the global router an empty M8, as in its routing stage
-  set global_top $max_layer
-  if {[llength $blocks]} {
-    set global_top M8
-    set_global_routing_layer_adjustment M8 1.0
-  }
-  set_routing_layers -signal $min_layer-$global_top -clock M4-$max_layer
+  # the global router's layers and adjustments of the routing stage
+  source flow/clp_top/grt.tcl
   global_route -start_incremental
 
   set freed {}

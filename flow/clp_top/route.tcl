@@ -51,18 +51,11 @@ proc guides_to_top_layer {} {
   return $moved
 }
 
-# layers: signals from M2 to M7, the clock tree from M4. the global router blocks the layer just
-# above a macro's top obstruction when that layer is the top routing layer, which shut M7 over the
-# partitions and sent every north-to-south wire through the channels. it is given M8 with no
-# capacity, so M7 stays open over the partitions, and the detailed router stops at M7.
 # pin access is found first with M7 as the top, since the detailed router keeps the layer range
 # of its first call: found with M8 in range, the detailed router laid 13.6 mm of wire on M8
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 pin_access
-set_routing_layers -signal $min_layer-M8 -clock M4-$max_layer
-foreach {layer adjustment} {M2 0.50 M3 0.30 M4 0.10 M5 0.15 M6 0.10 M7 0.10 M8 1.0} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/clp_top/grt.tcl
 
 # the first pass routes on with what overflow is left after 15 iterations, which the detailed
 # router then meets as spacing violations; the report names the places
