@@ -11,8 +11,8 @@ set separate_registers {clp_top_reset_fanout clp_top_reset_pipe clp_top_stage}
 set partition_order {u_lane0 u_lane1 u_remap u_lane2 u_lane3}
 # the north band, under the host ports, holds most of the top's logic: with equal bands of 27 um
 # its centre overflowed in global routing, while the south band stayed nearly empty
-set north_band_height 33.48
-set south_band_height 20.52
+set north_band_height 29.16
+set south_band_height 24.84
 set end_width 10.8
 set channel_width 10.8
 set core_margin 1.08
@@ -21,6 +21,14 @@ set row_halo {5.4 0.54}
 set macro_halo 0.54
 set place_density 0.45
 set macro_orients {R0}
+# the hubs' fences are sized for this share of cell area
+set cluster_fill 0.5
+
+# host pins: the write channel on M5 over this span about the remap's middle, the read response
+# on M7 in a group of this width at each edge of the remap
+set host_pin_span 240.0
+set response_pin_layer M7
+set response_pin_span 42.0
 
 # scan: the top's own chains use the last four scan ports
 set scan_chains 4
