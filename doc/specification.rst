@@ -151,24 +151,143 @@ The die is a strip between the CXL transaction layer to the north and the four c
    * - region
      - place
      - content
-   * - north band, 33.48 um
+   * - north band, 29.16 um
      - whole length
-     - host ingress, write hub, scoreboard, lookup path and order FIFO at the middle; write links and mapping links with their repeaters toward each lane
+     - host ingress, write hub, scoreboard, lookup register and credits, configuration at the middle; each lane's write, mapping and configuration stages over that lane
    * - partition row, about 96 um
      - lane 0, lane 1, remap, lane 2, lane 3, west to east
      - channels of at most 12 um between partitions, kept free of cells
-   * - south band, 20.52 um
+   * - south band, 24.84 um
      - whole length
-     - read hub at the middle, read and update links with repeaters, port buffers of the pgN_ and rm_ ports
+     - read hub with the order and value queues at the middle; each lane's read, update and free-page stages under that lane; port buffers of the pgN_ and rm_ ports
    * - west end
      -
      - clk_core, resets and scan ports, reset synchronizers, start of the clock trunk
 
-The partition height follows from the SRAMs: a fakeram_256x128 is 84 um tall, and 6 um above and below it leave room for the power rails and the pins, so a partition is 96.12 um tall. The busiest cut of a band must carry the 548-bit host write channel or the 516-bit read response besides the link, scan and test wires of two partitions. The plan's bands of about 22 um give about 540 usable tracks on M4 and M6 together, but a trial global route of the placed top with 22.68 um bands left overflow in the north band's middle, where the hubs, the scoreboard and the lookup path meet the host ports. With 27 um bands (100 rows) at a placement density of 0.5 the same trial came within 145 overflows of a clean route. The make run of the placed top with 27 um bands and a density of 0.45 left 5,813 overflows at placement, 3,086 of them on M6, and 44,773 once the clock tree and hold buffers were in, nearly all in the north band's middle, while the south band stayed almost empty. The bands therefore share their 54 um unequally: the north band is 33.48 um (124 rows) and the south band 20.52 um (76 rows), which left no overflow in the global route of the placed top, and the top is placed at a density of 0.45. Only M7 crosses the partitions, so every horizontal wire of the top runs in a band.
+The partition height follows from the SRAMs: a fakeram_256x128 is 84 um tall, and 6 um above and below it leave room for the power rails and the pins, so a partition is 96.12 um tall. Only M7 crosses the partitions, so every horizontal wire of the top runs in a band. The outline is 1021.25 x 152.28 um: the five partitions and four channels of 10.8 um are 997.1 um long, with an end of 10.8 um and the core margin at each end. Its aspect ratio is 6.7:1 against the requirements' 7:1. A strip of 7:1 at this length would be about 145 um tall and leave bands of about 23 um.
 
-The outline is 1021.25 x 152.28 um: the five partitions and four channels of 10.8 um are 997.1 um long, with an end of 10.8 um and the core margin at each end. Its aspect ratio is 6.7:1 against the requirements' 7:1. A strip of 7:1 at this length would be about 145 um tall and leave bands of about 23 um, which did not route.
+Placement follows the data flow. Each cluster below is a fence for global placement only, found by instance name, and is released before legalization:
 
-Host ports sit on the north edge above the remap. The merged 512-bit read response rises from the south band to hr_ on M7 over the remap. Each lane's pgN_ ports sit on the south edge below that lane, and rm_ below the remap.
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - fence
+     - reason
+   * - write side: ingress, write hub, scoreboard, configuration, remap links, lookup register and credit counters
+     - north band, centred on the remap, as wide as its cells at a fill of 0.5 (380.5 to 640.7 um)
+     - a lane's write buffer and the ingress share single-cycle handshakes, so the hub stays whole
+   * - read side: read hub, order queue, value queue, credit returns
+     - south band over the remap (434.6 to 586.7 um)
+     - the read links arrive in the south band; the queues' heads feed the merge and their pops return from it in the same cycle
+   * - each lane's lw_, mp_ and cfg_ stages and its reset pipeline
+     - north band over that lane, up to the write side
+     - their pins are on the lane's north edge
+   * - each lane's lr_, up_ and fp_ stages
+     - south band under that lane, up to the read side
+     - their pins are on the lane's south edge
+
+The gates of the link stages and of the lookup take the fence of the registers they connect to. The host pins stand in word-interleaved order (bit j of each of the eight 64-bit words side by side), so that the write hub's beat multiplexers and the read buffers' slot shifts stay within a few microns. hw_ pins are on M5 over 219 um about the remap's middle, with the control pins at the middle. The merged 512-bit response rises from the south band to hr_ on M7, one pin per bit, in two groups of 36 um over the remap's west and east edges (bits 0 to 31 of each word with hr_valid, hr_ready and hr_status, then bits 32 to 63). The global router treats most of M7 over the partitions as taken: its congestion map of the present placement (run 0), which has few wires across the partitions, reads 73% of M7 taken over the lanes and 87% over the remap, against 22% in the free bands. It therefore sends vertical wires through the channels, and pins over the remap's middle would cost a detour of up to 75 um at each end. Each lane's pgN_ ports sit on the south edge below that lane, and rm_ below the remap.
+
+Cuts
+~~~~
+
+The split of the 54 um between the bands follows from the wires across each band's busiest cut. A net crosses a cut in a band when it has pins on both sides of the cut in that band, counted on the placed netlist. The tracks are those of the track grid over the band's height that no supply shape on their layer comes within spacing of, within one strap pitch (5.4 um) of the cut: M2 loses the rail track of each row, M4 the tracks under the via stacks from the M2 rails to the M5 straps (about 42%), and M6 the tracks under its straps (14%). The usable share applies the global router's adjustments (half of M2, 90% of M4 and M6). The cuts are the middles of the channels on each side of the remap, and the busiest of three cuts across the remap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - band
+     - cut
+     - nets crossing
+     - M2 / M4 / M6 tracks
+     - usable
+     - share
+   * - present (bands 33.48 / 20.52 um, run 0)
+     - north
+     - lane 1 / remap
+     - 727
+     - 746 / 406 / 451
+     - 1,144
+     - 64%
+   * -
+     - north
+     - remap / lane 2
+     - 855
+     - 746 / 406 / 451
+     - 1,144
+     - 75%
+   * -
+     - north
+     - across the remap, east quarter
+     - 1,110
+     - 746 / 408 / 451
+     - 1,146
+     - 97%
+   * -
+     - south
+     - lane 1 / remap
+     - 365
+     - 458 / 250 / 273
+     - 700
+     - 52%
+   * -
+     - south
+     - across the remap, west quarter
+     - 457
+     - 458 / 252 / 273
+     - 702
+     - 65%
+   * - data flow, old bands (run 1)
+     - north
+     - lane 1 / remap
+     - 628
+     - 746 / 406 / 451
+     - 1,144
+     - 55%
+   * -
+     - south
+     - across the remap, west quarter
+     - 546
+     - 458 / 252 / 273
+     - 702
+     - 78%
+   * - data flow, bands 29.16 / 24.84 um (run 4)
+     - north
+     - lane 1 / remap
+     - 591
+     - 650 / 354 / 396
+     - 1,000
+     - 59%
+   * -
+     - north
+     - across the remap, west quarter
+     - 661
+     - 650 / 356 / 396
+     - 1,002
+     - 66%
+   * -
+     - south
+     - lane 1 / remap
+     - 360
+     - 554 / 302 / 328
+     - 844
+     - 43%
+   * -
+     - south
+     - across the remap, west quarter
+     - 664
+     - 554 / 304 / 328
+     - 846
+     - 78%
+
+Runs 0, 1 and 4 are those of the top placement record (Top placement around the data flow). Both bands give 34.2 usable tracks per um of height, so each band takes rows in proportion to its busiest cut of run 1: 54 um x 628 / (628 + 546) is 28.9 um for the north band and 25.1 um for the south band. These are 107 and 93 rows of 0.27 um. The north band takes one row more (108 rows, 29.16 um, and 92 rows, 24.84 um), because the write side also needs the area for its 3,800 um2 of cells. With the data flow the north band no longer carries the read hub, and the south band's busiest cut is across the remap's west quarter, where the update links of all four lanes meet the remap's up pins and the read links enter the hub.
+
+Two arrangements were reviewed against these cuts and are not used:
+
+- Write buffers over each lane, with the host line broadcast to them. The netlist has 620 nets from the ingress into the registers of the write buffers of lanes 0 and 1 (512 data bits, 30 address bits and inverted copies). In place of the 134 write-link wires, these would cross the lane 1 / remap cut in the north band together with its other 242 nets of run 4 (mapping links, scan, configuration, scoreboard), about 860 nets against 750 M4 and M6 tracks of the 29.16 um band (857 in a 33.48 um band). Besides, a write buffer and the ingress share a single-cycle handshake.
+- Read buffers laid out word by word. Each read buffer shifts its beats from slot to slot, and every slot boundary carries 256 nets (64 bits of each of the four lanes, counted from the netlist). Words side by side along the south band put them across each word boundary, which at the channel cuts of the present placement (365 and 394 nets) makes 621 and 650 nets against 523 M4 and M6 tracks of the 20.52 um band. The word-interleaved pin order keeps each shift within its bit's column.
 
 Inside a lane the SRAMs take almost the full height, so the lane is laid out west to east. The compressor column lies west, under the lw_ pins. The two SRAMs stand in the middle with their pin edges facing each other (one mirrored, one not) across a full-height channel that holds the packer's and extractor's shifters. Drain, read issue and decompressor lie east, above the pg_ pins. The remap places its SRAM columns so that the tag and data pins face the pipeline logic between them.
 
