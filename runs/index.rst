@@ -226,3 +226,25 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 61,118 (180,248 with the partitions)
      - 8,914 / 151,948 (65.9% with the partitions)
      - top_pass.rst, First GDS and whole sign-off run
+   * - top, present floorplan at the placement gate (run 0)
+     - clp_top
+     - placement and global route
+     - +26.8 (-115.6 at global route)
+     - 0 (-427.0 at global route)
+     - not measured
+     - 0
+     - not measured
+     - 42,061
+     - 7,073 / 152,986 (64.6% with the partitions)
+     - top_place3.rst
+   * - top, placement around the data flow, bands 29.16 / 24.84 um (run 4)
+     - clp_top
+     - placement and global route
+     - -0.9 (-568.9 at global route)
+     - -1.4 (-19,408.2 at global route)
+     - not measured
+     - 1 (M6)
+     - not measured
+     - 40,943
+     - 6,970 / 152,986 (64.5% with the partitions)
+     - top_place3.rst
