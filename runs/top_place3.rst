@@ -1,7 +1,7 @@
 Top placement around the data flow
 ==================================
 
-The top's third layout was planned at placement and judged at global route, before any clock tree. Each run below was synthesized once (make synth-clp_top, 36,039 cells), floorplanned and placed by the stage scripts on the partition views of build_next (lane and remap LEF, Liberty at SS, TT and FF), and measured by the placement gate (flow/clp_top/gate.tcl): the routing stage's global route with its layers and adjustments, overflow by layer, and setup at SS with ideal clocks on the global route's parasitics, against no overflow and a worst slack of -47 ps. The cut counts come from flow/clp_top/cuts.tcl on the same databases. All runs used 4 threads on a machine shared with other runs.
+The top's third layout was planned at placement and judged at global route, before any clock tree. Each run below was synthesized once (make synth-clp_top, 36,039 cells), floorplanned and placed by the stage scripts on the partition views of build_next (lane and remap LEF, Liberty at SS, TT and FF), and measured by the placement gate (flow/clp_top/gate.tcl): the routing stage's global route with its layers and adjustments, overflow by layer, and setup at SS with ideal clocks on the global route's parasitics, against no overflow and a worst slack of -47 ps. The cut counts come from flow/clp_top/cuts.tcl on the same databases. All runs used 4 threads on a machine shared with other runs. The gate runs as ``DESIGN=clp_top OUT=folder DB=database THREADS=4 openroad -no_init -exit -threads 4 flow/clp_top/gate.tcl`` and leaves gate.rpt, its reports and its pictures in the folder; it exits 1 when the gate is missed.
 
 Global router's view
 --------------------
