@@ -259,3 +259,25 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 20,017
      - 2,806 / 14,085 (52.7% with the SRAMs)
      - revision_a.rst
+   * - top, present floorplan at the placement gate (run 0)
+     - clp_top
+     - placement and global route
+     - +26.8 (-115.6 at global route)
+     - 0 (-427.0 at global route)
+     - not measured
+     - 0
+     - not measured
+     - 42,061
+     - 7,073 / 152,986 (64.6% with the partitions)
+     - top_place3.rst
+   * - top, placement around the data flow, bands 29.16 / 24.84 um (run 4)
+     - clp_top
+     - placement and global route
+     - -0.9 (-568.9 at global route)
+     - -1.4 (-19,408.2 at global route)
+     - not measured
+     - 1 (M6)
+     - not measured
+     - 40,943
+     - 6,970 / 152,986 (64.5% with the partitions)
+     - top_place3.rst
