@@ -63,6 +63,47 @@ The period of 941 ps gives 1.0627 GHz, within the requirement of 1.0625 GHz. The
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% derates on cells and nets, 10% on the SRAMs (which have a typical view only), 30 ps of setup uncertainty and 8 ps of hold uncertainty in both modes.
 
+Clock tree of the top
+---------------------
+
+clk_core enters at the west end and runs on a trunk of BUFx16f buffers, one every 60 um, up into the north band and east to the central tap above the remap. The divider's clock gate and the test clock mux stand at the tap on the trunk's end, so clk_dram starts where clk_core is distributed. From the tap, each partition's clk_core and clk_dram pins are driven by twin spines of BUFx12 buffers along the north band, every spine with as many stages as the farthest partition needs. Each partition pin is then padded up to the latest pin, counted with the partition's insertion delay (max_clock_tree_path of its slow view), so that the registers inside every partition, on both clocks, see one edge.
+
+The top's own registers are grouped into clusters by the logic they exchange data with. The clusters are found by query on the placed netlist, by instance name and by connectivity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - registers
+     - partition
+   * - host
+     - every register that takes data from hw_* or hr_ready, or gives it to hw_ready or hr_*
+     - u_remap
+   * - centre
+     - write hub, ingress, scoreboard, lookup, configuration, divider
+     - u_remap
+   * - read hub
+     - read hub
+     - u_remap
+   * - remap links
+     - the remap's link stages and its reset fan-out
+     - u_remap
+   * - lane N
+     - lane N's link stages in both bands (lw\_, mp\_, cfg\_, lr\_, up\_, fp\_) and its reset fan-out
+     - u_laneN
+
+A register that no rule names joins the cluster that most of the registers it exchanges data with belong to, so the reset synchronizers join lane 0. The clusters of one partition share a root for each clock, fed from the last stage of that partition's spine that lies within half a stage of their centre along the strip.
+
+Below a root, every cluster's registers stand on branches. A branch is a clock gate, or a buffer for a part of a cluster's ungated registers. A part spans at most 100 um, holds at most 64 registers and never reaches across the partition row, where a clock wire could only run on M7 over a partition. A clock gate whose registers belong to two clusters or form more than one part is copied once for each part, and each copy stands at the centre of its registers. The branches of a root stand in regions of one band and 100 um along the strip, each region behind a buffer of its own, so that neighbouring branches part only at their region's buffer. A tree is built below every root, region, gate and branch buffer.
+
+After the tree is built, every branch is delayed at its entry to the latest branch of its root, and a delay that all branches below one buffer of the tree need stands in front of that buffer. The root is then delayed as a whole, or fed from an earlier stage of its spine, until its registers' mean arrival matches the arrival at its partition's registers. The arrivals are those of the slow corner, measured with that corner alone, since a clock generated at the divider takes latencies that mix the corners when two are loaded. The divider's register has a branch of its own that runs 150 ps ahead of the others: the divider's gate stands a clk_dram spine and a lane's insertion delay ahead of the registers, and the register's output must reach the gate's enable within one cycle.
+
+The host's port registers must lie within 5% of the period (47.05 ps for clk_core) of the mean arrival of all the top's registers of their clock at every corner, and no clock pin may see more than 60 ps of slew at TT.
+
+The top's four scan chains are stitched again once the tree is built: the flops follow each other cluster by cluster and, within a cluster, clock leaf by clock leaf. Each chain keeps its ports and its length. The chain that passes from clk_core into clk_dram runs its clk_core part towards the west end, where its lockup latch stands on the clock leaf of its last clk_core flop, and then takes the clk_dram flops.
+
+The forwarded clocks (clk_dram_ch0 to clk_dram_ch3, clk_dram_rm) are driven from the net that clocks their partition's clk_dram pin, through a buffer beside the pin and one beside the port.
+
 Modes
 -----
 

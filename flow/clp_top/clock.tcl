@@ -1,3 +1,5 @@
+source flow/clp_top/clusters.tcl
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
@@ -16,6 +18,32 @@ proc clock_buffer {name master input x y} {
 
 proc output_net {buffer} {
   return [[$buffer findITerm Y] getNet]
+}
+
+# clusters, found on the placed netlist before any clock wire changes
+set registers {}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    lappend registers $inst
+  } elseif {[is_clock_gate $inst] && ![string match u_clock.* [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+set clusters [register_clusters $registers]
+
+# a gate whose registers span more than gate_span is split into a gate for each part, and a gate
+# never serves two clusters. a part holds at most gate_registers: the read hub's response gate
+# kept 256 registers in one part, whose tree took its clock 262 ps ahead of the registers, and
+# its enable, from hr_ready, missed setup by 70 ps
+set gate_span 100.0
+set gate_registers 64
+set gate_clusters [split_clock_gates $gates $clusters $gate_span $gate_registers]
+dict for {gate cluster} $gate_clusters {
+  dict set clusters $gate $cluster
+  if {[lsearch -exact $kept $gate] < 0} {
+    lappend kept $gate
+  }
 }
 
 # the central tap sits in the middle of the north band, above the remap; the divider and the
@@ -62,39 +90,41 @@ for {set i 0} {$i < $count} {incr i} {
 }
 set trunk_end $net
 
-# at the tap the trunk feeds the partitions' spines directly, and the divider's clock gate and
-# test clock mux through a few delay buffers. the divider's registers join the top's other
-# registers, which are collected here and hung below the partitions' spines further down. clocked
-# at the gate, they stood 815 ps ahead of every other register, on the reset and scan port paths;
-# the delay gives their enable path into the gate 150 ps more than the 100 ps that it had when
-# the gate stayed on the trunk
-set divider_clock $trunk_end
-set divider_delay {}
-for {set i 0} {$i < 6} {incr i} {
-  set buffer [clock_buffer clk_core_divider_$i BUFx8_ASAP7_75t_L $divider_clock $tap_x [expr {$tap_y + 1.08}]]
-  lappend divider_delay $buffer
-  set divider_clock [output_net $buffer]
+# the divider's clock gate and test clock mux take the trunk's end, and the divider's register,
+# which drives the gate's enable, gets a branch of its own that runs divider_lead ahead of the
+# top's other registers. the gate stands a clk_dram spine and a lane's insertion delay ahead of
+# the registers, so that at their arrival the enable missed the gate by 50 ps at the slow corner.
+# a delay in front of the gate, as on the second layout, moved the registers by as much
+set divider_lead 150.0
+set divider {}
+foreach inst $tap_cells {
+  if {[is_clock_gate $inst]} {
+    foreach start [get_fanin -to [get_pins [[$inst findITerm ENA] getName /]] -startpoints_only -flat] {
+      set iterm [lindex [sta::sta_to_db_pin $start] 0]
+      if {$iterm ne "" && $iterm ne "NULL" && [is_register [$iterm getInst]]} {
+        lappend divider [$iterm getInst]
+      }
+    }
+  }
 }
-# the partitions' clk_core pins are left for their spines below. on the first routed layout they
-# were collected with the top's registers and hung on the local roots' trees, which left the
-# spines' last stages driving nothing and made every local root look like a partition's branch to
-# the balancer, so that it delayed each subtree by a chain of its own (up to 18 buffers) instead of
-# the root as a whole
+
+# the top's clk_core loads are taken off the port's net; the partitions' pins are left for their
+# spines below
 set core_loads {}
 foreach load [$loads getITerms] {
   set inst [$load getInst]
   $load disconnect
   if {[[$inst getMaster] isBlock]} continue
-  if {[string match u_clock.* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
-    $load connect $divider_clock
+  if {[string match u_clock.* [$inst getName]] && ![is_register $inst]} {
+    $load connect $trunk_end
   } else {
     lappend core_loads $load
   }
 }
 odb::dbNet_destroy $loads
 
-# clk_dram leaves the test clock mux for the partitions' spines; the top's clk_dram registers
-# are collected likewise
+# clk_dram leaves the test clock mux for the partitions' spines; the top's clk_dram loads are
+# collected likewise
 set dram_root [[[$block findInst u_remap] findITerm clk_dram] getNet]
 set dram_loads {}
 foreach load [$dram_root getITerms] {
@@ -117,90 +147,132 @@ foreach inst [$block getInsts] {
 }
 set stages [expr {int(ceil($farthest / $spine_spacing))}]
 set spines {}
-set spine_ends {}
+set spine_nets {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach clock {clk_core clk_dram} root [list $trunk_end $dram_root] offset {3.24 4.32} {
     set pin [$inst findITerm $clock]
     lassign [$pin getAvgXY] found x y
     set net $root
+    set nets [list $net]
     $pin disconnect
-    dict set spine_ends [$inst getName] $clock $root
     for {set i 0} {$i < $stages} {incr i} {
       set position [expr {$tap_x + ([microns $x] - $tap_x) * ($i + 1) / double($stages)}]
       set buffer [clock_buffer [$inst getName]_${clock}_spine_$i $spine_buffer $net $position [expr {$tap_y - $offset}]]
       lappend spines $buffer
       set net [output_net $buffer]
-      # the top's registers of this partition are fed two stages before its pin, so that their
-      # local tree starts early and is only ever delayed to the partition's edge, never hastened
-      if {$i == $stages - 3} {
-        dict set spine_ends [$inst getName] $clock $net
-      }
+      lappend nets $net
     }
     $pin connect $net
+    dict set spine_nets [$inst getName] $clock $nets
   }
 }
 
-# the top's registers and clock gates hang on local roots, one for each partition and clock, fed
-# from the end of that partition's spine: a register takes the partition nearest to it along the
-# strip. with one root at the tap, the tree to the strip's ends left the top's registers spread
-# over 750 ps against the partitions' registers, and hold repair did not converge. each local tree
-# spans one partition's width and is delayed at its root to the arrival at the partition's
-# registers
-set partition_x {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict set partition_x [$inst getName] [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-}
-proc nearest_partition {x} {
-  set best ""
-  set distance 1e12
-  dict for {name px} $::partition_x {
-    if {abs($px - $x) < $distance} {
-      set distance [expr {abs($px - $x)}]
-      set best $name
-    }
-  }
-  return $best
-}
-# the top's registers share as much of their clock path as they can: each clock has a root of
-# the top's own at the tap, fed beside the partitions' spines, and from it one chain runs west and
-# one east along the north band; a local root takes the stage nearest its partition. launch and
-# capture on two local roots then part only at the chains, not at the tap's partition spines, so
-# the 5% derates act on less unshared path
-set local_roots {}
-set top_roots {}
-set top_chain_buffers {}
-foreach clock {clk_core clk_dram} clock_loads [list $core_loads $dram_loads] offset {5.40 6.48} source [list $trunk_end $dram_root] {
-  set groups {}
+# the clusters that work with one partition share a root for each clock, on the last stage of
+# the partition's spine that lies within half a stage of their centre along the strip. below the
+# root stand the clusters' branches: their clock gates, and a buffer for each part of a cluster's
+# free registers no wider than gate_span. after the tree is built every branch is delayed at its
+# entry to the latest branch below the root, and the root as a whole to the partition's registers
+set cluster_loads {}
+foreach clock {clk_core clk_dram} clock_loads [list $core_loads $dram_loads] {
   foreach load $clock_loads {
-    lassign [$load getAvgXY] found x y
-    dict lappend groups [nearest_partition [microns $x]] $load
+    set inst [$load getInst]
+    if {![is_register $inst] && ![is_clock_gate $inst]} continue
+    set cluster [expr {[dict exists $clusters $inst] ? [dict get $clusters $inst] : "centre"}]
+    dict lappend cluster_loads [list $cluster $clock] $load
   }
-  set top_root [clock_buffer top_${clock}_root BUFx12_ASAP7_75t_L $source $tap_x [expr {$tap_y - $offset}]]
-  lappend top_roots $top_root
-  # stage nets of the west and east chains, stage 0 being the top root's output
-  set chain_nets [dict create west [list [output_net $top_root]] east [list [output_net $top_root]]]
-  dict for {name group} $groups {
-    set x [dict get $partition_x $name]
-    set side [expr {$x < $tap_x ? "west" : "east"}]
-    set stage [expr {int(round(abs($x - $tap_x) / $spine_spacing))}]
-    set nets [dict get $chain_nets $side]
-    while {[llength $nets] <= $stage} {
-      set i [llength $nets]
-      set position [expr {$side eq "west" ? $tap_x - $i * $spine_spacing : $tap_x + $i * $spine_spacing}]
-      set buffer [clock_buffer top_${clock}_${side}_$i $spine_buffer [lindex $nets end] $position [expr {$tap_y - $offset}]]
-      lappend top_chain_buffers $buffer
-      lappend nets [output_net $buffer]
+}
+set root_loads {}
+dict for {key group} $cluster_loads {
+  lassign $key cluster clock
+  dict lappend root_loads [list [dict get $cluster_partitions $cluster] $clock] {*}$group
+}
+set cluster_roots {}
+set roots {}
+dict for {key group} $root_loads {
+  lassign $key partition clock
+  lassign [pins_centre $group] centre_x centre_y
+  set stages_x {}
+  foreach net [lrange [dict get $spine_nets $partition $clock] 1 end] {
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend stages_x $net [microns [lindex [[$pin getInst] getLocation] 0]]
+      }
     }
-    dict set chain_nets $side $nets
-    set root [clock_buffer ${name}_${clock}_local BUFx12_ASAP7_75t_L [lindex $nets $stage] $x [expr {$tap_y - $offset - 1.08}]]
-    foreach load $group {
+  }
+  set nearest [tcl::mathfunc::min {*}[lmap {net x} $stages_x {expr {abs($x - [microns $centre_x])}}]]
+  foreach {net x} $stages_x {
+    if {abs($x - [microns $centre_x]) <= $nearest + $spine_spacing / 2} {
+      set feed $net
+      set feed_x $x
+    }
+  }
+  set offset [expr {$clock eq "clk_core" ? 5.40 : 6.48}]
+  set root [clock_buffer ${partition}_${clock}_root BUFx12_ASAP7_75t_L $feed $feed_x [expr {$tap_y - $offset}]]
+  lappend cluster_roots $root
+  dict set roots $partition $clock $root
+}
+
+set branch_buffers {}
+dict for {key group} $cluster_loads {
+  lassign $key cluster clock
+  set partition [dict get $cluster_partitions $cluster]
+  set root [dict get $roots $partition $clock]
+  set free {}
+  foreach load $group {
+    if {[is_clock_gate [$load getInst]]} {
       $load connect [output_net $root]
+    } else {
+      lappend free $load
     }
-    lappend local_roots $root
-    puts [format "clock: %d %s loads of the top on the local root of %s, stage %d of the %s chain" [llength $group] $clock $name $stage $side]
+  }
+  set parts [gate_parts [lmap load $free {expr {[$load getInst] in $divider ? [continue] : $load}}] $gate_span $gate_registers]
+  set names {}
+  for {set index 0} {$index < [llength $parts]} {incr index} {
+    lappend names $index
+  }
+  set kept_free [lmap load $free {expr {[$load getInst] in $divider ? $load : [continue]}}]
+  if {[llength $kept_free]} {
+    lappend parts $kept_free
+    lappend names divider
+  }
+  foreach part $parts index $names {
+    lassign [pins_centre $part] x y
+    set buffer [clock_buffer ${cluster}_${clock}_branch_$index BUFx4_ASAP7_75t_L [output_net $root] [microns $x] [microns $y]]
+    foreach load $part {
+      $load connect [output_net $buffer]
+    }
+    lappend branch_buffers $buffer
+  }
+  puts [format "clock: cluster %s, %d %s loads in %d free parts and %d gates, on %s" \
+    $cluster [llength $group] $clock [llength $parts] [expr {[llength $group] - [llength $free]}] [$root getName]]
+}
+
+# below each root the branches stand in regions of one band and region_width along the strip,
+# each behind a buffer of its own, so that neighbouring branches part only at their region's
+# buffer. below one root the builder's tree parted a write hub's line registers from the
+# registers that feed them at its first level, since their two gates stood on either side of its
+# first cut, and those paths missed hold at the fast corner by up to 24 ps
+set region_width 100.0
+set region_buffers {}
+set row [[lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}] 0] getBBox]
+foreach root $cluster_roots {
+  set regions {}
+  foreach pin [[output_net $root] getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [$pin getAvgXY] found x y
+    set band [expr {2 * $y > [$row yMin] + [$row yMax] ? "north" : "south"}]
+    dict lappend regions [list $band [expr {int([microns $x] / $region_width)}]] $pin
+  }
+  dict for {region pins} $regions {
+    lassign $region band tile
+    lassign [pins_centre $pins] x y
+    set buffer [clock_buffer [$root getName]_${band}_$tile BUFx12_ASAP7_75t_L [output_net $root] [microns $x] [microns $y]]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect [output_net $buffer]
+    }
+    lappend region_buffers $buffer
   }
 }
 
@@ -225,28 +297,28 @@ foreach {name partition} $forwarded {
 global_connect
 detailed_placement
 
-# the hand-placed structure stays where it is while the tree is built, so that the builder
-# neither moves nor clones the divider's gate and mux
-set hand_placed [concat $tap_cells $divider_delay $spines $top_roots $top_chain_buffers $local_roots]
+# the hand-placed structure and the clock gates stay where they are while the tree is built
+set hand_placed [concat $tap_cells $spines $cluster_roots $region_buffers $branch_buffers [dict keys $gate_clusters]]
 foreach inst $hand_placed {
   $inst setPlacementStatus FIRM
 }
 puts [format "clock: tap at %.1f %.1f um, trunk of %d %s over %.1f um, partition spines of %d %s" \
   $tap_x $tap_y $count $trunk_buffer $length $stages $spine_buffer]
 
-# trees below the local roots and every clock gate; a net left out of the list gets no
-# tree, and the trunk and spines are not in it
+# a tree below each cluster root and below each branch. the branches are balanced
+# against their cluster's other branches after the tree is built, which the builder does not do
+# (150 to 300 ps apart below one root on the second layout)
 set names {}
-foreach root $local_roots {
+foreach root $cluster_roots {
   lappend names [[output_net $root] getName]
 }
-foreach inst [instances_of ICG*] {
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL" && [llength [$gated getITerms]] > 2} {
-    lappend names [$gated getName]
-  }
+foreach gate [dict keys $gate_clusters] {
+  lappend names [[[$gate findITerm GCLK] getNet] getName]
 }
-clock_tree_synthesis -clk_nets [join [lsort -unique $names]] -root_buf BUFx12_ASAP7_75t_L \
+foreach buffer [concat $region_buffers $branch_buffers] {
+  lappend names [[output_net $buffer] getName]
+}
+clock_tree_synthesis -clk_nets [join $names] -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 # long wires are split with LVT buffers, the flavour of the whole tree
@@ -258,11 +330,9 @@ foreach inst $hand_placed {
   $inst setPlacementStatus PLACED
 }
 
-# evening out after the tree: the partitions' pins to the latest of them, then the top's
-# registers to the partitions' registers, in steps of about one buffer
+# delay in front of the roots after the tree, in steps of about one buffer
 set balance_buffer BUFx8_ASAP7_75t_L
 set balance_step 22
-set balance_percentile 50
 
 # repair margins after the tree
 set setup_margin 10

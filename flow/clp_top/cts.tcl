@@ -1,22 +1,21 @@
 source flow/lib/flow.tcl
 source flow/lib/scan.tcl
+source flow/clp_top/scan_clusters.tcl
+source flow/lib/port_skew.tcl
 
 read_db $out/place.odb
 
-# slow and fast corners in one session, so that repair sees setup and hold together;
-# the SRAMs have one view, read into both
-define_corners slow fast
+# the slow corner alone: with the fast one in the same session, clk_dram, generated at the
+# divider's gate, took latencies that mixed the corners (86 ps early at the slow corner at the
+# lane's pin), and the partitions' clk_core pins were padded to that. hold is repaired in
+# sessions of one corner each below
+define_corners slow
 source $platform/liberty_suppressions.tcl
-foreach {corner lib_corner} {slow SS fast FF} {
-  foreach lib [cell_libs $lib_corner $vts] {
-    read_liberty -corner $corner $lib
-  }
-  foreach macro $macros {
-    read_liberty -corner $corner $lib_dir/$macro.lib
-  }
-  foreach block $blocks {
-    read_liberty -corner $corner build/flow/$block/${block}_$lib_corner.lib
-  }
+foreach lib [cell_libs SS $vts] {
+  read_liberty -corner slow $lib
+}
+foreach block $blocks {
+  read_liberty -corner slow build/flow/$block/${block}_SS.lib
 }
 set_dont_use $dont_use
 read_constraints func
@@ -25,15 +24,6 @@ source $platform/setRC.tcl
 # clock wires are estimated on M5, where the tree is routed
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-
-# an SRAM on the register tree's root net gets a macro tree of its own, which ran ahead of
-# the flops; its clock pin is taken off here and joined to the register tree after it is built
-set sram_clocks {}
-foreach inst [instances_of fakeram*] {
-  set pin [$inst findITerm clk]
-  lappend sram_clocks $pin [$pin getNet]
-  $pin disconnect
-}
 
 # the tree builder rewires the clock pins of the kept clock gates and synchronizer flops, and
 # the resizer buffers scan_en only with all its loads free, so they are released until then.
@@ -55,67 +45,15 @@ foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 
-# the clock buffers below a net, through buffers only
-proc tree_buffers {root} {
-  set buffers {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach pin [$net getITerms] {
-      set inst [$pin getInst]
-      if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend buffers $inst
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $buffers
-}
-
-# each SRAM gets a buffer of its own beside its clock pin, fed from the input of the nearest
-# register leaf buffer, so that it sits at the leaves' level without loading a leaf
-set block [ord::get_db_block]
-foreach {pin root} $sram_clocks {
-  lassign [$pin getAvgXY] found x y
-  set nearest ""
-  set distance 1e12
-  foreach buffer [tree_buffers $root] {
-    set registers 0
-    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {!$registers} continue
-    lassign [$buffer getLocation] bx by
-    set d [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set nearest $buffer
-    }
-  }
-  set name [[$pin getInst] getName]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_clkbuf]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  if {$nearest eq ""} {
-    [$buffer findITerm A] connect $root
-  } else {
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  }
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/clk on its own buffer beside %s" $name [expr {$nearest eq "" ? [$root getName] : [$nearest getName]}]]
-}
 detailed_placement
 global_connect
 
-# the chains follow the clock leaves; the chain list of this stage stands for the layout from here on
+# the chains follow the clusters and their leaves; the chain list of this stage stands for the
+# layout from here on
 set synchronizers [split [string trim [exec cat $out/synchronizers.txt]] \n]
-scan_restitch_by_leaf $out/scan_chains.txt $out/scan_chains_cts.txt $synchronizers $scan_first_port
+scan_stitch_clusters $out/scan_chains.txt $out/scan_chains_cts.txt $synchronizers $clusters \
+  {lane0 lane1 centre host remap read_hub lane2 lane3} $scan_first_port
+write_db $out/cts_tree.odb
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
@@ -202,55 +140,18 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# slow-corner arrival of the clock at a database pin
-proc clock_arrival_ps {iterm} {
-  set pin [get_pins [$iterm getName /]]
-  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-    if {[dict exists $corners slow]} {
-      return [expr {[dict get $corners slow] * 1e12}]
+# slow-corner clock arrival on a net, at its first load
+proc net_arrival {net} {
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set vertex [lindex [[get_pins [$pin getName /]] vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+      if {[dict exists $corners slow]} {
+        return [expr {[dict get $corners slow] * 1e12}]
+      }
     }
   }
-  return ""
-}
-
-# a late subtree is hastened by moving its input up the buffers that feed it, as far as its
-# lateness and never above a local root, a spine or a clock gate: padding alone left gated
-# subtrees of the read hub 260 ps late
-proc hasten {pin offset} {
-  set here [clock_arrival_ps $pin]
-  if {$here eq ""} { return 0 }
-  set net [$pin getNet]
-  set target $net
-  set gain 0
-  while {1} {
-    set driver [driving_inst $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-    if {[regexp {_local$|_spine_|_trunk_|^top_clk_} [$driver getName]]} break
-    set input [$driver findITerm A]
-    set earlier [clock_arrival_ps $input]
-    if {$earlier eq "" || $here - $earlier > $offset} break
-    set target [$input getNet]
-    set gain [expr {$here - $earlier}]
-    set net $target
-  }
-  if {$target eq [$pin getNet]} { return 0 }
-  puts [format "balance: %s moved up %.1f ps, %.1f ps late" [$pin getName /] $gain $offset]
-  set old [$pin getNet]
-  $pin disconnect
-  $pin connect $target
-
-  # buffers left without loads go. the parasitics are estimated again at once: a resizer's edit
-  # after these database edits left them inconsistent (EST-0104)
-  while {[llength [$old getITerms]] == 1} {
-    set driver [driving_inst $old]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-    set upstream [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old
-    set old $upstream
-  }
-  estimate_parasitics -placement
-  return 1
+  return 0.0
 }
 
 proc driving_inst {net} {
@@ -260,66 +161,6 @@ proc driving_inst {net} {
     }
   }
   return ""
-}
-
-# one pass from the roots down, each root with its own target: a subtree that is late as a whole
-# loses a delay buffer of the builder's balancer, one that is early as a whole gets a buffer in
-# front of it
-proc balance_pass {root_targets step} {
-  set latencies [sink_latencies]
-  set changes 0
-  set pending {}
-  dict for {net target} $root_targets {
-    lappend pending [list $net $target]
-  }
-  set seen {}
-  while {[llength $pending]} {
-    lassign [lindex $pending 0] net target
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} continue
-      set inst [$pin getInst]
-      if {[dict exists $latencies $pin] || [[$inst getMaster] isBlock]} continue
-      # the chains to the other local roots are judged from those roots
-      if {[string match top_clk_* [$inst getName]]} continue
-      set below [clock_output $inst]
-      if {$below eq "NULL"} continue
-      set sinks [sinks_below $below $latencies]
-      if {![llength $sinks]} continue
-      set partitions 0
-      foreach sink [dict keys $sinks] {
-        if {[[[$sink getInst] getMaster] isBlock] && [dict exists $::block_insertion [[[$sink getInst] getMaster] getName]]} {
-          incr partitions
-        }
-      }
-      set offset [expr {[mean [dict values $sinks]] - $target}]
-      if {$partitions} {
-        # a branch that reaches a partition moves with it and is only looked into
-        lappend pending [list $below $target]
-      } elseif {$offset > 0.6 * $step && [string match delaybuf* [$inst getName]]} {
-        puts [format "balance: %s removed, %d registers %.1f ps late" [$inst getName] [dict size $sinks] $offset]
-        remove_buffers [get_cells [$inst getName]]
-        incr changes
-      } elseif {$offset > 0.6 * $step && [hasten $pin $offset]} {
-        incr changes
-      } elseif {$offset < -0.6 * $step} {
-        # at most max_balance_buffers a pass: a subtree's mean hides its spread, and larger steps
-        # overshot the far registers of a 1 mm strip by 370 ps
-        set count [expr {min($::max_balance_buffers, max(1, round(-$offset / $step)))}]
-        puts [format "balance: %s delayed by %d buffers, %d registers %.1f ps early" [$inst getName] $count [dict size $sinks] [expr {-$offset}]]
-        for {set i 0} {$i < $count} {incr i} {
-          insert_buffer -buffer_cell $::balance_buffer -load_pins [get_pins [$pin getName /]] \
-            -buffer_name balancebuf -net_name balancenet
-        }
-        incr changes
-      } else {
-        lappend pending [list $below $target]
-      }
-    }
-  }
-  return $changes
 }
 
 # a partition's clock pins are padded up to the latest of them, counted with their insertion
@@ -348,106 +189,229 @@ for {set pass 0} {[dict size $block_insertion] && $pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 
-# each local root of the top's registers is evened out to the arrival at its partition's
-# registers (the partition's clock pin with its insertion delay); after the padding above these
-# are one edge. a level without partitions takes a percentile of all registers from the ports
-set latencies [sink_latencies]
-set root_targets {}
-if {[dict size $block_insertion]} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(.*)_(clk_core|clk_dram)_local$} [$inst getName] match partition clock]} continue
-    # the tree's own buffers below a local root carry its name after a prefix
-    set owner [[ord::get_db_block] findInst $partition]
-    if {$owner eq "NULL" || ![[$owner getMaster] isBlock]} continue
-    set pin [$owner findITerm $clock]
-    dict set root_targets [[$inst findITerm A] getNet] [dict get $latencies $pin]
-    puts [format "balance: target of %s %.1f ps" [$inst getName] [dict get $latencies $pin]]
-  }
-} else {
-  set ordered [lsort -real [dict values $latencies]]
-  set target [lindex $ordered [expr {int([llength $ordered] * $balance_percentile / 100.0)}]]
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set port [[ord::get_db_block] findBTerm [get_full_name $source]]
-      if {$port ne "NULL" && [$port getIoType] eq "INPUT"} {
-        dict set root_targets [$port getNet] $target
+# the branches below a root, each with the pin where it can be delayed as a whole and its
+# registers' mean arrival: the clock gates and the buffers of the free registers
+proc cluster_branches {root latencies} {
+  set branches {}
+  set pending [list [clock_output $root]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      if {[is_clock_gate $inst] || [string match *_branch_* [$inst getName]]} {
+        set values [dict values [sinks_below [clock_output $inst] $latencies]]
+        if {[llength $values]} {
+          lappend branches [list $pin [mean $values] [llength $values]]
+        }
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [clock_output $inst]
       }
     }
   }
-}
-# a local root's tree ends well ahead of its partition's registers, since the partition's own
-# tree is deep. the delay that every local root of a clock needs goes in front of the top's root
-# of that clock, where all its registers share it; what each root needs beyond that goes in front
-# of the local root, shared by its registers; what the passes below add per subtree is then only
-# the subtree's own spread
-proc root_deficits {root_targets} {
-  set latencies [sink_latencies]
-  set deficits {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {_(clk_core|clk_dram)_local$} [$inst getName] match clock]} continue
-    set input [$inst findITerm A]
-    if {![dict exists $root_targets [$input getNet]]} continue
-    set values [dict values [sinks_below [clock_output $inst] $latencies]]
-    if {![llength $values]} continue
-    dict set deficits $inst [list $clock [expr {[dict get $root_targets [$input getNet]] - [mean $values]}] [llength $values]]
-  }
-  return $deficits
-}
-if {[dict size $block_insertion]} {
-  set common {}
-  dict for {inst figures} [root_deficits $root_targets] {
-    lassign $figures clock early count
-    if {![dict exists $common $clock] || $early < [dict get $common $clock]} {
-      dict set common $clock $early
-    }
-  }
-  dict for {clock early} $common {
-    set count [expr {int(floor($early / $balance_step))}]
-    if {$count < 1} continue
-    puts [format "balance: top_%s_root delayed by %d buffers, its earliest local root %.1f ps early" $clock $count $early]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins top_${clock}_root/A] \
-        -buffer_name topdelaybuf -net_name topdelaynet
-    }
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  dict for {inst figures} [root_deficits $root_targets] {
-    lassign $figures clock early registers
-    set count [expr {round($early / $balance_step)}]
-    if {$count < 1} continue
-    puts [format "balance: %s delayed as a whole by %d buffers, %d registers %.1f ps early" \
-      [$inst getName] $count $registers $early]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$inst getName]/A] \
-        -buffer_name rootdelaybuf -net_name rootdelaynet
-    }
-  }
-  detailed_placement
-  estimate_parasitics -placement
+  return $branches
 }
 
-set max_balance_buffers 6
-for {set pass 0} {$pass < 8} {incr pass} {
-  if {![balance_pass $root_targets $balance_step]} break
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-# each root's registers against its target after the evening out
-set latencies [sink_latencies]
-dict for {net target} $root_targets {
+# the branch entries below a net of a root's tree, through the tree's buffers
+proc entries_below {net} {
+  set found {}
   foreach pin [$net getITerms] {
-    if {![$pin isInputSignal] || [[[$pin getInst] getMaster] isBlock]} continue
-    set below [clock_output [$pin getInst]]
-    if {$below eq "NULL"} continue
-    set values [dict values [sinks_below $below $latencies]]
-    if {![llength $values]} continue
-    puts [format "balance: below %s, %d registers from %.1f to %.1f ps, mean %.1f, target %.1f" \
-      [$pin getName /] [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-      [mean $values] $target]
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[is_clock_gate $inst] || [string match *_branch_* [$inst getName]]} {
+      lappend found $pin
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[entries_below [clock_output $inst]]
+    }
+  }
+  return $found
+}
+
+proc delay_pin {pin count} {
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::balance_buffer -load_pins [get_pins [$pin getName /]] \
+      -buffer_name branchdelaybuf -net_name branchdelaynet
   }
 }
+
+# every branch is delayed up to the latest branch of its root, so that the gated and free
+# registers below a root share one arrival, and the divider's branch to divider_lead ahead of it.
+# the delay that all branches below a buffer of the tree need goes in front of that buffer, from
+# the top down, and the rest in front of each branch
+for {set pass 0} {$pass < 2} {incr pass} {
+  set latencies [sink_latencies]
+  set changes 0
+  foreach root $cluster_roots {
+    set branches [cluster_branches $root $latencies]
+    if {[llength $branches] < 2} continue
+    set latest [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 1}]]
+    set needs {}
+    foreach branch $branches {
+      lassign $branch entry arrival registers
+      set target [expr {[string match *_branch_divider [[$entry getInst] getName]] ? $latest - $divider_lead : $latest}]
+      dict set needs $entry [expr {max(0, int(round(($target - $arrival) / $balance_step)))}]
+    }
+    set added 0
+    set pending [list [clock_output $root]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal] || [dict exists $needs $pin]} continue
+        set inst [$pin getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set below [lmap entry [entries_below [clock_output $inst]] {
+          expr {[dict exists $needs $entry] ? $entry : [continue]}
+        }]
+        if {![llength $below]} continue
+        set shared [tcl::mathfunc::min {*}[lmap entry $below {dict get $needs $entry}]]
+        if {$shared > 0} {
+          delay_pin $pin $shared
+          incr added $shared
+          foreach entry $below {
+            dict incr needs $entry [expr {-$shared}]
+          }
+        }
+        lappend pending [clock_output $inst]
+      }
+    }
+    dict for {entry count} $needs {
+      if {$count > 0} {
+        delay_pin $entry $count
+        incr added $count
+      }
+    }
+    if {$added} {
+      puts [format "balance: %d branches of %s, latest %.1f ps, %d delay buffers" [llength $branches] [$root getName] $latest $added]
+      incr changes
+    }
+  }
+  if {!$changes} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# each root against its partition's registers: how early its registers are on average, with
+# their count, earliest and latest arrival
+proc root_offsets {} {
+  set latencies [sink_latencies]
+  set offsets {}
+  foreach root $::cluster_roots {
+    regexp {^(.*)_(clk_core|clk_dram)_root$} [$root getName] match partition clock
+    set target [dict get $latencies [[[ord::get_db_block] findInst $partition] findITerm $clock]]
+    set values [dict values [sinks_below [clock_output $root] $latencies]]
+    if {![llength $values]} continue
+    dict set offsets $root [list [expr {$target - [mean $values]}] [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
+  }
+  return $offsets
+}
+
+# the cluster of a branch entry: a clock gate's from the cluster query, a free part's by its name
+proc branch_cluster {inst} {
+  if {[regexp {^(.*)_(clk_core|clk_dram)_branch_\w+$} [$inst getName] match cluster]} {
+    return $cluster
+  }
+  return [dict get $::clusters $inst]
+}
+
+# each cluster's registers, by their branches, against their partition's registers
+proc cluster_report {} {
+  set latencies [sink_latencies]
+  set values {}
+  set targets {}
+  foreach root $::cluster_roots {
+    regexp {^(.*)_(clk_core|clk_dram)_root$} [$root getName] match partition clock
+    set target [dict get $latencies [[[ord::get_db_block] findInst $partition] findITerm $clock]]
+    foreach entry [entries_below [clock_output $root]] {
+      set inst [$entry getInst]
+      set key [list [branch_cluster $inst] $clock]
+      dict lappend values $key {*}[dict values [sinks_below [clock_output $inst] $latencies]]
+      dict set targets $key $target
+    }
+  }
+  dict for {key list} $values {
+    puts [format "cluster: %s %s, %d registers from %.1f to %.1f ps, mean %.1f, target %.1f" {*}$key [llength $list] \
+      [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list] [mean $list] [dict get $targets $key]]
+  }
+}
+
+# a root is delayed as a whole. the delay that every root on one spine stage needs goes in front
+# of all of them, where their registers share it; a root whose registers come late is fed from an
+# earlier stage of its spine
+for {set pass 0} {$pass < 3} {incr pass} {
+  set offsets [root_offsets]
+  set needs {}
+  set changes 0
+  dict for {root figures} $offsets {
+    set early [lindex $figures 0]
+    set feed [[$root findITerm A] getNet]
+    if {$early < -0.6 * $balance_step} {
+      set driver [driving_inst $feed]
+      if {[string match *_spine_* [$driver getName]]} {
+        # up the spine by as many stages as the registers are late
+        regexp {^(.*)_(clk_core|clk_dram)_root$} [$root getName] match partition clock
+        set nets [dict get $spine_nets $partition $clock]
+        set index [lsearch -exact $nets $feed]
+        set arrival [net_arrival $feed]
+        while {$index > 0 && $arrival - [net_arrival [lindex $nets $index]] < -$early - 0.5 * $balance_step} {
+          incr index -1
+        }
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect [lindex $nets $index]
+        estimate_parasitics -placement
+        puts [format "balance: %s %.1f ps late, fed from %s" [$root getName] [expr {-$early}] [[lindex $nets $index] getName]]
+        incr changes
+      } elseif {[string match clusterdelay* [$driver getName]]} {
+        remove_buffers [get_cells [$driver getName]]
+        puts [format "balance: %s %.1f ps late, one delay buffer removed" [$root getName] [expr {-$early}]]
+        incr changes
+      }
+      continue
+    }
+    set count [expr {int(round($early / $balance_step))}]
+    if {$count >= 1} {
+      dict lappend needs $feed [list $root $count]
+    }
+  }
+  dict for {feed group} $needs {
+    set shared [tcl::mathfunc::min {*}[lmap entry $group {lindex $entry 1}]]
+    if {[llength $group] > 1 && $shared > 0} {
+      set pins [get_pins [lmap entry $group {string cat [[lindex $entry 0] getName] /A}]]
+      for {set i 0} {$i < $shared} {incr i} {
+        insert_buffer -buffer_cell $balance_buffer -load_pins $pins -buffer_name clusterdelaybuf -net_name clusterdelaynet
+      }
+      puts [format "balance: %d roots on %s share %d delay buffers" [llength $group] [$feed getName] $shared]
+    } else {
+      set shared 0
+    }
+    foreach entry $group {
+      lassign $entry root count
+      set count [expr {$count - $shared}]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$root getName]/A] \
+          -buffer_name clusterdelaybuf -net_name clusterdelaynet
+      }
+      if {$count} {
+        puts [format "balance: %s delayed by %d more buffers" [$root getName] $count]
+      }
+    }
+    incr changes
+  }
+  if {!$changes} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# each root's and each cluster's registers against their target after the delay
+dict for {root figures} [root_offsets] {
+  lassign $figures early count earliest latest target
+  puts [format "root: %s, %d registers from %.1f to %.1f ps, mean %.1f, target %.1f" \
+    [$root getName] $count $earliest $latest [expr {$target - $early}] $target]
+}
+cluster_report
+port_skew_report cts [port_register_pins]
 
 report_clock_skew -setup
 report_clock_skew -hold
@@ -455,8 +419,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair also covers shift, so scan_en is left free here: its net gets its buffers and the
-# paths through SI their hold. the SRAM inputs want 50 ps of hold at every corner, which the
-# freed delay cells give cheaply
+# paths through SI their hold
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
 # test_mode is held at 0 in func, and a net under case analysis is not repaired: on the first
@@ -487,10 +450,8 @@ report_tns
 report_wns
 write_db $out/cts_setup.odb
 
-# hold in a session for each corner, fast first, then slow, which also mends setup. the first
-# pass with one root at the tap left the top's registers spread over 750 ps against the
-# partitions', and hold repair took 20,000 buffers without converging; with the local roots it is
-# bounded to 8% of the cells a corner, and what it leaves stands in the reports
+# hold in a session for each corner, fast first, then slow, which also mends setup. the repair
+# is bounded to 8% of the cells a corner, and what it leaves stands in the reports
 foreach corner {fast slow} input [list $out/cts_setup.odb $out/cts_fast.odb] output [list $out/cts_fast.odb $out/cts.odb] {
   set report [expr {$corner eq "slow" ? "HOLD_REPORT=cts" : "HOLD_NONE=1"}]
   exec env HOLD_IN=$input HOLD_OUT=$output HOLD_CORNER=$corner HOLD_STAGE=cts $report \
