@@ -226,3 +226,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 61,118 (180,248 with the partitions)
      - 8,914 / 151,948 (65.9% with the partitions)
      - top_pass.rst, First GDS and whole sign-off run
+   * - top, clock tree by clusters (trials on the second layout's placement, flow of commit bd7fc37)
+     - clp_top
+     - clock tree with its hold sessions; global route for the figures only
+     - -38.0 SS after the tree
+     - -261.2
+     - +5.3 SS; -7.0 FF at the repair's buffer cap (6,157 hold buffers)
+     - 1,572 at global route with the partitions closed on M2 to M6
+     - not measured
+     - 52,243
+     - 8,417 / 152,986 (65.4% with the partitions)
+     - top_clock3.rst

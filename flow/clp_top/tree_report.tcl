@@ -23,24 +23,19 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
 set parasitics $::env(PARASITICS)
-# the global route is made once for a database and its guides are read by the other corners
 if {$parasitics eq "global"} {
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+  pin_access
   source $::env(GRT_SETUP)
-  set guides $out/[file rootname [file tail $::env(DB)]].guide
-  if {[file exists $guides]} {
-    read_guides $guides
-  } else {
-    pin_access
-    global_route -congestion_iterations 15 -allow_congestion -verbose
-    write_guides $guides
-  }
+  global_route -congestion_iterations 15 -allow_congestion -verbose
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
 set name [file rootname [file tail $::env(DB)]]_${corner}_$parasitics
 set file [open $out/$name.rpt w]
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $out/${name}_paths.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $out/${name}_paths.rpt
 
 # timing in func with scan_en at 0, and hold again with scan_en free, as the hold sessions repair it
 puts $file [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
