@@ -281,3 +281,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 40,943
      - 6,970 / 152,986 (64.5% with the partitions)
      - top_place3.rst
+   * - top, clock tree by clusters (trials on the second layout's placement, flow of commit bd7fc37)
+     - clp_top
+     - clock tree with its hold sessions; global route for the figures only
+     - -38.0 SS after the tree
+     - -261.2
+     - +5.3 SS; -7.0 FF at the repair's buffer cap (6,157 hold buffers)
+     - 1,572 at global route with the partitions closed on M2 to M6
+     - not measured
+     - 52,243
+     - 8,417 / 152,986 (65.4% with the partitions)
+     - top_clock3.rst
