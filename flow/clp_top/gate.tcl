@@ -4,6 +4,7 @@ source flow/lib/flow.tcl
 # clocks at placement and propagated ones after the tree
 set gates {
   place {overflow 0 setup -47.0}
+  cts {overflow 0 setup -47.0 hold 0.0 electrical 0}
 }
 set stage place
 if {[info exists ::env(STAGE)]} {
@@ -11,8 +12,10 @@ if {[info exists ::env(STAGE)]} {
 }
 set propagated [expr {$stage ne "place"}]
 
+# one corner a session: setup and the electrical limits are judged at SS, hold at each corner
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 read_db $::env(DB)
-read_timing SS
+read_timing $corner
 set_dont_use $dont_use
 if {$propagated} {
   set ::clock_tree_built 1
@@ -73,8 +76,9 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -fo
 report_checks -path_delay max -group_path_count 40 -format end > $out/gate_setup_ends.rpt
 if {$propagated} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/gate_hold.rpt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/gate_hold_$corner.rpt
 }
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
 # pictures: placement density in 4 um tiles, since single cells do not show at this scale, and
 # the global router's congestion map
@@ -99,8 +103,10 @@ foreach picture {gate_layout gate_congestion} {
   }
 }
 
-set report [open $out/gate.rpt w]
+set report_name [expr {$corner eq "SS" ? "gate.rpt" : "gate_$corner.rpt"}]
+set report [open $out/$report_name w]
 puts $report "stage $stage"
+puts $report "corner $corner"
 puts $report "clocks [expr {$propagated ? "propagated" : "ideal"}]"
 puts $report "cells $cells"
 foreach {layer overflow} $by_layer {
@@ -116,6 +122,7 @@ puts $report [format "setup_tns_ps %.1f" $tns]
 if {$propagated} {
   puts $report [format "hold_wns_ps %.1f" $hold]
 }
+puts $report "slew_and_capacitance_violations $electrical"
 
 # the verdict
 if {![dict exists $gates $stage]} {
@@ -127,12 +134,18 @@ set missed {}
 if {$overflow_total > [dict get $gate overflow]} {
   lappend missed "global-route overflow $overflow_total"
 }
-if {$setup < [dict get $gate setup]} {
+if {$corner eq "SS" && $setup < [dict get $gate setup]} {
   lappend missed [format "setup %.1f ps below %.1f ps" $setup [dict get $gate setup]]
+}
+if {[dict exists $gate hold] && $hold < [dict get $gate hold]} {
+  lappend missed [format "hold %.1f ps at %s" $hold $corner]
+}
+if {$corner eq "SS" && [dict exists $gate electrical] && $electrical > [dict get $gate electrical]} {
+  lappend missed "$electrical slew and capacitance violations"
 }
 puts $report "gate [expr {[llength $missed] ? "missed" : "met"}]"
 close $report
-puts [exec cat $out/gate.rpt]
+puts [exec cat $out/$report_name]
 if {[llength $missed]} {
   puts "GATE MISSED $stage: [join $missed {, }]"
   exit 1
