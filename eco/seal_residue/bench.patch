@@ -1,0 +1,412 @@
+diff --git a/designs/clp_lane.json b/designs/clp_lane.json
+index dcf26fd..e2c2dde 100644
+--- a/designs/clp_lane.json
++++ b/designs/clp_lane.json
+@@ -61,7 +61,8 @@
+       "+test=reset_alone +seed=6",
+       "+test=reset_min +seed=7 +verilator+rand+reset+2",
+       "+test=directed +seed=8",
+-      "+test=corners +seed=9"
++      "+test=corners +seed=9",
++      "+test=seal_residue +seed=10"
+     ],
+     "instance": "dut.u_lane0"
+   },
+diff --git a/designs/clp_remap.json b/designs/clp_remap.json
+index 2358206..c00bd70 100644
+--- a/designs/clp_remap.json
++++ b/designs/clp_remap.json
+@@ -61,7 +61,8 @@
+       "+test=reset_alone +seed=6",
+       "+test=reset_min +seed=7 +verilator+rand+reset+2",
+       "+test=directed +seed=8",
+-      "+test=corners +seed=9"
++      "+test=corners +seed=9",
++      "+test=seal_residue +seed=10"
+     ],
+     "instance": "dut.u_remap"
+   },
+diff --git a/designs/clp_top.json b/designs/clp_top.json
+index 8bb3381..a1f0433 100644
+--- a/designs/clp_top.json
++++ b/designs/clp_top.json
+@@ -56,7 +56,8 @@
+       "+test=reset_alone +seed=6",
+       "+test=reset_min +seed=7 +verilator+rand+reset+2",
+       "+test=directed +seed=8",
+-      "+test=corners +seed=9"
++      "+test=corners +seed=9",
++      "+test=seal_residue +seed=10"
+     ]
+   },
+   "spec": "doc/specification.rst",
+diff --git a/model/clp_ref_pkg.sv b/model/clp_ref_pkg.sv
+index f246182..13b280c 100644
+--- a/model/clp_ref_pkg.sv
++++ b/model/clp_ref_pkg.sv
+@@ -361,6 +361,7 @@ package clp_ref_pkg;
+     longint count_reads;
+     longint count_poisoned;
+     bit quiet;
++    longint residue_seals = 0;
+ 
+     // seen on rm_
+     longint seen_writebacks;
+@@ -670,6 +671,12 @@ package clp_ref_pkg;
+       line.page = state.open;
+       state.open.place(line);
+       state.fill = start + line.size;
++
++      // seal on residue, after the line
++      if (PAGE_SIZE_BITS - state.fill < 8 * int'(seal_residue)) begin
++        seal(addr[1:0]);
++        residue_seals++;
++      end
+       return line;
+     endfunction
+ 
+diff --git a/tb/clp_tb.sv b/tb/clp_tb.sv
+index 2f5f759..8f48c12 100644
+--- a/tb/clp_tb.sv
++++ b/tb/clp_tb.sv
+@@ -843,7 +843,11 @@ module clp_tb;
+     pick = model.below(10);
+     case (pick)
+       0: config_write(CFG_CTRL, {63'd0, model.chance(80) ? 1'b1 : 1'b0});
+-      1: config_write(CFG_SEAL_RESIDUE, model.next64());
++      // which residue a line in flight or an open page goes by is left open, so a flush goes first
++      1: begin
++        flush();
++        config_write(CFG_SEAL_RESIDUE, model.next64());
++      end
+       2: config_write(CFG_LOW_WATER, 64'(model.below(12)));
+       3: config_read(CFG_CTRL);
+       4: config_read(CFG_SEAL_RESIDUE);
+@@ -889,6 +893,7 @@ module clp_tb;
+     start(32, 32);
+     for (int l = 0; l < LANES; l++)
+       push_pages(l, 56);
++    config_write(CFG_SEAL_RESIDUE, 64'(workload_residue));
+     wait_sent();
+ 
+     // warm-up: every line of the window once, which fills the remap cache
+@@ -911,6 +916,7 @@ module clp_tb;
+   endtask
+ 
+   int window_length = 8192;
++  int workload_residue = 16;
+ 
+   task automatic run_basic();
+     logic [31:0] base;
+@@ -1043,6 +1049,7 @@ module clp_tb;
+     logic [31:0] addr;
+     int count;
+     flush();
++    config_write(CFG_SEAL_RESIDUE, 64'd0);
+     base = 32'h0400_0000;
+ 
+     // lane 1: 63 raw lines, then 324 + 164 + 6 x 4 bits, exactly full
+@@ -2078,12 +2085,118 @@ module clp_tb;
+     read_counters();
+   endtask
+ 
++  // seal on residue
++
++  localparam logic [31:0] RESIDUE_BASE = 32'h0d00_0000;
++  localparam int SEAL_WAIT_CYCLES = 1500;
++
++  // pages a lane has sealed, the open one aside
++  function automatic int sealed_pages(int lane);
++    return model.lanes[lane].order - ((model.lanes[lane].open != null) ? 1 : 0);
++  endfunction
++
++  // a line's mapping in the backing store, once a flush has written it back
++  task automatic check_mapping(clp_ref_line line, string what);
++    logic [63:0] entry;
++    int page;
++    page = pushed[line.addr[1:0]][line.page.order];
++    if (!model.store.exists(line.addr)) begin
++      model.fail($sformatf("%s: line %08h has no mapping in the backing store after a flush", what, line.addr));
++      return;
++    end
++    entry = model.store[line.addr];
++    if (int'(entry[23:0]) != page || int'(entry[38:24]) != line.offset || int'(entry[48:39]) != line.size)
++      model.fail($sformatf("%s: line %08h is at page %06h offset %0d size %0d, expected page %06h offset %0d size %0d",
++                           what, line.addr, entry[23:0], entry[38:24], entry[48:39], page, line.offset, line.size));
++  endtask
++
++  // The lane's page is filled with raw and zero lines at the given residue, then each step line (R raw, Z zero
++  // line) must land at its offset. A step that seals a page must see that page written to DRAM without another
++  // line or a flush, and a step that seals none must see no page beat.
++  task automatic residue_case(int index, int lane, int residue, int raw_lines, int zero_lines, string steps,
++                              int offsets [$], int seals [$]);
++    logic [31:0] addr;
++    logic [31:0] first;
++    clp_ref_line stepped [$];
++    clp_ref_line line;
++    longint beats_before;
++    longint since;
++    int sealed_before;
++    int expected_beats;
++    string what;
++    string kind;
++    flush();
++    config_write(CFG_SEAL_RESIDUE, 64'(residue));
++    first = RESIDUE_BASE + 32'(index) * 32'h1000 + 32'(lane);
++    addr = first;
++    for (int i = 0; i < raw_lines + zero_lines; i++) begin
++      write_line(addr, (i < raw_lines) ? model.line_of_code(CODE_RAW) : '0);
++      addr += 4;
++    end
++    wait_idle(0);
++
++    for (int k = 0; k < steps.len(); k++) begin
++      kind = (steps[k] == "R") ? "raw" : "zero";
++      what = $sformatf("lane %0d, residue %0d bytes, step %0d (%s line %08h)", lane, residue, k, kind, addr);
++      beats_before = dram_beats[lane];
++      sealed_before = sealed_pages(lane);
++      write_line(addr, (steps[k] == "R") ? model.line_of_code(CODE_RAW) : '0);
++      wait_sent();
++      line = model.current[addr];
++      stepped.push_back(line);
++      if (line.offset != offsets[k] || sealed_pages(lane) - sealed_before != seals[k])
++        model.fail($sformatf("reference model, %s: offset %0d and %0d pages sealed, expected offset %0d and %0d", what,
++                             line.offset, sealed_pages(lane) - sealed_before, offsets[k], seals[k]));
++
++      // its read waits for the update, so the line is packed when the read is answered
++      read_line(addr);
++      wait_idle(0);
++      expected_beats = BEATS_PER_PAGE * (sealed_pages(lane) - sealed_before);
++      since = cycle;
++      while (cycle - since < SEAL_WAIT_CYCLES && (expected_beats == 0 || dram_beats[lane] - beats_before < expected_beats))
++        @(posedge clk_core);
++      if (dram_beats[lane] - beats_before != expected_beats)
++        model.fail($sformatf("%s: %0d page beats on pg%0d_wr_ within %0d cycles of the line, expected %0d", what,
++                             dram_beats[lane] - beats_before, lane, SEAL_WAIT_CYCLES, expected_beats));
++      addr += 4;
++    end
++
++    flush();
++    foreach (stepped[k])
++      check_mapping(stepped[k], $sformatf("lane %0d, residue %0d bytes, step %0d", lane, residue, k));
++    for (logic [31:0] a = first; a < addr; a += 4)
++      read_line(a);
++    wait_idle();
++  endtask
++
++  task automatic run_seal_residue();
++    start(32, 32);
++    for (int l = 0; l < LANES; l++)
++      push_listed(l, 16);
++    wait_idle();
++
++    // A raw line taken at 32,000 leaves 256 bits, fewer than 320. Line sizes are multiples of 4 bits, so the fill
++    // before it is 31,748, and any fill from 31,745 on places the raw line at 32,000.
++    residue_case(0, 1, 40, 62, 1, "RZ", '{32000, 0}, '{1, 0});
++    // a raw line fills the page exactly, and 0 bits are fewer than 8
++    residue_case(1, 3, 1, 63, 0, "RZ", '{32256, 0}, '{1, 0});
++    // residue 0: the exactly full page waits for the next line, and a raw line at 32,000 leaves room
++    residue_case(2, 0, 0, 63, 0, "RZ", '{32256, 0}, '{0, 1});
++    residue_case(3, 0, 0, 62, 1, "RZ", '{32000, 32512}, '{0, 0});
++    // exactly 8 x residue bits left do not seal
++    residue_case(4, 2, 32, 62, 1, "RZ", '{32000, 32512}, '{0, 1});
++    // the largest residue, on compressed lines
++    residue_case(5, 1, 63, 63, 0, "ZZZ", '{32256, 32260, 32264}, '{0, 0, 1});
++    read_counters();
++  endtask
++
+   task automatic finish_run();
+     $display("FIGURE cycles %0d", cycle);
+     $display("FIGURE host_reads %0d", host_read_count);
+     $display("FIGURE host_writes %0d", host_write_count);
+     $display("FIGURE writebacks %0d", store_writebacks);
+     $display("FIGURE fetches %0d", store_fetches);
++    $display("FIGURE residue_seals %0d", model.residue_seals);
+     if (expected.size() != 0)
+       model.fail($sformatf("%0d responses never came", expected.size()));
+     if (model.errors == 0)
+@@ -2115,6 +2228,8 @@ module clp_tb;
+     model.trace = $test$plusargs("trace");
+     if (!$value$plusargs("window=%d", window_length))
+       window_length = 8192;
++    if (!$value$plusargs("residue=%d", workload_residue))
++      workload_residue = 16;
+     model.seed = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+     void'(model.next64());
+     self_check();
+@@ -2131,6 +2246,7 @@ module clp_tb;
+       "reset_min": run_reset_min();
+       "directed": run_directed();
+       "corners": run_corners();
++      "seal_residue": run_seal_residue();
+       default: model.fail($sformatf("unknown run %s", test_name));
+     endcase
+     wait_idle();
+diff --git a/tb/run_bench.sh b/tb/run_bench.sh
+index e8a653a..27471b3 100755
+--- a/tb/run_bench.sh
++++ b/tb/run_bench.sh
+@@ -20,6 +20,7 @@ runs=(
+   "+test=reset_min +seed=7 +verilator+rand+reset+2"
+   "+test=directed +seed=8"
+   "+test=corners +seed=9"
++  "+test=seal_residue +seed=10"
+ )
+ 
+ # the design's files in the order of its design description, then the macro models and the bench
+diff --git a/tb/unit/clp_lane_tb.sv b/tb/unit/clp_lane_tb.sv
+index 8ee1b10..ed0377f 100644
+--- a/tb/unit/clp_lane_tb.sv
++++ b/tb/unit/clp_lane_tb.sv
+@@ -41,6 +41,7 @@ module clp_lane_tb;
+   logic [PAGE_BITS-1:0] mp_page;
+   logic [OFFSET_BITS-1:0] mp_offset;
+   logic [SIZE_BITS-1:0] mp_size;
++  logic [5:0] cfg_seal_residue;
+   logic cfg_compress_en;
+   logic cfg_flush;
+   logic cfg_flush_done;
+@@ -94,7 +95,7 @@ module clp_lane_tb;
+     .mp_page(mp_page),
+     .mp_offset(mp_offset),
+     .mp_size(mp_size),
+-    .cfg_seal_residue(6'd0),
++    .cfg_seal_residue(cfg_seal_residue),
+     .cfg_compress_en(cfg_compress_en),
+     .cfg_flush(cfg_flush),
+     .cfg_flush_done(cfg_flush_done),
+@@ -288,6 +289,34 @@ module clp_lane_tb;
+     end
+   end
+ 
++  // packing as the updates show it: a line goes at the fill (a raw line at the next 256-bit boundary) when it
++  // fits, else at offset 0 of a new page, and the page is sealed once fewer than 8 x residue bits remain
++  bit pack_open;
++  int pack_slot;
++  int pack_fill;
++  int residue_sealed_slot;
++  int residue_seals;
++
++  task automatic check_packing(input int index, input int slot, input int offset, input int size);
++    int start;
++    start = (size == 512) ? (pack_fill + 255) / 256 * 256 : pack_fill;
++    if (pack_open && start + size <= 32768) begin
++      if (slot != pack_slot || offset != start)
++        fail($sformatf("line %0d at page %0d offset %0d, expected page %0d offset %0d", index, slot, offset,
++                       pack_slot, start));
++    end else if (offset != 0 || page_used[slot]) begin
++      fail($sformatf("line %0d at page %0d offset %0d, expected a new page at offset 0", index, slot, offset));
++    end
++    pack_open = 1'b1;
++    pack_slot = slot;
++    pack_fill = offset + size;
++    if (32768 - pack_fill < 8 * int'(cfg_seal_residue)) begin
++      pack_open = 1'b0;
++      residue_sealed_slot = slot;
++      residue_seals++;
++    end
++  endtask
++
+   // remap stand-in: updates, in write order
+   always @(posedge clk_core) begin
+     int address;
+@@ -301,6 +330,7 @@ module clp_lane_tb;
+         fail($sformatf("update %0d for address %0d, expected %0d", updated, up_addr, address));
+       if (up_poison) begin
+         poisoned++;
++        pack_open = 1'b0;
+         if (poisoned > empty_answers)
+           fail("poisoned line without an empty free list");
+       end else begin
+@@ -313,6 +343,8 @@ module clp_lane_tb;
+           fail($sformatf("raw line %0d at offset %0d", updated, up_offset));
+         if (int'(up_offset) + int'(up_size) > 32768)
+           fail($sformatf("line %0d crosses the page end", updated));
++        if (slot >= 0 && slot < given_pages)
++          check_packing(updated, slot, int'(up_offset), int'(up_size));
+         page_used[slot] = 1'b1;
+       end
+       table_valid[address] = 1'b1;
+@@ -539,6 +571,16 @@ module clp_lane_tb;
+     if (guard >= 200000)
+       fail($sformatf("traffic stopped: %0d of %0d updates, %0d of %0d reads", updated, written,
+                      reads_done, reads_issued));
++
++    // a page sealed by the residue is written to DRAM with no further line
++    guard = 0;
++    while (residue_sealed_slot >= 0 && !page_drained[residue_sealed_slot] && guard < 4000) begin
++      @(posedge clk_core);
++      guard++;
++    end
++    if (residue_sealed_slot >= 0 && !page_drained[residue_sealed_slot])
++      fail($sformatf("page %0d, sealed by the residue after its last line, was not written to DRAM", residue_sealed_slot));
++    residue_sealed_slot = -1;
+   endtask
+ 
+   task automatic flush();
+@@ -555,11 +597,18 @@ module clp_lane_tb;
+     end
+     if (guard >= 100000)
+       fail("cfg_flush_done missing");
++    pack_open = 1'b0;
+     for (int s = 0; s < given_pages; s++)
+       if (page_used[s] && !page_drained[s])
+         fail($sformatf("flush done before page %0d was written", s));
+   endtask
+ 
++  // the residue changes only with no line in flight and no page open
++  task automatic set_residue(input int bytes);
++    flush();
++    cfg_seal_residue = 6'(bytes);
++  endtask
++
+   task automatic run(input int cycles, input bit writes, input bit reads);
+     @(negedge clk_core);
+     hold_writes = !writes;
+@@ -611,6 +660,12 @@ module clp_lane_tb;
+     rst_dram_n = 1'b0;
+     cfg_flush = 1'b0;
+     cfg_compress_en = 1'b1;
++    cfg_seal_residue = 6'd0;
++    pack_open = 1'b0;
++    pack_fill = 0;
++    pack_slot = -1;
++    residue_sealed_slot = -1;
++    residue_seals = 0;
+     hold_writes = 1'b1;
+     hold_reads = 1'b1;
+     write_gap_pct = 0;
+@@ -640,6 +695,7 @@ module clp_lane_tb;
+     flush();
+ 
+     // sustained rates: one line every BEATS_PER_LINE cycles is the target
++    set_residue(24);
+     ideal = 1000.0 / real'(BEATS_PER_LINE);
+     measure("writes, mixed", 20000, 1'b1, 1'b0, 0.95 * ideal);
+     read_pct = 100;
+@@ -658,6 +714,7 @@ module clp_lane_tb;
+     rq_ready_pct = 70;
+     rd_delay_max = 12;
+     for (int round = 0; round < 6; round++) begin
++      set_residue((round == 0) ? 0 : ((round == 5) ? 63 : $urandom_range(1, 62)));
+       cfg_compress_en = (round != 3);
+       run(5000, 1'b1, 1'b1);
+       if (round % 2 == 1)
+@@ -678,6 +735,7 @@ module clp_lane_tb;
+ 
+     // DRAM reset alone in mid-traffic
+     for (int round = 0; round < 4; round++) begin
++      set_residue($urandom_range(0, 63));
+       fork
+         run(3000, 1'b1, 1'b1);
+         begin
+@@ -696,7 +754,8 @@ module clp_lane_tb;
+              written, reads_done, reads_from_page, reads_aborted, poisoned, given_pages);
+     $display("COVER reads of the open page %0d, of its residue row %0d, of the draining page %0d",
+              reads_open, reads_residue, reads_draining);
+-    if (poisoned == 0 || reads_from_page == 0 || reads_residue == 0 || reads_draining == 0)
++    $display("COVER pages sealed by the residue %0d", residue_seals);
++    if (poisoned == 0 || reads_from_page == 0 || reads_residue == 0 || reads_draining == 0 || residue_seals == 0)
+       fail("a lane case was not reached");
+     if (errors == 0)
+       $display("PASS clp_lane_tb W=%0d lines %0d", WORDS_PER_CYCLE, written);
