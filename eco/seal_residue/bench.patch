@@ -410,3 +410,151 @@ index 8ee1b10..ed0377f 100644
        fail("a lane case was not reached");
      if (errors == 0)
        $display("PASS clp_lane_tb W=%0d lines %0d", WORDS_PER_CYCLE, written);
+diff --git a/tb/unit/clp_lane_write_tb.sv b/tb/unit/clp_lane_write_tb.sv
+index a6b324a..ab55633 100644
+--- a/tb/unit/clp_lane_write_tb.sv
++++ b/tb/unit/clp_lane_write_tb.sv
+@@ -70,6 +70,7 @@ module clp_lane_write_tb;
+   logic seal_valid;
+   logic seal_buf;
+   logic [PAGE_BITS-1:0] seal_page;
++  logic [5:0] seal_residue;
+   logic drain_read;
+   logic drain_buf;
+   logic [7:0] drain_row;
+@@ -142,7 +143,8 @@ module clp_lane_write_tb;
+     .residue_data(residue_data),
+     .seal_valid(seal_valid),
+     .seal_buf(seal_buf),
+-    .seal_page(seal_page)
++    .seal_page(seal_page),
++    .seal_residue(seal_residue)
+   );
+ 
+   clp_lane_free_page u_free_page (
+@@ -295,6 +297,7 @@ module clp_lane_write_tb;
+   int cover_over_by_one;
+   int cover_raw_exact;
+   int cover_raw_seal;
++  int cover_residue_seal;
+   int cover_raw_align;
+   int cover_raw_align_odd;
+   int cover_seal;
+@@ -518,6 +521,12 @@ module clp_lane_write_tb;
+         model_open = 1'b1;
+       end
+       model_fill = int'(up_offset) + int'(line_size[index]);
++
++      // the residue only changes with no line in flight, so its value now is the one the line was placed with
++      if (32768 - model_fill < 8 * int'(seal_residue)) begin
++        model_open = 1'b0;
++        cover_residue_seal++;
++      end
+       line_slot[index] = slot;
+       line_offset[index] = int'(up_offset);
+       line_stored[index] = 1'b1;
+@@ -863,6 +872,36 @@ module clp_lane_write_tb;
+     flush();
+   endtask
+ 
++  // Directed lines at a residue. Once the last line is placed, its page must be written to DRAM with no flush
++  // when the residue sealed it, and must stay open otherwise.
++  task automatic residue_directed(input int count, input int residue);
++    bit sealed;
++    int slot;
++    flush();
++    seal_residue = 6'(residue);
++    directed_len = count;
++    directed_pos = 0;
++    @(negedge clk_core);
++    hold_traffic = 1'b0;
++    while (directed_pos < directed_len)
++      @(posedge clk_core);
++    hold_traffic = 1'b1;
++    while (drive_active)
++      @(posedge clk_core);
++    wait_updates();
++    sealed = !model_open;
++    slot = model_slot;
++    wait_cycles(600);
++    if (sealed && !page_drained[slot])
++      fail($sformatf("residue %0d: page %0d, sealed after its last line at fill %0d, not written to DRAM without a flush",
++                     residue, slot, model_fill));
++    if (!sealed && (page_started[slot] || buf_open == 0))
++      fail($sformatf("residue %0d: page %0d at fill %0d was sealed with room left", residue, slot, model_fill));
++    directed_len = 0;
++    directed_pos = 0;
++    flush();
++  endtask
++
+   task automatic core_reset(input int length);
+     @(negedge clk_core);
+     rst_core_n = 1'b0;
+@@ -934,6 +973,7 @@ module clp_lane_write_tb;
+     model_flush_after = -1;
+     directed_len = 0;
+     directed_pos = 0;
++    seal_residue = 6'd0;
+     for (int s = 0; s < MAX_PAGES; s++) begin
+       page_drained[s] = 1'b0;
+       page_started[s] = 1'b0;
+@@ -988,6 +1028,32 @@ module clp_lane_write_tb;
+     directed_sizes[63] = 5;
+     directed(65);
+ 
++    // seal on residue: a raw line at 32,000 leaves 256 bits (residue 40 seals, 32 does not), a raw line ends the
++    // page exactly (residue 1 seals, 0 does not), and lines of any size around 8 x 63 bits left
++    for (int i = 0; i < 62; i++)
++      directed_sizes[i] = 512;
++    directed_sizes[62] = 4;
++    directed_sizes[63] = 512;
++    residue_directed(64, 40);
++    residue_directed(64, 32);
++    directed_sizes[62] = 512;
++    residue_directed(64, 1);
++    residue_directed(64, 0);
++    for (int i = 0; i < 63; i++)
++      directed_sizes[i] = 512;
++    directed_sizes[63] = 7;
++    residue_directed(64, 63);
++    directed_sizes[63] = 8;
++    residue_directed(64, 63);
++    directed_sizes[63] = 9;
++    residue_directed(64, 63);
++    for (int k = 0; k < 6; k++) begin
++      for (int i = 0; i < 200; i++)
++        directed_sizes[i] = $urandom_range(4, 511);
++      residue_directed(200, $urandom_range(1, 63));
++    end
++    seal_residue = 6'd0;
++
+     // rows ending exactly at 128
+     for (int i = 0; i < 200; i++)
+       directed_sizes[i] = (i % 3 == 0) ? 128 : ((i % 3 == 1) ? 256 : 384);
+@@ -1009,9 +1075,11 @@ module clp_lane_write_tb;
+     read_pct = 30;
+     fp_max_delay = 12;
+     for (int round = 0; round < 6; round++) begin
++      seal_residue = 6'((round == 5) ? 63 : $urandom_range(0, 62));
+       run_lines(1000);
+       flush();
+     end
++    seal_residue = 6'd24;
+ 
+     // reads with a slow drain, so that pins hold buffers
+     wr_ready_pct = 40;
+@@ -1147,12 +1215,13 @@ module clp_lane_write_tb;
+              cover_read_open, cover_read_residue, cover_read_draining, cover_open_wait, cover_dram_restart,
+              poisoned, used_pages);
+     $display("COVER pinned buffer waits %0d", cover_pin_wait);
++    $display("COVER pages sealed by the residue %0d", cover_residue_seal);
+     $display("COVER residue row ahead of a raw line: stalls %0d, idle writes %0d, with the last chunk %0d",
+              cover_align_stall, cover_early_flush, cover_early_close);
+     if (cover_exact_fill == 0 || cover_over_by_one == 0 || cover_raw_exact == 0 || cover_raw_seal == 0 ||
+         cover_raw_align_odd == 0 || cover_read_residue == 0 || cover_read_draining == 0 || poisoned == 0 ||
+         cover_dram_restart == 0 || cover_align_stall == 0 || cover_early_flush == 0 || cover_early_close == 0 ||
+-        cover_pin_wait == 0)
++        cover_pin_wait == 0 || cover_residue_seal == 0)
+       fail("a packer case was not reached");
+     if (errors == 0)
+       $display("PASS clp_lane_write_tb lines %0d", gen_count);
