@@ -41,10 +41,26 @@ index 8bb3381..a1f0433 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/model/clp_ref_pkg.sv b/model/clp_ref_pkg.sv
-index f246182..13b280c 100644
+index f246182..167fac4 100644
 --- a/model/clp_ref_pkg.sv
 +++ b/model/clp_ref_pkg.sv
-@@ -361,6 +361,7 @@ package clp_ref_pkg;
+@@ -298,6 +298,7 @@ package clp_ref_pkg;
+     clp_ref_page unbound [$];
+     clp_ref_page last_bound;
+     bit asked;
++    bit residue_full;
+ 
+     function new(int index);
+       this.index = index;
+@@ -310,6 +311,7 @@ package clp_ref_pkg;
+       available = 0;
+       last_bound = null;
+       asked = 0;
++      residue_full = 0;
+     endfunction
+   endclass
+ 
+@@ -361,6 +363,7 @@ package clp_ref_pkg;
      longint count_reads;
      longint count_poisoned;
      bit quiet;
@@ -52,21 +68,55 @@ index f246182..13b280c 100644
  
      // seen on rm_
      longint seen_writebacks;
-@@ -670,6 +671,12 @@ package clp_ref_pkg;
+@@ -607,6 +610,7 @@ package clp_ref_pkg;
+       state.unbound.push_back(state.open);
+       state.open = null;
+       state.fill = 0;
++      state.residue_full = 0;
+     endfunction
+ 
+     function clp_ref_line host_write(logic [31:0] addr, line_t data);
+@@ -642,7 +646,7 @@ package clp_ref_pkg;
+       start = 0;
+       if (state.open != null) begin
+         start = (line.size == SIZE_RAW) ? ((state.fill + BEAT_BITS - 1) / BEAT_BITS) * BEAT_BITS : state.fill;
+-        if (start + line.size > PAGE_SIZE_BITS) begin
++        if (start + line.size > PAGE_SIZE_BITS || state.residue_full) begin
+           if (!seal_without_page && state.available == 0) begin
+             line.poison = 1;
+             count_poisoned++;
+@@ -670,6 +674,12 @@ package clp_ref_pkg;
        line.page = state.open;
        state.open.place(line);
        state.fill = start + line.size;
 +
-+      // seal on residue, after the line
++      // short of the residue: the next line or a flush seals the page, as for an exactly full page
 +      if (PAGE_SIZE_BITS - state.fill < 8 * int'(seal_residue)) begin
-+        seal(addr[1:0]);
++        state.residue_full = 1;
 +        residue_seals++;
 +      end
        return line;
      endfunction
  
+@@ -822,10 +832,12 @@ package clp_ref_pkg;
+             lanes[lane].unbound.delete(k);
+           end
+         end
+-        // a page that ends exactly at the last bit waits for the next line or a flush
+-        if (page == null && page_epoch[number] == epoch && lanes[lane].open != null && lanes[lane].fill == PAGE_SIZE_BITS) begin
+-          fail($sformatf("lane %0d sealed its exactly full page %0d (%06h) before a next line or a flush", lane,
+-                         lanes[lane].open.order, number));
++        // a page that ends exactly at the last bit or short of the residue waits for the next line or a flush
++        if (page == null && page_epoch[number] == epoch && lanes[lane].open != null &&
++            (lanes[lane].fill == PAGE_SIZE_BITS || lanes[lane].residue_full)) begin
++          fail($sformatf("lane %0d sealed its %s page %0d (%06h) at %0d bits before a next line or a flush", lane,
++                         lanes[lane].residue_full ? "residue-full" : "exactly full", lanes[lane].open.order, number,
++                         lanes[lane].fill));
+           seal(lane);
+           page = lanes[lane].unbound.pop_back();
+         end
 diff --git a/tb/clp_tb.sv b/tb/clp_tb.sv
-index 2f5f759..8f48c12 100644
+index 2f5f759..691a5ec 100644
 --- a/tb/clp_tb.sv
 +++ b/tb/clp_tb.sv
 @@ -843,7 +843,11 @@ module clp_tb;
@@ -74,7 +124,7 @@ index 2f5f759..8f48c12 100644
      case (pick)
        0: config_write(CFG_CTRL, {63'd0, model.chance(80) ? 1'b1 : 1'b0});
 -      1: config_write(CFG_SEAL_RESIDUE, model.next64());
-+      // which residue a line in flight or an open page goes by is left open, so a flush goes first
++      // the residue that a line in flight goes by is not stated, so a flush goes first
 +      1: begin
 +        flush();
 +        config_write(CFG_SEAL_RESIDUE, model.next64());
@@ -106,7 +156,7 @@ index 2f5f759..8f48c12 100644
      base = 32'h0400_0000;
  
      // lane 1: 63 raw lines, then 324 + 164 + 6 x 4 bits, exactly full
-@@ -2078,12 +2085,118 @@ module clp_tb;
+@@ -2078,12 +2085,134 @@ module clp_tb;
      read_counters();
    endtask
  
@@ -135,10 +185,11 @@ index 2f5f759..8f48c12 100644
 +                           what, line.addr, entry[23:0], entry[38:24], entry[48:39], page, line.offset, line.size));
 +  endtask
 +
-+  // The lane's page is filled with raw and zero lines at the given residue, then each step line (R raw, Z zero
-+  // line) must land at its offset. A step that seals a page must see that page written to DRAM without another
-+  // line or a flush, and a step that seals none must see no page beat.
-+  task automatic residue_case(int index, int lane, int residue, int raw_lines, int zero_lines, string steps,
++  // The lane's page is filled with raw and zero lines, then each step line (R raw, Z zero line) is written at its
++  // residue and must land at its offset. Exactly the pages that the model seals with the step must reach DRAM
++  // after it, so a page short of the residue stays open until the next step or the flush. A residue change goes
++  // in once the previous line's read is answered, so no line is in flight.
++  task automatic residue_case(int index, int lane, int raw_lines, int zero_lines, string steps, int residues [$],
 +                              int offsets [$], int seals [$]);
 +    logic [31:0] addr;
 +    logic [31:0] first;
@@ -151,7 +202,7 @@ index 2f5f759..8f48c12 100644
 +    string what;
 +    string kind;
 +    flush();
-+    config_write(CFG_SEAL_RESIDUE, 64'(residue));
++    config_write(CFG_SEAL_RESIDUE, 64'(residues[0]));
 +    first = RESIDUE_BASE + 32'(index) * 32'h1000 + 32'(lane);
 +    addr = first;
 +    for (int i = 0; i < raw_lines + zero_lines; i++) begin
@@ -162,7 +213,10 @@ index 2f5f759..8f48c12 100644
 +
 +    for (int k = 0; k < steps.len(); k++) begin
 +      kind = (steps[k] == "R") ? "raw" : "zero";
-+      what = $sformatf("lane %0d, residue %0d bytes, step %0d (%s line %08h)", lane, residue, k, kind, addr);
++      what = $sformatf("lane %0d, case %0d, step %0d at residue %0d bytes (%s line %08h)", lane, index, k, residues[k],
++                       kind, addr);
++      if (k > 0 && residues[k] != residues[k - 1])
++        config_write(CFG_SEAL_RESIDUE, 64'(residues[k]));
 +      beats_before = dram_beats[lane];
 +      sealed_before = sealed_pages(lane);
 +      write_line(addr, (steps[k] == "R") ? model.line_of_code(CODE_RAW) : '0);
@@ -186,9 +240,16 @@ index 2f5f759..8f48c12 100644
 +      addr += 4;
 +    end
 +
++    // the flush writes the open page, whether or not the residue has sealed it
++    beats_before = dram_beats[lane];
++    sealed_before = sealed_pages(lane);
 +    flush();
++    if (sealed_pages(lane) - sealed_before != 1 || dram_beats[lane] - beats_before != BEATS_PER_PAGE)
++      model.fail($sformatf("lane %0d, case %0d: the flush sealed %0d pages and wrote %0d page beats on pg%0d_wr_, expected 1 and %0d",
++                           lane, index, sealed_pages(lane) - sealed_before, dram_beats[lane] - beats_before, lane,
++                           BEATS_PER_PAGE));
 +    foreach (stepped[k])
-+      check_mapping(stepped[k], $sformatf("lane %0d, residue %0d bytes, step %0d", lane, residue, k));
++      check_mapping(stepped[k], $sformatf("lane %0d, case %0d, step %0d", lane, index, k));
 +    for (logic [31:0] a = first; a < addr; a += 4)
 +      read_line(a);
 +    wait_idle();
@@ -200,18 +261,23 @@ index 2f5f759..8f48c12 100644
 +      push_listed(l, 16);
 +    wait_idle();
 +
-+    // A raw line taken at 32,000 leaves 256 bits, fewer than 320. Line sizes are multiples of 4 bits, so the fill
-+    // before it is 31,748, and any fill from 31,745 on places the raw line at 32,000.
-+    residue_case(0, 1, 40, 62, 1, "RZ", '{32000, 0}, '{1, 0});
++    // A raw line taken at 32,000 leaves 256 bits, fewer than 320, and the next line opens a new page. Line sizes are
++    // multiples of 4 bits, so the fill before it is 31,748, and any fill from 31,745 on places the raw line at 32,000.
++    residue_case(0, 1, 62, 1, "RZ", '{40, 40}, '{32000, 0}, '{0, 1});
 +    // a raw line fills the page exactly, and 0 bits are fewer than 8
-+    residue_case(1, 3, 1, 63, 0, "RZ", '{32256, 0}, '{1, 0});
++    residue_case(1, 3, 63, 0, "RZ", '{1, 1}, '{32256, 0}, '{0, 1});
 +    // residue 0: the exactly full page waits for the next line, and a raw line at 32,000 leaves room
-+    residue_case(2, 0, 0, 63, 0, "RZ", '{32256, 0}, '{0, 1});
-+    residue_case(3, 0, 0, 62, 1, "RZ", '{32000, 32512}, '{0, 0});
-+    // exactly 8 x residue bits left do not seal
-+    residue_case(4, 2, 32, 62, 1, "RZ", '{32000, 32512}, '{0, 1});
-+    // the largest residue, on compressed lines
-+    residue_case(5, 1, 63, 63, 0, "ZZZ", '{32256, 32260, 32264}, '{0, 0, 1});
++    residue_case(2, 0, 63, 0, "RZ", '{0, 0}, '{32256, 0}, '{0, 1});
++    residue_case(3, 0, 62, 1, "RZ", '{0, 0}, '{32000, 32512}, '{0, 0});
++    // exactly 8 x residue bits left do not seal, 4 bits fewer do
++    residue_case(4, 2, 62, 1, "RZZ", '{32, 32, 32}, '{32000, 32512, 0}, '{0, 0, 1});
++    // the largest residue, on compressed lines, and a page short of it left to the flush
++    residue_case(5, 1, 63, 0, "ZZZ", '{63, 63, 63}, '{32256, 32260, 32264}, '{0, 0, 0});
++
++    // a residue written between two lines: the first line's residue decides whether the second opens a new page,
++    // and the second line's decides for the page after it
++    residue_case(6, 2, 62, 1, "RZR", '{0, 40, 40}, '{32000, 32512, 0}, '{0, 0, 1});
++    residue_case(7, 3, 62, 1, "RZZ", '{40, 0, 0}, '{32000, 0, 4}, '{0, 1, 0});
 +    read_counters();
 +  endtask
 +
@@ -225,7 +291,7 @@ index 2f5f759..8f48c12 100644
      if (expected.size() != 0)
        model.fail($sformatf("%0d responses never came", expected.size()));
      if (model.errors == 0)
-@@ -2115,6 +2228,8 @@ module clp_tb;
+@@ -2115,6 +2244,8 @@ module clp_tb;
      model.trace = $test$plusargs("trace");
      if (!$value$plusargs("window=%d", window_length))
        window_length = 8192;
@@ -234,7 +300,7 @@ index 2f5f759..8f48c12 100644
      model.seed = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
      void'(model.next64());
      self_check();
-@@ -2131,6 +2246,7 @@ module clp_tb;
+@@ -2131,6 +2262,7 @@ module clp_tb;
        "reset_min": run_reset_min();
        "directed": run_directed();
        "corners": run_corners();
@@ -255,7 +321,7 @@ index e8a653a..27471b3 100755
  
  # the design's files in the order of its design description, then the macro models and the bench
 diff --git a/tb/unit/clp_lane_tb.sv b/tb/unit/clp_lane_tb.sv
-index 8ee1b10..ed0377f 100644
+index 8ee1b10..bfac0bf 100644
 --- a/tb/unit/clp_lane_tb.sv
 +++ b/tb/unit/clp_lane_tb.sv
 @@ -41,6 +41,7 @@ module clp_lane_tb;
@@ -275,16 +341,16 @@ index 8ee1b10..ed0377f 100644
      .cfg_compress_en(cfg_compress_en),
      .cfg_flush(cfg_flush),
      .cfg_flush_done(cfg_flush_done),
-@@ -288,6 +289,34 @@ module clp_lane_tb;
+@@ -288,6 +289,33 @@ module clp_lane_tb;
      end
    end
  
 +  // packing as the updates show it: a line goes at the fill (a raw line at the next 256-bit boundary) when it
-+  // fits, else at offset 0 of a new page, and the page is sealed once fewer than 8 x residue bits remain
++  // fits, else at offset 0 of a new page. Once fewer than 8 x residue bits remain after a line, the next line
++  // goes to a new page.
 +  bit pack_open;
 +  int pack_slot;
 +  int pack_fill;
-+  int residue_sealed_slot;
 +  int residue_seals;
 +
 +  task automatic check_packing(input int index, input int slot, input int offset, input int size);
@@ -302,7 +368,6 @@ index 8ee1b10..ed0377f 100644
 +    pack_fill = offset + size;
 +    if (32768 - pack_fill < 8 * int'(cfg_seal_residue)) begin
 +      pack_open = 1'b0;
-+      residue_sealed_slot = slot;
 +      residue_seals++;
 +    end
 +  endtask
@@ -310,7 +375,7 @@ index 8ee1b10..ed0377f 100644
    // remap stand-in: updates, in write order
    always @(posedge clk_core) begin
      int address;
-@@ -301,6 +330,7 @@ module clp_lane_tb;
+@@ -301,6 +329,7 @@ module clp_lane_tb;
          fail($sformatf("update %0d for address %0d, expected %0d", updated, up_addr, address));
        if (up_poison) begin
          poisoned++;
@@ -318,7 +383,7 @@ index 8ee1b10..ed0377f 100644
          if (poisoned > empty_answers)
            fail("poisoned line without an empty free list");
        end else begin
-@@ -313,6 +343,8 @@ module clp_lane_tb;
+@@ -313,6 +342,8 @@ module clp_lane_tb;
            fail($sformatf("raw line %0d at offset %0d", updated, up_offset));
          if (int'(up_offset) + int'(up_size) > 32768)
            fail($sformatf("line %0d crosses the page end", updated));
@@ -327,24 +392,7 @@ index 8ee1b10..ed0377f 100644
          page_used[slot] = 1'b1;
        end
        table_valid[address] = 1'b1;
-@@ -539,6 +571,16 @@ module clp_lane_tb;
-     if (guard >= 200000)
-       fail($sformatf("traffic stopped: %0d of %0d updates, %0d of %0d reads", updated, written,
-                      reads_done, reads_issued));
-+
-+    // a page sealed by the residue is written to DRAM with no further line
-+    guard = 0;
-+    while (residue_sealed_slot >= 0 && !page_drained[residue_sealed_slot] && guard < 4000) begin
-+      @(posedge clk_core);
-+      guard++;
-+    end
-+    if (residue_sealed_slot >= 0 && !page_drained[residue_sealed_slot])
-+      fail($sformatf("page %0d, sealed by the residue after its last line, was not written to DRAM", residue_sealed_slot));
-+    residue_sealed_slot = -1;
-   endtask
- 
-   task automatic flush();
-@@ -555,11 +597,18 @@ module clp_lane_tb;
+@@ -555,11 +586,18 @@ module clp_lane_tb;
      end
      if (guard >= 100000)
        fail("cfg_flush_done missing");
@@ -363,7 +411,7 @@ index 8ee1b10..ed0377f 100644
    task automatic run(input int cycles, input bit writes, input bit reads);
      @(negedge clk_core);
      hold_writes = !writes;
-@@ -611,6 +660,12 @@ module clp_lane_tb;
+@@ -611,6 +649,11 @@ module clp_lane_tb;
      rst_dram_n = 1'b0;
      cfg_flush = 1'b0;
      cfg_compress_en = 1'b1;
@@ -371,12 +419,11 @@ index 8ee1b10..ed0377f 100644
 +    pack_open = 1'b0;
 +    pack_fill = 0;
 +    pack_slot = -1;
-+    residue_sealed_slot = -1;
 +    residue_seals = 0;
      hold_writes = 1'b1;
      hold_reads = 1'b1;
      write_gap_pct = 0;
-@@ -640,6 +695,7 @@ module clp_lane_tb;
+@@ -640,6 +683,7 @@ module clp_lane_tb;
      flush();
  
      // sustained rates: one line every BEATS_PER_LINE cycles is the target
@@ -384,7 +431,7 @@ index 8ee1b10..ed0377f 100644
      ideal = 1000.0 / real'(BEATS_PER_LINE);
      measure("writes, mixed", 20000, 1'b1, 1'b0, 0.95 * ideal);
      read_pct = 100;
-@@ -658,6 +714,7 @@ module clp_lane_tb;
+@@ -658,6 +702,7 @@ module clp_lane_tb;
      rq_ready_pct = 70;
      rd_delay_max = 12;
      for (int round = 0; round < 6; round++) begin
@@ -392,7 +439,7 @@ index 8ee1b10..ed0377f 100644
        cfg_compress_en = (round != 3);
        run(5000, 1'b1, 1'b1);
        if (round % 2 == 1)
-@@ -678,6 +735,7 @@ module clp_lane_tb;
+@@ -678,6 +723,7 @@ module clp_lane_tb;
  
      // DRAM reset alone in mid-traffic
      for (int round = 0; round < 4; round++) begin
@@ -400,7 +447,7 @@ index 8ee1b10..ed0377f 100644
        fork
          run(3000, 1'b1, 1'b1);
          begin
-@@ -696,7 +754,8 @@ module clp_lane_tb;
+@@ -696,7 +742,8 @@ module clp_lane_tb;
               written, reads_done, reads_from_page, reads_aborted, poisoned, given_pages);
      $display("COVER reads of the open page %0d, of its residue row %0d, of the draining page %0d",
               reads_open, reads_residue, reads_draining);
@@ -411,7 +458,7 @@ index 8ee1b10..ed0377f 100644
      if (errors == 0)
        $display("PASS clp_lane_tb W=%0d lines %0d", WORDS_PER_CYCLE, written);
 diff --git a/tb/unit/clp_lane_write_tb.sv b/tb/unit/clp_lane_write_tb.sv
-index a6b324a..ab55633 100644
+index a6b324a..bff2ffe 100644
 --- a/tb/unit/clp_lane_write_tb.sv
 +++ b/tb/unit/clp_lane_write_tb.sv
 @@ -70,6 +70,7 @@ module clp_lane_write_tb;
@@ -440,12 +487,13 @@ index a6b324a..ab55633 100644
    int cover_raw_align;
    int cover_raw_align_odd;
    int cover_seal;
-@@ -518,6 +521,12 @@ module clp_lane_write_tb;
+@@ -518,6 +521,13 @@ module clp_lane_write_tb;
          model_open = 1'b1;
        end
        model_fill = int'(up_offset) + int'(line_size[index]);
 +
-+      // the residue only changes with no line in flight, so its value now is the one the line was placed with
++      // the residue only changes with no line in flight, so its value now is the one the line was placed with, and
++      // a page left short of it takes no further line
 +      if (32768 - model_fill < 8 * int'(seal_residue)) begin
 +        model_open = 1'b0;
 +        cover_residue_seal++;
@@ -453,17 +501,18 @@ index a6b324a..ab55633 100644
        line_slot[index] = slot;
        line_offset[index] = int'(up_offset);
        line_stored[index] = 1'b1;
-@@ -863,6 +872,36 @@ module clp_lane_write_tb;
+@@ -863,6 +873,47 @@ module clp_lane_write_tb;
      flush();
    endtask
  
-+  // Directed lines at a residue. Once the last line is placed, its page must be written to DRAM with no flush
-+  // when the residue sealed it, and must stay open otherwise.
++  // Directed lines at a residue, then a line of 4 bits. The last directed line's page must stay open until that
++  // line, also when the residue leaves it short. Once the 4-bit line has opened a new page, the old one must be
++  // written to DRAM with no flush.
 +  task automatic residue_directed(input int count, input int residue);
-+    bit sealed;
 +    int slot;
 +    flush();
 +    seal_residue = 6'(residue);
++    directed_sizes[count] = 4;
 +    directed_len = count;
 +    directed_pos = 0;
 +    @(negedge clk_core);
@@ -474,14 +523,24 @@ index a6b324a..ab55633 100644
 +    while (drive_active)
 +      @(posedge clk_core);
 +    wait_updates();
-+    sealed = !model_open;
 +    slot = model_slot;
 +    wait_cycles(600);
-+    if (sealed && !page_drained[slot])
-+      fail($sformatf("residue %0d: page %0d, sealed after its last line at fill %0d, not written to DRAM without a flush",
-+                     residue, slot, model_fill));
-+    if (!sealed && (page_started[slot] || buf_open == 0))
-+      fail($sformatf("residue %0d: page %0d at fill %0d was sealed with room left", residue, slot, model_fill));
++    if (page_started[slot] || buf_open == 0)
++      fail($sformatf("residue %0d: page %0d at fill %0d was sealed with no next line or flush", residue, slot, model_fill));
++
++    directed_len = count + 1;
++    @(negedge clk_core);
++    hold_traffic = 1'b0;
++    while (directed_pos < directed_len)
++      @(posedge clk_core);
++    hold_traffic = 1'b1;
++    while (drive_active)
++      @(posedge clk_core);
++    wait_updates();
++    wait_cycles(600);
++    if (model_slot != slot && !page_drained[slot])
++      fail($sformatf("residue %0d: page %0d was not written to DRAM after the next line opened page %0d", residue, slot,
++                     model_slot));
 +    directed_len = 0;
 +    directed_pos = 0;
 +    flush();
@@ -490,7 +549,7 @@ index a6b324a..ab55633 100644
    task automatic core_reset(input int length);
      @(negedge clk_core);
      rst_core_n = 1'b0;
-@@ -934,6 +973,7 @@ module clp_lane_write_tb;
+@@ -934,6 +985,7 @@ module clp_lane_write_tb;
      model_flush_after = -1;
      directed_len = 0;
      directed_pos = 0;
@@ -498,7 +557,7 @@ index a6b324a..ab55633 100644
      for (int s = 0; s < MAX_PAGES; s++) begin
        page_drained[s] = 1'b0;
        page_started[s] = 1'b0;
-@@ -988,6 +1028,32 @@ module clp_lane_write_tb;
+@@ -988,6 +1040,32 @@ module clp_lane_write_tb;
      directed_sizes[63] = 5;
      directed(65);
  
@@ -531,7 +590,7 @@ index a6b324a..ab55633 100644
      // rows ending exactly at 128
      for (int i = 0; i < 200; i++)
        directed_sizes[i] = (i % 3 == 0) ? 128 : ((i % 3 == 1) ? 256 : 384);
-@@ -1009,9 +1075,11 @@ module clp_lane_write_tb;
+@@ -1009,9 +1087,11 @@ module clp_lane_write_tb;
      read_pct = 30;
      fp_max_delay = 12;
      for (int round = 0; round < 6; round++) begin
@@ -543,7 +602,7 @@ index a6b324a..ab55633 100644
  
      // reads with a slow drain, so that pins hold buffers
      wr_ready_pct = 40;
-@@ -1147,12 +1215,13 @@ module clp_lane_write_tb;
+@@ -1147,12 +1227,13 @@ module clp_lane_write_tb;
               cover_read_open, cover_read_residue, cover_read_draining, cover_open_wait, cover_dram_restart,
               poisoned, used_pages);
      $display("COVER pinned buffer waits %0d", cover_pin_wait);
