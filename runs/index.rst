@@ -292,3 +292,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 52,243
      - 8,417 / 152,986 (65.4% with the partitions)
      - top_clock3.rst
+   * - top, third layout, first integrated run (flow of 1dc192d)
+     - clp_top
+     - tree and hold repair; gates missed, not routed
+     - -154.6 (global route; -517.9 at placement)
+     - -22,611
+     - -14.5 SS, -28.2 FF (global route)
+     - 0
+     - not routed
+     - 55,273 (5,317 hold buffers)
+     - not measured
+     - top_attempt3.rst
