@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off**. Both partitions are signed off: the lane and the remap, rebuilt with the fix stage of this branch, each have a whole sign-off run that says SIGNOFF PASS. The top is routed to GDS by make with router violations left; its whole sign-off run (first layout) failed with every failure listed, and a partial run of its second layout, on the rebuilt partitions, stands open in the same groups. The figures below are from the runs named in the table. signoff/pending lists every open item.
+It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is being re-implemented around its data flow and clock (its third layout): the first integrated run reached the gate after the clock tree and missed it, so that layout is not routed, and the top's last routed layouts and whole run are the earlier ones. The two ECOs of revision B have their RTL, bench, model and document patches, and their benches pass; their layout stage is not in main yet. The figures below name their runs, and signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
@@ -15,37 +15,39 @@ Netlist freeze of the partitions (revision A): clp_lane and clp_remap are frozen
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
-| setup and hold slack, routed, worst corner | 0 | lane +15.5 / +3.5 ps, remap +14.5 / +1.3 ps; **top setup -250.4 ps, hold -204.6 ps** (second layout; -430.7 / -170.7 ps on the first) | partitions' whole runs (runs/signoff.csv), runs/top_pass.rst |
-| top slack after its clock tree, SS setup / SS hold / FF hold | 0 | -124.7 / -46.5 / -112.7 ps with the new bands (FF hold at the repair's buffer cap) | runs/top_pass.rst |
-| top setup slack at placement, SS, ideal clocks | | +21.2 ps | runs/first_pass.rst |
+| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps, remap +14.5 / +9.1 ps (revision A); **top setup -250.4 ps, hold -204.6 ps** (second layout; -430.7 / -170.7 ps on the first) | partitions' whole runs (runs/revision_a.rst), runs/top_pass.rst |
+| top slack after its clock tree and hold repair, global route, SS setup / SS hold / FF hold | setup -47 ps, hold 0 (the gate before routing) | **-154.6 / -14.5 / -28.2 ps** with 5,317 hold buffers (third layout; 14,790 buffers on the second) | runs/top_attempt3.rst |
+| top at placement, global route with the partitions blocked, SS, ideal clocks | no overflow, setup -47 ps | third layout: no overflow, **setup -517.9 ps**; the second layout's placement: no overflow, -115.6 ps | runs/top_place3.rst, runs/top_attempt3.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
 | remap hit to the farthest lane | at most 7 cycles | 7 | scripts/check_hit_latency.sh |
 | lane cells (planned 50,000; limit 75,000 synthesized) | | 35,567 synthesized, 39,258 placed with spares, scan, tree and repair | lane's whole run, revision A |
 | remap cells (planned 38,000; limit 57,000 synthesized) | | 16,669 synthesized, 20,017 placed | remap's whole run, revision A |
 | top cells (planned 36,000; limit 54,000 synthesized) | | 34,376 (buffers and ties aside) | signoff --only size |
-| placed cells of the whole block | about 129,000 (requirements' estimate) | 237,000 or so: four lanes of 39,258, the remap's 20,017 and the top's 59,930 (second layout) | whole runs |
+| placed cells of the whole block | about 129,000 (requirements' estimate) | about 232,000: four lanes of 39,258, the remap's 20,017 and the top's 55,273 (third layout after its tree) | whole runs, runs/top_attempt3.rst |
 | utilization, start and final | lane 44%, remap 50% at start | lane 43.7% / 46.8%, remap 50.1% / 52.7%, top 64.6% / 65.8% (first layout) | scripts/check_utilization.sh, whole runs |
-| static drop per rail | 1.0% per partition, 2.0% top | lane 0.43% / 0.52%, remap 0.65% / 0.91%, **top 4.39% / 29.5%** (VDD / VSS, first layout; the VSS figure beside a routing short) | whole runs |
-| port skew at SS, clk_core | 47.05 ps | lane 32.6 ps, remap 34.8 ps, **top 74.3 ps** (first layout) | whole runs |
+| static drop per rail | 1.0% per partition, 2.0% top | lane 0.52%, remap 0.91% (worst rail, revision A); top 1.47% / 1.45% (VDD / VSS) with the grid of flow/clp_top/pdn.tcl rebuilt on the second routed top, 3.17% / 46.9% with the old grid | whole runs, runs/top_pdn3.rst |
+| host port skew at SS, clk_core | 47.05 ps | **top 74.3 ps** (first layout), 55.3 ps (second); 14.4 ps at the third layout's tree stage, not routed | whole runs, runs/top_attempt3.rst |
 | SLVT share | at most 25% | lane 0.2%, remap 0.12%, top 0.2% | stage reports, scripts/check_slvt.tcl |
 | channels between partitions | at most 12 um | 10.8 um | flow/clp_top/floorplan.tcl, check_floorplan |
 | outline | strip of about 7:1 | 1021.25 x 152.28 um, 6.7:1 (north band 33.48 um, south band 20.52 um, doc/specification.rst) | flow/clp_top/floorplan.tcl |
-| coverage, lines and branches | 90% | lane 99.7% / 99.7%, remap 99.6% / 98.3% | partitions' whole runs |
-| mutants | 85% and 70% | lane 100% / 95%, remap 96.7% / 100% | partitions' whole runs |
+| coverage, lines and branches | 90% | lane 99.7% / 99.7%, remap 99.6% / 98.3% | partitions' whole runs, revision A |
+| mutants | 85% and 70% | lane 100% / 95%, remap 93.3% / 100% | partitions' whole runs, revision A |
 | DRC, LVS, routing | clean | lane and remap clean; **top 1,953 router violations and 126 LVS shorts from 7,847 global-route overflows** (second layout; 3,359, 185 and 276 deck markers on the first) | whole runs, runs/top_pass.rst |
 
 ## Status
 
-Closed: specification and interface, the Murphi models, reference model and system testbench (twelve runs, the corners run among them), RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make for every level, the partitions (SIGNOFF PASS for clp_lane and clp_remap), a whole sign-off run of every level, and the own checks with their bad inputs on the final netlists of the whole hierarchy (first top layout): scan shift through all 42 chains (longest 3,183 flops), four-state reset simulation at RTL and gate level (the resetless divider flop powered up at 0 and at 1), SLVT share, utilization, remap hit latency, floorplan. Flat timing of the whole hierarchy runs and fails with the top's own figures. The SDC sets no clock-path slew limit, so there is no own clock-slew check; sign-off judges clock slew.
+Closed: specification and interface, the Murphi models, reference model and system testbench, RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make for every level, the partitions (revision A, SIGNOFF PASS for clp_lane and clp_remap on the flow of c10f3c0, netlist freeze declared above), the lane's spare cells, and the own checks with their bad inputs on the final netlists of the first top layout: scan shift through all 42 chains (longest 3,183 flops), four-state reset simulation at RTL and gate level, SLVT share, utilization, remap hit latency, floorplan. Flat timing of the whole hierarchy runs and fails with the top's figures. Revision B's RTL, bench, model and document patches (eco/) apply by make eco-sources, and every run of the system testbench and the unit benches passes in both revision-B trees (runs/revision_b_bench.rst).
 
-Open (signoff/pending, runs/top_pass.rst):
+The whole block's placed cells (about 232,000) are far above the requirements' estimate of about 129,000. The lane synthesizes to 35,567 cells at WORDS_PER_CYCLE = 1, the smallest setting that meets the throughput goal, against the 25,000 the estimate assumed, and four lanes carry that. The top's line buffering follows from the 64-bit lane links: the write hub holds two 512-bit lines for each lane and the read hub one. Nothing was padded or cut to move a count.
 
-- The top's layout. The global route of its second layout overflows by 7,847 in the north band's centre and on M6 over the remap, and the router left 1,953 violations there, which bring the deck's markers, the LVS shorts and, on the first layout, a VDD to VSS short and 29.5% of VSS drop. The fix stage does not repair a layout with router violations, so 792 pins exceed the slew limit and setup misses by 250.4 ps at SS. Hold misses by up to 204.6 ps: the top's registers hang on local roots by the nearest partition, whatever unit they belong to, and launch and capture share little of their 1.4 ns. VDD drop reached 4.39% at the remap's centre on the first layout.
-- The top's clock tree now keeps the partitions' pins on their spines and shares a root among the top's registers; the next steps are a root for each cluster of connected logic and gated branches balanced against each other, judged by the hold count before routing.
-- The top's next make starts from its clock tree, since the lane was rebuilt after the second top layout; the remap's fix stage reruns with the clock-slew pass of commit 62b79d8.
-- The top's size (34,376 cells against 30,000).
+Open (signoff/pending, runs/):
 
-The partitions' figures come from their whole runs (lane with the flow of commit 62b79d8, remap of ef5f17a; runs/signoff.csv). The top's come from its make runs (first layout: flow of 1c18edf to routing and 4f2901d to GDS, with its whole sign-off run; second layout: flow of 5fc140a to routing and a5dafff to GDS, with a partial sign-off run; runs/top_pass.rst) and the own checks from their make targets on the first layout's final netlists.
+- The top's third layout (grid of flow/clp_top/pdn.tcl, floorplan around the data flow, clock clusters) missed both gates before routing: setup -517.9 ps at placement on the global route, and after its tree setup -154.6 ps with hold -14.5 ps at SS and -28.2 ps at FF, though with no overflow and 5,317 hold buffers instead of 14,790 (runs/top_attempt3.rst). The next run's fixes are listed there: hold repair on the reset synchronizer's scan enable, setup repair blocked by a dont_touch clock-gate clone, the read response's ready crossing the partition row, the global router's view of M7 over the partitions, and scan chains stitched across the bands. This is the first of the three attempts that the closure allows at these causes.
+- The top's routed figures are still those of its second layout (runs/top_pass.rst): 1,953 router violations, 126 LVS shorts, 792 slew pins, setup -250.4 ps, hold -204.6 ps, and the grid now replaced in the flow.
+- Revision B's layout: the ECO stage on the lane's routed database, its sign-off configurations and the revision-B top and hand-off are not in main.
+- The top's levels row stays until its next whole run.
+
+Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the top's first and second layouts (flows of 4f2901d and a5dafff), and the third layout's integrated run (flow of 1dc192d). This README describes main at the commit that carries it.
 
 ## Layout
 
