@@ -437,16 +437,8 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
-# the kept cells are freed for the repair, which otherwise stopped with ODB-0370 on a clock-gate
-# clone's enable; none of their masters is usable, so none is resized, and gates are not cloned
-foreach inst $kept {
-  $inst setDoNotTouch 0
-}
-if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose} message]} {
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose} message]} {
   puts "cts: setup repair stopped: $message"
-}
-foreach inst $kept {
-  $inst setDoNotTouch 1
 }
 detailed_placement
 check_placement -verbose

@@ -26,17 +26,6 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# kept cells (clock gates, synchronizers, lockup latches) are freed for the repair: held, the
-# fast session stopped at -106.7 ps on the core reset synchronizer's scan enable (RSZ-0064).
-# none of their masters is usable, so none is resized, and gates are not cloned
-set kept {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend kept $inst
-    $inst setDoNotTouch 0
-  }
-}
-
 # hold with scan_en free, so that the shift paths get theirs
 report_worst_slack -min
 unset_case_analysis [get_ports scan_en]
@@ -48,12 +37,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # the slow corner's session also takes back what the buffers cost setup
 if {$corner eq "slow"} {
-  if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning -verbose} message]} {
+  if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose} message]} {
     puts "hold: setup repair stopped: $message"
   }
-}
-foreach inst $kept {
-  $inst setDoNotTouch 1
 }
 detailed_placement
 check_placement -verbose
