@@ -52,6 +52,32 @@ Causes found in this run
 - The placement's -517.9 ps at global route is the detours of vertical wires round the partitions: the global router treats 73% of M7 over the lanes and 87% over the remap as taken (Top placement around the data flow).
 - The top's scan chains are cut by height in the library's stitching, so chains join neighbours of both bands across the partition row.
 
+Trial: kept cells freed for repair
+----------------------------------
+
+A second run of the tree stage freed the kept cells (clock gates and their clones, synchronizers, lockup latches) for setup and hold repair, with gate cloning off (commit c973b6b, reverted by 2db1ed7). Setup repair then ran to its end, but the fast hold session still stopped at -106.7 ps on u_core_sync.u_sync.stage[0]_reg/SE, so the dont_touch was not its cause. On the global route setup improved and hold got worse at both corners, so the change was taken back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+     - slew and capacitance misses (SS)
+   * - kept cells held (first run)
+     - -154.6
+     - -14.5
+     - -28.2
+     - 178
+   * - kept cells freed
+     - -103.4
+     - -61.0 (hr_ready into the response skid)
+     - -114.5 (hr_valid_reg into hr_data[28]_reg, inside the read hub)
+     - 235
+
+The worst hold paths of the second run lie inside the read hub's cluster, between registers of one tree, which points at the clock paths below the freed gate clones; that was not traced further in this session. In the slow corner's session the setup repair also runs after the hold repair, and undid hold on hr_ready's paths.
+
 Next run
 --------
 
