@@ -133,24 +133,24 @@ The top's third implementation, around its data flow and its clock clusters, was
      - Write slices over each lane, fed by the 548-bit hw_ word broadcast along the north band with host pins spread over lane 1, the remap and lane 2, put about 920 wires across the cut between lane 1 and the remap. The north band gives about 820 M4 and M6 tracks there.
      - high
      - The write hub stays at the middle of the north band with its narrow lw_ links, and host pins spread only as far as the cut counts allow.
-     - the specification's cut table; global route of the placed top with the partitions blocked on M1 to M6
+     - the specification's cut table; global route of the placed top with the partitions blocked on M2 to M6 (runs/top_place3.rst: no overflow at the write hub's cut on the third layout)
    * - TR-2
      - A read hub in the south band whose line buffers shift each beat from slot to slot carries 256 wires across every word boundary. With the lr_, up_ and fp_ links that is about 610 wires at the busiest south cut against about 500 tracks.
      - medium
      - The split of the bands follows from the cut counts, and each beat can be written straight into its own slot where the cut table asks for it.
-     - the specification's cut table; global route of the placed top
+     - the specification's cut table; global route of the placed top (runs/top_place3.rst)
    * - TR-3
      - hw_ and hr_ port registers on two trees with different targets miss the host port skew of 47.05 ps. The second layout measured 55.3 ps, with the hr_ skid registers 140 to 170 ps late.
      - high
      - Every hw_ and hr_ port register is in one clock cluster with one target. A clock gate whose group spans more than about 100 um is cloned for each part.
-     - signoff clocks group (port skew) on the routed top
+     - host port skew at the tree stage (runs/top_attempt3.rst, 14.4 ps at most from the mean); planned: signoff clocks group on the routed top
    * - TR-4
      - A routing gate that asks only for no overflow and setup within 47 ps lets a layout through whose fast hold repair stopped at its buffer cap (-106 and -112.7 ps left). On the routed top the fix stage then inserted about 2,200 buffers, and the incremental global route of 20,032 nets did not end, leaving 792 slew misses.
      - high
      - Detailed routing starts only with hold met at SS and FF without reaching the buffer cap and with no slew or capacitance miss, on global-route parasitics. Otherwise the design is routed again from the legalized placement.
-     - the top's gate records before detailed routing
+     - flow/clp_top/gate.tcl and its records (runs/top_attempt3.rst: both gates missed, so the layout was not routed)
    * - TR-5
      - Only the lw_ stages belonged to a clock cluster. The worst hold path of the second layout (-204.6 ps at FF) runs from lane 1's fp_page stage into lane 2's remap_up_addr scan input, both outside any cluster.
      - medium
      - Each lane has one cluster holding all of its link stages in both bands and its reset fan-out, and the top's scan chains are stitched within clusters.
-     - FF hold endpoints before repair; signoff slack group
+     - FF hold endpoints before repair (runs/top_clock3.rst, 5,122 to 1,854); planned: signoff slack group on the routed top
