@@ -550,6 +550,11 @@ class Patch:
             return name
         if not self.buildable(net):
             raise SystemExit("eco: %s can't be built from the start's nets" % net)
+        # a buffer of the target is no gate of the patch: its net is its input's
+        inputs = self.driver_inputs(net)
+        if len(inputs) == 1 and self.target_values.get(inputs[0], 0) == value:
+            self.resolved[key] = self.resolve(inputs[0], excluded)
+            return self.resolved[key]
         inverse = self.match(~value & MASK, excluded)
         rebuild = self.cost(net)
         name = self.new_net(net)
