@@ -44,7 +44,7 @@ Open (signoff/pending, runs/):
 
 - The top's third layout (grid of flow/clp_top/pdn.tcl, floorplan around the data flow, clock clusters) missed both gates before routing: setup -517.9 ps at placement on the global route, and after its tree setup -154.6 ps with hold -14.5 ps at SS and -28.2 ps at FF, though with no overflow and 5,317 hold buffers instead of 14,790 (runs/top_attempt3.rst). The next run's fixes are listed there: hold repair on the reset synchronizer's scan enable, setup repair blocked by a dont_touch clock-gate clone, the read response's ready crossing the partition row, the global router's view of M7 over the partitions, and scan chains stitched across the bands. This is the first of the three attempts that the closure allows at these causes.
 - The top's routed figures are still those of its second layout (runs/top_pass.rst): 1,953 router violations, 126 LVS shorts, 792 slew pins, setup -250.4 ps, hold -204.6 ps, and the grid now replaced in the flow.
-- Revision B's layout: the ECO stage on the lane's routed database (flow/clp_lane/eco.tcl with flow/lib/eco.py and flow/lib/eco.tcl; make eco) is in main and has patched ECO 1 into a copy of revision A with 77 gates, but no ECO database has had a sign-off run, and the ECOs' sign-off configurations, their records, the revision-B top and the hand-off by revision are not in main. The seal loop's routed slack (design review DR-13) is not recorded yet.
+- Revision B's layout: the ECO stage on the lane's routed database (flow/clp_lane/eco.tcl with flow/lib/eco.py and flow/lib/eco.tcl; make eco) is in main and has patched ECO 1 into a copy of revision A with 77 gates, and each ECO has its sign-off configuration (signoff/clp_lane_seal_residue.toml and clp_lane_zero_base.toml: the lane's locked limits, a [frozen] table against the database the ECO starts from, goals of at most 150 cells added and 392 moved), but no ECO database has had a sign-off run, and the ECOs' record, the revision-B top and the hand-off by revision are not in main. The seal loop's routed slack (design review DR-13) is not recorded yet.
 - The top's levels row stays until its next whole run.
 
 Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the top's first and second layouts (flows of 4f2901d and a5dafff), and the third layout's integrated run (flow of 1dc192d). This README describes main at the commit that carries it.
