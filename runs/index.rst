@@ -226,3 +226,25 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 61,118 (180,248 with the partitions)
      - 8,914 / 151,948 (65.9% with the partitions)
      - top_pass.rst, First GDS and whole sign-off run
+   * - ECO 1, seal on residue (make eco, flow of commit 9f53caa)
+     - clp_lane
+     - ECO stage on revision A's database, fix stage, GDS, views, whole sign-off run (SIGNOFF FAIL: design, on the bench's 13 runs)
+     - +8.6
+     - 0
+     - +26.4 SS, +10.0 FF (+8.0 at sign-off)
+     - not reported (incremental)
+     - 0
+     - 39,398 (144 added to revision A's, 11 spares used)
+     - 5,832 / 18,631 (46.4% with the SRAMs)
+     - eco.rst, ECO 1
+   * - ECO 2, zero base (make eco, flow of commit 9f53caa)
+     - clp_lane
+     - ECO stage on ECO 1's database, fix stage, GDS, views, whole sign-off run (SIGNOFF FAIL: design, slack, goals)
+     - -39.7
+     - -176.7
+     - +26.2 SS, +9.9 FF (+8.0 at sign-off)
+     - not reported (incremental)
+     - 0
+     - 39,552 (382 added to ECO 1's, 8 spares used)
+     - 5,854 / 18,631 (46.5% with the SRAMs)
+     - eco.rst, ECO 2

@@ -50,6 +50,118 @@ clp_lane,setup_slack_ns,0.01548
 clp_lane,synth_cells,35567
 clp_lane,timed_endpoints,40114
 clp_lane,wire_length_um,292215
+clp_lane-seal_residue,bench_code4_dram_requests,1024
+clp_lane-seal_residue,bench_code4_read_lines_per_kcycle,514
+clp_lane-seal_residue,bench_code6_dram_requests,1024
+clp_lane-seal_residue,bench_code6_read_lines_per_kcycle,514
+clp_lane-seal_residue,bench_core_reset_to_ready_cycles,267
+clp_lane-seal_residue,bench_corrupted_headers,12
+clp_lane-seal_residue,bench_cycles,27755
+clp_lane-seal_residue,bench_directed_hits,8329
+clp_lane-seal_residue,bench_directed_misses,24
+clp_lane-seal_residue,bench_directed_victims,29
+clp_lane-seal_residue,bench_draining_page_reads_done_at_beat,40
+clp_lane-seal_residue,bench_ecc_double,8
+clp_lane-seal_residue,bench_ecc_single,64
+clp_lane-seal_residue,bench_fetches,0
+clp_lane-seal_residue,bench_host_reads,4391
+clp_lane-seal_residue,bench_host_writes,5081
+clp_lane-seal_residue,bench_lane0_lines_received_before_dram_reset,8
+clp_lane-seal_residue,bench_lane0_reads_held_by_credit,12
+clp_lane-seal_residue,bench_lane1_lines_received_before_dram_reset,8
+clp_lane-seal_residue,bench_lane1_reads_held_by_credit,12
+clp_lane-seal_residue,bench_lane2_lines_received_before_dram_reset,8
+clp_lane-seal_residue,bench_lane2_reads_held_by_credit,12
+clp_lane-seal_residue,bench_lane3_lines_received_before_dram_reset,8
+clp_lane-seal_residue,bench_lane3_reads_held_by_credit,12
+clp_lane-seal_residue,bench_lines_per_kcycle,512
+clp_lane-seal_residue,bench_out_of_cache_lines_per_kcycle,88
+clp_lane-seal_residue,bench_out_of_cache_write_lines_per_kcycle,251
+clp_lane-seal_residue,bench_raw_dram_requests,1024
+clp_lane-seal_residue,bench_raw_read_lines_per_kcycle,514
+clp_lane-seal_residue,bench_raw_write_lines_per_kcycle,500
+clp_lane-seal_residue,bench_reset_pulses,12
+clp_lane-seal_residue,bench_residue_seals,22
+clp_lane-seal_residue,bench_window_cycles,15987
+clp_lane-seal_residue,bench_words_per_cycle,1
+clp_lane-seal_residue,bench_writeback_buffer_entries,4
+clp_lane-seal_residue,bench_writeback_buffer_hit_0,1
+clp_lane-seal_residue,bench_writeback_buffer_hit_1,1
+clp_lane-seal_residue,bench_writeback_buffer_hit_2,1
+clp_lane-seal_residue,bench_writeback_buffer_hit_3,1
+clp_lane-seal_residue,bench_writebacks,1024
+clp_lane-seal_residue,cell_area_um2,5832.35
+clp_lane-seal_residue,core_area_um2,18631.1
+clp_lane-seal_residue,die_area_um2,19267.1
+clp_lane-seal_residue,excepted_endpoints,0
+clp_lane-seal_residue,exceptions,1
+clp_lane-seal_residue,hold_slack_ns,0.008021
+clp_lane-seal_residue,period_ns,0.941
+clp_lane-seal_residue,power_mw,23.7315
+clp_lane-seal_residue,setup_slack_ns,0.008618
+clp_lane-seal_residue,synth_cells,35350
+clp_lane-seal_residue,timed_endpoints,40144
+clp_lane-seal_residue,wire_length_um,288618
+clp_lane-zero_base,bench_code4_dram_requests,1024
+clp_lane-zero_base,bench_code4_read_lines_per_kcycle,514
+clp_lane-zero_base,bench_code6_dram_requests,1024
+clp_lane-zero_base,bench_code6_read_lines_per_kcycle,514
+clp_lane-zero_base,bench_core_reset_to_ready_cycles,267
+clp_lane-zero_base,bench_corrupted_headers,12
+clp_lane-zero_base,bench_cycles,27287
+clp_lane-zero_base,bench_directed_hits,8329
+clp_lane-zero_base,bench_directed_misses,24
+clp_lane-zero_base,bench_directed_victims,29
+clp_lane-zero_base,bench_draining_page_reads_done_at_beat,40
+clp_lane-zero_base,bench_ecc_double,8
+clp_lane-zero_base,bench_ecc_single,64
+clp_lane-zero_base,bench_fetches,0
+clp_lane-zero_base,bench_host_reads,4288
+clp_lane-zero_base,bench_host_writes,5184
+clp_lane-zero_base,bench_lane0_lines_received_before_dram_reset,8
+clp_lane-zero_base,bench_lane0_reads_held_by_credit,12
+clp_lane-zero_base,bench_lane1_lines_received_before_dram_reset,8
+clp_lane-zero_base,bench_lane1_reads_held_by_credit,12
+clp_lane-zero_base,bench_lane2_lines_received_before_dram_reset,8
+clp_lane-zero_base,bench_lane2_reads_held_by_credit,12
+clp_lane-zero_base,bench_lane3_lines_received_before_dram_reset,9
+clp_lane-zero_base,bench_lane3_reads_held_by_credit,12
+clp_lane-zero_base,bench_lines_per_kcycle,527
+clp_lane-zero_base,bench_out_of_cache_lines_per_kcycle,90
+clp_lane-zero_base,bench_out_of_cache_write_lines_per_kcycle,251
+clp_lane-zero_base,bench_raw_dram_requests,1024
+clp_lane-zero_base,bench_raw_read_lines_per_kcycle,514
+clp_lane-zero_base,bench_raw_write_lines_per_kcycle,500
+clp_lane-zero_base,bench_reset_pulses,12
+clp_lane-zero_base,bench_residue_seals,15
+clp_lane-zero_base,bench_revision_a_b4d1_lines,62
+clp_lane-zero_base,bench_revision_a_b4d2_lines,48
+clp_lane-zero_base,bench_revision_a_b8d1_lines,71
+clp_lane-zero_base,bench_revision_a_b8d2_lines,57
+clp_lane-zero_base,bench_revision_a_b8d4_lines,62
+clp_lane-zero_base,bench_revision_a_raw_lines,99
+clp_lane-zero_base,bench_revision_a_repeat_lines,76
+clp_lane-zero_base,bench_revision_a_zero_lines,48
+clp_lane-zero_base,bench_window_cycles,15533
+clp_lane-zero_base,bench_words_per_cycle,1
+clp_lane-zero_base,bench_writeback_buffer_entries,4
+clp_lane-zero_base,bench_writeback_buffer_hit_0,1
+clp_lane-zero_base,bench_writeback_buffer_hit_1,1
+clp_lane-zero_base,bench_writeback_buffer_hit_2,1
+clp_lane-zero_base,bench_writeback_buffer_hit_3,1
+clp_lane-zero_base,bench_writebacks,1024
+clp_lane-zero_base,cell_area_um2,5853.75
+clp_lane-zero_base,core_area_um2,18631.1
+clp_lane-zero_base,die_area_um2,19267.1
+clp_lane-zero_base,excepted_endpoints,0
+clp_lane-zero_base,exceptions,1
+clp_lane-zero_base,hold_slack_ns,0.008021
+clp_lane-zero_base,period_ns,0.941
+clp_lane-zero_base,power_mw,23.8829
+clp_lane-zero_base,setup_slack_ns,-0.039721
+clp_lane-zero_base,synth_cells,35282
+clp_lane-zero_base,timed_endpoints,40208
+clp_lane-zero_base,wire_length_um,296935
 clp_remap,bench_code4_dram_requests,1024
 clp_remap,bench_code4_read_lines_per_kcycle,514
 clp_remap,bench_code6_dram_requests,1024

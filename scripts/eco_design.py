@@ -1,5 +1,6 @@
-"""The lane's design description for an ECO step: its sources, bench, model and
-specification are those of the step's tree under build/eco."""
+# the lane's design description for an ECO step: sources, bench, model and specification
+# from the step's tree under build/eco; the flow and its SDC stay the repository's, which
+# the ECO stages read
 
 import json
 import sys
@@ -21,6 +22,5 @@ for key in ("spec", "model"):
 bench = design["bench"]
 for key in ("files", "inc", "data"):
     bench[key] = moved(bench[key])
-design["flow"]["sdc"] = moved(design["flow"]["sdc"])
 json.dump(design, sys.stdout, indent=2)
 sys.stdout.write("\n")
