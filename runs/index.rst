@@ -226,7 +226,6 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 61,118 (180,248 with the partitions)
      - 8,914 / 151,948 (65.9% with the partitions)
      - top_pass.rst, First GDS and whole sign-off run
-<<<<<<< HEAD
    * - top power grid (grid of flow/clp_top/pdn.tcl rebuilt on the routed top of the rebuilt partitions)
      - clp_top
      - signoff --only ir: VDD 1.47%, VSS 1.45% (3.17% and 46.9% with the old grid)
@@ -304,7 +303,6 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 55,273 (5,317 hold buffers)
      - not measured
      - top_attempt3.rst
-=======
    * - ECO 1, seal on residue (make eco, flow of commit 9f53caa)
      - clp_lane
      - ECO stage on revision A's database, fix stage, GDS, views, whole sign-off run (SIGNOFF FAIL: design, on the bench's 13 runs)
@@ -327,4 +325,3 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 39,552 (382 added to ECO 1's, 8 spares used)
      - 5,854 / 18,631 (46.5% with the SRAMs)
      - eco.rst, ECO 2
->>>>>>> eco-flow
