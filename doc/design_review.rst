@@ -76,7 +76,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - A residue compare after the remainder adds six gate levels to the one-cycle fill-pointer loop.
      - medium
      - The seal is the carry out of the fill plus an operand computed a stage earlier. See R2-4 for the first ECO.
-     - planned: routed slack of the loop; the first ECO's timing run
+     - scripts/seal_loop.tcl on the lane's final layout at SS: +263.2 ps on revision A and +194.4 ps after the first ECO, against the 80 ps planned for it (ECOs of revision B, ECO 1)
    * - DR-14
      - The hw_ group is 548 bits, not 546.
      - low
@@ -106,7 +106,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - Adding 8 x residue to the seal operand gives wrong seals for raw lines: a line that must seal does not, and one that fits moves to the next page.
      - medium
      - The first ECO keeps the overflow carry and ORs it with a parallel carry from the registered fill plus 8 x residue.
-     - planned: the first ECO's equivalence proof and its bench case
+     - the first ECO's equivalence (signoff/clp_lane_seal_residue.toml, equiv) and the system bench's directed ECO 1 cases of the design review, which fail on revision A (ECOs of revision B, ECO 1; Revision B benches)
    * - R2-5
      - Hold on functional paths was never checked with the test clock selected, so capture between clk_dram and clk_core could fail at any test frequency.
      - medium
