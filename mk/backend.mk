@@ -1,4 +1,4 @@
-CTS_INPUTS = $(BUILD)/$(1)/place.odb $(FLOW_common) flow/lib/scan.tcl $(call stage_script,$(1),cts) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/hold.tcl flow/$(1)/clusters.tcl flow/$(1)/scan_clusters.tcl flow/$(1)/tree_report.tcl) $(if $(wildcard flow/$(1)/clusters.tcl),flow/lib/port_skew.tcl) \
+CTS_INPUTS = $(BUILD)/$(1)/place.odb $(FLOW_common) flow/lib/scan.tcl $(call stage_script,$(1),cts) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/hold.tcl flow/$(1)/grt.tcl flow/$(1)/clusters.tcl flow/$(1)/scan_clusters.tcl flow/$(1)/tree_report.tcl) $(if $(wildcard flow/$(1)/clusters.tcl),flow/lib/port_skew.tcl) \
   constraints/$(1).func.sdc $(VIEWS_$(1))
 ROUTE_INPUTS = $(BUILD)/$(1)/cts.odb $(FLOW_common) $(call stage_script,$(1),route) $(wildcard flow/$(1)/grt.tcl) flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1))

@@ -432,19 +432,27 @@ foreach inst $kept {
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
+# setup is repaired on the global route's parasitics, which the gate judges: on placement
+# estimates the first run left -80.1 ps, and the gate then read -154.6 ps
+pin_access
+source flow/clp_top/grt.tcl
+global_route -congestion_iterations 15 -allow_congestion
+estimate_parasitics -global_routing
+
 # setup with scan_en at 0: free, its 13,000 enable pins across the strip were timed as data
 # within one cycle (-2.5 ns), which neither mode asks for
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
-if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose} message]} {
+# gate cloning stopped this repair with ODB-0370 on the enable of a clock gate's copy
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose} message]} {
   puts "cts: setup repair stopped: $message"
 }
 detailed_placement
 check_placement -verbose
 global_connect
 check_supplies
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_clock_skew -setup
 report_tns
 report_wns

@@ -136,7 +136,7 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   if {$corner eq "slow"} {
     repair_design -slew_margin 10 -cap_margin 10
-    if {[catch {repair_timing -setup -setup_margin $setup_margin -verbose} message]} {
+    if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose} message]} {
       puts "fix: setup repair stopped: $message"
     }
   }
