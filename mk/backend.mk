@@ -73,17 +73,8 @@ route: $(foreach level,$(LEVELS),route-$(level))
 final: $(foreach level,$(LEVELS),final-$(level))
 handoff: $(foreach level,$(LEVELS),handoff-$(level) $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.sdc)
 
-# the top's check of its levels reads the partitions' own runs, so they go first; every level
-# runs even when an earlier one fails, and the project's own checks follow
+# make signoff, over both revisions, is in mk/handoff.mk
 FINAL_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
-
-signoff: final handoff
-	@status=0; \
-	for level in $(PARTITIONS) clp_top; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
-	done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
 
 # each check runs even when an earlier one fails
 own-checks:

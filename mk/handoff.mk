@@ -40,3 +40,114 @@ $(ECO_TREE)/%/clp_top.json: $(ECO_TREE)/%/.applied scripts/eco_design.py
 
 top-b: $(TOP_B)/final.gds $(TOP_B)/final.v $(TOP_B)/final.sdc $(TOP_B)/final.spef $(TOP_B)/clp_top.lef \
   $(ECO_TREE)/zero_base/clp_top.json
+
+# Hand-off by revision, into build/handoff/REVISION/LEVEL
+HANDOFF_DIR := build/handoff
+MODES := func shift
+
+handoff_sources = $(2)/final.gds $(2)/$(1).lef $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).lib) \
+  $(2)/final.v $(2)/final.spef $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc)
+handoff_names = $(1).gds $(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib) \
+  $(1).v $(1).spef $(foreach mode,$(MODES),$(1).$(mode).sdc)
+
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp --reflink=auto $$< $$@
+endef
+
+# revision, level, and the folder it comes from; the copies take the sources in the order of the names
+handoff_list = $(eval HANDOFF_FILES_$(1) += $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/,$(call handoff_names,$(2))))$(eval HANDOFF_FROM_$(1) += $(2)=$(3))
+handoff_copies = $(foreach pair,$(join $(addsuffix |,$(addprefix $(HANDOFF_DIR)/$(1)/$(2)/,$(call handoff_names,$(2)))),$(3)), \
+  $(eval $(call handoff_copy,$(firstword $(subst |, ,$(pair))),$(lastword $(subst |, ,$(pair))))))
+
+$(call handoff_list,A,clp_lane,$(BUILD)/clp_lane)
+$(call handoff_list,A,clp_remap,$(BUILD)/clp_remap)
+$(call handoff_list,A,clp_top,$(BUILD)/clp_top)
+$(call handoff_list,B,clp_lane,$(LANE_B))
+$(call handoff_list,B,clp_remap,$(HANDOFF_DIR)/A/clp_remap)
+$(call handoff_list,B,clp_top,$(TOP_B))
+$(call handoff_copies,A,clp_lane,$(call handoff_sources,clp_lane,$(BUILD)/clp_lane))
+$(call handoff_copies,A,clp_remap,$(call handoff_sources,clp_remap,$(BUILD)/clp_remap))
+$(call handoff_copies,A,clp_top,$(call handoff_sources,clp_top,$(BUILD)/clp_top))
+$(call handoff_copies,B,clp_lane,$(call handoff_sources,clp_lane,$(LANE_B)))
+$(call handoff_copies,B,clp_top,$(call handoff_sources,clp_top,$(TOP_B)))
+
+# revision B's remap is revision A's
+$(call handoff_copies,B,clp_remap,$(addprefix $(HANDOFF_DIR)/A/clp_remap/,$(call handoff_names,clp_remap)))
+
+$(HANDOFF_DIR)/B/view_diff_clp_lane.txt: $(BUILD)/clp_lane/clp_lane.lef $(LANE_B)/clp_lane.lef scripts/view_diff.py \
+  $(foreach corner,$(CORNERS),$(BUILD)/clp_lane/clp_lane_$(corner).lib $(LANE_B)/clp_lane_$(corner).lib)
+	@mkdir -p $(@D)
+	python3 scripts/view_diff.py $(BUILD)/clp_lane $(LANE_B) clp_lane > $@
+HANDOFF_FILES_B += $(HANDOFF_DIR)/B/view_diff_clp_lane.txt
+
+# the manifest is written on every run, so that it names the checkout's commit
+define handoff_manifest
+$(HANDOFF_DIR)/$(1)/MANIFEST: $(HANDOFF_FILES_$(1)) FORCE
+	@{ \
+	  commit=$$$$(git rev-parse --short HEAD); \
+	  git diff --quiet HEAD || commit="$$$$commit with local changes"; \
+	  echo "Tonguefish-CLP revision $(1), written by make handoff (mk/handoff.mk) at commit $$$$commit"; \
+	  for from in $(HANDOFF_FROM_$(1)); do echo "$$$$from" | sed 's/=/ from /'; done; \
+	  echo; \
+	  cd $(HANDOFF_DIR)/$(1); \
+	  find . -type f ! -name 'MANIFEST*' | sed 's|^\./||' | sort | while read file; do \
+	    printf '%12s  %s  %s\n' $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -d' ' -f1) $$$$file; \
+	  done; \
+	} > $$@.new
+	@mv $$@.new $$@
+	@echo "handoff: $$@"
+endef
+$(eval $(call handoff_manifest,A))
+$(eval $(call handoff_manifest,B))
+
+handoff: $(HANDOFF_DIR)/A/MANIFEST $(HANDOFF_DIR)/B/MANIFEST
+
+# Revision B's hierarchy for the own checks. The top's placement report and chain lists are
+# revision A's, whose placement and netlist it keeps. The lane's start is revision A's placed
+# lane, from which the ECOs start; the ECOs write no scan chain list, so none is linked.
+FLOW_B := build/flow_b
+FINAL_NETLISTS_B := $(foreach level,$(LEVELS),$(FLOW_B)/$(level)/final.v)
+
+hierarchy-b: top-b eco
+	@rm -rf $(FLOW_B)
+	@mkdir -p $(FLOW_B)/clp_lane $(FLOW_B)/clp_top
+	@ln -s $$(realpath --relative-to=$(FLOW_B) $(BUILD)/clp_remap) $(FLOW_B)/clp_remap
+	@for file in $(LANE_B)/* $(BUILD)/clp_lane/place.rpt; do \
+	  ln -s $$(realpath --relative-to=$(FLOW_B)/clp_lane $$file) $(FLOW_B)/clp_lane/; \
+	done
+	@for file in $(BUILD)/clp_top/* $(TOP_B)/*; do \
+	  ln -sf $$(realpath --relative-to=$(FLOW_B)/clp_top $$file) $(FLOW_B)/clp_top/; \
+	done
+	@echo "hierarchy-b: $(FLOW_B)"
+
+# the checks that read a hierarchy's layouts; the floorplan, the remap's hit latency and the bad
+# inputs are the same in both revisions and run with revision A's
+own-checks-b: hierarchy-b
+	@status=0; \
+	for target in check-reset-x check-slvt check-scan-shift check-flat-timing check-utilization; do \
+	  echo "=== $$target (revision B)"; \
+	  $(MAKE) --no-print-directory $$target CHECK_FLOW=$(FLOW_B) RESET_X_NETLISTS="$(FINAL_NETLISTS_B)" || { status=1; echo "--- $$target: FAIL"; }; \
+	done; \
+	exit $$status
+
+# Sign-off of both revisions. A top's levels check reads its partitions' runs, so they go first.
+# Every run starts even when an earlier one fails, and the own checks of each hierarchy follow.
+# The sign-off runs share no line with $(MAKE), which make -n would execute.
+SIGNOFF_CONFIGS := clp_lane clp_remap clp_top clp_lane_seal_residue clp_lane_zero_base clp_top_b
+SIGNOFF_DIR := build/signoff
+
+signoff: final handoff eco top-b
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/*.status
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --out $(SIGNOFF_DIR)/$$config || status=1; \
+	done; \
+	echo $$status > $(SIGNOFF_DIR)/configurations.status
+	@$(MAKE) --no-print-directory own-checks > $(SIGNOFF_DIR)/own_checks_a.log 2>&1; echo $$? > $(SIGNOFF_DIR)/own_checks_a.status
+	@$(MAKE) --no-print-directory own-checks-b > $(SIGNOFF_DIR)/own_checks_b.log 2>&1; echo $$? > $(SIGNOFF_DIR)/own_checks_b.status
+	@cat $(SIGNOFF_DIR)/own_checks_a.log $(SIGNOFF_DIR)/own_checks_b.log
+	@for file in $(SIGNOFF_DIR)/*.status; do echo "$$file: $$(cat $$file)"; done
+	@! grep -qvx 0 $(SIGNOFF_DIR)/*.status
