@@ -325,3 +325,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 39,552 (382 added to ECO 1's, 8 spares used)
      - 5,854 / 18,631 (46.5% with the SRAMs)
      - eco.rst, ECO 2
+   * - revision B's top (make top-b on the second routed top and revision B's lane)
+     - clp_top
+     - final stage from revision A's final DEF with revision B's lane views, views, signoff --only lock,design,frozen (frozen passes, design fails on the bench's 14 runs)
+     - -282.9 (-254.4 with revision A's lane views)
+     - -52,379.1
+     - -204.6 SS, -204.6 FF
+     - not routed again
+     - not checked
+     - 59,930 (revision A's top, unchanged)
+     - 8,783 / 152,986 (65.7% with the partitions)
+     - handoff.rst

@@ -45,6 +45,7 @@ Open (signoff/pending, runs/):
 - The top's third layout (grid of flow/clp_top/pdn.tcl, floorplan around the data flow, clock clusters) missed both gates before routing: setup -517.9 ps at placement on the global route, and after its tree setup -154.6 ps with hold -14.5 ps at SS and -28.2 ps at FF, though with no overflow and 5,317 hold buffers instead of 14,790 (runs/top_attempt3.rst). The next run's fixes are listed there: hold repair on the reset synchronizer's scan enable, setup repair blocked by a dont_touch clock-gate clone, the read response's ready crossing the partition row, the global router's view of M7 over the partitions, and scan chains stitched across the bands. This is the first of the three attempts that the closure allows at these causes.
 - The top's routed figures are still those of its second layout (runs/top_pass.rst): 1,953 router violations, 126 LVS shorts, 792 slew pins, setup -250.4 ps, hold -204.6 ps, and the grid now replaced in the flow.
 - Revision B's layout: the ECO stage on the lane's routed database (flow/clp_lane/eco.tcl with flow/lib/eco.py and flow/lib/eco.tcl; make eco) is in main and has patched ECO 1 into a copy of revision A with 77 gates, and each ECO has its sign-off configuration (signoff/clp_lane_seal_residue.toml and clp_lane_zero_base.toml: the lane's locked limits, a [frozen] table against the database the ECO starts from, goals of at most 150 cells added and 392 moved), but no ECO database has had a sign-off run, and the ECOs' record, the revision-B top and the hand-off by revision are not in main. The seal loop's routed slack (design review DR-13) is not recorded yet.
+- Revision B's top (make top-b, signoff/clp_top_b.toml) is revision A's second routed top over revision B's lane views, and has had only lock, design and frozen run (runs/handoff.rst): frozen passes with no change to the top's netlist, placement or wiring, and design fails on the whole block's bench of 14 runs, as on the ECO trees. It carries the top's open items and is rebuilt with the top.
 - The top's levels row stays until its next whole run.
 
 Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the top's first and second layouts (flows of 4f2901d and a5dafff), and the third layout's integrated run (flow of 1dc192d). This README describes main at the commit that carries it.
@@ -68,7 +69,7 @@ Figures come from the runs named in the table: the partitions' whole runs of rev
 
 The test command is `make check` (CI runs it through .ci/run). It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, lock and design on the partitions, the unit benches, the lane flow through global placement, synthesis of the remap and the top, `signoff run --early` on every level, and the floorplan check, and ends with a line of passed and failed steps.
 
-Other targets: `make synth`, `make floorplan`, `make place` (every level, or `place-clp_lane` and so on), `make model` (the Murphi models, outside CI; needs the Debian package rumur), `make signoff` (every level from a clean checkout, then the sign-off command on each level and `make own-checks`: reset, hit latency, SLVT, scan shift, flat timing, floorplan, utilization and every check against its bad input), `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of each level). THREADS sets the thread count of every tool run (default 4). Stages rerun when the content of their inputs changes.
+Other targets: `make synth`, `make floorplan`, `make place` (every level, or `place-clp_lane` and so on), `make model` (the Murphi models, outside CI; needs the Debian package rumur), `make signoff` (every level of both revisions from a clean checkout, then the sign-off command on each configuration, the ECO steps and clp_top_b among them, and `make own-checks`: reset, hit latency, SLVT, scan shift, flat timing, floorplan, utilization and every check against its bad input, with the checks that read layouts run again on revision B's hierarchy), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for every level of both revisions, into build/handoff/A and build/handoff/B with a manifest), `make top-b` (revision B's top: revision A's routed top over revision B's lane views, in build/flow/clp_top_b). THREADS sets the thread count of every tool run (default 4). Stages rerun when the content of their inputs changes.
 
 ## Tools
 
