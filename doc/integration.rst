@@ -81,6 +81,8 @@ For the chip, revision B changes nothing but the lane's views. The lane's LEF is
 
 The top must meet the higher setup requirements with the link registers it already has. On the top's second layout, timed by flow/clp_top_b/final.tcl once with each revision's lane views, the worst setup slack at SS moves from -254.4 to -282.9 ps (g_lane[3].u_links.lw_data[59]_reg into u_lane3, -249.4 ps with revision A's views), the worst clk_dram reset path into a lane from -118.8 to -145.8 ps, and hold stays at -204.6 ps at SS and FF. These are figures of a layout that misses timing with either view set, and show the size of the change only.
 
+At the block's own ports the two revisions' views of clp_top differ on the scan ports only, whose chains pass through the lanes: scan_out is up to 14.3 ps later at SS and the hold requirement of scan_in up to 3.5 ps higher. Every functional port is within 1 ps (make handoff on the second routed top, compared with scripts/view_diff.py).
+
 For firmware, revision B changes two things.
 
 * SEAL_RESIDUE (0x01) now acts. Its bits [5:0] give a residue in bytes, and a page is sealed after a line that leaves fewer than that many bytes free (fewer than 8 times the residue in bits, counted from the line's end to bit 32,768). Such a page is sealed as one that ends exactly at bit 32,768 is, by the next line or by a flush, and the next line starts at bit 0 of a new page. The residue in effect when a line is placed decides for that line. At the reset value 0 the residue never seals a page, and pages are sealed as in revision A.
@@ -119,3 +121,5 @@ Open items
 Neither revision's top is signed off, and revision B is not signed off at any level. Revision A's partitions have passed sign-off. The README holds the results, and the sign-off's pending list gives what is open. make signoff runs the sign-off of every configuration of both revisions (signoff/clp_top_b.toml for revision B's top) and the project's own checks on both hierarchies, and writes each run to build/signoff/CONFIGURATION.
 
 Revision B's top is built from the top's final layout, so it is rebuilt whenever the top is, and it carries the top's open items with it. The ECOs do not rewrite the lane's scan chain lists, so the scan shift check cannot yet run on revision B.
+
+The top's Liberty views of both revisions are not reliable on the forwarded clock outputs clk_dram_ch0 to clk_dram_ch3. Their arcs differ from view to view by up to 2,137 ps where the layout is the same, and some hold a fall delay of about 1.7e31 ps (clk_dram_ch0 in revision A's TT view, clk_dram_ch0 to clk_dram_ch2 in revision B's FF view). The chip must not time the forwarded clocks from these views until the view stage is mended.

@@ -66,6 +66,11 @@ make handoff
 
 make handoff was run with the top's, ECO 1's and ECO 2's final GDS and ECO 2's LEF held as built (make -o), because the fix stage's inputs have changed since the ECOs were built on their branch, and make would have run both ECOs again, and the top has no stages before final in this build folder. It wrote the top's views of revision A (three sessions of 1.5 to 2 minutes with 4 threads), the stage and views of revision B, and both folders with their manifests. Nothing else of revision A ran again: every stamp of the partitions matched.
 
+The top's views
+---------------
+
+Compared by scripts/view_diff.py, the top's views of the two revisions differ on the scan ports and the forwarded clocks only. scan_out is 2.1 to 14.3 ps later at SS (1.1 to 7.3 ps at FF) on 20 ports, and the hold requirement of scan_in moves by -33.7 to +3.5 ps on 24; every functional arc is within 1 ps, and no setup requirement moves. The forwarded clock outputs are a fault of the views themselves: their falling_edge arcs read 1,056 to 1,094 ps at SS in revision A's view and 2,782.6 ps in revision B's for clk_dram_ch0 to ch2, where the top's layout is the same, and some rising_edge arcs hold a cell_fall of about 1.7e31 ps (clk_dram_ch0 in revision A's TT view, clk_dram_ch0 to ch2 in revision B's FF view). Both come from write_timing_model in flow/lib/views.tcl, which flow/clp_top_b/views.tcl follows; the cause was not looked into.
+
 Revision B's hierarchy
 ----------------------
 
