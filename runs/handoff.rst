@@ -64,7 +64,7 @@ The bench of revision B is the whole block's bench of the ECO tree, with the sea
 make handoff
 ------------
 
-make handoff was run with the top's, ECO 1's and ECO 2's final GDS and ECO 2's LEF held as built (make -o), because the fix stage's inputs have changed since the ECOs were built on their branch, and make would have run both ECOs again, and the top has no stages before final in this build folder. It wrote the top's views of revision A (three sessions of 1.5 to 2 minutes with 4 threads), the stage and views of revision B, and both folders with their manifests. Nothing else of revision A ran again: every stamp of the partitions matched.
+make handoff was run with the top's final GDS and ECO 1's and ECO 2's final GDS and LEF held as built (make -o), because the fix stage's inputs have changed since the ECOs were built on their branch, and make would have run both ECOs again, and the top has no stages before final in this build folder. It wrote the top's views of revision A (three sessions of 1.5 to 2 minutes with 4 threads), the stage and views of revision B, and both folders with their manifests. Nothing else of revision A ran again: every stamp of the partitions matched.
 
 The top's views
 ---------------
