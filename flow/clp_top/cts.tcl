@@ -427,14 +427,18 @@ set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
+# the clock gates stay free: held, their enables could not be buffered (ODB-0370, RSZ-3006 on a
+# copy's enable), and setup stopped at -132.5 ps on the read response. no clock gate master is
+# usable, so none is resized
 foreach inst $kept {
-  $inst setDoNotTouch 1
+  if {![is_clock_gate $inst]} {
+    $inst setDoNotTouch 1
+  }
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
 # setup is repaired on the global route's parasitics, which the gate judges: on placement
 # estimates the first run left -80.1 ps, and the gate then read -154.6 ps
-pin_access
 source flow/clp_top/grt.tcl
 global_route -congestion_iterations 15 -allow_congestion
 estimate_parasitics -global_routing
