@@ -112,7 +112,7 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
 
   # the global router's layers and adjustments of the routing stage
   source flow/clp_top/grt.tcl
-  global_route -start_incremental
+  global_route_top -start_incremental
 
   set freed {}
   foreach {latch flop} $stray_latches {
@@ -193,7 +193,7 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   # as in the routing stage, the rerouted nets go on with what overflow is left after 15
   # iterations: without that the lane's incremental route stopped after two hours (GRT-0232),
   # and the top's had run for 22 minutes on one thread without an end
-  global_route -end_incremental -congestion_iterations 15 -allow_congestion \
+  global_route_top -end_incremental -congestion_iterations 15 -allow_congestion \
     -congestion_report_file $out/congestion_fix_$corner.rpt
   global_connect
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer

@@ -39,7 +39,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 pin_access
 source flow/clp_top/grt.tcl
 file delete -force $out/gate_congestion.rpt
-tee -quiet -variable grt_log [list global_route -congestion_iterations 15 -allow_congestion \
+tee -quiet -variable grt_log [list global_route_top -congestion_iterations 15 -allow_congestion \
   -congestion_report_file $out/gate_congestion.rpt -verbose]
 puts $grt_log
 

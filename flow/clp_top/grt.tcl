@@ -18,3 +18,26 @@ foreach inst [[ord::get_db_block] getInsts] {
     set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
   }
 }
+
+# for a block the router halves the capacity of the layer just above the block's top obstruction
+# over its whole box: M7 over the partitions, whose abstracts stop at M6, kept 4 of its 9 tracks a
+# gcell before the strap and layer adjustments. the partitions bring nothing on M7, so they are
+# routed over as plain obstructions, of class CORE for the call only. M2 to M6 stay closed by
+# their obstructions and the adjustment above, and every other tool sees them as blocks
+proc global_route_top {args} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" && $master ni $masters} {
+      lappend masters $master
+    }
+  }
+  foreach master $masters {
+    $master setType CORE
+  }
+  catch {uplevel 1 [list global_route {*}$args]} result options
+  foreach master $masters {
+    $master setType BLOCK
+  }
+  return -options $options $result
+}

@@ -78,7 +78,7 @@ source flow/clp_top/grt.tcl
 # the first pass routes on with what overflow is left after 15 iterations, which the detailed
 # router then meets as spacing violations; the report names the places
 file delete -force $congestion_report $drc_report
-global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $congestion_report -verbose
+global_route_top -congestion_iterations 15 -allow_congestion -congestion_report_file $congestion_report -verbose
 
 # no repair between global and detailed routing: repair_design on global-route parasitics ran for
 # 40 minutes on one thread without ending its first pass, so the repair of setup, hold, slew and
