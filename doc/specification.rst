@@ -228,7 +228,7 @@ Placement follows the data flow. Each cluster below is a fence for global placem
      - south band under that lane, up to the read side
      - their pins are on the lane's south edge
 
-The gates of the link stages and of the lookup take the fence of the registers they connect to. The host pins stand in word-interleaved order (bit j of each of the eight 64-bit words side by side), so that the write hub's beat multiplexers and the read buffers' slot shifts stay within a few microns. hw_ pins are on M5 over 219 um about the remap's middle, with the control pins at the middle. The merged 512-bit response rises from the south band to hr_ on M7, one pin per bit, in two groups of 36 um over the remap's west and east edges (bits 0 to 31 of each word with hr_valid, hr_ready and hr_status, then bits 32 to 63). The global router treats most of M7 over the partitions as taken: its congestion map of the present placement (run 0), which has few wires across the partitions, reads 73% of M7 taken over the lanes and 87% over the remap, against 22% in the free bands. It therefore sends vertical wires through the channels, and pins over the remap's middle would cost a detour of up to 75 um at each end. Each lane's pgN_ ports sit on the south edge below that lane, and rm_ below the remap.
+The gates of the link stages and of the lookup take the fence of the registers they connect to. The host pins stand in word-interleaved order (bit j of each of the eight 64-bit words side by side), so that the write hub's beat multiplexers and the read buffers' slot shifts stay within a few microns. hw_ pins are on M5 over 219 um about the remap's middle, with the control pins at the middle. The merged 512-bit response rises from the south band to hr_ on M7, one pin per bit, in two groups of 36 um over the remap's west and east edges (bits 0 to 31 of each word with hr_valid, hr_ready and hr_status, then bits 32 to 63). The pins were placed at the edges while the global router still halved M7 over every partition, as it does over a block for the layer above the block's top obstruction, and sent vertical wires through the channels with detours of up to 75 um at each end. The top's global route now takes the partitions as plain obstructions, which leaves M7 over them to the top's straps and the layer adjustment (run record Top global route over the partitions). Each lane's pgN_ ports sit on the south edge below that lane, and rm_ below the remap.
 
 Cuts
 ~~~~

@@ -303,6 +303,17 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 55,273 (5,317 hold buffers)
      - not measured
      - top_attempt3.rst
+   * - top, third layout's placement routed over the partitions as plain obstructions (global_route_top)
+     - clp_top
+     - placement gate on place.odb; gate on the tree trial's cts.odb
+     - -53.8 at placement (-517.9 before); -67.4 on cts.odb (-103.4 before)
+     - -1,891.4; -5,846.8 on cts.odb
+     - -31.7 SS on cts.odb (-61.0 before)
+     - 0
+     - not routed
+     - 40,938; 49,445 on cts.odb
+     - not measured
+     - top_grt.rst
    * - ECO 1, seal on residue (make eco, flow of commit 9f53caa)
      - clp_lane
      - ECO stage on revision A's database, fix stage, GDS, views, whole sign-off run (SIGNOFF FAIL: design, on the bench's 13 runs)
