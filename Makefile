@@ -23,7 +23,7 @@ SYNTH_INPUTS = flow/lib/settings.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl $(RT
 FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth.v $(FLOW_common) flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl $(wildcard flow/$(1)/pdn.tcl) \
   flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc $(VIEWS_$(1))
 PLACE_INPUTS = $(BUILD)/$(1)/floorplan.odb $(FLOW_common) flow/lib/scan.tcl flow/lib/place.tcl \
-  $(wildcard flow/$(1)/spares.tcl flow/$(1)/place_repair.tcl flow/$(1)/grt.tcl) flow/$(1)/setup.tcl constraints/$(1).func.sdc $(VIEWS_$(1))
+  $(wildcard flow/$(1)/spares.tcl flow/$(1)/place_repair.tcl) flow/$(1)/setup.tcl constraints/$(1).func.sdc $(VIEWS_$(1))
 
 # a stage reruns when the content of its inputs changes: its stamp is rewritten only then
 define stamp

@@ -440,7 +440,7 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 # setup is repaired on the global route's parasitics, which the gate judges: on placement
 # estimates the first run left -80.1 ps, and the gate then read -154.6 ps
 source flow/clp_top/grt.tcl
-global_route -congestion_iterations 15 -allow_congestion
+global_route_top -congestion_iterations 15 -allow_congestion
 estimate_parasitics -global_routing
 
 # setup with scan_en at 0: free, its 13,000 enable pins across the strip were timed as data

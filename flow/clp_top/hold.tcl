@@ -23,61 +23,65 @@ set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-
-# repair on the global route's parasitics, which the gate after the tree judges: on placement
-# estimates the first run left +4.2 ps of hold at SS, and the gate then read -14.5 ps at SS and
-# -28.2 ps at FF
-pin_access
-source flow/clp_top/grt.tcl
-global_route -congestion_iterations 15 -allow_congestion
-estimate_parasitics -global_routing
-
-# the resizer left some endpoints where they were in every pass (RSZ-0064), among them the scan
-# enable of the core reset synchronizer at -106.7 ps with 408 ps of setup slack. each such pin
-# with room for it gets a delay cell of its own in front, until it is met or the passes run out
-proc mend_hold {passes} {
-  for {set pass 0} {$pass < $passes} {incr pass} {
-    estimate_parasitics -global_routing
-    set ends {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
-      lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
-    }
-    set added 0
-    foreach {name slack} $ends {
-      set pin [get_pins $name]
-      if {[get_property $pin slack_max] < 3 * (5.0 - $slack) + 50.0} continue
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name holdmend -net_name holdmendnet
-      incr added
-    }
-    puts "hold: mend pass $pass, [expr {[llength $ends] / 2}] endpoints below 0, $added delay cells"
-    if {!$added} break
-    detailed_placement
-  }
-}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 # hold with scan_en free, so that the shift paths get theirs
-proc repair_hold {corner} {
-  report_worst_slack -min
+proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
+}
+
+# the repair works on placement estimates: on the global route's parasitics it routes every net
+# that it touches again, and the fast session had not passed 1,740 iterations after 10 minutes
+proc repair_hold {corner} {
+  report_worst_slack -min
+  free_scan_enable
   if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 8 -verbose} message]} {
     puts "hold: repair stopped at $corner: $message"
   }
-  mend_hold 4
   set_case_analysis 0 [get_ports scan_en]
 }
 repair_hold $corner
 
-# the slow corner's session also takes back what the buffers cost setup, and then mends what that
-# undid: in one order only, setup repair moved hr_ready's paths back below hold. gate cloning
-# stopped it with ODB-0370 on a clock gate's enable, since the gates are kept
+# the slow corner's session also takes back what the buffers cost setup, and then repairs hold
+# again: in the other order, setup repair moved hr_ready's paths back below hold
 if {$corner eq "slow"} {
   if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning -verbose} message]} {
     puts "hold: setup repair stopped: $message"
   }
   detailed_placement
+  estimate_parasitics -placement
   repair_hold $corner
 }
+detailed_placement
+check_placement -verbose
+
+# what is left on the global route, which the gate judges, is mended pin by pin: on placement
+# estimates the first run kept +4.2 ps of hold at SS, and the gate read -14.5 ps at SS and
+# -28.2 ps at FF. the resizer also left endpoints where they were in every pass (RSZ-0064), among
+# them the core reset synchronizer's scan enable at -106.7 ps with 408 ps of setup slack. each
+# failing pin with room for it gets a delay cell of its own in front
+source flow/clp_top/grt.tcl
+global_route_top -congestion_iterations 15 -allow_congestion
+free_scan_enable
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -global_routing
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+    lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  set added 0
+  foreach {name slack} $ends {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < 3 * (5.0 - $slack) + 50.0} continue
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name holdmend -net_name holdmendnet
+    incr added
+  }
+  puts "hold: mend pass $pass, [expr {[llength $ends] / 2}] endpoints below 0 on the global route, $added delay cells"
+  if {!$added} break
+}
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 

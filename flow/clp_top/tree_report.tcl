@@ -27,7 +27,7 @@ if {$parasitics eq "global"} {
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
   pin_access
   source $::env(GRT_SETUP)
-  global_route -congestion_iterations 15 -allow_congestion -verbose
+  global_route_top -congestion_iterations 15 -allow_congestion -verbose
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
