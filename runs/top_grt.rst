@@ -40,7 +40,7 @@ Fix
 
 flow/clp_top/grt.tcl gains global_route_top, which the placement gate, the routing stage and the fix rounds now call in place of global_route (the fix rounds for both the start and the end of the incremental route). It sets the partitions' masters to class CORE for the call and back to BLOCK after it, so that the router takes their obstructions as those of any cell. M2 to M6 stay closed over the partitions by those obstructions and by the region adjustments of the same file. Pin access, placement checks, the detailed router and the databases written by the stages see blocks as before. As cells the partitions also lose the spacing margin that the router adds round a block's obstructions, which changes the resources of M2 to M6 by less than 1% (M4 from 1,913,191 to 1,919,808).
 
-The M7 capacity that the router is then given is there for the detailed router. flow/clp_top/grt_capacity.tcl counts the M7 tracks over each partition that keep the wide-wire spacing (0.072 um) to every M7 supply shape: over the remap the top's straps and spine take 430 of its 2,376 tracks (18.1%) and leave 1,946, over the lanes 16.2% to 16.9%. The router counts 74% of M7 free over the remap after the fix, below the 82% of the tracks that are clear, the difference being its 10% adjustment. The abstracts hold nothing on M7. flow/clp_top/grt_m7_trial.tcl routes place.odb globally with global_route_top, keeps the first NETS nets with an M7 guide across the remap's whole height, removes every other signal net and runs the detailed router on what is left. With 24 nets (build/m7_trial) the detailed router laid each of them on M7 over the remap's full 96.1 um, with 25 violations after its first iteration and none after the second. With 300 (build/m7_trial300) it laid all 300 on M7 across the remap, 28,836 um over it, with 104, 1 and then no violations in its first three iterations (the first ones mostly on M2 at the pins). That is 300 of the remap's 1,946 clear tracks, against 3.07 wires a gcell (about 820 across the remap's width) in the gate's route. A trial of 600 stopped at the script's check, since only 339 nets with plain names cross the remap on one M7 guide.
+The M7 capacity that the router is then given is there for the detailed router. flow/clp_top/grt_capacity.tcl counts the M7 tracks over each partition that keep the wide-wire spacing (0.072 um) to every M7 supply shape: over the remap the top's straps and spine take 430 of its 2,376 tracks (18.1%) and leave 1,946, over the lanes 16.2% to 16.9%. The router counts 74% of M7 free over the remap after the fix, below the 82% of the tracks that are clear, the difference being its 10% adjustment. The abstracts hold nothing on M7. flow/clp_top/grt_m7_trial.tcl routes place.odb globally with global_route_top, keeps the first NETS nets with an M7 guide across the remap's whole height, removes every other signal net and runs the detailed router on what is left. With 24 nets (build/m7_trial) the detailed router laid each of them on M7 over the remap's full 96.1 um, with 25 violations after its first iteration and none after the second. With 300 (build/m7_trial300) it laid all 300 on M7 across the remap, 28,836 um over it, with 104, 1 and then no violations in its first three iterations (the first ones mostly on M2 at the pins). That is 300 of the remap's 1,946 clear tracks, against 3.07 wires a gcell (about 820 across the remap's width) in the gate's route. A trial of 600 stopped at the script's check, since only 339 nets with plain names cross the remap on one M7 guide. With SELECT=pins the script keeps the nets on a partition's own pins instead: the 60 first nets on lane 0's pins (build/m7_trial_pins, two or three pins each) were all routed, with no violation after the fourth iteration, so the partitions' M5 pins stay reachable when the global router takes the partitions as cells.
 
 Figures
 -------

@@ -2,7 +2,8 @@ source flow/lib/flow.tcl
 
 # a detailed route of a few nets that the global router takes across a partition on M7, with
 # every other signal net removed, to show that the router's M7 over the partitions is there for
-# the detailed router too. NETS nets are taken over PARTITION
+# the detailed router too. NETS nets are taken over PARTITION, or with SELECT=pins the nets of
+# up to six pins on the partition's own pins
 read_db $::env(DB)
 set block [ord::get_db_block]
 set partition [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "u_remap"}]
@@ -12,24 +13,35 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 source flow/clp_top/grt.tcl
 global_route_top -congestion_iterations 15 -allow_congestion
 
-# nets with an M7 guide that spans the partition's height, by plain names for the DEF below
+# the trial's nets. crossing nets have an M7 guide over the partition's whole height and plain
+# names, which the DEF below is searched by
 set box [[$block findInst $partition] getBBox]
 set M7 [[ord::get_db_tech] findLayer M7]
 set kept {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [regexp {[][\\]} [$net getName]]} continue
-  foreach guide [$net getGuides] {
-    set guide_box [$guide getBox]
-    if {[$guide getLayer] eq $M7 && [$guide_box xMin] >= [$box xMin] && [$guide_box xMax] <= [$box xMax]
-        && [$guide_box yMin] <= [$box yMin] && [$guide_box yMax] >= [$box yMax]} {
-      lappend kept $net
-      break
-    }
+if {[info exists ::env(SELECT)] && $::env(SELECT) eq "pins"} {
+  foreach iterm [[$block findInst $partition] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $kept} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 6} continue
+    lappend kept $net
+    if {[llength $kept] >= $count} break
   }
-  if {[llength $kept] >= $count} break
+} else {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [regexp {[][\\]} [$net getName]]} continue
+    foreach guide [$net getGuides] {
+      set guide_box [$guide getBox]
+      if {[$guide getLayer] eq $M7 && [$guide_box xMin] >= [$box xMin] && [$guide_box xMax] <= [$box xMax]
+          && [$guide_box yMin] <= [$box yMin] && [$guide_box yMax] >= [$box yMax]} {
+        lappend kept $net
+        break
+      }
+    }
+    if {[llength $kept] >= $count} break
+  }
 }
 if {[llength $kept] < $count} {
-  fail "only [llength $kept] nets cross $partition on M7 in the global route"
+  fail "only [llength $kept] nets found for the trial over $partition"
 }
 set removed 0
 foreach net [$block getNets] {
@@ -37,7 +49,7 @@ foreach net [$block getNets] {
   odb::dbNet_destroy $net
   incr removed
 }
-puts "trial: [llength $kept] nets across $partition kept, $removed removed"
+puts "trial: [llength $kept] nets over $partition kept, $removed removed"
 
 file delete -force $out/grt_m7_trial_drc.rpt
 detailed_route -output_drc $out/grt_m7_trial_drc.rpt -droute_end_iter 16 -verbose 1
@@ -53,6 +65,11 @@ set routed 0
 foreach net $kept {
   set name [$net getName]
   set start [string first "- $name (" $def]
+  if {$start < 0} {
+    puts $file [format "%-60s %s" $name [expr {[$net getWire] eq "NULL" ? "unrouted" : "routed"}]]
+    incr routed [expr {[$net getWire] ne "NULL"}]
+    continue
+  }
   set end [string first ";" $def $start]
   set text [string range $def $start $end]
   set length 0
@@ -70,7 +87,7 @@ foreach net $kept {
       incr length [expr {$high - $low}]
     }
   }
-  if {[regexp {ROUTED} $text]} {
+  if {[$net getWire] ne "NULL"} {
     incr routed
   }
   set total [expr {$total + [microns $length]}]
