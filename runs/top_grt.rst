@@ -6,7 +6,7 @@ The top's vertical wires can cross the row of partitions only on M7, because the
 Cause
 -----
 
-OpenROAD's global router halves the capacity of the layer just above a block's top obstruction, over the whole of the block. The lane and remap abstracts obstruct up to M6, so M7 over every partition keeps 4 of the 9 tracks of a 0.57 um gcell before the top's straps and the 10% layer adjustment are taken off. The partitions bring no shape on M7, and their pins are on M5 at the north and south edges, so nothing over them needs that reserve. The halving was isolated with the partitions' signal nets held back, so that the router's usage is its blockage alone (scratch runs on place.odb):
+OpenROAD's global router halves the capacity of the layer just above a block's top obstruction, over the whole of the block. This was measured on the installed OpenROAD (26Q2), whose source is not on the machine. The lane and remap abstracts obstruct up to M6, so M7 over every partition keeps 4 of the 9 tracks of a 0.57 um gcell before the top's straps and the 10% layer adjustment are taken off. The partitions bring no shape on M7, and their pins are on M5 at the north and south edges, so nothing over them needs that reserve. The halving was isolated with the partitions' signal nets held back, so that the router's usage is its blockage alone (scratch runs on place.odb):
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ Fix
 
 flow/clp_top/grt.tcl gains global_route_top, which the placement gate, the routing stage and the fix rounds now call in place of global_route (the fix rounds for both the start and the end of the incremental route). It sets the partitions' masters to class CORE for the call and back to BLOCK after it, so that the router takes their obstructions as those of any cell. M2 to M6 stay closed over the partitions by those obstructions and by the region adjustments of the same file. Pin access, placement checks, the detailed router and the databases written by the stages see blocks as before. As cells the partitions also lose the spacing margin that the router adds round a block's obstructions, which changes the resources of M2 to M6 by less than 1% (M4 from 1,913,191 to 1,919,808).
 
-The M7 capacity that the router is then given is there for the detailed router. flow/clp_top/grt_capacity.tcl counts the M7 tracks over each partition that keep the wide-wire spacing (0.072 um) to every M7 supply shape: over the remap the top's straps and spine take 430 of its 2,376 tracks (18.1%) and leave 1,946, over the lanes 16.2% to 16.9%. The router counts 74% of M7 free over the remap after the fix, below the 82% of the tracks that are clear, the difference being its 10% adjustment. The abstracts hold nothing on M7. flow/clp_top/grt_m7_trial.tcl routes place.odb globally with global_route_top, keeps the first NETS nets with an M7 guide across the remap's whole height, removes every other signal net and runs the detailed router on what is left. With 24 nets (build/m7_trial) the detailed router laid each of them on M7 over the remap's full 96.1 um, with 25 violations after its first iteration and none after the second. With 300 (build/m7_trial300) it laid all 300 on M7 across the remap, 28,836 um over it, with 104, 1 and then no violations in its first three iterations (the first ones mostly on M2 at the pins). That is 300 of the remap's 1,946 clear tracks, against 3.07 wires a gcell (about 820 across the remap's width) in the gate's route. A trial of 600 stopped at the script's check, since only 339 nets with plain names cross the remap on one M7 guide. With SELECT=pins the script keeps the nets on a partition's own pins instead: the 60 first nets on lane 0's pins (build/m7_trial_pins, two or three pins each) were all routed, with no violation after the fourth iteration, so the partitions' M5 pins stay reachable when the global router takes the partitions as cells.
+The M7 capacity that the router is then given is there for the detailed router. flow/clp_top/grt_capacity.tcl counts the M7 tracks over each partition that keep the wide-wire spacing (0.072 um) to every M7 supply shape: over the remap the top's straps and spine take 430 of its 2,376 tracks (18.1%) and leave 1,946, over the lanes 16.2% to 16.9%. The router counts 74% of M7 free over the remap after the fix, below the 82% of the tracks that are clear, the difference being its 10% adjustment. The abstracts hold nothing on M7. flow/clp_top/grt_m7_trial.tcl routes place.odb globally with global_route_top, keeps the first NETS nets with an M7 guide across the remap's whole height, removes every other signal net and runs the detailed router on what is left. With 24 nets (build/m7_trial) the detailed router laid each of them on M7 over the remap's full 96.1 um, with 25 violations after its first iteration and none after the second. With 300 (build/m7_trial300) it laid all 300 on M7 across the remap, 28,836 um over it, with 104, 1 and then no violations in its first three iterations (the 104 counted 14 shorts, 13 end-of-line and 3 spacing misses on M2). That is 300 of the remap's 1,946 clear tracks, against 3.07 wires a gcell (about 820 across the remap's width) in the gate's route. A trial of 600 stopped at the script's check, since only 339 nets with plain names cross the remap on one M7 guide. With SELECT=pins the script keeps the nets on a partition's own pins instead: the 60 first nets on lane 0's pins (build/m7_trial_pins, two or three pins each) were all routed, with no violation after the fourth iteration, so the partitions' M5 pins stay reachable when the global router takes the partitions as cells.
 
 Figures
 -------
@@ -196,6 +196,6 @@ The placement gate's congestion maps of place.odb before and after (resized). Th
 What is left
 ------------
 
-The gate at placement is missed by 6.8 ps, on the read link's round trip and not on the route. The placement itself was made with the router's old view (its repair saw straight wires, and the response pins were put at the remap's edges for the channel detour), so the top's placement has to be run again to take the gain: the wire that the placement's repair sized for is now close to what the global router lays. The tree on cts.odb is that of the reverted trial and was not rebuilt.
+The gate at placement is missed by 6.8 ps, on the read link's round trip and not on the route. The gain shows on the same place.odb because the placement's own repair works on placement parasitics, which assume straight wires, and the new global route comes close to them. The floorplan, however, was shaped round the detour: the response pins stand in two groups at the remap's edges, next to the channels, and not over its middle. The top's placement has to be run again to use M7 over the remap's middle and to meet the gate, and the tree and the route must follow from it. The tree on cts.odb is that of the reverted trial and was not rebuilt.
 
 Not checked: a detailed route of the whole top on the new guides, and the fix rounds' incremental route with global_route_top, which ran in neither the gate nor any stage here. tree_report.tcl still calls global_route and keeps the old view of M7.
