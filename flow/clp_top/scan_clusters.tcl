@@ -153,9 +153,17 @@ proc scan_stitch_clusters {chain_list chain_list_out synchronizers clusters clus
   if {[llength $rest] && $latch eq ""} {
     fail "the chains have no lockup latch for their second domain"
   }
+  # the chain with the latch takes the first share, the west end of the order: with a share from
+  # the middle its latch stood in the write hub, and the hop to lane 0's clk_dram flops crossed
+  # 400 um and missed setup by 127.5 ps
+  set ports [dict keys $chains]
+  if {$latch_port ne ""} {
+    set ports [linsert [lsearch -all -inline -not -exact $ports $latch_port] 0 $latch_port]
+  }
   set new_chains {}
   set taken 0
-  dict for {port members} $chains {
+  foreach port $ports {
+    set members [dict get $chains $port]
     set length [llength $members]
     if {$port eq $latch_port} {
       set length [expr {$length - [llength $rest]}]
