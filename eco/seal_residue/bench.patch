@@ -1,42 +1,39 @@
 diff --git a/designs/clp_lane.json b/designs/clp_lane.json
-index dcf26fd..e2c2dde 100644
+index dcf26fd..e1d7848 100644
 --- a/designs/clp_lane.json
 +++ b/designs/clp_lane.json
-@@ -61,7 +61,8 @@
+@@ -61,7 +61,7 @@
        "+test=reset_alone +seed=6",
        "+test=reset_min +seed=7 +verilator+rand+reset+2",
        "+test=directed +seed=8",
 -      "+test=corners +seed=9"
-+      "+test=corners +seed=9",
-+      "+test=seal_residue +seed=10"
++      "+test=corners,seal_residue +seed=9"
      ],
      "instance": "dut.u_lane0"
    },
 diff --git a/designs/clp_remap.json b/designs/clp_remap.json
-index 2358206..c00bd70 100644
+index 2358206..6277985 100644
 --- a/designs/clp_remap.json
 +++ b/designs/clp_remap.json
-@@ -61,7 +61,8 @@
+@@ -61,7 +61,7 @@
        "+test=reset_alone +seed=6",
        "+test=reset_min +seed=7 +verilator+rand+reset+2",
        "+test=directed +seed=8",
 -      "+test=corners +seed=9"
-+      "+test=corners +seed=9",
-+      "+test=seal_residue +seed=10"
++      "+test=corners,seal_residue +seed=9"
      ],
      "instance": "dut.u_remap"
    },
 diff --git a/designs/clp_top.json b/designs/clp_top.json
-index 8bb3381..a1f0433 100644
+index 8bb3381..348b00d 100644
 --- a/designs/clp_top.json
 +++ b/designs/clp_top.json
-@@ -56,7 +56,8 @@
+@@ -56,7 +56,7 @@
        "+test=reset_alone +seed=6",
        "+test=reset_min +seed=7 +verilator+rand+reset+2",
        "+test=directed +seed=8",
 -      "+test=corners +seed=9"
-+      "+test=corners +seed=9",
-+      "+test=seal_residue +seed=10"
++      "+test=corners,seal_residue +seed=9"
      ]
    },
    "spec": "doc/specification.rst",
@@ -116,7 +113,7 @@ index f246182..167fac4 100644
            page = lanes[lane].unbound.pop_back();
          end
 diff --git a/tb/clp_tb.sv b/tb/clp_tb.sv
-index 2f5f759..691a5ec 100644
+index 2f5f759..f3926e3 100644
 --- a/tb/clp_tb.sv
 +++ b/tb/clp_tb.sv
 @@ -843,7 +843,11 @@ module clp_tb;
@@ -291,7 +288,48 @@ index 2f5f759..691a5ec 100644
      if (expected.size() != 0)
        model.fail($sformatf("%0d responses never came", expected.size()));
      if (model.errors == 0)
-@@ -2115,6 +2244,8 @@ module clp_tb;
+@@ -2093,6 +2222,40 @@ module clp_tb;
+     $finish;
+   endtask
+ 
++  // A run may carry further runs as phases (test=corners,seal_residue), which keeps the bench
++  // within its twelve runs. Each phase starts as a run of its own would, from a reset, with the
++  // next seed and the model's self-check, so its lines are those it had as a run.
++  typedef string name_list_t [$];
++  name_list_t phases;
++
++  function automatic name_list_t phase_names(string names);
++    name_list_t found;
++    int first;
++    first = 0;
++    for (int i = 0; i <= names.len(); i++)
++      if (i == names.len() || names.getc(i) == ",") begin
++        found.push_back(names.substr(first, i - 1));
++        first = i + 1;
++      end
++    return found;
++  endfunction
++
++  task automatic next_phase(string name, int phase_seed);
++    model.seed = 64'h9e37_79b9_7f4a_7c15 ^ (64'(phase_seed) * 64'h0000_0100_0000_01b3);
++    void'(model.next64());
++    self_check();
++    // page orders go on across the reset, and the pages left in the free lists go with it
++    for (int l = 0; l < LANES; l++) begin
++      while (pushed[l].size() > model.lanes[l].order)
++        void'(pushed[l].pop_back());
++      while (pushed[l].size() < model.lanes[l].order)
++        pushed[l].push_back(-1);
++      pushes_queued[l] = 0;
++      last_written[l] = 32'hffff_ffff;
++    end
++    $display("phase %s, seed %0d, at cycle %0d", name, phase_seed, cycle);
++  endtask
++
+   initial begin
+     model = clp_ref_pkg::the_model();
+     model.seal_without_page = SEAL_WITHOUT_PAGE;
+@@ -2115,25 +2278,33 @@ module clp_tb;
      model.trace = $test$plusargs("trace");
      if (!$value$plusargs("window=%d", window_length))
        window_length = 8192;
@@ -300,23 +338,56 @@ index 2f5f759..691a5ec 100644
      model.seed = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
      void'(model.next64());
      self_check();
-@@ -2131,6 +2262,7 @@ module clp_tb;
-       "reset_min": run_reset_min();
-       "directed": run_directed();
-       "corners": run_corners();
-+      "seal_residue": run_seal_residue();
-       default: model.fail($sformatf("unknown run %s", test_name));
-     endcase
-     wait_idle();
+     $display("run %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+-    case (test_name)
+-      "workload": run_workload();
+-      "basic": run_basic();
+-      "stress": run_stress();
+-      "rates": run_rates();
+-      "remap": run_remap();
+-      "poison": run_poison();
+-      "persist": run_persist();
+-      "reset_alone": run_reset_alone();
+-      "reset_min": run_reset_min();
+-      "directed": run_directed();
+-      "corners": run_corners();
+-      default: model.fail($sformatf("unknown run %s", test_name));
+-    endcase
+-    wait_idle();
++    phases = phase_names(test_name);
++    foreach (phases[k]) begin
++      if (k > 0)
++        next_phase(phases[k], seed + k);
++      case (phases[k])
++        "workload": run_workload();
++        "basic": run_basic();
++        "stress": run_stress();
++        "rates": run_rates();
++        "remap": run_remap();
++        "poison": run_poison();
++        "persist": run_persist();
++        "reset_alone": run_reset_alone();
++        "reset_min": run_reset_min();
++        "directed": run_directed();
++        "corners": run_corners();
++        "seal_residue": run_seal_residue();
++        default: model.fail($sformatf("unknown run %s", phases[k]));
++      endcase
++      wait_idle();
++    end
+     finish_run();
+   end
+ 
 diff --git a/tb/run_bench.sh b/tb/run_bench.sh
-index e8a653a..27471b3 100755
+index e8a653a..bff7968 100755
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -20,6 +20,7 @@ runs=(
+@@ -19,7 +19,7 @@ runs=(
+   "+test=reset_alone +seed=6"
    "+test=reset_min +seed=7 +verilator+rand+reset+2"
    "+test=directed +seed=8"
-   "+test=corners +seed=9"
-+  "+test=seal_residue +seed=10"
+-  "+test=corners +seed=9"
++  "+test=corners,seal_residue +seed=9"
  )
  
  # the design's files in the order of its design description, then the macro models and the bench

@@ -1,47 +1,44 @@
 diff --git a/designs/clp_lane.json b/designs/clp_lane.json
-index e2c2dde..71d6ee3 100644
+index e1d7848..d01b0fa 100644
 --- a/designs/clp_lane.json
 +++ b/designs/clp_lane.json
-@@ -62,7 +62,8 @@
+@@ -61,7 +61,7 @@
+       "+test=reset_alone +seed=6",
        "+test=reset_min +seed=7 +verilator+rand+reset+2",
        "+test=directed +seed=8",
-       "+test=corners +seed=9",
--      "+test=seal_residue +seed=10"
-+      "+test=seal_residue +seed=10",
-+      "+test=zero_base +seed=11"
+-      "+test=corners,seal_residue +seed=9"
++      "+test=corners,seal_residue,zero_base +seed=9"
      ],
      "instance": "dut.u_lane0"
    },
 diff --git a/designs/clp_remap.json b/designs/clp_remap.json
-index c00bd70..6d7fbb2 100644
+index 6277985..4627f7c 100644
 --- a/designs/clp_remap.json
 +++ b/designs/clp_remap.json
-@@ -62,7 +62,8 @@
+@@ -61,7 +61,7 @@
+       "+test=reset_alone +seed=6",
        "+test=reset_min +seed=7 +verilator+rand+reset+2",
        "+test=directed +seed=8",
-       "+test=corners +seed=9",
--      "+test=seal_residue +seed=10"
-+      "+test=seal_residue +seed=10",
-+      "+test=zero_base +seed=11"
+-      "+test=corners,seal_residue +seed=9"
++      "+test=corners,seal_residue,zero_base +seed=9"
      ],
      "instance": "dut.u_remap"
    },
 diff --git a/designs/clp_top.json b/designs/clp_top.json
-index a1f0433..f353ba4 100644
+index 348b00d..da920a6 100644
 --- a/designs/clp_top.json
 +++ b/designs/clp_top.json
-@@ -57,7 +57,8 @@
+@@ -56,7 +56,7 @@
+       "+test=reset_alone +seed=6",
        "+test=reset_min +seed=7 +verilator+rand+reset+2",
        "+test=directed +seed=8",
-       "+test=corners +seed=9",
--      "+test=seal_residue +seed=10"
-+      "+test=seal_residue +seed=10",
-+      "+test=zero_base +seed=11"
+-      "+test=corners,seal_residue +seed=9"
++      "+test=corners,seal_residue,zero_base +seed=9"
      ]
    },
    "spec": "doc/specification.rst",
 diff --git a/model/clp_ref_pkg.sv b/model/clp_ref_pkg.sv
-index 13b280c..ef5c30b 100644
+index 167fac4..bef7777 100644
 --- a/model/clp_ref_pkg.sv
 +++ b/model/clp_ref_pkg.sv
 @@ -8,6 +8,10 @@ package clp_ref_pkg;
@@ -140,7 +137,7 @@ index 13b280c..ef5c30b 100644
        default: return 0;
      endcase
      return 1;
-@@ -491,6 +536,11 @@ package clp_ref_pkg;
+@@ -493,6 +538,11 @@ package clp_ref_pkg;
              for (int j = 1; j < 16; j++)
                line[32*j +: 32] = narrow_base + 32'(random_delta(width, 1));
            end
@@ -152,7 +149,7 @@ index 13b280c..ef5c30b 100644
            default: line = random_line();
          endcase
          encoding = compress(line, 1);
-@@ -544,6 +594,19 @@ package clp_ref_pkg;
+@@ -546,6 +596,19 @@ package clp_ref_pkg;
            if (variant == 3)
              line[32*pick +: 32] = base[31:0] + 32'(limit - 1);
          end
@@ -172,7 +169,7 @@ index 13b280c..ef5c30b 100644
          default: line = line_of_code(code);
        endcase
        return line;
-@@ -933,7 +996,7 @@ package clp_ref_pkg;
+@@ -938,7 +1001,7 @@ package clp_ref_pkg;
        clp_ref_line line;
        logic [32:0] key;
        int position;
@@ -181,7 +178,7 @@ index 13b280c..ef5c30b 100644
          return 0;
        line = current[addr];
        if (line.poison || line.size == SIZE_RAW || line.page == null || !line.page.drained)
-@@ -947,6 +1010,54 @@ package clp_ref_pkg;
+@@ -952,6 +1015,54 @@ package clp_ref_pkg;
        return 1;
      endfunction
  
@@ -237,7 +234,7 @@ index 13b280c..ef5c30b 100644
  
      // an entry as fetched, with the bits that a test flips on its way back. A fetch that a core reset made
 diff --git a/tb/clp_tb.sv b/tb/clp_tb.sv
-index 8f48c12..702c0c2 100644
+index f3926e3..c9e2bd7 100644
 --- a/tb/clp_tb.sv
 +++ b/tb/clp_tb.sv
 @@ -772,13 +772,15 @@ module clp_tb;
@@ -285,7 +282,7 @@ index 8f48c12..702c0c2 100644
          corrupted++;
      end
      for (int i = 3; i < 1536 && (singles < 64 || doubles < 8); i += 7) begin
-@@ -2190,6 +2192,254 @@ module clp_tb;
+@@ -2206,6 +2208,254 @@ module clp_tb;
      read_counters();
    endtask
  
@@ -540,15 +537,15 @@ index 8f48c12..702c0c2 100644
    task automatic finish_run();
      $display("FIGURE cycles %0d", cycle);
      $display("FIGURE host_reads %0d", host_read_count);
-@@ -2247,6 +2497,7 @@ module clp_tb;
-       "directed": run_directed();
-       "corners": run_corners();
-       "seal_residue": run_seal_residue();
-+      "zero_base": run_zero_base();
-       default: model.fail($sformatf("unknown run %s", test_name));
-     endcase
-     wait_idle();
-@@ -2259,7 +2510,7 @@ module clp_tb;
+@@ -2301,6 +2551,7 @@ module clp_tb;
+         "directed": run_directed();
+         "corners": run_corners();
+         "seal_residue": run_seal_residue();
++        "zero_base": run_zero_base();
+         default: model.fail($sformatf("unknown run %s", phases[k]));
+       endcase
+       wait_idle();
+@@ -2314,7 +2565,7 @@ module clp_tb;
      line_t line;
      line_t back;
      for (int n = 0; n < 200; n++) begin
@@ -558,14 +555,15 @@ index 8f48c12..702c0c2 100644
        if (!expand(encoding.stream, int'(encoding.size), back) || back != line)
          model.fail($sformatf("reference model: code %0d does not expand to its line", encoding.code));
 diff --git a/tb/run_bench.sh b/tb/run_bench.sh
-index 27471b3..ab6a468 100755
+index bff7968..052247a 100755
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -21,6 +21,7 @@ runs=(
+@@ -19,7 +19,7 @@ runs=(
+   "+test=reset_alone +seed=6"
+   "+test=reset_min +seed=7 +verilator+rand+reset+2"
    "+test=directed +seed=8"
-   "+test=corners +seed=9"
-   "+test=seal_residue +seed=10"
-+  "+test=zero_base +seed=11"
+-  "+test=corners,seal_residue +seed=9"
++  "+test=corners,seal_residue,zero_base +seed=9"
  )
  
  # the design's files in the order of its design description, then the macro models and the bench
@@ -936,7 +934,7 @@ index 86c275d..8748b1b 100644
      end
      timeout = 0;
 diff --git a/tb/unit/clp_lane_tb.sv b/tb/unit/clp_lane_tb.sv
-index ed0377f..d15d785 100644
+index bfac0bf..e01c32b 100644
 --- a/tb/unit/clp_lane_tb.sv
 +++ b/tb/unit/clp_lane_tb.sv
 @@ -197,7 +197,7 @@ module clp_lane_tb;
