@@ -40,6 +40,7 @@ exec env DESIGN=$design OUT=$out THREADS=$::env(THREADS) NETLIST=$out/synth.v DU
 if {[catch {exec python3 flow/lib/eco.py --start $out/eco_start.txt --target $out/eco_target.txt \
   --liberty {*}[cell_libs SS $vts] --prefix $step --scan-map $scan_flop_map \
   --inverter INVx1_ASAP7_75t_L --or-gate OR2x2_ASAP7_75t_L --and-gate AND2x2_ASAP7_75t_L \
+  --or-and-gate OA21x2_ASAP7_75t_L --and-or-gate AO21x1_ASAP7_75t_L --multiplexer AO22x1_ASAP7_75t_L \
   --buffer $min_buffer --inserted {scan_in* scan_out* scan_lockup_*} \
   --out $out/eco_patch.tcl > $out/eco_patch.log 2>@1}]} {
   puts [exec cat $out/eco_patch.log]

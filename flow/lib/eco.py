@@ -308,6 +308,32 @@ def words(value):
     return np.frombuffer((value & SEARCH).to_bytes(HALF // 8, "little"), dtype=np.uint64)
 
 
+def clear_rows(table, conditions, chunk=4):
+    # rows that are 1 on every pattern of each (mask, True) and 0 on every pattern of each
+    # (mask, False), judged a few words at a time so that most rows drop out early
+    columns = np.nonzero(np.any([mask for mask, _ in conditions], axis=0))[0]
+    rows = np.arange(len(table))
+    for start in range(0, len(columns), chunk):
+        part = columns[start:start + chunk]
+        sub = table[np.ix_(rows, part)]
+        bad = np.zeros(len(rows), dtype=bool)
+        for mask, ones in conditions:
+            bad |= ((~sub if ones else sub) & mask[part]).any(1)
+        rows = rows[~bad]
+        if not len(rows):
+            break
+    return rows
+
+
+def gain_counts(part, gains, columns):
+    counts = np.zeros(len(part), dtype=np.int64)
+    for weight, plane in gains[0]:
+        counts += weight * np.bitwise_count(part & plane[columns]).sum(1, dtype=np.int64)
+    for weight, plane in gains[1]:
+        counts += weight * np.bitwise_count(~part & plane[columns]).sum(1, dtype=np.int64)
+    return counts
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -329,11 +355,25 @@ class Patch:
         self.original = {name: dict(pins) for name, (master, pins) in start.cells.items()}
         self.original_nets = set(start.drivers) | set(start.loads)
         self.added = []
+        self.built = set()
         self.counter = 0
         self.inserted = options.inserted.split()
         self.target_values = simulate(target, library)
         self.target_ends = self.ends(target)
+        self.functions, self.function_table = self.target_functions()
         self.resimulate()
+
+    def target_functions(self):
+        # one net of the target for each function it computes, clock nets and constants aside
+        chosen = {}
+        for net, value in self.target_values.items():
+            if net in self.target.clock_nets or value & SEARCH in (0, SEARCH):
+                continue
+            chosen.setdefault(value, net)
+        nets = sorted(chosen.values())
+        self.function_nets = chosen
+        table = np.array([words(self.target_values[net]) for net in nets], dtype=np.uint64)
+        return nets, table.reshape(len(nets), HALF // 64)
 
     def scan_inserted(self, name):
         return any(fnmatch.fnmatchcase(name.split("/")[0], pattern) for pattern in self.inserted)
@@ -358,6 +398,7 @@ class Patch:
             name = "%seco_%s_%d" % (unit, self.options.prefix, self.counter)
         self.start.cells[name] = (master, {})
         self.added.append(name)
+        self.built.add(name)
         for pin, net in pins:
             self.connect(name, pin, net)
         return name
@@ -400,8 +441,11 @@ class Patch:
             # a net that is nearly constant on the patterns matches only a tie: one that is
             # 1 on a few patterns in thousands was seen to stand in for a constant or for
             # another rare condition, and failed the proof
+            # a gate of the patch is a copy of the target's and stays a match: a word's zero-base
+            # select that is rare on the patterns was otherwise built again for each bit it gates
             ones = popcount(value)
-            if (ones < RARE or ones > WIDTH - RARE) and not re.match(r"TIE", start.cells[driver[0]][0]):
+            if (ones < RARE or ones > WIDTH - RARE) and not re.match(r"TIE", start.cells[driver[0]][0]) \
+                    and driver[0] not in self.built:
                 continue
             self.matches[value].append(net)
 
@@ -411,8 +455,10 @@ class Patch:
 
         for value in self.matches:
             self.matches[value].sort(key=preference)
+        self.present = np.array([self.target_values[net] in self.matches for net in self.functions], dtype=bool)
         self.resolved = {}
         self.costs = {}
+        self.inverters = {}
         self.stale = set()
         self.levelize()
 
@@ -657,11 +703,7 @@ class Patch:
                 cells, nets = self.fanout(net)
             judged = [name for bit, name in enumerate(names) if (bits >> bit) & 1 and name in self.target_ends]
             result.append((site, net, cells, nets, judged))
-        sources = [net for net, value in self.target_values.items()
-                   if value not in self.matches and self.buildable(net)]
-        novel = (sources, np.array([words(self.target_values[net]) for net in sources], dtype=np.uint64)
-                 .reshape(len(sources), HALF // 64))
-        return ends, wrong, result, novel
+        return ends, wrong, result, (self.functions, self.function_table)
 
     def rectify(self, trials, pins=False, whole=False, loose=False):
         # one net or pin takes a new function: the one that mends the most patterns of the
@@ -705,7 +747,7 @@ class Patch:
                 gain_low += bits(~now & ok_low & SEARCH) - bits(now & ~ok_low & SEARCH)
             if need_high & need_low or not ((gain_high > 0).any() or (gain_low > 0).any()):
                 continue
-            for choice in self.choices(net, need_high, need_low, nets, novel, (gain_high, gain_low)):
+            for choice in self.choices(net, need_high, need_low, nets, novel, (gain_high, gain_low), whole and loose):
                 found.append((-choice[3] / (1.0 + choice[0]), choice[0], str(site), site, choice[:3],
                               cells, nets, judged))
         found.sort(key=lambda item: item[:3])
@@ -762,9 +804,66 @@ class Patch:
             return steps
         return -1
 
+    def narrowest(self, selects, spread, count):
+        # the narrowest selects, and the narrowest of those that the start already has: a word's
+        # select built for one bit serves its other bits, though a select of that bit alone
+        # may be narrower
+        order = selects[np.argsort(spread, kind="stable")]
+        present = order[self.present[order]]
+        return list(dict.fromkeys(list(order[:count]) + list(present[:count])))
+
+    def multiplexed(self, value, high, low, gains, gain_columns, limit, selects_tried):
+        # t ? s : old, one AO22 at the site with t and its complement as selects: a word's
+        # zero-base field takes the word's own byte where the old field gave its delta. The
+        # target may compute t or only its complement, and an inverter gives the other
+        sources, table = self.functions, self.function_table
+        wrong = (high & ~value) | (low & value)
+        if not wrong.any():
+            return []
+        direct = clear_rows(table, [(wrong, True)])
+        inverted = clear_rows(table, [(wrong, False)])
+        candidates = [(row, False) for row in self.narrowest(
+            direct, np.bitwise_count(table[direct]).sum(1, dtype=np.int64), selects_tried)]
+        candidates += [(row, True) for row in self.narrowest(
+            inverted, np.bitwise_count(~table[inverted]).sum(1, dtype=np.int64), selects_tried)]
+        found = []
+        for select, flipped in candidates:
+            t = ~table[select] if flipped else table[select]
+            rows = clear_rows(table, [(high & t, True), (low & t, False)])
+            rows = rows[rows != select]
+            # the site keeps its value where t is low, which gains nothing
+            columns = gain_columns[np.nonzero(t[gain_columns])[0]]
+            if not len(rows) or not len(columns):
+                continue
+            part = (value[columns] & ~t[columns]) | (table[np.ix_(rows, columns)] & t[columns])
+            counts = gain_counts(part, gains, columns)
+            order = np.argsort(-counts, kind="stable")[:limit]
+            other = self.function_nets.get(~self.target_values[sources[select]] & MASK)
+            pair = (other, sources[select]) if flipped else (sources[select], other)
+            select_cost = self.cost(sources[select])
+            if other:
+                select_cost += self.cost(other)
+            elif ~self.target_values[sources[select]] & MASK not in self.matches:
+                select_cost += 1
+            for row, count in zip(rows[order], counts[order]):
+                cost = self.cost(sources[row]) + select_cost + 1
+                if count > 0 and cost < 10 ** 6:
+                    found.append((cost, "mux", (sources[row],) + pair, int(count)))
+        return found
+
     def choice_value(self, net, choice):
         cost, form, source = choice
         value = self.values.get(net, 0)
+        if form == "mux":
+            term = self.target_values.get(source[0], 0)
+            if source[1]:
+                select = self.target_values[source[1]]
+            else:
+                select = ~self.target_values[source[2]] & MASK
+            return (value & ~select) | (term & select)
+        if form in ("and gated", "or gated"):
+            term, select = (self.target_values.get(part, 0) for part in source)
+            return value & (term | select) if form == "and gated" else value | (term & select)
         source_value = self.target_values.get(source, 0)
         if form == "target":
             return source_value
@@ -772,12 +871,13 @@ class Patch:
             return value | source_value
         return value & source_value
 
-    def choices(self, net, need_high, need_low, blocked, novel, gains, limit=8):
+    def choices(self, net, need_high, need_low, blocked, novel, gains, gated=False, limit=8):
         # functions of the target that meet the needs on the search half, alone or with the
         # net's own, by the patterns they mend for each gate that they take. a net of the
-        # start is no candidate: one that only met the needs on the patterns failed the proof
-        # again and again on rare conditions (zero base: a word whose upper 57 bits are all
-        # equal). only the words that hold a need or a gain are read
+        # start is no candidate unless the target computes its function: one that only met the
+        # needs on the patterns failed the proof again and again on rare conditions (zero base:
+        # a word whose upper 57 bits are all equal). a function that the start already has
+        # costs nothing, so selects that one step built serve the next
         sources, table = novel
         if not len(sources):
             return []
@@ -786,21 +886,19 @@ class Patch:
         low = words(need_low)
         gain_high = planes(np.maximum(gains[0], 0)) + [(-weight, plane) for weight, plane in planes(np.maximum(-gains[0], 0))]
         gain_low = planes(np.maximum(gains[1], 0)) + [(-weight, plane) for weight, plane in planes(np.maximum(-gains[1], 0))]
-        need_columns = np.nonzero(high | low)[0]
         gain_columns = np.nonzero(np.any([plane for _, plane in gain_high + gain_low], axis=0))[0]
+        if not len(gain_columns):
+            return []
 
         # rows x with x itself, x | net or x & net meeting the needs
-        sub = table[:, need_columns]
-        h, l, v = high[need_columns], low[need_columns], value[need_columns]
-        forms = {"target": ~((~sub & h).any(1) | (sub & l).any(1))}
-        if not (l & v).any():
-            forms["or target"] = ~((~sub & (h & ~v)).any(1) | (sub & l).any(1))
-        if not (h & ~v).any():
-            forms["and target"] = ~((~sub & h).any(1) | (sub & (l & v)).any(1))
+        forms = {"target": clear_rows(table, [(high, True), (low, False)])}
+        if not (low & value).any():
+            forms["or target"] = clear_rows(table, [(high & ~value, True), (low, False)])
+        if not (high & ~value).any():
+            forms["and target"] = clear_rows(table, [(high, True), (low & value, False)])
 
         found = []
-        for form, hits in forms.items():
-            rows = np.nonzero(hits)[0]
+        for form, rows in forms.items():
             if not len(rows):
                 continue
             part = table[np.ix_(rows, gain_columns)]
@@ -808,18 +906,65 @@ class Patch:
                 part = part | value[gain_columns]
             elif form == "and target":
                 part = part & value[gain_columns]
-            counts = np.zeros(len(part), dtype=np.int64)
-            for weight, plane in gain_high:
-                counts += weight * np.bitwise_count(part & plane[gain_columns]).sum(1, dtype=np.int64)
-            for weight, plane in gain_low:
-                counts += weight * np.bitwise_count(~part & plane[gain_columns]).sum(1, dtype=np.int64)
+            counts = gain_counts(part, (gain_high, gain_low), gain_columns)
             order = np.argsort(-counts)[:4 * limit]
             for row, count in zip(rows[order], counts[order]):
                 cost = self.cost(sources[row]) + (0 if form == "target" else 1)
                 if count > 0 and cost < 10 ** 6:
                     found.append((cost, form, sources[row], int(count)))
+        if gated:
+            found += self.gated(value, high, low, (gain_high, gain_low), gain_columns, limit)
         found.sort(key=lambda choice: (-choice[3] / (1.0 + choice[0]), choice[0]))
         return found[:limit]
+
+    def gated(self, value, high, low, gains, gain_columns, limit, selects_tried=4):
+        # The net's own function with one term of the target gated by a select of the target:
+        # old & (s | t) or old | (s & t), one gate at the site. A change that reaches many bits
+        # through a few selects (a word's zero-base field in the emitted line) costs a gate a
+        # bit and its selects once, where the target's own gates for the bit merge the select
+        # with the bit's other terms and were rebuilt whole for each bit. The select tried
+        # first is the narrowest that covers the patterns to mend
+        sources, table = self.functions, self.function_table
+        found = self.multiplexed(value, high, low, gains, gain_columns, limit, selects_tried)
+        for form in ("and gated", "or gated"):
+            if form == "and gated":
+                # patterns the site must lose take s and t both low
+                change = low & value
+                if (high & ~value).any() or not change.any():
+                    continue
+                selects = clear_rows(table, [(change, False)])
+                spread = np.bitwise_count(~table[selects]).sum(1, dtype=np.int64)
+            else:
+                # patterns the site must gain take s and t both high
+                change = high & ~value
+                if (low & value).any() or not change.any():
+                    continue
+                selects = clear_rows(table, [(change, True)])
+                spread = np.bitwise_count(table[selects]).sum(1, dtype=np.int64)
+            for select in self.narrowest(selects, spread, selects_tried):
+                t = table[select]
+                if form == "and gated":
+                    rows = clear_rows(table, [(change, False), (high & ~t, True)])
+                else:
+                    rows = clear_rows(table, [(change, True), (low & t, False)])
+                rows = rows[rows != select]
+                reach = ~t & value if form == "and gated" else t & ~value
+                columns = gain_columns[np.nonzero(reach[gain_columns])[0]]
+                if not len(rows) or not len(columns):
+                    continue
+                part = table[np.ix_(rows, columns)]
+                if form == "and gated":
+                    part = value[columns] & (part | t[columns])
+                else:
+                    part = value[columns] | (part & t[columns])
+                counts = gain_counts(part, gains, columns)
+                order = np.argsort(-counts, kind="stable")[:limit]
+                select_cost = self.cost(sources[select])
+                for row, count in zip(rows[order], counts[order]):
+                    cost = self.cost(sources[row]) + select_cost + 1
+                    if count > 0 and cost < 10 ** 6:
+                        found.append((cost, form, (sources[row], sources[select]), int(count)))
+        return found
 
     def apply(self, site, choice, blocked):
         cost, form, source = choice
@@ -833,6 +978,35 @@ class Patch:
             driver = self.start.drivers[net][0]
         head = driver.split(".")[0]
         unit = head + "." if head.startswith("u_") and "." in driver else ""
+        if form == "mux":
+            term = self.resolve(source[0], frozenset(blocked))
+            select, complement = (self.resolve(part, frozenset(blocked)) if part else None for part in source[1:])
+            given = source[1] or source[2]
+            net_of = select or complement
+            if not (select and complement):
+                missing = self.match(~self.target_values[given] & MASK, frozenset(blocked))
+                missing = missing or self.inverters.get(net_of)
+                if not missing:
+                    missing = self.new_net()
+                    self.add_cell(None, self.options.inverter, [("A", net_of), ("Y", missing)], unit)
+                    self.inverters[net_of] = missing
+                select, complement = (select, missing) if select else (missing, complement)
+            result = self.new_net()
+            self.add_cell(None, self.options.multiplexer, [("A1", net), ("A2", complement), ("B1", term),
+                                                           ("B2", select), ("Y", result)], unit)
+            for inst, pin in loads:
+                self.connect(inst, pin, result)
+            self.stale |= set(blocked)
+            return select
+        if form in ("and gated", "or gated"):
+            term, select = (self.resolve(part, frozenset(blocked)) for part in source)
+            gate = self.options.or_and_gate if form == "and gated" else self.options.and_or_gate
+            result = self.new_net()
+            self.add_cell(None, gate, [("A1", term), ("A2", select), ("B", net), ("Y", result)], unit)
+            for inst, pin in loads:
+                self.connect(inst, pin, result)
+            self.stale |= set(blocked)
+            return select
         source = self.resolve(source, frozenset(blocked))
         result = source
         if form != "target":
@@ -1087,6 +1261,9 @@ def main():
     parser.add_argument("--inverter", required=True)
     parser.add_argument("--or-gate", required=True)
     parser.add_argument("--and-gate", required=True)
+    parser.add_argument("--or-and-gate", required=True, help="(A1 | A2) & B")
+    parser.add_argument("--and-or-gate", required=True, help="(A1 & A2) | B")
+    parser.add_argument("--multiplexer", required=True, help="(A1 & A2) | (B1 & B2)")
     parser.add_argument("--buffer", required=True, help="cell, input and output of the port buffers")
     parser.add_argument("--inserted", default="", help="ports and cells that scan insertion added")
     parser.add_argument("--trials", type=int, default=200)
