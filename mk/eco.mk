@@ -50,7 +50,9 @@ ECO_VIEW_INPUTS = $(FLOW_common) flow/lib/views.tcl flow/clp_lane/setup.tcl cons
 $(ECO_TREE)/%/clp_lane.json: $(ECO_TREE)/%/.applied scripts/eco_design.py
 	python3 scripts/eco_design.py $(ECO_TREE)/$*/designs/clp_lane.json $(ECO_TREE)/$* > $@
 
-# step, database it starts from
+# step, database it starts from, the rule that makes that database. Revision A's lane is
+# frozen: its database is hashed into the first step's stamp but never made again here, since
+# its stages' stamps follow flow files that have changed since it was built
 define eco_flow_rules
 $(BUILD)/clp_lane_$(1)/synth.sha: $(ECO_TREE)/$(1)/.applied FORCE
 	$$(call stamp,flow/lib/settings.tcl flow/lib/synth.tcl flow/clp_lane/setup.tcl $$(call eco_rtl,$(1)))
@@ -58,7 +60,7 @@ $(BUILD)/clp_lane_$(1)/synth.sha: $(ECO_TREE)/$(1)/.applied FORCE
 $(BUILD)/clp_lane_$(1)/synth.v: $(BUILD)/clp_lane_$(1)/synth.sha
 	$$(call run,synth,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) RTL="$$(call eco_rtl,$(1))" yosys -c flow/lib/synth.tcl)
 
-$(BUILD)/clp_lane_$(1)/eco.sha: $(BUILD)/clp_lane_$(1)/synth.v $(2) $(ECO_STAGE_INPUTS) FORCE
+$(BUILD)/clp_lane_$(1)/eco.sha: $(BUILD)/clp_lane_$(1)/synth.v $(3) $(ECO_STAGE_INPUTS) FORCE
 	$$(call stamp,$(BUILD)/clp_lane_$(1)/synth.v $(2) $(ECO_STAGE_INPUTS))
 
 $(BUILD)/clp_lane_$(1)/route.odb: $(BUILD)/clp_lane_$(1)/eco.sha
@@ -91,8 +93,8 @@ $(foreach corner,$(CORNERS),$(BUILD)/clp_lane_$(1)/clp_lane_$(corner).lib): $(BU
 eco: $(BUILD)/clp_lane_$(1)/final.gds $(BUILD)/clp_lane_$(1)/final.v $(BUILD)/clp_lane_$(1)/final.sdc \
   $(BUILD)/clp_lane_$(1)/clp_lane.lef $(ECO_TREE)/$(1)/clp_lane.json
 endef
-$(eval $(call eco_flow_rules,seal_residue,$(BUILD)/clp_lane/final.odb))
-$(eval $(call eco_flow_rules,zero_base,$(BUILD)/clp_lane_seal_residue/final.odb))
+$(eval $(call eco_flow_rules,seal_residue,$(BUILD)/clp_lane/final.odb,))
+$(eval $(call eco_flow_rules,zero_base,$(BUILD)/clp_lane_seal_residue/final.odb,$(BUILD)/clp_lane_seal_residue/final.odb))
 
 signoff-eco: eco
 	@status=0; \
