@@ -102,3 +102,8 @@ signoff-eco: eco
 	  signoff run signoff/clp_lane_$$step.toml --out build/signoff/clp_lane_$$step || status=1; \
 	done; \
 	exit $$status
+
+# scan shift through each ECO layout's chains, as the ECO stage lists them
+.PHONY: check-scan-shift-eco
+check-scan-shift-eco: eco
+	@scripts/check_scan_shift.sh $(addprefix clp_lane_,$(ECO_STEPS))

@@ -13,7 +13,7 @@ levels=()
 for argument in "$@"; do
   case $argument in
     --bad) bad=1 ;;
-    clp_lane|clp_remap|clp_top) levels+=("$argument") ;;
+    clp_lane|clp_remap|clp_top|clp_lane_seal_residue|clp_lane_zero_base) levels+=("$argument") ;;
     *) fail "unknown argument $argument" ;;
   esac
 done
@@ -33,6 +33,13 @@ database_of() {
 }
 chains_of() {
   if [ -s "$flow/$1/final.odb" ]; then echo "$flow/$1/scan_chains_cts.txt"; else echo "$flow/$1/scan_chains.txt"; fi
+}
+# an ECO's layout of the lane (build/flow/clp_lane_STEP) has the lane's ports and module name
+top_of() {
+  case $1 in
+    clp_lane_*) echo clp_lane ;;
+    *) echo "$1" ;;
+  esac
 }
 name=scan_shift
 [ $bad -eq 0 ] || name=scan_shift_bad
@@ -125,7 +132,7 @@ for level in "${levels[@]}"; do
   run=$out/$level
   mkdir -p "$run"
   python3 tests/reset_x/cell_models.py "$run/cells.v" "${netlists[@]}" || fail "cell models for $level"
-  python3 tests/scan_shift/scan_bench.py bench "$run/bench.sv" "$out/$level.v" "$level" || exit 1
+  python3 tests/scan_shift/scan_bench.py bench "$run/bench.sv" "$out/$level.v" "$(top_of $level)" || exit 1
   longest=$(awk '/^chain/ {if ($4 > longest) longest = $4} END {print longest + 0}' "${chains[@]%@*}" "${modelled[@]%@*}")
   [ "$longest" -gt 0 ] || fail "no chains in the chain list of $level"
 

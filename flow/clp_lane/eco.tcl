@@ -132,6 +132,7 @@ foreach inst [$block getInsts] {
   dict lappend registers [dict get $roots [$clock getName]] $inst
 }
 set new_flops {}
+set chained {}
 foreach flop $eco_flops {
   lassign $flop name master_name root data output
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
@@ -177,6 +178,7 @@ foreach {inst root} $new_flops {
   touch [$successor getNet]
   $successor disconnect
   $successor connect [[$inst findITerm QN] getNet]
+  lappend chained [$inst getName] [$nearest getName]
   set leaf [[[$inst findITerm CLK] getNet] getName]
   puts [format "eco: register %s on leaf %s (%.1f ps) after %s (%.1f um)" [$inst getName] $leaf \
     [expr {[dict exists $leaf_slew $leaf] ? [dict get $leaf_slew $leaf] : -1}] [$nearest getName] [microns $best]]
@@ -185,10 +187,12 @@ foreach {inst root} $new_flops {
 
 # gates left without loads go; a register that goes leaves its chain to its predecessor
 set removed 0
+set unchained {}
 foreach name $eco_dead {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
   if {[$inst findITerm SI] ne "NULL"} {
+    lappend unchained $name
     set previous [[$inst findITerm SI] getNet]
     foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
       if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -346,6 +350,52 @@ puts "eco: $violations violations after detailed routing"
 
 # the fix stage reads the routed database under the routing stage's name
 write_db $out/route.odb
+
+# the start's chain list, with each new register after the flop it follows and the removed ones
+# left out; every flop has QN only, so a chain inverts once for each flop
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+set chains {}
+set file [open [file dirname $start]/scan_chains_cts.txt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^chain (\d+) length \d+ domains (\S+)} $line -> port domains]} {
+    dict set chains $port [list $domains {}]
+  } elseif {[regexp {^  (\S+) (\S+)$} $line -> domain name]} {
+    dict set chains $port [list $domains [concat [lindex [dict get $chains $port] 1] [list [list $domain $name]]]]
+  }
+}
+close $file
+foreach {name after} $chained {
+  set placed 0
+  dict for {port chain} $chains {
+    lassign $chain domains members
+    set position [lsearch -exact -index 1 $members [plain $after]]
+    if {$position < 0} continue
+    set domain [lindex $members $position 0]
+    dict set chains $port [list $domains [linsert $members [expr {$position + 1}] [list $domain [plain $name]]]]
+    set placed 1
+    break
+  }
+  if {!$placed} {
+    fail "eco: [plain $after] is in no scan chain of the start"
+  }
+}
+set file [open $out/scan_chains_cts.txt w]
+dict for {port chain} $chains {
+  lassign $chain domains members
+  set kept {}
+  foreach member $members {
+    if {[lindex $member 1] ni [lmap name $unchained {plain $name}]} {
+      lappend kept $member
+    }
+  }
+  puts $file "chain $port length [llength $kept] domains $domains inversions [llength $kept]"
+  foreach member $kept {
+    puts $file "  [join $member]"
+  }
+}
+close $file
 set file [open $out/eco.rpt w]
 puts $file "step $step"
 puts $file "start $start"
