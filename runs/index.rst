@@ -303,9 +303,9 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 55,273 (5,317 hold buffers)
      - not measured
      - top_attempt3.rst
-   * - ECO 1, seal on residue (make eco, flow of commit 9f53caa)
+   * - ECO 1, seal on residue (make eco, flow of commit 3770023; layout identical to that of 9f53caa)
      - clp_lane
-     - ECO stage on revision A's database, fix stage, GDS, views, whole sign-off run (SIGNOFF FAIL: design, on the bench's 13 runs)
+     - ECO stage on revision A's database, fix stage, GDS, views, whole sign-off run (SIGNOFF PASS, 29 passed, bench in 12 runs)
      - +8.6
      - 0
      - +26.4 SS, +10.0 FF (+8.0 at sign-off)
@@ -314,14 +314,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 39,398 (144 added to revision A's, 11 spares used)
      - 5,832 / 18,631 (46.4% with the SRAMs)
      - eco.rst, ECO 1
-   * - ECO 2, zero base (make eco, flow of commit 9f53caa)
+   * - ECO 2, zero base (make eco, flow of commit 3770023; the fix stage's first round by hand)
      - clp_lane
-     - ECO stage on ECO 1's database, fix stage, GDS, views, whole sign-off run (SIGNOFF FAIL: design, slack, goals)
-     - -39.7
-     - -176.7
-     - +26.2 SS, +9.9 FF (+8.0 at sign-off)
+     - ECO stage on ECO 1's database, fix stage (its second round stops with RSZ-0074), GDS, views, whole sign-off run (SIGNOFF FAIL: slack, goals)
+     - -30.4
+     - -209.5
+     - +26.4 SS, +9.6 FF (+8.0 at sign-off)
      - not reported (incremental)
      - 0
-     - 39,552 (382 added to ECO 1's, 8 spares used)
-     - 5,854 / 18,631 (46.5% with the SRAMs)
+     - 39,601 (353 added to ECO 1's, 8 spares used)
+     - 5,859 / 18,631 (46.5% with the SRAMs)
      - eco.rst, ECO 2

@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is being re-implemented around its data flow and clock (its third layout): the first integrated run reached the gate after the clock tree and missed it, so that layout is not routed, and the top's last routed layouts and whole run are the earlier ones. The two ECOs of revision B have their RTL, bench, model and document patches, and their benches pass; their layout stage is not in main yet. The figures below name their runs, and signoff/pending lists every open item.
+It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is being re-implemented around its data flow and clock (its third layout): the first integrated run reached the gate after the clock tree and missed it, so that layout is not routed, and the top's last routed layouts and whole run are the earlier ones. The two ECOs of revision B are patched into the lane's routed database by make eco: ECO 1 has SIGNOFF PASS, and ECO 2 misses its cell budget (353 cells added against 150) and setup by 30.4 ps (runs/eco.rst). The figures below name their runs, and signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
@@ -44,7 +44,7 @@ Open (signoff/pending, runs/):
 
 - The top's third layout (grid of flow/clp_top/pdn.tcl, floorplan around the data flow, clock clusters) missed both gates before routing: setup -517.9 ps at placement on the global route, and after its tree setup -154.6 ps with hold -14.5 ps at SS and -28.2 ps at FF, though with no overflow and 5,317 hold buffers instead of 14,790 (runs/top_attempt3.rst). The next run's fixes are listed there: hold repair on the reset synchronizer's scan enable, setup repair blocked by a dont_touch clock-gate clone, the read response's ready crossing the partition row, the global router's view of M7 over the partitions, and scan chains stitched across the bands. This is the first of the three attempts that the closure allows at these causes.
 - The top's routed figures are still those of its second layout (runs/top_pass.rst): 1,953 router violations, 126 LVS shorts, 792 slew pins, setup -250.4 ps, hold -204.6 ps, and the grid now replaced in the flow.
-- Revision B's layout: the ECO stage on the lane's routed database (flow/clp_lane/eco.tcl with flow/lib/eco.py and flow/lib/eco.tcl; make eco) is in main and has patched ECO 1 into a copy of revision A with 77 gates, and each ECO has its sign-off configuration (signoff/clp_lane_seal_residue.toml and clp_lane_zero_base.toml: the lane's locked limits, a [frozen] table against the database the ECO starts from, goals of at most 150 cells added and 392 moved), but no ECO database has had a sign-off run, and the ECOs' record, the revision-B top and the hand-off by revision are not in main. The seal loop's routed slack (design review DR-13) is not recorded yet.
+- Revision B's layout (runs/eco.rst): ECO 1 signs off with 144 cells added, 72 of them the fix stage's hold repair of revision A's own endpoints. ECO 2's patch takes 318 cells and the fix stage 35, since most field bits of the emitted line still take 2 to 6 gates, and its whole run fails slack (-30.4 ps on the expander's beat path, where the fix stage's second round stops with RSZ-0074) and goals. Both ECO layouts pass the scan shift check; the revision-B top and the hand-off by revision are not in main.
 - The top's levels row stays until its next whole run.
 
 Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the top's first and second layouts (flows of 4f2901d and a5dafff), and the third layout's integrated run (flow of 1dc192d). This README describes main at the commit that carries it.
