@@ -182,13 +182,13 @@ Every flop of the lane is an SDFHx1 with QN only, so a chain inverts once for ea
    * - layout
      - chains
      - result
-   * - ECO 1 (build/checks/scan_shift, copied before the next run)
+   * - ECO 1 (make check-scan-shift-eco, build/checks/scan_shift)
      - 8 (961 to 968 flops; chain 2 holds the six residue flops)
      - CHECK PASS, every chain shifts its pattern through
    * - ECO 1 with two scan inputs of chain 0 swapped (--bad)
      - 8
      - CHECK FAIL on chain 0 (pattern after 959 cycles, 102 bits differ), as it must
-   * - ECO 2 (build/checks/scan_shift)
+   * - ECO 2 (the same run)
      - 8 (the twelve new flops in chains 0, 1, 2 and 6)
      - CHECK PASS, every chain shifts its pattern through (961 to 969 flops)
 
