@@ -64,21 +64,32 @@ check_placement -verbose
 # failing pin with room for it gets a delay cell of its own in front
 source flow/clp_top/grt.tcl
 global_route_top -congestion_iterations 15 -allow_congestion
+
+# long wires that placement estimates underrate: the gate after the first such run counted 69
+# slew misses at SS on the global route, most on the read hub's merge selects
+if {$corner eq "slow"} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10
+}
+
+# the target keeps 15 ps over the route that the gate lays with pin access: mended to 0 here,
+# the gate read -15.9 ps at FF on one of the remap's outputs
+set mend_target 15.0
 free_scan_enable
 for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -global_routing
   set ends {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $mend_target] {
     lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
   set added 0
   foreach {name slack} $ends {
     set pin [get_pins $name]
-    if {[get_property $pin slack_max] < 3 * (5.0 - $slack) + 50.0} continue
+    if {[get_property $pin slack_max] < 3 * ($mend_target - $slack) + 50.0} continue
     insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name holdmend -net_name holdmendnet
     incr added
   }
-  puts "hold: mend pass $pass, [expr {[llength $ends] / 2}] endpoints below 0 on the global route, $added delay cells"
+  puts "hold: mend pass $pass, [expr {[llength $ends] / 2}] endpoints below $mend_target ps on the global route, $added delay cells"
   if {!$added} break
 }
 set_case_analysis 0 [get_ports scan_en]
