@@ -82,6 +82,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
   foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $mend_target] {
     lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
+  # placement estimates while inserting: on the router's parasitics every insertion routed the
+  # touched nets again at once, and 1,000 insertions took over ten minutes
+  estimate_parasitics -placement
   set added 0
   foreach {name slack} $ends {
     set pin [get_pins $name]
