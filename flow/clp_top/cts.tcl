@@ -462,6 +462,21 @@ report_tns
 report_wns
 write_db $out/cts_setup.odb
 
+# setup slack of every register input at SS, for the fast hold session, which sees only the fast
+# corner and would put delay cells on paths that have no room for them at SS. scan_en is free, as
+# in the hold sessions, so that its enable pins have a figure
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
+set file [open $out/cts_setup_slack.txt w]
+foreach pin [all_registers -data_pins] {
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack] && $slack < 1e6} {
+    puts $file [format "%s %.1f" [get_full_name $pin] $slack]
+  }
+}
+close $file
+set_case_analysis 0 [get_ports scan_en]
+
 # hold in a session for each corner, fast first, then slow, which also mends setup. the repair
 # is bounded to 8% of the cells a corner, and what it leaves stands in the reports
 foreach corner {fast slow} input [list $out/cts_setup.odb $out/cts_fast.odb] output [list $out/cts_fast.odb $out/cts.odb] {

@@ -63,6 +63,7 @@ check_placement -verbose
 # them the core reset synchronizer's scan enable at -106.7 ps with 408 ps of setup slack. each
 # failing pin with room for it gets a delay cell of its own in front
 source flow/clp_top/grt.tcl
+pin_access
 global_route_top -congestion_iterations 15 -allow_congestion
 
 # long wires that placement estimates underrate: the gate after the first such run counted 69
@@ -72,9 +73,20 @@ if {$corner eq "slow"} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 
-# the target keeps 15 ps over the route that the gate lays with pin access: mended to 0 here,
-# the gate read -15.9 ps at FF on one of the remap's outputs
-set mend_target 15.0
+# the route is laid with pin access, as the gate lays it: without it, mended to 0 here, the gate
+# read -15.9 ps at FF on one of the remap's outputs. a delay cell goes only where setup at SS
+# keeps room for it and 10 ps more (HB4xp67 takes about 95 ps there): the fast session reads the
+# tree stage's slack at SS, since its own corner cannot show it, and a target of 15 ps judged on the
+# fast corner's setup left -69.6 ps at SS on the read hub's port registers
+set mend_target 5.0
+set cell_room 105.0
+set setup_room {}
+if {$corner eq "fast"} {
+  foreach line [split [string trim [exec cat $out/cts_setup_slack.txt]] \n] {
+    dict set setup_room [lindex $line 0] [lindex $line 1]
+  }
+}
+set mended {}
 free_scan_enable
 for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -global_routing
@@ -88,7 +100,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set added 0
   foreach {name slack} $ends {
     set pin [get_pins $name]
-    if {[get_property $pin slack_max] < 3 * ($mend_target - $slack) + 50.0} continue
+    if {$corner eq "fast"} {
+      set room [expr {[dict exists $setup_room $name] ? [dict get $setup_room $name] : 0.0}]
+      set room [expr {$room - $cell_room * ([dict exists $mended $name] ? [dict get $mended $name] : 0)}]
+    } else {
+      set room [get_property $pin slack_max]
+    }
+    if {$room < $cell_room} continue
+    dict incr mended $name
     insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name holdmend -net_name holdmendnet
     incr added
   }
