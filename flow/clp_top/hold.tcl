@@ -45,9 +45,11 @@ proc repair_hold {corner} {
 repair_hold $corner
 
 # the slow corner's session also takes back what the buffers cost setup, and then repairs hold
-# again: in the other order, setup repair moved hr_ready's paths back below hold
+# again: in the other order, setup repair moved hr_ready's paths back below hold. it removes no
+# buffer, since the fast session's delay cells are buffers to it: with removal on, the gate read
+# -16.1 ps at FF on a remap output whose delay cell was gone
 if {$corner eq "slow"} {
-  if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning -verbose} message]} {
+  if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose} message]} {
     puts "hold: setup repair stopped: $message"
   }
   detailed_placement
@@ -67,10 +69,11 @@ pin_access
 global_route_top -congestion_iterations 15 -allow_congestion
 
 # long wires that placement estimates underrate: the gate after the first such run counted 69
-# slew misses at SS on the global route, most on the read hub's merge selects
+# slew misses at SS on the global route, most on the read hub's merge selects, and 35 with a
+# margin of 10%, since its own route differs from the incremental one here
 if {$corner eq "slow"} {
   estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
 }
 
 # the route is laid with pin access, as the gate lays it: without it, mended to 0 here, the gate
