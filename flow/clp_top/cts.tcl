@@ -462,24 +462,9 @@ report_tns
 report_wns
 write_db $out/cts_setup.odb
 
-# setup slack of every register input at SS, for the fast hold session, which sees only the fast
-# corner and would put delay cells on paths that have no room for them at SS. scan_en is free, as
-# in the hold sessions, so that its enable pins have a figure
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
-set file [open $out/cts_setup_slack.txt w]
-foreach pin [all_registers -data_pins] {
-  set slack [get_property $pin slack_max]
-  if {[string is double -strict $slack] && $slack < 1e6} {
-    puts $file [format "%s %.1f" [get_full_name $pin] $slack]
-  }
-}
-close $file
-set_case_analysis 0 [get_ports scan_en]
-
-# hold in a session for each corner, fast first, then slow, which also mends setup. the repair
-# is bounded to 8% of the cells a corner, and what it leaves stands in the reports
-foreach corner {fast slow} input [list $out/cts_setup.odb $out/cts_fast.odb] output [list $out/cts_fast.odb $out/cts.odb] {
+# hold in a session for each corner, slow first, which also mends setup and slew, then fast. the
+# repair is bounded to 8% of the cells a corner, and what it leaves stands in the reports
+foreach corner {slow fast} input [list $out/cts_setup.odb $out/cts_slow.odb] output [list $out/cts_slow.odb $out/cts.odb] {
   set report [expr {$corner eq "slow" ? "HOLD_REPORT=cts" : "HOLD_NONE=1"}]
   exec env HOLD_IN=$input HOLD_OUT=$output HOLD_CORNER=$corner HOLD_STAGE=cts $report \
     openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/hold.tcl > $out/cts_hold_$corner.log 2>@1

@@ -46,8 +46,7 @@ repair_hold $corner
 
 # the slow corner's session also takes back what the buffers cost setup, and then repairs hold
 # again: in the other order, setup repair moved hr_ready's paths back below hold. it removes no
-# buffer, since the fast session's delay cells are buffers to it: with removal on, the gate read
-# -16.1 ps at FF on a remap output whose delay cell was gone
+# buffer, so that the hold buffers just inserted stay
 if {$corner eq "slow"} {
   if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose} message]} {
     puts "hold: setup repair stopped: $message"
@@ -70,7 +69,9 @@ global_route_top -congestion_iterations 15 -allow_congestion
 
 # long wires that placement estimates underrate: the gate after the first such run counted 69
 # slew misses at SS on the global route, most on the read hub's merge selects, and 35 with a
-# margin of 10%, since its own route differs from the incremental one here
+# margin of 10%, since its own route differs from the incremental one here. the slow session
+# runs first, since faster edges after the fast session's mend took a remap output into lane 1's
+# links from 5 ps to -16.1 ps of hold at FF
 if {$corner eq "slow"} {
   estimate_parasitics -global_routing
   repair_design -slew_margin 20 -cap_margin 20
@@ -79,13 +80,13 @@ if {$corner eq "slow"} {
 # the route is laid with pin access, as the gate lays it: without it, mended to 0 here, the gate
 # read -15.9 ps at FF on one of the remap's outputs. a delay cell goes only where setup at SS
 # keeps room for it and 10 ps more (HB4xp67 takes about 95 ps there): the fast session reads the
-# tree stage's slack at SS, since its own corner cannot show it, and a target of 15 ps judged on the
-# fast corner's setup left -69.6 ps at SS on the read hub's port registers
+# slow session's slack at SS, since its own corner cannot show it, and a target of 15 ps judged on
+# the fast corner's setup left -69.6 ps at SS on the read hub's port registers
 set mend_target 5.0
 set cell_room 105.0
 set setup_room {}
 if {$corner eq "fast"} {
-  foreach line [split [string trim [exec cat $out/cts_setup_slack.txt]] \n] {
+  foreach line [split [string trim [exec cat $out/$::env(HOLD_STAGE)_setup_slack.txt]] \n] {
     dict set setup_room [lindex $line 0] [lindex $line 1]
   }
 }
@@ -117,11 +118,22 @@ for {set pass 0} {$pass < 4} {incr pass} {
   puts "hold: mend pass $pass, [expr {[llength $ends] / 2}] endpoints below $mend_target ps on the global route, $added delay cells"
   if {!$added} break
 }
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
-
 estimate_parasitics -global_routing
+
+# setup slack of every register input at SS for the fast session, with scan_en free
+if {$corner eq "slow"} {
+  set file [open $out/$::env(HOLD_STAGE)_setup_slack.txt w]
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < 1e6} {
+      puts $file [format "%s %.1f" [get_full_name $pin] $slack]
+    }
+  }
+  close $file
+}
+set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $out/$::env(HOLD_STAGE)_hold_$corner.rpt
