@@ -347,3 +347,25 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 59,930 (revision A's top, unchanged)
      - 8,783 / 152,986 (65.7% with the partitions)
      - handoff.rst
+   * - top, third layout, second attempt: placement (make place-clp_top, flow of commit 46a60e7)
+     - clp_top
+     - placement with setup repair; placement gate met
+     - -41.5 (global route; +32.8 on placement estimates)
+     - -1,632.7
+     -
+     - 0
+     - not routed
+     - 42,082
+     - not measured
+     - top_attempt3b.rst
+   * - top, third layout, second attempt: tree and hold sessions, try 5 (flow of commit 37f0dce; hold sessions by hand on the cts_setup.odb of make cts-clp_top at 9fbbf7d)
+     - clp_top
+     - tree, setup repair on the global route, hold sessions slow then fast with delay-cell mend; gate missed by hold at FF and 9 slew pins
+     - -11.9 (global route)
+     - -39.4
+     - +4.8 SS, -3.8 FF (global route)
+     - 0
+     - see the routing row
+     - 50,113 (about 2,170 hold buffers and delay cells)
+     - not measured
+     - top_attempt3b.rst
