@@ -95,3 +95,26 @@ Try 5's gate misses hold at FF by 3.8 ps on three remap outputs into lane 1's an
 .. image:: img/clp_top_a2_cts_layout.png
 
 .. image:: img/clp_top_a2_cts_congestion.png
+
+Detailed routing
+----------------
+
+Try 5's database was routed by the routing stage of commit 37f0dce, run by hand with 8 threads on its cts.odb (DESIGN=clp_top OUT=build/flow/clp_top flow/clp_top/route.tcl). It is the first top to route clean: the router's violations fell from 17,984 after the first iteration to 2,824, 1,870, 30, 5, 4, 4 and 0 after the eighth, in 21 minutes with a peak of 15.2 GB. The stage bounded the router at 8 iterations, since it counts the regions of the global route's congestion report (41 gcells of capacity 0 and usage 1 over the partition row) as overflow, though the layer table reads none. Wire: 905,584 um, 69,903 um of it on M7, none on M8, 605,175 vias.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17984.
+   [INFO DRT-0199]   Number of violations = 2824.
+   [INFO DRT-0199]   Number of violations = 1870.
+   [INFO DRT-0199]   Number of violations = 30.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 0 violations after detailed routing
+
+The stage's own figures after routing (setup -144.4 ps, hold -62.1 ps) come from the global route's parasitics in a session with both corners loaded, which mixes clk_dram's latencies (see the hold sessions), and are not judged here. The fix stage repairs on extracted parasitics, one corner a session.
+
+.. image:: img/clp_top_a2_route.png
+
+The routed top (M7 in pink): the read response rises over the remap on M7, and the vertical wires over the lanes are the link stages' and the clock spines'.

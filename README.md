@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is being re-implemented around its data flow and clock (its third layout): the first integrated run reached the gate after the clock tree and missed it, so that layout is not routed, and the top's last routed layouts and whole run are the earlier ones. The two ECOs of revision B are patched into the lane's routed database by make eco: ECO 1 has SIGNOFF PASS, and ECO 2 misses its cell budget (353 cells added against 150) and setup by 30.4 ps (runs/eco.rst). The figures below name their runs, and signoff/pending lists every open item.
+It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is re-implemented around its data flow and clock (its third layout). Its second attempt met the placement gate, came within 3.8 ps of hold and 9 slew pins of the gate after its tree, and is the first top to route with no router violation (runs/top_attempt3b.rst); its fix stage and whole sign-off run have not finished on it, so the top's signed figures are still the earlier layouts'. Of revision B's ECOs, ECO 1 has SIGNOFF PASS on the lane; ECO 2 misses its cell budget and setup (runs/eco.rst). The figures below name their runs, and signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
@@ -15,40 +15,39 @@ Netlist freeze of the partitions (revision A): clp_lane and clp_remap are frozen
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
-| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps, remap +14.5 / +9.1 ps (revision A); **top setup -250.4 ps, hold -204.6 ps** (second layout; -430.7 / -170.7 ps on the first) | partitions' whole runs (runs/revision_a.rst), runs/top_pass.rst |
-| top slack after its clock tree and hold repair, global route, SS setup / SS hold / FF hold | setup -47 ps, hold 0 (the gate before routing) | **-154.6 / -14.5 / -28.2 ps** with 5,317 hold buffers (third layout; 14,790 buffers on the second) | runs/top_attempt3.rst |
-| top at placement, global route with the partitions blocked, SS, ideal clocks | no overflow, setup -47 ps | third layout: no overflow, **setup -517.9 ps**; the second layout's placement: no overflow, -115.6 ps | runs/top_place3.rst, runs/top_attempt3.rst |
+| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps, remap +14.5 / +9.1 ps (revision A); ECO 1's lane +8.6 / +8.0 ps; **top setup -250.4 ps, hold -204.6 ps** (second layout, the last with a sign-off run); the third layout's routed database awaits its fix stage | partitions' whole runs (runs/revision_a.rst), runs/eco.rst, runs/top_pass.rst |
+| top slack after its clock tree and hold repair, global route, SS setup / SS hold / FF hold | setup -47 ps, hold 0 (the gate before routing) | **-11.9 / +4.8 / -3.8 ps** with about 2,170 hold buffers and delay cells (third layout, second attempt, try 5); -154.6 / -14.5 / -28.2 ps with 5,317 in the first attempt, 14,790 buffers on the second layout | runs/top_attempt3b.rst, runs/top_attempt3.rst |
+| top at placement, global route with the partitions blocked, SS, ideal clocks | no overflow, setup -47 ps | third layout, second attempt: no overflow, setup -41.5 ps (met); -517.9 ps in the first attempt, whose global route halved M7 over the partitions | runs/top_attempt3b.rst, runs/top_grt.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
 | remap hit to the farthest lane | at most 7 cycles | 7 | scripts/check_hit_latency.sh |
 | lane cells (planned 50,000; limit 75,000 synthesized) | | 35,567 synthesized, 39,258 placed with spares, scan, tree and repair | lane's whole run, revision A |
 | remap cells (planned 38,000; limit 57,000 synthesized) | | 16,669 synthesized, 20,017 placed | remap's whole run, revision A |
 | top cells (planned 36,000; limit 54,000 synthesized) | | 34,376 (buffers and ties aside) | signoff --only size |
-| placed cells of the whole block | about 129,000 (requirements' estimate) | about 232,000: four lanes of 39,258, the remap's 20,017 and the top's 55,273 (third layout after its tree) | whole runs, runs/top_attempt3.rst |
+| placed cells of the whole block | about 129,000 (requirements' estimate) | about 227,000: four lanes of 39,258, the remap's 20,017 and the top's 50,113 (third layout, second attempt, after its tree) | whole runs, runs/top_attempt3b.rst |
 | utilization, start and final | lane 44%, remap 50% at start | lane 43.7% / 46.8%, remap 50.1% / 52.7%, top 64.6% / 65.8% (first layout) | scripts/check_utilization.sh, whole runs |
 | static drop per rail | 1.0% per partition, 2.0% top | lane 0.52%, remap 0.91% (worst rail, revision A); top 1.47% / 1.45% (VDD / VSS) with the grid of flow/clp_top/pdn.tcl rebuilt on the second routed top, 3.17% / 46.9% with the old grid | whole runs, runs/top_pdn3.rst |
-| host port skew at SS, clk_core | 47.05 ps | **top 74.3 ps** (first layout), 55.3 ps (second); 14.4 ps at the third layout's tree stage, not routed | whole runs, runs/top_attempt3.rst |
+| host port skew at SS, clk_core | 47.05 ps | **top 74.3 ps** (first layout), 55.3 ps (second); at most 14.6 ps from the mean at the third layout's tree stage, not yet judged by a sign-off run | whole runs, runs/top_attempt3b.rst |
 | SLVT share | at most 25% | lane 0.2%, remap 0.12%, top 0.2% | stage reports, scripts/check_slvt.tcl |
 | channels between partitions | at most 12 um | 10.8 um | flow/clp_top/floorplan.tcl, check_floorplan |
 | outline | strip of about 7:1 | 1021.25 x 152.28 um, 6.7:1 (north band 33.48 um, south band 20.52 um, doc/specification.rst) | flow/clp_top/floorplan.tcl |
 | coverage, lines and branches | 90% | lane 99.7% / 99.7%, remap 99.6% / 98.3% | partitions' whole runs, revision A |
 | mutants | 85% and 70% | lane 100% / 95%, remap 93.3% / 100% | partitions' whole runs, revision A |
-| DRC, LVS, routing | clean | lane and remap clean; **top 1,953 router violations and 126 LVS shorts from 7,847 global-route overflows** (second layout; 3,359, 185 and 276 deck markers on the first) | whole runs, runs/top_pass.rst |
+| DRC, LVS, routing | clean | lane and remap clean (revision A, ECO 1); the third layout's top routes with **0 router violations** (second attempt), deck and LVS not run on it yet; the second layout had 1,953 router violations and 126 LVS shorts | whole runs, runs/top_attempt3b.rst, runs/top_pass.rst |
 
 ## Status
 
-Closed: specification and interface, the Murphi models, reference model and system testbench, RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make for every level, the partitions (revision A, SIGNOFF PASS for clp_lane and clp_remap on the flow of c10f3c0, netlist freeze declared above), the lane's spare cells, and the own checks with their bad inputs on the final netlists of the first top layout: scan shift through all 42 chains (longest 3,183 flops), four-state reset simulation at RTL and gate level, SLVT share, utilization, remap hit latency, floorplan. Flat timing of the whole hierarchy runs and fails with the top's figures. Revision B's RTL, bench, model and document patches (eco/) apply by make eco-sources, and every run of the system testbench and the unit benches passes in both revision-B trees (runs/revision_b_bench.rst).
+Closed: specification and interface, the Murphi models, reference model and system testbench, RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make for every level, the partitions (revision A, SIGNOFF PASS for clp_lane and clp_remap on the flow of c10f3c0, netlist freeze declared above), the lane's spare cells, and the own checks with their bad inputs on the final netlists of the first top layout: scan shift through all 42 chains (longest 3,183 flops), four-state reset simulation at RTL and gate level, SLVT share, utilization, remap hit latency, floorplan. Flat timing of the whole hierarchy runs and fails with the top's figures. Revision B's RTL, bench, model and document patches (eco/) apply by make eco-sources, and every run of the system testbench and the unit benches passes in both revision-B trees (runs/revision_b_bench.rst). ECO 1 is signed off on the lane as a scripted stage on revision A's routed database (SIGNOFF PASS, runs/eco.rst), and the seal loop's routed slack is recorded for the design review (+263.2 ps on revision A, +194.4 ps after ECO 1).
 
-The whole block's placed cells (about 232,000) are far above the requirements' estimate of about 129,000. The lane synthesizes to 35,567 cells at WORDS_PER_CYCLE = 1, the smallest setting that meets the throughput goal, against the 25,000 the estimate assumed, and four lanes carry that. The top's line buffering follows from the 64-bit lane links: the write hub holds two 512-bit lines for each lane and the read hub one. Nothing was padded or cut to move a count.
+The whole block's placed cells (about 227,000) are far above the requirements' estimate of about 129,000. The lane synthesizes to 35,567 cells at WORDS_PER_CYCLE = 1, the smallest setting that meets the throughput goal, against the 25,000 the estimate assumed, and four lanes carry that. The top's line buffering follows from the 64-bit lane links: the write hub holds two 512-bit lines for each lane and the read hub one. Nothing was padded or cut to move a count.
 
 Open (signoff/pending, runs/):
 
-- The top's third layout (grid of flow/clp_top/pdn.tcl, floorplan around the data flow, clock clusters) missed both gates before routing: setup -517.9 ps at placement on the global route, and after its tree setup -154.6 ps with hold -14.5 ps at SS and -28.2 ps at FF, though with no overflow and 5,317 hold buffers instead of 14,790 (runs/top_attempt3.rst). The next run's fixes are listed there: hold repair on the reset synchronizer's scan enable, setup repair blocked by a dont_touch clock-gate clone, the read response's ready crossing the partition row, the global router's view of M7 over the partitions, and scan chains stitched across the bands. This is the first of the three attempts that the closure allows at these causes.
-- The top's routed figures are still those of its second layout (runs/top_pass.rst): 1,953 router violations, 126 LVS shorts, 792 slew pins, setup -250.4 ps, hold -204.6 ps, and the grid now replaced in the flow.
-- Revision B's layout (runs/eco.rst): ECO 1 signs off with 144 cells added, 72 of them the fix stage's hold repair of revision A's own endpoints. ECO 2's patch takes 318 cells and the fix stage 35, since most field bits of the emitted line still take 2 to 6 gates, and its whole run fails slack (-30.4 ps on the expander's beat path, where the fix stage's second round stops with RSZ-0074) and goals. Both ECO layouts pass the scan shift check; the revision-B top and the hand-off by revision are not in main.
-- Revision B's top (make top-b, signoff/clp_top_b.toml) is revision A's second routed top over revision B's lane views, and has had only lock, design and frozen run (runs/handoff.rst): frozen passes with no change to the top's netlist, placement or wiring, and design fails on the whole block's bench of 14 runs, as on the ECO trees. It carries the top's open items and is rebuilt with the top.
-- The top's levels row stays until its next whole run.
+- The top, third layout, second attempt (runs/top_attempt3b.rst): the global router had halved M7 over every partition and now routes over them as plain obstructions (runs/top_grt.rst); the placement repairs setup; the tree stage repairs setup on the global route with the clock gates free; hold is repaired on placement estimates and mended with delay cells on the global route, slow corner first. Placement gate met (no overflow, -41.5 ps). Gate after the tree: no overflow, setup -11.9 ps, hold +4.8 ps at SS and -3.8 ps at FF, 9 slew pins at SS, about 2,170 hold buffers and delay cells: missed by hold at FF and the slew pins. Routed on the guide's rule for a gate nearly met: 0 router violations after 8 iterations. Its fix stage, final stage and whole sign-off run had not finished when this README was written, and the hold sessions and routing of that run were run by hand with the stage scripts of commit 37f0dce, so make runs the tree stage again. The next fixes are listed in the record: a fresh global route before the mend's last pass, delay cells sized to the room at SS, and the routing stage's bound read from the layer table. This is the second of the three attempts that the closure allows.
+- The top's signed figures are still those of its second layout (runs/top_pass.rst): 1,953 router violations, 126 LVS shorts, 792 slew pins, setup -250.4 ps, hold -204.6 ps. No whole top run exists on revision A's partitions, so the levels row stays.
+- Revision B's layout (runs/eco.rst): ECO 1 has SIGNOFF PASS with 144 cells added, 72 of them the fix stage's hold repair of revision A's own endpoints. ECO 2's patch takes 318 cells and the fix stage 35, and its whole run fails slack (-30.4 ps on the expander's beat path, where the fix stage's second round stops with RSZ-0074) and goals; a third attempt at its patch structure is under way. Both ECO layouts pass the scan shift check.
+- Revision B's top (make top-b, signoff/clp_top_b.toml) and the hand-off of both revisions (make handoff, build/handoff/A and B) are in make (runs/handoff.rst). The top of revision B has had lock, design and frozen run on the second routed top only, and is rebuilt with the top. Release 1.0 is not made.
 
-Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the top's first and second layouts (flows of 4f2901d and a5dafff), and the third layout's integrated run (flow of 1dc192d). This README describes main at the commit that carries it.
+Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), ECO 1's whole run (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), and the third layout's second attempt (flows of 46a60e7 to 37f0dce, runs/top_attempt3b.rst). This README describes main at the commit that carries it.
 
 ## Layout
 
