@@ -78,7 +78,20 @@ source flow/clp_top/grt.tcl
 # the first pass routes on with what overflow is left after 15 iterations, which the detailed
 # router then meets as spacing violations; the report names the places
 file delete -force $congestion_report $drc_report
-global_route_top -congestion_iterations 15 -allow_congestion -congestion_report_file $congestion_report -verbose
+tee -quiet -variable grt_log [list global_route_top -congestion_iterations 15 -allow_congestion \
+  -congestion_report_file $congestion_report -verbose]
+puts $grt_log
+set overflow 0
+set layers 0
+foreach line [split $grt_log \n] {
+  if {[regexp {^M\d+\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $line -> count]} {
+    incr overflow $count
+    incr layers
+  }
+}
+if {!$layers} {
+  fail "route: no overflow table in the global router's report"
+}
 
 # no repair between global and detailed routing: repair_design on global-route parasitics ran for
 # 40 minutes on one thread without ending its first pass, so the repair of setup, hold, slew and
@@ -102,12 +115,11 @@ check_antennas
 # overflowed, and the layout goes on with them for its sign-off run
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 guides_to_top_layer
-set overflowed 0
-if {[file exists $congestion_report]} {
-  set overflowed [regexp -all -line {^violation type} [exec cat $congestion_report]]
-}
-set iterations [expr {$overflowed ? 8 : 64}]
-puts "route: $overflowed congested places after global routing, up to $iterations router iterations"
+# the bound follows the layer table's overflow: the congestion report also lists gcells of the
+# two-dimensional route over the partition row (41 of capacity 0 and usage 1 in the second
+# attempt), which the router met with no violation
+set iterations [expr {$overflow ? 8 : 64}]
+puts "route: overflow $overflow after global routing, up to $iterations router iterations"
 detailed_route -output_drc $drc_report \
   -droute_end_iter $iterations -verbose 1
 check_antennas
