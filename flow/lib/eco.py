@@ -449,9 +449,12 @@ class Patch:
                 continue
             self.matches[value].append(net)
 
+        # a register's own output comes last where a buffer of it carries the same value: a gate
+        # of the patch on the pin of a flop that already drives a large buffer slows the flop
         def preference(net):
             master = start.cells[start.drivers[net][0]][0]
-            return (bool(re.match(r"(BUF|HB)", master)), len(start.loads[net]), net)
+            return (start.kind(master, self.library) == "sequential", bool(re.match(r"(BUF|HB)", master)),
+                    len(start.loads[net]), net)
 
         for value in self.matches:
             self.matches[value].sort(key=preference)
@@ -1018,6 +1021,351 @@ class Patch:
         self.stale |= set(blocked)
         return source
 
+    # endpoints translated from the target's own structure
+    def partners(self, netlist, master, pins, pin):
+        # how an input joins its complex gate: ("or", nets) where it is ORed with the OR of those
+        # nets inside an OA gate, or with the AND of an AO21's pair; ("and", nets) where it is
+        # ANDed with the AND of those nets inside an AO gate, or with the OR of an OA21's pair
+        kind = family(master)
+        inputs = [name for name in pins if netlist.masters[master].get(name) != "OUTPUT"]
+        if re.match(r"N?(OR|AND)\d$", kind):
+            joined = "or" if "OR" in kind else "and"
+            return joined, joined, [pins[name] for name in inputs if name != pin]
+        if not (kind.startswith("OA") or kind.startswith("AO")):
+            return None
+        groups = defaultdict(list)
+        for name in pins:
+            if netlist.masters[master].get(name) != "OUTPUT":
+                groups[re.match(r"[A-Z]+", name).group(0)].append(name)
+        letter = re.match(r"[A-Z]+", pin).group(0)
+        others = [name for name in groups[letter] if name != pin]
+        if others:
+            joined = "or" if kind.startswith("OA") else "and"
+            return joined, joined, [pins[name] for name in others]
+        rest = [group for key, group in groups.items() if key != letter]
+        if len(rest) != 1 or len(rest[0]) < 2 or kind not in ("AO21", "OA21"):
+            return None
+        if kind == "AO21":
+            return "or", "and", [pins[name] for name in rest[0]]
+        return "and", "or", [pins[name] for name in rest[0]]
+
+    def compound(self, kind, nets, blocked):
+        # a net of the start for the AND (kind "and") or the OR of target nets, one gate at most
+        value = MASK if kind == "and" else 0
+        for net in nets:
+            value = value & self.target_values.get(net, 0) if kind == "and" else value | self.target_values.get(net, 0)
+        if len(nets) == 1:
+            return self.resolve(nets[0], blocked), value
+        found = self.match(value, blocked) or self.compounds.get(value)
+        if found and found not in blocked:
+            return found, value
+        if len(nets) != 2:
+            return None, value
+        name = self.new_net()
+        gate = self.options.and_gate if kind == "and" else self.options.or_gate
+        self.add_cell(None, gate, [("A", self.resolve(nets[0], blocked)), ("B", self.resolve(nets[1], blocked)),
+                                   ("Y", name)])
+        self.compounds[value] = name
+        return name, value
+
+    def leaf_of(self, netlist, net):
+        # a register or input behind buffers and inverters, with its polarity
+        inverted = False
+        for _ in range(8):
+            driver = netlist.drivers.get(net)
+            if driver is None:
+                return None
+            if not driver[0] or netlist.kind(netlist.cells[driver[0]][0], self.library) != "logic":
+                key, flipped = leaf_key(netlist, self.library, driver)
+                return key, flipped != inverted
+            master, pins = netlist.cells[driver[0]]
+            kind = family(master)
+            if not re.match(r"(BUF|HB\d|INV)", kind):
+                return None
+            inverted ^= kind.startswith("INV")
+            net = [value for pin, value in pins.items() if netlist.masters[master].get(pin) != "OUTPUT"][0]
+        return None
+
+    def cone(self, netlist, net, limit=3000):
+        cells = set()
+        stack = [net]
+        while stack and len(cells) < limit:
+            driver = netlist.drivers.get(stack.pop())
+            if driver is None or not driver[0] or driver[0] in cells:
+                continue
+            master, pins = netlist.cells[driver[0]]
+            if netlist.kind(master, self.library) != "logic":
+                continue
+            cells.add(driver[0])
+            stack.extend(value for pin, value in pins.items() if netlist.masters[master].get(pin) != "OUTPUT")
+        return cells
+
+    def terms(self, netlist, cells):
+        # (leaf, polarity) -> [(kind, partner nets' operator, partner nets, cell, pin)]
+        found = defaultdict(list)
+        for inst in cells:
+            master, pins = netlist.cells[inst]
+            for pin, net in pins.items():
+                if netlist.masters[master].get(pin) == "OUTPUT":
+                    continue
+                leaf = self.leaf_of(netlist, net)
+                joined = self.partners(netlist, master, pins, pin) if leaf else None
+                if joined:
+                    found[leaf].append(joined + (inst, pin))
+        return found
+
+    def reach(self, netlist):
+        # the endpoints after each net of a netlist, as bit sets over its endpoints' names
+        ends = self.ends(netlist)
+        index = {name: bit for bit, name in enumerate(sorted(ends))}
+        sets = defaultdict(int)
+        for name, net in ends.items():
+            sets[net] |= 1 << index[name]
+        order = []
+        done = set()
+        for inst in netlist.cells:
+            if inst in done or netlist.kind(netlist.cells[inst][0], self.library) != "logic":
+                continue
+            stack = [(inst, False)]
+            while stack:
+                current, expanded = stack.pop()
+                if expanded:
+                    order.append(current)
+                    continue
+                if current in done:
+                    continue
+                done.add(current)
+                stack.append((current, True))
+                master, pins = netlist.cells[current]
+                for pin, net in pins.items():
+                    if netlist.masters[master].get(pin) != "OUTPUT":
+                        continue
+                    for load, load_pin in netlist.loads.get(net, []):
+                        if load and load not in done and netlist.kind(netlist.cells[load][0], self.library) == "logic":
+                            stack.append((load, False))
+        # order holds every cell after the cells it drives
+        for inst in order:
+            master, pins = netlist.cells[inst]
+            after = 0
+            for pin, net in pins.items():
+                if netlist.masters[master].get(pin) == "OUTPUT":
+                    after |= sets.get(net, 0)
+            for pin, net in pins.items():
+                if netlist.masters[master].get(pin) != "OUTPUT":
+                    sets[net] |= after
+        return index, sets
+
+    def own_cells(self, netlist, cells, sets, own):
+        return [inst for inst in cells
+                if all(sets.get(net, 0) == own for pin, net in netlist.cells[inst][1].items()
+                       if netlist.masters[netlist.cells[inst][0]].get(pin) == "OUTPUT")]
+
+    def evaluate(self, cells, pins_forced, nets_forced):
+        # the cells in order with some input pins forced and some output nets transformed
+        values = {}
+        for inst in cells:
+            master, pins = self.start.cells[inst]
+            functions = self.compiled.setdefault(master, {
+                pin: compile_function(text) for pin, text in self.library[master]["outputs"].items()})
+            arguments = {name: values.get(source, self.values.get(source, 0)) for name, source in pins.items()}
+            for (cell, pin), value in pins_forced.items():
+                if cell == inst:
+                    arguments[pin] = value
+            for output, function in functions.items():
+                if output in pins:
+                    value = function(arguments)
+                    for transform in nets_forced.get(pins[output], []):
+                        value = transform(value)
+                    values[pins[output]] = value
+        return values
+
+    def joined(self, mine, forced, joins, outputs, end_net, goal):
+        # each term joins the chain at the net where the endpoint then differs on fewest patterns
+        chosen = []
+        transforms = defaultdict(list)
+        for kind, operator, term, nets in joins:
+            term_value = self.target_values.get(term, 0)
+            partner_value = self.combine(operator, [self.target_values.get(net, 0) for net in nets])
+            if kind == "or":
+                step = lambda value, s=term_value, t=partner_value: value & (s | t)
+            else:
+                step = lambda value, s=term_value, t=partner_value: value | (s & t)
+            best = None
+            for site in sorted(outputs):
+                trial = defaultdict(list, {net: list(steps) for net, steps in transforms.items()})
+                trial[site].append(step)
+                wrong = popcount(self.evaluate(mine, forced, trial).get(end_net, 0) ^ goal)
+                if best is None or wrong < best[0]:
+                    best = (wrong, site)
+            if best is None:
+                break
+            transforms[best[1]].append(step)
+            chosen.append((best[1], kind, operator, term, nets))
+        return chosen, transforms
+
+    @staticmethod
+    def combine(operator, values):
+        result = MASK if operator == "and" else 0
+        for value in values:
+            result = result & value if operator == "and" else result | value
+        return result
+
+    def price(self, operator, nets):
+        # gates that a partner or term takes, those built for earlier endpoints at no cost
+        value = self.combine(operator, [self.target_values.get(net, 0) for net in nets])
+        if value in self.matches or value in self.compounds:
+            return 0
+        if len(nets) > 1:
+            return 1 + sum(self.price(operator, [net]) for net in nets)
+        if (nets[0], True) in self.resolved or (nets[0], False) in self.resolved:
+            return 0
+        return self.cost(nets[0])
+
+    def translate(self, limit=3):
+        # an endpoint whose target reads the same registers through the same complex gates is
+        # mended term by term: each register keeps its gate and takes the target's select as
+        # its partner, and a register that only the target reads joins the chain with its
+        # select in one OA21 or AO21. A field bit of the emitted line then costs a gate, and
+        # the word's selects are built once. An endpoint is translated only where the result
+        # equals the target on every pattern
+        self.compiled = {}
+        self.compounds = {}
+        ends, wrong = self.mismatched()
+        index, sets = self.endpoint_sets(ends)
+        target_index, target_sets = self.reach(self.target)
+        translated = 0
+        before = len(self.added)
+        plans = []
+        for name in wrong:
+            end_net = ends[name]
+            goal = self.target_values.get(self.target_ends[name], 0)
+            mine = [inst for inst in self.own_cells(self.start, self.cone(self.start, end_net), sets, 1 << index[name])
+                    if inst not in self.start.dont_touch]
+            if not mine:
+                continue
+            mine.sort(key=lambda inst: self.level[inst])
+            outputs = {net for inst in mine for pin, net in self.start.cells[inst][1].items()
+                       if self.is_output(self.start.cells[inst][0], pin)}
+            if end_net not in outputs:
+                continue
+            # the target's terms of this endpoint alone: the selects that it shares are built, not joined
+            wanted = self.terms(self.target, self.own_cells(
+                self.target, self.cone(self.target, self.target_ends[name]), target_sets, 1 << target_index[name]))
+            shared = self.terms(self.target, self.cone(self.target, self.target_ends[name]))
+            present = set()
+            for inst in self.cone(self.start, end_net):
+                for pin, net in self.start.cells[inst][1].items():
+                    leaf = self.leaf_of(self.start, net)
+                    if leaf:
+                        present.add(leaf)
+            own = set()
+            for inst in mine:
+                for pin, net in self.start.cells[inst][1].items():
+                    leaf = self.leaf_of(self.start, net)
+                    if leaf:
+                        own.add(leaf)
+
+            # partners that change: only a partner of one pin in the start can be rewired
+            rewires = {}
+            for leaf, uses in self.terms(self.start, mine).items():
+                for kind, operator, partners, inst, pin in uses:
+                    if len(partners) != 1:
+                        continue
+                    options = {}
+                    for use, use_operator, nets, *rest in wanted.get(leaf) or shared.get(leaf, []):
+                        if use == kind:
+                            options[self.combine(use_operator, [self.target_values.get(net, 0) for net in nets])] = \
+                                (use_operator, nets)
+                    if len(options) != 1:
+                        continue
+                    value, (operator, nets) = next(iter(options.items()))
+                    if value != self.values.get(partners[0], 0):
+                        master, pins = self.start.cells[inst]
+                        partner_pin = [other for other, net in pins.items() if net == partners[0] and other != pin][0]
+                        rewires[(inst, partner_pin)] = (operator, nets, value)
+
+            # registers that only the target reads, each with its partner; one that the start
+            # reads only in logic it shares with other endpoints joins where the rest do not suffice
+            joins = []
+            extra = []
+            for leaf, uses in wanted.items():
+                if leaf in own:
+                    continue
+                for kind, operator, nets, inst, pin in uses:
+                    (extra if leaf in present else joins).append((kind, operator, self.target.cells[inst][1][pin], nets))
+
+            def attempt(rewires):
+                forced = {site: value for site, (operator, nets, value) in rewires.items()}
+                terms = joins
+                if extra and self.evaluate(mine, forced, self.joined(mine, forced, joins, outputs, end_net, goal)[1]).get(
+                        end_net, 0) != goal:
+                    terms = joins + extra
+                chosen, transforms = self.joined(mine, forced, terms, outputs, end_net, goal)
+                return chosen, popcount(self.evaluate(mine, forced, transforms).get(end_net, 0) ^ goal)
+
+            # a partner that the target gives a register in logic of its own is not always the one
+            # the start's gate needs (a select that the target built again for this endpoint):
+            # partners go one by one while the endpoint then differs on fewer patterns
+            chosen, wrong_patterns = attempt(rewires)
+            while wrong_patterns and rewires:
+                trials = [(attempt({key: edit for key, edit in rewires.items() if key != dropped}), dropped)
+                          for dropped in sorted(rewires)]
+                (trial_chosen, trial_wrong), dropped = min(trials, key=lambda trial: trial[0][1])
+                if trial_wrong >= wrong_patterns:
+                    break
+                del rewires[dropped]
+                chosen, wrong_patterns = trial_chosen, trial_wrong
+            if wrong_patterns:
+                continue
+
+            plans.append((name, outputs, rewires, chosen))
+
+        # a partner's gates are shared by every endpoint that takes it: an endpoint is translated
+        # where its share of them and its own joins stay within the limit
+        uses = defaultdict(int)
+        for name, outputs, rewires, chosen in plans:
+            for operator, nets, value in rewires.values():
+                uses[(operator, tuple(nets))] += 1
+            for site, kind, operator, term, nets in chosen:
+                uses[(operator, tuple(nets))] += 1
+        for name, outputs, rewires, chosen in plans:
+            price = sum(self.price(operator, nets) / uses[(operator, tuple(nets))]
+                        for operator, nets, value in rewires.values())
+            price += sum(1 + self.price("or", [term]) + self.price(operator, nets) / uses[(operator, tuple(nets))]
+                         for site, kind, operator, term, nets in chosen)
+            if price > limit:
+                continue
+
+            # partners first, then the joined terms at their sites
+            blocked = frozenset(outputs)
+            selects = []
+            for (inst, pin), (operator, nets, value) in sorted(rewires.items()):
+                selects.append((inst, pin, self.compound(operator, nets, blocked)[0]))
+            for site, kind, operator, term, nets in chosen:
+                selects.append((site, kind, self.resolve(term, blocked), self.compound(operator, nets, blocked)[0]))
+            if any(None in edit for edit in selects):
+                continue
+            for edit in selects:
+                if len(edit) == 3:
+                    self.connect(*edit)
+                    continue
+                site, kind, term, select = edit
+                loads = list(self.start.loads[site])
+                result = self.new_net()
+                gate = self.options.or_and_gate if kind == "or" else self.options.and_or_gate
+                driver = self.start.drivers[site][0]
+                unit = driver.split(".")[0] + "." if driver.startswith("u_") and "." in driver else ""
+                self.add_cell(None, gate, [("A1", term), ("A2", select), ("B", site), ("Y", result)], unit)
+                for inst, pin in loads:
+                    self.connect(inst, pin, result)
+            translated += 1
+        if translated:
+            print("eco: %d endpoints translated from the target's terms, %d gates" %
+                  (translated, len(self.added) - before))
+            self.resimulate()
+            print("eco: %d endpoints differ" % len(self.mismatched()[1]))
+        return translated
+
     def sweep(self):
         # logic left without loads goes, new and old alike; spares and their ties stay
         start = self.start
@@ -1179,13 +1527,16 @@ def find_patch(options, library, target):
 
 
 def mend(patch, options):
-    # steps that mend whole endpoints cheaply come first, then those that mend patterns;
-    # three steps in a row that mend fewer than three endpoints end the search, and the
-    # endpoints left are built one by one, which is quicker
+    # steps that mend whole endpoints cheaply come first, then endpoints translated from the
+    # target's terms, then steps that mend patterns; three steps in a row that mend fewer than
+    # three endpoints end the search, and the endpoints left are built one by one, which is
+    # quicker. Selects that many endpoints share change before any endpoint is translated, so
+    # that a translated endpoint takes the new selects as they are
     fewest = len(patch.mismatched()[1])
     idle = 0
     while idle < 3 and (patch.rectify(options.trials, whole=True) > 0 or
                         patch.rectify(options.trials, pins=True, whole=True) > 0 or
+                        patch.translate() > 0 or
                         patch.rectify(options.trials) > 0 or patch.rectify(options.trials, pins=True) > 0):
         wrong = len(patch.mismatched()[1])
         idle = 0 if wrong <= fewest - 3 else idle + 1
