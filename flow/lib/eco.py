@@ -1221,6 +1221,56 @@ class Patch:
             return 0
         return self.cost(nets[0])
 
+    def regroup(self, moved):
+        # pins that leave one buffer's net for the same new partner keep a buffer: the buffer
+        # takes the new partner where its other loads can go one level up its tree, and a
+        # copy of it driven by the new partner takes them otherwise. A select that hundreds of
+        # field and header bits take keeps the start's buffer tree (on the new partner alone
+        # the fix stage met 843 slew and capacitance misses and stopped with RSZ-3006)
+        leaving = defaultdict(list)
+        for inst, pin, old, new in moved:
+            leaving[old].append((inst, pin, new))
+        queue = list(leaving)
+        regrouped = 0
+        copies = 0
+        while queue:
+            old = queue.pop()
+            edits = leaving.pop(old, None)
+            if not edits or old in self.start.port_nets:
+                continue
+            new = {net for inst, pin, net in edits}
+            driver = self.start.drivers.get(old)
+            if len(new) != 1 or driver is None or not driver[0] or driver[0] in self.start.dont_touch:
+                continue
+            new = new.pop()
+            buffer = driver[0]
+            master, pins = self.start.cells[buffer]
+            if not re.match(r"(BUF|HB)", family(master)):
+                continue
+            source = [pin for pin in pins if not self.is_output(master, pin)][0]
+            output = [pin for pin in pins if self.is_output(master, pin)][0]
+            upstream = pins[source]
+            staying = list(self.start.loads.get(old, []))
+            if len(staying) <= 4 and buffer not in self.cone(self.start, new):
+                for inst, pin in staying:
+                    self.connect(inst, pin, upstream)
+                for inst, pin, net in edits:
+                    self.connect(inst, pin, old)
+                self.connect(buffer, source, new)
+                regrouped += 1
+                if not staying:
+                    leaving.setdefault(upstream, []).append((buffer, source, new))
+                    queue.append(upstream)
+            elif len(edits) >= 8:
+                copy = self.new_net()
+                unit = buffer.split(".")[0] + "." if buffer.startswith("u_") and "." in buffer else ""
+                self.add_cell(None, master, [(source, new), (output, copy)], unit)
+                for inst, pin, net in edits:
+                    self.connect(inst, pin, copy)
+                copies += 1
+        if regrouped or copies:
+            print("eco: %d buffers take their loads' new partner, %d buffers copied for it" % (regrouped, copies))
+
     def translate(self, limit=3):
         # an endpoint whose target reads the same registers through the same complex gates is
         # mended term by term: each register keeps its gate and takes the target's select as
@@ -1236,6 +1286,7 @@ class Patch:
         translated = 0
         before = len(self.added)
         plans = []
+        moved = []
         for name in wrong:
             end_net = ends[name]
             goal = self.target_values.get(self.target_ends[name], 0)
@@ -1347,7 +1398,9 @@ class Patch:
                 continue
             for edit in selects:
                 if len(edit) == 3:
-                    self.connect(*edit)
+                    inst, pin, net = edit
+                    moved.append((inst, pin, self.start.cells[inst][1][pin], net))
+                    self.connect(inst, pin, net)
                     continue
                 site, kind, term, select = edit
                 loads = list(self.start.loads[site])
@@ -1360,6 +1413,7 @@ class Patch:
                     self.connect(inst, pin, result)
             translated += 1
         if translated:
+            self.regroup(moved)
             print("eco: %d endpoints translated from the target's terms, %d gates" %
                   (translated, len(self.added) - before))
             self.resimulate()
