@@ -1,7 +1,7 @@
 ECOs of revision B
 ==================
 
-Revision B of the lane is revision A with ECO 1 (seal on residue) and then ECO 2 (zero base). Neither ECO is built from its RTL: each one patches the routed database of the revision before it, so that revision A's placement, clock tree and wiring stay as they were wherever the change does not reach. The lane of revision A is the make build of commit 18c19f8 (SIGNOFF PASS, 39,258 placed cells, hold +1.4 ps in its fix stage and +3.5 ps at sign-off). The RTL patches are those of eco-rtl (commits 806d1cf and afc38ba). The figures below come from `make eco` on commit 3770023 (build/flow/clp_lane_seal_residue and clp_lane_zero_base: eco.log, eco_patch.log, eco.rpt, fix.log, final.log) and from the whole sign-off runs in build/signoff/clp_lane_seal_residue and clp_lane_zero_base, unless a row names another run.
+Revision B of the lane is revision A with ECO 1 (seal on residue) and then ECO 2 (zero base). Neither ECO is built from its RTL: each one patches the routed database of the revision before it, so that revision A's placement, clock tree and wiring stay as they were wherever the change does not reach. The lane of revision A is the make build of commit 18c19f8 (SIGNOFF PASS, 39,258 placed cells, hold +1.4 ps in its fix stage and +3.5 ps at sign-off). The RTL patches are those of eco-rtl (commits 806d1cf and afc38ba). The figures below come from `make eco` on commit 3770023 for ECO 1 and on commit c4a03fd for ECO 2 (build/flow/clp_lane_seal_residue and clp_lane_zero_base: eco.log, eco_patch.log, eco.rpt, fix.log, final.log) and from the whole sign-off runs in build/signoff/clp_lane_seal_residue and clp_lane_zero_base, unless a row names another run.
 
 The ECO stage
 -------------
@@ -107,69 +107,117 @@ The ECO rules keep the fix stage and its 10 ps margin all the same. The margin w
 ECO 2: zero base
 ----------------
 
-The compressor gets code 7: a narrow test for each word, a fit bit for the line, a zero-base bit in seven of the eight word slots, code 7 in the encoder's priority and its fields in the emitted line. The expander gets the eighth line mode and a base gated off for the words of the mask. ECO 2 starts from ECO 1's final database, and 683 of its endpoints changed their function, most of them bits of the emitted line (emit_low, emit_top, out_data), whose multiplexer selects all change together.
+The compressor gets code 7: a narrow test for each word, a fit bit for the line, a zero-base bit in seven of the eight word slots, code 7 in the encoder's priority and its fields in the emitted line. The expander gets the eighth line mode and a base gated off for the words of the mask. ECO 2 starts from ECO 1's final database, and about 680 of its endpoints change their function (678 to 685, by the patterns of the run), most of them bits of the emitted line (emit_low, emit_top, out_data), whose multiplexer selects all change together.
 
-Why the search built the line bit by bit
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+First two attempts
+^^^^^^^^^^^^^^^^^^
 
-The search of commit 9f53caa mended the selects in a few steps and then rebuilt each field bit of the emitted line from 5 or 6 gates of the new netlist (337 gates in all). It had two causes. A step could only give a net a function of the new netlist, alone or ANDed or ORed with its old function, and the new netlist has no net for a field bit's new term: ABC merged the word's zero-base select (the word's mask bit, code 7 and the emit register's load) into each bit's own OA211 and OA22 gates, so the only candidate was the bit's whole chain of those gates. Second, a function that the database already computed was no candidate, and a gate of the patch whose function is rare on the patterns (a word's select is true on few of them) dropped out of the matches at the next simulation, so a select built for one bit was never found again for the next.
+The search of commit 9f53caa mended the selects in a few steps and then rebuilt each field bit of the emitted line from 5 or 6 gates of the new netlist (337 gates). A step could only give a net one function of the new netlist, and ABC had merged the word's zero-base select into each bit's own OA211 and OA22 gates, so the only candidate for a field bit was the bit's whole chain. Commit 79df88f took every function of the new netlist as a candidate, kept the patch's gates as matches and added gated forms with a select of the new netlist (281 gates offline, 314 in its make run, 353 cells at sign-off with the fix stage's 35). Its gated forms reached few field bits, because no single net of the new netlist selects a word's byte.
 
-Commit 79df88f takes every function of the new netlist as a candidate, those that the database has at no cost, keeps the patch's gates as matches, and adds the gated forms and the multiplexer of the table above, with the selects tried from the narrowest that cover the patterns to mend. Run offline on ECO 2's start, that search gave 281 gates (4 proof rounds); in the make run below it gave 314 (2 proof rounds). The searches differ from run to run, since the order of Python's sets of names breaks ties.
+Third attempt: endpoints translated from the new netlist's terms
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-.. list-table:: steps of the search that was proved (make run, second round)
-   :header-rows: 1
-
-   * - form
-     - steps
-     - gates
-   * - a function of the new netlist
-     - 52
-     - 188
-   * - ANDed or ORed with the old function
-     - 17
-     - 23
-   * - multiplexer (AO22 with its selects)
-     - 10
-     - 38
-   * - old & (s | t)
-     - 9
-     - 9
-
-The gated form took 9 field bits at one gate each and the multiplexer 10 at about 4 gates each, its select built for the bit, and for the others the narrowest select that covered the bit's patterns was a net of that bit alone, or none of the new netlist's functions was a select that works: the one that does is the AND of the mask bit, code 7 and the emit register's load, which the new netlist never forms. A patch with that select built once for each word (an AND and its complement, 2 or 3 gates) and one AO22 for each of the 56 field bits would take about 75 gates for the fields, in place of 2 to 6 gates a bit now. It was not built or proved, so whether the whole change then fits 150 cells is not known. A trial of the search that also took the AND of two candidates as a select, and ranked selects by the number of wrong endpoints they cover, gave 282 gates offline with no multiplexer left in the proved patch, so it is not in the flow. 150 cells was not reached: the figure of the make run is 318 cells added by the ECO stage and 35 by the fix stage's first round, 353 in all at sign-off.
+Both netlists build a bit of the emitted line as a chain of OA gates, one term for each register that can reach the bit. Bit 77 (field bit 1 of word 1) shows the change:
 
 .. list-table::
    :header-rows: 1
 
+   * - register read by the bit
+     - database (ECO 1)
+     - new netlist
+   * - delta_even[33], the word's delta
+     - OA21 with the code 2 select (net1273)
+     - OA22 with the word's select, NAND of the word's mask bit and the select of codes 2 and 7 (8 loads)
+   * - g_slot[1].slot[1], the word's own byte
+     - not read
+     - OA211 with a second select of the word, OR3 of the mask bit, the code 7 fit and a term of the encoder's priority (9 loads)
+   * - delta_odd[33], slot[13] and the rest
+     - OA21 with the code's select
+     - the same terms with the new code selects
+
+flow/lib/eco.py now translates such an endpoint term by term (Patch.translate). For every register that the endpoint's own gates read, through buffers and inverters, the register's partner in the gate (the rest of its OR term in an OA gate, of its AND term in an AO gate, or the pair of an AO21 or OA21) takes the new netlist's partner of the same register, built once through the resolver and shared by every endpoint that takes it. A register that only the new netlist reads joins the chain with its partner in one OA21 (or AO21), at the net of the endpoint's own chain where the result then differs on fewest patterns. A partner that makes the endpoint worse is dropped again, and an endpoint is translated only where the result equals the new netlist on every pattern. Each endpoint is priced with its own joins and its share of the new partners it takes, and taken at 3 gates or fewer. The search runs its steps that mend whole endpoints first, so that the selects that many endpoints share have changed before any endpoint is translated, then the translation, then the steps that mend patterns, and the ABC proof accepts the whole patch as before.
+
+Each of the seven words now has two selects built once, and each of its eight field bits takes the word's select as the delta's partner and one OA21 for its own byte: 56 OA21 for the fields. The translation also takes many header and other code bits whose selects changed (263 endpoints in its first pass).
+
+The first make run of this search (commit 6455586) proved 192 gates in 5 rounds, identical to the search run offline, and its ECO stage added 195 cells. It rewired 1,093 pins, 287 of them onto one new select, where the database had a tree of BUFx5 and BUFx6f. The fix stage then met 843 slew and capacitance misses and -1,498.2 ps of setup, and stopped in repair_design with RSZ-3006 (a load of zero_base_net59, a NAND2x1 that drove 100 pins, was one of the stage's own dont_touch slew buffers), so that layout went no further. Since commit c4a03fd, pins that leave one buffer's net for the same new select go back to that buffer, which then takes the select where its other loads (four at most) can move one level up its tree, and a copy of the buffer fed by the select takes them otherwise. The largest fan-out of a new net is then 53, a copied BUFx6f, and the patch takes 25 buffers more.
+
+.. list-table:: offline trials of the translation's limit on ECO 2's start (the same patterns and proof)
+   :header-rows: 1
+
+   * - limit (gates an endpoint)
+     - result
+   * - 3, commit 6455586
+     - 192 gates, proved in 5 rounds (the make run found the same patch)
+   * - 2 (without the buffers kept)
+     - 179 gates, proved in 3 rounds
+   * - 6 (without the buffers kept)
+     - 40 endpoints differed at the fourth proof, and the run was stopped there
+   * - 3 with the buffers kept, commit c4a03fd
+     - 213 gates (25 of them buffers), proved in 3 rounds in the make run below
+
+.. list-table:: ECO 2 before and after (make runs; the second attempt's figures are those of commit 3770023)
+   :header-rows: 1
+
    * - figure
-     - ECO 2
-   * - endpoints that changed
-     - 683
+     - second attempt (commit 79df88f)
+     - third attempt (commit c4a03fd)
    * - gates of the patch, registers
      - 314 (297 in u_compress, 10 in u_expand, 7 at the lane's top), 12
+     - 213 (170 in u_compress, 9 in u_expand, 34 at the lane's top, 25 of all of them copied buffers), 12
+   * - proof rounds, search time
+     - 2, about 22 min
+     - 3, 588 s
    * - spares used
-     - 8 (spare_compress_select_0, 1, 3, 4, 12 to 14 and spare_expand_14)
+     - 8
+     - 7 (spare_compress_select_0, 3, 4, 12 to 14 and spare_expand_14)
    * - cells added, removed, resized, moved by the ECO stage
      - 318, 150, 0, 0
-   * - nets routed again by the ECO stage, router violations left
-     - 899, 0
-   * - fix stage, first round
-     - 73 slew and capacitance misses on 2 nets (4 buffers, both nets split), 2 repair buffers, 28 gates resized, 4 cloned and 1 buffer for setup, 24 hold buffers, 126 nets routed again
-   * - setup at SS, hold at SS and FF, before and after the fix stage's first round
-     - -255.7 ps, +16.5 ps, +1.9 ps before; -30.4 ps, +26.4 ps, +9.6 ps after
-   * - run time with 4 threads (ECO stage, fix)
-     - 25.3 min (patch about 22 min), 11.5 min for the fix stage's first round
+     - 218, 27, 0, 0
+   * - pins rewired, nets routed again by the ECO stage, router violations left
+     - 216, 899, 0
+     - 1,075, 580, 0
+   * - setup at SS before the fix stage
+     - -255.7 ps
+     - -531.0 ps
+   * - fix stage
+     - first round by hand: 4 slew buffers, 2 repair buffers, 4 cloned and 1 buffer for setup, 24 hold buffers; its second round stopped with RSZ-0074
+     - three rounds by make: 12 slew buffers (6 nets split), 3 repair buffers, 9 buffers and 10 clones for setup, 8 hold buffers, 99 gates resized, 6 pins swapped
+   * - setup at SS after each round of the fix stage
+     - -30.4 ps
+     - -42.3 ps, -10.2 ps, -13.8 ps
+   * - hold at FF after the fix stage
+     - +9.6 ps
+     - +10.1 ps (+26.4 ps at SS)
+   * - cells added in all (ECO and fix stages)
+     - 353
+     - 260
+   * - run time with 4 threads (ECO stage, fix stage)
+     - 25.3 min, 11.5 min
+     - 20.0 min (patch 588 s), 33 min for three rounds
 
-Before the fix, the worst path ran from u_compress.out_last through the emit load's inverter, which the patch had given 57 loads (521 ps of slew), into the new selects and the emitted line (-255.7 ps); the first round's sizing and cloning mended it. What is left is the expander's path of commit 9f53caa: from u_expand.beat[1] through the patch's multiplexer of the mask bits by beat (OAI22, OR4 and AO21), which gates the base off for the masked words, into the word adder and on to lr_data[58] (-30.4 ps). The fix stage's second round stopped with RSZ-0074 (no tree from the global routes for u_expand.beat[1]_reg/QN), and make deleted the first round's database. The stage was run again by hand with make's command, and its first round's database went on to the final stage and the views by make; its second round stopped in the same way. On the database of commit 9f53caa a second round had brought the path to -71.5 ps and a third had stopped with the same error (in a scratch folder). Moving the multiplexer next to the beat registers made the path worse on estimated wires (-27.5 to -37.4 ps), since the mask registers then drive it from as far, and sizing the patch's gates in the ECO stage was tried and stopped with the same RSZ-0074 inside the incremental global route, so neither is in the flow.
+Before the fix stage the worst paths run through the new selects of the emitted line, whose drivers the patch takes from the new netlist at its own sizes (an OR2x2 with 32 loads of copied buffers). The first round's sizing and cloning brought them to +3.3 ps on its estimates and -42.3 ps once routed, and the second round to -10.2 ps, with u_expand.lr_data[58] the worst endpoint of its repair.
+
+Setup on the expander's beat path
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The second attempt's patch put the multiplexer of the mask bits by beat (eco_zero_base_22, an OAI22) on the QN pin of u_expand.beat[1]_reg, an SDFHx1 that already drove a BUFx24 (place1674) and a BUFx2 (rebuffer1937). The search had ranked nets of the same function by their driver (buffers last) and their loads, so the flop's own net came first. In that layout's sign-off report the flop's QN had 9.81 fF, 129.6 ps of slew and 113.9 ps from clock to output at SS, and the path through the OAI22, OR4 and AO21 into the base gate (cell388, 38 loads) and the word adder missed by 30.4 ps. The search now ranks a register's own output after the buffers that carry it, and the same OAI22 takes net1937, the output of rebuffer1937, so the flop keeps its two loads. On the new layout the worst path at SS (final stage report) starts at u_expand.beat_final_reg instead, through its buffers (place1636, place1634) into the multiplexer's other OAI22 (eco_zero_base_20), the OR4 and AO21, a BUFx5 with 33 loads (place1131) and the word adder, to lr_data[58]: -13.8 ps in place of -30.4 ps. The beat register now leaves its QN in 81.8 ps at 61.5 ps of slew, and the multiplexer's three levels take 112.1 ps from the BUFx2's output to the AO21's.
+
+RSZ-0074 was not met in this run: all three rounds of the fix stage completed. In the second attempt the error came from repair_timing in the second round, on the net of u_expand.beat[1]_reg/QN (_06958_), where the global routes reached 1 of the net's 4 pins. That net is no longer changed by the patch. The error is recorded as a tool fault. Its cause in the tool was not found, and it was not reduced to a smaller case, because the layout that showed it is no longer made by the flow. Its databases are kept in build/scratch/eco2_353 (route.odb, fix.odb and fix_after.spef of that run) for that purpose.
+
+Why 150 cells is still out of reach
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The fields of the emitted line now take 56 OA21 and two selects for each word, about the 75 gates estimated after the second attempt. Outside the fields the patch builds, from the new netlist's own gates, the narrow test of a word (bits [63:7] all equal), the code 7 fit, the encoder's priority, the header code, the mask bits and the size, chunk and remaining counts (the 47 AND4, AND5, OR3, OR4 and OR5 gates are among them), and the expander's 9 gates. These were not attributed gate by gate. The 25 copied buffers keep the start's trees under the new selects, and the fix stage adds 42 cells to repair the patch's slew, setup and hold. With 12 new registers, the figure of this run is 218 cells from the ECO stage and 260 in all. The best figure from the search alone is the offline trial at a limit of 2 gates an endpoint (179 gates, 191 cells with the registers and before any buffers or repair), still above 150. The target of 150 cells is therefore missed after three attempts.
 
 .. list-table:: sign-off of ECO 2 (signoff/clp_lane_zero_base.toml)
    :header-rows: 1
 
    * - run
      - result
-   * - build/so_bench_zero_base, --only lock,design
-     - lock and design pass: the bench has 12 runs
-   * - build/signoff/clp_lane_zero_base, whole run with --record (about 14 min with 4 cores)
-     - SIGNOFF FAIL, 27 passed. slack fails at SS in func mode, -30.4 ps on 19 of 15,741 endpoints (-209.5 ps in all), all of them the expander path above; goals fail with cells_added 353 of 150 (cells_moved 1 of 392 passes). Hold +8.0 ps at FF, 23.89 mW. Frozen passes with the twelve new flops listed (cells_removed 150, cells_resized 17, nets_rerouted 1,118). Design, bench (16 items), equivalence, RTL comparison, gate simulation, coverage, mutants (96.7%, 90% in control logic), crossings, clocks, electrical, routing, DRC and LVS pass. The run rewrote the configuration's figures in runs/signoff.csv
+   * - build/signoff/clp_lane_zero_base, whole run with --record on the layout of commit c4a03fd
+     - running at the time of this commit; see the next commit
+   * - the same on the second attempt's layout (commit 3770023)
+     - SIGNOFF FAIL, 27 passed: slack (-30.4 ps at SS on the expander path) and goals (cells_added 353 of 150) failed
 
 Scan
 ----
@@ -202,12 +250,16 @@ Open
 
    * - item
      - cause and what it needs
-   * - ECO 2 adds 353 cells against 150
-     - 318 of them are the ECO stage's: most field bits of the emitted line still take 2 to 6 gates, since the select of a word's byte (mask bit, code 7 and the emit register's load) is no function of the new netlist and the search builds it only where one candidate covers it. The next step is a select built once for each word from the three signals, which would bring the fields to about 75 gates (estimate, not built)
-   * - ECO 2 misses setup by 30.4 ps at SS
-     - the expander's multiplexer of the mask bits by beat lies in front of the word adder (u_expand.beat[1] to lr_data[58]); the fix stage's first round reads +4.0 ps after its repair and -30.4 ps on the routed layout, and its second round stops with RSZ-0074 on that net. Neither the multiplexer's place nor sizing in the ECO stage mended it (above)
-   * - the fix stage on ECO 2
-     - its second round stops with RSZ-0074 and make deletes the first round's database; the layout signed off is the first round's, run by hand with make's command
+   * - ECO 2 adds 260 cells against 150
+     - missed after three attempts. The fields now take a gate a bit with selects built once for each word; the rest of the patch is the narrow test, the fit, priority, header, mask and count logic of the new netlist, 25 buffers that keep the start's trees under the new selects, and 42 cells of the fix stage's repair (ECO 2, why 150 cells is still out of reach)
+   * - ECO 2's setup at SS
+     - -13.8 ps after the fix stage's third round, the last it runs (-36.0 ps in all in the final stage's report): three paths from u_expand.beat_final_reg through the multiplexer of the mask bits by beat into the word adder (lr_data[58], [62], [54]) and one from u_compress.u_encode.fit_b8d1_reg to out_data[11] (-7.1 ps). The multiplexer's three levels in front of the adder are the new netlist's, and the fix stage does not find the last 14 ps
+   * - RSZ-0074 in the fix stage
+     - not met on this layout; recorded as a tool fault, not reduced to a smaller case. The second attempt's databases are in build/scratch/eco2_353
+   * - the fix stage swaps pins without routing them again
+     - its third round on ECO 2 swapped 6 pins and routed 0 nets again, since it judges a changed cell by its master and place only. fix.tcl is read by the partitions' rules and was not changed here
+   * - scan shift on ECO 2's new layout
+     - not run again on this layout (make check-scan-shift-eco passed on the second attempt's)
    * - the fix stage repairs revision A's hold again
      - kept on purpose (ECO 1, hold repair): 72 of ECO 1's 144 cells
    * - scan at the top

@@ -325,15 +325,15 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 39,398 (144 added to revision A's, 11 spares used)
      - 5,832 / 18,631 (46.4% with the SRAMs)
      - eco.rst, ECO 1
-   * - ECO 2, zero base (make eco, flow of commit 3770023; the fix stage's first round by hand)
+   * - ECO 2, zero base, third attempt (make eco for ECO 2 alone, flow of commit c4a03fd)
      - clp_lane
-     - ECO stage on ECO 1's database, fix stage (its second round stops with RSZ-0074), GDS, views, whole sign-off run (SIGNOFF FAIL: slack, goals)
-     - -30.4
-     - -209.5
-     - +26.4 SS, +9.6 FF (+8.0 at sign-off)
+     - ECO stage on ECO 1's database, fix stage (three rounds), GDS, views, whole sign-off run (running)
+     - -13.8
+     - -36.0
+     - +26.4 SS, +10.1 FF
      - not reported (incremental)
      - 0
-     - 39,601 (353 added to ECO 1's, 8 spares used)
+     - 39,631 (260 added to ECO 1's, 27 removed, 7 spares used)
      - 5,859 / 18,631 (46.5% with the SRAMs)
      - eco.rst, ECO 2
    * - revision B's top (make top-b on the second routed top and revision B's lane)
