@@ -195,12 +195,12 @@ The first make run of this search (commit 6455586) proved 192 gates in 5 rounds,
      - 25.3 min, 11.5 min
      - 20.0 min (patch 588 s), 33 min for three rounds
 
-Before the fix stage the worst paths run through the new selects of the emitted line, whose drivers the patch takes from the new netlist at its own sizes (an OR2x2 with 32 loads of copied buffers). The first round's sizing and cloning brought them to +3.3 ps on its estimates and -42.3 ps once routed, and the second round to -10.2 ps, with u_expand.lr_data[58] the worst endpoint of its repair.
+The patch's gates keep the sizes of the new netlist's, and the routed patch read -531.0 ps of setup at SS before the fix stage, on 387 endpoints. The first round's sizing and cloning brought it to +3.3 ps on its estimates and -42.3 ps once routed, the second round to -10.2 ps (u_expand.lr_data[58] the worst endpoint of its repair), and the third, which only swapped 6 pins, left -13.8 ps.
 
 Setup on the expander's beat path
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The second attempt's patch put the multiplexer of the mask bits by beat (eco_zero_base_22, an OAI22) on the QN pin of u_expand.beat[1]_reg, an SDFHx1 that already drove a BUFx24 (place1674) and a BUFx2 (rebuffer1937). The search had ranked nets of the same function by their driver (buffers last) and their loads, so the flop's own net came first. In that layout's sign-off report the flop's QN had 9.81 fF, 129.6 ps of slew and 113.9 ps from clock to output at SS, and the path through the OAI22, OR4 and AO21 into the base gate (cell388, 38 loads) and the word adder missed by 30.4 ps. The search now ranks a register's own output after the buffers that carry it, and the same OAI22 takes net1937, the output of rebuffer1937, so the flop keeps its two loads. On the new layout the worst path at SS (final stage report) starts at u_expand.beat_final_reg instead, through its buffers (place1636, place1634) into the multiplexer's other OAI22 (eco_zero_base_20), the OR4 and AO21, a BUFx5 with 33 loads (place1131) and the word adder, to lr_data[58]: -13.8 ps in place of -30.4 ps. The beat register now leaves its QN in 81.8 ps at 61.5 ps of slew, and the multiplexer's three levels take 112.1 ps from the BUFx2's output to the AO21's.
+The second attempt's patch put the multiplexer of the mask bits by beat (eco_zero_base_22, an OAI22) on the QN pin of u_expand.beat[1]_reg, an SDFHx1 that already drove a BUFx24 (place1674) and a BUFx2 (rebuffer1937). The search had ranked nets of the same function by their driver (buffers last) and their loads, so the flop's own net came first. In that layout's sign-off report the flop's QN had 9.81 fF, 129.6 ps of slew and 113.9 ps from clock to output at SS, and the path through the OAI22, OR4 and AO21 into the base gate (cell388, 38 loads) and the word adder missed by 30.4 ps. The search now ranks a register's own output after the buffers that carry it, and the same OAI22 takes net1937, the output of rebuffer1937, so the flop keeps its two loads. On the new layout the worst path at SS (final stage report) starts at u_expand.beat_final_reg instead, through its buffers (place1636, place1634) into the multiplexer's other OAI22 (eco_zero_base_20), the OR4 and AO21, a BUFx5 with 33 loads (place1131) and the word adder, to lr_data[58]: -13.8 ps in place of -30.4 ps. The QN of u_expand.beat_final_reg takes 81.8 ps at 61.5 ps of slew, and the multiplexer's three levels take 112.1 ps from the BUFx2's output to the AO21's.
 
 RSZ-0074 was not met in this run: all three rounds of the fix stage completed. In the second attempt the error came from repair_timing in the second round, on the net of u_expand.beat[1]_reg/QN (_06958_), where the global routes reached 1 of the net's 4 pins. That net is no longer changed by the patch. The error is recorded as a tool fault. Its cause in the tool was not found, and it was not reduced to a smaller case, because the layout that showed it is no longer made by the flow. Its databases are kept in build/scratch/eco2_353 (route.odb, fix.odb and fix_after.spef of that run) for that purpose.
 
@@ -215,7 +215,7 @@ The fields of the emitted line now take 56 OA21 and two selects for each word, a
    * - run
      - result
    * - build/signoff/clp_lane_zero_base, whole run with --record on the layout of commit c4a03fd
-     - running at the time of this commit; see the next commit
+     - SIGNOFF FAIL, 27 passed (14.3 min with 4 cores). slack fails at SS in func mode, -13.8 ps from u_expand.beat_final_reg to lr_data[58] on 4 of 15,741 endpoints (-36.0 ps in all); goals fail with cells_added 260 of 150. Hold +8.0 ps at FF, 23.89 mW. Frozen (with the twelve new flops), design, bench (16 items), equivalence, RTL comparison, gate simulation, coverage, mutants, crossings, clocks, electrical, routing, DRC and LVS pass. The run rewrote the configuration's figures in runs/signoff.csv
    * - the same on the second attempt's layout (commit 3770023)
      - SIGNOFF FAIL, 27 passed: slack (-30.4 ps at SS on the expander path) and goals (cells_added 353 of 150) failed
 
@@ -253,11 +253,11 @@ Open
    * - ECO 2 adds 260 cells against 150
      - missed after three attempts. The fields now take a gate a bit with selects built once for each word; the rest of the patch is the narrow test, the fit, priority, header, mask and count logic of the new netlist, 25 buffers that keep the start's trees under the new selects, and 42 cells of the fix stage's repair (ECO 2, why 150 cells is still out of reach)
    * - ECO 2's setup at SS
-     - -13.8 ps after the fix stage's third round, the last it runs (-36.0 ps in all in the final stage's report): three paths from u_expand.beat_final_reg through the multiplexer of the mask bits by beat into the word adder (lr_data[58], [62], [54]) and one from u_compress.u_encode.fit_b8d1_reg to out_data[11] (-7.1 ps). The multiplexer's three levels in front of the adder are the new netlist's, and the fix stage does not find the last 14 ps
+     - -13.8 ps after the fix stage's third round, the last it runs (TNS -36.0 ps in the final stage): the worst three paths from u_expand.beat_final_reg through the multiplexer of the mask bits by beat into the word adder (lr_data[58], [62], [54]) and one from u_compress.u_encode.fit_b8d1_reg to out_data[11] (-7.1 ps). The multiplexer's three levels in front of the adder are the new netlist's, and the fix stage does not find the last 14 ps
    * - RSZ-0074 in the fix stage
      - not met on this layout; recorded as a tool fault, not reduced to a smaller case. The second attempt's databases are in build/scratch/eco2_353
    * - the fix stage swaps pins without routing them again
-     - its third round on ECO 2 swapped 6 pins and routed 0 nets again, since it judges a changed cell by its master and place only. fix.tcl is read by the partitions' rules and was not changed here
+     - its third round on ECO 2 swapped 6 pins and routed no net again, since it judges a changed cell by its master and place only. Routing and LVS pass at sign-off on this layout, but the rule was not examined further. fix.tcl is read by the partitions' rules and was not changed here
    * - scan shift on ECO 2's new layout
      - not run again on this layout (make check-scan-shift-eco passed on the second attempt's)
    * - the fix stage repairs revision A's hold again

@@ -327,7 +327,7 @@ One row for each run that decided something. Timing at placement is at SS with i
      - eco.rst, ECO 1
    * - ECO 2, zero base, third attempt (make eco for ECO 2 alone, flow of commit c4a03fd)
      - clp_lane
-     - ECO stage on ECO 1's database, fix stage (three rounds), GDS, views, whole sign-off run (running)
+     - ECO stage on ECO 1's database, fix stage (three rounds), GDS, views, whole sign-off run (SIGNOFF FAIL: slack, goals)
      - -13.8
      - -36.0
      - +26.4 SS, +10.1 FF
