@@ -236,8 +236,11 @@ Every flop of the lane is an SDFHx1 with QN only, so a chain inverts once for ea
    * - ECO 1 with two scan inputs of chain 0 swapped (--bad)
      - 8
      - CHECK FAIL on chain 0 (pattern after 959 cycles, 102 bits differ), as it must
-   * - ECO 2 (the same run)
+   * - ECO 2, second attempt's layout (the same run)
      - 8 (the twelve new flops in chains 0, 1, 2 and 6)
+     - CHECK PASS, every chain shifts its pattern through (961 to 969 flops)
+   * - ECO 2, third attempt's layout (scripts/check_scan_shift.sh clp_lane_zero_base, build/scan_zero_base_c.log)
+     - 8
      - CHECK PASS, every chain shifts its pattern through (961 to 969 flops)
 
 The top's 42 chains hold each lane as the chains its own level proved. This build has no top layout, so the ECO lanes were not run in the top's check.
@@ -258,8 +261,6 @@ Open
      - not met on this layout; recorded as a tool fault, not reduced to a smaller case. The second attempt's databases are in build/scratch/eco2_353
    * - the fix stage swaps pins without routing them again
      - its third round on ECO 2 swapped 6 pins and routed no net again, since it judges a changed cell by its master and place only. Routing and LVS pass at sign-off on this layout, but the rule was not examined further. fix.tcl is read by the partitions' rules and was not changed here
-   * - scan shift on ECO 2's new layout
-     - not run again on this layout (make check-scan-shift-eco passed on the second attempt's)
    * - the fix stage repairs revision A's hold again
      - kept on purpose (ECO 1, hold repair): 72 of ECO 1's 144 cells
    * - scan at the top

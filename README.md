@@ -44,7 +44,7 @@ Open (signoff/pending, runs/):
 
 - The top's third layout (grid of flow/clp_top/pdn.tcl, floorplan around the data flow, clock clusters) missed both gates before routing: setup -517.9 ps at placement on the global route, and after its tree setup -154.6 ps with hold -14.5 ps at SS and -28.2 ps at FF, though with no overflow and 5,317 hold buffers instead of 14,790 (runs/top_attempt3.rst). The next run's fixes are listed there: hold repair on the reset synchronizer's scan enable, setup repair blocked by a dont_touch clock-gate clone, the read response's ready crossing the partition row, the global router's view of M7 over the partitions, and scan chains stitched across the bands. This is the first of the three attempts that the closure allows at these causes.
 - The top's routed figures are still those of its second layout (runs/top_pass.rst): 1,953 router violations, 126 LVS shorts, 792 slew pins, setup -250.4 ps, hold -204.6 ps, and the grid now replaced in the flow.
-- Revision B's layout (runs/eco.rst): ECO 1 signs off with 144 cells added, 72 of them the fix stage's hold repair of revision A's own endpoints. ECO 2's third attempt translates each bit of the emitted line from the new netlist's terms (a gate a field bit, selects built once for each word): its patch takes 218 cells and the fix stage 42, 260 against the goal of 150, which is missed after three attempts, and setup misses by 13.8 ps on the expander's beat path at SS, sign-off running Both ECO layouts pass the scan shift check; the revision-B top and the hand-off by revision are not in main.
+- Revision B's layout (runs/eco.rst): ECO 1 signs off with 144 cells added, 72 of them the fix stage's hold repair of revision A's own endpoints. ECO 2's third attempt translates each bit of the emitted line from the new netlist's terms (a gate a field bit, selects built once for each word): its patch takes 218 cells and the fix stage 42, 260 against the goal of 150, which is missed after three attempts, and setup misses by 13.8 ps on the expander's beat path at SS (whole sign-off run: SIGNOFF FAIL on slack and goals). Both ECO layouts pass the scan shift check; the revision-B top and the hand-off by revision are not in main.
 - Revision B's top (make top-b, signoff/clp_top_b.toml) is revision A's second routed top over revision B's lane views, and has had only lock, design and frozen run (runs/handoff.rst): frozen passes with no change to the top's netlist, placement or wiring, and design fails on the whole block's bench of 14 runs, as on the ECO trees. It carries the top's open items and is rebuilt with the top.
 - The top's levels row stays until its next whole run.
 
