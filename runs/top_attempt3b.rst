@@ -118,3 +118,24 @@ The stage's own figures after routing (setup -144.4 ps, hold -62.1 ps) come from
 .. image:: img/clp_top_a2_route.png
 
 The routed top (M7 in pink): the read response rises over the remap on M7, and the vertical wires over the lanes are the link stages' and the clock spines'.
+
+Fix stage
+---------
+
+The fix stage (flow/clp_top/fix.tcl of commit 37f0dce, by hand with 8 threads on the routed database) extracts the layout and repairs it in a session for each corner. Its fast round started from hold -20.2 ps at FF on 153 endpoints (setup +233.6 ps at FF) and 41 slew and capacitance misses, repaired them, and routed its 378 touched nets again to 0 router violations. Its slow round started from setup -115.7 ps and hold -8.1 ps at SS with 145 slew and capacitance misses; the repair reached +3.2 ps of setup on its own view (220 cells resized, 4 hold buffers) and touched 672 nets. Their detailed route stopped twice with DRT-1231 (a pin without access point), and the stage destroyed those nets' wires and routed again, as it does. The stage was still in that loop when this record was landed, so its after-figures, the final stage and the top's whole sign-off run are not in this record.
+
+.. code-block:: text
+
+   fix: before, fast setup 233.6 ps, hold -20.2 ps
+   fix: 41 slew and capacitance violations
+   fix: 378 nets routed again
+   fix: round at the fast corner done
+   fix: before, slow setup -115.7 ps, hold -8.1 ps
+   fix: 145 slew and capacitance violations
+   fix: 672 nets routed again
+   fix: detailed routing stopped (DRT-1231), 1 nets routed again
+
+Next run
+--------
+
+The third attempt keeps this structure and takes these fixes: before the mend's last pass a fresh global route, as the gate lays one, since the incremental route read the remap's outputs into the link stages up to 9 ps higher; delay cells sized to the room at SS (HB1xp67 to HB4xp67), so that endpoints with less than 105 ps of room, such as u_lookup.lk_valid_reg, get one; the routing stage's iteration bound from the layer table's overflow (commit after 40a6e6c, not yet run); and a look at why the slow round's repair, from -115.7 ps on extracted parasitics, meets DRT-1231 on its reroute. The whole tree stage then runs again by make.

@@ -42,7 +42,7 @@ The whole block's placed cells (about 227,000) are far above the requirements' e
 
 Open (signoff/pending, runs/):
 
-- The top, third layout, second attempt (runs/top_attempt3b.rst): the global router had halved M7 over every partition and now routes over them as plain obstructions (runs/top_grt.rst); the placement repairs setup; the tree stage repairs setup on the global route with the clock gates free; hold is repaired on placement estimates and mended with delay cells on the global route, slow corner first. Placement gate met (no overflow, -41.5 ps). Gate after the tree: no overflow, setup -11.9 ps, hold +4.8 ps at SS and -3.8 ps at FF, 9 slew pins at SS, about 2,170 hold buffers and delay cells: missed by hold at FF and the slew pins. Routed on the guide's rule for a gate nearly met: 0 router violations after 8 iterations. Its fix stage, final stage and whole sign-off run had not finished when this README was written, and the hold sessions and routing of that run were run by hand with the stage scripts of commit 37f0dce, so make runs the tree stage again. The next fixes are listed in the record: a fresh global route before the mend's last pass, delay cells sized to the room at SS, and the routing stage's bound read from the layer table. This is the second of the three attempts that the closure allows.
+- The top, third layout, second attempt (runs/top_attempt3b.rst): the global router had halved M7 over every partition and now routes over them as plain obstructions (runs/top_grt.rst); the placement repairs setup; the tree stage repairs setup on the global route with the clock gates free; hold is repaired on placement estimates and mended with delay cells on the global route, slow corner first. Placement gate met (no overflow, -41.5 ps). Gate after the tree: no overflow, setup -11.9 ps, hold +4.8 ps at SS and -3.8 ps at FF, 9 slew pins at SS, about 2,170 hold buffers and delay cells: missed by hold at FF and the slew pins. Routed on the guide's rule for a gate nearly met: 0 router violations after 8 iterations. Its fix stage repaired the fast corner (hold -20.2 ps at FF on extracted parasitics, rerouted clean) and was still in its slow round (setup -115.7 ps at SS before repair, DRT-1231 retries on the reroute) when this README was written; its final stage and whole sign-off run have not run, and the hold sessions and routing of that run were run by hand with the stage scripts of commit 37f0dce, so make runs the tree stage again. The next fixes are listed in the record: a fresh global route before the mend's last pass, delay cells sized to the room at SS, and the routing stage's bound read from the layer table. This is the second of the three attempts that the closure allows.
 - The top's signed figures are still those of its second layout (runs/top_pass.rst): 1,953 router violations, 126 LVS shorts, 792 slew pins, setup -250.4 ps, hold -204.6 ps. No whole top run exists on revision A's partitions, so the levels row stays.
 - Revision B's layout (runs/eco.rst): ECO 1 signs off with 144 cells added, 72 of them the fix stage's hold repair of revision A's own endpoints. ECO 2's third attempt translates each bit of the emitted line from the new netlist's terms (a gate a field bit, selects built once for each word): its patch takes 218 cells and the fix stage 42, 260 against the goal of 150, which is missed after three attempts, and setup misses by 13.8 ps on the expander's beat path at SS (whole sign-off run: SIGNOFF FAIL on slack and goals). Both ECO layouts pass the scan shift check; the revision-B top and the hand-off by revision are not in main.
 - Revision B's top (make top-b, signoff/clp_top_b.toml) and the hand-off of both revisions (make handoff, build/handoff/A and B) are in make (runs/handoff.rst). The top of revision B has had lock, design and frozen run on the second routed top only, and is rebuilt with the top. Release 1.0 is not made.
