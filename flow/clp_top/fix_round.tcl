@@ -154,11 +154,23 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   orient_to_rows
   check_placement -verbose
 
-  # nets on changed, new or moved cells are routed again
+  # nets on changed, new or moved cells are routed again. a change of threshold voltage alone
+  # keeps them: the kit's R, L and SL variants of a cell differ only in their implant layers, pins
+  # and obstructions alike (read from the three LEFs), and in the second attempt's slow round 151
+  # of the 220 resized cells were such swaps, whose nets made up most of the 672 routed again
+  proc footprint {master location} {
+    return [list [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] $location]
+  }
   set touched {}
+  set vt_swaps 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] ne $now
+        && [footprint {*}[dict get $before $name]] eq [footprint {*}$now]} {
+      incr vt_swaps
+      continue
+    }
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -171,17 +183,22 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   foreach net $freed {
     dict set touched [$net getName] $net
   }
+  puts "fix: $vt_swaps cells changed their threshold voltage only, in place, with their wires kept"
   # a round that touches more nets than an incremental global route takes in reasonable time
   # routes the whole design again from the legalized placement, in the routing stage's script:
   # 20,032 touched nets had not ended their incremental global route after 31 minutes, where the
   # routing stage's whole global route takes about 12
   set reroute_limit 3000
-  if {[dict size $touched] > $reroute_limit} {
-    puts "fix: [dict size $touched] nets touched, more than $reroute_limit: the layout is routed again from its placement"
+  proc route_again {reason} {
+    global out corner
+    puts "fix: $reason: the layout is routed again from its placement"
     write_db $out/fix_${corner}_placed.odb
     exec env ROUTE_IN=$out/fix_${corner}_placed.odb ROUTE_OUT=$::env(ROUND_OUT) ROUTE_NAME=fix_${corner}_route \
       openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/route.tcl > $out/fix_${corner}_route.log 2>@1
     exit
+  }
+  if {[dict size $touched] > $reroute_limit} {
+    route_again "[dict size $touched] nets touched, more than $reroute_limit"
   }
 
   dict for {name net} $touched {
@@ -207,10 +224,17 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   if {[file exists $out/route_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type} [exec cat $out/route_drc.rpt]]
   }
+  # in the second attempt's slow round that loop met DRT-1231 twice, each time after three
+  # iterations over the whole die at about 6 minutes each, and had not ended after 32 minutes. the
+  # round now takes one retry with the named nets freed, then routes the whole layout again from
+  # its placement, which took 35 minutes in the routing stage
   set iterations [expr {$markers ? 3 : 16}]
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
+  for {set attempt 0} {$attempt < 2} {incr attempt} {
     if {![catch {detailed_route -output_drc $out/fix_${corner}_drc.rpt -droute_end_iter $iterations -verbose 1} message]} {
       break
+    }
+    if {$attempt == 1} {
+      route_again "detailed routing stopped again ($message)"
     }
     set log [open $out/fix_$corner.log]
     set text [read $log]
@@ -225,7 +249,7 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
     }
     puts "fix: detailed routing stopped ($message), $freed nets routed again"
     if {!$freed} {
-      error "fix: detailed routing stopped: $message"
+      route_again "detailed routing stopped ($message) on no named pin"
     }
   }
 }
