@@ -105,9 +105,19 @@ if {$corner ne "slow"} {
   set electrical 0
 }
 if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold_margin || $electrical || [llength $stray_latches]} {
+  # each cell's master, place and connections: a pin swap changes the last alone, and its nets
+  # must be routed again, as their wires still end on the pins that they had
+  proc cell_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+  }
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [cell_state $inst]
   }
 
   # the global router's layers and adjustments of the routing stage
@@ -158,14 +168,14 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   # keeps them: the kit's R, L and SL variants of a cell differ only in their implant layers, pins
   # and obstructions alike (read from the three LEFs), and in the second attempt's slow round 151
   # of the 220 resized cells were such swaps, whose nets made up most of the 672 routed again
-  proc footprint {master location} {
-    return [list [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] $location]
+  proc footprint {master location pins} {
+    return [list [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] $location $pins]
   }
   set touched {}
   set vt_swaps 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    set now [cell_state $inst]
     if {[dict exists $before $name] && [dict get $before $name] ne $now
         && [footprint {*}[dict get $before $name]] eq [footprint {*}$now]} {
       incr vt_swaps

@@ -79,20 +79,47 @@ if {$corner eq "slow"} {
 
 # the route is laid with pin access, as the gate lays it: without it, mended to 0 here, the gate
 # read -15.9 ps at FF on one of the remap's outputs. a delay cell goes only where setup at SS
-# keeps room for it and 10 ps more (HB4xp67 takes about 95 ps there): the fast session reads the
-# slow session's slack at SS, since its own corner cannot show it, and a target of 15 ps judged on
-# the fast corner's setup left -69.6 ps at SS on the read hub's port registers
+# keeps room for it and 10 ps more: the fast session reads the slow session's slack at SS, since
+# its own corner cannot show it, and a target of 15 ps judged on the fast corner's setup left
+# -69.6 ps at SS on the read hub's port registers
 set mend_target 5.0
-set cell_room 105.0
+set room_margin 10.0
+# each delay cell: its cost to setup at SS, and its least delay at this session's corner, read from
+# the kit's LVT Liberty at 20 ps of input slew and 1.44 fF (SS: 31, 46, 64 and 83 ps falling, the
+# cost taken 15% higher for wire and derating, as HB4xp67 cost about 95 ps in the second attempt;
+# the gain from the rising arc at 10 ps and 0.72 fF). the smallest cell that covers an endpoint's
+# miss and fits its room goes in, else the largest that fits: with HB4xp67 alone, endpoints with
+# less than 105 ps of room, such as u_lookup.lk_valid_reg/D at -17.9 ps, got none
+set delay_cells {
+  HB1xp67_ASAP7_75t_L {36 22 12}
+  HB2xp67_ASAP7_75t_L {53 32 18}
+  HB3xp67_ASAP7_75t_L {74 43 24}
+  HB4xp67_ASAP7_75t_L {95 56 31}
+}
+proc choose_delay_cell {miss room} {
+  global delay_cells room_margin corner
+  set fitting {}
+  dict for {cell figures} $delay_cells {
+    lassign $figures cost gain_slow gain_fast
+    set gain [expr {$corner eq "slow" ? $gain_slow : $gain_fast}]
+    if {$cost + $room_margin > $room} continue
+    if {$gain >= $miss} {
+      return [list $cell $cost]
+    }
+    set fitting [list $cell $cost]
+  }
+  return $fitting
+}
 set setup_room {}
 if {$corner eq "fast"} {
   foreach line [split [string trim [exec cat $out/$::env(HOLD_STAGE)_setup_slack.txt]] \n] {
     dict set setup_room [lindex $line 0] [lindex $line 1]
   }
 }
-set mended {}
-free_scan_enable
-for {set pass 0} {$pass < 4} {incr pass} {
+set spent {}
+set total_added 0
+proc mend_pass {label} {
+  global corner mend_target setup_room spent total_added
   estimate_parasitics -global_routing
   set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $mend_target] {
@@ -102,24 +129,45 @@ for {set pass 0} {$pass < 4} {incr pass} {
   # touched nets again at once, and 1,000 insertions took over ten minutes
   estimate_parasitics -placement
   set added 0
+  set sizes {}
   foreach {name slack} $ends {
     set pin [get_pins $name]
     if {$corner eq "fast"} {
       set room [expr {[dict exists $setup_room $name] ? [dict get $setup_room $name] : 0.0}]
-      set room [expr {$room - $cell_room * ([dict exists $mended $name] ? [dict get $mended $name] : 0)}]
+      set room [expr {$room - ([dict exists $spent $name] ? [dict get $spent $name] : 0.0)}]
     } else {
       set room [get_property $pin slack_max]
     }
-    if {$room < $cell_room} continue
-    dict incr mended $name
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name holdmend -net_name holdmendnet
+    set choice [choose_delay_cell [expr {$mend_target - $slack}] $room]
+    if {![llength $choice]} continue
+    lassign $choice cell cost
+    dict set spent $name [expr {([dict exists $spent $name] ? [dict get $spent $name] : 0.0) + $cost}]
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name holdmend -net_name holdmendnet
+    dict incr sizes $cell
     incr added
   }
-  puts "hold: mend pass $pass, [expr {[llength $ends] / 2}] endpoints below $mend_target ps on the global route, $added delay cells"
-  if {!$added} break
+  incr total_added $added
+  puts "hold: mend $label, [expr {[llength $ends] / 2}] endpoints below $mend_target ps on the global route, $added delay cells ($sizes)"
+  return $added
+}
+free_scan_enable
+for {set pass 0} {$pass < 4} {incr pass} {
+  if {![mend_pass "pass $pass"]} break
 }
 detailed_placement
 check_placement -verbose
+
+# the mend's last pass reads a fresh global route, laid as the gate lays it: the incremental route
+# of the passes above read the remap's outputs into lane 1's and lane 2's link stages up to 9 ps
+# higher than the gate's own route did, and the gate missed hold at FF by 3.8 ps there
+if {$total_added} {
+  pin_access
+  global_route_top -congestion_iterations 15 -allow_congestion
+  if {[mend_pass "on a fresh route"]} {
+    detailed_placement
+    check_placement -verbose
+  }
+}
 estimate_parasitics -global_routing
 
 # setup slack of every register input at SS for the fast session, with scan_en free
