@@ -168,32 +168,49 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   # keeps them: the kit's R, L and SL variants of a cell differ only in their implant layers, pins
   # and obstructions alike (read from the three LEFs), and in the second attempt's slow round 151
   # of the 220 resized cells were such swaps, whose nets made up most of the 672 routed again
-  proc footprint {master location pins} {
-    return [list [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] $location $pins]
+  proc footprint {master location} {
+    return [list [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] $location]
   }
+  proc touch {net} {
+    upvar touched touched
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+  # a cell in place with its footprint keeps the nets whose pins it kept. where a pin changed its
+  # net (a pin swap, or a load moved behind a new buffer) the old and the new net go: with every
+  # net of such a cell, the second attempt's slow round routed 1,234 nets again in place of 442
   set touched {}
   set vt_swaps 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [cell_state $inst]
-    if {[dict exists $before $name] && [dict get $before $name] ne $now
-        && [footprint {*}[dict get $before $name]] eq [footprint {*}$now]} {
-      incr vt_swaps
-      continue
-    }
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          dict set touched [$net getName] $net
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] old_master old_location old_pins
+      lassign $now new_master new_location new_pins
+      if {[footprint $old_master $old_location] eq [footprint $new_master $new_location]} {
+        if {$old_master ne $new_master} {
+          incr vt_swaps
         }
+        dict for {pin new_net} $new_pins {
+          set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+          if {$old_net ne $new_net} {
+            touch [$block findNet $old_net]
+            touch [$block findNet $new_net]
+          }
+        }
+        continue
       }
+    }
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
     }
   }
   foreach net $freed {
     dict set touched [$net getName] $net
   }
-  puts "fix: $vt_swaps cells changed their threshold voltage only, in place, with their wires kept"
+  puts "fix: $vt_swaps cells changed their threshold voltage in place, with the wires of their unchanged pins kept"
   # a round that touches more nets than an incremental global route takes in reasonable time
   # routes the whole design again from the legalized placement, in the routing stage's script:
   # 20,032 touched nets had not ended their incremental global route after 31 minutes, where the
