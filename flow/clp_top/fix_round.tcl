@@ -243,41 +243,20 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
   guides_to_top_layer
 
-  # the router can stop on a pin without access point on a net that was not touched (DRT-1231);
-  # that net loses its wire too and routing starts again. markers left by the routing stage are
-  # searched again in every iteration, so a layout that still has them gets 3 iterations, enough
-  # for the new wires, and a clean one 16
+  # markers left by the routing stage are searched again in every iteration, so a layout that
+  # still has them gets 3 iterations, enough for the new wires, and a clean one 16
   set markers 0
   if {[file exists $out/route_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type} [exec cat $out/route_drc.rpt]]
   }
-  # in the second attempt's slow round that loop met DRT-1231 twice, each time after three
-  # iterations over the whole die at about 6 minutes each, and had not ended after 32 minutes. the
-  # round now takes one retry with the named nets freed, then routes the whole layout again from
-  # its placement, which took 35 minutes in the routing stage
+  # the router can stop on a pin without access point on a net that was not touched (DRT-1231).
+  # in the second attempt's slow round, freeing the named net and routing again met it on other
+  # pins each time (four stops in two runs, on flops whose neighbours had not changed, after three
+  # iterations over the whole die at about 6 minutes each), so the first stop routes the whole
+  # layout again from its placement, which took 35 minutes in the routing stage
   set iterations [expr {$markers ? 3 : 16}]
-  for {set attempt 0} {$attempt < 2} {incr attempt} {
-    if {![catch {detailed_route -output_drc $out/fix_${corner}_drc.rpt -droute_end_iter $iterations -verbose 1} message]} {
-      break
-    }
-    if {$attempt == 1} {
-      route_again "detailed routing stopped again ($message)"
-    }
-    set log [open $out/fix_$corner.log]
-    set text [read $log]
-    close $log
-    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
-    set freed 0
-    foreach {match pin} $pins {
-      set iterm [[ord::get_db_block] findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-      incr freed
-    }
-    puts "fix: detailed routing stopped ($message), $freed nets routed again"
-    if {!$freed} {
-      route_again "detailed routing stopped ($message) on no named pin"
-    }
+  if {[catch {detailed_route -output_drc $out/fix_${corner}_drc.rpt -droute_end_iter $iterations -verbose 1} message]} {
+    route_again "detailed routing stopped ($message)"
   }
 }
 
