@@ -219,9 +219,8 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   proc route_again {reason} {
     global out corner
     puts "fix: $reason: the layout is routed again from its placement"
+    # the stage's driver (fix.tcl) routes it, once this session has ended
     write_db $out/fix_${corner}_placed.odb
-    exec env ROUTE_IN=$out/fix_${corner}_placed.odb ROUTE_OUT=$::env(ROUND_OUT) ROUTE_NAME=fix_${corner}_route \
-      openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/route.tcl > $out/fix_${corner}_route.log 2>@1
     exit
   }
   if {[dict size $touched] > $reroute_limit} {
