@@ -435,7 +435,8 @@ foreach inst $kept {
     $inst setDoNotTouch 1
   }
 }
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+# the delay cells (HB1xp67 to HB4xp67) stay unusable here: this session repairs no hold, and
+# repair_design took an HB1xp67 as a wire repeater wherever they were free (see the hold sessions)
 
 # setup is repaired on the global route's parasitics, which the gate judges: on placement
 # estimates the first run left -80.1 ps, and the gate then read -154.6 ps

@@ -143,7 +143,9 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
     lappend freed $old_net
   }
   # setup with scan_en at 0 and hold with it free, as in the clock-tree stage
-  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  # the delay cells are usable for hold alone: free during repair_design, they were taken as wire
+  # repeaters (42 in the third attempt's routed top, the worst an HB1xp67 driving 25 fF)
+  set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   if {$corner eq "slow"} {
     repair_design -slew_margin 10 -cap_margin 10
     if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose} message]} {
@@ -152,6 +154,7 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   }
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
+  unset_dont_use $hold_cells
   if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose} message]} {
     puts "fix: hold repair stopped: $message"
   }
@@ -215,7 +218,9 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   # routes the whole design again from the legalized placement, in the routing stage's script:
   # 20,032 touched nets had not ended their incremental global route after 31 minutes, where the
   # routing stage's whole global route takes about 12
-  set reroute_limit 3000
+  # every incremental route of 464 to 1,829 touched nets stopped on DRT-1231 (four rounds of the
+  # second and third attempts), and one of 378 nets routed clean, so the bound is 400
+  set reroute_limit 400
   proc route_again {reason} {
     global out corner
     puts "fix: $reason: the layout is routed again from its placement"

@@ -18,7 +18,10 @@ foreach block $blocks {
   read_liberty -corner $corner build/flow/$block/${block}_$lib_corner.lib
 }
 set_dont_use $dont_use
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+# the delay cells are usable for hold alone: free during repair_design and setup repair, they were
+# taken as wire repeaters, and the third attempt's routed top had 42 of them so (wire17263, an
+# HB1xp67 driving 25 fF with 354 ps of slew, on its worst setup path at -208 ps)
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
@@ -36,10 +39,13 @@ proc free_scan_enable {} {
 # that it touches again, and the fast session had not passed 1,740 iterations after 10 minutes
 proc repair_hold {corner} {
   report_worst_slack -min
+  global hold_cells
   free_scan_enable
+  unset_dont_use $hold_cells
   if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 8 -verbose} message]} {
     puts "hold: repair stopped at $corner: $message"
   }
+  set_dont_use $hold_cells
   set_case_analysis 0 [get_ports scan_en]
 }
 repair_hold $corner
@@ -150,6 +156,7 @@ proc mend_pass {label} {
   puts "hold: mend $label, [expr {[llength $ends] / 2}] endpoints below $mend_target ps on the global route, $added delay cells ($sizes)"
   return $added
 }
+unset_dont_use $hold_cells
 free_scan_enable
 for {set pass 0} {$pass < 4} {incr pass} {
   if {![mend_pass "pass $pass"]} break
