@@ -147,7 +147,13 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   # repeaters (42 in the third attempt's routed top, the worst an HB1xp67 driving 25 fF)
   set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   if {$corner eq "slow"} {
+    # slew and capacitance with scan_en and test_mode free, as in the clock-tree stage: a net
+    # under case analysis is not repaired, and the clock gates' test enables of the ingress and
+    # read hub read up to 464 ps of slew at sign-off on the third attempt's routed top
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
     repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose} message]} {
       puts "fix: setup repair stopped: $message"
     }
