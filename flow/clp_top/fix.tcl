@@ -47,17 +47,20 @@ if {$markers} {
 
   # a round of repair for each corner, each in a session with that corner alone: hold at the fast
   # corner first, then setup, slew, capacitance and hold at the slow one
-  foreach corner {fast slow} input [list $out/fix_named.odb $out/fix_fast.odb] output [list $out/fix_fast.odb $out/fix.odb] {
-    file delete -force $out/fix_${corner}_placed.odb
-    exec env ROUND_IN=$input ROUND_OUT=$output ROUND_CORNER=$corner \
-      openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/fix_round.tcl > $out/fix_$corner.log 2>@1
+  # the fast corner in shift mode has a round of its own after the function mode's, for hold alone
+  foreach corner {fast fast slow} mode {func shift func} round {fast fast_shift slow} \
+      input [list $out/fix_named.odb $out/fix_fast.odb $out/fix_fast_shift.odb] \
+      output [list $out/fix_fast.odb $out/fix_fast_shift.odb $out/fix.odb] {
+    file delete -force $out/fix_${round}_placed.odb
+    exec env ROUND_IN=$input ROUND_OUT=$output ROUND_CORNER=$corner ROUND_MODE=$mode ROUND_NAME=$round \
+      openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/fix_round.tcl > $out/fix_$round.log 2>@1
     # a round that leaves its legalized placement to be routed again from scratch has ended its
     # session first: the routing stage's session beside the round's held 27 GB, and with a second
     # run on the machine the kernel stopped one for want of memory
-    if {[file exists $out/fix_${corner}_placed.odb]} {
-      exec env ROUTE_IN=$out/fix_${corner}_placed.odb ROUTE_OUT=$output ROUTE_NAME=fix_${corner}_route \
-        openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/route.tcl > $out/fix_${corner}_route.log 2>@1
+    if {[file exists $out/fix_${round}_placed.odb]} {
+      exec env ROUTE_IN=$out/fix_${round}_placed.odb ROUTE_OUT=$output ROUTE_NAME=fix_${round}_route \
+        openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/route.tcl > $out/fix_${round}_route.log 2>@1
     }
-    puts "fix: round at the $corner corner done"
+    puts "fix: round $round ($mode mode at the $corner corner) done"
   }
 }

@@ -6,6 +6,12 @@ source flow/lib/rows.tcl
 # from clk_dram into clk_core and showed false ones the other way
 read_db $::env(ROUND_IN)
 set corner $::env(ROUND_CORNER)
+# the round's mode and name: the shift round times shift mode at the fast corner, since the
+# sign-off's shift mode clocks the lanes' clk_dram through the test mux, and the channel inputs
+# (pg*_rd_data into the lanes) missed hold there by up to 14.4 ps on 226 endpoints at FF on the
+# third attempt's routed top, where the function mode's rounds had met it
+set mode [expr {[info exists ::env(ROUND_MODE)] ? $::env(ROUND_MODE) : "func"}]
+set round [expr {[info exists ::env(ROUND_NAME)] ? $::env(ROUND_NAME) : $corner}]
 set lib_corner [dict get {slow SS fast FF} $corner]
 define_corners $corner
 source $platform/liberty_suppressions.tcl
@@ -20,7 +26,7 @@ foreach block $blocks {
 }
 set_dont_use $dont_use
 set ::clock_tree_built 1
-read_constraints func
+read_constraints $mode
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
@@ -57,19 +63,22 @@ proc guides_to_top_layer {} {
 # extracted parasitics of the routed layout, one read for each corner. extraction drops the
 # router's patches from the database, which then broke the repaired nets' routing, so it runs
 # in a session of its own
-exec env DB=$::env(ROUND_IN) SPEF=$out/fix_${corner}_before.spef openroad -no_init -exit -threads $::env(THREADS) \
-  flow/lib/extract.tcl > $out/fix_${corner}_extract.log 2>@1
-read_spef -corner $corner $out/fix_${corner}_before.spef
+exec env DB=$::env(ROUND_IN) SPEF=$out/fix_${round}_before.spef openroad -no_init -exit -threads $::env(THREADS) \
+  flow/lib/extract.tcl > $out/fix_${round}_extract.log 2>@1
+read_spef -corner $corner $out/fix_${round}_before.spef
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
-puts [format "fix: before, %s setup %.1f ps, hold %.1f ps" $corner $setup_before $hold_before]
+puts [format "fix: before, %s %s setup %.1f ps, hold %.1f ps" $corner $mode $setup_before $hold_before]
 
 # the last few endpoints are repaired in place: the changed cells are legalized, the nets whose
 # pins changed or moved lose their wires, and only they are routed again. a layout that already
 # meets its margins passes through unchanged
 set setup_margin 3
-set hold_margin 3
+# the fast rounds keep 10 ps of hold: the slow round after them routed the whole layout again from
+# its placement, and the third attempt's routed top then read -5.8 ps at FF at sign-off on
+# endpoints that its fast round had left at +3.0 ps
+set hold_margin [expr {$corner eq "fast" ? 10 : 3}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "fix: $electrical slew and capacitance violations"
 
@@ -158,13 +167,17 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
       puts "fix: setup repair stopped: $message"
     }
   }
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
+  }
   unset_dont_use $hold_cells
   if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose} message]} {
     puts "fix: hold repair stopped: $message"
   }
-  set_case_analysis 0 [get_ports scan_en]
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 
   # only the new and resized cells are legalized: a full legalization after 2,200 hold buffers
   # moved enough neighbours that 26,703 nets lost their wires, and their incremental global
@@ -228,10 +241,10 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   # second and third attempts), and one of 378 nets routed clean, so the bound is 400
   set reroute_limit 400
   proc route_again {reason} {
-    global out corner
+    global out round
     puts "fix: $reason: the layout is routed again from its placement"
     # the stage's driver (fix.tcl) routes it, once this session has ended
-    write_db $out/fix_${corner}_placed.odb
+    write_db $out/fix_${round}_placed.odb
     exit
   }
   if {[dict size $touched] > $reroute_limit} {
@@ -248,7 +261,7 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   # iterations: without that the lane's incremental route stopped after two hours (GRT-0232),
   # and the top's had run for 22 minutes on one thread without an end
   global_route_top -end_incremental -congestion_iterations 15 -allow_congestion \
-    -congestion_report_file $out/congestion_fix_$corner.rpt
+    -congestion_report_file $out/congestion_fix_$round.rpt
   global_connect
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
   guides_to_top_layer
@@ -265,7 +278,7 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   # iterations over the whole die at about 6 minutes each), so the first stop routes the whole
   # layout again from its placement, which took 35 minutes in the routing stage
   set iterations [expr {$markers ? 3 : 16}]
-  if {[catch {detailed_route -output_drc $out/fix_${corner}_drc.rpt -droute_end_iter $iterations -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $out/fix_${round}_drc.rpt -droute_end_iter $iterations -verbose 1} message]} {
     route_again "detailed routing stopped ($message)"
   }
 }
