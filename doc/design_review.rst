@@ -143,7 +143,7 @@ The top's third implementation, around its data flow and its clock clusters, was
      - hw_ and hr_ port registers on two trees with different targets miss the host port skew of 47.05 ps. The second layout measured 55.3 ps, with the hr_ skid registers 140 to 170 ps late.
      - high
      - Every hw_ and hr_ port register is in one clock cluster with one target. A clock gate whose group spans more than about 100 um is cloned for each part.
-     - host port skew at the tree stage (runs/top_attempt3.rst, 14.4 ps at most from the mean); planned: signoff clocks group on the routed top
+     - host port skew at the tree stage (runs/top_attempt3.rst, 14.4 ps at most from the mean); the sign-off clocks group on the routed top of the third attempt (runs/top_attempt3c.rst): 25.1 ps at SS over 1,065 port registers, 18.1 ps at TT, 14.4 ps at FF, clock slew 38.0 ps at TT (passed)
    * - TR-4
      - A routing gate that asks only for no overflow and setup within 47 ps lets a layout through whose fast hold repair stopped at its buffer cap (-106 and -112.7 ps left). On the routed top the fix stage then inserted about 2,200 buffers, and the incremental global route of 20,032 nets did not end, leaving 792 slew misses.
      - high
@@ -153,4 +153,4 @@ The top's third implementation, around its data flow and its clock clusters, was
      - Only the lw_ stages belonged to a clock cluster. The worst hold path of the second layout (-204.6 ps at FF) runs from lane 1's fp_page stage into lane 2's remap_up_addr scan input, both outside any cluster.
      - medium
      - Each lane has one cluster holding all of its link stages in both bands and its reset fan-out, and the top's scan chains are stitched within clusters.
-     - FF hold endpoints before repair (runs/top_clock3.rst, 5,122 to 1,854); planned: signoff slack group on the routed top
+     - FF hold endpoints before repair (runs/top_clock3.rst, 5,122 to 1,854); the sign-off slack group on the routed top of the third attempt (runs/top_attempt3c.rst): hold -5.8 ps at FF in function mode on 4 endpoints (two registers of the lookup's value store, and the remap's outputs into lane 2's fp_page stage, -4.9 ps, and the lookup's valid register, -1.2 ps), and -14.4 ps in shift mode on 226 channel inputs into the lanes (open)

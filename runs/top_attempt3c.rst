@@ -1,0 +1,106 @@
+Third top layout: third attempt
+===============================
+
+The third attempt keeps the structure of the second (Third top layout: second attempt) and takes the fixes listed at its end. It ran the top by make from the tree stage on (make final-clp_top with 8 threads, the tree stage and routing on the scripts of commit 13ed152, the fix stage on those of 6b01f99, build/flow/clp_top), on revision A's partition views; placement, floorplan and netlist are the second attempt's (flow of 46a60e7). The gate after the tree was run with flow/clp_top/gate.tcl at SS and FF (2 threads each, build/gate_a3). The routed result had its first sign-off run, in two parts: every group but the deck (signoff run signoff/clp_top.toml --only function,logic,layout,timing,project,lvs -j 6, build/signoff/clp_top_nodrc) and the deck alone (--only drc -j 4, build/signoff/clp_top_drc).
+
+Beside it, the second attempt's routed database was taken through the rest of its fix stage by hand (build/a2fix) to try the fix stage's changes first.
+
+Changes
+-------
+
+- Mend (flow/clp_top/hold.tcl): each delay cell is sized to the endpoint's miss and to its room at SS (HB1xp67 to HB4xp67, their cost and gain read from the kit's Liberty), and the mend's last pass reads a fresh global route, laid as the gate lays it, in place of the incremental one.
+- Routing (flow/clp_top/route.tcl): the router's iteration bound follows the global router's layer table (64 iterations with no overflow, 8 otherwise).
+- Fix stage (flow/clp_top/fix_round.tcl): a cell that changed only its threshold voltage keeps its wires (the kit's R, L and SL variants differ only in their implant layers, pins and obstructions alike); where a cell kept its place and footprint, only the nets of its changed pins are routed again, the old and the new net (this also routes again the nets of a pin swap, which setup repair makes on a routed database and which the stage had missed: their wires still ended on the old pins); the first DRT-1231 stop routes the layout again from its placement.
+
+Second attempt's fix stage, finished by hand
+--------------------------------------------
+
+The slow round (flow/clp_top/fix_round.tcl on the fast round's database, 6 threads) repaired setup from -115.7 ps at SS to +3.2 ps on its own view, with 220 cells resized (106 only in threshold voltage), 20 pin swaps, 55 slew buffers and 4 hold buffers. With the threshold-voltage swaps kept in place it routed 464 nets again, in place of 672. The incremental detailed route stopped on DRT-1231 after its third iteration, on a flop's scan enable in lane 0's read link whose neighbours had not changed (g_lane[0].u_links.u_lr.g_skid.skid_data[33]_reg/SE), and, with that net freed, on two other unchanged flops of the write hub. Four such stops in two runs, each after about 15 minutes, made the stage route the layout again from its placement at the first stop. Routed from placement (flow/clp_top/route.tcl), the layout had 0 violations.
+
+That route was first stopped by the kernel for want of memory: the round's session (12.8 GB) waited beside its routing session (13.6 GB) while the third attempt's stage did the same. The round now ends its session and the stage's driver runs the route (commit 8c0c89c).
+
+Its sign-off timing (signoff run with the configuration's paths pointed at build/a2fix, --only slack,clocks,electrical) read setup -208.1 ps at SS, hold -2.3 ps at FF in function mode and -5.4 ps in shift mode. The worst setup path runs from the write hub's beat register into lane 3's write link through a repeater named wire17263 that is an HB1xp67 delay cell driving 25 fF, with 354 ps of slew and 210 ps of delay: the fix stage freed the delay cells before repair_design, which then took them as wire repeaters. The same fault is in the third attempt (below).
+
+Gate after the tree
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells (hold buffers / delay cells)
+     - overflow
+     - setup at SS (ps)
+     - hold at SS / FF (ps)
+     - slew and capacitance misses at SS
+   * - second attempt, try 5
+     - 50,113 (about 2,170 in all)
+     - 0
+     - -11.9
+     - +4.8 / -3.8
+     - 9
+   * - third attempt (commit 13ed152)
+     - 50,656 (4,754 / 1,576)
+     - 0
+     - -21.8
+     - +15.6 / -9.2
+     - 14 (6 at FF)
+
+The gate is missed on hold at FF (g_lane[2].u_links.fp_page[9]_reg/D from the remap, -9.2 ps) and on 14 slew and capacitance pins. The hold cells are not fewer than in the second attempt. The resizer's hold buffers (names hold*) stand mostly in chains: 3,856 of the 4,754 drive another buffer, and the chains end on 298 D pins, 278 scan inputs, 1 scan enable and about 350 logic inputs. The delay cells are mostly HB1xp67 (1,489 of 1,576). The fresh route before the mend's last pass found 381 endpoints below 5 ps at SS and 120 at FF that the incremental route of the passes before it had shown met, so that route read optimistic by the margin that the second attempt's gate had missed. The mend on the fresh route keeps them, and the gate's own route still read -9.2 ps at FF.
+
+Detailed routing
+----------------
+
+The routing stage (8 threads) ran with no overflow and the bound of 64 iterations: 17,796 violations after the first iteration, then 2,918, 1,779, 71, 4, 4 and 0 after the seventh, in 23 minutes with a peak of 14.3 GB. Wire: 899,873 um (70,801 um on M7, none on M8), 594,442 vias.
+
+Fix stage
+---------
+
+The fast round started from hold -25.1 ps at FF on 599 endpoints (the ingress's port registers first), inserted 673 hold buffers and touched 1,829 nets. Its incremental route stopped on DRT-1231 (u_ingress.skid_data[373]_reg/SE) after two iterations, and the layout was routed again from its placement to 0 violations (7 iterations, 22 minutes). The slow round started from setup -92.7 ps and hold -3.8 ps at SS with 174 slew and capacitance misses; repair_design resized 77 cells and inserted 47 buffers, setup repair reached +3.4 ps on its view (193 cells resized, 105 of them in threshold voltage alone, 36 pin swaps), and its incremental route stopped on DRT-1231 again, so the layout was routed from its placement once more, to 0 violations. The final stage wrote 51,378 cells; its own timing, with both corners in one session, is not judged.
+
+.. image:: img/clp_top_a3_final.png
+
+Sign-off of the third attempt
+-----------------------------
+
+The run without the deck (build/signoff/clp_top_nodrc, 81 minutes with -j 6) ended SIGNOFF FAIL with 21 checks passed. Excerpt of its verdicts:
+
+.. code-block:: text
+
+   PASS  size, structure, design, bench, coverage, rtl, equiv, crossings, gatesim, placement, mutants,
+         power, grid, macros, parasitics, corners, exceptions, constrained, sdc, goals
+   FAIL  lvs          7 of 8 items passed   fail pending/*: nothing fails under the pending row clp_top:lvs: remove the row
+   FAIL  ir           2 of 3 items passed   fail pending/*: nothing fails under the pending row clp_top:ir: remove the row
+   OPEN  electrical   1 of 13 items passed  fail slew/func/SS: 137 pins over; worst port_buffer_106/A 0.6922 ns (at most 0.32),
+                                            wire18373/Y 0.6603 ns; fail capacitance/func/SS: 4 pins over; worst wire18373/Y 33.98 fF
+   OPEN  slack        25 of 30 items passed fail setup/func/SS: -0.15 ns, u_write_hub.g_lane[3].u_buffer.beat[2]_reg/QN to
+                                            g_lane[3].u_links.lw_data[9]_reg/D; 102 of 27934 endpoints miss
+                                            fail hold/func/FF: -0.005787 ns; 4 of 27973 endpoints miss
+                                            fail hold/shift/FF: -0.014421 ns, pg2_rd_data[244] to u_lane2/pg_rd_data[244]; 226 of 41020 miss
+   FAIL  clocks       13 of 14 items passed fail pending/*: nothing fails under the pending row clp_top:clocks: remove the row
+   FAIL  routing      6 of 7 items passed   fail pending/*: nothing fails under the pending row clp_top:routing: remove the row
+   FAIL  levels       2 of 3 items passed   fail pending/*: nothing fails under the pending row clp_top:levels: remove the row
+   FAIL  record       48 of 54 items passed (figures of the earlier whole run in runs/signoff.csv)
+   SIGNOFF FAIL clp_top (not signed off): 21 passed; failed: routing, ir, lvs, clocks, levels, record; open: slack, electrical
+
+Routing, LVS, static drop, clocks and levels pass for the first time at the top, and their pending rows are removed:
+
+- routing: 0 rule violations, 0 shorts, 0 of 55,448 signal nets open, 904,795 um of wire and 603,063 vias, nothing above M7;
+- LVS (metal and vias traced to the cells' pins, since the kit has no deck): 0 shorts, 0 of 55,450 nets open, every one of 3,620 ports labelled on its pin;
+- static drop: VDD 1.45% (10.2 mV, over the remap at (510.6, 73.8) um), VSS 1.36%, against 2.0%, with the grid of flow/clp_top/pdn.tcl;
+- clocks: host port skew 25.1 ps at SS over 1,065 port registers (18.1 ps at TT, 14.4 ps at FF) against 47.05 ps, clk_dram's port registers 33.0 ps against 94.1 ps, clock slew 38.0 ps at TT against 60 ps on 12,731 clock pins;
+- levels: both partitions' whole runs say PASS; the whole block counts 181,280 cells.
+
+The setup miss runs through wire repeaters that are delay cells: repair_design, in the tree stage's hold sessions and in the fix stage's slow round, was free to take HB1xp67 and HB2xp67 as repeaters (42 of them in the routed top, names wire*), and the worst drives 25 fF at 354 ps of slew. The same repeaters give 4 capacitance misses and most slew misses; the rest are the clock gates' test enables of the ingress and read hub (up to 464 ps), which the fix stage's repair_design did not see while test_mode and scan_en were under case analysis. The function mode's hold misses (-5.8 ps at FF) are endpoints that the fast round had left at +3.0 ps before the slow round routed the layout again. The shift mode's hold misses are the channel inputs pg*_rd_data into the lanes (-14.4 ps at FF, 226 endpoints), which no round timed, since every round read the function mode's constraints.
+
+The deck's run (build/signoff/clp_top_drc) had not ended at landing.
+
+Fixes committed after this run
+------------------------------
+
+- The delay cells are usable for hold repair and the mend alone, in the tree stage, its hold sessions and the fix rounds (commit c9ae7ea).
+- A fix round that routes the layout again from its placement above 400 touched nets (every incremental route of 464 to 1,829 nets here stopped on DRT-1231, and one of 378 routed clean), and leaves that route to the stage's driver once its session has ended (8c0c89c).
+- The slow round repairs slew and capacitance with scan_en and test_mode free (4625e9e).
+- A round for hold in shift mode at the fast corner after the function mode's, and 10 ps of hold margin in the fast rounds (0c8d6aa). The shift round alone, tried by hand on this attempt's routed database (build/a3shift), read hold -7.5 ps in shift mode at FF on its extracted parasitics, against -14.4 ps at sign-off, and routed its 298 touched nets clean. The script file was edited while that session ran, and after writing its database the session stopped with a Tcl parse error ('extra characters after close-brace') at a line whose text parses in tclsh and in a fresh OpenROAD session. The edit is the likely cause and was not confirmed; no script is edited under a running session since.
+
+These ran as a fourth run of the third attempt by make from the tree stage (commit 0c8d6aa, build in a worktree of its own); its results are below where it finished before landing.

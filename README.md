@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is re-implemented around its data flow and clock (its third layout). Its second attempt met the placement gate, came within 3.8 ps of hold and 9 slew pins of the gate after its tree, and is the first top to route with no router violation (runs/top_attempt3b.rst); its fix stage and whole sign-off run have not finished on it, so the top's signed figures are still the earlier layouts'. Of revision B's ECOs, ECO 1 has SIGNOFF PASS on the lane; ECO 2 misses its cell budget and setup (runs/eco.rst). The figures below name their runs, and signoff/pending lists every open item.
+It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is re-implemented around its data flow and clock (its third layout). Its third attempt was made by make from the tree stage to the GDS and had its first sign-off run (runs/top_attempt3c.rst): routing, LVS, static drop, clocks (host port skew 25.1 ps) and levels pass; setup misses by 150 ps and hold by 14.4 ps, with 137 slew pins, on causes found in that run and fixed in the committed flow, whose run had not ended at landing. Of revision B's ECOs, ECO 1 has SIGNOFF PASS on the lane; ECO 2 misses its cell budget and setup (runs/eco.rst). The figures below name their runs, and signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
@@ -15,24 +15,24 @@ Netlist freeze of the partitions (revision A): clp_lane and clp_remap are frozen
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
-| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps, remap +14.5 / +9.1 ps (revision A); ECO 1's lane +8.6 / +8.0 ps; **top setup -250.4 ps, hold -204.6 ps** (second layout, the last with a sign-off run); the third layout's routed database awaits its fix stage | partitions' whole runs (runs/revision_a.rst), runs/eco.rst, runs/top_pass.rst |
-| top slack after its clock tree and hold repair, global route, SS setup / SS hold / FF hold | setup -47 ps, hold 0 (the gate before routing) | **-11.9 / +4.8 / -3.8 ps** with about 2,170 hold buffers and delay cells (third layout, second attempt, try 5); -154.6 / -14.5 / -28.2 ps with 5,317 in the first attempt, 14,790 buffers on the second layout | runs/top_attempt3b.rst, runs/top_attempt3.rst |
+| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps, remap +14.5 / +9.1 ps (revision A); ECO 1's lane +8.6 / +8.0 ps; **top setup -150.0 ps at SS, hold -14.4 ps at FF in shift mode and -5.8 ps in function mode** (third layout, third attempt) | partitions' whole runs (runs/revision_a.rst), runs/eco.rst, sign-off run without the deck in runs/top_attempt3c.rst |
+| top slack after its clock tree and hold repair, global route, SS setup / SS hold / FF hold | setup -47 ps, hold 0 (the gate before routing) | third attempt: -21.8 / +15.6 / -9.2 ps, 14 slew and capacitance pins, 4,754 hold buffers and 1,576 delay cells (missed); second attempt: -11.9 / +4.8 / -3.8 ps with about 2,170; 14,790 buffers on the second layout | runs/top_attempt3c.rst, runs/top_attempt3b.rst |
 | top at placement, global route with the partitions blocked, SS, ideal clocks | no overflow, setup -47 ps | third layout, second attempt: no overflow, setup -41.5 ps (met); -517.9 ps in the first attempt, whose global route halved M7 over the partitions | runs/top_attempt3b.rst, runs/top_grt.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
 | remap hit to the farthest lane | at most 7 cycles | 7 | scripts/check_hit_latency.sh |
 | lane cells (planned 50,000; limit 75,000 synthesized) | | 35,567 synthesized, 39,258 placed with spares, scan, tree and repair | lane's whole run, revision A |
 | remap cells (planned 38,000; limit 57,000 synthesized) | | 16,669 synthesized, 20,017 placed | remap's whole run, revision A |
 | top cells (planned 36,000; limit 54,000 synthesized) | | 34,376 (buffers and ties aside) | signoff --only size |
-| placed cells of the whole block | about 129,000 (requirements' estimate) | about 227,000: four lanes of 39,258, the remap's 20,017 and the top's 50,113 (third layout, second attempt, after its tree) | whole runs, runs/top_attempt3b.rst |
+| placed cells of the whole block | about 129,000 (requirements' estimate) | 181,280 as the sign-off's levels check counts them (third layout, third attempt); four lanes of 39,258, the remap's 20,017 and the top's 51,378 by the stage reports | sign-off run without the deck (runs/top_attempt3c.rst), whole runs |
 | utilization, start and final | lane 44%, remap 50% at start | lane 43.7% / 46.8%, remap 50.1% / 52.7%, top 64.6% / 65.8% (first layout) | scripts/check_utilization.sh, whole runs |
-| static drop per rail | 1.0% per partition, 2.0% top | lane 0.52%, remap 0.91% (worst rail, revision A); top 1.47% / 1.45% (VDD / VSS) with the grid of flow/clp_top/pdn.tcl rebuilt on the second routed top, 3.17% / 46.9% with the old grid | whole runs, runs/top_pdn3.rst |
-| host port skew at SS, clk_core | 47.05 ps | **top 74.3 ps** (first layout), 55.3 ps (second); at most 14.6 ps from the mean at the third layout's tree stage, not yet judged by a sign-off run | whole runs, runs/top_attempt3b.rst |
+| static drop per rail | 1.0% per partition, 2.0% top | lane 0.52%, remap 0.91% (worst rail, revision A); **top 1.45% VDD, 1.36% VSS** (third layout, third attempt, grid of flow/clp_top/pdn.tcl) | whole runs, runs/top_attempt3c.rst |
+| host port skew at SS, clk_core | 47.05 ps | top 25.1 ps (third layout, third attempt; 74.3 ps on the first layout, 55.3 ps on the second); clock slew 38.0 ps at TT against 60 | runs/top_attempt3c.rst |
 | SLVT share | at most 25% | lane 0.2%, remap 0.12%, top 0.2% | stage reports, scripts/check_slvt.tcl |
 | channels between partitions | at most 12 um | 10.8 um | flow/clp_top/floorplan.tcl, check_floorplan |
 | outline | strip of about 7:1 | 1021.25 x 152.28 um, 6.7:1 (north band 33.48 um, south band 20.52 um, doc/specification.rst) | flow/clp_top/floorplan.tcl |
 | coverage, lines and branches | 90% | lane 99.7% / 99.7%, remap 99.6% / 98.3% | partitions' whole runs, revision A |
 | mutants | 85% and 70% | lane 100% / 95%, remap 93.3% / 100% | partitions' whole runs, revision A |
-| DRC, LVS, routing | clean | lane and remap clean (revision A, ECO 1); the third layout's top routes with **0 router violations** (second attempt), deck and LVS not run on it yet; the second layout had 1,953 router violations and 126 LVS shorts | whole runs, runs/top_attempt3b.rst, runs/top_pass.rst |
+| DRC, LVS, routing | clean | lane and remap clean (revision A, ECO 1); top, third layout, third attempt: routing and LVS pass (0 violations, shorts and opens), the deck's run had not ended at landing; the second layout had 1,953 router violations and 126 LVS shorts | whole runs, runs/top_attempt3c.rst, runs/top_pass.rst |
 
 ## Status
 
