@@ -369,3 +369,25 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 50,113 (about 2,170 hold buffers and delay cells)
      - not measured
      - top_attempt3b.rst
+   * - top, third layout, third attempt: tree stage to GDS by make (scripts of 13ed152, fix stage of 6b01f99), gate after the tree
+     - clp_top
+     - tree and hold sessions with sized delay cells and a fresh route for the mend's last pass; gate missed by hold at FF and 14 slew pins
+     - -21.8 (global route)
+     - -71.3
+     - +15.6 SS, -9.2 FF (global route)
+     - 0
+     - see the next row
+     - 50,656 (4,754 hold buffers, 1,576 delay cells)
+     - not measured
+     - top_attempt3c.rst
+   * - top, third layout, third attempt: routed, fixed, final; sign-off run without the deck
+     - clp_top
+     - deck, routing, LVS, static drop, clocks and levels pass; slack and electrical open
+     - -150.0 (SS, sign-off)
+     - -1,766
+     - -5.8 FF func, -14.4 FF shift (sign-off)
+     - 0 router violations
+     - deck passes (330 windows)
+     - 51,378
+     - 8,229 / 152,986 (65.3%)
+     - top_attempt3c.rst

@@ -93,7 +93,18 @@ Routing, LVS, static drop, clocks and levels pass for the first time at the top,
 
 The setup miss runs through wire repeaters that are delay cells: repair_design, in the tree stage's hold sessions and in the fix stage's slow round, was free to take HB1xp67 and HB2xp67 as repeaters (42 of them in the routed top, names wire*), and the worst drives 25 fF at 354 ps of slew. The same repeaters give 4 capacitance misses and most slew misses; the rest are the clock gates' test enables of the ingress and read hub (up to 464 ps), which the fix stage's repair_design did not see while test_mode and scan_en were under case analysis. The function mode's hold misses (-5.8 ps at FF) are endpoints that the fast round had left at +3.0 ps before the slow round routed the layout again. The shift mode's hold misses are the channel inputs pg*_rd_data into the lanes (-14.4 ps at FF, 226 endpoints), which no round timed, since every round read the function mode's constraints.
 
-The deck's run (build/signoff/clp_top_drc) had not ended at landing.
+The deck's run (build/signoff/clp_top_drc, 109 minutes with -j 4) passed its items, and its pending row is removed as well:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 6536 s
+           fail pending/*: nothing fails under the pending row clp_top:drc: remove the row
+           note: the deck ran on 330 of the die's 1648 windows; --seed draws others
+           note: 127836 markers lie in 17 rules that stock blocks break too, and are not judged
+
+gds/wires and gds/cells: 0 wires, vias or pins of the database missing from the GDS, 0 cells differing; the deck ran 258 rules on 330 windows with no judged marker. The first layout had 276 markers on its windows.
+
+Of the sign-off's groups, only slack and electrical remain open on this top, with record, whose figures are those of the earlier whole run until a whole run writes them.
 
 Fixes committed after this run
 ------------------------------

@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is re-implemented around its data flow and clock (its third layout). Its third attempt was made by make from the tree stage to the GDS and had its first sign-off run (runs/top_attempt3c.rst): routing, LVS, static drop, clocks (host port skew 25.1 ps) and levels pass; setup misses by 150 ps and hold by 14.4 ps, with 137 slew pins, on causes found in that run and fixed in the committed flow, whose run had not ended at landing. Of revision B's ECOs, ECO 1 has SIGNOFF PASS on the lane; ECO 2 misses its cell budget and setup (runs/eco.rst). The figures below name their runs, and signoff/pending lists every open item.
+It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is re-implemented around its data flow and clock (its third layout). Its third attempt was made by make from the tree stage to the GDS and had its first sign-off run (runs/top_attempt3c.rst): the deck, routing, LVS, static drop, clocks (host port skew 25.1 ps) and levels pass; setup misses by 150 ps and hold by 14.4 ps, with 137 slew pins, on causes found in that run and fixed in the committed flow, whose run had not ended at landing. Of revision B's ECOs, ECO 1 has SIGNOFF PASS on the lane; ECO 2 misses its cell budget and setup (runs/eco.rst). The figures below name their runs, and signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
@@ -32,7 +32,7 @@ Netlist freeze of the partitions (revision A): clp_lane and clp_remap are frozen
 | outline | strip of about 7:1 | 1021.25 x 152.28 um, 6.7:1 (north band 33.48 um, south band 20.52 um, doc/specification.rst) | flow/clp_top/floorplan.tcl |
 | coverage, lines and branches | 90% | lane 99.7% / 99.7%, remap 99.6% / 98.3% | partitions' whole runs, revision A |
 | mutants | 85% and 70% | lane 100% / 95%, remap 93.3% / 100% | partitions' whole runs, revision A |
-| DRC, LVS, routing | clean | lane and remap clean (revision A, ECO 1); top, third layout, third attempt: routing and LVS pass (0 violations, shorts and opens), the deck's run had not ended at landing; the second layout had 1,953 router violations and 126 LVS shorts | whole runs, runs/top_attempt3c.rst, runs/top_pass.rst |
+| DRC, LVS, routing | clean | lane and remap clean (revision A, ECO 1); top, third layout, third attempt: the deck passes (330 of 1,648 windows, 258 rules), routing and LVS pass (0 violations, shorts and opens); the second layout had 1,953 router violations and 126 LVS shorts | whole runs, runs/top_attempt3c.rst, runs/top_pass.rst |
 
 ## Status
 
@@ -42,12 +42,13 @@ The whole block's placed cells (about 227,000) are far above the requirements' e
 
 Open (signoff/pending, runs/):
 
-- The top, third layout, second attempt (runs/top_attempt3b.rst): the global router had halved M7 over every partition and now routes over them as plain obstructions (runs/top_grt.rst); the placement repairs setup; the tree stage repairs setup on the global route with the clock gates free; hold is repaired on placement estimates and mended with delay cells on the global route, slow corner first. Placement gate met (no overflow, -41.5 ps). Gate after the tree: no overflow, setup -11.9 ps, hold +4.8 ps at SS and -3.8 ps at FF, 9 slew pins at SS, about 2,170 hold buffers and delay cells: missed by hold at FF and the slew pins. Routed on the guide's rule for a gate nearly met: 0 router violations after 8 iterations. Its fix stage repaired the fast corner (hold -20.2 ps at FF on extracted parasitics, rerouted clean) and was still in its slow round (setup -115.7 ps at SS before repair, DRT-1231 retries on the reroute) when this README was written; its final stage and whole sign-off run have not run, and the hold sessions and routing of that run were run by hand with the stage scripts of commit 37f0dce, so make runs the tree stage again. The next fixes are listed in the record: a fresh global route before the mend's last pass, delay cells sized to the room at SS, and the routing stage's bound read from the layer table. This is the second of the three attempts that the closure allows.
-- The top's signed figures are still those of its second layout (runs/top_pass.rst): 1,953 router violations, 126 LVS shorts, 792 slew pins, setup -250.4 ps, hold -204.6 ps. No whole top run exists on revision A's partitions, so the levels row stays.
+- The top, third layout, third attempt (runs/top_attempt3c.rst): made by make from the tree stage (tree and routing on the scripts of commit 13ed152, fix stage on those of 6b01f99), routed with 0 router violations, repaired by the fix stage with two routes from placement after DRT-1231 stops. Its first sign-off run, in two parts (every group but the deck, and the deck), passes the deck, routing, LVS, static drop, clocks and levels; it misses setup by 150 ps at SS (102 endpoints), hold by 5.8 ps at FF in function mode and 14.4 ps in shift mode (226 channel inputs), with 137 slew and 4 capacitance pins. The causes are found in that run: repair_design took delay cells as wire repeaters, the fix stage's repair left the clock gates' test enables under case analysis, and no round timed shift mode. The fixes are committed (c9ae7ea to 0c8d6aa) and their run by make had not ended at landing. The deck's run on it passes as well. This is the third of the three attempts that the closure allows, so the top's slack and electrical misses are listed with these best figures.
+- The gate after the tree is missed in all three attempts (third: hold -9.2 ps at FF, 14 slew pins, 4,754 hold buffers and 1,576 delay cells against the target of hundreds); the hold buffers stand mostly in chains (3,856 of 4,754 drive another buffer).
+- Flat timing and the own checks on the whole hierarchy are run on the third attempt's final netlists; see runs/top_attempt3c.rst for what passed.
 - Revision B's layout (runs/eco.rst): ECO 1 signs off with 144 cells added, 72 of them the fix stage's hold repair of revision A's own endpoints. ECO 2's third attempt translates each bit of the emitted line from the new netlist's terms (a gate a field bit, selects built once for each word): its patch takes 218 cells and the fix stage 42, 260 against the goal of 150, which is missed after three attempts, and setup misses by 13.8 ps on the expander's beat path at SS (whole sign-off run: SIGNOFF FAIL on slack and goals). Both ECO layouts pass the scan shift check; the revision-B top and the hand-off by revision are not in main.
 - Revision B's top (make top-b, signoff/clp_top_b.toml) and the hand-off of both revisions (make handoff, build/handoff/A and B) are in make (runs/handoff.rst). The top of revision B has had lock, design and frozen run on the second routed top only, and is rebuilt with the top. Release 1.0 is not made.
 
-Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), ECO 1's whole run (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), and the third layout's second attempt (flows of 46a60e7 to 37f0dce, runs/top_attempt3b.rst). This README describes main at the commit that carries it.
+Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), ECO 1's whole run (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (flows of 46a60e7 to 37f0dce, runs/top_attempt3b.rst) and its third attempt (scripts of 13ed152 and 6b01f99, runs/top_attempt3c.rst). This README describes main at the commit that carries it.
 
 ## Layout
 
