@@ -106,6 +106,27 @@ gds/wires and gds/cells: 0 wires, vias or pins of the database missing from the 
 
 Of the sign-off's groups, only slack and electrical remain open on this top, with record, whose figures are those of the earlier whole run until a whole run writes them.
 
+Own checks on the whole hierarchy
+---------------------------------
+
+Run on the final netlists and databases of revision A's partitions and this top (build/flow):
+
+- scan shift (make check-scan-shift): CHECK PASS for the lane (8 chains, longest 962 flops), the remap (6, longest 586) and the top with its partitions (42 chains, longest 3,183);
+- four-state reset (make check-reset-x with the three final netlists): CHECK PASS at RTL and on the netlists, 21 control outputs known for 400 cycles after release;
+- SLVT share (make check-slvt): 0.20% lane, 0.11% remap, 0.51% top, CHECK PASS;
+- utilization (make check-utilization): lane 43.5% / 46.3%, remap 50.1% / 52.4%, top 64.6% / 65.3% at start and final;
+- flat timing (scripts/check_flat_timing.sh, six sessions): fails. Setup -150.0 ps at SS in function mode (151 endpoints, the sign-off's worst path); hold -82.5 ps at SS, -60.4 ps at TT and -50.9 ps at FF in function mode (1,056, 1,203 and 1,994 endpoints) and -76.4 ps at SS and -57.0 ps at TT in shift mode (1,945 and 2,793). The worst hold paths run inside the remap, from its clk_core registers (u_wbuf.entry_code) into its clk_dram registers (u_store.hold):
+
+.. code-block:: text
+
+   u_remap/wire1125/Y (BUFx6f)            730.32   first buffer of the remap's clk_core
+   u_remap/u_wbuf.entry_code[9]_reg/CLK   940.66   launch
+   u_remap/wire1171/Y (BUFx6f)            994.72   first buffer of the remap's clk_dram
+   u_remap/u_store.hold[9]_reg/CLK       1172.06   capture
+   slack (VIOLATED)                       -82.50   (SS, function mode)
+
+The top delivers the remap's clk_dram about 264 ps after its clk_core, where the remap's constraints take both clocks at its ports with no latency between them. The partitions' Liberty views carry no path between two of their clock pins, so the top's sign-off timing, which times the partitions by those views, cannot see such a miss; only flat timing does. The top's tree must deliver each partition's clk_core and clk_dram together, within the hold margin that the partition keeps. The remap hit latency and floorplan checks read the RTL and the floorplan, which did not change, and were not run again.
+
 Fixes committed after this run
 ------------------------------
 
