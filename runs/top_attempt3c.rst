@@ -115,7 +115,7 @@ Run on the final netlists and databases of revision A's partitions and this top 
 - four-state reset (make check-reset-x with the three final netlists): CHECK PASS at RTL and on the netlists, 21 control outputs known for 400 cycles after release;
 - SLVT share (make check-slvt): 0.20% lane, 0.11% remap, 0.51% top, CHECK PASS;
 - utilization (make check-utilization): lane 43.5% / 46.3%, remap 50.1% / 52.4%, top 64.6% / 65.3% at start and final;
-- flat timing (scripts/check_flat_timing.sh, six sessions): fails. Setup -150.0 ps at SS in function mode (151 endpoints, the sign-off's worst path); hold -82.5 ps at SS, -60.4 ps at TT and -50.9 ps at FF in function mode (1,056, 1,203 and 1,994 endpoints) and -76.4 ps at SS and -57.0 ps at TT in shift mode (1,945 and 2,793). The worst hold paths run inside the remap, from its clk_core registers (u_wbuf.entry_code) into its clk_dram registers (u_store.hold):
+- flat timing (scripts/check_flat_timing.sh, six sessions): fails. Setup -150.0 ps at SS in function mode (151 endpoints, the sign-off's worst path); hold -82.5 ps at SS, -60.4 ps at TT and -50.9 ps at FF in function mode (1,056, 1,203 and 1,994 endpoints) and -76.4 ps at SS and -57.0 ps at TT in shift mode (1,945 and 2,793); the FF shift-mode session timed out after 1,800 s, which the check counts as a failure (CHECK FAIL, build/flat_timing/clp_top/report.txt). The worst hold paths run inside the remap, from its clk_core registers (u_wbuf.entry_code) into its clk_dram registers (u_store.hold):
 
 .. code-block:: text
 
