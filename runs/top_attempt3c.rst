@@ -125,7 +125,7 @@ Run on the final netlists and databases of revision A's partitions and this top 
    u_remap/u_store.hold[9]_reg/CLK       1172.06   capture
    slack (VIOLATED)                       -82.50   (SS, function mode)
 
-The top delivers the remap's clk_dram about 264 ps after its clk_core, where the remap's constraints take both clocks at its ports with no latency between them. The partitions' Liberty views carry no path between two of their clock pins, so the top's sign-off timing, which times the partitions by those views, cannot see such a miss; only flat timing does. The top's tree must deliver each partition's clk_core and clk_dram together, within the hold margin that the partition keeps. The remap hit latency and floorplan checks read the RTL and the floorplan, which did not change, and were not run again.
+The top delivers the remap's clk_dram about 264 ps after its clk_core, where the remap's constraints take both clocks at its ports with no latency between them. The partitions' Liberty views carry no path between two of their clock pins, so the top's sign-off timing, which times the partitions by those views, cannot see such a miss; only flat timing does. The top's tree must deliver each partition's clk_core and clk_dram together, within the hold margin that the partition keeps. In the path above the 264 ps come from two places: the clk_dram root, behind the divider's clock gate and the test clock mux and their repeaters, reads 497.4 ps where the clk_core spines start at 350.0 ps (147 ps), and the remap's clk_dram spine then takes about 120 ps more than its clk_core twin to the remap's pin. Both are for the tree stage of the next run. The remap hit latency and floorplan checks read the RTL and the floorplan, which did not change, and were not run again.
 
 Fixes committed after this run
 ------------------------------
