@@ -136,3 +136,15 @@ Fixes committed after this run
 - A round for hold in shift mode at the fast corner after the function mode's, and 10 ps of hold margin in the fast rounds (0c8d6aa). The shift round alone, tried by hand on this attempt's routed database (build/a3shift), read hold -7.5 ps in shift mode at FF on its extracted parasitics, against -14.4 ps at sign-off, and routed its 298 touched nets clean. The script file was edited while that session ran, and after writing its database the session stopped with a Tcl parse error ('extra characters after close-brace') at a line whose text parses in tclsh and in a fresh OpenROAD session. The edit is the likely cause and was not confirmed; no script is edited under a running session since.
 
 These ran as a fourth run of the third attempt by make from the tree stage (commit 0c8d6aa, build in a worktree of its own); its results are below where it finished before landing.
+
+Run of the committed fixes (in progress at landing)
+---------------------------------------------------
+
+make final-clp_top with 8 threads on commit 0c8d6aa, from the tree stage, in a worktree with its own build (the partitions' and the top's placement copied from build/flow). Its first routing stage was stopped by the kernel for want of memory while the sign-off runs above, the shift round's trial and this run shared the machine, and make was started again from the routing stage.
+
+- Tree stage (the delay cells now free only for hold): slow session setup -28.0 ps at SS and hold +3.5 ps on its view, 279 delay cells in three passes and 389 on the fresh route; fast session 812 delay cells in three passes and 69 on the fresh route, leaving hold -23.7 ps at FF on its view; 48,635 cells after the slow session.
+- Routing: 0 violations after the fifth iteration (18,427, 2,806, 1,884, 58, 0), 24 minutes, peak 15.2 GB.
+- Fix stage, fast round: hold -18.6 ps at FF before repair, 1,161 hold buffers for the margin of 10 ps, 4,755 nets touched, so the layout was routed again from its placement, to 0 violations in 7 iterations.
+- Fix stage, shift round: hold -14.5 ps at FF in shift mode before repair (the sign-off had read -14.4 ps on the third attempt), 1,545 hold buffers, 3,900 nets touched, routed again from its placement; this route and the slow round were still running at landing, so this run has no sign-off figures here.
+
+The shift round's 1,545 buffers for 226 channel-input endpoints show what a margin of 10 ps costs where each endpoint needs about 25 ps; the channel inputs' hold in shift mode is better met where the lanes' clk_dram pins arrive, which is the tree change named above.
