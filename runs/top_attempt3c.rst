@@ -147,4 +147,4 @@ make final-clp_top with 8 threads on commit 0c8d6aa, from the tree stage, in a w
 - Fix stage, fast round: hold -18.6 ps at FF before repair, 1,161 hold buffers for the margin of 10 ps, 4,755 nets touched, so the layout was routed again from its placement, to 0 violations in 7 iterations.
 - Fix stage, shift round: hold -14.5 ps at FF in shift mode before repair (the sign-off had read -14.4 ps on the third attempt), 1,545 hold buffers, 3,900 nets touched, routed again from its placement; this route and the slow round were still running at landing, so this run has no sign-off figures here.
 
-The shift round's 1,545 buffers for 226 channel-input endpoints show what a margin of 10 ps costs where each endpoint needs about 25 ps; the channel inputs' hold in shift mode is better met where the lanes' clk_dram pins arrive, which is the tree change named above.
+The shift round put 1,545 buffers on 226 channel-input endpoints, each short of its margin by about 25 ps. These endpoints are captured by the lanes' clk_dram pins; whether the tree change named above, which delivers each partition's two clock pins together, also removes their misses has not been tried.
