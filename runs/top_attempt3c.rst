@@ -46,7 +46,7 @@ Gate after the tree
      - +15.6 / -9.2
      - 14 (6 at FF)
 
-The gate is missed on hold at FF (g_lane[2].u_links.fp_page[9]_reg/D from the remap, -9.2 ps) and on 14 slew and capacitance pins. The hold cells are not fewer than in the second attempt. The resizer's hold buffers (names hold*) stand mostly in chains: 3,856 of the 4,754 drive another buffer, and the chains end on 298 D pins, 278 scan inputs, 1 scan enable and about 350 logic inputs. The delay cells are mostly HB1xp67 (1,489 of 1,576). Traced from each chain's head to its loads on the tree stage's database, the hold cells form 2,442 chains: 839 of one cell, 267 of two, and 1,336 of three to ten. Of the loads of chains of three or more, 547 are D pins of the ingress's host port registers (u_ingress.port_data and the other hw_ captures) and 192 D pins of the lanes' link stages; the host inputs are timed from the mean arrival of the port registers' clock with a minimum delay of 0. The fresh route before the mend's last pass found 381 endpoints below 5 ps at SS and 120 at FF that the incremental route of the passes before it had shown met, so that route read optimistic by the margin that the second attempt's gate had missed. The mend on the fresh route keeps them, and the gate's own route still read -9.2 ps at FF.
+The gate is missed on hold at FF (g_lane[2].u_links.fp_page[9]_reg/D from the remap, -9.2 ps) and on 14 slew and capacitance pins. The hold cells are not fewer than in the second attempt. The resizer's hold buffers (names hold*) stand mostly in chains: 3,856 of the 4,754 drive another buffer, and the chains end on 298 D pins, 278 scan inputs, 1 scan enable and about 350 logic inputs. The delay cells are mostly HB1xp67 (1,489 of 1,576). Traced from each chain's head to its loads on the tree stage's database, the hold cells form 2,442 chains: 839 of one cell, 267 of two, and 1,336 of three to ten. Of the loads of chains of three or more, 547 are D pins of registers in the ingress, which captures the host inputs, and 192 D pins of the lanes' link stages (the record of the loads' unit names only). The host inputs are timed from the mean arrival of the port registers' clock with a minimum delay of 0. The fresh route before the mend's last pass found 381 endpoints below 5 ps at SS and 120 at FF that the incremental route of the passes before it had shown met, so that route read optimistic by the margin that the second attempt's gate had missed. The mend on the fresh route keeps them, and the gate's own route still read -9.2 ps at FF.
 
 Detailed routing
 ----------------
