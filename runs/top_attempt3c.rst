@@ -137,14 +137,28 @@ Fixes committed after this run
 
 These ran as a fourth run of the third attempt by make from the tree stage (commit 0c8d6aa, build in a worktree of its own); its results are below where it finished before landing.
 
-Run of the committed fixes (in progress at landing)
----------------------------------------------------
+Run of the committed fixes
+--------------------------
 
-make final-clp_top with 8 threads on commit 0c8d6aa, from the tree stage, in a worktree with its own build (the partitions' and the top's placement copied from build/flow). Its first routing stage was stopped by the kernel for want of memory while the sign-off runs above, the shift round's trial and this run shared the machine, and make was started again from the routing stage.
+make final-clp_top with 8 threads on commit 0c8d6aa, from the tree stage, in a worktree with its own build (the partitions' and the top's placement copied from build/flow). Its first routing stage was stopped by the kernel for want of memory while the sign-off runs above, the shift round's trial and this run shared the machine, and make was started again from the routing stage. It ended after the six hours in which this session landed, and its figures were added after that landing.
 
 - Tree stage (the delay cells now free only for hold): slow session setup -28.0 ps at SS and hold +3.5 ps on its view, 279 delay cells in three passes and 389 on the fresh route; fast session 812 delay cells in three passes and 69 on the fresh route, leaving hold -23.7 ps at FF on its view; 48,635 cells after the slow session.
 - Routing: 0 violations after the fifth iteration (18,427, 2,806, 1,884, 58, 0), 24 minutes, peak 15.2 GB.
-- Fix stage, fast round: hold -18.6 ps at FF before repair, 1,161 hold buffers for the margin of 10 ps, 4,755 nets touched, so the layout was routed again from its placement, to 0 violations in 7 iterations.
-- Fix stage, shift round: hold -14.5 ps at FF in shift mode before repair (the sign-off had read -14.4 ps on the third attempt), 1,545 hold buffers, 3,900 nets touched, routed again from its placement; this route and the slow round were still running at landing, so this run has no sign-off figures here.
+- Fix stage, fast round: hold -18.6 ps at FF before repair, 1,161 hold buffers for the margin of 10 ps, 4,755 nets touched, routed again from placement to 0 violations in 7 iterations.
+- Shift round: hold -14.5 ps at FF in shift mode before repair (the sign-off had read -14.4 ps on the third attempt), 1,545 hold buffers, 3,900 nets touched, routed again from placement to 0 violations.
+- Slow round: setup -112.3 ps and hold +16.9 ps at SS before repair, 165 slew and capacitance misses, 507 nets touched (118 cells changed only their threshold voltage), routed again from placement to 0 violations.
+
+Its sign-off timing (signoff run signoff/clp_top.toml --only slack,electrical,clocks -j 8 in the worktree, build/signoff/top3d_timing):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed  fail slew/func/SS: 61 pins over; worst place8240/Y 0.4312 ns (at most 0.32)
+                                            fail slew/func/TT and FF: 4 pins over; worst u_read_hub.g_lane[0].u_buffer.u_body_gate.u_icg_part7/SE 0.36 ns
+   OPEN  slack        25 of 30 items passed fail setup/func/SS: -0.092825 ns, u_write_hub.g_lane[3].u_buffer.beat[2]_reg/QN to
+                                            g_lane[3].u_links.lw_data[2]_reg/D; 86 of 27934 endpoints miss, by 1.902 ns in all
+                                            fail hold/func/FF: -0.01435 ns, g_lane[2].u_links.hub_lr_data[58]_reg/QN to
+                                            u_read_hub.g_lane[2].u_buffer.line[442]_reg/D; 1 of 27973 endpoints miss (the same in shift mode)
+
+Against the third attempt: capacitance now passes, slew pins fell from 137 to 61 at SS, setup from -150.0 ps to -92.8 ps, hold at FF from -5.8 ps (4 endpoints) and -14.4 ps in shift mode (226) to -14.4 ps on one endpoint in both modes. The worst setup path is now free of delay cells: it runs from the write hub's beat multiplexer in the middle of the north band through an OR4 and three repeaters (BUFx2, BUFx3, BUFx3) to lane 3's write link at the east end, so one cycle holds both the multiplexer and the 400 um wire. Meeting it needs the beat's selection nearer lane 3's link stage or a register on the way, a change of structure for the next attempt. The clocks check of that run had not ended when this was written. The deck, routing, LVS and the other groups were not run on this database, nor the own checks.
 
 The shift round put 1,545 buffers on 226 channel-input endpoints, each short of its margin by about 25 ps. These endpoints are captured by the lanes' clk_dram pins; whether the tree change named above, which delivers each partition's two clock pins together, also removes their misses has not been tried.

@@ -42,7 +42,7 @@ The whole block's placed cells (about 228,000 by the stage reports, 181,280 as t
 
 Open (signoff/pending, runs/):
 
-- The top, third layout, third attempt (runs/top_attempt3c.rst): made by make from the tree stage (tree and routing on the scripts of commit 13ed152, fix stage on those of 6b01f99), routed with 0 router violations, repaired by the fix stage with two routes from placement after DRT-1231 stops. Its first sign-off run, in two parts (every group but the deck, and the deck), passes the deck, routing, LVS, static drop, clocks and levels; it misses setup by 150 ps at SS (102 endpoints), hold by 5.8 ps at FF in function mode and 14.4 ps in shift mode (226 channel inputs), with 137 slew and 4 capacitance pins. The causes are found in that run: repair_design took delay cells as wire repeaters, the fix stage's repair left the clock gates' test enables under case analysis, and no round timed shift mode. The fixes are committed (c9ae7ea to 0c8d6aa) and their run by make had not ended at landing. The deck's run on it passes as well. This is the third of the three attempts that the closure allows, so the top's slack and electrical misses are listed with these best figures.
+- The top, third layout, third attempt (runs/top_attempt3c.rst): made by make from the tree stage (tree and routing on the scripts of commit 13ed152, fix stage on those of 6b01f99), routed with 0 router violations, repaired by the fix stage with two routes from placement after DRT-1231 stops. Its first sign-off run, in two parts (every group but the deck, and the deck), passes the deck, routing, LVS, static drop, clocks and levels; it misses setup by 150 ps at SS (102 endpoints), hold by 5.8 ps at FF in function mode and 14.4 ps in shift mode (226 channel inputs), with 137 slew and 4 capacitance pins. The causes are found in that run: repair_design took delay cells as wire repeaters, the fix stage's repair left the clock gates' test enables under case analysis, and no round timed shift mode. The fixes are committed (c9ae7ea to 0c8d6aa); their run by make ended after the landing and its sign-off timing reads setup -92.8 ps (the write hub's beat multiplexer and a 400 um wire to lane 3 in one cycle), hold -14.4 ps at FF on one endpoint, 61 slew pins and no capacitance pin (runs/top_attempt3c.rst). The deck's run on it passes as well. This is the third of the three attempts that the closure allows, so the top's slack and electrical misses are listed with these best figures.
 - The gate after the tree is missed in all three attempts (third: hold -9.2 ps at FF, 14 slew pins, 4,754 hold buffers and 1,576 delay cells against the target of hundreds); the hold buffers stand mostly in chains (3,856 of 4,754 drive another buffer).
 - Own checks on the third attempt's final netlists (runs/top_attempt3c.rst): scan shift through all 42 chains, the four-state reset simulation, SLVT share and utilization pass; flat timing fails, and shows what the top's sign-off cannot: hold misses inside the remap (-82.5 ps at SS) from its clk_core registers into its clk_dram registers, since the top delivers the remap's clk_dram about 264 ps after its clk_core. Balancing each partition's two clock pins is the next fix to the top's tree.
 - A weakness found by reading the flow: the fix stage of the partitions and ECOs (flow/lib/fix.tcl) routes again only the nets of cells whose master or place changed, so a pin swap by setup repair keeps wires that end on the old pins. ECO 2's fix stage swapped pins on 17 cells, and its LVS check passed. The top's fix stage has this fixed (runs/top_attempt3c.rst); the library's is not, since changing it reruns the frozen partitions.
