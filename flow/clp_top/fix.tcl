@@ -48,9 +48,22 @@ if {$markers} {
   # a round of repair for each corner, each in a session with that corner alone: hold at the fast
   # corner first, then setup, slew, capacitance and hold at the slow one
   # the fast corner in shift mode has a round of its own after the function mode's, for hold alone
-  foreach corner {fast fast slow} mode {func shift func} round {fast fast_shift slow} \
-      input [list $out/fix_named.odb $out/fix_fast.odb $out/fix_fast_shift.odb] \
-      output [list $out/fix_fast.odb $out/fix_fast_shift.odb $out/fix.odb] {
+  # the balance round before them moves the clock's groups on the routed clock (balance.tcl)
+  # the closing rounds take what the last reroute left: on the fourth run of the third attempt
+  # the slow round routed the layout again from its placement, and sign-off then read 61 slew
+  # pins at SS and hold -14.4 ps at FF on one endpoint, where no round looked again
+  set rounds {
+    balance slow func
+    fast fast func
+    fast_shift fast shift
+    slow slow func
+    slow_end slow func
+    fast_end fast func
+    fast_shift_end fast shift
+  }
+  set input $out/fix_named.odb
+  foreach {round corner mode} $rounds {
+    set output [expr {$round eq [lindex $rounds end-2] ? "$out/fix.odb" : "$out/fix_$round.odb"}]
     file delete -force $out/fix_${round}_placed.odb
     exec env ROUND_IN=$input ROUND_OUT=$output ROUND_CORNER=$corner ROUND_MODE=$mode ROUND_NAME=$round \
       openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/fix_round.tcl > $out/fix_$round.log 2>@1
@@ -62,5 +75,6 @@ if {$markers} {
         openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/route.tcl > $out/fix_${round}_route.log 2>@1
     }
     puts "fix: round $round ($mode mode at the $corner corner) done"
+    set input $output
   }
 }

@@ -109,11 +109,32 @@ foreach inst [$block getInsts] {
 }
 puts "fix: [expr {[llength $stray_latches] / 2}] lockup latches off their clock leaf"
 
+# a round that leaves its legalized placement to be routed again from scratch
+proc route_again {reason} {
+  global out round
+  puts "fix: $reason: the layout is routed again from its placement"
+  # the stage's driver (fix.tcl) routes it, once this session has ended
+  write_db $out/fix_${round}_placed.odb
+  exit
+}
+
 # setup and electrical limits are judged at the slow corner only
 if {$corner ne "slow"} {
   set electrical 0
 }
-if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold_margin || $electrical || [llength $stray_latches]} {
+
+# the clock's groups at the slow corner in every slow round, and the balance round's plan
+source flow/clp_top/balance.tcl
+set balance {}
+if {$corner eq "slow" && $mode eq "func"} {
+  set groups [clock_groups]
+  report_clock_groups $round $groups
+  if {$round eq "balance"} {
+    set balance [dict filter [balance_plan $groups] script {pin count} {expr {$count != 0}}]
+  }
+}
+if {$round eq "balance" ? [dict size $balance] : \
+    (($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold_margin || $electrical || [llength $stray_latches])} {
   # each cell's master, place and connections: a pin swap changes the last alone, and its nets
   # must be routed again, as their wires still end on the pins that they had
   proc cell_state {inst} {
@@ -127,6 +148,18 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
+  }
+
+  # the balance round moves the clock's groups alone, and the repair rounds after it take the
+  # paths. its layout is routed again from its placement: an incremental global route stopped on
+  # the first buffer in front of a partition's clock pin (GRT-0703, no segment at the pin
+  # position), since the router takes the partitions as plain obstructions only during its calls
+  if {$round eq "balance"} {
+    apply_balance $balance
+    detailed_placement -incremental
+    orient_to_rows
+    check_placement -verbose
+    route_again "the clock's groups were balanced"
   }
 
   # the global router's layers and adjustments of the routing stage
@@ -240,13 +273,6 @@ if {($corner eq "slow" && $setup_before < $setup_margin) || $hold_before < $hold
   # every incremental route of 464 to 1,829 touched nets stopped on DRT-1231 (four rounds of the
   # second and third attempts), and one of 378 nets routed clean, so the bound is 400
   set reroute_limit 400
-  proc route_again {reason} {
-    global out round
-    puts "fix: $reason: the layout is routed again from its placement"
-    # the stage's driver (fix.tcl) routes it, once this session has ended
-    write_db $out/fix_${round}_placed.odb
-    exit
-  }
   if {[dict size $touched] > $reroute_limit} {
     route_again "[dict size $touched] nets touched, more than $reroute_limit"
   }
