@@ -1,4 +1,11 @@
 THREADS ?= 4
+# the thread counts of the stages that made the recorded databases (read from their logs): a
+# stage repeats its result exactly only at the count it ran with. LEVEL=N pins a level's stages,
+# LEVEL.STAGE=N one stage; a stage not listed runs with THREADS
+PINNED_THREADS := clp_lane=8 clp_lane.floorplan=4 clp_remap=4 clp_remap.cts=7 clp_remap.route=7 clp_top=8 \
+  clp_lane_seal_residue=4 clp_lane_zero_base=4 clp_top_b=4
+pinned = $(patsubst $(1)=%,%,$(filter $(1)=%,$(PINNED_THREADS)))
+stage_threads = $(or $(call pinned,$(1).$(2)),$(call pinned,$(1)),$(THREADS))
 LEVELS := clp_lane clp_remap clp_top
 PARTITIONS := clp_lane clp_remap
 BUILD := build/flow
@@ -58,13 +65,13 @@ $(BUILD)/$(1)/floorplan.sha: $(call FLOORPLAN_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call FLOORPLAN_INPUTS,$(1)))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha
-	$$(call run,floorplan,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) flow/lib/floorplan.tcl)
+	$$(call run,floorplan,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) THREADS=$(call stage_threads,$(1),floorplan) $(OPENROAD) -threads $(call stage_threads,$(1),floorplan) flow/lib/floorplan.tcl)
 
 $(BUILD)/$(1)/place.sha: $(call PLACE_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call PLACE_INPUTS,$(1)))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha
-	$$(call run,place,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) $(firstword $(wildcard flow/$(1)/place_repair.tcl) flow/lib/place.tcl))
+	$$(call run,place,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) THREADS=$(call stage_threads,$(1),place) $(OPENROAD) -threads $(call stage_threads,$(1),place) $(firstword $(wildcard flow/$(1)/place_repair.tcl) flow/lib/place.tcl))
 
 $(BUILD)/$(1)/image.sha: $(BUILD)/$(1)/place.odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/place.odb flow/lib/image.tcl)

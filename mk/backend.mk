@@ -25,26 +25,26 @@ $(BUILD)/$(1)/cts.sha: $(call CTS_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call CTS_INPUTS,$(1)))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
-	$$(call run,cts,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) $(call stage_script,$(1),cts))
+	$$(call run,cts,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) THREADS=$(call stage_threads,$(1),cts) $(OPENROAD) -threads $(call stage_threads,$(1),cts) $(call stage_script,$(1),cts))
 
 $(BUILD)/$(1)/route.sha: $(call ROUTE_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call ROUTE_INPUTS,$(1)))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
-	$$(call run,route,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) $(call stage_script,$(1),route))
+	$$(call run,route,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) THREADS=$(call stage_threads,$(1),route) $(OPENROAD) -threads $(call stage_threads,$(1),route) $(call stage_script,$(1),route))
 
 # the last timing misses are repaired on the routed database
 $(BUILD)/$(1)/fix.sha: $(call FIX_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call FIX_INPUTS,$(1)))
 
 $(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.sha
-	$$(call run,fix,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) $(call stage_script,$(1),fix))
+	$$(call run,fix,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) THREADS=$(call stage_threads,$(1),fix) $(OPENROAD) -threads $(call stage_threads,$(1),fix) $(call stage_script,$(1),fix))
 
 $(BUILD)/$(1)/final.sha: $(call FINAL_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call FINAL_INPUTS,$(1)))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.sha
-	$$(call run,final,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) $(OPENROAD) -threads $(THREADS) flow/lib/final.tcl)
+	$$(call run,final,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) THREADS=$(call stage_threads,$(1),final) $(OPENROAD) -threads $(call stage_threads,$(1),final) flow/lib/final.tcl)
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.sdc: $(BUILD)/$(1)/final.gds
 
@@ -60,9 +60,9 @@ $(BUILD)/$(1)/handoff.sha: $(call HANDOFF_INPUTS,$(1)) FORCE
 
 # the slow view comes last and writes the LEF, which stands for the set
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/handoff.sha
-	$$(call run,views_FF,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=FF $(OPENROAD) -threads $(THREADS) flow/lib/views.tcl)
-	$$(call run,views_TT,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=TT $(OPENROAD) -threads $(THREADS) flow/lib/views.tcl)
-	$$(call run,views_SS,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=SS $(OPENROAD) -threads $(THREADS) flow/lib/views.tcl)
+	$$(call run,views_FF,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=FF THREADS=$(call stage_threads,$(1),views_FF) $(OPENROAD) -threads $(call stage_threads,$(1),views_FF) flow/lib/views.tcl)
+	$$(call run,views_TT,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=TT THREADS=$(call stage_threads,$(1),views_TT) $(OPENROAD) -threads $(call stage_threads,$(1),views_TT) flow/lib/views.tcl)
+	$$(call run,views_SS,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=SS THREADS=$(call stage_threads,$(1),views_SS) $(OPENROAD) -threads $(call stage_threads,$(1),views_SS) flow/lib/views.tcl)
 
 $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).spef): $(BUILD)/$(1)/$(1).lef
 endef

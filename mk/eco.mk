@@ -64,19 +64,19 @@ $(BUILD)/clp_lane_$(1)/eco.sha: $(BUILD)/clp_lane_$(1)/synth.v $(3) $(ECO_STAGE_
 	$$(call stamp,$(BUILD)/clp_lane_$(1)/synth.v $(2) $(ECO_STAGE_INPUTS))
 
 $(BUILD)/clp_lane_$(1)/route.odb: $(BUILD)/clp_lane_$(1)/eco.sha
-	$$(call run,eco,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) ECO=$(1) ECO_START=$(2) $(OPENROAD) -threads $(THREADS) flow/clp_lane/eco.tcl)
+	$$(call run,eco,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) ECO=$(1) ECO_START=$(2) THREADS=$(call stage_threads,clp_lane_$(1),eco) $(OPENROAD) -threads $(call stage_threads,clp_lane_$(1),eco) flow/clp_lane/eco.tcl)
 
 $(BUILD)/clp_lane_$(1)/fix.sha: $(BUILD)/clp_lane_$(1)/route.odb $(ECO_REPAIR_INPUTS) FORCE
 	$$(call stamp,$(BUILD)/clp_lane_$(1)/route.odb $(ECO_REPAIR_INPUTS))
 
 $(BUILD)/clp_lane_$(1)/fix.odb: $(BUILD)/clp_lane_$(1)/fix.sha
-	$$(call run,fix,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) $(OPENROAD) -threads $(THREADS) flow/lib/fix.tcl)
+	$$(call run,fix,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) THREADS=$(call stage_threads,clp_lane_$(1),fix) $(OPENROAD) -threads $(call stage_threads,clp_lane_$(1),fix) flow/lib/fix.tcl)
 
 $(BUILD)/clp_lane_$(1)/final.sha: $(BUILD)/clp_lane_$(1)/fix.odb $(ECO_FINAL_INPUTS) FORCE
 	$$(call stamp,$(BUILD)/clp_lane_$(1)/fix.odb $(ECO_FINAL_INPUTS))
 
 $(BUILD)/clp_lane_$(1)/final.gds: $(BUILD)/clp_lane_$(1)/final.sha
-	$$(call run,final,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) $(OPENROAD) -threads $(THREADS) flow/lib/final.tcl)
+	$$(call run,final,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) THREADS=$(call stage_threads,clp_lane_$(1),final) $(OPENROAD) -threads $(call stage_threads,clp_lane_$(1),final) flow/lib/final.tcl)
 
 $(BUILD)/clp_lane_$(1)/final.odb $(BUILD)/clp_lane_$(1)/final.v $(BUILD)/clp_lane_$(1)/final.sdc: $(BUILD)/clp_lane_$(1)/final.gds
 
@@ -84,9 +84,9 @@ $(BUILD)/clp_lane_$(1)/handoff.sha: $(BUILD)/clp_lane_$(1)/final.odb $(ECO_VIEW_
 	$$(call stamp,$(BUILD)/clp_lane_$(1)/final.odb $(ECO_VIEW_INPUTS))
 
 $(BUILD)/clp_lane_$(1)/clp_lane.lef: $(BUILD)/clp_lane_$(1)/handoff.sha
-	$$(call run,views_FF,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) CORNER=FF $(OPENROAD) -threads $(THREADS) flow/lib/views.tcl)
-	$$(call run,views_TT,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) CORNER=TT $(OPENROAD) -threads $(THREADS) flow/lib/views.tcl)
-	$$(call run,views_SS,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) CORNER=SS $(OPENROAD) -threads $(THREADS) flow/lib/views.tcl)
+	$$(call run,views_FF,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) CORNER=FF THREADS=$(call stage_threads,clp_lane_$(1),views_FF) $(OPENROAD) -threads $(call stage_threads,clp_lane_$(1),views_FF) flow/lib/views.tcl)
+	$$(call run,views_TT,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) CORNER=TT THREADS=$(call stage_threads,clp_lane_$(1),views_TT) $(OPENROAD) -threads $(call stage_threads,clp_lane_$(1),views_TT) flow/lib/views.tcl)
+	$$(call run,views_SS,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) CORNER=SS THREADS=$(call stage_threads,clp_lane_$(1),views_SS) $(OPENROAD) -threads $(call stage_threads,clp_lane_$(1),views_SS) flow/lib/views.tcl)
 
 $(foreach corner,$(CORNERS),$(BUILD)/clp_lane_$(1)/clp_lane_$(corner).lib): $(BUILD)/clp_lane_$(1)/clp_lane.lef
 

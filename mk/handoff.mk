@@ -20,7 +20,7 @@ $(TOP_B)/final.sha: $(TOP_B_INPUTS) FORCE
 	$(call stamp,$(TOP_B_INPUTS))
 
 $(TOP_B)/final.gds: $(TOP_B)/final.sha
-	$(call run,final,clp_top_b,DESIGN=clp_top OUT=$(TOP_B) START=$(BUILD)/clp_top BLOCK_VIEWS="$(BLOCK_VIEWS_B)" $(OPENROAD) -threads $(THREADS) flow/clp_top_b/final.tcl)
+	$(call run,final,clp_top_b,DESIGN=clp_top OUT=$(TOP_B) START=$(BUILD)/clp_top BLOCK_VIEWS="$(BLOCK_VIEWS_B)" THREADS=$(call stage_threads,clp_top_b,final) $(OPENROAD) -threads $(call stage_threads,clp_top_b,final) flow/clp_top_b/final.tcl)
 
 $(TOP_B)/final.odb $(TOP_B)/final.v $(TOP_B)/final.def $(TOP_B)/final.sdc $(TOP_B)/final.spef: $(TOP_B)/final.gds
 
@@ -28,9 +28,9 @@ $(TOP_B)/handoff.sha: $(TOP_B_VIEW_INPUTS) FORCE
 	$(call stamp,$(TOP_B_VIEW_INPUTS))
 
 $(TOP_B)/clp_top.lef: $(TOP_B)/handoff.sha
-	$(call run,views_FF,clp_top_b,DESIGN=clp_top OUT=$(TOP_B) CORNER=FF BLOCK_VIEWS="$(BLOCK_VIEWS_B)" $(OPENROAD) -threads $(THREADS) flow/clp_top_b/views.tcl)
-	$(call run,views_TT,clp_top_b,DESIGN=clp_top OUT=$(TOP_B) CORNER=TT BLOCK_VIEWS="$(BLOCK_VIEWS_B)" $(OPENROAD) -threads $(THREADS) flow/clp_top_b/views.tcl)
-	$(call run,views_SS,clp_top_b,DESIGN=clp_top OUT=$(TOP_B) CORNER=SS BLOCK_VIEWS="$(BLOCK_VIEWS_B)" $(OPENROAD) -threads $(THREADS) flow/clp_top_b/views.tcl)
+	$(call run,views_FF,clp_top_b,DESIGN=clp_top OUT=$(TOP_B) CORNER=FF BLOCK_VIEWS="$(BLOCK_VIEWS_B)" THREADS=$(call stage_threads,clp_top_b,views_FF) $(OPENROAD) -threads $(call stage_threads,clp_top_b,views_FF) flow/clp_top_b/views.tcl)
+	$(call run,views_TT,clp_top_b,DESIGN=clp_top OUT=$(TOP_B) CORNER=TT BLOCK_VIEWS="$(BLOCK_VIEWS_B)" THREADS=$(call stage_threads,clp_top_b,views_TT) $(OPENROAD) -threads $(call stage_threads,clp_top_b,views_TT) flow/clp_top_b/views.tcl)
+	$(call run,views_SS,clp_top_b,DESIGN=clp_top OUT=$(TOP_B) CORNER=SS BLOCK_VIEWS="$(BLOCK_VIEWS_B)" THREADS=$(call stage_threads,clp_top_b,views_SS) $(OPENROAD) -threads $(call stage_threads,clp_top_b,views_SS) flow/clp_top_b/views.tcl)
 
 $(foreach corner,$(CORNERS),$(TOP_B)/clp_top_$(corner).lib): $(TOP_B)/clp_top.lef
 
