@@ -98,6 +98,8 @@ Below a root, every cluster's registers stand on branches. A branch is a clock g
 
 After the tree is built, every branch is delayed at its entry to the latest branch of its root, and a delay that all branches below one buffer of the tree need stands in front of that buffer. The root is then delayed as a whole, or fed from an earlier stage of its spine, until its registers' mean arrival matches the arrival at its partition's registers. The arrivals are those of the slow corner, measured with that corner alone, since a clock generated at the divider takes latencies that mix the corners when two are loaded. The divider's register has a branch of its own that runs 150 ps ahead of the others: the divider's gate stands a clk_dram spine and a lane's insertion delay ahead of the registers, and the register's output must reach the gate's enable within one cycle.
 
+The tree stage balances on placement estimates, and its padding of a partition's pins counts each clock with that clock's own insertion delay, which puts a partition's clk_dram pin behind its clk_core pin by the difference (86 ps in the remap). A partition's constraints take both its clocks at its ports with no latency between them, and the paths between them are timed inside it on that, so the routed top drives a partition's two clock pins together. The fix stage therefore begins with a balance round on the routed clock, with the routing's extracted parasitics at SS: every clk_core group (each partition's registers, its pin's arrival plus its insertion delay, and each cluster root's registers) is brought to the median of those groups; each partition's clk_dram pin to its clk_core pin as that then stands; and each clk_dram root to its partition's clk_dram registers. A group moves by whole delay buffers (BUFx8, about 23 ps at SS) added in front of its pin or root, or taken from the delay buffers already there; the layout is then routed again from its placement, and the repair rounds follow. On the fourth run of the third attempt, without this round, the remap's clk_dram pin stood 90 ps after its clk_core pin and flat timing read hold -83.8 ps at SS inside the remap, and the centre's registers and lane 3's link stages stood 59 ps apart. The tree stage's own padding rule is not yet changed to match.
+
 The host's port registers must lie within 5% of the period (47.05 ps for clk_core) of the mean arrival of all the top's registers of their clock at every corner, and no clock pin may see more than 60 ps of slew at TT.
 
 The top's four scan chains are stitched again once the tree is built: the flops follow each other cluster by cluster and, within a cluster, clock leaf by clock leaf. Each chain keeps its ports and its length. The chain that passes from clk_core into clk_dram runs its clk_core part towards the west end, where its lockup latch stands on the clock leaf of its last clk_core flop, and then takes the clk_dram flops.

@@ -176,8 +176,10 @@ foreach {kind side} {setup max hold min} {
     > $out/${kind}_paths.rpt
 }
 
-# paths that cross a partition boundary, which no level's own timing sees whole
-if {[llength $instances]} {
+# paths that cross a partition boundary, which no level's own timing sees whole. in shift mode
+# the report through every partition pin ran for more than 40 minutes at TT without an end, where
+# the session's figures and worst paths had taken 2, so shift mode reports only those
+if {[llength $instances] && $mode eq "func"} {
   set boundary [get_pins [lmap instance $instances {string cat $instance /*}]]
   report_checks -path_delay max -through $boundary -group_path_count 5 -format full_clock_expanded \
     > $out/boundary_paths.rpt
