@@ -154,3 +154,55 @@ The top's third implementation, around its data flow and its clock clusters, was
      - medium
      - Each lane has one cluster holding all of its link stages in both bands and its reset fan-out, and the top's scan chains are stitched within clusters.
      - FF hold endpoints before repair (runs/top_clock3.rst, 5,122 to 1,854); the sign-off slack group on the routed top of the third attempt (runs/top_attempt3c.rst): hold -5.8 ps at FF in function mode on 4 endpoints (two registers of the lookup's value store, and the remap's outputs into lane 2's fp_page stage, -4.9 ps, and the lookup's valid register, -1.2 ps), and -14.4 ps in shift mode on 226 channel inputs into the lanes (open)
+
+The fix stage's balance round on the routed top's clock (specification, Clock tree of the top) was reviewed by one reader who had no part in it, given the requirements, the architecture's clocks and the changed specification. The cases TB-1 to TB-8 are what was found, and the column on the right names the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 26 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TB-1
+     - The partitions' views carry no path between their two clock pins, so neither the round nor the top's slack group sees the paths that the round is meant to mend. The records gave the remap's gap as 264 ps (third attempt, derated edges at the first buffers inside) and 90 ps (fourth run, at the pins), and the flat hold miss had not moved between them.
+     - high
+     - Flat timing of the whole hierarchy at SS, TT and FF in both modes on every routed top; the 264 ps are explained in the fourth run's record.
+     - Flat timing of the balanced top (runs/top_balance.rst): the remap's write buffer into its backing store passes, and hold -35.0 ps at SS stays on other paths between a partition's two clocks (open, pending row top_flat_timing)
+   * - TB-2
+     - In shift mode the test mux passes clk_core from the trunk's end, so a partition's clk_dram pin arrives earlier than in function mode by the divider gate's delay, and paths inside a partition from clk_dram into clk_core lose that much hold.
+     - medium
+     - None beyond the run: the round balances function mode.
+     - Flat timing in shift mode on the balanced top (runs/top_balance.rst): hold -28.1 ps at SS, -28.6 ps at TT and -31.5 ps at FF, worst in lane 0's drain (open)
+   * - TB-3
+     - The forwarded clocks leave the spine ahead of a pin's delay buffers, so moving a partition's clk_dram pin moves its pgN_ or rm_ data against its forwarded clock. The top's constraints time these ports on clk_dram's mean arrival, and the views' forwarded-clock arcs are listed as unusable, so no handed-over view shows it.
+     - medium
+     - The integration notes state the change and that the skew between each forwarded clock and its port's data is not checked.
+     - open: no run times the ports against their forwarded clocks
+   * - TB-4
+     - A move is rounded to whole buffers of about 23 ps, a chain may hold fewer removable buffers than the plan asks for, and the reroutes after the round can move the pins again, with nothing that fails the stage.
+     - medium
+     - The round logs each shortfall, and every slow round reports each partition's two pins and every root again.
+     - The slow rounds' reports of every group (runs/top_balance.rst): after the last reroute at SS a partition's two pins stood -22.5 to +7.5 ps apart and the clk_core groups within 23.6 ps; no tolerance fails the stage (open)
+   * - TB-5
+     - The clk_dram path holds the divider's gate and the test mux where the clk_core path has buffers only, so pins level at SS can part at FF.
+     - medium
+     - None beyond the run.
+     - Flat timing at FF on the balanced top (runs/top_balance.rst): hold -34.1 ps in function mode, among them the remap's backing store into its miss unit at -18.7 ps (open)
+   * - TB-6
+     - The divider's register sits below the remap's clk_core root and its gate at the trunk's end, so a buffer added in front of that root takes about 23 ps from the enable's setup at the gate.
+     - low
+     - None beyond the run; this round took one buffer away from that root.
+     - The sign-off slack group at SS on the balanced top (runs/top_balance.rst): its report lists the five worst endpoints, all the read hub's response gates, so the divider's gate was not read among the 51 that miss
+   * - TB-7
+     - Host port skew is counted against the mean of all the top's clk_core registers, and each root is rounded on its own, so the host cluster's offset can move by most of a buffer step.
+     - medium
+     - None beyond the run.
+     - The clocks group of the balanced top's sign-off timing run (runs/top_balance.rst), which had not ended at this writing
+   * - TB-8
+     - A partition counts as its pin plus its slow view's max_clock_tree_path, while the link stages exchange data with its port registers, which can stand earlier by the spread of its own tree.
+     - low
+     - Not changed: the tree stage uses the same measure.
+     - open: the partitions' port-register arrivals against their insertion delays were not measured

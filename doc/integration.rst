@@ -120,6 +120,8 @@ Open items
 
 Neither revision's top is signed off, and revision B is not signed off at any level. Revision A's partitions have passed sign-off. The README holds the results, and the sign-off's pending list gives what is open. make signoff runs the sign-off of every configuration of both revisions (signoff/clp_top_b.toml for revision B's top) and the project's own checks on both hierarchies, and writes each run to build/signoff/CONFIGURATION.
 
-Revision B's top is built from the top's final layout, so it is rebuilt whenever the top is, and it carries the top's open items with it. The ECOs do not rewrite the lane's scan chain lists, so the scan shift check cannot yet run on revision B.
+Revision B's top is built from the top's final layout, so it is rebuilt whenever the top is, and it carries the top's open items with it. The ECO stage writes each ECO layout's scan chain list. The scan shift check passed on both ECO layouts of the builds in runs/eco.rst and was not run again on their rebuild.
 
 The top's Liberty views of both revisions are not reliable on the forwarded clock outputs clk_dram_ch0 to clk_dram_ch3. Their arcs differ from view to view by up to 2,137 ps where the layout is the same, and some hold a fall delay of about 1.7e31 ps (clk_dram_ch0 in revision A's TT view, clk_dram_ch0 to clk_dram_ch2 in revision B's FF view). The chip must not time the forwarded clocks from these views until the view stage is mended.
+
+The skew between each forwarded clock and the data of its port is not checked. The forwarded clocks leave each partition's clk_dram spine ahead of the delay buffers in front of the partition's pin, and the fix stage's balance round moves those buffers: on the current top the remap's clk_dram registers moved about 69 ps earlier against clk_dram_rm, and the lanes' against clk_dram_ch0 to clk_dram_ch3 by up to 46 ps. The port budgets above count from the mean clock arrival at the block's port registers, and that is what the block's sign-off times.

@@ -265,3 +265,26 @@ Open
      - kept on purpose (ECO 1, hold repair): 72 of ECO 1's 144 cells
    * - scan at the top
      - the ECO lanes' chains were not shifted through the top's 42 chains, since this build has no top layout
+
+Rebuild on the current flow
+---------------------------
+
+The ECO stages' inputs (flow/clp_lane/eco.tcl and setup.tcl, flow/lib/eco.py and fix.tcl among them) had changed since the builds above, so `make eco` on commit be1caf6 made both steps again from revision A's lane (whose stamps match that commit), at 4 threads, and each had a whole sign-off run with --record (build/signoff/clp_lane_seal_residue and clp_lane_zero_base, -j 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - setup / hold (ps)
+     - cells added (ECO stage + fix stage)
+   * - ECO 1 (seal on residue)
+     - SIGNOFF PASS, 29 passed
+     - +8.6 / +8.0
+     - 147 (72 + 75), against 150
+   * - ECO 2 (zero base)
+     - SIGNOFF FAIL: goals open (cells_added 250 against 150), and slack fails only because its pending row is now unused
+     - +0.3 / +8.0
+     - 250 (220 + 30)
+
+ECO 2 now meets setup, where the build above missed it by 13.8 ps, and its pending slack row is removed; its cell count stays over the goal. The ECO stage took 7 spares for ECO 2.

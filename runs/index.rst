@@ -391,3 +391,25 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 51,378
      - 8,229 / 152,986 (65.3%)
      - top_attempt3c.rst
+   * - top, third layout: fix stage with the clock balance round and closing rounds (commit 59807a3, over the fourth run's routing); sign-off timing
+     - clp_top
+     - slack and electrical open (setup at SS only), hold met in both modes at every corner; flat timing hold -35.0 ps
+     - -70.3 (SS, sign-off)
+     - -954.4
+     - met (sign-off)
+     - 0 router violations
+     - not run
+     - 53,599
+     - 8,394 / 152,986 (65.4%)
+     - top_balance.rst
+   * - ECO 1 and ECO 2 rebuilt by make on the current flow, whole sign-off runs
+     - clp_lane
+     - ECO 1 SIGNOFF PASS (+8.6 / +8.0 ps, 147 cells added); ECO 2 slack met (+0.3 / +8.0 ps), 250 cells added against 150
+     -
+     -
+     -
+     -
+     - clean
+     -
+     -
+     - eco.rst

@@ -90,18 +90,18 @@ clp_lane-seal_residue,bench_writeback_buffer_hit_1,1
 clp_lane-seal_residue,bench_writeback_buffer_hit_2,1
 clp_lane-seal_residue,bench_writeback_buffer_hit_3,1
 clp_lane-seal_residue,bench_writebacks,1024
-clp_lane-seal_residue,cell_area_um2,5832.35
+clp_lane-seal_residue,cell_area_um2,5832.57
 clp_lane-seal_residue,core_area_um2,18631.1
 clp_lane-seal_residue,die_area_um2,19267.1
 clp_lane-seal_residue,excepted_endpoints,0
 clp_lane-seal_residue,exceptions,1
 clp_lane-seal_residue,hold_slack_ns,0.008021
 clp_lane-seal_residue,period_ns,0.941
-clp_lane-seal_residue,power_mw,23.7315
-clp_lane-seal_residue,setup_slack_ns,0.008618
+clp_lane-seal_residue,power_mw,23.7317
+clp_lane-seal_residue,setup_slack_ns,0.008557
 clp_lane-seal_residue,synth_cells,35350
 clp_lane-seal_residue,timed_endpoints,40144
-clp_lane-seal_residue,wire_length_um,288618
+clp_lane-seal_residue,wire_length_um,288629
 clp_lane-zero_base,bench_code4_dram_requests,1024
 clp_lane-zero_base,bench_code4_read_lines_per_kcycle,514
 clp_lane-zero_base,bench_code6_dram_requests,1024
@@ -150,18 +150,18 @@ clp_lane-zero_base,bench_writeback_buffer_hit_1,1
 clp_lane-zero_base,bench_writeback_buffer_hit_2,1
 clp_lane-zero_base,bench_writeback_buffer_hit_3,1
 clp_lane-zero_base,bench_writebacks,1024
-clp_lane-zero_base,cell_area_um2,5859.09
+clp_lane-zero_base,cell_area_um2,5858.07
 clp_lane-zero_base,core_area_um2,18631.1
 clp_lane-zero_base,die_area_um2,19267.1
 clp_lane-zero_base,excepted_endpoints,0
 clp_lane-zero_base,exceptions,1
 clp_lane-zero_base,hold_slack_ns,0.008021
 clp_lane-zero_base,period_ns,0.941
-clp_lane-zero_base,power_mw,23.8865
-clp_lane-zero_base,setup_slack_ns,-0.01384
+clp_lane-zero_base,power_mw,23.887
+clp_lane-zero_base,setup_slack_ns,0.000314
 clp_lane-zero_base,synth_cells,35282
 clp_lane-zero_base,timed_endpoints,40208
-clp_lane-zero_base,wire_length_um,295600
+clp_lane-zero_base,wire_length_um,295482
 clp_remap,bench_code4_dram_requests,1024
 clp_remap,bench_code4_read_lines_per_kcycle,514
 clp_remap,bench_code6_dram_requests,1024

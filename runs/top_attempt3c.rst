@@ -162,3 +162,46 @@ Its sign-off timing (signoff run signoff/clp_top.toml --only slack,electrical,cl
 Against the third attempt: capacitance now passes, slew pins fell from 137 to 61 at SS, setup from -150.0 ps to -92.8 ps, hold at FF from -5.8 ps (4 endpoints) and -14.4 ps in shift mode (226) to -14.4 ps on one endpoint in both modes. The worst setup path is now free of delay cells: it runs from the write hub's beat multiplexer in the middle of the north band through an OR4 and three repeaters (BUFx2, BUFx3, BUFx3) to lane 3's write link at the east end, so one cycle holds both the multiplexer and the 400 um wire. Meeting it needs the beat's selection nearer lane 3's link stage or a register on the way, a change of structure for the next attempt. The clocks check of that run had not ended when this was written. The deck, routing, LVS and the other groups were not run on this database, nor the own checks.
 
 The shift round put 1,545 buffers on 226 channel-input endpoints, each short of its margin by about 25 ps. These endpoints are captured by the lanes' clk_dram pins; whether the tree change named above, which delivers each partition's two clock pins together, also removes their misses has not been tried.
+
+Flat timing of the fourth run
+-----------------------------
+
+scripts/check_flat_timing.sh on the fourth run's final netlists and parasitics (worktree build, FLAT_TIMEOUT=3600), in the session after it ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - failing endpoints
+   * - SS func
+     - -113.6
+     - -83.8
+     - 1,400
+   * - SS shift
+     - +3,396.8
+     - -77.2
+     - 1,586
+   * - TT func
+     - +106.7
+     - -61.0
+     - 1,248
+   * - TT shift
+     - (stopped)
+     - -57.3 (its hold report)
+     - (stopped)
+   * - FF func
+     - +232.8
+     - -51.1
+     - 1,649
+   * - FF shift
+     - +4,772.3
+     - -48.8
+     - 3,623
+
+The worst hold paths are the remap's, as on the third attempt (u_wbuf.entry_code[9] into u_store.hold[9], -83.8 ps at SS), and in lane 2 one of the same kind (u_drain.g_entry[1].low[117] into u_drain.pg_wr_data[117], -50.8 ps at FF). Read at SS on the top's own clock with the routed parasitics, the fourth run's remap clk_dram pin stands 90 ps after its clk_core pin (768.6 and 858.6 ps, the mean of early and late latency), and the lanes' clk_dram pins 14 to 41 ps after their clk_core pins. The tree stage pads each pin to its partition's insertion delay of that clock (remap 342.9 ps for clk_core and 257.1 ps for clk_dram), so the pins part by the difference, where the remap's constraints take both at its ports together. In the derated hold path the launch takes the early clk_core edge at the remap's pin (718.6 ps) and the capture the late clk_dram edge (913.0 ps), 51.2 ps of which the common trunk gives back; the 264 ps given above for the third attempt compared the first buffers inside the remap on those two edges, so it includes the derates.
+
+The worst setup path of flat timing (-113.6 ps) runs from lane 0's link stage (remap_up_addr[27]) into the remap's update queue, where the top's own sign-off times the remap by its view. The host inputs read hold down to -17.4 ps at FF (hr_ready into u_read_hub.hr_valid_reg), which the top's sign-off passes: their input delay counts from the mean arrival of all clk_core registers, and flat timing takes that mean over the partitions' registers too.
+
+TT in shift mode had written its worst paths and then ran for 40 minutes in the report of paths through every partition pin, and was stopped; FF in shift mode, which had timed out after 1,800 s on the third attempt, ended in 4 minutes this time. The boundary report now runs in function mode only (commit be1caf6).

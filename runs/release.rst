@@ -1,0 +1,32 @@
+Release build
+=============
+
+Release 1.0 is to be the commit whose `make signoff` from a clean checkout gives the verdicts that the README states. Its build was started in a fresh clone of main with an empty build folder under /var/cache, with no THREADS given, so that every stage ran at its pinned thread count (PINNED_THREADS in the Makefile). It was started at commit 7ebbc44 and the clone was moved to be1caf6 while the lane's fix stage ran; be1caf6 changes only the flat timing script and the specification, which no stage before the own checks reads.
+
+Repeatability
+-------------
+
+Each stage's output of the release build against the same file of this checkout's build (build/flow), by SHA-256. The GDS files differ only in their time stamps: with the BGNLIB and BGNSTR dates zeroed, the lane's and the remap's hash the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - files compared
+     - result
+   * - clp_lane
+     - synth.v, place.odb, cts.odb, route.odb, fix.odb, final.odb, final.v, final.def, clp_lane_SS.lib, clp_lane.lef
+     - identical
+   * - clp_remap
+     - the same ten files
+     - identical
+   * - clp_top
+     - synth.v, floorplan.odb, place.odb, cts.odb, route.odb, and the fix stage's databases after its balance and fast rounds
+     - identical
+
+Revision A's partitions and the top's tree and routing were made in this checkout's build over several sessions and commits, at the thread counts now pinned (the top's tree and routing by the fourth run in a worktree of commit 0c8d6aa), so a clean checkout repeats them exactly.
+
+State at this writing
+---------------------
+
+The release build had made both partitions and was in the top's fix stage. The ECOs, revision B's top, the hand-off, the sign-off runs of the six configurations and the own checks of both hierarchies had not run. Release 1.0 is not made.

@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is re-implemented around its data flow and clock (its third layout). Its third attempt was made by make from the tree stage to the GDS and had its first sign-off run (runs/top_attempt3c.rst): the deck, routing, LVS, static drop, clocks (host port skew 25.1 ps) and levels pass; setup misses by 150 ps and hold by 14.4 ps, with 137 slew pins, on causes found in that run and fixed in the committed flow, whose run had not ended at landing. Of revision B's ECOs, ECO 1 has SIGNOFF PASS on the lane; ECO 2 misses its cell budget and setup (runs/eco.rst). The figures below name their runs, and signoff/pending lists every open item.
+It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is re-implemented around its data flow and clock (its third layout). Its latest layout, the third attempt's routing with the fix stage's clock balance round (runs/top_balance.rst, commit 59807a3), meets hold at every corner in both modes at sign-off and misses setup by 70.3 ps at SS on the host's hr_ready into the read hub's clock-gate enables, with 40 slew pins at SS; flat timing of the whole hierarchy still misses hold by up to 35.0 ps between a partition's two clocks. Of revision B's ECOs, rebuilt on the current flow, ECO 1 has SIGNOFF PASS on the lane and ECO 2 meets timing but adds 250 cells against its goal of 150 (runs/eco.rst). A build from a clean checkout repeats revision A and the top byte for byte up to the fix stage at the pinned thread counts (runs/release.rst). The figures below name their runs, and signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
@@ -15,7 +15,7 @@ Netlist freeze of the partitions (revision A): clp_lane and clp_remap are frozen
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
-| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps, remap +14.5 / +9.1 ps (revision A); ECO 1's lane +8.6 / +8.0 ps; **top setup -150.0 ps at SS, hold -14.4 ps at FF in shift mode and -5.8 ps in function mode** (third layout, third attempt) | partitions' whole runs (runs/revision_a.rst), runs/eco.rst, sign-off run without the deck in runs/top_attempt3c.rst |
+| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps, remap +14.5 / +9.1 ps (revision A); ECO 1's lane +8.6 / +8.0 ps, ECO 2's +0.3 / +8.0 ps; **top setup -70.3 ps at SS, hold met** (third layout with the balance round; -150.0 ps and -14.4 ps on the third attempt) | partitions' whole runs (runs/revision_a.rst), runs/eco.rst (rebuild), sign-off timing in runs/top_balance.rst |
 | top slack after its clock tree and hold repair, global route, SS setup / SS hold / FF hold | setup -47 ps, hold 0 (the gate before routing) | third attempt: -21.8 / +15.6 / -9.2 ps, 14 slew and capacitance pins, 4,754 hold buffers and 1,576 delay cells (missed); second attempt: -11.9 / +4.8 / -3.8 ps with about 2,170; 14,790 buffers on the second layout | runs/top_attempt3c.rst, runs/top_attempt3b.rst |
 | top at placement, global route with the partitions blocked, SS, ideal clocks | no overflow, setup -47 ps | third layout, second attempt: no overflow, setup -41.5 ps (met); -517.9 ps in the first attempt, whose global route halved M7 over the partitions | runs/top_attempt3b.rst, runs/top_grt.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
@@ -42,14 +42,17 @@ The whole block's placed cells (about 228,000 by the stage reports, 181,280 as t
 
 Open (signoff/pending, runs/):
 
-- The top, third layout, third attempt (runs/top_attempt3c.rst): made by make from the tree stage (tree and routing on the scripts of commit 13ed152, fix stage on those of 6b01f99), routed with 0 router violations, repaired by the fix stage with two routes from placement after DRT-1231 stops. Its first sign-off run, in two parts (every group but the deck, and the deck), passes the deck, routing, LVS, static drop, clocks and levels; it misses setup by 150 ps at SS (102 endpoints), hold by 5.8 ps at FF in function mode and 14.4 ps in shift mode (226 channel inputs), with 137 slew and 4 capacitance pins. The causes are found in that run: repair_design took delay cells as wire repeaters, the fix stage's repair left the clock gates' test enables under case analysis, and no round timed shift mode. The fixes are committed (c9ae7ea to 0c8d6aa); their run by make ended after the landing and its sign-off timing reads setup -92.8 ps (the write hub's beat multiplexer and a 400 um wire to lane 3 in one cycle), hold -14.4 ps at FF on one endpoint, 61 slew pins and no capacitance pin (runs/top_attempt3c.rst). The deck's run on it passes as well. This is the third of the three attempts that the closure allows, so the top's slack and electrical misses are listed with these best figures.
-- The gate after the tree is missed in all three attempts (third: hold -9.2 ps at FF, 14 slew pins, 4,754 hold buffers and 1,576 delay cells against the target of hundreds); the hold buffers stand mostly in chains (3,856 of 4,754 drive another buffer).
-- Own checks on the third attempt's final netlists (runs/top_attempt3c.rst): scan shift through all 42 chains, the four-state reset simulation, SLVT share and utilization pass; flat timing fails, and shows what the top's sign-off cannot: hold misses inside the remap (-82.5 ps at SS) from its clk_core registers into its clk_dram registers, since the top delivers the remap's clk_dram about 264 ps after its clk_core. Balancing each partition's two clock pins is the next fix to the top's tree.
-- A weakness found by reading the flow: the fix stage of the partitions and ECOs (flow/lib/fix.tcl) routes again only the nets of cells whose master or place changed, so a pin swap by setup repair keeps wires that end on the old pins. ECO 2's fix stage swapped pins on 17 cells, and its LVS check passed. The top's fix stage has this fixed (runs/top_attempt3c.rst); the library's is not, since changing it reruns the frozen partitions.
-- Revision B's layout (runs/eco.rst): ECO 1 signs off with 144 cells added, 72 of them the fix stage's hold repair of revision A's own endpoints. ECO 2's third attempt translates each bit of the emitted line from the new netlist's terms (a gate a field bit, selects built once for each word): its patch takes 218 cells and the fix stage 42, 260 against the goal of 150, which is missed after three attempts, and setup misses by 13.8 ps on the expander's beat path at SS (whole sign-off run: SIGNOFF FAIL on slack and goals). Both ECO layouts pass the scan shift check; the revision-B top and the hand-off by revision are not in main.
-- Revision B's top (make top-b, signoff/clp_top_b.toml) and the hand-off of both revisions (make handoff, build/handoff/A and B) are in make (runs/handoff.rst). The top of revision B has had lock, design and frozen run on the second routed top only, and is rebuilt with the top. Release 1.0 is not made.
+- The top, third layout (runs/top_attempt3c.rst, runs/top_balance.rst). The third attempt was made by make from the tree stage and had its first sign-off run: the deck, routing, LVS, static drop, clocks (host port skew 25.1 ps) and levels pass, and setup missed by 150 ps with hold -14.4 ps at FF. Its fixes (c9ae7ea to 0c8d6aa) gave a fourth run at setup -92.8 ps and hold -14.4 ps on one endpoint. The fix stage now begins with a balance round on the routed clock, which drives each partition's clk_dram pin with its clk_core pin and brings the clk_core groups within 24 ps at SS, and ends with closing rounds (commit 59807a3). On that layout sign-off timing meets hold at every corner in both modes and misses setup by 70.3 ps at SS on 51 endpoints, the host's hr_ready into the read hub's clock-gate enables behind hold buffers that the fast rounds put ahead of its fan-out, with 40 slew pins at SS from the last route from placement. The deck, LVS and the other groups were not run on it. These are the top's listed misses after the three attempts that the closure allows.
+- The fix stage does not converge: each of its rounds that routes the layout again from its placement leaves new misses of 5 to 30 ps, and its incremental routes stop on DRT-1231 (a flop's scan enable without an access point).
+- Flat timing of the whole hierarchy on the balanced layout fails with hold -35.0 ps at SS and -34.1 ps at FF (lane 0's drain into its clk_dram page register, the remap's backing store into its miss unit), paths between a partition's two clocks that the top's views cannot carry, and setup -54.8 ps at SS; on the fourth run the remap's write buffer into its backing store had read -83.8 ps. The tree stage's own padding still counts each clock with its own insertion delay; the balance round corrects it on the routed clock.
+- The gate after the tree is missed in all three attempts (third: hold -9.2 ps at FF, 14 slew pins, 4,754 hold buffers and 1,576 delay cells against the target of hundreds).
+- Own checks: on the third attempt's final netlists scan shift through all 42 chains, the four-state reset simulation, SLVT share and utilization pass (runs/top_attempt3c.rst); they were not run again on the balanced layout, where flat timing alone was run.
+- The skew between each forwarded clock and its port's data is not checked (doc/integration.rst), and the balance round moves it (design review TB-3).
+- A weakness found by reading the flow: the fix stage of the partitions and ECOs (flow/lib/fix.tcl) routes again only the nets of cells whose master or place changed, so a pin swap by setup repair keeps wires that end on the old pins. The top's fix stage has this fixed; the library's is not, since changing it reruns the frozen partitions.
+- Revision B (runs/eco.rst): both ECOs were rebuilt on the current flow. ECO 1 has SIGNOFF PASS (147 cells added, +8.6 / +8.0 ps). ECO 2 meets setup and hold (+0.3 / +8.0 ps) and adds 250 cells against the goal of 150, missed after three attempts at the patch's structure. Revision B's top (make top-b) and the hand-off of both revisions (make handoff) have not been built on the balanced top.
+- Release 1.0 is not made. Its build from a clean checkout (make signoff) was started at commit 7ebbc44 and moved to be1caf6 before its top reached the fix stage; the stages it has made match this checkout's build byte for byte (GDS apart from their time stamps), and its sign-off runs had not started at this writing (runs/release.rst).
 
-Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), ECO 1's whole run (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (flows of 46a60e7 to 37f0dce, runs/top_attempt3b.rst) and its third attempt (scripts of 13ed152 and 6b01f99, runs/top_attempt3c.rst). This README describes main at the commit that carries it.
+Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) and the balanced layout (commit 59807a3, runs/top_balance.rst). This README describes main at the commit that carries it.
 
 ## Layout
 
