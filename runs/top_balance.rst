@@ -163,3 +163,8 @@ Open
 - Flat timing hold between each partition's two clocks, -35.0 ps at worst.
 - The fix stage's rounds do not converge: each route from placement leaves new misses, and the incremental routes stop on DRT-1231.
 - The tree stage's padding rule still counts each clock with its own insertion delay.
+
+Revision B's top
+----------------
+
+make top-b rebuilt revision B's top over this layout with the ECO lanes of the rebuild (runs/eco.rst), and signoff run signoff/clp_top_b.toml --only slack,electrical,levels -j 4 (build/signoff/top_b_timing) reads the same as revision A's top: setup -70.3 ps at SS on 52 endpoints (hr_ready into the same gate enables), hold met (+5.5 ps), 40 slew pins at SS. Its levels check fails on ECO 2's lane, whose run did not pass (its cell goal is open). The three are listed in signoff/pending. The top's clocks group of the sign-off timing run above had run for 50 minutes without an end at landing.
