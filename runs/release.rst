@@ -1,7 +1,7 @@
 Release build
 =============
 
-Release 1.0 is to be the commit whose `make signoff` from a clean checkout gives the verdicts that the README states. Its build was started in a fresh clone of main with an empty build folder under /var/cache, with no THREADS given, so that every stage ran at its pinned thread count (PINNED_THREADS in the Makefile). It was started at commit 7ebbc44 and the clone was moved to be1caf6 while the lane's fix stage ran; be1caf6 changes only the flat timing script and the specification, which no stage before the own checks reads.
+Release 1.0 is to be the commit whose `make signoff` from a clean checkout gives the verdicts that the README states. Its build was started in a fresh clone of main with an empty build folder under /var/cache, with no THREADS given, so that every stage ran at its pinned thread count (PINNED_THREADS in the Makefile). It was started at commit 7ebbc44, and the clone was moved to be1caf6 while the lane's fix stage ran and to 4c18e64 while the top's fix stage ran. These commits change the flat timing script, documents, records and signoff/pending, which no stage before the sign-off runs and own checks reads.
 
 Repeatability
 -------------

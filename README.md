@@ -50,7 +50,7 @@ Open (signoff/pending, runs/):
 - The skew between each forwarded clock and its port's data is not checked (doc/integration.rst), and the balance round moves it (design review TB-3).
 - A weakness found by reading the flow: the fix stage of the partitions and ECOs (flow/lib/fix.tcl) routes again only the nets of cells whose master or place changed, so a pin swap by setup repair keeps wires that end on the old pins. The top's fix stage has this fixed; the library's is not, since changing it reruns the frozen partitions.
 - Revision B (runs/eco.rst): both ECOs were rebuilt on the current flow. ECO 1 has SIGNOFF PASS (147 cells added, +8.6 / +8.0 ps). ECO 2 meets setup and hold (+0.3 / +8.0 ps) and adds 250 cells against the goal of 150, missed after three attempts at the patch's structure. Revision B's top was rebuilt on the balanced top (make top-b); its sign-off timing reads as revision A's top (setup -70.3 ps at SS, hold met, 40 slew pins), and its levels check fails on ECO 2's open cell goal (runs/top_balance.rst). The hand-off of both revisions (make handoff) was not rebuilt on the balanced top.
-- Release 1.0 is not made. Its build from a clean checkout (make signoff) was started at commit 7ebbc44 and moved to be1caf6 before its top reached the fix stage; the stages it has made match this checkout's build byte for byte (GDS apart from their time stamps), and its sign-off runs had not started at this writing (runs/release.rst).
+- Release 1.0 is not made. Its build from a clean checkout (make signoff) was started at commit 7ebbc44 and moved to be1caf6 and 4c18e64 (scripts of the own checks, documents, records and pending rows only); the stages it has made match this checkout's build byte for byte (GDS apart from their time stamps), and its sign-off runs had not started at this writing (runs/release.rst).
 
 Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) and the balanced layout (commit 59807a3, runs/top_balance.rst). This README describes main at the commit that carries it.
 
