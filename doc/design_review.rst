@@ -200,7 +200,7 @@ The fix stage's balance round on the routed top's clock (specification, Clock tr
      - Host port skew is counted against the mean of all the top's clk_core registers, and each root is rounded on its own, so the host cluster's offset can move by most of a buffer step.
      - medium
      - None beyond the run.
-     - The clocks group of the balanced top's sign-off timing run (runs/top_balance.rst), which had not ended at this writing
+     - The clocks group of the balanced top's sign-off timing run (runs/top_balance.rst): passed, host port skew 23.5 ps at SS against 47.05 ps
    * - TB-8
      - A partition counts as its pin plus its slow view's max_clock_tree_path, while the link stages exchange data with its port registers, which can stand earlier by the spread of its own tree.
      - low

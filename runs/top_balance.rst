@@ -115,7 +115,7 @@ signoff run signoff/clp_top.toml --only slack,electrical,clocks -j 6 (build/sign
      - 0
      - 0
 
-Hold is met at every corner in both modes for the first time on a routed top. The worst setup path is now the host's hr_ready into the clock-gate enables of the read hub's response skid: the input budget counts 380 ps from the mean register arrival, the gate's clock stands about 240 ps ahead of its registers, and the fast rounds put five hold buffers on hr_ready ahead of its fan-out, where the read hub's registers needed them and the gates' enables did not. The report lists the five worst endpoints of the group, all of them these gates, so which others make up the 51 was not read; flat timing has the write hub's beat multiplexer into lane 0's write link at -49.7 ps. The clocks group had not ended when this record was written; the deck, routing, LVS and the other groups were not run on this layout.
+Hold is met at every corner in both modes for the first time on a routed top. The worst setup path is now the host's hr_ready into the clock-gate enables of the read hub's response skid: the input budget counts 380 ps from the mean register arrival, the gate's clock stands about 240 ps ahead of its registers, and the fast rounds put five hold buffers on hr_ready ahead of its fan-out, where the read hub's registers needed them and the gates' enables did not. The report lists the five worst endpoints of the group, all of them these gates, so which others make up the 51 was not read; flat timing has the write hub's beat multiplexer into lane 0's write link at -49.7 ps. The clocks group passed (below); the deck, routing, LVS and the other groups were not run on this layout.
 
 Flat timing
 -----------
@@ -167,4 +167,4 @@ Open
 Revision B's top
 ----------------
 
-make top-b rebuilt revision B's top over this layout with the ECO lanes of the rebuild (runs/eco.rst), and signoff run signoff/clp_top_b.toml --only slack,electrical,levels -j 4 (build/signoff/top_b_timing) reads the same as revision A's top: setup -70.3 ps at SS on 52 endpoints (hr_ready into the same gate enables), hold met (+5.5 ps), 40 slew pins at SS. Its levels check fails on ECO 2's lane, whose run did not pass (its cell goal is open). The three are listed in signoff/pending. The top's clocks group of the sign-off timing run above had run for 50 minutes without an end at landing.
+make top-b rebuilt revision B's top over this layout with the ECO lanes of the rebuild (runs/eco.rst), and signoff run signoff/clp_top_b.toml --only slack,electrical,levels -j 4 (build/signoff/top_b_timing) reads the same as revision A's top: setup -70.3 ps at SS on 52 endpoints (hr_ready into the same gate enables), hold met (+5.5 ps), 40 slew pins at SS. Its levels check fails on ECO 2's lane, whose run did not pass (its cell goal is open). The three are listed in signoff/pending. The clocks group of the sign-off timing run above passed after 54 minutes (13 of 13 items): host port skew 23.5 ps at SS against 47.05 ps (25.1 ps on the third attempt), clock slew 40.3 ps at TT against 60 ps.

@@ -26,7 +26,7 @@ Netlist freeze of the partitions (revision A): clp_lane and clp_remap are frozen
 | placed cells of the whole block | about 129,000 (requirements' estimate) | 181,280 as the sign-off's levels check counts them (third layout, third attempt); four lanes of 39,258, the remap's 20,017 and the top's 51,378 by the stage reports | sign-off run without the deck (runs/top_attempt3c.rst), whole runs |
 | utilization, start and final | lane 44%, remap 50% at start | lane 43.7% / 46.8%, remap 50.1% / 52.7%, top 64.6% / 65.8% (first layout) | scripts/check_utilization.sh, whole runs |
 | static drop per rail | 1.0% per partition, 2.0% top | lane 0.52%, remap 0.91% (worst rail, revision A); **top 1.45% VDD, 1.36% VSS** (third layout, third attempt, grid of flow/clp_top/pdn.tcl) | whole runs, runs/top_attempt3c.rst |
-| host port skew at SS, clk_core | 47.05 ps | top 25.1 ps (third layout, third attempt; 74.3 ps on the first layout, 55.3 ps on the second); clock slew 38.0 ps at TT against 60 | runs/top_attempt3c.rst |
+| host port skew at SS, clk_core | 47.05 ps | top 23.5 ps on the balanced layout, clock slew 40.3 ps at TT (runs/top_balance.rst); 25.1 ps (third layout, third attempt; 74.3 ps on the first layout, 55.3 ps on the second); clock slew 38.0 ps at TT against 60 | runs/top_attempt3c.rst |
 | SLVT share | at most 25% | lane 0.2%, remap 0.12%, top 0.2% | stage reports, scripts/check_slvt.tcl |
 | channels between partitions | at most 12 um | 10.8 um | flow/clp_top/floorplan.tcl, check_floorplan |
 | outline | strip of about 7:1 | 1021.25 x 152.28 um, 6.7:1 (north band 33.48 um, south band 20.52 um, doc/specification.rst) | flow/clp_top/floorplan.tcl |
