@@ -21,7 +21,7 @@ Each stage's output of the release build against the same file of this checkout'
      - the same ten files
      - identical
    * - clp_top
-     - synth.v, floorplan.odb, place.odb, cts.odb, route.odb, and the fix stage's databases after its balance and fast rounds
+     - synth.v, floorplan.odb, place.odb, cts.odb, route.odb, the fix stage's databases after its balance and fast rounds, fix.odb, final.odb, final.v, final.def
      - identical
 
 Revision A's partitions and the top's tree and routing were made in this checkout's build over several sessions and commits, at the thread counts now pinned (the top's tree and routing by the fourth run in a worktree of commit 0c8d6aa), so a clean checkout repeats them exactly.
@@ -29,4 +29,4 @@ Revision A's partitions and the top's tree and routing were made in this checkou
 State at this writing
 ---------------------
 
-The release build had made both partitions and was in the top's fix stage. The ECOs, revision B's top, the hand-off, the sign-off runs of the six configurations and the own checks of both hierarchies had not run. Release 1.0 is not made.
+The release build had made both partitions and the top to its final stage and views, and had begun ECO 1's stage. The ECOs, revision B's top, the hand-off, the sign-off runs of the six configurations and the own checks of both hierarchies had not run. Release 1.0 is not made.
