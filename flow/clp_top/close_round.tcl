@@ -1,0 +1,274 @@
+source flow/lib/flow.tcl
+source flow/lib/rows.tcl
+
+# one round of the closing stage (close.tcl) on the routed database, with one corner and one mode
+# loaded, as in the fix stage's rounds (fix_round.tcl). the closing stage differs in three ways:
+# - its repairs are routed with the global route that they leave: the touched nets are routed
+#   again globally by an incremental route, every wire is taken off and the detailed router routes
+#   the whole layout on its guides. the fix stage's rounds routed the layout again from its
+#   placement, and each such route left new misses of 5 to 30 ps that no later round saw (40 slew
+#   pins at SS at sign-off on the balanced top), while its incremental detailed routes stopped on
+#   DRT-1231 on untouched pins
+# - setup paths that hold buffers made too slow get those buffers back: the fast rounds had put
+#   them on hr_ready ahead of its whole fan-out, so the read hub's clock-gate enables, whose clock
+#   comes about 240 ps ahead of the registers', missed setup by 70.3 ps at sign-off, where the
+#   registers that needed the delay kept 31.7 ps of hold at FF
+# - the fast rounds repair hold first with the nets of setup-critical paths (written by the slow
+#   round) closed to the repair, so that its buffers go on the branches to the hold-critical
+#   endpoints. the repair inserts at the first driver on the path whose loads miss hold, which on a
+#   path from an input port is the port's own net, and it judges setup at the loaded corner only
+read_db $::env(ROUND_IN)
+set corner $::env(ROUND_CORNER)
+set mode $::env(ROUND_MODE)
+set round $::env(ROUND_NAME)
+set lib_corner [dict get {slow SS fast FF} $corner]
+define_corners $corner
+source $platform/liberty_suppressions.tcl
+foreach lib [cell_libs $lib_corner $vts] {
+  read_liberty -corner $corner $lib
+}
+foreach macro $macros {
+  read_liberty -corner $corner $lib_dir/$macro.lib
+}
+foreach block $blocks {
+  read_liberty -corner $corner build/flow/$block/${block}_$lib_corner.lib
+}
+set_dont_use $dont_use
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# extracted parasitics with the kit's via resistances, in a session of their own, since extraction
+# drops the router's patches from the database
+exec env DB=$::env(ROUND_IN) SPEF=$out/close_${round}_before.spef openroad -no_init -exit -threads $::env(THREADS) \
+  flow/lib/extract_vias.tcl > $out/close_${round}_extract.log 2>@1
+read_spef -corner $corner $out/close_${round}_before.spef
+
+# the constraints come after the parasitics: their port delays count from the register whose clock
+# arrival is nearest the mean (the sign-off's at_mean_arrival), found when they are read. read
+# before the parasitics, as in the fix stage's rounds, that was a register 18 ps earlier than the
+# sign-off's on the balanced top, so every input path read 18 ps better there than at sign-off
+# (hr_ready into the read hub's gate enables: -52.2 ps against -70.3 ps)
+set ::clock_tree_built 1
+read_constraints $mode
+set_propagated_clock [all_clocks]
+
+proc worst {side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $::corner] $side]]
+}
+set setup_before [worst max]
+set hold_before [worst min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "close: before, %s %s: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+  $corner $mode $setup_before $hold_before $electrical]
+
+# a round starts where setup at SS misses 3 ps or hold at FF 10 ps, and repairs setup to 20 ps and
+# slew and capacitance to 20% under their limits: the full detailed route after the first trial's
+# slow round took the worst setup path from +3.6 ps to -16.6 ps (a 400 um link into lane 0's write
+# stage) and left 9 slew pins of the 98 repaired at a 10% margin
+set setup_margin 3
+set setup_target 20
+set hold_margin 10
+# a net on a setup path with less than this much slack at SS is closed to the fast rounds' first
+# hold repair: a hold buffer takes about 30 ps at SS
+set critical_slack 50
+set critical_file $out/close_setup_critical.txt
+if {$corner ne "slow"} {
+  set electrical 0
+}
+
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+
+# the instances and nets of the setup paths with less than the given slack (ps, the SDC's unit),
+# the worst path of each endpoint
+proc setup_paths {slack_max} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $slack_max] {
+    set insts {}
+    set nets {}
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && $inst ne ""} {
+        lappend insts [get_full_name $inst]
+      }
+      set net [$pin net]
+      if {$net ne "NULL" && $net ne ""} {
+        lappend nets [get_full_name $net]
+      }
+    }
+    lappend paths [list [get_full_name [[$path_end vertex] pin]] [$path_end slack] $insts $nets]
+  }
+  return $paths
+}
+
+# a hold buffer comes out: its loads go to its input net
+proc remove_hold_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  # a buffer that drives an output port keeps it: the port's net keeps its name
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return 1
+}
+
+set changed 0
+if {($corner eq "slow" && ($setup_before < $setup_margin || $electrical)) || ($corner eq "fast" && $hold_before < $hold_margin)} {
+  set changed 1
+}
+
+if {$changed} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+  }
+  source flow/clp_top/grt.tcl
+  global_route_top -start_incremental
+  set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+
+  if {$corner eq "slow"} {
+    # hold buffers on the setup paths that miss their margin come out, to be put back by the fast
+    # rounds where the hold-critical endpoints branch off. the last slow round, which no fast round
+    # follows, keeps every buffer
+    set first [expr {$round eq "slow"}]
+    set removed 0
+    set seen {}
+    foreach path [expr {$first ? [setup_paths $setup_margin] : {}}] {
+      foreach name [lindex $path 2] {
+        if {[dict exists $seen $name] || ![regexp {^hold\d+$} $name]} continue
+        dict set seen $name 1
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|HB)} $master]} continue
+        if {[remove_hold_buffer $inst]} {
+          incr removed
+        }
+      }
+    }
+    # their input nets keep the extracted parasitics that they had, without the moved loads' wires,
+    # until the next round extracts the routed layout again
+    puts "close: $removed hold buffers taken off setup paths that missed $setup_margin ps"
+
+    # slew and capacitance with scan_en and test_mode free, as in the fix stage's slow rounds
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set keep [expr {$first ? {} : {-skip_buffer_removal}}]
+    if {[catch {repair_timing -setup -setup_margin $setup_target -skip_gate_cloning {*}$keep -verbose} message]} {
+      puts "close: setup repair stopped: $message"
+    }
+  } else {
+    if {$mode eq "func"} {
+      unset_case_analysis [get_ports scan_en]
+      set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
+    }
+    unset_dont_use $hold_cells
+    # first the repair with the setup-critical nets closed, then the endpoints still open with all
+    # nets free, since hold has no other remedy
+    set critical {}
+    if {[file exists $critical_file]} {
+      set file [open $critical_file]
+      foreach name [split [string trim [read $file]] \n] {
+        if {$name ne "" && [$block findNet $name] ne "NULL"} {
+          lappend critical $name
+        }
+      }
+      close $file
+    }
+    puts "close: [llength $critical] setup-critical nets closed to the first hold repair"
+    if {[llength $critical]} {
+      set_dont_touch [get_nets $critical]
+    }
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose} message]} {
+      puts "close: hold repair stopped: $message"
+    }
+    if {[llength $critical]} {
+      unset_dont_touch [get_nets $critical]
+    }
+    set hold_first [worst min]
+    puts [format "close: hold %.1f ps after the repair with the setup-critical nets closed" $hold_first]
+    if {$hold_first < $hold_margin} {
+      if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose} message]} {
+        puts "close: hold repair stopped: $message"
+      }
+    }
+    if {$mode eq "func"} {
+      set_case_analysis 0 [get_ports scan_en]
+    }
+  }
+
+  # only the new and changed cells are legalized
+  detailed_placement -incremental
+  orient_to_rows
+  check_placement -verbose
+
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+      incr touched
+    }
+  }
+  puts "close: $touched cells new or changed"
+  # the nets of the changed cells are routed again globally, every other net keeps its guides
+  global_route_top -end_incremental -congestion_iterations 15 -allow_congestion \
+    -congestion_report_file $out/close_${round}_congestion.rpt
+  global_connect
+  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+  source flow/clp_top/guides.tcl
+  guides_to_top_layer
+
+  # every wire comes off and the whole layout is routed again on its guides
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "close: wires of $cleared nets taken off, routed again on their guides"
+  set drc_report $out/close_${round}_drc.rpt
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
+  }
+  puts "close: $violations violations after detailed routing"
+}
+
+# the slow round writes the nets of the setup-critical paths for the fast rounds
+if {$corner eq "slow" && $mode eq "func"} {
+  set nets {}
+  foreach path [setup_paths $critical_slack] {
+    foreach name [lindex $path 3] {
+      dict set nets $name 1
+    }
+  }
+  set file [open $critical_file w]
+  puts $file [join [dict keys $nets] \n]
+  close $file
+  puts "close: [dict size $nets] nets on setup paths under $critical_slack ps written for the fast rounds"
+}
+
+write_db $::env(ROUND_OUT)
+if {$changed && $violations} {
+  fail "close: round $round left $violations routing violations ($drc_report)"
+}
+puts [format "close: round %s done (%s)" $round [expr {$changed ? "repaired and routed" : "unchanged"}]]
