@@ -3,12 +3,11 @@ source flow/lib/rows.tcl
 
 # one round of the closing stage (close.tcl) on the routed database, with one corner and one mode
 # loaded, as in the fix stage's rounds (fix_round.tcl). the closing stage differs in three ways:
-# - its repairs are routed with the global route that they leave: the touched nets are routed
-#   again globally by an incremental route, every wire is taken off and the detailed router routes
-#   the whole layout on its guides. the fix stage's rounds routed the layout again from its
+# - its repairs are routed incrementally: only the touched nets are routed again, globally and in
+#   detail, and every other wire stays. the fix stage's rounds routed the layout again from its
 #   placement, and each such route left new misses of 5 to 30 ps that no later round saw (40 slew
-#   pins at SS at sign-off on the balanced top), while its incremental detailed routes stopped on
-#   DRT-1231 on untouched pins
+#   pins at SS at sign-off on the balanced top), and a full detailed route on the kept guides moved
+#   the worst setup path by 20 to 50 ps in the first trials of this stage
 # - setup paths that hold buffers made too slow get those buffers back: the fast rounds had put
 #   them on hr_ready ahead of its whole fan-out, so the read hub's clock-gate enables, whose clock
 #   comes about 240 ps ahead of the registers', missed setup by 70.3 ps at sign-off, where the
@@ -218,15 +217,51 @@ if {$changed} {
   orient_to_rows
   check_placement -verbose
 
-  set touched 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
-      incr touched
+  # nets of new, moved or resized cells lose their wires. a change of threshold voltage alone keeps
+  # them (the kit's R, L and SL cells share their pins and obstructions), and a cell in place keeps
+  # the nets of the pins that kept their net
+  proc footprint {master location} {
+    return [list [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] $location]
+  }
+  proc touch {net} {
+    upvar touched touched
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
     }
   }
-  puts "close: $touched cells new or changed"
-  # the nets of the changed cells are routed again globally, every other net keeps its guides
+  set touched {}
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [cell_state $inst]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed_cells
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] old_master old_location old_pins
+      lassign $now new_master new_location new_pins
+      if {[footprint $old_master $old_location] eq [footprint $new_master $new_location]} {
+        dict for {pin new_net} $new_pins {
+          set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+          if {$old_net ne $new_net} {
+            touch [$block findNet $old_net]
+            touch [$block findNet $new_net]
+          }
+        }
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+  puts "close: $changed_cells cells new or changed, [dict size $touched] nets routed again"
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # the touched nets are routed again globally, every other net keeps its guides and its wires
   global_route_top -end_incremental -congestion_iterations 15 -allow_congestion \
     -congestion_report_file $out/close_${round}_congestion.rpt
   global_connect
@@ -234,18 +269,26 @@ if {$changed} {
   source flow/clp_top/guides.tcl
   guides_to_top_layer
 
-  # every wire comes off and the whole layout is routed again on its guides
-  set cleared 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "close: wires of $cleared nets taken off, routed again on their guides"
+  # the access points are found again for the legalized places before the detailed route: the fix
+  # stage's incremental routes, which did not, stopped on pins of untouched flops (DRT-1231). a
+  # route that stops all the same is done again over the whole layout on the guides, which moved
+  # the worst setup path by up to 50 ps in the trials
+  pin_access
   set drc_report $out/close_${round}_drc.rpt
   file delete -force $drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1} message]} {
+    puts "close: the incremental detailed route stopped ($message)"
+    set cleared 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "close: wires of $cleared nets taken off, routed again on their guides"
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  }
   set violations 0
   if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
