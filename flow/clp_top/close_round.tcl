@@ -163,20 +163,16 @@ if {$changed} {
     # until the next round extracts the routed layout again
     puts "close: $removed hold buffers taken off setup paths that missed $setup_margin ps"
 
-    # slew and capacitance with scan_en and test_mode free, as in the fix stage's slow rounds
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
+    # slew and capacitance with the mode's case analysis kept: the fix stage has repaired the
+    # scan enable's tree with scan_en free, and every incremental detailed route of a round that
+    # gave flops' SE pins new nets stopped on one of those pins (DRT-1231), while the flops stood
+    # where they were
     repair_design -slew_margin 20 -cap_margin 20
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
     set keep [expr {$first ? {} : {-skip_buffer_removal}}]
     if {[catch {repair_timing -setup -setup_margin $setup_target -skip_gate_cloning {*}$keep -verbose} message]} {
       puts "close: setup repair stopped: $message"
     }
   } else {
-    if {$mode eq "func"} {
-      unset_case_analysis [get_ports scan_en]
-      set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
-    }
     unset_dont_use $hold_cells
     # first the repair with the setup-critical nets closed, then the endpoints still open with all
     # nets free, since hold has no other remedy
@@ -206,9 +202,6 @@ if {$changed} {
       if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose} message]} {
         puts "close: hold repair stopped: $message"
       }
-    }
-    if {$mode eq "func"} {
-      set_case_analysis 0 [get_ports scan_en]
     }
   }
 
