@@ -206,3 +206,55 @@ The fix stage's balance round on the routed top's clock (specification, Clock tr
      - low
      - Not changed: the tree stage uses the same measure.
      - open: the partitions' port-register arrivals against their insertion delays were not measured
+
+The top's closing stage (specification, Clock tree of the top) was reviewed by one reader who had no part in it, given the requirements, the architecture's clocks, modes and budgets, the changed scripts and the fix stage they follow. The cases TC-1 to TC-8 are what was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 26 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TC-1
+     - Nothing times the delivered layout at FF once the fast rounds have routed it again, and a last slow round that starts can take hold delay away (its setup repair may remove buffers) and route again, so the stage can undo its own hold repair without failing.
+     - high
+     - The last slow round keeps every buffer (-skip_buffer_removal) and takes no hold buffer off.
+     - open: the sign-off's slack group at FF in both modes on the stage's layout
+   * - TC-2
+     - A hold buffer taken off a setup path takes its delay from every load behind it, other registers and shift paths among them, and no round repairs hold at SS.
+     - high
+     - None beyond the fast rounds at FF.
+     - open: the sign-off's hold slack at SS and FF in both modes
+   * - TC-3
+     - A miss seen only in shift mode (slew on the scan enable or the gates' test enables, hold at SS) starts no round.
+     - medium
+     - The closing rounds leave the scan enable's nets alone (commit 78f91e3).
+     - open: the sign-off's electrical group and hold at SS in shift mode
+   * - TC-4
+     - A round that routes again moves the clock's wires, and no round looks at the clock: the balance round's pin pairs, host port skew and clock slew at TT can move, and TT is never timed.
+     - medium
+     - None beyond the run.
+     - open: the sign-off's clocks group and flat timing on the stage's layout
+   * - TC-5
+     - The rounds time a design other than the sign-off's: each one-corner session finds its own reference register for the port budgets, and the final stage's extraction, which is handed off, is not the rounds'.
+     - medium
+     - The rounds read the parasitics before the SDC, which gave the sign-off's -70.3 ps on hr_ready (runs/top_close.rst); the vias' resistance is the database's in both.
+     - hr_ready read at -70.3 ps by the slow round and by the sign-off on the same layout (runs/top_close.rst)
+   * - TC-6
+     - The list of setup-critical nets is written on estimated parasitics of the changed nets and goes stale when later repairs split them; where a whole hold path is on it, the second repair puts buffers back on the shared net.
+     - medium
+     - The second repair runs only where the first leaves hold under its margin.
+     - The fast rounds of trials 1 and 2 met hold without the second repair (runs/top_close.rst)
+   * - TC-7
+     - One stop of the detailed router blocks the top's GDS, revision B's top, the hand-off and make signoff.
+     - medium
+     - A stopped incremental route falls back to the full route on the kept guides.
+     - Trials 3 and 4 (runs/top_close.rst): the incremental route stopped on DRT-1231 and the full route followed
+   * - TC-8
+     - A round's decision to repair is a threshold, so another build, thread count or tie can route the whole top again and give another layout.
+     - low
+     - The stage runs at the top's pinned thread count.
+     - open: a second make from a clean checkout

@@ -5,10 +5,12 @@ source flow/lib/flow.tcl
 # placement after every repair, and on the balanced top its last such route left 40 slew pins at SS
 # and setup -70.3 ps at SS at sign-off, which no round looked at again (runs/top_close.rst)
 # rounds: setup, slew and capacitance at SS with the hold buffers that setup paths cannot carry
-# taken off; hold at FF in function and in shift mode; a last look at SS, which routes again
-# only where it still finds a miss
+# taken off, and again at SS for what the route after the first left (the repaired nets' routes
+# came out longer than their estimates); hold at FF in function and in shift mode; a last look at
+# SS, which routes again only where it still finds a miss
 set rounds {
   slow slow func
+  slow_again slow func
   fast fast func
   fast_shift fast shift
   slow_end slow func

@@ -3,11 +3,10 @@ source flow/lib/rows.tcl
 
 # one round of the closing stage (close.tcl) on the routed database, with one corner and one mode
 # loaded, as in the fix stage's rounds (fix_round.tcl). the closing stage differs in three ways:
-# - its repairs are routed incrementally: only the touched nets are routed again, globally and in
-#   detail, and every other wire stays. the fix stage's rounds routed the layout again from its
-#   placement, and each such route left new misses of 5 to 30 ps that no later round saw (40 slew
-#   pins at SS at sign-off on the balanced top), and a full detailed route on the kept guides moved
-#   the worst setup path by 20 to 50 ps in the first trials of this stage
+# - its repairs keep the global route: the touched nets are routed again globally by an incremental
+#   route, and the detailed router routes the whole layout on the guides. the fix stage's rounds
+#   routed the layout again from its placement, and each such route left new misses of 5 to 30 ps
+#   that no later round saw (40 slew pins at SS at sign-off on the balanced top)
 # - setup paths that hold buffers made too slow get those buffers back: the fast rounds had put
 #   them on hr_ready ahead of its whole fan-out, so the read hub's clock-gate enables, whose clock
 #   comes about 240 ps ahead of the registers', missed setup by 70.3 ps at sign-off, where the
@@ -36,10 +35,10 @@ set_dont_use $dont_use
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-# extracted parasitics with the kit's via resistances, in a session of their own, since extraction
-# drops the router's patches from the database
+# extracted parasitics in a session of their own, since extraction drops the router's patches from
+# the database
 exec env DB=$::env(ROUND_IN) SPEF=$out/close_${round}_before.spef openroad -no_init -exit -threads $::env(THREADS) \
-  flow/lib/extract_vias.tcl > $out/close_${round}_extract.log 2>@1
+  flow/lib/extract.tcl > $out/close_${round}_extract.log 2>@1
 read_spef -corner $corner $out/close_${round}_before.spef
 
 # the constraints come after the parasitics: their port delays count from the register whose clock
@@ -254,7 +253,7 @@ if {$changed} {
     }
   }
 
-  # the touched nets are routed again globally, every other net keeps its guides and its wires
+  # the touched nets are routed again globally, and every other net keeps its guides
   global_route_top -end_incremental -congestion_iterations 15 -allow_congestion \
     -congestion_report_file $out/close_${round}_congestion.rpt
   global_connect
@@ -262,26 +261,21 @@ if {$changed} {
   source flow/clp_top/guides.tcl
   guides_to_top_layer
 
-  # the access points are found again for the legalized places before the detailed route: the fix
-  # stage's incremental routes, which did not, stopped on pins of untouched flops (DRT-1231). a
-  # route that stops all the same is done again over the whole layout on the guides, which moved
-  # the worst setup path by up to 50 ps in the trials
-  pin_access
+  # every wire comes off and the detailed router routes the whole layout on the guides. an
+  # incremental detailed route stopped in every trial on the scan enable of a flop that had not
+  # changed (DRT-1231), and a second detailed_route in the same session kept the first one's
+  # 3,889 violations through all of its 64 iterations
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "close: wires of $cleared nets taken off, routed again on their guides"
   set drc_report $out/close_${round}_drc.rpt
   file delete -force $drc_report
-  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1} message]} {
-    puts "close: the incremental detailed route stopped ($message)"
-    set cleared 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "close: wires of $cleared nets taken off, routed again on their guides"
-    file delete -force $drc_report
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  }
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   set violations 0
   if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
