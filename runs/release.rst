@@ -23,10 +23,21 @@ Each stage's output of the release build against the same file of this checkout'
    * - clp_top
      - synth.v, floorplan.odb, place.odb, cts.odb, route.odb, the fix stage's databases after its balance and fast rounds, fix.odb, final.odb, final.v, final.def
      - identical
+   * - clp_lane_seal_residue (ECO 1)
+     - fix.odb, final.odb, final.v, final.def, clp_lane_SS.lib, clp_lane_TT.lib, clp_lane_FF.lib, clp_lane.lef
+     - identical
+   * - clp_lane_zero_base (ECO 2)
+     - fix.odb, final.odb, final.v, final.def, clp_lane_FF.lib
+     - identical
+   * - clp_lane_zero_base (ECO 2)
+     - clp_lane_SS.lib
+     - the same timing groups with the same values, in another order: the clk_core and clk_dram groups of the pins rst_core_n and scan_en are written the other way round
 
 Revision A's partitions and the top's tree and routing were made in this checkout's build over several sessions and commits, at the thread counts now pinned (the top's tree and routing by the fourth run in a worktree of commit 0c8d6aa), so a clean checkout repeats them exactly.
 
 State at this writing
 ---------------------
 
-The release build had made both partitions and the top to its final stage and views, and had begun ECO 1's stage. The ECOs, revision B's top, the hand-off, the sign-off runs of the six configurations and the own checks of both hierarchies had not run. Release 1.0 is not made.
+The release build had made both partitions and the top to its final stage and views. In the tenth session its clone was moved to 1cc4e06 and c563f27 (records, documents, pending rows, and the top's closing stage as a target of its own, which no stage of make signoff reads; the top's final stage keeps its inputs and stamp), make eco made both ECOs (above), and make handoff top-b was started. The sign-off runs of the six configurations and the own checks of both hierarchies had not run. Release 1.0 is not made.
+
+The order of the timing groups in ECO 2's slow view comes from the timing-model writer. Revision B's top reads that view, so its stage reruns when the order changes, with the same timing.

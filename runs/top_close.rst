@@ -1,0 +1,80 @@
+Top, third layout: closing stage
+================================
+
+On the balanced top (runs/top_balance.rst) sign-off timing missed setup by 70.3 ps at SS on the host's hr_ready into the read hub's clock-gate enables, and 40 pins missed the slew limit at SS. Both were left by the fix stage's last round, which had routed the layout again from its placement and was not looked at again. The fix stage's own timing read the same path at -52.2 ps.
+
+Causes
+------
+
+The 18 ps between the fix stage and the sign-off came from the port budgets. The SDC takes its input and output delays from the register whose clock arrival is nearest the mean (the sign-off's at_mean_arrival), and that register is chosen when the SDC is read. The fix stage's rounds read the SDC before the extracted parasitics, so the choice was made on unextracted wires: u_remap_links.top_free_count0[0]_reg at 1,167.8 ps, where the sign-off, which reads its parasitics first, took u_scoreboard.addr[546]_reg at 1,186.0 ps. Every input path read 18 ps better in the fix stage than at sign-off. With the parasitics read first, the stage reads -70.3 ps, as the sign-off does. The vias' resistance was not a cause: the stages' databases already hold the kit's values (17.2 ohm for V1, read from fix.odb), and extraction with them set again gave the same -52.2 ps.
+
+On the hr_ready path five hold buffers (hold19991, hold17740, hold19992, hold17741, hold17742, 134 ps at SS) stand between the port and its whole fan-out. The hold repair inserts at the first driver on a path whose loads miss hold, which for an input is the port's own net, and it judges setup at the loaded corner only. At FF the read hub's registers behind hr_ready kept 31.7 ps of hold with those buffers and its gate enables 90 ps or more, and the gates' clock stands about 240 ps ahead of the registers' at SS.
+
+The closing stage
+-----------------
+
+flow/clp_top/close.tcl runs four rounds after the fix stage (close_round.tcl), each in a session with one corner and one mode: slow (SS, func), fast (FF, func), fast_shift (FF, shift) and slow_end (SS, func). A round reads the extracted parasitics before the SDC. The slow round takes the hold buffers off setup paths under 3 ps, repairs slew and capacitance and then setup, and writes the nets of setup paths under 50 ps, which the fast rounds close to their first hold repair. The final stage of the top reads the closing stage's database (flow/clp_top/final.tcl).
+
+Trials
+------
+
+Four trials were run by make close-clp_top on the fix stage's database of the balanced top, at 8 threads. Each was stopped when its slow round had shown what it would give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (commit)
+     - slow round's repair
+     - route after it
+     - SS after the route
+   * - 1 (before 1008815, margins 3 ps and 10%)
+     - 17 hold buffers off; 98 slew nets, 27 resized, 25 buffers; 38 setup endpoints to +3.6 ps; 157 cells changed
+     - every wire off, detailed route on the kept guides, 0 violations (35 min)
+     - setup -16.6 ps (lw_data[56] of lane 0's write link), 9 slew pins
+   * - 2 (1008815, target 20 ps and 20%)
+     - 17 hold buffers off; 249 slew nets, 85 buffers; 91 setup endpoints to +20.2 ps; 770 cells changed
+     - as trial 1, 0 violations
+     - setup -34.7 ps (the write hub's gate enables behind g_lane[3].u_links.hub_lw_ready_reg), 11 slew pins
+   * - 3 (857e805, incremental route)
+     - as trial 2; 427 nets to route again
+     - pin_access, then the incremental detailed route stopped on u_ingress.port_data[144]_reg/SE (DRT-1231); the full route on the guides followed
+     - stopped
+   * - 4 (78f91e3, scan_en kept under case analysis)
+     - as trial 2 with the scan enable's nets left alone; 639 cells changed, 416 nets to route again
+     - stopped again on u_ingress.port_data[144]_reg/SE; the full route on the guides followed
+     - see below
+
+The first two trials show that the repair works on its target and that the route after it undoes much of it. In trial 2 the worst path after the route passed place8372, whose loads the repair had split: the wire from its new net to u_write_hub.cell2297 took 25 ps more than the estimate that the repair had used (the NAND2 stage went from 81.4 to 106.6 ps). The misses move with the number of changed cells (157 cells gave -16.6 ps from +3.6 ps, 770 cells -34.7 ps from +20.2 ps), which points at the estimates of the repaired nets rather than at the detailed router.
+
+In the fast rounds of trials 1 and 2 the hold repair with 3,679 and 3,412 setup-critical nets closed reached its 10 ps at FF without the second pass (from -1.4 ps and -0.2 ps; 134 and 176 cells changed). In trial 2 the hr_ready path into the response-skid gate read +29.0 ps at SS after the slow round's route (-70.3 ps before).
+
+The incremental detailed route stopped in trials 3 and 4 on the same pin, the scan enable of u_ingress.port_data[144]_reg in the top row under the north edge. That flop, its neighbours within 3 um and its nets stood unchanged in trial 2's routed database against the fix stage's, so the stop is not on a touched cell. It is the fourth such stop on a flop's SE pin (u_read_hub.g_lane[1].u_buffer.line[7]_reg and u_scoreboard.addr[67]_reg in the fix stage's rounds).
+
+Flat timing hold between a partition's two clocks
+-------------------------------------------------
+
+The worst hold path of flat timing on the balanced top (build/flat_timing/clp_top, SS, function mode, -35.0 ps) runs inside lane 0 from u_drain.g_entry[0].low[117] (clk_core) into u_drain.pg_wr_data[117] (clk_dram). Its two clock paths part at clk_core_trunk_8, the last buffer that they share, and from there the top's tree takes 368 ps to the lane's clk_core pin on the launch side and 420 ps to its clk_dram pin (through the divider's gate and the test mux) on the capture side, at SS with the derates applied:
+
+.. code-block:: text
+
+   326.50 ^ clk_core_trunk_8/Y          (launch, early)      375.41 ^ clk_core_trunk_8/Y        (capture, late)
+   693.96 ^ balancebuf10537/Y           (lane 0 clk_core)    795.51 ^ u_lane0_clk_dram_spine_6/Y (lane 0 clk_dram)
+  1004.24 ^ ...low[117]_reg/CLK                             1153.51 ^ ...pg_wr_data[117]_reg/CLK
+                                                              -48.91   clock reconvergence pessimism
+                                                              -35.04   slack (VIOLATED)
+
+The 5% early and late derates on those two stretches of the top's tree take about 39 ps, which the lane's own sign-off, with both clocks ideal at its ports, does not count. The balance round levels the two pins' nominal arrivals and cannot remove it. It goes only where the common part of the two clocks reaches the partition, by a divider gate for each partition beside its pins in place of the one at the central tap, or where the partitions' constraints carry an inter-clock hold uncertainty of about 40 ps between clk_core and clk_dram, so that their own hold repair leaves that margin. Both change revision A and were not done in this session.
+
+Own checks on the balanced layout
+---------------------------------
+
+make check-reset-x (with the three final netlists), check-slvt, check-scan-shift and check-utilization on this checkout's build of the balanced top:
+
+.. code-block:: text
+
+   CHECK PASS: 21 control outputs known for 400 cycles after release      (RTL and the three netlists)
+   CHECK PASS: SLVT is 0.20% / 0.11% / 0.44% of the standard cells, limit 25.0%   (lane, remap, top)
+   CHECK PASS: 42 chains shift their pattern through, longest 3183 flops   (top; lane 8 chains, remap 6)
+   CHECK FAIL: no report build/flow/clp_top/place.rpt
+
+This checkout's top was made by make from the fix stage on over the fourth run's routing, and its build holds no placement report, so the utilization check fails there as it must. On the release build, whose top is the same layout byte for byte, it passes: lane 43.5% / 46.3%, remap 50.1% / 52.4%, top 64.6% / 65.4% (start and final).

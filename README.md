@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is re-implemented around its data flow and clock (its third layout). Its latest layout, the third attempt's routing with the fix stage's clock balance round (runs/top_balance.rst, commit 59807a3), meets hold at every corner in both modes at sign-off and misses setup by 70.3 ps at SS on the host's hr_ready into the read hub's clock-gate enables, with 40 slew pins at SS; flat timing of the whole hierarchy still misses hold by up to 35.0 ps between a partition's two clocks. Of revision B's ECOs, rebuilt on the current flow, ECO 1 has SIGNOFF PASS on the lane and ECO 2 meets timing but adds 250 cells against its goal of 150 (runs/eco.rst). A build from a clean checkout repeats revision A and the top byte for byte up to the fix stage at the pinned thread counts (runs/release.rst). The figures below name their runs, and signoff/pending lists every open item.
+It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is re-implemented around its data flow and clock (its third layout). Its latest layout, the third attempt's routing with the fix stage's clock balance round (runs/top_balance.rst, commit 59807a3), meets hold at every corner in both modes at sign-off and misses setup by 70.3 ps at SS on the host's hr_ready into the read hub's clock-gate enables, with 40 slew pins at SS; flat timing of the whole hierarchy still misses hold by up to 35.0 ps between a partition's two clocks. Of revision B's ECOs, rebuilt on the current flow, ECO 1 has SIGNOFF PASS on the lane and ECO 2 meets timing but adds 250 cells against its goal of 150 (runs/eco.rst). A build from a clean checkout repeats revision A, the top and both ECOs byte for byte at the pinned thread counts (runs/release.rst). A closing stage for the top, which finds the port budgets on extracted parasitics as the sign-off does and moves hold buffers off failing setup paths, is in development and not yet in the path to the final stage (runs/top_close.rst). The figures below name their runs, and signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
@@ -24,7 +24,7 @@ Netlist freeze of the partitions (revision A): clp_lane and clp_remap are frozen
 | remap cells (planned 38,000; limit 57,000 synthesized) | | 16,669 synthesized, 20,017 placed | remap's whole run, revision A |
 | top cells (planned 36,000; limit 54,000 synthesized) | | 34,376 (buffers and ties aside) | signoff --only size |
 | placed cells of the whole block | about 129,000 (requirements' estimate) | 181,280 as the sign-off's levels check counts them (third layout, third attempt); four lanes of 39,258, the remap's 20,017 and the top's 51,378 by the stage reports | sign-off run without the deck (runs/top_attempt3c.rst), whole runs |
-| utilization, start and final | lane 44%, remap 50% at start | lane 43.7% / 46.8%, remap 50.1% / 52.7%, top 64.6% / 65.8% (first layout) | scripts/check_utilization.sh, whole runs |
+| utilization, start and final | lane 44%, remap 50% at start | lane 43.5% / 46.3%, remap 50.1% / 52.4%, top 64.6% / 65.4% (revision A, balanced top) | scripts/check_utilization.sh on the release build (runs/top_close.rst) |
 | static drop per rail | 1.0% per partition, 2.0% top | lane 0.52%, remap 0.91% (worst rail, revision A); **top 1.45% VDD, 1.36% VSS** (third layout, third attempt, grid of flow/clp_top/pdn.tcl) | whole runs, runs/top_attempt3c.rst |
 | host port skew at SS, clk_core | 47.05 ps | top 23.5 ps on the balanced layout, clock slew 40.3 ps at TT (runs/top_balance.rst); 25.1 ps (third layout, third attempt; 74.3 ps on the first layout, 55.3 ps on the second); clock slew 38.0 ps at TT against 60 | runs/top_attempt3c.rst |
 | SLVT share | at most 25% | lane 0.2%, remap 0.12%, top 0.2% | stage reports, scripts/check_slvt.tcl |
@@ -43,16 +43,16 @@ The whole block's placed cells (about 228,000 by the stage reports, 181,280 as t
 Open (signoff/pending, runs/):
 
 - The top, third layout (runs/top_attempt3c.rst, runs/top_balance.rst). The third attempt was made by make from the tree stage and had its first sign-off run: the deck, routing, LVS, static drop, clocks (host port skew 25.1 ps) and levels pass, and setup missed by 150 ps with hold -14.4 ps at FF. Its fixes (c9ae7ea to 0c8d6aa) gave a fourth run at setup -92.8 ps and hold -14.4 ps on one endpoint. The fix stage now begins with a balance round on the routed clock, which drives each partition's clk_dram pin with its clk_core pin and brings the clk_core groups within 24 ps at SS, and ends with closing rounds (commit 59807a3). On that layout sign-off timing meets hold at every corner in both modes and misses setup by 70.3 ps at SS on 51 endpoints, the host's hr_ready into the read hub's clock-gate enables behind hold buffers that the fast rounds put ahead of its fan-out, with 40 slew pins at SS from the last route from placement. The deck, LVS and the other groups were not run on it. These are the top's listed misses after the three attempts that the closure allows.
-- The fix stage does not converge: each of its rounds that routes the layout again from its placement leaves new misses of 5 to 30 ps, and its incremental routes stop on DRT-1231 (a flop's scan enable without an access point).
-- Flat timing of the whole hierarchy on the balanced layout fails with hold -35.0 ps at SS and -34.1 ps at FF (lane 0's drain into its clk_dram page register, the remap's backing store into its miss unit), paths between a partition's two clocks that the top's views cannot carry, and setup -54.8 ps at SS; on the fourth run the remap's write buffer into its backing store had read -83.8 ps. The tree stage's own padding still counts each clock with its own insertion delay; the balance round corrects it on the routed clock.
+- The fix stage does not converge: each of its rounds that routes the layout again from its placement leaves new misses of 5 to 30 ps, and its incremental routes stop on DRT-1231 (a flop's scan enable without an access point). Its rounds also read the SDC before the extracted parasitics, so their port budgets count from a register 18 ps earlier than the sign-off's, and every input path reads 18 ps better than at sign-off (hr_ready -52.2 ps against -70.3 ps). The closing stage in development (make close-clp_top, runs/top_close.rst) reads them first and meets the sign-off's figure. In its trials the slow round's repair reached +3.6 ps and +20.2 ps, and the full detailed route on the kept guides after it read -16.6 ps and -34.7 ps, because the repaired nets' routes came out longer than their estimates; the incremental detailed route stopped on DRT-1231 on an unchanged flop in every trial, and finding the access points again first made it worse.
+- Flat timing of the whole hierarchy on the balanced layout fails with hold -35.0 ps at SS and -34.1 ps at FF (lane 0's drain into its clk_dram page register, the remap's backing store into its miss unit), paths between a partition's two clocks that the top's views cannot carry, and setup -54.8 ps at SS; on the fourth run the remap's write buffer into its backing store had read -83.8 ps. The cause is the derate on the top's tree after the two clocks part (368 and 420 ps at SS to lane 0's pins, about 39 ps at 5% early and late), which the partitions' own sign-off does not count; it needs a divider gate at each partition or an inter-clock hold uncertainty in the partitions' constraints, both changes of revision A (runs/top_close.rst). The tree stage's own padding still counts each clock with its own insertion delay; the balance round corrects it on the routed clock.
 - The gate after the tree is missed in all three attempts (third: hold -9.2 ps at FF, 14 slew pins, 4,754 hold buffers and 1,576 delay cells against the target of hundreds).
-- Own checks: on the third attempt's final netlists scan shift through all 42 chains, the four-state reset simulation, SLVT share and utilization pass (runs/top_attempt3c.rst); they were not run again on the balanced layout, where flat timing alone was run.
+- Own checks on the balanced layout (runs/top_close.rst): scan shift through all 42 chains (longest 3,183 flops), the four-state reset simulation at RTL and on the three final netlists, and SLVT share (top 0.44%) pass; utilization failed in this checkout's build, which has no placement report of the top (its top was made from the fourth run's routing), and passes on the release build's identical layout.
 - The skew between each forwarded clock and its port's data is not checked (doc/integration.rst), and the balance round moves it (design review TB-3).
 - A weakness found by reading the flow: the fix stage of the partitions and ECOs (flow/lib/fix.tcl) routes again only the nets of cells whose master or place changed, so a pin swap by setup repair keeps wires that end on the old pins. The top's fix stage has this fixed; the library's is not, since changing it reruns the frozen partitions.
 - Revision B (runs/eco.rst): both ECOs were rebuilt on the current flow. ECO 1 has SIGNOFF PASS (147 cells added, +8.6 / +8.0 ps). ECO 2 meets setup and hold (+0.3 / +8.0 ps) and adds 250 cells against the goal of 150, missed after three attempts at the patch's structure. Revision B's top was rebuilt on the balanced top (make top-b); its sign-off timing reads as revision A's top (setup -70.3 ps at SS, hold met, 40 slew pins), and its levels check fails on ECO 2's open cell goal (runs/top_balance.rst). The hand-off of both revisions (make handoff) was not rebuilt on the balanced top.
-- Release 1.0 is not made. Its build from a clean checkout (make signoff) was started at commit 7ebbc44 and moved to be1caf6 and 4c18e64 (scripts of the own checks, documents, records and pending rows only); the stages it has made match this checkout's build byte for byte (GDS apart from their time stamps), and its sign-off runs had not started at this writing (runs/release.rst).
+- Release 1.0 is not made. Its build from a clean checkout was started at commit 7ebbc44 and moved with main (records, documents, pending rows and the closing stage's own target, which make signoff does not read); the stages it has made, both ECOs among them, match this checkout's build byte for byte (GDS apart from their time stamps, ECO 2's slow view apart from the order of two pins' timing groups), and its sign-off runs had not started at this writing (runs/release.rst).
 
-Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) and the balanced layout (commit 59807a3, runs/top_balance.rst). This README describes main at the commit that carries it.
+Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) the balanced layout (commit 59807a3, runs/top_balance.rst) and the closing stage's trials (commits 1008815 to c563f27, runs/top_close.rst). This README describes main at the commit that carries it.
 
 ## Layout
 
