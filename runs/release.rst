@@ -29,6 +29,9 @@ Each stage's output of the release build against the same file of this checkout'
    * - clp_lane_zero_base (ECO 2)
      - fix.odb, final.odb, final.v, final.def, clp_lane_FF.lib
      - identical
+   * - clp_top_b (revision B's top)
+     - final.odb, final.def, final.v, clp_top_SS.lib, clp_top.lef
+     - identical
    * - clp_lane_zero_base (ECO 2)
      - clp_lane_SS.lib
      - the same timing groups with the same values, in another order: the clk_core and clk_dram groups of the pins rst_core_n and scan_en are written the other way round
@@ -38,6 +41,6 @@ Revision A's partitions and the top's tree and routing were made in this checkou
 State at this writing
 ---------------------
 
-The release build had made both partitions and the top to its final stage and views. In the tenth session its clone was moved to 1cc4e06 and c563f27 (records, documents, pending rows, and the top's closing stage as a target of its own, which no stage of make signoff reads; the top's final stage keeps its inputs and stamp), make eco made both ECOs (above), and make handoff top-b was started. The sign-off runs of the six configurations and the own checks of both hierarchies had not run. Release 1.0 is not made.
+The release build had made both partitions and the top to its final stage and views. In the tenth session its clone was moved to 1cc4e06 and c563f27 (records, documents, pending rows, and the top's closing stage as a target of its own, which no stage of make signoff reads; the top's final stage keeps its inputs and stamp), make eco made both ECOs (above), and make handoff top-b made revision B's top (above) and the hand-off of both revisions on the balanced top (build/handoff/A and B with their manifests, written at commit c563f27), the first hand-off of the balanced top. The sign-off runs of the six configurations and the own checks of both hierarchies had not run. Release 1.0 is not made.
 
 The order of the timing groups in ECO 2's slow view comes from the timing-model writer. Revision B's top reads that view, so its stage reruns when the order changes, with the same timing.

@@ -41,12 +41,46 @@ Four trials were run by make close-clp_top on the fix stage's database of the ba
      - stopped
    * - 4 (78f91e3, scan_en kept under case analysis)
      - as trial 2 with the scan enable's nets left alone; 639 cells changed, 416 nets to route again
-     - stopped again on u_ingress.port_data[144]_reg/SE; the full route on the guides followed
-     - see below
+     - stopped again on u_ingress.port_data[144]_reg/SE; the full route in the same session kept the incremental route's 3,889 violations through 64 iterations, and the stage failed
+     - none
+   * - 5, first slow round (c563f27, full route on the guides, slow round twice)
+     - as trial 4
+     - every wire off, detailed route on the kept guides, 0 violations
+     - setup -26.9 ps, hold -1.5 ps, 2 slew pins
+   * - 5, second slow round
+     - 147 slew nets, 16 buffers; 73 setup endpoints to +20.2 ps; 123 cells changed, 77 nets to route again
+     - as above, 0 violations
+     - setup -14.6 ps (the write hub's gate enables again), hold +1.0 ps, 1 slew pin
 
 The first two trials show that the repair works on its target and that the route after it undoes much of it. In trial 2 the worst path after the route passed place8372, whose loads the repair had split: the wire from its new net to u_write_hub.cell2297 took 25 ps more than the estimate that the repair had used (the NAND2 stage went from 81.4 to 106.6 ps). The misses move with the number of changed cells (157 cells gave -16.6 ps from +3.6 ps, 770 cells -34.7 ps from +20.2 ps), which points at the estimates of the repaired nets rather than at the detailed router.
 
 In the fast rounds of trials 1 and 2 the hold repair with 3,679 and 3,412 setup-critical nets closed reached its 10 ps at FF without the second pass (from -1.4 ps and -0.2 ps; 134 and 176 cells changed). In trial 2 the hr_ready path into the response-skid gate read +29.0 ps at SS after the slow round's route (-70.3 ps before).
+
+The second slow round of trial 5 changed 123 cells, and the route after it still took the write hub's gate enables from +20 ps to -14.6 ps. These paths (g_lane[3].u_links.hub_lw_ready_reg into the write hub's waiting-line gates through place8372's 30 to 38 fF net) move by about 30 ps with every full detailed route, touched or not, so the full route on kept guides does not converge either. They missed by 7.4 ps in the stage's own timing of the fix stage's layout before any repair. The closing stage needs an incremental detailed route that keeps the untouched wires, or these paths need more slack by structure.
+
+At FF the fast round of trial 5 found hold -8.5 ps after the two slow rounds, and its first repair with 3,604 setup-critical nets closed reached +10.0 ps (170 cells changed, 189 nets to route again). Its shift round found +4.7 ps and reached +10.0 ps (42 cells), and the last slow round found setup -14.8 ps and 2 slew pins, repaired them (56 cells, 37 nets) and routed again, so the stage ended (make close-clp_top, 0 routing violations in every round, about 2 hours 20 minutes). Its database, extracted with flow/lib/extract.tcl and timed with the stage's setup, one corner and mode at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup (ps)
+     - hold (ps)
+     - slew pins
+   * - SS, func
+     - -16.9
+     - +17.4
+     - 5
+   * - FF, func
+     - +224.0
+     - +9.3
+     - 1
+   * - FF, shift
+     - +4,750.5
+     - +9.3
+     - 1
+
+These are the stage's own figures, not the sign-off's; no sign-off run was made on this database, and the final stage does not read it. Against the balanced top's sign-off (setup -70.3 ps, 40 slew pins at SS) the hr_ready miss is gone and the write hub's gate enables are left.
 
 The incremental detailed route stopped in trials 3 and 4 on the same pin, the scan enable of u_ingress.port_data[144]_reg in the top row under the north edge. That flop, its neighbours within 3 um and its nets stood unchanged in trial 2's routed database against the fix stage's, so the stop is not on a touched cell. It is the fourth such stop on a flop's SE pin (u_read_hub.g_lane[1].u_buffer.line[7]_reg and u_scoreboard.addr[67]_reg in the fix stage's rounds).
 
@@ -78,3 +112,26 @@ make check-reset-x (with the three final netlists), check-slvt, check-scan-shift
    CHECK FAIL: no report build/flow/clp_top/place.rpt
 
 This checkout's top was made by make from the fix stage on over the fourth run's routing, and its build holds no placement report, so the utilization check fails there as it must. On the release build, whose top is the same layout byte for byte, it passes: lane 43.5% / 46.3%, remap 50.1% / 52.4%, top 64.6% / 65.4% (start and final).
+
+Incremental detailed route with the stopping pins freed
+-------------------------------------------------------
+
+runs/close_incremental/run.sh repeats the closing stage's slow round of commit c563f27 up to its detailed route (639 cells changed, 416 nets to route again), then runs the incremental detailed route in a session of its own. At each stop on DRT-1231 it takes the wires off every net within 2 um of the pins named so far and starts again from the round's database. It ran at 6 threads beside trial 5, in two parts, since the first part passed the pin's name without its escapes and the freeing step found no instance; the script holds the corrected step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - wires freed
+     - route
+   * - 1
+     - none
+     - iteration 1 grew to 3,889 violations and stopped on u_ingress.port_data[144]_reg/SE
+   * - 2
+     - 210 nets around that flop
+     - iteration 1 ended with 4,559 violations, iteration 2 with 162, and iteration 3 stopped on u_config.count[96]_reg/D
+   * - 3
+     - 120 more around the second pin
+     - 5,239, 183, 106, then 7, 2 and 0 violations in six iterations (14 minutes)
+
+Freeing the wires around each stopping pin lets the incremental route finish clean, but every stop costs a new start, and the stops came on other pins each time (a scan enable, then a data pin). The routed database, extracted with flow/lib/extract.tcl and timed with the stage's setup (SDC after the parasitics), reads at SS setup -35.8 ps on the same write hub and ingress gate enables, hold -0.2 ps and 3 slew pins (and hold -9.3 ps at FF, where no fast round had yet run). Routing only the touched nets did not keep the slow round's +20.2 ps either, so the loss lies in the repair's estimates of the nets that it changes (it times them on placement estimates among extracted neighbours), not in the detailed router. The next trial is to route the repaired nets globally and time them on their global routes before the repair ends, and to free each stopping pin's neighbourhood in the same way.

@@ -43,7 +43,7 @@ The whole block's placed cells (about 228,000 by the stage reports, 181,280 as t
 Open (signoff/pending, runs/):
 
 - The top, third layout (runs/top_attempt3c.rst, runs/top_balance.rst). The third attempt was made by make from the tree stage and had its first sign-off run: the deck, routing, LVS, static drop, clocks (host port skew 25.1 ps) and levels pass, and setup missed by 150 ps with hold -14.4 ps at FF. Its fixes (c9ae7ea to 0c8d6aa) gave a fourth run at setup -92.8 ps and hold -14.4 ps on one endpoint. The fix stage now begins with a balance round on the routed clock, which drives each partition's clk_dram pin with its clk_core pin and brings the clk_core groups within 24 ps at SS, and ends with closing rounds (commit 59807a3). On that layout sign-off timing meets hold at every corner in both modes and misses setup by 70.3 ps at SS on 51 endpoints, the host's hr_ready into the read hub's clock-gate enables behind hold buffers that the fast rounds put ahead of its fan-out, with 40 slew pins at SS from the last route from placement. The deck, LVS and the other groups were not run on it. These are the top's listed misses after the three attempts that the closure allows.
-- The fix stage does not converge: each of its rounds that routes the layout again from its placement leaves new misses of 5 to 30 ps, and its incremental routes stop on DRT-1231 (a flop's scan enable without an access point). Its rounds also read the SDC before the extracted parasitics, so their port budgets count from a register 18 ps earlier than the sign-off's, and every input path reads 18 ps better than at sign-off (hr_ready -52.2 ps against -70.3 ps). The closing stage in development (make close-clp_top, runs/top_close.rst) reads them first and meets the sign-off's figure. In its trials the slow round's repair reached +3.6 ps and +20.2 ps, and the full detailed route on the kept guides after it read -16.6 ps and -34.7 ps, because the repaired nets' routes came out longer than their estimates; the incremental detailed route stopped on DRT-1231 on an unchanged flop in every trial, and finding the access points again first made it worse.
+- The fix stage does not converge: each of its rounds that routes the layout again from its placement leaves new misses of 5 to 30 ps, and its incremental routes stop on DRT-1231 (a flop's scan enable without an access point). Its rounds also read the SDC before the extracted parasitics, so their port budgets count from a register 18 ps earlier than the sign-off's, and every input path reads 18 ps better than at sign-off (hr_ready -52.2 ps against -70.3 ps). The closing stage in development (make close-clp_top, runs/top_close.rst) reads them first and meets the sign-off's figure. In its trials the slow round's repair reached +3.6 ps and +20.2 ps, and the full detailed route on the kept guides after it read -16.6 ps and -34.7 ps, because the repaired nets' routes came out longer than their estimates; the incremental detailed route stopped on DRT-1231 on an unchanged flop in every trial, and finding the access points again first made it worse. Its whole run (trial 5, two slow rounds, fast and shift rounds, a last slow round) ended at setup -16.9 ps and 5 slew pins at SS and hold +9.3 ps at FF by its own timing, with no sign-off run; an incremental route with each stopping pin's neighbourhood freed finished clean and read the same loss, so the repair's estimates of the nets it changes are the cause.
 - Flat timing of the whole hierarchy on the balanced layout fails with hold -35.0 ps at SS and -34.1 ps at FF (lane 0's drain into its clk_dram page register, the remap's backing store into its miss unit), paths between a partition's two clocks that the top's views cannot carry, and setup -54.8 ps at SS; on the fourth run the remap's write buffer into its backing store had read -83.8 ps. The cause is the derate on the top's tree after the two clocks part (368 and 420 ps at SS to lane 0's pins, about 39 ps at 5% early and late), which the partitions' own sign-off does not count; it needs a divider gate at each partition or an inter-clock hold uncertainty in the partitions' constraints, both changes of revision A (runs/top_close.rst). The tree stage's own padding still counts each clock with its own insertion delay; the balance round corrects it on the routed clock.
 - The gate after the tree is missed in all three attempts (third: hold -9.2 ps at FF, 14 slew pins, 4,754 hold buffers and 1,576 delay cells against the target of hundreds).
 - Own checks on the balanced layout (runs/top_close.rst): scan shift through all 42 chains (longest 3,183 flops), the four-state reset simulation at RTL and on the three final netlists, and SLVT share (top 0.44%) pass; utilization failed in this checkout's build, which has no placement report of the top (its top was made from the fourth run's routing), and passes on the release build's identical layout.
