@@ -413,3 +413,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      -
      -
      - eco.rst
+   * - closing stage of the top, trial 5 (make close-clp_top, commit c563f27), the stage's own timing
+     - clp_top
+     - routed (not read by the final stage)
+     - -16.9 at SS
+     -
+     - +9.3 at FF
+     -
+     - 0 router violations
+     -
+     -
+     - top_close.rst
