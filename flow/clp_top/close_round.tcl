@@ -107,24 +107,6 @@ proc setup_paths {slack_max} {
   return $paths
 }
 
-# a hold buffer comes out: its loads go to its input net
-proc remove_hold_buffer {inst} {
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
-  # a buffer that drives an output port keeps it: the port's net keeps its name
-  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} {
-    return 0
-  }
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $in_net
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
-  return 1
-}
-
 set changed 0
 if {($corner eq "slow" && ($setup_before < $setup_margin || $electrical || $hold_before < 0)) || ($corner eq "fast" && $hold_before < $hold_margin)} {
   set changed 1
@@ -137,6 +119,15 @@ if {$changed} {
   }
   source flow/clp_top/grt.tcl
   global_route_top -start_incremental
+  # the repairs time a net that they change on its incremental global route, and every other net
+  # on the extraction. repair_timing chooses that source itself only on a layout whose every net is
+  # routed, which a slow round's layout is not once the hold buffers are out or repair_design has
+  # buffered a net. without it the slow rounds ran on wire-load models (EST-0027 in every slow
+  # round's log, none in the fast rounds'): an inserted buffer's new net had no wire, and the net
+  # it split kept its whole extracted wire. trial 6's first round put a BUFx2 (hold20825) in front
+  # of the 100 um wire from hr_ready's buffer to the read hub, timed as a 15 ps buffer, and it took
+  # 74 ps at SS once extracted (runs/top_close.rst, trial 6, the second part)
+  est::set_parasitics_src detailed_routing
   set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
   if {$corner eq "slow"} {
@@ -150,7 +141,7 @@ if {$changed} {
       gate_skew $setup_target
       puts [format "close: setup %.1f ps after the clock gates' skew" [worst max]]
     }
-    set removed 0
+    set removable {}
     set seen {}
     foreach path [expr {$first ? [setup_paths $setup_margin] : {}}] {
       foreach name [lindex $path 2] {
@@ -160,14 +151,21 @@ if {$changed} {
         if {$inst eq "NULL"} continue
         set master [[$inst getMaster] getName]
         if {![regexp {^(BUF|HB)} $master]} continue
-        if {[remove_hold_buffer $inst]} {
-          incr removed
-        }
+        # a buffer that drives an output port keeps it: the port's net keeps its name
+        set out_net [[$inst findITerm Y] getNet]
+        if {$out_net eq "NULL" || [llength [$out_net getBTerms]]} continue
+        lappend removable $name
       }
     }
-    # their input nets keep the extracted parasitics that they had, without the moved loads' wires,
-    # until the next round extracts the routed layout again
-    puts "close: $removed hold buffers taken off setup paths that missed $setup_margin ps"
+    # the resizer takes them out, so that the nets that take their loads are timed on their new
+    # global routes (above). remove_buffers is given only names that exist: with no name it takes
+    # out every buffer of the layout
+    set count_before [llength [$block getInsts]]
+    if {[llength $removable]} {
+      remove_buffers {*}$removable
+    }
+    set removed [expr {$count_before - [llength [$block getInsts]]}]
+    puts "close: $removed of [llength $removable] hold buffers taken off setup paths that missed $setup_margin ps"
 
     # slew and capacitance with the mode's case analysis kept: the fix stage has repaired the
     # scan enable's tree with scan_en free, and every incremental detailed route of a round that
