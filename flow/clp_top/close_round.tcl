@@ -119,15 +119,17 @@ if {$changed} {
   }
   source flow/clp_top/grt.tcl
   global_route_top -start_incremental
-  # the repairs time a net that they change on its incremental global route, and every other net
-  # on the extraction. repair_timing chooses that source itself only on a layout whose every net is
-  # routed, which a slow round's layout is not once the hold buffers are out or repair_design has
-  # buffered a net. without it the slow rounds ran on wire-load models (EST-0027 in every slow
-  # round's log, none in the fast rounds'): an inserted buffer's new net had no wire, and the net
-  # it split kept its whole extracted wire. trial 6's first round put a BUFx2 (hold20825) in front
-  # of the 100 um wire from hr_ready's buffer to the read hub, timed as a 15 ps buffer, and it took
-  # 74 ps at SS once extracted (runs/top_close.rst, trial 6, the second part)
-  est::set_parasitics_src detailed_routing
+  # the repairs time a net that they change on its placement estimate (a Steiner tree with the
+  # layers' RC of setRC.tcl), and every other net on the extraction. left alone, repair_timing
+  # chooses a source only on a layout whose every net is routed, which a slow round's layout is not
+  # once the hold buffers are out or repair_design has buffered a net, and the slow rounds ran on
+  # wire-load models (EST-0027 in every slow round's log, none in the fast rounds'): an inserted
+  # buffer's new net had no wire, and the net it split kept its whole extracted wire. trial 6's
+  # first round put a BUFx2 (hold20825) in front of the 100 um wire from hr_ready's buffer to the
+  # read hub, timed as a 15 ps buffer, and it took 74 ps at SS once extracted. the global routes as
+  # the source (detailed_routing) stopped repair_design with RSZ-0074 on a net that no round had
+  # changed, whose loaded global route reached 1 of its 4 pins (runs/top_close.rst, trial 7)
+  est::set_parasitics_src placement
   set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
   if {$corner eq "slow"} {
@@ -157,8 +159,8 @@ if {$changed} {
         lappend removable $name
       }
     }
-    # the resizer takes them out, so that the nets that take their loads are timed on their new
-    # global routes (above). remove_buffers is given only names that exist: with no name it takes
+    # the resizer takes them out, so that the nets that take their loads are estimated again
+    # (above). remove_buffers is given only names that exist: with no name it takes
     # out every buffer of the layout
     set count_before [llength [$block getInsts]]
     if {[llength $removable]} {

@@ -6,8 +6,10 @@
 #   rest:  the rounds after the first slow round, from WORK/out/close_slow.odb, or from START (a
 #          first slow round's database, linked there) when it is given
 # trial 7 runs 'rest' at 8 threads from the first slow round of trial 6 (its close_slow.odb, kept
-# under /var/cache), with the rounds timing the nets that they change on their incremental global
-# routes. The round has the highest OOM score, so that the kernel stops it before a sign-off run.
+# under /var/cache), with the rounds timing the nets that they change on their placement estimates.
+# Its first attempt (commit bd2dc1c) took the global routes for them and stopped in repair_design
+# with RSZ-0074. The round has the highest OOM score, so that the kernel stops it before a sign-off
+# run.
 set -e
 work=$(realpath -m "$1")
 threads=$2
