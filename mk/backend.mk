@@ -70,7 +70,7 @@ $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
 # the top's closing stage (flow/clp_top/close.tcl) on the fix stage's layout, in development: its
 # database is not read by the final stage (runs/top_close.rst)
-CLOSE_INPUTS := $(BUILD)/clp_top/fix.odb $(FLOW_common) flow/clp_top/close.tcl flow/clp_top/close_round.tcl flow/clp_top/gate_skew.tcl \
+CLOSE_INPUTS := $(BUILD)/clp_top/fix.odb $(FLOW_common) flow/clp_top/close.tcl flow/clp_top/close_round.tcl flow/clp_top/close_vt.tcl flow/clp_top/gate_skew.tcl \
   flow/clp_top/grt.tcl flow/clp_top/guides.tcl flow/lib/rows.tcl flow/lib/extract.tcl flow/clp_top/setup.tcl \
   constraints/clp_top.func.sdc constraints/clp_top.shift.sdc $(VIEWS_clp_top)
 .PHONY: close-clp_top

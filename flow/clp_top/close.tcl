@@ -7,7 +7,8 @@ source flow/lib/flow.tcl
 # rounds: setup, slew and capacitance at SS with the hold buffers that setup paths cannot carry
 # taken off, and again at SS for what the route after the first left (the repaired nets' routes
 # came out longer than their estimates); hold at FF in function and in shift mode; a last look at
-# SS, which routes again only where it still finds a miss
+# SS, which routes again only where it still finds a miss; then threshold-voltage swaps with no
+# routing for what that last route left
 set rounds {
   slow slow func
   slow_again slow func
@@ -16,14 +17,35 @@ set rounds {
   slow_end slow func
 }
 set input $out/fix.odb
-file delete -force $out/close_setup_critical.txt
+file delete -force $out/close_setup_critical.txt $out/close_vt_swaps.txt
 foreach {round corner mode} $rounds {
-  set output [expr {$round eq [lindex $rounds end-2] ? "$out/close.odb" : "$out/close_$round.odb"}]
+  set output $out/close_$round.odb
   if {[catch {exec env ROUND_IN=$input ROUND_OUT=$output ROUND_CORNER=$corner ROUND_MODE=$mode ROUND_NAME=$round \
       openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/close_round.tcl > $out/close_$round.log 2>@1}]} {
     fail "close: round $round failed (close_$round.log)"
   }
   foreach line [split [exec cat $out/close_$round.log] \n] {
+    if {[string match "close:*" $line]} {
+      puts $line
+    }
+  }
+  set input $output
+}
+
+# then the setup misses that the last route left, by threshold-voltage swaps on the routed layout,
+# and the hold at FF in both modes that the swaps must keep (close_vt.tcl)
+set steps {
+  vt_slow slow func
+  vt_fast fast func
+  vt_fast_shift fast shift
+}
+foreach {step corner mode} $steps {
+  set output [expr {$step eq [lindex $steps end-2] ? "$out/close.odb" : "$out/close_$step.odb"}]
+  if {[catch {exec env VT_IN=$input VT_OUT=$output VT_CORNER=$corner VT_MODE=$mode VT_NAME=$step \
+      openroad -no_init -exit -threads $::env(THREADS) flow/clp_top/close_vt.tcl > $out/close_$step.log 2>@1}]} {
+    fail "close: step $step failed (close_$step.log)"
+  }
+  foreach line [split [exec cat $out/close_$step.log] \n] {
     if {[string match "close:*" $line]} {
       puts $line
     }

@@ -26,7 +26,7 @@ if [ "$part" = rest ]; then
   [ -z "$start" ] || ln -sfn "$(realpath "$start")" "$work/out/close_slow.odb"
   [ -s "$work/out/close_slow.odb" ] || { echo "no $work/out/close_slow.odb"; exit 1; }
   sed -e '/^  slow slow func$/d' -e 's|^set input $out/fix.odb$|set input $out/close_slow.odb|' \
-    -e '/^file delete -force $out\/close_setup_critical.txt$/d' flow/clp_top/close.tcl > close_rest.tcl
+    -e '/^file delete -force $out\/close_setup_critical.txt/d' flow/clp_top/close.tcl > close_rest.tcl
   script=close_rest.tcl
 fi
 echo 1000 > /proc/self/oom_score_adj
