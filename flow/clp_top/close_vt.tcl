@@ -8,7 +8,8 @@ source flow/lib/flow.tcl
 # its target and the route after it left misses (trial 7: +1.8 ps repaired, -16.0 ps routed;
 # runs/top_close.rst). one session a corner and mode, as in the rounds:
 #   slow func:  the data-path cells of the paths under setup_margin at SS go to their SL twins, pass
-#               by pass; the swaps that take hold at SS under 0 ps are undone
+#               by pass, then the drivers of nets over their slew or capacitance limit; the swaps
+#               that take hold at SS under 0 ps are undone
 #   fast func, fast shift: the swaps on paths whose hold at FF is under hold_margin are undone
 # the swaps are listed in $out/close_vt_swaps.txt (instance, master before, master after), which the
 # later sessions read and rewrite
@@ -55,10 +56,13 @@ set swaps_file $out/close_vt_swaps.txt
 set swaps {}
 if {$step ne "vt_slow" && [file exists $swaps_file]} {
   set file [open $swaps_file]
+  # the names keep the database's escapes (g_lane\[1\]...), so the lines are split, not parsed as lists
   foreach line [split [string trim [read $file]] \n] {
-    if {[llength $line] == 3} {
-      dict set swaps [lindex $line 0] [lrange $line 1 2]
+    set fields [split $line " "]
+    if {[llength $fields] != 3} {
+      fail "close: unparsed line in $swaps_file: $line"
     }
+    dict set swaps [lindex $fields 0] [lrange $fields 1 2]
   }
   close $file
 }
@@ -77,7 +81,10 @@ proc swapped_on_failing {side limit} {
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
       if {$inst eq "NULL" || $inst eq ""} continue
-      set name [get_full_name $inst]
+      # a port's pin belongs to the top instance, which has no database instance
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL"} continue
+      set name [$db_inst getName]
       if {[dict exists $swaps $name]} {
         dict set found $name 1
       }
@@ -86,13 +93,38 @@ proc swapped_on_failing {side limit} {
   return [dict keys $found]
 }
 
+# a swap through the database, which the timer follows. the names are the database's, with its
+# escapes, which get_cells would read as patterns
+proc swap {db_inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL" || ![$db_inst swapMaster $master]} {
+    fail "close: [$db_inst getName] could not take $master_name"
+  }
+}
+
 proc undo {names} {
   global swaps block
   foreach name $names {
-    set before [lindex [dict get $swaps $name] 0]
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$before] 0]
+    swap [$block findInst $name] [lindex [dict get $swaps $name] 0]
     dict unset swaps $name
   }
+}
+
+# the SL twin of an R or L instance off the clock network, or nothing. clock buffers, gates and
+# flops keep their flavour: the tree's balance was built with them
+proc sl_twin {db_inst} {
+  set master [[$db_inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
+    return ""
+  }
+  foreach iterm [$db_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  set twin ${base}_ASAP7_75t_SL
+  return [expr {[[ord::get_db] findMaster $twin] ne "NULL" ? $twin : ""}]
 }
 
 puts [format "close: %s, before: setup %.1f ps, hold %.1f ps, %d swaps so far" $step [worst max] [worst min] [dict size $swaps]]
@@ -113,32 +145,51 @@ if {$step eq "vt_slow"} {
       foreach pin [[$path_end path] pins] {
         set inst [$pin instance]
         if {$inst eq "NULL" || $inst eq ""} continue
-        set name [get_full_name $inst]
-        if {[dict exists $candidates $name]} continue
-        set db_inst [$block findInst $name]
+        set db_inst [sta::sta_to_db_inst $inst]
         if {$db_inst eq "NULL"} continue
-        set master [[$db_inst getMaster] getName]
-        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} continue
-        # clock buffers and gates keep their flavour: the tree's balance was built with them
-        set clock 0
-        foreach iterm [$db_inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            set clock 1
-          }
+        set name [$db_inst getName]
+        if {[dict exists $candidates $name]} continue
+        set twin [sl_twin $db_inst]
+        if {$twin ne ""} {
+          dict set candidates $name $twin
         }
-        if {$clock} continue
-        set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
-        if {![llength $twin]} continue
-        dict set candidates $name [lindex $twin 0]
       }
     }
     if {![dict size $candidates]} break
     dict for {name twin} $candidates {
-      replace_cell [get_cells $name] $twin
+      swap [$block findInst $name] $twin
     }
     puts [format "close: pass %d, %d cells to SL, setup %.1f ps" $pass [dict size $candidates] [worst max]]
   }
+  # slew and capacitance: the driver of each net that misses its limit goes to its SL twin, whose
+  # stronger drive takes a few percent off the slew (trial 7: one pin at 323.9 ps against 320 ps)
+  tee -quiet -variable electrical_report {report_check_types -max_slew -max_capacitance -violators -digits 3}
+  set drivers {}
+  set listed 0
+  foreach line [split $electrical_report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    incr listed
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $pin] != 1} {
+      fail "close: no pin $pin_name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set twin [sl_twin [$other getInst]]
+        if {$twin ne ""} {
+          dict set drivers [[$other getInst] getName] $twin
+        }
+      }
+    }
+  }
+  dict for {name twin} $drivers {
+    swap [$block findInst $name] $twin
+  }
+  puts [format "close: %d slew and capacitance pins listed, %d drivers to SL, %d violations left" $listed \
+    [dict size $drivers] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]

@@ -5,6 +5,9 @@
 #   first: the whole stage (flow/clp_top/close.tcl) from build/flow/clp_top/fix.odb
 #   rest:  the rounds after the first slow round, from WORK/out/close_slow.odb, or from START (a
 #          first slow round's database, linked there) when it is given
+#   vt:    the threshold-voltage steps of flow/clp_top/close.tcl on START (a last round's database),
+#          into WORK/vt, ending in WORK/vt/close.odb; trial 7's rounds ran on a commit whose last
+#          round wrote close.odb, before the steps were added
 # trial 7 runs 'rest' at 8 threads from the first slow round of trial 6 (its close_slow.odb, kept
 # under /var/cache), with the rounds timing the nets that they change on their placement estimates.
 # Its first attempt (commit bd2dc1c) took the global routes for them and stopped in repair_design
@@ -29,6 +32,16 @@ if [ "$part" = rest ]; then
     -e '/^file delete -force $out\/close_setup_critical.txt/d' flow/clp_top/close.tcl > close_rest.tcl
   script=close_rest.tcl
 fi
+if [ "$part" = vt ]; then
+  [ -s "$start" ] || { echo "no start database $start"; exit 1; }
+  mkdir -p "$work/vt"
+  { echo 'source flow/lib/flow.tcl'; echo "set input $(realpath "$start")"
+    sed -n '/^set steps {$/,$p' flow/clp_top/close.tcl; } > close_vt_steps.tcl
+  out="$work/vt"
+  script=close_vt_steps.tcl
+else
+  out="$work/out"
+fi
 echo 1000 > /proc/self/oom_score_adj
-DESIGN=clp_top OUT="$work/out" THREADS=$threads openroad -no_init -exit -threads "$threads" $script \
+DESIGN=clp_top OUT="$out" THREADS=$threads openroad -no_init -exit -threads "$threads" $script \
   > "$work/close_$part.log" 2>&1
