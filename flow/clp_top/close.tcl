@@ -38,6 +38,7 @@ set steps {
   vt_slow slow func
   vt_fast fast func
   vt_fast_shift fast shift
+  vt_check slow func
 }
 foreach {step corner mode} $steps {
   set output [expr {$step eq [lindex $steps end-2] ? "$out/close.odb" : "$out/close_$step.odb"}]

@@ -11,6 +11,7 @@ source flow/lib/flow.tcl
 #               by pass, then the drivers of nets over their slew or capacitance limit; the swaps
 #               that take hold at SS under 0 ps are undone
 #   fast func, fast shift: the swaps on paths whose hold at FF is under hold_margin are undone
+#   slow func again (vt_check): setup, hold, slew and capacitance at SS after the undos, figures only
 # the swaps are listed in $out/close_vt_swaps.txt (instance, master before, master after), which the
 # later sessions read and rewrite
 read_db $::env(VT_IN)
@@ -117,6 +118,11 @@ proc sl_twin {db_inst} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
     return ""
   }
+  # the hold buffers keep the delay that the fast rounds bought (review VT-3), and registers and
+  # gates keep their flavour
+  if {[regexp {^hold\d+$} [$db_inst getName]] || [string match HB* $master] || [[$db_inst getMaster] isSequential]} {
+    return ""
+  }
   foreach iterm [$db_inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
@@ -128,6 +134,14 @@ proc sl_twin {db_inst} {
 }
 
 puts [format "close: %s, before: setup %.1f ps, hold %.1f ps, %d swaps so far" $step [worst max] [worst min] [dict size $swaps]]
+
+# the last look at SS after the undos at FF (review VT-1): figures only
+if {$step eq "vt_check"} {
+  puts [format "close: %s: setup %.1f ps, hold %.1f ps at SS in %s mode, %d slew and capacitance violations" \
+    $step [worst max] [worst min] $mode [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+  write_db $::env(VT_OUT)
+  exit
+}
 
 if {$step eq "vt_slow"} {
   set before {}
@@ -142,7 +156,17 @@ if {$step eq "vt_slow"} {
     set candidates {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $setup_margin] {
+      # a path's pins run back to the clock source: an instance with a pin on the clock network is
+      # part of the tree or the launching register, whatever its nets' type (the balance and delay
+      # buffers' nets are typed SIGNAL; review VT-2)
+      set clocked {}
       foreach pin [[$path_end path] pins] {
+        if {[sta::is_clock $pin]} {
+          dict set clocked [get_full_name [$pin instance]] 1
+        }
+      }
+      foreach pin [[$path_end path] pins] {
+        if {[dict exists $clocked [get_full_name [$pin instance]]]} continue
         set inst [$pin instance]
         if {$inst eq "NULL" || $inst eq ""} continue
         set db_inst [sta::sta_to_db_inst $inst]
@@ -175,6 +199,13 @@ if {$step eq "vt_slow"} {
     }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set clocked 0
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[sta::is_clock $other]} {
+        set clocked 1
+      }
+    }
+    if {$clocked} continue
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} {
         set twin [sl_twin [$other getInst]]
