@@ -8,6 +8,9 @@
 #   vt:    the threshold-voltage steps of flow/clp_top/close.tcl on START (a last round's database),
 #          into WORK/vt, ending in WORK/vt/close.odb; trial 7's rounds ran on a commit whose last
 #          round wrote close.odb, before the steps were added
+#   final: the final stage (flow/lib/final.tcl: fill, GDS, netlist, SPEF) on START, into WORK/final,
+#          for a sign-off run of the trial's layout from a worktree whose build/flow/clp_top links
+#          final.* there
 # trial 7 runs 'rest' at 8 threads from the first slow round of trial 6 (its close_slow.odb, kept
 # under /var/cache), with the rounds timing the nets that they change on their placement estimates.
 # Its first attempt (commit bd2dc1c) took the global routes for them and stopped in repair_design
@@ -32,7 +35,13 @@ if [ "$part" = rest ]; then
     -e '/^file delete -force $out\/close_setup_critical.txt/d' flow/clp_top/close.tcl > close_rest.tcl
   script=close_rest.tcl
 fi
-if [ "$part" = vt ]; then
+if [ "$part" = final ]; then
+  [ -s "$start" ] || { echo "no start database $start"; exit 1; }
+  mkdir -p "$work/final"
+  ln -sfn "$(realpath "$start")" "$work/final/fix.odb"
+  out="$work/final"
+  script=flow/lib/final.tcl
+elif [ "$part" = vt ]; then
   [ -s "$start" ] || { echo "no start database $start"; exit 1; }
   mkdir -p "$work/vt"
   { echo 'source flow/lib/flow.tcl'; echo "set input $(realpath "$start")"
