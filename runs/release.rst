@@ -90,3 +90,37 @@ The runs again, both whole, in the clone at d193060 (build/signoff/clp_top and c
 Every open item of these runs is a row of signoff/pending. The top's layout picture is that of the balanced top (img/clp_top_a3_balance_final.png, runs/top_balance.rst), which the release build repeats byte for byte.
 
 The order of the timing groups in ECO 2's slow view comes from the timing-model writer. Revision B's top reads that view, so its stage reruns when the order changes, with the same timing.
+
+Confirmation at the release commit
+----------------------------------
+
+In the twelfth session the clone was checked out at a2ea551 itself (the commit named release 1.0; the later commits of main change only the README), and make signoff was started there at 01:19 UTC with no THREADS given. make remade no stage: every stage's inputs were unchanged, so the run read the release build's layouts of d193060. The partitions' four runs and the own checks ran side by side (3 cores a run), then revision A's top and revision B's top one after the other on 8 cores each; the whole make took 3 h 55 min (last run ended 05:13 UTC). Beside it ran the closing stage's trial 7 and its probes, at the highest OOM score; nothing was stopped. Log: /var/cache/tonguefish/release_signoff_s12.log, runs under the release build's build/signoff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict (make signoff at a2ea551)
+     - figures
+   * - clp_lane (revision A)
+     - SIGNOFF PASS, 29 passed
+     - setup +8.7 ps, hold +1.4 ps, 39,258 placed cells
+   * - clp_remap
+     - SIGNOFF PASS, 29 passed
+     - setup +14.5 ps, hold +9.1 ps, 20,017 placed cells
+   * - clp_lane_seal_residue (ECO 1)
+     - SIGNOFF PASS, 30 passed
+     - setup +8.6 ps, hold +8.0 ps, 147 cells added, 0 moved
+   * - clp_lane_zero_base (ECO 2)
+     - SIGNOFF OPEN, 29 passed; open: goals
+     - setup +0.3 ps, hold +8.0 ps, 250 cells added against 150, 4 moved
+   * - clp_top (revision A)
+     - SIGNOFF OPEN, 28 passed; open: slack, electrical
+     - setup -70.3 ps, hold +5.5 ps, 53,599 placed cells; drc, lvs, routing, ir, clocks, levels, goals and record (55 of 55 figures equal runs/signoff.csv) pass
+   * - clp_top_b (revision B)
+     - SIGNOFF OPEN, 28 passed; open: slack, electrical, levels
+     - setup -70.3 ps, hold +5.5 ps; drc, lvs, routing, ir, clocks, goals and record (64 of 64) pass; levels open because ECO 2's lane's run says OPEN
+
+Own checks: revision A's and revision B's pass but flat timing, as before: revision A setup -54.8 ps at SS (74 endpoints), hold -35.0 ps at SS in function mode, -28.1 ps at SS in shift mode, -34.1 ps at FF in function mode; revision B setup -67.4 ps, hold -20.4 ps at SS in function mode, -13.9 ps in shift mode, -25.4 ps at FF. Reset-x (RTL and the three netlists of each revision), hit latency (7 cycles, limit 7), SLVT share, scan shift (42, 8 and 6 chains), floorplan and utilization pass, and each own check failed on its bad input. make signoff ended with an error because the own checks' statuses are not 0 (flat timing); every sign-off run's status was 0.
+
+Every verdict and figure equals that of the runs at d193060 above, and both tops' record groups now pass, since runs/signoff.csv holds the figures that those runs wrote. This is the confirmation that the README promised: release 1.0 (a2ea551) gives, from make signoff, SIGNOFF PASS for clp_lane, clp_remap and ECO 1, and SIGNOFF OPEN on listed misses only for ECO 2 and both tops, with flat timing the own check that fails, listed.

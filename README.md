@@ -50,13 +50,13 @@ Open (signoff/pending, runs/):
 - The skew between each forwarded clock and its port's data is not checked (doc/integration.rst), and the balance round moves it (design review TB-3).
 - A weakness found by reading the flow: the fix stage of the partitions and ECOs (flow/lib/fix.tcl) routes again only the nets of cells whose master or place changed, so a pin swap by setup repair keeps wires that end on the old pins. The top's fix stage has this fixed; the library's is not, since changing it reruns the frozen partitions.
 - Revision B (runs/eco.rst): both ECOs were rebuilt on the current flow. ECO 1 has SIGNOFF PASS (147 cells added, +8.6 / +8.0 ps). ECO 2 meets setup and hold (+0.3 / +8.0 ps) and adds 250 cells against the goal of 150, missed after three attempts at the patch's structure. Revision B's top was rebuilt on the balanced top (make top-b); its sign-off timing reads as revision A's top (setup -70.3 ps at SS, hold met, 40 slew pins), and its levels check fails on ECO 2's open cell goal (runs/top_balance.rst). The hand-off of both revisions was built by make handoff on the balanced top in the release build (runs/release.rst).
-- Release 1.0 (below) carries the misses listed here: the top's setup and slew at SS (revision A and B), ECO 2's cell count, revision B's levels check (which follows from ECO 2's open goal) and flat timing of both hierarchies. The rest of its make signoff passes, both partitions and ECO 1 with SIGNOFF PASS.
+- Release 1.0 (below, confirmed by make signoff at its own commit) carries the misses listed here: the top's setup and slew at SS (revision A and B), ECO 2's cell count, revision B's levels check (which follows from ECO 2's open goal) and flat timing of both hierarchies. The rest of its make signoff passes, both partitions and ECO 1 with SIGNOFF PASS.
 
 Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) the balanced layout (commit 59807a3, runs/top_balance.rst) the closing stage's trials (commits 1008815 to 81fde91, runs/top_close.rst) and the release run (make signoff in the release build at d193060, both tops run again there with --record, runs/release.rst). This README describes main at the commit that carries it.
 
 ## Release 1.0
 
-Release 1.0 is commit a2ea551 (its message begins with "Release 1.0:"). Its sign-off figures come from the release build, a clean clone of main with its own empty build folder under /var/cache, which made every stage at the pinned thread counts and then ran make signoff at commit d193060 (runs/release.rst):
+Release 1.0 is commit a2ea551 (its message begins with "Release 1.0:"). Its figures come from the release build, a clean clone of main with its own empty build folder under /var/cache, which made every stage at the pinned thread counts. make signoff was run there at a2ea551 itself (twelfth session, 3 h 55 min; make remade no stage) and gave (runs/release.rst, "Confirmation at the release commit"):
 
 | configuration | verdict | open items (signoff/pending) |
 |---|---|---|
@@ -64,11 +64,11 @@ Release 1.0 is commit a2ea551 (its message begins with "Release 1.0:"). Its sign
 | clp_remap | SIGNOFF PASS, 29 passed | |
 | clp_lane_seal_residue, ECO 1 | SIGNOFF PASS, 30 passed | |
 | clp_lane_zero_base, ECO 2 | SIGNOFF OPEN, 29 passed | goals: 250 cells added against 150 |
-| clp_top, revision A | SIGNOFF OPEN, 27 passed | slack: setup -70.3 ps at SS on 51 endpoints (hr_ready into the read hub's response-skid gates); electrical: 40 slew pins at SS |
-| clp_top_b, revision B | SIGNOFF OPEN, 27 passed | slack and electrical as revision A's top; levels: ECO 2's lane is open |
+| clp_top, revision A | SIGNOFF OPEN, 28 passed | slack: setup -70.3 ps at SS (hr_ready into the read hub's response-skid gates); electrical: 40 slew pins at SS |
+| clp_top_b, revision B | SIGNOFF OPEN, 28 passed | slack and electrical as revision A's top; levels: ECO 2's lane is open |
 | own checks, both revisions | all pass but flat timing | flat timing: hold -35.0 ps (A) and -25.4 ps (B), setup -54.8 ps (A) and -67.4 ps (B) |
 
-The two tops' runs of that make signoff did not give these verdicts: revision A's failed record, since runs/signoff.csv still held the figures of the top's second layout, and revision B's was stopped by the kernel's OOM killer beside an experiment. Both were run again in the same build at d193060 with --record (the command of make signoff, with the tops' figures written to runs/signoff.csv), side by side; revision A's top's second run was stopped by the OOM killer beside revision B's (a top's run reached 24 GB of the machine's 47), and its third run ran alone. The verdicts above are those runs'. That commit differs from d193060 in records and documents, signoff/pending's wording, runs/signoff.csv (written by those runs), the order of make signoff's runs (the two tops one after the other), the flat timing check's report folder for revision B, and the closing stage, which make signoff does not read; no stage input changed. make signoff has not been run at that commit itself; that run, which now takes the partitions' runs side by side and the tops one after the other, is the release's confirmation and is still to be made.
+Every verdict and figure equals that of the first make signoff in the same build at d193060 and of the two tops' runs there with --record (runs/release.rst), and both tops' record groups now pass against runs/signoff.csv. make signoff ends with an error because the own checks' status is not 0 (flat timing, listed); every sign-off run's status was 0. Release 1.0 is therefore signed off at clp_lane, clp_remap and ECO 1, and carries the listed misses of ECO 2, both tops and flat timing.
 
 ## Layout
 
