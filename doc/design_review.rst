@@ -305,3 +305,55 @@ The closing stage's clock-gate skew (flow/clp_top/gate_skew.tcl, specification, 
      - low
      - The stage runs at a pinned thread count; the final stage reads the fix stage's database until the closing stage is in its path, as runs/top_close.rst now says.
      - open: a second make from a clean checkout
+
+The closing stage's parasitics source and its threshold-voltage step (flow/clp_top/close_round.tcl, flow/clp_top/close_vt.tcl; runs/top_close.rst, trial 7) were reviewed by one reader who had no part in them, given the requirements, the architecture's clocks, modes, threshold-voltage use, scan, budgets and sign-off, the specification's closing-stage sections, the change and its context (settings, final stage, constraints, the earlier TC and GS cases). The cases VT-1 to VT-8 are what was found; the reader ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 26 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - VT-1
+     - The undos at FF put back cells that setup or slew at SS needed, and the step's last figures were FF's, so a miss at SS on the stage's layout went unreported.
+     - high
+     - A last session at SS (vt_check) gives setup, hold, slew and capacitance after the undos.
+     - the vt_check line of the stage's log; open: the sign-off's slack and electrical groups at SS on the stage's layout
+   * - VT-2
+     - A path's pins run back to the clock source, and the only guard was a net typed CLOCK, which the balance and delay buffers' nets are not: tree buffers could go to SL, moving a partition's clk_core against its clk_dram, host port skew, clock slew and the mean arrival behind the port budgets.
+     - high
+     - Instances with a pin on the clock network of the path (sta::is_clock), nets with a clock pin, and sequential cells are left out.
+     - open: sta::is_clock on every instance of close_vt_swaps.txt, flat timing of the whole hierarchy and the sign-off's clocks group on the stage's layout
+   * - VT-3
+     - Hold buffers on a setup path could go to SL and give back hold that the fast rounds bought to 10 ps, with 3 ps at FF and 0 ps at SS as the only bound; setup is left at 5 ps against the rounds' 20 ps.
+     - medium
+     - Hold buffers (hold*, HB*) keep their flavour.
+     - open: the sign-off's slack group at SS and FF in both modes on the stage's layout
+   * - VT-4
+     - SS in shift mode and TT are never loaded by the step, and scan inputs share the functional QN nets, so a swapped buffer there also speeds a shift path.
+     - medium
+     - None beyond the run.
+     - open: the sign-off's slack group at SS and TT in shift mode and at TT in function mode, and its electrical group in shift mode
+   * - VT-5
+     - The placement estimate is pessimistic on long changed nets (0.173 fF and 0.032 ohm per um in setRC against 0.012 to 0.020 ohm per um on M4 to M7; 18.8 fF estimated against 10.7 fF extracted), so the slow rounds over-buffer the north band and the fast rounds credit hold nets with wire delay that the route does not give.
+     - medium
+     - None beyond the run.
+     - each round's figures against the next round's extraction (runs/top_close.rst, trial 7); open: the sign-off's slack group at FF
+   * - VT-6
+     - A driver swapped for slew loads its own driver a little more (BUFx2's input 0.533 fF in SL against 0.520 fF in L), one pass gains only a few percent and leaves pins just under the limit where the rounds keep 20%, and a changed report format would make the parse find nothing.
+     - low
+     - None beyond the run; the step prints how many pins it listed against the violation count.
+     - open: the sign-off's electrical group at SS in both modes
+   * - VT-7
+     - The undo reads only the worst path of each endpoint: after ten setup passes it can take five passes on one endpoint and then stop the stage, and it also reverts swapped cells that did not cause the miss.
+     - low
+     - None beyond the run.
+     - the undo lines of close_vt_fast.log and close_vt_fast_shift.log
+   * - VT-8
+     - No cap bounds the swap count, and an SL BUFx2 leaks about 100 times an R one at TT.
+     - low
+     - None beyond the run.
+     - open: the SLVT share check and a TT leakage report on the stage's layout

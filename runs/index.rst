@@ -435,6 +435,17 @@ One row for each run that decided something. Timing at placement is at SS with i
      -
      -
      - top_close.rst
+   * - closing stage of the top, trial 7 (rounds of 03eef3b after trial 6's first, threshold-voltage step of b9b0f74, final stage), sign-off --only slack,electrical,clocks and --only routing,lvs from a worktree at 92537c2
+     - clp_top
+     - routed (not made by make, not read by the final stage)
+     - +11.0 at SS
+     -
+     - +8.5 at FF
+     -
+     - routing and LVS pass; deck not run
+     -
+     -
+     - top_close.rst
    * - release run: make signoff in the release build at d193060, both tops again with --record
      - all
      - sign-off of both revisions
@@ -444,5 +455,16 @@ One row for each run that decided something. Timing at placement is at SS with i
      -
      - clean
      - 181,280 (levels count, revision A)
+     -
+     - release.rst
+   * - release confirmation: make signoff in the release build at a2ea551 itself
+     - all
+     - sign-off of both revisions
+     - partitions met; tops -70.3 at SS
+     -
+     - met
+     -
+     - clean
+     - 53,599 placed (top)
      -
      - release.rst

@@ -166,3 +166,106 @@ The trial ran the stage's scripts of commit 81fde91 from the fix stage's databas
      - setup -21.4 ps (hr_ready into u_read_hub.u_response.g_skid.u_skid_gate.u_icg_part1/ENA, 69 endpoints), hold +0.1 ps, 3 slew and capacitance pins
 
 After the route the worst endpoint is no longer one of the write hub's or the ingress's gate enables, which led after every earlier trial's route; which endpoints make up the other 68 misses was not read at this writing. The lead is now hr_ready into the response-skid gates, whose enables needed more than the two buffers' 46 ps (-70.3 ps), and which the route took from the repair's +20.2 ps to -21.4 ps. The second slow round repaired it to +20.3 ps in 27 resizes and 6 pin swaps and its hold at SS to +5.0 ps (269 cells, 173 nets to route again); its detailed route, at 3 threads beside the release build's two top sign-off runs, was stopped at 60% of its first pass by the kernel's OOM killer (the round had the highest OOM score on purpose), so the trial has no routed database after its second round, and its fast rounds have not run. It goes on from the first round's database (close_slow.odb, kept under /var/cache) when no sign-off run stands beside it.
+
+Trial 6, the second part: the repairs' wire estimates
+-----------------------------------------------------
+
+A probe of trial 6's first-round database (close_slow.odb) with that round's next extraction, at SS in function mode with the stage's session setup (parasitics, then constraints), found 6 endpoints below 0 ps, all hr_ready into the read hub's response-skid gates: -21.4 ps (u_icg_part1), -20.5, -14.8, -12.2, -10.6 and -9.4 ps. The round's "69 endpoints" are those under the repair's 20 ps target. The worst path:
+
+.. code-block:: text
+
+   clock network delay (port registers' cluster)  1188.7
+   input external delay                             380.0  1568.7  hr_ready
+   hold20824/Y   BUFx2_ASAP7_75t_R     0.9 fF       26.4   1599.2
+   port_buffer_196/Y  BUFx3_ASAP7_75t_SL            20.9   1620.1
+   wire10454/Y   BUFx12f_ASAP7_75t_SL  17.6 fF      18.6   1640.4
+   hold20825/Y   BUFx2_ASAP7_75t_R     12.6 fF      74.2   1727.6   (slew 103 ps, wire from y = 123 um to y = 24 um)
+   NOR2, AND3, OA21, rebuffer                      115.0   1842.6
+   u_icg_part1/ENA                                  23.4   1866.0
+   gate's clock 984.4, uncertainty 30.0, setup 50.8: required 1844.6, slack -21.4
+
+hold20824 and hold20825 were put there by the first round's hold repair at SS. The same session, with only hold20825 resized (no new routing), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold20825
+     - setup at SS, part1's enable
+     - hold at FF through it (hr_valid_reg)
+   * - BUFx2_ASAP7_75t_R (as routed)
+     - -21.4 ps
+     - +40.1 ps
+   * - BUFx4f_ASAP7_75t_R
+     - -0.0 ps
+     - +30.7 ps
+   * - BUFx6f_ASAP7_75t_R
+     - +7.0 ps
+     - +27.5 ps
+   * - BUFx12f_ASAP7_75t_SL
+     - +26.7 ps (worst of the layout then +0.6 ps elsewhere)
+     - +19.9 ps
+
+The hold repair had timed that buffer without its wire. Every slow round's log of trial 5's whole run holds EST-0027 ("no estimated parasitics. Using wire load models"), twice, and no fast round's does: repair_timing takes the extraction with global-route estimates for the nets it changes only on a layout whose every net is routed, which a slow round's layout is not once its hold buffers are out or repair_design has buffered a net. A probe of the same database showed the effect with one buffer inserted by insert_buffer in front of cell6456's input: with no parasitics source set, the net that it split kept its whole extracted wire (10.3 fF) and the new net had none; with the source set to detailed_routing, the split net was estimated again (0.34 fF). So a slow round's new buffer is timed as driving no wire, and its driver as still driving the whole wire. This is the cause of the losses after each slow round's route that trials 5 and 6 recorded (+20.2 ps to -35.8 ps, +20.2 ps to -21.4 ps).
+
+The second slow round, run again at 8 threads from close_slow.odb with the committed stage (runs/close_trial6/run.sh rest), repaired to +20.3 ps by its own lines and routed with 0 violations. The same probe on its database, with the next round's extraction, read setup -57.9 ps at SS on 23 endpoints: u_write_hub.g_lane[1].u_buffer.beat[1]_reg/QN into lane 1's lw_data[63] (-57.9 ps, the driver on which the repair's buffering had failed, RSZ-0075), its skid_data[63] (-19.1 ps), and lane 3's hub_lw_ready into the scoreboard's address gates, a write-hub waiting gate and the ingress's check and skid gates (-12.3 to 0.0 ps). The hr_ready paths met. Its fast round read hold -11.5 ps at FF and repaired it to +10.0 ps (1,367 cells); it was stopped by hand in that round's detailed route, so that trial 7 could run in its place.
+
+Commit bd2dc1c set the parasitics source to detailed_routing in every round once the incremental global route has started (the global routes for the changed nets), and takes the hold buffers out through remove_buffers, so that the nets that take their loads are estimated again. Its first run (trial 7, below) stopped in the second round's repair_design with RSZ-0074 ("found route to 1 pins, expected 4") on u_lookup.cell841/Y, a net that no round had changed. Commit 03eef3b takes the placement estimates (Steiner trees on the platform's layer RC) for the changed nets instead: on the same probe, the new net from the inserted buffer to cell6456 read 18.8 fF (10.7 fF extracted on the routed wire before the insertion), and repair_design ran through (145 slew pins, 9 resized, 1 buffer).
+
+Trial 7: the changed nets on their placement estimates, and threshold-voltage swaps at the end
+---------------------------------------------------------------------------------------------
+
+runs/close_trial7/run.sh ran the rounds after the first (slow_again, fast, fast_shift, slow_end) of commit 03eef3b at 8 threads, from trial 6's first-round database, into a folder of its own under /var/cache, beside the release build's sign-off runs of the two tops (8 cores). Its first attempt, on commit bd2dc1c, stopped in repair_design as written above. The threshold-voltage step (flow/clp_top/close_vt.tcl) was written while the rounds ran; its version of commit b9b0f74 (after its review, VT-1 to VT-8 in doc/design_review.rst) then ran on the last round's database (run.sh vt, 8 threads), and the final stage on its result (run.sh final). Figures are the rounds' and steps' own lines, and the probe (runs/close_trial7/probe_ends.tcl) of a round's database with the next round's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - trial 6's second round (stage of 81fde91)
+     - trial 7
+   * - second slow round, before (SS func)
+     - -21.4 ps, hold +0.1 ps, 3 slew pins
+     - the same
+   * - its setup repair
+     - +20.3 ps
+     - +1.8 ps (4 endpoints under the 20 ps target, none under 0)
+   * - its route; probe after it
+     - 0 violations; -57.9 ps on 23 endpoints
+     - 0 violations; -16.0 ps on 18 endpoints (lane 1's lw_data[63] from the write hub's beat[1] register, lane 3's hub_lw_ready into the scoreboard's, write hub's and ingress's gate enables)
+   * - fast round (FF func)
+     - hold -11.5 ps, repaired to +10.0 ps (1,367 cells); stopped by hand in its route
+     - hold -11.6 ps, repaired to +10.0 ps (1,403 cells, 1,617 nets), 0 violations
+   * - fast_shift round (FF shift)
+     - not run
+     - hold +4.8 ps, repaired to +10.1 ps (80 cells), 0 violations
+   * - slow_end round (SS func)
+     - not run
+     - before: setup -25.5 ps, hold +13.5 ps, 1 slew pin; repaired to +20.3 ps (19 resized, 3 pin swaps, 9 slew buffers); 0 violations
+   * - threshold-voltage step at SS, on slow_end's route
+     - not run
+     - before: setup -3.8 ps, hold +18.8 ps, 0 slew pins; 7 cells to SL (three in the write hub, one in lane 1's links, three buffers); setup +11.0 ps
+   * - the same at FF, function and shift mode
+     - not run
+     - hold +8.5 ps in both; no swap undone
+   * - last look at SS (vt_check)
+     - not run
+     - setup +11.0 ps, hold +18.8 ps, 0 slew and capacitance pins
+
+With the changed nets estimated, each route still moved the repaired paths, but less: trial 7's second round lost 17.8 ps from repair to route (trial 6's, from the same start, 78.2 ps), and its last round 24.1 ps. The fast rounds' full routes took setup at SS from -16.0 ps to -25.5 ps with no setup repair of their own. The threshold-voltage step changes no wire, so its figures are those of the layout's one extraction. On trial 7's second-round database the same step (commit 3fb0515, before the review's guards) took -16.0 ps to +15.6 ps in 39 swaps and cleared the one slew pin (g_lane[1].u_links.cell162/Y, 323.9 ps against 320 ps) by its driver.
+
+Sign-off of trial 7's layout. The final stage (flow/lib/final.tcl: fill, GDS, netlist, SPEF) ran on the step's close.odb (run.sh final), and the sign-off command ran from a worktree of main at 92537c2 whose build/flow/clp_top links that final stage's files, in two parts beside each other: --only slack,electrical,clocks at 8 cores and --only routing,lvs at 4 cores (the deck, ir and the other groups were not run):
+
+.. code-block:: text
+
+   slack       30 of 31 items passed; the one item: nothing fails under the pending row clp_top:slack
+   electrical  13 of 14 items passed; the one item: nothing fails under the pending row clp_top:electrical
+   setup (ns)  func SS 0.0110  TT 0.1635  FF 0.2252    shift SS 3.4515  TT 4.5496  FF 4.7522
+   hold  (ns)  func SS 0.0188  TT 0.0173  FF 0.0085    shift SS 0.0188  TT 0.0173  FF 0.0085
+   worst slew  u_read_hub.u_response.u_main_gate.u_icg_part9/SE 0.3143 ns against 0.320 (SS)
+   lvs         7 of 7 items passed
+   routing     6 of 6 items passed
+
+So on this layout the top meets setup and hold at every corner in both modes, and slew and capacitance, at sign-off, for the first time: its only failures are the two pending rows that no miss now uses. Setup at SS equals the step's own figure (+11.0 ps), and hold at FF equals the step's (+8.5 ps). The final stage's own multi-corner report read -127.8 ps and -34.3 ps on the same layout (on the balanced top -145.5 ps and -37.7 ps, against -70.3 ps and +5.5 ps at sign-off), so that report is not a measure of these figures. Own checks in the same worktree: SLVT share of the top 0.65% (limit 25%), scan shift through all 42 chains (longest 3,183 flops) pass; flat timing of the whole hierarchy fails as on the balanced top, with hold -35.6 ps at SS, -34.7 ps at FF in function mode, -29.4 and -32.7 ps in shift mode, and setup -56.6 ps at SS on 41 endpoints.
+
+This layout was made by three commits' scripts (trial 6's first round on 81fde91, the rounds after it on 03eef3b, the threshold-voltage step on b9b0f74), so make does not rebuild it. The closing stage of the current commit, run whole from the fix stage's database, runs its first round with the placement estimates as well, and its result has not been seen; the final stage still reads the fix stage's database. Picture of the layout: img/clp_top_trial7_close.png (runs/close_trial6/image.tcl on trial 7's close.odb, the gate-skew buffers highlighted).
+
+.. image:: img/clp_top_trial7_close.png

@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is re-implemented around its data flow and clock (its third layout). Its latest layout, the third attempt's routing with the fix stage's clock balance round (runs/top_balance.rst, commit 59807a3), meets hold at every corner in both modes at sign-off and misses setup by 70.3 ps at SS on the host's hr_ready into the read hub's clock-gate enables, with 40 slew pins at SS; flat timing of the whole hierarchy still misses hold by up to 35.0 ps between a partition's two clocks. Of revision B's ECOs, rebuilt on the current flow, ECO 1 has SIGNOFF PASS on the lane and ECO 2 meets timing but adds 250 cells against its goal of 150 (runs/eco.rst). A build from a clean checkout repeats revision A, the top and both ECOs byte for byte at the pinned thread counts, and its make signoff gave SIGNOFF PASS for both partitions and ECO 1, and SIGNOFF OPEN, on listed misses only, for ECO 2's lane and both tops (runs/release.rst, release 1.0 below). A closing stage for the top, which finds the port budgets on extracted parasitics as the sign-off does, moves hold buffers off failing setup paths and delays the clock of gates whose enables cannot be repaired, is in development and not yet in the path to the final stage (runs/top_close.rst). The figures below name their runs, and signoff/pending lists every open item.
+It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is re-implemented around its data flow and clock (its third layout). Its latest layout, the third attempt's routing with the fix stage's clock balance round (runs/top_balance.rst, commit 59807a3), meets hold at every corner in both modes at sign-off and misses setup by 70.3 ps at SS on the host's hr_ready into the read hub's clock-gate enables, with 40 slew pins at SS; flat timing of the whole hierarchy still misses hold by up to 35.0 ps between a partition's two clocks. Of revision B's ECOs, rebuilt on the current flow, ECO 1 has SIGNOFF PASS on the lane and ECO 2 meets timing but adds 250 cells against its goal of 150 (runs/eco.rst). A build from a clean checkout repeats revision A, the top and both ECOs byte for byte at the pinned thread counts, and its make signoff gave SIGNOFF PASS for both partitions and ECO 1, and SIGNOFF OPEN, on listed misses only, for ECO 2's lane and both tops (runs/release.rst, release 1.0 below). A closing stage for the top, which finds the port budgets on extracted parasitics as the sign-off does, moves hold buffers off failing setup paths, delays the clock of gates whose enables cannot be repaired, times the nets it changes on their placement estimates and ends with threshold-voltage swaps on the routed layout, is in development and not yet in the path to the final stage; its trial 7 layout, made by the scripts of three commits, meets setup, hold, slew and capacitance at sign-off (setup +11.0 ps at SS, hold +8.5 ps at FF; runs/top_close.rst). The figures below name their runs, and signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
@@ -15,7 +15,7 @@ Netlist freeze of the partitions (revision A): clp_lane and clp_remap are frozen
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
-| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps, remap +14.5 / +9.1 ps (revision A); ECO 1's lane +8.6 / +8.0 ps, ECO 2's +0.3 / +8.0 ps; **top setup -70.3 ps at SS, hold met** (third layout with the balance round; -150.0 ps and -14.4 ps on the third attempt) | partitions' whole runs (runs/revision_a.rst), runs/eco.rst (rebuild), sign-off timing in runs/top_balance.rst; the release run's whole runs of every configuration (runs/release.rst) |
+| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps, remap +14.5 / +9.1 ps (revision A); ECO 1's lane +8.6 / +8.0 ps, ECO 2's +0.3 / +8.0 ps; **top setup -70.3 ps at SS, hold met** (third layout with the balance round, make's and the release's; -150.0 ps and -14.4 ps on the third attempt); the closing stage's trial 7 layout +11.0 / +8.5 ps (not made by make) | partitions' whole runs (runs/revision_a.rst), runs/eco.rst (rebuild), sign-off timing in runs/top_balance.rst; the release run's whole runs of every configuration (runs/release.rst) |
 | top slack after its clock tree and hold repair, global route, SS setup / SS hold / FF hold | setup -47 ps, hold 0 (the gate before routing) | third attempt: -21.8 / +15.6 / -9.2 ps, 14 slew and capacitance pins, 4,754 hold buffers and 1,576 delay cells (missed); second attempt: -11.9 / +4.8 / -3.8 ps with about 2,170; 14,790 buffers on the second layout | runs/top_attempt3c.rst, runs/top_attempt3b.rst |
 | top at placement, global route with the partitions blocked, SS, ideal clocks | no overflow, setup -47 ps | third layout, second attempt: no overflow, setup -41.5 ps (met); -517.9 ps in the first attempt, whose global route halved M7 over the partitions | runs/top_attempt3b.rst, runs/top_grt.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
@@ -43,7 +43,7 @@ The whole block's placed cells (about 228,000 by the stage reports, 181,280 as t
 Open (signoff/pending, runs/):
 
 - The top, third layout (runs/top_attempt3c.rst, runs/top_balance.rst). The third attempt was made by make from the tree stage and had its first sign-off run: the deck, routing, LVS, static drop, clocks (host port skew 25.1 ps) and levels pass, and setup missed by 150 ps with hold -14.4 ps at FF. Its fixes (c9ae7ea to 0c8d6aa) gave a fourth run at setup -92.8 ps and hold -14.4 ps on one endpoint. The fix stage now begins with a balance round on the routed clock, which drives each partition's clk_dram pin with its clk_core pin and brings the clk_core groups within 24 ps at SS, and ends with closing rounds (commit 59807a3). On that layout sign-off timing meets hold at every corner in both modes and misses setup by 70.3 ps at SS on 51 endpoints, the host's hr_ready into the read hub's clock-gate enables behind hold buffers that the fast rounds put ahead of its fan-out, with 40 slew pins at SS from the last route from placement. In the release run the deck (330 windows, 258 rules), LVS, routing, static drop (1.45%), clocks and levels pass on it (runs/release.rst). These are the top's listed misses after the three attempts that the closure allows.
-- The fix stage does not converge: each of its rounds that routes the layout again from its placement leaves new misses of 5 to 30 ps, and its incremental routes stop on DRT-1231 (a flop's scan enable without an access point). Its rounds also read the SDC before the extracted parasitics, so their port budgets count from a register 18 ps earlier than the sign-off's, and every input path reads 18 ps better than at sign-off (hr_ready -52.2 ps against -70.3 ps). The closing stage in development (make close-clp_top, runs/top_close.rst) reads them first and meets the sign-off's figure. In its trials the slow round's repair reached +3.6 ps and +20.2 ps, and the full detailed route on the kept guides after it read -16.6 ps and -34.7 ps, because the repaired nets' routes came out longer than their estimates; the incremental detailed route stopped on DRT-1231 on an unchanged flop in every trial, and finding the access points again first made it worse. Its whole run (trial 5, two slow rounds, fast and shift rounds, a last slow round) ended at setup -16.9 ps and 5 slew pins at SS and hold +9.3 ps at FF by its own timing, with no sign-off run; an incremental route with each stopping pin's neighbourhood freed finished clean and read the same loss, so the repair's estimates of the nets it changes are the cause. Every miss that trial 5 left was a clock gate's enable whose data path crosses the north band, so trial 6 (commit 81fde91) delays the clock of such gates by up to two buffers where their registers have setup to spare (not the host's port registers), and repairs hold at SS: after its first round's route the worst endpoint is no longer one of the write hub's or ingress's enables, and hr_ready into the read hub's response-skid gates reads -21.4 ps at SS; its later rounds were stopped by the OOM killer beside the release's sign-off runs and have not run.
+- The fix stage does not converge: each of its rounds that routes the layout again from its placement leaves new misses of 5 to 30 ps, and its rounds read the SDC before the extracted parasitics, so their port budgets count from a register 18 ps earlier than the sign-off's. The closing stage (make close-clp_top, runs/top_close.rst) reads the parasitics first, delays the clock of gates whose enables cross the north band (trial 6), times each net that its repairs change on its placement estimate (every slow round had fallen back to wire-load models and timed new buffers with no wire: trial 6's hold buffer in front of the 100 um hr_ready wire, 15 ps estimated against 74 ps extracted), and ends with threshold-voltage swaps on the routed layout, which change no wire. **Trial 7's layout meets slack and electrical at sign-off**: setup +11.0 ps at SS, hold +8.5 ps at FF, every corner and both modes, worst slew 314.3 ps against 320, LVS and routing pass (sign-off --only slack,electrical,clocks and --only routing,lvs; the deck, ir and the other groups not run). That layout was made by three commits' scripts (trial 6's first round, trial 7's rounds on 03eef3b, the step on b9b0f74), so make does not rebuild it; the closing stage of the current commit has not been run whole, and the final stage still reads the fix stage's database, so the release and make's top keep the misses above.
 - Flat timing of the whole hierarchy on the balanced layout fails with hold -35.0 ps at SS and -34.1 ps at FF (lane 0's drain into its clk_dram page register, the remap's backing store into its miss unit), paths between a partition's two clocks that the top's views cannot carry, and setup -54.8 ps at SS; on the fourth run the remap's write buffer into its backing store had read -83.8 ps. The cause is the derate on the top's tree after the two clocks part (368 and 420 ps at SS to lane 0's pins, about 39 ps at 5% early and late), which the partitions' own sign-off does not count; it needs a divider gate at each partition or an inter-clock hold uncertainty in the partitions' constraints, both changes of revision A (runs/top_close.rst). The tree stage's own padding still counts each clock with its own insertion delay; the balance round corrects it on the routed clock.
 - The gate after the tree is missed in all three attempts (third: hold -9.2 ps at FF, 14 slew pins, 4,754 hold buffers and 1,576 delay cells against the target of hundreds).
 - Own checks on the balanced layout (runs/top_close.rst): scan shift through all 42 chains (longest 3,183 flops), the four-state reset simulation at RTL and on the three final netlists, and SLVT share (top 0.44%) pass; utilization failed in this checkout's build, which has no placement report of the top (its top was made from the fourth run's routing), and passes on the release build's identical layout. In the release run's make signoff every own check passes on both hierarchies but flat timing (runs/release.rst).
@@ -52,7 +52,7 @@ Open (signoff/pending, runs/):
 - Revision B (runs/eco.rst): both ECOs were rebuilt on the current flow. ECO 1 has SIGNOFF PASS (147 cells added, +8.6 / +8.0 ps). ECO 2 meets setup and hold (+0.3 / +8.0 ps) and adds 250 cells against the goal of 150, missed after three attempts at the patch's structure. Revision B's top was rebuilt on the balanced top (make top-b); its sign-off timing reads as revision A's top (setup -70.3 ps at SS, hold met, 40 slew pins), and its levels check fails on ECO 2's open cell goal (runs/top_balance.rst). The hand-off of both revisions was built by make handoff on the balanced top in the release build (runs/release.rst).
 - Release 1.0 (below, confirmed by make signoff at its own commit) carries the misses listed here: the top's setup and slew at SS (revision A and B), ECO 2's cell count, revision B's levels check (which follows from ECO 2's open goal) and flat timing of both hierarchies. The rest of its make signoff passes, both partitions and ECO 1 with SIGNOFF PASS.
 
-Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) the balanced layout (commit 59807a3, runs/top_balance.rst) the closing stage's trials (commits 1008815 to 81fde91, runs/top_close.rst) and the release run (make signoff in the release build at d193060, both tops run again there with --record, runs/release.rst). This README describes main at the commit that carries it.
+Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) the balanced layout (commit 59807a3, runs/top_balance.rst) the closing stage's trials (commits 1008815 to b9b0f74, runs/top_close.rst; trial 7's sign-off runs from a worktree at 92537c2) and the release run (make signoff in the release build at d193060, both tops run again there with --record, runs/release.rst). This README describes main at the commit that carries it.
 
 ## Release 1.0
 
