@@ -153,7 +153,7 @@ The trial ran the stage's scripts of commit 81fde91 from the fix stage's databas
    * - fix stage's layout, SS, function mode
      - setup -70.3 ps (hr_ready into the read hub's response-skid gates), hold +16.5 ps, 40 slew pins
    * - gate skew
-     - 69 buffers in front of 46 gates (the read hub's response-skid gates 10, the ingress's skid gates 8 and check gates 6, the write hub's waiting-line gates 18, four of the scoreboard's address gates); the read hub's 10 main gates kept their clock (their registers drive the hr_ ports)
+     - 69 buffers in front of 46 gates (the read hub's response-skid gates 10, the ingress's skid gates 8 and check gates 6, the write hub's waiting-line gates 18, four of the scoreboard's address gates); the read hub's 10 main gates kept their clock (their registers drive the ``hr_`` ports)
    * - after the skew
      - setup -49.6 ps
    * - hold buffers off setup paths, setup repair
@@ -212,7 +212,7 @@ The second slow round, run again at 8 threads from close_slow.odb with the commi
 Commit bd2dc1c set the parasitics source to detailed_routing in every round once the incremental global route has started (the global routes for the changed nets), and takes the hold buffers out through remove_buffers, so that the nets that take their loads are estimated again. Its first run (trial 7, below) stopped in the second round's repair_design with RSZ-0074 ("found route to 1 pins, expected 4") on u_lookup.cell841/Y, a net that no round had changed. Commit 03eef3b takes the placement estimates (Steiner trees on the platform's layer RC) for the changed nets instead: on the same probe, the new net from the inserted buffer to cell6456 read 18.8 fF (10.7 fF extracted on the routed wire before the insertion), and repair_design ran through (145 slew pins, 9 resized, 1 buffer).
 
 Trial 7: the changed nets on their placement estimates, and threshold-voltage swaps at the end
----------------------------------------------------------------------------------------------
+----------------------------------------------------------------------------------------------
 
 runs/close_trial7/run.sh ran the rounds after the first (slow_again, fast, fast_shift, slow_end) of commit 03eef3b at 8 threads, from trial 6's first-round database, into a folder of its own under /var/cache, beside the release build's sign-off runs of the two tops (8 cores). Its first attempt, on commit bd2dc1c, stopped in repair_design as written above. The threshold-voltage step (flow/clp_top/close_vt.tcl) was written while the rounds ran; its version of commit b9b0f74 (after its review, VT-1 to VT-8 in doc/design_review.rst) then ran on the last round's database (run.sh vt, 8 threads), and the final stage on its result (run.sh final). Figures are the rounds' and steps' own lines, and the probe (runs/close_trial7/probe_ends.tcl) of a round's database with the next round's extraction:
 
