@@ -279,7 +279,7 @@ The closing stage's clock-gate skew (flow/clp_top/gate_skew.tcl, specification, 
      - The hold that the skew takes from the paths into the gated registers is repaired where the repair first finds a failing driver, which for the check and response registers is skid_valid, a net that also feeds the gates' enables: the repair can spend the enables' gain.
      - high
      - The hold repair at SS closes the nets of setup paths under 50 ps and keeps 20 ps of setup, as the fast rounds' first repair does.
-     - open: each round's enable slack at SS after its hold repair (close_*.log) and the sign-off's slack group at SS and FF
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): the slack group passes at SS, TT and FF in both modes (setup +11.0 ps at SS, hold +8.5 ps at FF); open on a layout made by make
    * - GS-3
      - The selection passed its 20 ps threshold in seconds to find_timing_paths, which reads it in the SDC's unit (ps), so only enables that already missed got skew.
      - medium
@@ -289,7 +289,7 @@ The closing stage's clock-gate skew (flow/clp_top/gate_skew.tcl, specification, 
      - Shift mode keeps the skew: each chain that enters a skewed register from one that is not loses the skew from its scan-input hold, and no round times hold at SS in shift mode (TC-3).
      - medium
      - None beyond the run.
-     - open: hold at SS and FF in shift mode on the stage's layout (sign-off slack group)
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): hold in shift mode +18.8 ps at SS, +17.3 ps at TT, +8.5 ps at FF; open on a layout made by make
    * - GS-5
      - The bound on the skew (the setup that the gated registers launch with) is read once at SS in function mode before the repairs and the route, and a gate with no register below it had no bound: the divider's gate, if its enable came under the threshold, would move all of clk_dram.
      - medium
@@ -321,7 +321,7 @@ The closing stage's parasitics source and its threshold-voltage step (flow/clp_t
      - The undos at FF put back cells that setup or slew at SS needed, and the step's last figures were FF's, so a miss at SS on the stage's layout went unreported.
      - high
      - A last session at SS (vt_check) gives setup, hold, slew and capacitance after the undos.
-     - the vt_check line of the stage's log; open: the sign-off's slack and electrical groups at SS on the stage's layout
+     - the vt_check line of trial 7's step (+11.0 ps, 0 slew pins) and on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): slack and electrical pass; open on a layout made by make
    * - VT-2
      - A path's pins run back to the clock source, and the only guard was a net typed CLOCK, which the balance and delay buffers' nets are not: tree buffers could go to SL, moving a partition's clk_core against its clk_dram, host port skew, clock slew and the mean arrival behind the port budgets.
      - high
@@ -331,12 +331,12 @@ The closing stage's parasitics source and its threshold-voltage step (flow/clp_t
      - Hold buffers on a setup path could go to SL and give back hold that the fast rounds bought to 10 ps, with 3 ps at FF and 0 ps at SS as the only bound; setup is left at 5 ps against the rounds' 20 ps.
      - medium
      - Hold buffers (hold*, HB*) keep their flavour.
-     - open: the sign-off's slack group at SS and FF in both modes on the stage's layout
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): slack passes at SS and FF in both modes; trial 7's step swapped no hold buffer (its 7 swaps are listed in runs/top_close.rst)
    * - VT-4
      - SS in shift mode and TT are never loaded by the step, and scan inputs share the functional QN nets, so a swapped buffer there also speeds a shift path.
      - medium
      - None beyond the run.
-     - open: the sign-off's slack group at SS and TT in shift mode and at TT in function mode, and its electrical group in shift mode
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): slack and electrical pass at SS, TT and FF in both modes; open on a layout made by make
    * - VT-5
      - The placement estimate is pessimistic on long changed nets (0.173 fF and 0.032 ohm per um in setRC against 0.012 to 0.020 ohm per um on M4 to M7; 18.8 fF estimated against 10.7 fF extracted), so the slow rounds over-buffer the north band and the fast rounds credit hold nets with wire delay that the route does not give.
      - medium
@@ -346,7 +346,7 @@ The closing stage's parasitics source and its threshold-voltage step (flow/clp_t
      - A driver swapped for slew loads its own driver a little more (BUFx2's input 0.533 fF in SL against 0.520 fF in L), one pass gains only a few percent and leaves pins just under the limit where the rounds keep 20%, and a changed report format would make the parse find nothing.
      - low
      - None beyond the run; the step prints how many pins it listed against the violation count.
-     - open: the sign-off's electrical group at SS in both modes
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): electrical passes, worst slew 314.3 ps against 320 ps (a gate's SE pin, not a swapped driver); open on a layout made by make
    * - VT-7
      - The undo reads only the worst path of each endpoint: after ten setup passes it can take five passes on one endpoint and then stop the stage, and it also reverts swapped cells that did not cause the miss.
      - low
@@ -356,4 +356,4 @@ The closing stage's parasitics source and its threshold-voltage step (flow/clp_t
      - No cap bounds the swap count, and an SL BUFx2 leaks about 100 times an R one at TT.
      - low
      - None beyond the run.
-     - open: the SLVT share check and a TT leakage report on the stage's layout
+     - SLVT share of trial 7's top 0.65% (scripts/check_slvt.tcl through make check-slvt in the trial's worktree); a TT leakage report not run

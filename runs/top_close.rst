@@ -242,7 +242,7 @@ runs/close_trial7/run.sh ran the rounds after the first (slow_again, fast, fast_
      - before: setup -25.5 ps, hold +13.5 ps, 1 slew pin; repaired to +20.3 ps (19 resized, 3 pin swaps, 9 slew buffers); 0 violations
    * - threshold-voltage step at SS, on slow_end's route
      - not run
-     - before: setup -3.8 ps, hold +18.8 ps, 0 slew pins; 7 cells to SL (three in the write hub, one in lane 1's links, three buffers); setup +11.0 ps
+     - before: setup -3.8 ps, hold +18.8 ps, 0 slew pins; 7 cells to SL (u_write_hub.cell6018, cell6019 and cell6029, g_lane[1].u_links.cell542, and the repair buffers place8487, place6451 and wire20876; no hold buffer, register or clock cell); setup +11.0 ps
    * - the same at FF, function and shift mode
      - not run
      - hold +8.5 ps in both; no swap undone
