@@ -274,7 +274,7 @@ The closing stage's clock-gate skew (flow/clp_top/gate_skew.tcl, specification, 
      - The read hub's response gates clock the hr_ port registers: delayed by up to 46 ps at SS they leave the host's single target (host port skew 23.5 of 47.05 ps on the balanced top), and the thousands of registers moved shift the mean arrival from which the port budgets count.
      - high
      - A gate whose registers take a path from an input port or drive one to an output port keeps its clock (port_registers in gate_skew.tcl).
-     - open: the sign-off's clocks group (port skew) and slack on hw_ and hr_ready on the stage's layout
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): host port skew 28.0 ps at SS against 47.05 ps, slack passes on every port; open on a layout made by make
    * - GS-2
      - The hold that the skew takes from the paths into the gated registers is repaired where the repair first finds a failing driver, which for the check and response registers is skid_valid, a net that also feeds the gates' enables: the repair can spend the enables' gain.
      - high
@@ -299,7 +299,7 @@ The closing stage's clock-gate skew (flow/clp_top/gate_skew.tcl, specification, 
      - The new buffers' nets stay signal nets, so the global router gives them signal layers, and no later round can take back a skew that a route made needless; clock slew at TT is not timed in the stage.
      - low
      - The new nets are typed as clock nets.
-     - open: clock slew at TT in the sign-off's clocks group on the stage's layout
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): clock slew 39.2 ps at TT against 60 ps; open on a layout made by make
    * - GS-7
      - Each gate's buffer count rounds a slack that moves with every route, so another build or thread count can give another tree; and the closing stage's layout is not the one that the final stage hands off.
      - low
@@ -326,7 +326,7 @@ The closing stage's parasitics source and its threshold-voltage step (flow/clp_t
      - A path's pins run back to the clock source, and the only guard was a net typed CLOCK, which the balance and delay buffers' nets are not: tree buffers could go to SL, moving a partition's clk_core against its clk_dram, host port skew, clock slew and the mean arrival behind the port budgets.
      - high
      - Instances with a pin on the clock network of the path (sta::is_clock), nets with a clock pin, and sequential cells are left out.
-     - open: sta::is_clock on every instance of close_vt_swaps.txt, flat timing of the whole hierarchy and the sign-off's clocks group on the stage's layout
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): the clocks group passes (port skew 28.0 ps, clock slew 39.2 ps), and none of its seven swaps is a clock cell; flat timing fails as on the balanced top (hold -35.6 ps), from the partitions' two clocks
    * - VT-3
      - Hold buffers on a setup path could go to SL and give back hold that the fast rounds bought to 10 ps, with 3 ps at FF and 0 ps at SS as the only bound; setup is left at 5 ps against the rounds' 20 ps.
      - medium

@@ -261,10 +261,11 @@ Sign-off of trial 7's layout. The final stage (flow/lib/final.tcl: fill, GDS, ne
    setup (ns)  func SS 0.0110  TT 0.1635  FF 0.2252    shift SS 3.4515  TT 4.5496  FF 4.7522
    hold  (ns)  func SS 0.0188  TT 0.0173  FF 0.0085    shift SS 0.0188  TT 0.0173  FF 0.0085
    worst slew  u_read_hub.u_response.u_main_gate.u_icg_part9/SE 0.3143 ns against 0.320 (SS)
+   clocks      13 of 13 items passed: host port skew 28.0 ps at SS (limit 47.05 ps; 23.5 ps on the balanced top), clock slew 39.2 ps at TT
    lvs         7 of 7 items passed
    routing     6 of 6 items passed
 
-So on this layout the top meets setup and hold at every corner in both modes, and slew and capacitance, at sign-off, for the first time: its only failures are the two pending rows that no miss now uses. Setup at SS equals the step's own figure (+11.0 ps), and hold at FF equals the step's (+8.5 ps). The final stage's own multi-corner report read -127.8 ps and -34.3 ps on the same layout (on the balanced top -145.5 ps and -37.7 ps, against -70.3 ps and +5.5 ps at sign-off), so that report is not a measure of these figures. Own checks in the same worktree: SLVT share of the top 0.65% (limit 25%), scan shift through all 42 chains (longest 3,183 flops) pass; flat timing of the whole hierarchy fails as on the balanced top, with hold -35.6 ps at SS, -34.7 ps at FF in function mode, -29.4 and -32.7 ps in shift mode, and setup -56.6 ps at SS on 41 endpoints.
+So on this layout the top meets setup and hold at every corner in both modes, slew and capacitance, and its clock checks, at sign-off, for the first time: the run's only failures are the two pending rows that no miss now uses (SIGNOFF FAIL on those, with the other groups not run). Setup at SS equals the step's own figure (+11.0 ps), and hold at FF equals the step's (+8.5 ps). The final stage's own multi-corner report read -127.8 ps and -34.3 ps on the same layout (on the balanced top -145.5 ps and -37.7 ps, against -70.3 ps and +5.5 ps at sign-off), so that report is not a measure of these figures. Own checks in the same worktree: SLVT share of the top 0.65% (limit 25%), scan shift through all 42 chains (longest 3,183 flops) pass; flat timing of the whole hierarchy fails as on the balanced top, with hold -35.6 ps at SS, -34.7 ps at FF in function mode, -29.4 and -32.7 ps in shift mode, and setup -56.6 ps at SS on 41 endpoints.
 
 This layout was made by three commits' scripts (trial 6's first round on 81fde91, the rounds after it on 03eef3b, the threshold-voltage step on b9b0f74), so make does not rebuild it. The closing stage of the current commit, run whole from the fix stage's database, runs its first round with the placement estimates as well, and its result has not been seen; the final stage still reads the fix stage's database. Picture of the layout: img/clp_top_trial7_close.png (runs/close_trial6/image.tcl on trial 7's close.odb, the gate-skew buffers highlighted).
 

@@ -43,7 +43,7 @@ The whole block's placed cells (about 228,000 by the stage reports, 181,280 as t
 Open (signoff/pending, runs/):
 
 - The top, third layout (runs/top_attempt3c.rst, runs/top_balance.rst). The third attempt was made by make from the tree stage and had its first sign-off run: the deck, routing, LVS, static drop, clocks (host port skew 25.1 ps) and levels pass, and setup missed by 150 ps with hold -14.4 ps at FF. Its fixes (c9ae7ea to 0c8d6aa) gave a fourth run at setup -92.8 ps and hold -14.4 ps on one endpoint. The fix stage now begins with a balance round on the routed clock, which drives each partition's clk_dram pin with its clk_core pin and brings the clk_core groups within 24 ps at SS, and ends with closing rounds (commit 59807a3). On that layout sign-off timing meets hold at every corner in both modes and misses setup by 70.3 ps at SS on 51 endpoints, the host's hr_ready into the read hub's clock-gate enables behind hold buffers that the fast rounds put ahead of its fan-out, with 40 slew pins at SS from the last route from placement. In the release run the deck (330 windows, 258 rules), LVS, routing, static drop (1.45%), clocks and levels pass on it (runs/release.rst). These are the top's listed misses after the three attempts that the closure allows.
-- The fix stage does not converge: each of its rounds that routes the layout again from its placement leaves new misses of 5 to 30 ps, and its rounds read the SDC before the extracted parasitics, so their port budgets count from a register 18 ps earlier than the sign-off's. The closing stage (make close-clp_top, runs/top_close.rst) reads the parasitics first, delays the clock of gates whose enables cross the north band (trial 6), times each net that its repairs change on its placement estimate (every slow round had fallen back to wire-load models and timed new buffers with no wire: trial 6's hold buffer in front of the 100 um hr_ready wire, 15 ps estimated against 74 ps extracted), and ends with threshold-voltage swaps on the routed layout, which change no wire. **Trial 7's layout meets slack and electrical at sign-off**: setup +11.0 ps at SS, hold +8.5 ps at FF, every corner and both modes, worst slew 314.3 ps against 320, LVS and routing pass (sign-off --only slack,electrical,clocks and --only routing,lvs; the deck, ir and the other groups not run). That layout was made by three commits' scripts (trial 6's first round, trial 7's rounds on 03eef3b, the step on b9b0f74), so make does not rebuild it; the closing stage of the current commit has not been run whole, and the final stage still reads the fix stage's database, so the release and make's top keep the misses above.
+- The fix stage does not converge: each of its rounds that routes the layout again from its placement leaves new misses of 5 to 30 ps, and its rounds read the SDC before the extracted parasitics, so their port budgets count from a register 18 ps earlier than the sign-off's. The closing stage (make close-clp_top, runs/top_close.rst) reads the parasitics first, delays the clock of gates whose enables cross the north band (trial 6), times each net that its repairs change on its placement estimate (every slow round had fallen back to wire-load models and timed new buffers with no wire: trial 6's hold buffer in front of the 100 um hr_ready wire, 15 ps estimated against 74 ps extracted), and ends with threshold-voltage swaps on the routed layout, which change no wire. **Trial 7's layout meets slack and electrical at sign-off**: setup +11.0 ps at SS, hold +8.5 ps at FF, every corner and both modes, worst slew 314.3 ps against 320, host port skew 28.0 ps, clock slew 39.2 ps at TT; clocks, LVS and routing pass (sign-off --only slack,electrical,clocks and --only routing,lvs; the deck, ir and the other groups not run). That layout was made by three commits' scripts (trial 6's first round, trial 7's rounds on 03eef3b, the step on b9b0f74), so make does not rebuild it; the closing stage of the current commit has not been run whole, and the final stage still reads the fix stage's database, so the release and make's top keep the misses above.
 - Flat timing of the whole hierarchy on the balanced layout fails with hold -35.0 ps at SS and -34.1 ps at FF (lane 0's drain into its clk_dram page register, the remap's backing store into its miss unit), paths between a partition's two clocks that the top's views cannot carry, and setup -54.8 ps at SS; on the fourth run the remap's write buffer into its backing store had read -83.8 ps. The cause is the derate on the top's tree after the two clocks part (368 and 420 ps at SS to lane 0's pins, about 39 ps at 5% early and late), which the partitions' own sign-off does not count; it needs a divider gate at each partition or an inter-clock hold uncertainty in the partitions' constraints, both changes of revision A (runs/top_close.rst). The tree stage's own padding still counts each clock with its own insertion delay; the balance round corrects it on the routed clock.
 - The gate after the tree is missed in all three attempts (third: hold -9.2 ps at FF, 14 slew pins, 4,754 hold buffers and 1,576 delay cells against the target of hundreds).
 - Own checks on the balanced layout (runs/top_close.rst): scan shift through all 42 chains (longest 3,183 flops), the four-state reset simulation at RTL and on the three final netlists, and SLVT share (top 0.44%) pass; utilization failed in this checkout's build, which has no placement report of the top (its top was made from the fourth run's routing), and passes on the release build's identical layout. In the release run's make signoff every own check passes on both hierarchies but flat timing (runs/release.rst).
