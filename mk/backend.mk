@@ -4,9 +4,11 @@ ROUTE_INPUTS = $(BUILD)/$(1)/cts.odb $(FLOW_common) $(call stage_script,$(1),rou
   constraints/$(1).func.sdc $(VIEWS_$(1))
 FIX_INPUTS = $(BUILD)/$(1)/route.odb $(FLOW_common) $(call stage_script,$(1),fix) $(wildcard flow/$(1)/fix_round.tcl flow/$(1)/balance.tcl) $(wildcard flow/$(1)/grt.tcl) flow/lib/rows.tcl flow/lib/extract.tcl flow/lib/port_skew.tcl flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1))
-FINAL_INPUTS = $(BUILD)/$(1)/fix.odb $(FLOW_common) flow/lib/final.tcl flow/lib/gds.py flow/$(1)/setup.tcl \
+FINAL_INPUTS = $(BUILD)/$(1)/$(call final_from,$(1)).odb $(FLOW_common) flow/lib/final.tcl flow/lib/gds.py flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1)) $(GDS_$(1))
 HANDOFF_INPUTS = $(BUILD)/$(1)/final.odb $(FLOW_common) flow/lib/views.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc
+# the final stage starts from the fix stage's database, the top's from its closing stage's
+final_from = $(if $(filter clp_top,$(1)),close,fix)
 # the top builds its clock tree, routes and repairs with scripts of its own
 stage_script = $(if $(wildcard flow/$(1)/$(2).tcl),flow/$(1)/$(2).tcl,flow/lib/$(2).tcl)
 GDS_clp_top := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
@@ -44,7 +46,7 @@ $(BUILD)/$(1)/final.sha: $(call FINAL_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call FINAL_INPUTS,$(1)))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.sha
-	$$(call run,final,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) THREADS=$(call stage_threads,$(1),final) $(OPENROAD) -threads $(call stage_threads,$(1),final) flow/lib/final.tcl)
+	$$(call run,final,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) FROM=$(call final_from,$(1)) THREADS=$(call stage_threads,$(1),final) $(OPENROAD) -threads $(call stage_threads,$(1),final) flow/lib/final.tcl)
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.sdc: $(BUILD)/$(1)/final.gds
 
@@ -68,8 +70,8 @@ $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
-# the top's closing stage (flow/clp_top/close.tcl) on the fix stage's layout, in development: its
-# database is not read by the final stage (runs/top_close.rst)
+# the top's closing stage (flow/clp_top/close.tcl) on the fix stage's layout; the top's final stage
+# reads its database (runs/top_close.rst)
 CLOSE_INPUTS := $(BUILD)/clp_top/fix.odb $(FLOW_common) flow/clp_top/close.tcl flow/clp_top/close_round.tcl flow/clp_top/close_vt.tcl flow/clp_top/gate_skew.tcl \
   flow/clp_top/grt.tcl flow/clp_top/guides.tcl flow/lib/rows.tcl flow/lib/extract.tcl flow/clp_top/setup.tcl \
   constraints/clp_top.func.sdc constraints/clp_top.shift.sdc $(VIEWS_clp_top)

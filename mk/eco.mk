@@ -76,7 +76,7 @@ $(BUILD)/clp_lane_$(1)/final.sha: $(BUILD)/clp_lane_$(1)/fix.odb $(ECO_FINAL_INP
 	$$(call stamp,$(BUILD)/clp_lane_$(1)/fix.odb $(ECO_FINAL_INPUTS))
 
 $(BUILD)/clp_lane_$(1)/final.gds: $(BUILD)/clp_lane_$(1)/final.sha
-	$$(call run,final,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) THREADS=$(call stage_threads,clp_lane_$(1),final) $(OPENROAD) -threads $(call stage_threads,clp_lane_$(1),final) flow/lib/final.tcl)
+	$$(call run,final,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) FROM=fix THREADS=$(call stage_threads,clp_lane_$(1),final) $(OPENROAD) -threads $(call stage_threads,clp_lane_$(1),final) flow/lib/final.tcl)
 
 $(BUILD)/clp_lane_$(1)/final.odb $(BUILD)/clp_lane_$(1)/final.v $(BUILD)/clp_lane_$(1)/final.sdc: $(BUILD)/clp_lane_$(1)/final.gds
 

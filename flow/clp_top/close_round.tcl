@@ -107,6 +107,29 @@ proc setup_paths {slack_max} {
   return $paths
 }
 
+# a hold buffer comes out: its loads go to its input net, by odb edits. the resizer's remove_buffers
+# merges the global routes of the two nets, and on the routed layout, whose routes the incremental
+# global route takes from the database's guides, it stopped the first slow round with GRT-0703 (no
+# route segment at the buffer's pin position). the edits reach the global router, which routes the
+# merged net again, and the parasitics estimator, which marks the merged net for a new estimate
+# from its placement at the next repair
+proc remove_hold_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  # a buffer that drives an output port keeps it: the port's net keeps its name
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return 1
+}
+
 set changed 0
 if {($corner eq "slow" && ($setup_before < $setup_margin || $electrical || $hold_before < 0)) || ($corner eq "fast" && $hold_before < $hold_margin)} {
   set changed 1
@@ -143,7 +166,7 @@ if {$changed} {
       gate_skew $setup_target
       puts [format "close: setup %.1f ps after the clock gates' skew" [worst max]]
     }
-    set removable {}
+    set removed 0
     set seen {}
     foreach path [expr {$first ? [setup_paths $setup_margin] : {}}] {
       foreach name [lindex $path 2] {
@@ -153,21 +176,12 @@ if {$changed} {
         if {$inst eq "NULL"} continue
         set master [[$inst getMaster] getName]
         if {![regexp {^(BUF|HB)} $master]} continue
-        # a buffer that drives an output port keeps it: the port's net keeps its name
-        set out_net [[$inst findITerm Y] getNet]
-        if {$out_net eq "NULL" || [llength [$out_net getBTerms]]} continue
-        lappend removable $name
+        if {[remove_hold_buffer $inst]} {
+          incr removed
+        }
       }
     }
-    # the resizer takes them out, so that the nets that take their loads are estimated again
-    # (above). remove_buffers is given only names that exist: with no name it takes
-    # out every buffer of the layout
-    set count_before [llength [$block getInsts]]
-    if {[llength $removable]} {
-      remove_buffers {*}$removable
-    }
-    set removed [expr {$count_before - [llength [$block getInsts]]}]
-    puts "close: $removed of [llength $removable] hold buffers taken off setup paths that missed $setup_margin ps"
+    puts "close: $removed hold buffers taken off setup paths that missed $setup_margin ps"
 
     # slew and capacitance with the mode's case analysis kept: the fix stage has repaired the
     # scan enable's tree with scan_en free, and every incremental detailed route of a round that

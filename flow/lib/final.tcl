@@ -1,6 +1,8 @@
 source flow/lib/flow.tcl
 
-read_db $out/fix.odb
+# the database that the final stage starts from (FROM): the fix stage's for a partition and an
+# ECO, the closing stage's for the top
+read_db $out/$::env(FROM).odb
 
 define_corners slow fast
 source $platform/liberty_suppressions.tcl
