@@ -105,7 +105,7 @@ make handoff builds both revisions' view sets into build/handoff/A and build/han
    * - LEVEL.lef
      - abstract
    * - LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib
-     - timing model at each corner, written without a driving cell on the inputs and with scan_en free
+     - timing model at each corner, written without a driving cell on the inputs and with scan_en free. clp_top's is written without generated clocks, so its clock arcs start at clk_core
    * - LEVEL.v
      - netlist. clp_top instantiates clp_lane and clp_remap, which their own netlists define
    * - LEVEL.spef
@@ -122,6 +122,6 @@ Neither revision's top is signed off, and revision B is not signed off at any le
 
 Revision B's top is built from the top's final layout, so it is rebuilt whenever the top is, and it carries the top's open items with it. The ECO stage writes each ECO layout's scan chain list. The scan shift check passed on both ECO layouts of the builds in runs/eco.rst and was not run again on their rebuild.
 
-The top's Liberty views of both revisions are not reliable on the forwarded clock outputs clk_dram_ch0 to clk_dram_ch3. Their arcs differ from view to view by up to 2,137 ps where the layout is the same, and some hold a fall delay of about 1.7e31 ps (clk_dram_ch0 in revision A's TT view, clk_dram_ch0 to clk_dram_ch2 in revision B's FF view). The chip must not time the forwarded clocks from these views until the view stage is mended.
+The top's Liberty views of both revisions time the forwarded clock outputs clk_dram_ch0 to clk_dram_ch3 and clk_dram_rm from clk_core. Each carries a rising_edge arc with the rise of the port and a falling_edge arc with its fall, the delay through the clock gate and the tree. The views are written without the SDC's generated clocks, since a model's arcs can start only at its clock input, and the chip defines those clocks from LEVEL.func.sdc. The DRAM channel and backing store ports and scan_out are timed from clk_core in the same way. Their registers run on clk_dram, which passes every other rising edge of clk_core, so each of these arcs stands for a path of two clk_core cycles. scripts/check_top_views.py checks the forwarded clock outputs of a view set. The release build's views were written before this change, with arcs from each forwarded port to itself and unset tables, and must be written again before the chip times from them.
 
 The skew between each forwarded clock and the data of its port is not checked. The forwarded clocks leave each partition's clk_dram spine ahead of the delay buffers in front of the partition's pin, and the fix stage's balance round moves those buffers: on the current top the remap's clk_dram registers moved about 69 ps earlier against clk_dram_rm, and the lanes' against clk_dram_ch0 to clk_dram_ch3 by up to 46 ps. The port budgets above count from the mean clock arrival at the block's port registers, and that is what the block's sign-off times.
