@@ -6,7 +6,7 @@ FIX_INPUTS = $(BUILD)/$(1)/route.odb $(FLOW_common) $(call stage_script,$(1),fix
   constraints/$(1).func.sdc $(VIEWS_$(1))
 FINAL_INPUTS = $(BUILD)/$(1)/$(call final_from,$(1)).odb $(FLOW_common) flow/lib/final.tcl flow/lib/gds.py flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1)) $(GDS_$(1))
-HANDOFF_INPUTS = $(BUILD)/$(1)/final.odb $(FLOW_common) flow/lib/views.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc
+HANDOFF_INPUTS = $(BUILD)/$(1)/final.odb $(FLOW_common) $(call stage_script,$(1),views) flow/$(1)/setup.tcl constraints/$(1).func.sdc
 # the final stage starts from the fix stage's database, the top's from its closing stage's
 final_from = $(if $(filter clp_top,$(1)),close,fix)
 # the top builds its clock tree, routes and repairs with scripts of its own
@@ -62,9 +62,9 @@ $(BUILD)/$(1)/handoff.sha: $(call HANDOFF_INPUTS,$(1)) FORCE
 
 # the slow view comes last and writes the LEF, which stands for the set
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/handoff.sha
-	$$(call run,views_FF,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=FF THREADS=$(call stage_threads,$(1),views_FF) $(OPENROAD) -threads $(call stage_threads,$(1),views_FF) flow/lib/views.tcl)
-	$$(call run,views_TT,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=TT THREADS=$(call stage_threads,$(1),views_TT) $(OPENROAD) -threads $(call stage_threads,$(1),views_TT) flow/lib/views.tcl)
-	$$(call run,views_SS,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=SS THREADS=$(call stage_threads,$(1),views_SS) $(OPENROAD) -threads $(call stage_threads,$(1),views_SS) flow/lib/views.tcl)
+	$$(call run,views_FF,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=FF THREADS=$(call stage_threads,$(1),views_FF) $(OPENROAD) -threads $(call stage_threads,$(1),views_FF) $(call stage_script,$(1),views))
+	$$(call run,views_TT,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=TT THREADS=$(call stage_threads,$(1),views_TT) $(OPENROAD) -threads $(call stage_threads,$(1),views_TT) $(call stage_script,$(1),views))
+	$$(call run,views_SS,$(1),DESIGN=$(1) OUT=$(BUILD)/$(1) CORNER=SS THREADS=$(call stage_threads,$(1),views_SS) $(OPENROAD) -threads $(call stage_threads,$(1),views_SS) $(call stage_script,$(1),views))
 
 $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).spef): $(BUILD)/$(1)/$(1).lef
 endef
@@ -96,7 +96,7 @@ FINAL_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
 own-checks:
 	@status=0; \
 	for target in check-reset-x check-hit-latency check-slvt check-scan-shift check-flat-timing \
-	    check-floorplan check-utilization test-checks-bad; do \
+	    check-floorplan check-utilization check-top-views test-checks-bad; do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory $$target RESET_X_NETLISTS="$(FINAL_NETLISTS)" || { status=1; echo "--- $$target: FAIL"; }; \
 	done; \

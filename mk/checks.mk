@@ -1,5 +1,5 @@
-.PHONY: check-reset-x check-hit-latency check-slvt check-scan-shift check-flat-timing check-utilization test-checks-bad
-.PHONY: test-bad-reset-x test-bad-hit-latency test-bad-slvt test-bad-scan-shift test-bad-flat-timing test-bad-utilization
+.PHONY: check-reset-x check-hit-latency check-slvt check-scan-shift check-flat-timing check-utilization check-top-views test-checks-bad
+.PHONY: test-bad-reset-x test-bad-hit-latency test-bad-slvt test-bad-scan-shift test-bad-flat-timing test-bad-utilization test-bad-top-views
 
 CHECK_LEVELS ?= clp_lane clp_remap clp_top
 CHECK_FLOW ?= build/flow
@@ -36,6 +36,10 @@ check-utilization:
 check-flat-timing:
 	@FLAT_FLOW=$(CHECK_FLOW) scripts/check_flat_timing.sh
 
+# the top's views as handed over, on its forwarded clock outputs
+check-top-views:
+	@python3 scripts/check_top_views.py $(foreach corner,SS TT FF,$(CHECK_FLOW)/clp_top/clp_top_$(corner).lib)
+
 # every check must reject its bad input with its own finding, not stop for another reason
 define expect_rejection
 	@mkdir -p $(CHECK_BAD)
@@ -48,7 +52,7 @@ define expect_rejection
 	fi
 endef
 
-test-checks-bad: test-bad-reset-x test-bad-hit-latency test-bad-slvt test-bad-scan-shift test-bad-flat-timing test-bad-utilization
+test-checks-bad: test-bad-reset-x test-bad-hit-latency test-bad-slvt test-bad-scan-shift test-bad-flat-timing test-bad-utilization test-bad-top-views
 
 test-bad-reset-x:
 	$(call expect_rejection,check_reset_x,scripts/check_reset_x.sh --bad,^CHECK FAIL: hw_ready is [xz])
@@ -67,3 +71,6 @@ test-bad-flat-timing:
 
 test-bad-utilization:
 	$(call expect_rejection,check_utilization,scripts/check_utilization.sh tests/cases/utilization_bad,^CHECK FAIL: clp_lane starts at)
+
+test-bad-top-views:
+	$(call expect_rejection,check_top_views,python3 scripts/check_top_views.py tests/cases/top_views_bad_SS.lib,^CHECK FAIL: .*clk_dram_ch0 .* is related to itself)

@@ -126,7 +126,7 @@ hierarchy-b: top-b eco
 # inputs are the same in both revisions and run with revision A's
 own-checks-b: hierarchy-b
 	@status=0; \
-	for target in check-reset-x check-slvt check-scan-shift check-flat-timing check-utilization; do \
+	for target in check-reset-x check-slvt check-scan-shift check-flat-timing check-utilization check-top-views; do \
 	  echo "=== $$target (revision B)"; \
 	  $(MAKE) --no-print-directory $$target CHECK_FLOW=$(FLOW_B) RESET_X_NETLISTS="$(FINAL_NETLISTS_B)" || { status=1; echo "--- $$target: FAIL"; }; \
 	done; \

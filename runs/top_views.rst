@@ -1,7 +1,7 @@
 The top's views on the forwarded clock outputs
 ==============================================
 
-clp_top divides clk_core (941.0 ps) by two at the central clock gate and forwards the result, clk_dram, on clk_dram_ch0 to clk_dram_ch3 and clk_dram_rm. The functional SDC defines clk_dram as a generated clock on the gate's output and each forwarded port as a generated clock of clk_dram. The views stage writes one Liberty view per corner with write_timing_model from that SDC, without the driving cell and with scan_en free. All runs below read the routed top of the s13 inputs (final.odb, the release build's layout) with the partitions' views beside it, one corner per session at 4 threads, as make runs the stage.
+clp_top divides clk_core (941.0 ps) by two at the central clock gate and forwards the result, clk_dram, on clk_dram_ch0 to clk_dram_ch3 and clk_dram_rm. The functional SDC defines clk_dram as a generated clock on the gate's output and each forwarded port as a generated clock of clk_dram. The views stage writes one Liberty view per corner with write_timing_model from that SDC, without the driving cell and with scan_en free. All runs below read a copy of the routed top (the balanced top's final.odb, the same layout as the release build's) with the partitions' views beside it, one corner per session at 4 threads, as make runs the stage. Their folders (build/top_before, build/top_after, build/topb_after and the like) are scratch folders under /var/cache and are not kept.
 
 Cause
 -----
@@ -46,7 +46,7 @@ A toy design in sta (one ICG dividing a clock, a buffer to an output port) gave 
 Fix
 ---
 
-Where the SDC defines a generated clock on an output port, flow/lib/views.tcl deletes every generated clock before the model is written, so the forwarded ports and the clk_dram registers are timed from the clk_core port. After the model is written, report_arrival on each forwarded port gives the transitions that each clk_core edge causes there, and the tables of the other transition are removed from the view. The partitions' SDCs define no generated clock, so their views are untouched. flow/clp_top_b/views.tcl has the same change. The handed-over SDC (clp_top.func.sdc) keeps its generated clocks for the chip's own timing.
+The top's views are written by a script of their own, flow/clp_top/views.tcl, which make runs in place of flow/lib/views.tcl (the view stages take the level's own script where there is one). It deletes every generated clock before the model is written, so the forwarded ports and the clk_dram registers are timed from the clk_core port, and it stops if the SDC forwards no clock. After the model is written, report_arrival on each forwarded port gives the transitions that each clk_core edge causes there, the stage stops if a port has none, and the tables of the other transition are removed from the view. The partitions keep flow/lib/views.tcl unchanged, so their view stages are not run again. flow/clp_top_b/views.tcl has the same change. scripts/check_top_views.py runs in make own-checks on both revisions (check-top-views) and rejects tests/cases/top_views_bad_SS.lib, a hand-written view with a self-related arc, a negative and an unset table, a falling table and missing arcs (test-bad-top-views). The handed-over SDC (clp_top.func.sdc) keeps its generated clocks for the chip's own timing.
 
 clk_dram_ch0 at the lightest and heaviest load of the table (5.76 and 368.64 fF), before (build/top_before) and after (build/top_after):
 
@@ -97,5 +97,5 @@ Not checked
 -----------
 
 * write_timing_model writes the late delay of each clock-to-output arc only, so a chip's hold analysis on these views takes the forwarded clocks' late latency, as it does for every other clock-to-output arc.
-* clp_lane at FF from the s13 database gave the same file with the changed and the unchanged script (cmp, 2 and 4 threads). That file has the same lines as the s13 inputs' clp_lane_FF.lib in another order: the arcs of rst_core_n and the places of rst_dram_n and scan_en move. The release build wrote it at 8 threads, which this run's limit did not allow, so the cause of the order was not found. clp_remap was not run.
+* clp_lane at FF from a copy of its final.odb gave the same file with a form of this change in flow/lib/views.tcl that acts only where a clock is forwarded (tried, not kept) and with the unchanged script (cmp, at 2, 4 and 8 threads). That file has the same lines as make's clp_lane_FF.lib in another order (the arcs of rst_core_n and the places of rst_dram_n and scan_en move), also at make's 8 threads, so the order of write_timing_model's arcs is not fixed by the thread count alone; the cause was not found. Since the partitions now keep flow/lib/views.tcl as it was, their view stages do not run again. clp_remap was not run.
 * make, the hand-off and the sign-off were not run. The channel ports' arcs were not compared with the partitions' own views, and no chip-level timing of the channels was done.

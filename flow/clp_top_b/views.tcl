@@ -26,7 +26,7 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
-# forwarded clocks timed from the master clock's port, as for every level's views
+# forwarded clocks timed from clk_core, as in the top's views (flow/clp_top/views.tcl)
 set forwarded {}
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} continue
@@ -37,11 +37,12 @@ foreach clock [all_clocks] {
     }
   }
 }
-if {[llength $forwarded]} {
-  foreach clock [all_clocks] {
-    if {[get_property $clock is_generated]} {
-      delete_generated_clock $clock
-    }
+if {![llength $forwarded]} {
+  fail "views: no generated clock on an output port"
+}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    delete_generated_clock $clock
   }
 }
 
@@ -67,31 +68,32 @@ foreach port $forwarded {
       }
     }
   }
+  if {[lsearch -index 0 $arrivals $port] < 0} {
+    fail "views: no clock arrival found at $port"
+  }
 }
 
 # tables of the transitions that no clock edge gives are removed
-if {[llength $forwarded]} {
-  set file [open $view]
-  set lines [split [read -nonewline $file] \n]
-  close $file
-  set file [open $view w]
-  set pin {}
-  set skip 0
-  foreach line $lines {
-    regexp {^    \w+\("([^"]+)"\)} $line -> pin
-    regexp {related_pin : "([^"]+)"} $line -> related
-    regexp {timing_type : (\w+);} $line -> type
-    if {$pin in $forwarded && [regexp {^        (cell_(rise|fall)|(rise|fall)_transition)\(} $line -> table a b]} {
-      set skip [expr {[list $pin $related $type $a$b] ni $arrivals}]
-    }
-    if {!$skip} {
-      puts $file $line
-    } elseif {$line eq "        \}"} {
-      set skip 0
-    }
+set file [open $view]
+set lines [split [read -nonewline $file] \n]
+close $file
+set file [open $view w]
+set pin {}
+set skip 0
+foreach line $lines {
+  regexp {^    \w+\("([^"]+)"\)} $line -> pin
+  regexp {related_pin : "([^"]+)"} $line -> related
+  regexp {timing_type : (\w+);} $line -> type
+  if {$pin in $forwarded && [regexp {^        (cell_(rise|fall)|(rise|fall)_transition)\(} $line -> table a b]} {
+    set skip [expr {[list $pin $related $type $a$b] ni $arrivals}]
   }
-  close $file
+  if {!$skip} {
+    puts $file $line
+  } elseif {$line eq "        \}"} {
+    set skip 0
+  }
 }
+close $file
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
