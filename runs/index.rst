@@ -468,3 +468,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 53,599 placed (top)
      -
      - release.rst
+   * - the top's views on the forwarded clock outputs (flow/clp_top/views.tcl), one corner a session on the balanced top
+     - clp_top, clp_top_b
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_views.rst
