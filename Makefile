@@ -119,3 +119,4 @@ include mk/project.mk mk/checks.mk
 include mk/backend.mk
 include mk/eco.mk
 include mk/handoff.mk
+include mk/forwarded.mk
