@@ -124,4 +124,6 @@ Revision B's top is built from the top's final layout, so it is rebuilt whenever
 
 The top's Liberty views of both revisions time the forwarded clock outputs clk_dram_ch0 to clk_dram_ch3 and clk_dram_rm from clk_core. Each carries a rising_edge arc with the rise of the port and a falling_edge arc with its fall, the delay through the clock gate and the tree. The views are written without the SDC's generated clocks, since a model's arcs can start only at its clock input, and the chip defines those clocks from LEVEL.func.sdc. The DRAM channel and backing store ports and scan_out are timed from clk_core in the same way. Their registers run on clk_dram, which passes every other rising edge of clk_core, so each of these arcs stands for a path of two clk_core cycles. scripts/check_top_views.py checks the forwarded clock outputs of a view set. The release build's views were written before this change, with arcs from each forwarded port to itself and unset tables, and must be written again before the chip times from them.
 
-The skew between each forwarded clock and the data of its port is not checked. The forwarded clocks leave each partition's clk_dram spine ahead of the delay buffers in front of the partition's pin, and the fix stage's balance round moves those buffers: on the current top the remap's clk_dram registers moved about 69 ps earlier against clk_dram_rm, and the lanes' against clk_dram_ch0 to clk_dram_ch3 by up to 46 ps. The port budgets above count from the mean clock arrival at the block's port registers, and that is what the block's sign-off times.
+The forwarded clocks leave each partition's clk_dram spine ahead of the delay buffers in front of the partition's pin, so each forwarded clock reaches its port before the clock reaches the registers behind that port. scripts/report_forwarded_clocks.sh (make report-forwarded-clocks) measures this flat on the routed hierarchy at SS, TT and FF. On the top's final layout of the balance round (run record Forwarded clocks against their ports), the forwarded rise at the port leads the mean clock arrival at the port registers by 164 to 252 ps at SS and 91 to 148 ps at FF, least on clk_dram_ch3 and most on clk_dram_ch1 and clk_dram_rm, and by the same amount in shift mode. At SS the outputs' data leave the port 219 to 339 ps after the forwarded rise at the earliest and up to 919 ps after it at the latest, the latest being pgN_rd_ready on its path from the lane's clk_dram reset, which switches only when rst_dram_n is released. The port budgets above count from one register chosen near the mean of the clk_dram registers, which in these sessions lay within 27 ps of each interface's port registers at SS.
+
+The chip must allow for this skew when it clocks the ``pgN_`` and ``rm_`` ports with the forwarded clocks. The figures are measured but not judged, since the specification gives no limit for them, and the balance round moves the delay buffers each time the top is built, so a rebuilt top must be measured again. The fall of the forwarded clocks, revision B and the reference register that the top's sign-off chooses on the partitions' views are not measured.
