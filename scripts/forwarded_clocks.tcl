@@ -80,7 +80,7 @@ if {[regexp -line {^.*(Warning|Error|not found|not connected).*$} $log line]} {
   fail "parasitics: $line"
 }
 
-# constraints
+# constraints. the SRAMs carry twice the cell derate, as in each partition's own constraints
 set sram_cells [get_lib_cells [lmap sram $srams {string cat */ $sram}]]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
