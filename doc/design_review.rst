@@ -179,8 +179,8 @@ The fix stage's balance round on the routed top's clock (specification, Clock tr
    * - TB-3
      - The forwarded clocks leave the spine ahead of a pin's delay buffers, so moving a partition's clk_dram pin moves its pgN_ or rm_ data against its forwarded clock. The top's constraints time these ports on clk_dram's mean arrival, and the views' forwarded-clock arcs are listed as unusable, so no handed-over view shows it.
      - medium
-     - The integration notes state the change and that the skew between each forwarded clock and its port's data is not checked.
-     - open: no run times the ports against their forwarded clocks
+     - The integration notes state the change and give the measured skew. The top's views now carry the forwarded clocks' arcs from clk_core (runs/top_views.rst).
+     - scripts/report_forwarded_clocks.sh (make report-forwarded-clocks, in make own-checks) on the balanced top: each forwarded clock leads its port registers by 163.9 to 251.9 ps at SS and 91.2 to 147.3 ps at FF (runs/forwarded_clocks.rst). The specification gives no limit, so the figures are stated, not judged; not run on a top made with the closing stage
    * - TB-4
      - A move is rounded to whole buffers of about 23 ps, a chain may hold fewer removable buffers than the plan asks for, and the reroutes after the round can move the pins again, with nothing that fails the stage.
      - medium

@@ -96,7 +96,7 @@ FINAL_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
 own-checks:
 	@status=0; \
 	for target in check-reset-x check-hit-latency check-slvt check-scan-shift check-flat-timing \
-	    check-floorplan check-utilization check-top-views test-checks-bad; do \
+	    check-floorplan check-utilization check-top-views report-forwarded-clocks test-checks-bad; do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory $$target RESET_X_NETLISTS="$(FINAL_NETLISTS)" || { status=1; echo "--- $$target: FAIL"; }; \
 	done; \

@@ -52,7 +52,7 @@ define expect_rejection
 	fi
 endef
 
-test-checks-bad: test-bad-reset-x test-bad-hit-latency test-bad-slvt test-bad-scan-shift test-bad-flat-timing test-bad-utilization test-bad-top-views
+test-checks-bad: test-bad-reset-x test-bad-hit-latency test-bad-slvt test-bad-scan-shift test-bad-flat-timing test-bad-utilization test-bad-top-views test-bad-forwarded-clocks
 
 test-bad-reset-x:
 	$(call expect_rejection,check_reset_x,scripts/check_reset_x.sh --bad,^CHECK FAIL: hw_ready is [xz])

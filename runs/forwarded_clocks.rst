@@ -10,7 +10,7 @@ scripts/report_forwarded_clocks.sh (make report-forwarded-clocks) reads the rout
 
 Every arrival is taken midway between the early and the late analysis (5% derates), from the edge of the clock at its source. The skew is the forwarded clock's rise at its port minus the mean of the port registers' clock arrivals. The data window runs from the earliest early to the latest late arrival at the interface's outputs, and its offsets are given against the forwarded rise at the port. The budget reference is the register that the constraints' at_mean_arrival chose in the same session, read from the output delay check.
 
-The run is on the top's final layout of the balance round, commit 59807a3's flow, as in the build at session start. The final.v and final.spef of each level were read from copies of build/flow named by FWD_FLOW, with the scripts of commit 96e5354. The six sessions ran two at a time, about 3 minutes and 3.6 GB each.
+The run is on the top's final layout of the balance round, commit 59807a3's flow, as in the build at session start. The final.v and final.spef of each level were read from copies of build/flow named by FWD_FLOW, with the scripts of commit a7c1fde. The six sessions ran two at a time, about 3 minutes and 3.6 GB each.
 
 .. code-block:: text
 
