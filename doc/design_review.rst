@@ -15,7 +15,7 @@ The plan was reviewed before design work by readers who had only the requirement
    * - DR-01
      - The remap key left out the lane bits. A write of 0x400 (lane 0) and then 0x401 (lane 1) fell in one set with one tag, so the second update overwrote the first and a read of 0x400 returned a lane-1 page.
      - high
-     - The set is address bits [7:0] and the tag bits [31:8]. rm_ carries the whole address.
+     - The set is address bits [7:0] and the tag bits [31:8]. ``rm_`` carries the whole address.
      - bench run basic (neighbouring lines of all four lanes); messages model with two lanes
    * - DR-02
      - The single-port tag row without a write mask was written for dirty bits and allocations, so an update took the next op's tag read, two allocations to one set a cycle apart lost a tag, and a lookup read the entry of a line that had just taken its way.
@@ -33,9 +33,9 @@ The plan was reviewed before design work by readers who had only the requirement
      - Raw lines carry no header, start on a 256-bit boundary and are known by their size of 512. The read rate of codes 4 and 6 is stated.
      - bench run rates (raw writes 500, raw reads 514 lines per 1,000 cycles)
    * - DR-05
-     - An empty free-page list stalled the seal, the lane and hw_, so the configuration write that refills it could never enter.
+     - An empty free-page list stalled the seal, the lane and ``hw_``, so the configuration write that refills it could never enter.
      - high
-     - An empty list never holds hw_. The line is poisoned and counted, a later read returns POISON, and a low-water flag warns first.
+     - An empty list never holds ``hw_``. The line is poisoned and counted, a later read returns POISON, and a low-water flag warns first.
      - bench run poison
    * - DR-06
      - A divider held in reset stopped clk_dram before the pipelined reset reached its flops, and stayed unknown in four-state simulation.
@@ -50,10 +50,10 @@ The plan was reviewed before design work by readers who had only the requirement
    * - DR-08
      - SRAM contents survive reset, so stale valid dirty tags after rst_core_n, or random ones at power-up, wrote back garbage.
      - high
-     - After rst_core_n the remap writes all 256 tag rows invalid with lk_ and upN_ not ready. A core reset discards mappings that were not written back, and a flush must precede a planned one.
+     - After rst_core_n the remap writes all 256 tag rows invalid with ``lk_`` and ``upN_`` not ready. A core reset discards mappings that were not written back, and a flush must precede a planned one.
      - bench runs reset_alone and persist
    * - DR-09
-     - mp_ had no flow control, so a read stream to one lane overflowed its mapping queue.
+     - ``mp_`` had no flow control, so a read stream to one lane overflowed its mapping queue.
      - medium
      - The top keeps mapping credits for each lane and holds a read at ingress while its lane has none.
      - bench run basic (288 reads on one lane); bench run basic credit check (12 requests)
@@ -78,7 +78,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - The seal is the carry out of the fill plus an operand computed a stage earlier. See R2-4 for the first ECO.
      - scripts/seal_loop.tcl on the lane's final layout at SS: +263.2 ps on revision A and +194.4 ps after the first ECO, against the 80 ps planned for it (ECOs of revision B, ECO 1)
    * - DR-14
-     - The hw_ group is 548 bits, not 546.
+     - The ``hw_`` group is 548 bits, not 546.
      - low
      - Corrected.
      - port table in the interface document
@@ -113,7 +113,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - The shift constraints fix only test_mode by case analysis and leave scan_en free, so capture paths are timed for hold with the test clock.
      - constraints/clp_top.shift.sdc leaves scan_en free; planned: shift-mode hold at SS and FF after routing
    * - R3-1
-     - With one line buffer per lane in the write hub and a drain that had priority over reads on the draining buffer, the workload reached 391 lines per 1,000 cycles at one word a cycle against 475: hw_ was held in 61% of the window, mostly by writes waiting for their lane's single buffer, while reads of the draining page waited up to 1,481 cycles for the drain.
+     - With one line buffer per lane in the write hub and a drain that had priority over reads on the draining buffer, the workload reached 391 lines per 1,000 cycles at one word a cycle against 475: ``hw_`` was held in 61% of the window, mostly by writes waiting for their lane's single buffer, while reads of the draining page waited up to 1,481 cycles for the drain.
      - high
      - The write hub holds two lines per lane, and reads come before the drain on the draining buffer. The workload reaches 512.
      - bench run test=workload (FIGURE lines_per_kcycle)
@@ -130,19 +130,19 @@ The top's third implementation, around its data flow and its clock clusters, was
      - fix
      - covered by
    * - TR-1
-     - Write slices over each lane, fed by the 548-bit hw_ word broadcast along the north band with host pins spread over lane 1, the remap and lane 2, put about 920 wires across the cut between lane 1 and the remap. The north band gives about 820 M4 and M6 tracks there.
+     - Write slices over each lane, fed by the 548-bit ``hw_`` word broadcast along the north band with host pins spread over lane 1, the remap and lane 2, put about 920 wires across the cut between lane 1 and the remap. The north band gives about 820 M4 and M6 tracks there.
      - high
-     - The write hub stays at the middle of the north band with its narrow lw_ links, and host pins spread only as far as the cut counts allow.
+     - The write hub stays at the middle of the north band with its narrow ``lw_`` links, and host pins spread only as far as the cut counts allow.
      - the specification's cut table; global route of the placed top with the partitions blocked on M2 to M6 (runs/top_place3.rst: no overflow at the write hub's cut on the third layout)
    * - TR-2
-     - A read hub in the south band whose line buffers shift each beat from slot to slot carries 256 wires across every word boundary. With the lr_, up_ and fp_ links that is about 610 wires at the busiest south cut against about 500 tracks.
+     - A read hub in the south band whose line buffers shift each beat from slot to slot carries 256 wires across every word boundary. With the ``lr_``, ``up_`` and ``fp_`` links that is about 610 wires at the busiest south cut against about 500 tracks.
      - medium
      - The split of the bands follows from the cut counts, and each beat can be written straight into its own slot where the cut table asks for it.
      - the specification's cut table; global route of the placed top (runs/top_place3.rst)
    * - TR-3
-     - hw_ and hr_ port registers on two trees with different targets miss the host port skew of 47.05 ps. The second layout measured 55.3 ps, with the hr_ skid registers 140 to 170 ps late.
+     - ``hw_`` and ``hr_`` port registers on two trees with different targets miss the host port skew of 47.05 ps. The second layout measured 55.3 ps, with the ``hr_`` skid registers 140 to 170 ps late.
      - high
-     - Every hw_ and hr_ port register is in one clock cluster with one target. A clock gate whose group spans more than about 100 um is cloned for each part.
+     - Every ``hw_`` and ``hr_`` port register is in one clock cluster with one target. A clock gate whose group spans more than about 100 um is cloned for each part.
      - host port skew at the tree stage (runs/top_attempt3.rst, 14.4 ps at most from the mean); the sign-off clocks group on the routed top of the third attempt (runs/top_attempt3c.rst): 25.1 ps at SS over 1,065 port registers, 18.1 ps at TT, 14.4 ps at FF, clock slew 38.0 ps at TT (passed)
    * - TR-4
      - A routing gate that asks only for no overflow and setup within 47 ps lets a layout through whose fast hold repair stopped at its buffer cap (-106 and -112.7 ps left). On the routed top the fix stage then inserted about 2,200 buffers, and the incremental global route of 20,032 nets did not end, leaving 792 slew misses.
@@ -150,7 +150,7 @@ The top's third implementation, around its data flow and its clock clusters, was
      - Detailed routing starts only with hold met at SS and FF without reaching the buffer cap and with no slew or capacitance miss, on global-route parasitics. Otherwise the design is routed again from the legalized placement.
      - flow/clp_top/gate.tcl and its records (runs/top_attempt3.rst: both gates missed, so the layout was not routed)
    * - TR-5
-     - Only the lw_ stages belonged to a clock cluster. The worst hold path of the second layout (-204.6 ps at FF) runs from lane 1's fp_page stage into lane 2's remap_up_addr scan input, both outside any cluster.
+     - Only the ``lw_`` stages belonged to a clock cluster. The worst hold path of the second layout (-204.6 ps at FF) runs from lane 1's fp_page stage into lane 2's remap_up_addr scan input, both outside any cluster.
      - medium
      - Each lane has one cluster holding all of its link stages in both bands and its reset fan-out, and the top's scan chains are stitched within clusters.
      - FF hold endpoints before repair (runs/top_clock3.rst, 5,122 to 1,854); the sign-off slack group on the routed top of the third attempt (runs/top_attempt3c.rst): hold -5.8 ps at FF in function mode on 4 endpoints (two registers of the lookup's value store, and the remap's outputs into lane 2's fp_page stage, -4.9 ps, and the lookup's valid register, -1.2 ps), and -14.4 ps in shift mode on 226 channel inputs into the lanes (open)
@@ -177,7 +177,7 @@ The fix stage's balance round on the routed top's clock (specification, Clock tr
      - None beyond the run: the round balances function mode.
      - Flat timing in shift mode on the balanced top (runs/top_balance.rst): hold -28.1 ps at SS, -28.6 ps at TT and -31.5 ps at FF, worst in lane 0's drain (open)
    * - TB-3
-     - The forwarded clocks leave the spine ahead of a pin's delay buffers, so moving a partition's clk_dram pin moves its pgN_ or rm_ data against its forwarded clock. The top's constraints time these ports on clk_dram's mean arrival, and the views' forwarded-clock arcs are listed as unusable, so no handed-over view shows it.
+     - The forwarded clocks leave the spine ahead of a pin's delay buffers, so moving a partition's clk_dram pin moves its ``pgN_`` or ``rm_`` data against its forwarded clock. The top's constraints time these ports on clk_dram's mean arrival, and the views' forwarded-clock arcs are listed as unusable, so no handed-over view shows it.
      - medium
      - The integration notes state the change and give the measured skew. The top's views now carry the forwarded clocks' arcs from clk_core (runs/top_views.rst).
      - scripts/report_forwarded_clocks.sh (make report-forwarded-clocks, in make own-checks) on the balanced top: each forwarded clock leads its port registers by 163.9 to 251.9 ps at SS and 91.2 to 147.3 ps at FF (runs/forwarded_clocks.rst). The specification gives no limit, so the figures are stated, not judged; not run on a top made with the closing stage
@@ -271,7 +271,7 @@ The closing stage's clock-gate skew (flow/clp_top/gate_skew.tcl, specification, 
      - fix
      - covered by
    * - GS-1
-     - The read hub's response gates clock the hr_ port registers: delayed by up to 46 ps at SS they leave the host's single target (host port skew 23.5 of 47.05 ps on the balanced top), and the thousands of registers moved shift the mean arrival from which the port budgets count.
+     - The read hub's response gates clock the ``hr_`` port registers: delayed by up to 46 ps at SS they leave the host's single target (host port skew 23.5 of 47.05 ps on the balanced top), and the thousands of registers moved shift the mean arrival from which the port budgets count.
      - high
      - A gate whose registers take a path from an input port or drive one to an output port keeps its clock (port_registers in gate_skew.tcl).
      - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): host port skew 28.0 ps at SS against 47.05 ps, slack passes on every port; open on a layout made by make

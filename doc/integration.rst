@@ -6,12 +6,12 @@ Tonguefish-CLP is delivered as one hardened block, clp_top, with its partitions 
 Placement and pins
 ------------------
 
-The block is a strip of 1021.25 x 152.28 um (the derivation is in the specification, section Floorplan). The CXL transaction layer abuts the north edge, where the hw_ and hr_ ports sit above the middle of the strip. The four channel front ends abut the south edge, each below its lane's pgN_ ports, and the remap's backing store connects to rm_ below the middle. clk_core, the resets and the scan ports are on the west edge. The block routes on M1 to M7, and the chip may route over it on M8 and above.
+The block is a strip of 1021.25 x 152.28 um (the derivation is in the specification, section Floorplan). The CXL transaction layer abuts the north edge, where the ``hw_`` and ``hr_`` ports sit above the middle of the strip. The four channel front ends abut the south edge, each below its lane's ``pgN_`` ports, and the remap's backing store connects to ``rm_`` below the middle. clk_core, the resets and the scan ports are on the west edge. The block routes on M1 to M7, and the chip may route over it on M8 and above.
 
 Clocks
 ------
 
-clk_core is the only clock input. clk_dram is made inside the block and forwarded on clk_dram_ch0 to clk_dram_ch3 and clk_dram_rm. Each channel front end and the backing store must clock its side of the pgN_ or rm_ port with its own forwarded clock, and must not divide clk_core itself, because only the forwarded clock carries the phase of the divider. The port budgets are 380 ps of clk_core for hw_ and hr_, 850 ps of clk_dram for pgN_ and 940 ps of clk_dram for rm_, outside the block, counted from the mean clock arrival at the block's port registers.
+clk_core is the only clock input. clk_dram is made inside the block and forwarded on clk_dram_ch0 to clk_dram_ch3 and clk_dram_rm. Each channel front end and the backing store must clock its side of the ``pgN_`` or ``rm_`` port with its own forwarded clock, and must not divide clk_core itself, because only the forwarded clock carries the phase of the divider. The port budgets are 380 ps of clk_core for ``hw_`` and ``hr_``, 850 ps of clk_dram for ``pgN_`` and 940 ps of clk_dram for ``rm_``, outside the block, counted from the mean clock arrival at the block's port registers.
 
 In scan shift mode (test_mode and scan_en at 1) the forwarded clocks carry clk_core.
 

@@ -13,7 +13,7 @@ A host address is a 32-bit line address. Bits [1:0] select the lane, bits [7:0] 
 Host operations
 ---------------
 
-Every host operation enters on the hw_ channel. Reads and configuration reads are answered on hr_ in the order in which they were accepted. Writes and configuration writes get no response.
+Every host operation enters on the ``hw_`` channel. Reads and configuration reads are answered on ``hr_`` in the order in which they were accepted. Writes and configuration writes get no response.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,7 @@ A configuration read returns the register in hr_data[63:0] with the other bits z
      - CNT_WRITEBACKS
      - read only
      - 0
-     - remap entries written back on rm_
+     - remap entries written back on ``rm_``
    * - 0x16
      - CNT_ECC_CORRECTED
      - read only
@@ -349,12 +349,12 @@ Top ports
 DRAM channel
 ------------
 
-A lane writes a sealed page as 128 beats on pgN_wr_, beat 0 first. It reads a stored line by one request on pgN_rq_ for the beats that hold the line, and receives exactly that many beats on pgN_rd_ in request order. Requests of one lane are answered in order. The channel is assumed to serve a page read after every page-write beat that it accepted earlier.
+A lane writes a sealed page as 128 beats on ``pgN_wr_``, beat 0 first. It reads a stored line by one request on ``pgN_rq_`` for the beats that hold the line, and receives exactly that many beats on ``pgN_rd_`` in request order. Requests of one lane are answered in order. The channel is assumed to serve a page read after every page-write beat that it accepted earlier.
 
 Backing store
 -------------
 
-The remap fetches and writes back entries over rm_. A fetch is one request beat and is answered by one response beat. A write-back is two request beats and has no response. Responses come in the order of the fetches.
+The remap fetches and writes back entries over ``rm_``. A fetch is one request beat and is answered by one response beat. A write-back is two request beats and has no response. Responses come in the order of the fetches.
 
 .. list-table::
    :header-rows: 1
@@ -381,26 +381,26 @@ The partitions connect to the top's units and to each other through the top, wit
    * - group
      - ports
      - function
-   * - lw_
+   * - ``lw_``
      - lw_valid, lw_ready, lw_addr[29:0], lw_data[64*WORDS_PER_CYCLE-1:0], lw_last
      - a written line in 8 / WORDS_PER_CYCLE beats (eight beats of one word at W = 1; at W = 2 four beats of two words, word 2k in bits [63:0] of beat k). lw_addr is host address bits [31:2] and is the same on every beat. lw_last marks the last beat
-   * - mp_
+   * - ``mp_``
      - mp_valid, mp_kind[1:0], mp_status[1:0], mp_page[23:0], mp_offset[14:0], mp_size[9:0]
      - the mapping of a read, with no ready. mp_kind 0: read the line from mp_page at mp_offset, mp_size bits. 1: a never-written line, return zeros with status OK. 2: no data, return zeros with mp_status. Each lane has exactly MAP_CREDITS (12) mapping credits after reset: the top sends a mapping only while the lane has fewer than 12 unfinished reads, and holds a read at ingress otherwise
-   * - cfg_
+   * - ``cfg_``
      - cfg_seal_residue[5:0], cfg_compress_en, cfg_flush, cfg_flush_done
-     - CTRL and SEAL_RESIDUE as levels. cfg_flush is a one-cycle pulse that seals the open page, if it holds a line, once every line already accepted on lw_ is packed. cfg_flush_done is a one-cycle pulse when no page is open and the last beat of every sealed page has been accepted on pg_wr_
-   * - lr_
+     - CTRL and SEAL_RESIDUE as levels. cfg_flush is a one-cycle pulse that seals the open page, if it holds a line, once every line already accepted on ``lw_`` is packed. cfg_flush_done is a one-cycle pulse when no page is open and the last beat of every sealed page has been accepted on ``pg_wr_``
+   * - ``lr_``
      - lr_valid, lr_ready, lr_data[64*WORDS_PER_CYCLE-1:0], lr_last, lr_status[1:0]
-     - a read line in 8 / WORDS_PER_CYCLE beats, in mapping order, status the same on every beat. A read returns its mapping credit one cycle after the read hub merges its line onto hr_
-   * - up_
+     - a read line in 8 / WORDS_PER_CYCLE beats, in mapping order, status the same on every beat. A read returns its mapping credit one cycle after the read hub merges its line onto ``hr_``
+   * - ``up_``
      - up_valid, up_ready, up_addr[29:0], up_page[23:0], up_offset[14:0], up_size[9:0], up_poison
-     - the update of the remap for each stored line, in lw_ order
-   * - fp_
+     - the update of the remap for each stored line, in ``lw_`` order
+   * - ``fp_``
      - fp_req, fp_valid, fp_page[23:0], fp_empty
      - fp_req is a one-cycle request for a free page, with at most one outstanding. The answer is one cycle of fp_valid with the page, or with fp_empty when the list was empty
-   * - pg_wr_, pg_rq_, pg_rd_
-     - as pgN_ at the top
+   * - ``pg_wr_``, ``pg_rq_``, ``pg_rd_``
+     - as ``pgN_`` at the top
      - clk_dram
 
 .. list-table:: clp_remap
@@ -409,25 +409,25 @@ The partitions connect to the top's units and to each other through the top, wit
    * - group
      - ports
      - function
-   * - lk_
+   * - ``lk_``
      - lk_valid, lk_ready, lk_addr[31:0]
-     - a read's lookup. Its mapping leaves on mpN_ for lane lk_addr[1:0]
-   * - upN_
-     - as up_ of lane N
+     - a read's lookup. Its mapping leaves on ``mpN_`` for lane lk_addr[1:0]
+   * - ``upN_``
+     - as ``up_`` of lane N
      - updates; the line address is {upN_addr, N}
-   * - mpN_, fpN_
-     - as mp_ and fp_ of lane N
+   * - ``mpN_``, ``fpN_``
+     - as ``mp_`` and ``fp_`` of lane N
      - mappings in lookup order for each lane, and free pages
-   * - ack_
+   * - ``ack_``
      - ack_valid, ack_lane[1:0]
      - one cycle for each update written, in the update order of that lane
-   * - cf_
+   * - ``cf_``
      - cf_fp_valid, cf_fp_lane[1:0], cf_fp_page[23:0], cf_low_water[6:0], cf_flush, cf_flush_done
-     - free-list push, low-water level, and the flush of dirty entries: a cf_flush pulse starts it and a cf_flush_done pulse ends it once every dirty entry has been written back on rm_
-   * - st_, ev_
+     - free-list push, low-water level, and the flush of dirty entries: a cf_flush pulse starts it and a cf_flush_done pulse ends it once every dirty entry has been written back on ``rm_``
+   * - ``st_``, ``ev_``
      - st_free_count0 to 3 [6:0], st_free_low[3:0], st_sweep_busy, ev_hit, ev_miss, ev_writeback, ev_ecc_corrected, ev_ecc_fatal, ev_poisoned
      - status levels and one-cycle event pulses for the counters
-   * - rm_
+   * - ``rm_``
      - as at the top
      - clk_dram
 
@@ -464,7 +464,7 @@ rst_core_n and rst_dram_n are asynchronous at the top. Each is synchronized in i
      - 26 clk_core cycles
      - the above, the divider clear and the first clk_dram edge after it
 
-After rst_core_n the remap writes every tag row invalid, one row a cycle for 256 cycles, and hw_ is not ready until that sweep has ended. The first operation can be accepted 256 cycles after the remap leaves reset.
+After rst_core_n the remap writes every tag row invalid, one row a cycle for 256 cycles, and ``hw_`` is not ready until that sweep has ended. The first operation can be accepted 256 cycles after the remap leaves reset.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -472,9 +472,9 @@ After rst_core_n the remap writes every tag row invalid, one row a cycle for 256
    * - reset
      - outcome
    * - rst_core_n alone
-     - Every operation in flight at the top, in the lanes and in the remap is lost, and reads not yet answered on hr_ get no answer. Registers and counters return to their reset values. The open pages and every mapping that was not written back are lost, so a core reset must follow a flush. The DRAM side keeps running: a lane finishes the page-write beat that it holds and starts no new one, and discards every page-read beat still owed for requests sent before the reset before it accepts a later one. The remap's DRAM side finishes a transfer that it holds and discards the responses owed for fetches sent before the reset (up to 3).
+     - Every operation in flight at the top, in the lanes and in the remap is lost, and reads not yet answered on ``hr_`` get no answer. Registers and counters return to their reset values. The open pages and every mapping that was not written back are lost, so a core reset must follow a flush. The DRAM side keeps running: a lane finishes the page-write beat that it holds and starts no new one, and discards every page-read beat still owed for requests sent before the reset before it accepts a later one. The remap's DRAM side finishes a transfer that it holds and discards the responses owed for fetches sent before the reset (up to 3).
    * - rst_dram_n alone
-     - The top's logic and host traffic go on. A lane restarts the page it was draining from beat 0 once rst_dram_n is released. Every read of a lane that waits for DRAM beats, from the cycle its mapping arrives until its last beat is accepted, returns ABORTED on hr_, in order. Reads from the page buffers complete normally. The remap sends again, whole, a fetch or write-back that had not completed. The channel front ends and the backing store share rst_dram_n, so no beat or response owed before the reset arrives after it.
+     - The top's logic and host traffic go on. A lane restarts the page it was draining from beat 0 once rst_dram_n is released. Every read of a lane that waits for DRAM beats, from the cycle its mapping arrives until its last beat is accepted, returns ABORTED on ``hr_``, in order. Reads from the page buffers complete normally. The remap sends again, whole, a fetch or write-back that had not completed. The channel front ends and the backing store share rst_dram_n, so no beat or response owed before the reset arrives after it.
 
 Latencies
 ---------
@@ -484,15 +484,15 @@ Latencies
 
    * - path
      - clk_core cycles
-   * - hw_ write accepted to its first lw_ beat at the lane
+   * - ``hw_`` write accepted to its first ``lw_`` beat at the lane
      - 5
-   * - hw_ read accepted to its lookup at the remap's lk_
+   * - ``hw_`` read accepted to its lookup at the remap's ``lk_``
      - 3
-   * - lk_ accepted to the mapping at the lane's mp_ (a hit)
+   * - ``lk_`` accepted to the mapping at the lane's ``mp_`` (a hit)
      - at most 7, one of them the top's repeater
-   * - update accepted at upN_ to its ack_ (hit)
+   * - update accepted at ``upN_`` to its ``ack_`` (hit)
      - 5
-   * - update accepted at upN_ to its ack_ (allocation)
+   * - update accepted at ``upN_`` to its ``ack_`` (allocation)
      - 8
    * - fpN_req to fpN_valid (no contention)
      - 2
@@ -501,7 +501,7 @@ Latencies
    * - configuration read accepted to hr_valid (nothing ahead)
      - 3
 
-Each link between the top's units and a partition, and between the partitions through the top, is registered once in the top near the partition. A lane takes a line every 8 / WORDS_PER_CYCLE cycles in each direction. A lane reading only lines of code 4 or 6 from DRAM reads one line every 8 cycles at W = 1 (three beats at half rate take 6 cycles, which the 8-cycle link hides). Streaming writes to lines that are not resident run at a quarter of a line a cycle, set by the two-beat write-back on rm_.
+Each link between the top's units and a partition, and between the partitions through the top, is registered once in the top near the partition. A lane takes a line every 8 / WORDS_PER_CYCLE cycles in each direction. A lane reading only lines of code 4 or 6 from DRAM reads one line every 8 cycles at W = 1 (three beats at half rate take 6 cycles, which the 8-cycle link hides). Streaming writes to lines that are not resident run at a quarter of a line a cycle, set by the two-beat write-back on ``rm_``.
 
 Collisions
 ----------
@@ -545,4 +545,4 @@ SEC-DED code
 
 The remap's entries use a Hsiao code of 64 bits with 57 data bits. Check bit j is the parity of the data bits whose column has bit j set, and the all-zero entry is a codeword. A syndrome of odd weight is corrected, and a non-zero syndrome of even weight is uncorrectable. The columns of data bits 0 to 56, in hexadecimal, are: 07 0b 13 23 43 0d 15 25 45 19 29 49 31 51 61 0e 16 26 46 1a 2a 4a 32 52 62 1c 2c 4c 34 54 64 38 58 68 70 1f 2f 4f 37 57 67 3b 5b 6b 73 3d 5d 6d 75 79 3e 5e 6e 76 7a 7c 7f.
 
-A fetched entry with an uncorrectable error gives MAP_NONE with DATA_ERROR and is not kept. A single-bit error is corrected in the mapping and counted; it is not written back in place. An entry is counted each time it is decoded: a fetched entry when the remap takes it on rm_rsp_, or a cached entry that the pipeline reads for a hit or as a victim. A syndrome of odd weight, a check-bit error included, counts in CNT_ECC_CORRECTED, and a non-zero syndrome of even weight in CNT_ECC_FATAL. A line fetched again counts again. A miss served from the write-back buffer and a response discarded after a core reset are not counted. A write-back under way on rm_ when a core reset reaches the remap is finished but not counted in CNT_WRITEBACKS.
+A fetched entry with an uncorrectable error gives MAP_NONE with DATA_ERROR and is not kept. A single-bit error is corrected in the mapping and counted; it is not written back in place. An entry is counted each time it is decoded: a fetched entry when the remap takes it on ``rm_rsp_``, or a cached entry that the pipeline reads for a hit or as a victim. A syndrome of odd weight, a check-bit error included, counts in CNT_ECC_CORRECTED, and a non-zero syndrome of even weight in CNT_ECC_FATAL. A line fetched again counts again. A miss served from the write-back buffer and a response discarded after a core reset are not counted. A write-back under way on ``rm_`` when a core reset reaches the remap is finished but not counted in CNT_WRITEBACKS.

@@ -120,7 +120,7 @@ Resets
 
 rst_core_n and rst_dram_n are asynchronous, active-low top inputs. Each is synchronized in its own domain at the west end and reaches each partition's rst_core_n or rst_dram_n port as a synchronous, pipelined reset. No ASAP7 scan flop has an asynchronous clear, so every flop has a synchronous reset or none. The clock divider is never held in reset, so clk_dram runs through every reset. A clk_core synchronizer of both resets being asserted clears the divider for one cycle, which fixes the phase of clk_dram after a joint reset.
 
-While a domain is in reset, every port whose logic lies in that domain holds its valid and ready low. SRAM contents are not reset, so after rst_core_n the remap writes every tag row invalid, one row a cycle for 256 cycles, and hw_ is not ready until that sweep has ended. A core reset therefore discards every mapping that was not written back, and a flush must precede a planned core reset. The outcome of a reset of one domain alone, and each reset's minimum length, are given in the interface document.
+While a domain is in reset, every port whose logic lies in that domain holds its valid and ready low. SRAM contents are not reset, so after rst_core_n the remap writes every tag row invalid, one row a cycle for 256 cycles, and ``hw_`` is not ready until that sweep has ended. A core reset therefore discards every mapping that was not written back, and a flush must precede a planned core reset. The outcome of a reset of one domain alone, and each reset's minimum length, are given in the interface document.
 
 Lane
 ----
@@ -131,7 +131,7 @@ Lane
    * - unit
      - function
    * - write input
-     - receives lw_ beats into a two-entry line buffer
+     - receives ``lw_`` beats into a two-entry line buffer
    * - compressor
      - an analysis pass finds, as the line streams in, which encodings fit; select picks the smallest; an emit pass streams header, base and deltas to the packer in chunks of up to 128 bits
    * - packer
@@ -139,13 +139,13 @@ Lane
    * - page buffers
      - two fakeram_256x128, one open and one draining, swapped at each seal. The packer has priority on the open buffer. Reads come before the drain on the draining buffer, and the drain skips each cycle that a read takes, so a page that no read touches drains in 256 cycles
    * - drain
-     - reads the sealed page a row a cycle and writes two rows per beat on pg_wr_, 128 beats a page
+     - reads the sealed page a row a cycle and writes two rows per beat on ``pg_wr_``, 128 beats a page
    * - read issue
      - takes each mapping in order, picks its source (open page with the residue register, draining page, or DRAM) and reads 1 to 4 rows or requests 1 to 3 beats
    * - extractor
      - funnel-shifts rows or beats so that the line's first bit is bit 0
    * - decompressor
-     - expands two words a cycle onto lr_, in mapping order
+     - expands two words a cycle onto ``lr_``, in mapping order
 
 The seal decision is the carry out of the fill pointer plus an operand computed a stage earlier from the line's size and, for a raw line, its alignment to 256 bits. The loop from the fill register through the adder back to the fill register is the lane's one-cycle loop, and nothing else is added to it.
 
@@ -154,7 +154,7 @@ A raw line takes exactly four rows and two DRAM beats, and a page of raw lines f
 Remap
 -----
 
-Lookups from the top (lk_) and updates from the four lanes (upN_) enter one op queue, and the remap takes one op a cycle. Lookups go ahead of waiting updates. This keeps the hit latency under load and is safe because the top holds a read while a write to its address is in flight. An update is never taken ahead of a lookup that entered the queue before it.
+Lookups from the top (``lk_``) and updates from the four lanes (``upN_``) enter one op queue, and the remap takes one op a cycle. Lookups go ahead of waiting updates. This keeps the hit latency under load and is safe because the top holds a read while a write to its address is in flight. An update is never taken ahead of a lookup that entered the queue before it.
 
 .. list-table::
    :header-rows: 1
@@ -170,13 +170,13 @@ Lookups from the top (lk_) and updates from the four lanes (upN_) enter one op q
    * - 4
      - one data-way SRAM read or write (fakeram_256x64, one a way, 57 data bits and 7 check bits of a SEC-DED code)
    * - 5
-     - correction, mapping out to the lane's mpN_ port
+     - correction, mapping out to the lane's ``mpN_`` port
 
-The tag SRAM has one port and no write mask, so its row is written only when a way is allocated, and an update that hits writes only its data way. An allocation takes a bubble for its tag write and another for reading its victim. On an allocation or a lookup miss every younger op is replayed or stalled in its original order, whatever its set, so that the mappings for one lane leave in lookup order. An update hits and rewrites its entry in place, or allocates a way with no fetch and puts a dirty victim in the write-back buffer, which holds four entries. An update that hits needs no room in that buffer. An allocation that finds the buffer full waits until an entry has left on rm_, and every younger update of every lane waits behind it in order, while lookups go on. A lookup that misses blocks the queue, checks the write-back buffer, fetches the entry over rm_, fills it and returns it. rm_ carries a write-back in two beats, so streaming writes beyond the 1,024 resident lines run at a quarter of a line a cycle.
+The tag SRAM has one port and no write mask, so its row is written only when a way is allocated, and an update that hits writes only its data way. An allocation takes a bubble for its tag write and another for reading its victim. On an allocation or a lookup miss every younger op is replayed or stalled in its original order, whatever its set, so that the mappings for one lane leave in lookup order. An update hits and rewrites its entry in place, or allocates a way with no fetch and puts a dirty victim in the write-back buffer, which holds four entries. An update that hits needs no room in that buffer. An allocation that finds the buffer full waits until an entry has left on ``rm_``, and every younger update of every lane waits behind it in order, while lookups go on. A lookup that misses blocks the queue, checks the write-back buffer, fetches the entry over ``rm_``, fills it and returns it. ``rm_`` carries a write-back in two beats, so streaming writes beyond the 1,024 resident lines run at a quarter of a line a cycle.
 
-The fakeram7_256x32 holds four free-page lists of 64 entries, one for each lane, written by configuration and popped by the lanes over fpN_. Each list is first in, first out over all 64 entries, so a lane uses its pages in the order in which they were pushed.
+The fakeram7_256x32 holds four free-page lists of 64 entries, one for each lane, written by configuration and popped by the lanes over ``fpN_``. Each list is first in, first out over all 64 entries, so a lane uses its pages in the order in which they were pushed.
 
-A hit must reach the farthest lane's mp_ input within 7 clk_core cycles of its arrival at lk_, the top's repeater included.
+A hit must reach the farthest lane's ``mp_`` input within 7 clk_core cycles of its arrival at ``lk_``, the top's repeater included.
 
 Ordering
 --------
@@ -204,7 +204,7 @@ The die is a strip between the CXL transaction layer to the north and the four c
      - channels of at most 12 um between partitions, kept free of cells
    * - south band, 24.84 um
      - whole length
-     - read hub with the order and value queues at the middle; each lane's read, update and free-page stages under that lane; port buffers of the pgN_ and rm_ ports
+     - read hub with the order and value queues at the middle; each lane's read, update and free-page stages under that lane; port buffers of the ``pgN_`` and ``rm_`` ports
    * - west end
      -
      - clk_core, resets and scan ports, reset synchronizers, start of the clock trunk
@@ -225,14 +225,14 @@ Placement follows the data flow. Each cluster below is a fence for global placem
    * - read side: read hub, order queue, value queue, credit returns
      - south band over the remap (434.6 to 586.7 um)
      - the read links arrive in the south band; the queues' heads feed the merge and their pops return from it in the same cycle
-   * - each lane's lw_, mp_ and cfg_ stages and its reset pipeline
+   * - each lane's ``lw_``, ``mp_`` and ``cfg_`` stages and its reset pipeline
      - north band over that lane, up to the write side
      - their pins are on the lane's north edge
-   * - each lane's lr_, up_ and fp_ stages
+   * - each lane's ``lr_``, ``up_`` and ``fp_`` stages
      - south band under that lane, up to the read side
      - their pins are on the lane's south edge
 
-The gates of the link stages and of the lookup take the fence of the registers they connect to. The host pins stand in word-interleaved order (bit j of each of the eight 64-bit words side by side), so that the write hub's beat multiplexers and the read buffers' slot shifts stay within a few microns. hw_ pins are on M5 over 219 um about the remap's middle, with the control pins at the middle. The merged 512-bit response rises from the south band to hr_ on M7, one pin per bit, in two groups of 36 um over the remap's west and east edges (bits 0 to 31 of each word with hr_valid, hr_ready and hr_status, then bits 32 to 63). The pins were placed at the edges while the global router still halved M7 over every partition, as it does over a block for the layer above the block's top obstruction, and sent vertical wires through the channels with detours of up to 75 um at each end. The top's global route now takes the partitions as plain obstructions, which leaves M7 over them to the top's straps and the layer adjustment (run record Top global route over the partitions). Each lane's pgN_ ports sit on the south edge below that lane, and rm_ below the remap.
+The gates of the link stages and of the lookup take the fence of the registers they connect to. The host pins stand in word-interleaved order (bit j of each of the eight 64-bit words side by side), so that the write hub's beat multiplexers and the read buffers' slot shifts stay within a few microns. ``hw_`` pins are on M5 over 219 um about the remap's middle, with the control pins at the middle. The merged 512-bit response rises from the south band to ``hr_`` on M7, one pin per bit, in two groups of 36 um over the remap's west and east edges (bits 0 to 31 of each word with hr_valid, hr_ready and hr_status, then bits 32 to 63). The pins were placed at the edges while the global router still halved M7 over every partition, as it does over a block for the layer above the block's top obstruction, and sent vertical wires through the channels with detours of up to 75 um at each end. The top's global route now takes the partitions as plain obstructions, which leaves M7 over them to the top's straps and the layer adjustment (run record Top global route over the partitions). Each lane's ``pgN_`` ports sit on the south edge below that lane, and ``rm_`` below the remap.
 
 Cuts
 ~~~~
@@ -334,7 +334,7 @@ Two arrangements were reviewed against these cuts and are not used:
 - Write buffers over each lane, with the host line broadcast to them. The netlist has 620 nets from the ingress into the registers of the write buffers of lanes 0 and 1 (512 data bits, 30 address bits and inverted copies). In place of the 134 write-link wires, these would cross the lane 1 / remap cut in the north band together with its other 242 nets of run 4 (mapping links, scan, configuration, scoreboard), about 860 nets against 750 M4 and M6 tracks of the 29.16 um band (857 in a 33.48 um band). Besides, a write buffer and the ingress share a single-cycle handshake.
 - Read buffers laid out word by word. Each read buffer shifts its beats from slot to slot, and every slot boundary carries 256 nets (64 bits of each of the four lanes, counted from the netlist). Words side by side along the south band put them across each word boundary, which at the channel cuts of the present placement (365 and 394 nets) makes 621 and 650 nets against 523 M4 and M6 tracks of the 20.52 um band. The word-interleaved pin order keeps each shift within its bit's column.
 
-Inside a lane the SRAMs take almost the full height, so the lane is laid out west to east. The compressor column lies west, under the lw_ pins. The two SRAMs stand in the middle with their pin edges facing each other (one mirrored, one not) across a full-height channel that holds the packer's and extractor's shifters. Drain, read issue and decompressor lie east, above the pg_ pins. The remap places its SRAM columns so that the tag and data pins face the pipeline logic between them.
+Inside a lane the SRAMs take almost the full height, so the lane is laid out west to east. The compressor column lies west, under the ``lw_`` pins. The two SRAMs stand in the middle with their pin edges facing each other (one mirrored, one not) across a full-height channel that holds the packer's and extractor's shifters. Drain, read issue and decompressor lie east, above the ``pg_`` pins. The remap places its SRAM columns so that the tag and data pins face the pipeline logic between them.
 
 Power
 -----

@@ -33,7 +33,7 @@ Revision A's database is hashed into ECO 1's stamp but is not made again by the 
 Bench runs
 ----------
 
-The sign-off allows twelve runs of the bench, and the ECO trees had 13 and 14, one more for each ECO's cases. The cases now run as phases of the corners run: ECO 1's tree runs +test=corners,seal_residue +seed=9 and ECO 2's +test=corners,seal_residue,zero_base +seed=9 (eco/*/bench.patch). Each phase starts from a reset with the next seed and the model's self-check, as a run of its own did, so the seal_residue phase runs with seed 10 and the zero_base phase with seed 11, and their lines are those of the former runs. The workload run is as it was (a residue of 16 bytes, and mix-b in ECO 2's tree), and no case was dropped.
+The sign-off allows twelve runs of the bench, and the ECO trees had 13 and 14, one more for each ECO's cases. The cases now run as phases of the corners run: ECO 1's tree runs +test=corners,seal_residue +seed=9 and ECO 2's +test=corners,seal_residue,zero_base +seed=9 (``eco/*/bench.patch``). Each phase starts from a reset with the next seed and the model's self-check, as a run of its own did, so the seal_residue phase runs with seed 10 and the zero_base phase with seed 11, and their lines are those of the former runs. The workload run is as it was (a residue of 16 bytes, and mix-b in ECO 2's tree), and no case was dropped.
 
 .. list-table:: bench runs with the phases (Verilator at -O0 on copies of the trees' sources)
    :header-rows: 1

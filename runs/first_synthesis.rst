@@ -49,6 +49,6 @@ Both widths are above the estimate of 25,000 cells. W = 1 comes nearer, so WORDS
      - 12,000
      - read hub 8,808, write hub 5,801, four lane link stages 7,604, ingress 2,931, scoreboard 2,797
 
-The top is far above the estimate. Its storage is what the plan asks for (four 512-bit write buffers, four read buffers, the hr_ register and its skid entry, a 32-entry address scoreboard, register slices on every link), and every ASAP7 flip-flop has an inverting output, which adds about one inverter for every two flops. At W = 1 the lane links halve in width. The top's count at W = 1 is recorded in the run table once the flow has run it.
+The top is far above the estimate. Its storage is what the plan asks for (four 512-bit write buffers, four read buffers, the ``hr_`` register and its skid entry, a 32-entry address scoreboard, register slices on every link), and every ASAP7 flip-flop has an inverting output, which adds about one inverter for every two flops. At W = 1 the lane links halve in width. The top's count at W = 1 is recorded in the run table once the flow has run it.
 
 The bench results at W = 1 (build/lead/bench, the system bench on this commit's RTL): every run passed but poison (a packing mismatch in lane 3), and the workload gave 399 lines per 1,000 cycles against the goal of 475. Both are open.

@@ -48,7 +48,7 @@ In placement 1 the top's worst path ran from the ingress skid register through t
 
 Every remaining failing endpoint is a scan feedthrough between lane 3 and the west-end scan ports, held to one clk_core cycle in functional mode across about 800 um. These ports carry data only while shifting. A pipeline flop per chain at the west end, or a functional-mode exception with a proof, would clear them; neither is in yet. Placement moves these figures by about 50 ps between runs.
 
-The cost is 1,747 synthesized cells in the ingress, scoreboard, lookup and configuration units. The read and lookup latencies grow by one cycle each (hw_ read to lk_ 3 cycles, a write to its first lw_ beat 5, a configuration read to hr_valid 3), and the workload stays at 512 lines per 1,000 cycles.
+The cost is 1,747 synthesized cells in the ingress, scoreboard, lookup and configuration units. The read and lookup latencies grow by one cycle each (``hw_`` read to ``lk_`` 3 cycles, a write to its first ``lw_`` beat 5, a configuration read to hr_valid 3), and the workload stays at 512 lines per 1,000 cycles.
 
 The layout picture shows the partitions only; the top's cells in the bands are too small to show at this scale.
 

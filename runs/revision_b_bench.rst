@@ -23,7 +23,7 @@ ECO 1 seals a page whose line leaves fewer than 8 x residue bits, by a carry fro
    * - seal_residue +seed=10
      - pass
      - pass
-     - fail (0 page beats on pg1_wr_ where 128 were due; 42 failures)
+     - fail (0 page beats on ``pg1_wr_`` where 128 were due; 42 failures)
    * - zero_base +seed=11
      -
      - pass

@@ -29,7 +29,7 @@ Runs
      - +26.8
      - -115.6 / -427.0
    * - 1
-     - fences: write side north and read hub south about the remap, each lane's link stages by the edge of their pins; hr_ on M7 and hw_ on M5 in word-interleaved order
+     - fences: write side north and read hub south about the remap, each lane's link stages by the edge of their pins; ``hr_`` on M7 and ``hw_`` on M5 in word-interleaved order
      - 41,449
      - 240 (M2 62, M4 59, M5 2, M6 115, M7 2)
      - -57.9
@@ -47,7 +47,7 @@ Runs
      - -55.9
      - -798.7 / -97,753.4
    * - 4
-     - response back south; hr_ in two groups at the remap's edges; the value queue south; link fences over the whole lane; votes weighted by net size
+     - response back south; ``hr_`` in two groups at the remap's edges; the value queue south; link fences over the whole lane; votes weighted by net size
      - 40,943
      - 1 (M6 1)
      - -0.9
