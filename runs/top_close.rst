@@ -13,7 +13,7 @@ On the hr_ready path five hold buffers (hold19991, hold17740, hold19992, hold177
 The closing stage
 -----------------
 
-flow/clp_top/close.tcl runs five rounds after the fix stage (close_round.tcl), each in a session with one corner and one mode: slow and slow_again (SS, func), fast (FF, func), fast_shift (FF, shift) and slow_end (SS, func). A round reads the extracted parasitics before the SDC. The slow round takes the hold buffers off setup paths under 3 ps, repairs slew and capacitance and then setup, and writes the nets of setup paths under 50 ps, which the fast rounds close to their first hold repair. The final stage of the top still reads the fix stage's database: the closing stage is a target of its own (make close-clp_top), not yet in the path to the final stage.
+flow/clp_top/close.tcl runs five rounds after the fix stage (close_round.tcl), each in a session with one corner and one mode: slow and slow_again (SS, func), fast (FF, func), fast_shift (FF, shift) and slow_end (SS, func). A round reads the extracted parasitics before the SDC. The slow round takes the hold buffers off setup paths under 3 ps, repairs slew and capacitance and then setup, and writes the nets of setup paths under 50 ps, which the fast rounds close to their first hold repair. The final stage of the top reads the closing stage's database since commit 33f3aa9 (make final-clp_top runs the closing stage first); before that the closing stage was a target of its own (make close-clp_top).
 
 Trials
 ------
@@ -270,3 +270,47 @@ So on this layout the top meets setup and hold at every corner in both modes, sl
 This layout was made by three commits' scripts (trial 6's first round on 81fde91, the rounds after it on 03eef3b, the threshold-voltage step on b9b0f74), so make does not rebuild it. The closing stage of the current commit, run whole from the fix stage's database, runs its first round with the placement estimates as well, and its result has not been seen; the final stage still reads the fix stage's database. Picture of the layout: img/clp_top_trial7_close.png (runs/close_trial6/image.tcl on trial 7's close.odb, the gate-skew buffers highlighted).
 
 .. image:: img/clp_top_trial7_close.png
+
+The closing stage made by make
+------------------------------
+
+make close-clp_top ran the stage whole from the fix stage's database of the balanced top at 8 threads (commit 33f3aa9), in the checkout's own build. Its first attempt, at the stage of ceb9f0a, stopped four minutes in: the first slow round's remove_buffers stopped with GRT-0703 ("no segment was found in the routing that connects to the pin position"). The resizer merges the global routes of the two nets of a removed buffer, and the routes that the incremental global route takes from the routed database's guides do not reach the buffer's pin. Trial 7 never met this, since its first round was trial 6's, which took the buffers out by odb edits. Commit 33f3aa9 takes them out by odb edits again. A probe of the round (the round script with report_net before and after repair_design) then showed that the estimator does not see odb edits: the nets that took the buffers' loads were left with no wire at all (hr_ready_buffered 0 fF, net10454 kept its old extracted 15.4 fF), and the repairs did not estimate them again. est::estimate_parasitic_net on each merged net gave 1.9 fF and 24.5 fF. The run below has that fault in its first round; the estimate is added to the round script after it (see the end of this section) and has not been run whole.
+
+The rounds' own lines (build/flow/clp_top/close_*.log), against trial 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - make close-clp_top (33f3aa9)
+     - trial 7
+   * - slow (SS func), before
+     - setup -70.3 ps, hold +16.5 ps, 40 slew pins
+     - the same (trial 6's first round)
+   * - its repairs
+     - 69 delay buffers in front of 46 clock gates (setup -49.6 ps after them), 17 hold buffers taken off, setup repaired to +20.4 ps, hold at SS -33.6 ps repaired to +5.1 ps; 880 cells, 604 nets routed again, 0 violations
+     - trial 6's: +20.2 ps repaired
+   * - slow_again, before (the route's result)
+     - setup -12.7 ps, hold +1.9 ps, 3 slew pins
+     - -21.4 ps, hold +0.1 ps, 3 slew pins
+   * - its repairs
+     - setup +18.4 ps, hold at SS +5.0 ps; 205 cells, 148 nets; 0 violations
+     - +1.8 ps; 0 violations
+   * - fast (FF func)
+     - hold -7.9 ps, repaired to +10.0 ps with the setup-critical nets closed (1,356 cells, 1,556 nets); 0 violations
+     - hold -11.6 ps to +10.0 ps (1,403 cells); 0 violations
+   * - fast_shift (FF shift)
+     - hold +5.0 ps to +10.0 ps (55 cells); 0 violations
+     - +4.8 ps to +10.1 ps (80 cells); 0 violations
+   * - slow_end (SS func), before
+     - setup +1.3 ps, hold +18.6 ps, 1 slew pin
+     - -25.5 ps, hold +13.5 ps, 1 slew pin
+   * - its repairs
+     - setup +20.6 ps (90 cells, 47 nets); 0 violations
+     - +20.3 ps; 0 violations
+   * - threshold-voltage step on slow_end's route
+     - setup +12.1 ps, hold +19.0 ps at SS, 0 slew pins: no swap needed; hold +8.8 ps at FF in both modes
+     - -3.8 ps, 7 swaps to +11.0 ps; hold +8.5 ps at FF
+
+The whole stage took 2 hours 46 minutes, and every round's detailed route ended with 0 violations. Each full route still moved the repaired paths, though less than in trial 7: the first round's +20.4 ps came out at -12.7 ps, slow_again's +18.4 ps at +1.3 ps after its own and the two fast rounds' routes (trial 7: +1.8 ps to -25.5 ps), and slow_end's +20.6 ps at +12.1 ps. The final stage (make final-clp_top) then ran on close.odb; its own multi-corner report (-130.6 ps) is not a measure, as recorded for trial 7.
+
