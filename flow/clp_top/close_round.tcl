@@ -110,15 +110,16 @@ proc setup_paths {slack_max} {
 # a hold buffer comes out: its loads go to its input net, by odb edits. the resizer's remove_buffers
 # merges the global routes of the two nets, and on the routed layout, whose routes the incremental
 # global route takes from the database's guides, it stopped the first slow round with GRT-0703 (no
-# route segment at the buffer's pin position). the edits reach the global router, which routes the
-# merged net again, and the parasitics estimator, which marks the merged net for a new estimate
-# from its placement at the next repair
+# route segment at the buffer's pin position). the global router sees the edits and routes the
+# merged net again; the parasitics estimator does not, and the merged net is left with no wire at
+# all (hr_ready_buffered 0 fF, 1.9 fF estimated), so the caller estimates it from its placement.
+# returns the merged net's name, or nothing where the buffer stays
 proc remove_hold_buffer {inst} {
   set in_net [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm Y] getNet]
   # a buffer that drives an output port keeps it: the port's net keeps its name
   if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} {
-    return 0
+    return ""
   }
   foreach iterm [$out_net getITerms] {
     if {[$iterm getInst] eq $inst} continue
@@ -127,7 +128,7 @@ proc remove_hold_buffer {inst} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $out_net
-  return 1
+  return [$in_net getName]
 }
 
 set changed 0
@@ -167,6 +168,7 @@ if {$changed} {
       puts [format "close: setup %.1f ps after the clock gates' skew" [worst max]]
     }
     set removed 0
+    set merged {}
     set seen {}
     foreach path [expr {$first ? [setup_paths $setup_margin] : {}}] {
       foreach name [lindex $path 2] {
@@ -176,12 +178,22 @@ if {$changed} {
         if {$inst eq "NULL"} continue
         set master [[$inst getMaster] getName]
         if {![regexp {^(BUF|HB)} $master]} continue
-        if {[remove_hold_buffer $inst]} {
+        set net [remove_hold_buffer $inst]
+        if {$net ne ""} {
           incr removed
+          dict set merged $net 1
         }
       }
     }
-    puts "close: $removed hold buffers taken off setup paths that missed $setup_margin ps"
+    # a net merged early in a chain can be merged again later and destroyed
+    set estimated 0
+    foreach name [dict keys $merged] {
+      if {[$block findNet $name] ne "NULL"} {
+        est::estimate_parasitic_net [get_nets $name]
+        incr estimated
+      }
+    }
+    puts "close: $removed hold buffers taken off setup paths that missed $setup_margin ps, $estimated merged nets estimated"
 
     # slew and capacitance with the mode's case analysis kept: the fix stage has repaired the
     # scan enable's tree with scan_en free, and every incremental detailed route of a round that
