@@ -50,6 +50,10 @@ for cell in output.each_cell():
         print("gds: orphan cell {}".format(cell.name))
         errors += 1
 
-output.write(out_file)
+# no time stamps, so that the final stage run again writes the same bytes: the top's levels check
+# takes a block's sign-off run only on the GDS that the run read
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+output.write(out_file, save_options)
 print("gds: {} written, {} cells".format(out_file, output.cells()))
 sys.exit(1 if errors else 0)
