@@ -479,3 +479,25 @@ One row for each run that decided something. Timing at placement is at SS with i
      -
      -
      - top_views.rst
+   * - the top's closing stage by make (make close-clp_top, final-clp_top; stage of 33f3aa9), whole sign-off run of make's top at b1cd7ba
+     - clp_top
+     - final, sign-off
+     - +12.1 at SS (sign-off; TT +144.8, FF +209.6)
+     - 0
+     - +8.8 at FF, +19.0 at SS (both modes)
+     -
+     - 0 routing violations in every round
+     -
+     -
+     - top_close.rst
+   * - the forwarded clocks against their port registers (make report-forwarded-clocks) on the balanced top and on make's top at b1cd7ba
+     - clp_top
+     - flat report
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - forwarded_clocks.rst

@@ -274,7 +274,7 @@ This layout was made by three commits' scripts (trial 6's first round on 81fde91
 The closing stage made by make
 ------------------------------
 
-make close-clp_top ran the stage whole from the fix stage's database of the balanced top at 8 threads (commit 33f3aa9), in the checkout's own build. Its first attempt, at the stage of ceb9f0a, stopped four minutes in: the first slow round's remove_buffers stopped with GRT-0703 ("no segment was found in the routing that connects to the pin position"). The resizer merges the global routes of the two nets of a removed buffer, and the routes that the incremental global route takes from the routed database's guides do not reach the buffer's pin. Trial 7 never met this, since its first round was trial 6's, which took the buffers out by odb edits. Commit 33f3aa9 takes them out by odb edits again. A probe of the round (the round script with report_net before and after repair_design) then showed that the estimator does not see odb edits: the nets that took the buffers' loads were left with no wire at all (hr_ready_buffered 0 fF, net10454 kept its old extracted 15.4 fF), and the repairs did not estimate them again. est::estimate_parasitic_net on each merged net gave 1.9 fF and 24.5 fF. The run below has that fault in its first round; the estimate is added to the round script after it (see the end of this section) and has not been run whole.
+make close-clp_top ran the stage whole from the fix stage's database of the balanced top at 8 threads (commit 33f3aa9), in the checkout's own build. Its first attempt, at the stage of ceb9f0a, stopped four minutes in: the first slow round's remove_buffers stopped with GRT-0703 ("no segment was found in the routing that connects to the pin position"). The resizer merges the global routes of the two nets of a removed buffer, and the routes that the incremental global route takes from the routed database's guides do not reach the buffer's pin. Trial 7 never met this, since its first round was trial 6's, which took the buffers out by odb edits. Commit 33f3aa9 takes them out by odb edits again. A probe of the round (the round script with report_net before and after repair_design) then showed that the estimator does not see odb edits: the nets that took the buffers' loads were left with no wire at all (hr_ready_buffered 0 fF, net10454 kept its old extracted 15.4 fF), and the repairs did not estimate them again. est::estimate_parasitic_net on each merged net gave 1.9 fF and 24.5 fF. The run below has that fault in its first round. Commit 6474190 estimates each merged net after the removals (a probe of that round script on the fix stage's database: 17 buffers taken off, 9 merged nets estimated, net10454 24.5 fF and hr_ready_buffered 1.9 fF); the stage with it has not been run whole.
 
 The rounds' own lines (build/flow/clp_top/close_*.log), against trial 7:
 
@@ -313,4 +313,26 @@ The rounds' own lines (build/flow/clp_top/close_*.log), against trial 7:
      - -3.8 ps, 7 swaps to +11.0 ps; hold +8.5 ps at FF
 
 The whole stage took 2 hours 46 minutes, and every round's detailed route ended with 0 violations. Each full route still moved the repaired paths, though less than in trial 7: the first round's +20.4 ps came out at -12.7 ps, slow_again's +18.4 ps at +1.3 ps after its own and the two fast rounds' routes (trial 7: +1.8 ps to -25.5 ps), and slow_end's +20.6 ps at +12.1 ps. The final stage (make final-clp_top) then ran on close.odb; its own multi-corner report (-130.6 ps) is not a measure, as recorded for trial 7.
+
+Own checks on make's layout, in this checkout's build (make check-slvt, check-scan-shift, check-utilization, report-forwarded-clocks, check-flat-timing with two sessions at a time, and check-top-views after make build/flow/clp_top/clp_top.lef):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - SLVT share
+     - pass: lane 0.20%, remap 0.11%, top 0.54% (limit 25%)
+   * - scan shift
+     - pass: lane 8 chains, remap 6, top 42 chains (longest 3,183 flops)
+   * - utilization
+     - fails: this build holds no placement report of the top (its top was made from the fourth run's routing), as before; not a measure of the layout
+   * - the top's views on the forwarded clock outputs
+     - pass: every forwarded output has rising_edge and falling_edge arcs from clk_core at SS, TT and FF
+   * - forwarded clocks against their port registers
+     - reported: the forwarded clock leads by 163.4 to 251.6 ps at SS and 91.1 to 147.0 ps at FF (the balanced top's figures within 1.3 ps)
+   * - flat timing
+     - fails: hold -36.5 ps at SS, -34.0 ps at TT, -35.3 ps at FF in function mode, -29.7, -30.0 and -32.7 ps in shift mode; setup -55.3 ps at SS on 39 endpoints, +162.2 ps at TT, +225.4 ps at FF
+
+Flat timing fails as it did on the balanced top and on trial 7, for the cause written above (the derates on the top's tree after a partition's two clocks part).
 
