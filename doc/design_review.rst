@@ -222,7 +222,7 @@ The top's closing stage (specification, Clock tree of the top) was reviewed by o
      - Nothing times the delivered layout at FF once the fast rounds have routed it again, and a last slow round that starts can take hold delay away (its setup repair may remove buffers) and route again, so the stage can undo its own hold repair without failing.
      - high
      - The last slow round keeps every buffer (-skip_buffer_removal) and takes no hold buffer off.
-     - open: the sign-off's slack group at FF in both modes on the stage's layout
+     - make's top at b1cd7ba (whole sign-off run, runs/top_close.rst): the slack group passes at FF in both modes, hold +8.8 ps
    * - TC-2
      - A hold buffer taken off a setup path takes its delay from every load behind it, other registers and shift paths among them, and no round repairs hold at SS.
      - high
@@ -274,12 +274,12 @@ The closing stage's clock-gate skew (flow/clp_top/gate_skew.tcl, specification, 
      - The read hub's response gates clock the ``hr_`` port registers: delayed by up to 46 ps at SS they leave the host's single target (host port skew 23.5 of 47.05 ps on the balanced top), and the thousands of registers moved shift the mean arrival from which the port budgets count.
      - high
      - A gate whose registers take a path from an input port or drive one to an output port keeps its clock (port_registers in gate_skew.tcl).
-     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): host port skew 28.0 ps at SS against 47.05 ps, slack passes on every port; open on a layout made by make
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): host port skew 28.0 ps at SS against 47.05 ps, slack passes on every port; on make's top at b1cd7ba the whole sign-off run passes slack, electrical and clocks (setup +12.1 ps at SS, hold +8.8 ps at FF, host port skew 27.7 ps at SS, clock slew 38.5 ps at TT; runs/top_close.rst)
    * - GS-2
      - The hold that the skew takes from the paths into the gated registers is repaired where the repair first finds a failing driver, which for the check and response registers is skid_valid, a net that also feeds the gates' enables: the repair can spend the enables' gain.
      - high
      - The hold repair at SS closes the nets of setup paths under 50 ps and keeps 20 ps of setup, as the fast rounds' first repair does.
-     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): the slack group passes at SS, TT and FF in both modes (setup +11.0 ps at SS, hold +8.5 ps at FF); open on a layout made by make
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): the slack group passes at SS, TT and FF in both modes (setup +11.0 ps at SS, hold +8.5 ps at FF); on make's top at b1cd7ba the whole sign-off run passes slack, electrical and clocks (setup +12.1 ps at SS, hold +8.8 ps at FF, host port skew 27.7 ps at SS, clock slew 38.5 ps at TT; runs/top_close.rst)
    * - GS-3
      - The selection passed its 20 ps threshold in seconds to find_timing_paths, which reads it in the SDC's unit (ps), so only enables that already missed got skew.
      - medium
@@ -289,7 +289,7 @@ The closing stage's clock-gate skew (flow/clp_top/gate_skew.tcl, specification, 
      - Shift mode keeps the skew: each chain that enters a skewed register from one that is not loses the skew from its scan-input hold, and no round times hold at SS in shift mode (TC-3).
      - medium
      - None beyond the run.
-     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): hold in shift mode +18.8 ps at SS, +17.3 ps at TT, +8.5 ps at FF; open on a layout made by make
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): hold in shift mode +18.8 ps at SS, +17.3 ps at TT, +8.5 ps at FF; on make's top at b1cd7ba the whole sign-off run passes slack, electrical and clocks (setup +12.1 ps at SS, hold +8.8 ps at FF, host port skew 27.7 ps at SS, clock slew 38.5 ps at TT; runs/top_close.rst)
    * - GS-5
      - The bound on the skew (the setup that the gated registers launch with) is read once at SS in function mode before the repairs and the route, and a gate with no register below it had no bound: the divider's gate, if its enable came under the threshold, would move all of clk_dram.
      - medium
@@ -299,7 +299,7 @@ The closing stage's clock-gate skew (flow/clp_top/gate_skew.tcl, specification, 
      - The new buffers' nets stay signal nets, so the global router gives them signal layers, and no later round can take back a skew that a route made needless; clock slew at TT is not timed in the stage.
      - low
      - The new nets are typed as clock nets.
-     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): clock slew 39.2 ps at TT against 60 ps; open on a layout made by make
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): clock slew 39.2 ps at TT against 60 ps; on make's top at b1cd7ba the whole sign-off run passes slack, electrical and clocks (setup +12.1 ps at SS, hold +8.8 ps at FF, host port skew 27.7 ps at SS, clock slew 38.5 ps at TT; runs/top_close.rst)
    * - GS-7
      - Each gate's buffer count rounds a slack that moves with every route, so another build or thread count can give another tree; and the closing stage's layout is not the one that the final stage hands off.
      - low
@@ -321,12 +321,12 @@ The closing stage's parasitics source and its threshold-voltage step (flow/clp_t
      - The undos at FF put back cells that setup or slew at SS needed, and the step's last figures were FF's, so a miss at SS on the stage's layout went unreported.
      - high
      - A last session at SS (vt_check) gives setup, hold, slew and capacitance after the undos.
-     - the vt_check line of trial 7's step (+11.0 ps, 0 slew pins) and on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): slack and electrical pass; open on a layout made by make
+     - the vt_check line of trial 7's step (+11.0 ps, 0 slew pins) and on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): slack and electrical pass; on make's top at b1cd7ba the whole sign-off run passes slack, electrical and clocks (setup +12.1 ps at SS, hold +8.8 ps at FF, host port skew 27.7 ps at SS, clock slew 38.5 ps at TT; runs/top_close.rst)
    * - VT-2
      - A path's pins run back to the clock source, and the only guard was a net typed CLOCK, which the balance and delay buffers' nets are not: tree buffers could go to SL, moving a partition's clk_core against its clk_dram, host port skew, clock slew and the mean arrival behind the port budgets.
      - high
      - Instances with a pin on the clock network of the path (sta::is_clock), nets with a clock pin, and sequential cells are left out.
-     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): the clocks group passes (port skew 28.0 ps, clock slew 39.2 ps), and none of its seven swaps is a clock cell; flat timing fails as on the balanced top (hold -35.6 ps), from the partitions' two clocks
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): the clocks group passes (port skew 28.0 ps, clock slew 39.2 ps), and none of its seven swaps is a clock cell; on make's top at b1cd7ba the step made no swap and clocks passes (port skew 27.7 ps, clock slew 38.5 ps); flat timing fails as on the balanced top (hold -35.6 ps), from the partitions' two clocks
    * - VT-3
      - Hold buffers on a setup path could go to SL and give back hold that the fast rounds bought to 10 ps, with 3 ps at FF and 0 ps at SS as the only bound; setup is left at 5 ps against the rounds' 20 ps.
      - medium
@@ -336,17 +336,17 @@ The closing stage's parasitics source and its threshold-voltage step (flow/clp_t
      - SS in shift mode and TT are never loaded by the step, and scan inputs share the functional QN nets, so a swapped buffer there also speeds a shift path.
      - medium
      - None beyond the run.
-     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): slack and electrical pass at SS, TT and FF in both modes; open on a layout made by make
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): slack and electrical pass at SS, TT and FF in both modes; on make's top at b1cd7ba the whole sign-off run passes slack, electrical and clocks (setup +12.1 ps at SS, hold +8.8 ps at FF, host port skew 27.7 ps at SS, clock slew 38.5 ps at TT; runs/top_close.rst)
    * - VT-5
      - The placement estimate is pessimistic on long changed nets (0.173 fF and 0.032 ohm per um in setRC against 0.012 to 0.020 ohm per um on M4 to M7; 18.8 fF estimated against 10.7 fF extracted), so the slow rounds over-buffer the north band and the fast rounds credit hold nets with wire delay that the route does not give.
      - medium
      - None beyond the run.
-     - each round's figures against the next round's extraction (runs/top_close.rst, trial 7); open: the sign-off's slack group at FF
+     - each round's figures against the next round's extraction (runs/top_close.rst, trial 7); make's top at b1cd7ba: the sign-off's slack group passes at FF in both modes (hold +8.8 ps, whole sign-off run)
    * - VT-6
      - A driver swapped for slew loads its own driver a little more (BUFx2's input 0.533 fF in SL against 0.520 fF in L), one pass gains only a few percent and leaves pins just under the limit where the rounds keep 20%, and a changed report format would make the parse find nothing.
      - low
      - None beyond the run; the step prints how many pins it listed against the violation count.
-     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): electrical passes, worst slew 314.3 ps against 320 ps (a gate's SE pin, not a swapped driver); open on a layout made by make
+     - on trial 7's layout (sign-off --only slack,electrical,clocks, runs/top_close.rst): electrical passes, worst slew 314.3 ps against 320 ps (a gate's SE pin, not a swapped driver); on make's top at b1cd7ba the whole sign-off run passes slack, electrical and clocks (setup +12.1 ps at SS, hold +8.8 ps at FF, host port skew 27.7 ps at SS, clock slew 38.5 ps at TT; runs/top_close.rst)
    * - VT-7
      - The undo reads only the worst path of each endpoint: after ten setup passes it can take five passes on one endpoint and then stop the stage, and it also reverts swapped cells that did not cause the miss.
      - low
@@ -356,4 +356,4 @@ The closing stage's parasitics source and its threshold-voltage step (flow/clp_t
      - No cap bounds the swap count, and an SL BUFx2 leaks about 100 times an R one at TT.
      - low
      - None beyond the run.
-     - SLVT share of trial 7's top 0.65% (scripts/check_slvt.tcl through make check-slvt in the trial's worktree); a TT leakage report not run
+     - SLVT share of trial 7's top 0.65% (scripts/check_slvt.tcl through make check-slvt in the trial's worktree) and of make's top at b1cd7ba 0.54%; a TT leakage report not run

@@ -252,20 +252,20 @@ clp_top,bench_writeback_buffer_hit_1,1
 clp_top,bench_writeback_buffer_hit_2,1
 clp_top,bench_writeback_buffer_hit_3,1
 clp_top,bench_writebacks,1024
-clp_top,cell_area_um2,8393.82
+clp_top,cell_area_um2,8480.37
 clp_top,core_area_um2,152985
 clp_top,die_area_um2,155516
 clp_top,excepted_endpoints,96
 clp_top,exceptions,9
-clp_top,hold_slack_ns,0.005542
+clp_top,hold_slack_ns,0.008819
 clp_top,lines_per_kcycle_per_word,512
 clp_top,max_delays_ns,10.941
 clp_top,period_ns,0.941
-clp_top,power_mw,159.642
-clp_top,setup_slack_ns,-0.07032
+clp_top,power_mw,160.026
+clp_top,setup_slack_ns,0.012113
 clp_top,synth_cells,36040
 clp_top,timed_endpoints,72747
-clp_top,wire_length_um,909147
+clp_top,wire_length_um,910827
 clp_top-b,bench_code4_dram_requests,1024
 clp_top-b,bench_code4_read_lines_per_kcycle,514
 clp_top-b,bench_code6_dram_requests,1024

@@ -314,7 +314,7 @@ The rounds' own lines (build/flow/clp_top/close_*.log), against trial 7:
 
 The whole stage took 2 hours 46 minutes, and every round's detailed route ended with 0 violations. Each full route still moved the repaired paths, though less than in trial 7: the first round's +20.4 ps came out at -12.7 ps, slow_again's +18.4 ps at +1.3 ps after its own and the two fast rounds' routes (trial 7: +1.8 ps to -25.5 ps), and slow_end's +20.6 ps at +12.1 ps. The final stage (make final-clp_top) then ran on close.odb; its own multi-corner report (-130.6 ps) is not a measure, as recorded for trial 7.
 
-Own checks on make's layout, in this checkout's build (make check-slvt, check-scan-shift, check-utilization, report-forwarded-clocks, check-flat-timing with two sessions at a time, and check-top-views after make build/flow/clp_top/clp_top.lef):
+Own checks on make's layout, in this checkout's build (make check-slvt, check-scan-shift, check-reset-x, check-utilization, report-forwarded-clocks, check-flat-timing with two sessions at a time, and check-top-views after make build/flow/clp_top/clp_top.lef):
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +325,8 @@ Own checks on make's layout, in this checkout's build (make check-slvt, check-sc
      - pass: lane 0.20%, remap 0.11%, top 0.54% (limit 25%)
    * - scan shift
      - pass: lane 8 chains, remap 6, top 42 chains (longest 3,183 flops)
+   * - four-state reset simulation (make check-reset-x with the three final netlists)
+     - pass: 21 control outputs known for 400 cycles after release, at RTL and on the hierarchy of the three final netlists, each with the divider flop powered up at 0 and at 1
    * - utilization
      - fails: this build holds no placement report of the top (its top was made from the fourth run's routing), as before; not a measure of the layout
    * - the top's views on the forwarded clock outputs
@@ -335,4 +337,17 @@ Own checks on make's layout, in this checkout's build (make check-slvt, check-sc
      - fails: hold -36.5 ps at SS, -34.0 ps at TT, -35.3 ps at FF in function mode, -29.7, -30.0 and -32.7 ps in shift mode; setup -55.3 ps at SS on 39 endpoints, +162.2 ps at TT, +225.4 ps at FF
 
 Flat timing fails as it did on the balanced top and on trial 7, for the cause written above (the derates on the top's tree after a partition's two clocks part).
+
+Whole sign-off run of make's top. The partitions' final stages had run again in this build (the final stage's FROM), with byte-identical databases but GDS files with new time stamps, so clp_lane and clp_remap were run whole again first (SIGNOFF PASS, 29 passed each, same figures as runs/signoff.csv). Then signoff run -j 11 signoff/clp_top.toml --record at b1cd7ba, with the pending rows clp_top:slack and clp_top:electrical taken out (1 h 46 min):
+
+.. code-block:: text
+
+   SIGNOFF PASS clp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   setup (ns)  func SS 0.0121  TT 0.1448  FF 0.2096    shift SS 3.4160  TT 4.5157  FF 4.7518
+   hold  (ns)  func SS 0.0190  TT 0.0167  FF 0.0088    shift SS 0.0190  TT 0.0167  FF 0.0088
+   slew/func/SS   0 pins over; worst g_lane[2].u_links.cell134/Y 0.2981 ns (at most 0.32)
+   port_skew/func/SS/clk_core  0.027684 ns (at most 0.04705); slew/func/TT 38.539 ps (at most 60)
+   drop/VDD 1.4519 % (at most 2), 10.2 mV at u_remap; drop/VSS 1.3813 %
+
+Every group ran and passed: the deck, LVS, routing, static drop, levels and goals among them. Setup at SS and hold at FF equal the stage's own last figures (+12.1 ps, +8.8 ps). This is the first SIGNOFF PASS of the top. It is a run in this checkout's build, whose top was made from the fix stage's database of earlier sessions, and HEAD has since changed the closing stage's first round (6474190) and the GDS writer (2f538d8), so make signoff from a clean checkout will build another top and must be run to close the block.
 

@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off**. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0. The top is re-implemented around its data flow and clock (its third layout). Its latest layout, the third attempt's routing with the fix stage's clock balance round (runs/top_balance.rst, commit 59807a3), meets hold at every corner in both modes at sign-off and misses setup by 70.3 ps at SS on the host's hr_ready into the read hub's clock-gate enables, with 40 slew pins at SS; flat timing of the whole hierarchy still misses hold by up to 35.0 ps between a partition's two clocks. Of revision B's ECOs, rebuilt on the current flow, ECO 1 has SIGNOFF PASS on the lane and ECO 2 meets timing but adds 250 cells against its goal of 150 (runs/eco.rst). A build from a clean checkout repeats revision A, the top and both ECOs byte for byte at the pinned thread counts, and its make signoff gave SIGNOFF PASS for both partitions and ECO 1, and SIGNOFF OPEN, on listed misses only, for ECO 2's lane and both tops (runs/release.rst, release 1.0 below). A closing stage for the top, which finds the port budgets on extracted parasitics as the sign-off does, moves hold buffers off failing setup paths, delays the clock of gates whose enables cannot be repaired, times the nets it changes on their placement estimates and ends with threshold-voltage swaps on the routed layout, is in development and not yet in the path to the final stage; its trial 7 layout, made by the scripts of three commits, meets setup, hold, slew and capacitance at sign-off (setup +11.0 ps at SS, hold +8.5 ps at FF; runs/top_close.rst). The figures below name their runs, and signoff/pending lists every open item.
+It is **not signed off** as a whole. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0, run again in this checkout's build at commit b1cd7ba. The top is re-implemented around its data flow and clock (its third layout), and make now builds it through a closing stage after the fix stage (runs/top_close.rst). Its rounds read the extracted parasitics before the constraints, take hold buffers off failing setup paths, delay the clock of gates whose enables the repair cannot reach, time the nets that they change on their placement estimates and route the whole layout again on the kept guides, and threshold-voltage swaps on the routed layout end it. On make's top at b1cd7ba the stage ends at setup +12.1 ps at SS and hold +8.8 ps at FF with no slew or capacitance pin, and the top's whole sign-off run of that layout says **SIGNOFF PASS** (29 passed, every group run: slack +12.1 ps at SS and +8.8 ps of hold at FF, electrical, clocks, the deck, LVS, routing, static drop, levels). The block as a whole is not yet signed off by one make signoff of a clean checkout, and HEAD's closing stage and GDS writer have changed since that build (below). Flat timing of the whole hierarchy still misses hold by up to 36.5 ps between a partition's two clocks. Of revision B's ECOs, ECO 1 has SIGNOFF PASS on the lane and ECO 2 meets timing but adds 250 cells against its goal of 150 (runs/eco.rst); revision B's top was not rebuilt on make's new top. Release 1.0 (below) predates the closing stage. The figures below name their runs, and signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
 
@@ -15,7 +15,7 @@ Netlist freeze of the partitions (revision A): clp_lane and clp_remap are frozen
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
-| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps, remap +14.5 / +9.1 ps (revision A); ECO 1's lane +8.6 / +8.0 ps, ECO 2's +0.3 / +8.0 ps; **top setup -70.3 ps at SS, hold met** (third layout with the balance round, make's and the release's; -150.0 ps and -14.4 ps on the third attempt); the closing stage's trial 7 layout +11.0 / +8.5 ps (not made by make) | partitions' whole runs (runs/revision_a.rst), runs/eco.rst (rebuild), sign-off timing in runs/top_balance.rst; the release run's whole runs of every configuration (runs/release.rst) |
+| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps, remap +14.5 / +9.1 ps (revision A); ECO 1's lane +8.6 / +8.0 ps, ECO 2's +0.3 / +8.0 ps; **top +12.1 / +8.8 ps** (make's top through the closing stage at b1cd7ba, whole sign-off run); -70.3 ps at SS with the balance round alone (release 1.0), -150.0 ps and -14.4 ps on the third attempt; trial 7 +11.0 / +8.5 ps | partitions' whole runs (runs/revision_a.rst), runs/eco.rst (rebuild), sign-off timing in runs/top_balance.rst; the release run's whole runs of every configuration (runs/release.rst) |
 | top slack after its clock tree and hold repair, global route, SS setup / SS hold / FF hold | setup -47 ps, hold 0 (the gate before routing) | third attempt: -21.8 / +15.6 / -9.2 ps, 14 slew and capacitance pins, 4,754 hold buffers and 1,576 delay cells (missed); second attempt: -11.9 / +4.8 / -3.8 ps with about 2,170; 14,790 buffers on the second layout | runs/top_attempt3c.rst, runs/top_attempt3b.rst |
 | top at placement, global route with the partitions blocked, SS, ideal clocks | no overflow, setup -47 ps | third layout, second attempt: no overflow, setup -41.5 ps (met); -517.9 ps in the first attempt, whose global route halved M7 over the partitions | runs/top_attempt3b.rst, runs/top_grt.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
@@ -25,14 +25,14 @@ Netlist freeze of the partitions (revision A): clp_lane and clp_remap are frozen
 | top cells (planned 36,000; limit 54,000 synthesized) | | 34,376 (buffers and ties aside) | signoff --only size |
 | placed cells of the whole block | about 129,000 (requirements' estimate) | 181,280 as the sign-off's levels check counts them (third layout, third attempt); four lanes of 39,258, the remap's 20,017 and the top's 51,378 by the stage reports | sign-off run without the deck (runs/top_attempt3c.rst), whole runs |
 | utilization, start and final | lane 44%, remap 50% at start | lane 43.5% / 46.3%, remap 50.1% / 52.4%, top 64.6% / 65.4% (revision A, balanced top) | scripts/check_utilization.sh on the release build (runs/top_close.rst) |
-| static drop per rail | 1.0% per partition, 2.0% top | lane 0.52%, remap 0.91% (worst rail, revision A); **top 1.45% VDD, 1.36% VSS** (third layout, third attempt, grid of flow/clp_top/pdn.tcl) | whole runs, runs/top_attempt3c.rst |
-| host port skew at SS, clk_core | 47.05 ps | top 23.5 ps on the balanced layout, clock slew 40.3 ps at TT (runs/top_balance.rst); 25.1 ps (third layout, third attempt; 74.3 ps on the first layout, 55.3 ps on the second); clock slew 38.0 ps at TT against 60 | runs/top_attempt3c.rst |
-| SLVT share | at most 25% | lane 0.2%, remap 0.12%, top 0.2% | stage reports, scripts/check_slvt.tcl |
+| static drop per rail | 1.0% per partition, 2.0% top | lane 0.52%, remap 0.91% (worst rail, revision A); **top 1.45% VDD, 1.38% VSS** (make's top at b1cd7ba, whole sign-off run; 1.45% and 1.36% on the third attempt), grid of flow/clp_top/pdn.tcl | whole runs, runs/top_attempt3c.rst |
+| host port skew at SS, clk_core | 47.05 ps | top 27.7 ps on make's top at b1cd7ba, clock slew 38.5 ps at TT (whole sign-off run, runs/top_close.rst); 23.5 ps on the balanced layout, clock slew 40.3 ps at TT (runs/top_balance.rst); 25.1 ps (third layout, third attempt; 74.3 ps on the first layout, 55.3 ps on the second); clock slew 38.0 ps at TT against 60 | runs/top_attempt3c.rst |
+| SLVT share | at most 25% | lane 0.2%, remap 0.11%, top 0.54% (make's top at b1cd7ba) | stage reports, scripts/check_slvt.tcl |
 | channels between partitions | at most 12 um | 10.8 um | flow/clp_top/floorplan.tcl, check_floorplan |
 | outline | strip of about 7:1 | 1021.25 x 152.28 um, 6.7:1 (north band 33.48 um, south band 20.52 um, doc/specification.rst) | flow/clp_top/floorplan.tcl |
 | coverage, lines and branches | 90% | lane 99.7% / 99.7%, remap 99.6% / 98.3% | partitions' whole runs, revision A |
 | mutants | 85% and 70% | lane 100% / 95%, remap 93.3% / 100% | partitions' whole runs, revision A |
-| DRC, LVS, routing | clean | lane and remap clean (revision A, ECO 1); top, third layout, third attempt: the deck passes (330 of 1,648 windows, 258 rules), routing and LVS pass (0 violations, shorts and opens); the second layout had 1,953 router violations and 126 LVS shorts | whole runs, runs/top_attempt3c.rst, runs/top_pass.rst |
+| DRC, LVS, routing | clean | lane and remap clean (revision A, ECO 1); make's top at b1cd7ba: deck, routing and LVS pass (whole sign-off run); top, third layout, third attempt: the deck passes (330 of 1,648 windows, 258 rules), routing and LVS pass (0 violations, shorts and opens); the second layout had 1,953 router violations and 126 LVS shorts | whole runs, runs/top_attempt3c.rst, runs/top_pass.rst |
 
 ## Status
 
@@ -42,17 +42,17 @@ The whole block's placed cells (about 228,000 by the stage reports, 181,280 as t
 
 Open (signoff/pending, runs/):
 
-- The top, third layout (runs/top_attempt3c.rst, runs/top_balance.rst). The third attempt was made by make from the tree stage and had its first sign-off run: the deck, routing, LVS, static drop, clocks (host port skew 25.1 ps) and levels pass, and setup missed by 150 ps with hold -14.4 ps at FF. Its fixes (c9ae7ea to 0c8d6aa) gave a fourth run at setup -92.8 ps and hold -14.4 ps on one endpoint. The fix stage now begins with a balance round on the routed clock, which drives each partition's clk_dram pin with its clk_core pin and brings the clk_core groups within 24 ps at SS, and ends with closing rounds (commit 59807a3). On that layout sign-off timing meets hold at every corner in both modes and misses setup by 70.3 ps at SS on 51 endpoints, the host's hr_ready into the read hub's clock-gate enables behind hold buffers that the fast rounds put ahead of its fan-out, with 40 slew pins at SS from the last route from placement. In the release run the deck (330 windows, 258 rules), LVS, routing, static drop (1.45%), clocks and levels pass on it (runs/release.rst). These are the top's listed misses after the three attempts that the closure allows.
-- The fix stage does not converge: each of its rounds that routes the layout again from its placement leaves new misses of 5 to 30 ps, and its rounds read the SDC before the extracted parasitics, so their port budgets count from a register 18 ps earlier than the sign-off's. The closing stage (make close-clp_top, runs/top_close.rst) reads the parasitics first, delays the clock of gates whose enables cross the north band (trial 6), times each net that its repairs change on its placement estimate (every slow round had fallen back to wire-load models and timed new buffers with no wire: trial 6's hold buffer in front of the 100 um hr_ready wire, 15 ps estimated against 74 ps extracted), and ends with threshold-voltage swaps on the routed layout, which change no wire. **Trial 7's layout meets slack and electrical at sign-off**: setup +11.0 ps at SS, hold +8.5 ps at FF, every corner and both modes, worst slew 314.3 ps against 320, host port skew 28.0 ps, clock slew 39.2 ps at TT; clocks, LVS and routing pass (sign-off --only slack,electrical,clocks and --only routing,lvs; the deck, ir and the other groups not run). That layout was made by three commits' scripts (trial 6's first round, trial 7's rounds on 03eef3b, the step on b9b0f74), so make does not rebuild it; the closing stage of the current commit has not been run whole, and the final stage still reads the fix stage's database, so the release and make's top keep the misses above.
-- Flat timing of the whole hierarchy on the balanced layout fails with hold -35.0 ps at SS and -34.1 ps at FF (lane 0's drain into its clk_dram page register, the remap's backing store into its miss unit), paths between a partition's two clocks that the top's views cannot carry, and setup -54.8 ps at SS; on the fourth run the remap's write buffer into its backing store had read -83.8 ps. The cause is the derate on the top's tree after the two clocks part (368 and 420 ps at SS to lane 0's pins, about 39 ps at 5% early and late), which the partitions' own sign-off does not count; it needs a divider gate at each partition or an inter-clock hold uncertainty in the partitions' constraints, both changes of revision A (runs/top_close.rst). The tree stage's own padding still counts each clock with its own insertion delay; the balance round corrects it on the routed clock.
+- The top, third layout (runs/top_attempt3c.rst, runs/top_balance.rst, runs/top_close.rst). The fix stage's layout with its balance round missed setup by 70.3 ps at SS with 40 slew pins at sign-off (commit 59807a3; release 1.0). make now runs the closing stage on it (commit 33f3aa9's stage, 2 h 46 min at 8 threads, 0 routing violations in every round), and the final stage reads the closing stage's database. The top's whole sign-off run of make's layout at b1cd7ba (signoff run -j 11 --record, build/signoff/clp_top) says SIGNOFF PASS with 29 passed: setup +12.1 ps at SS, +144.8 ps at TT, +209.6 ps at FF; hold +19.0, +16.7 and +8.8 ps in both modes; worst slew 298.1 ps against 320 at SS; host port skew 27.7 ps at SS and clock slew 38.5 ps at TT; the deck, LVS, routing and levels pass; static drop 1.45% VDD and 1.38% VSS. The pending rows clp_top:slack and clp_top:electrical are removed. This is a run of the checkout's build, not of a clean checkout's make signoff, which is next.
+- The closing stage's first slow round of b1cd7ba's build timed the nets that took its 17 removed hold buffers' loads with no wire, since the estimator does not see odb edits (a probe, runs/top_close.rst). Commit 6474190 estimates them from their placement; the stage with it has not been run whole, so make's next top will differ from b1cd7ba's. The fix stage alone still does not converge (each route from placement leaves misses of 5 to 30 ps), which is why the closing stage follows it. Commit 2f538d8 writes GDS without time stamps: this session's rerun of the partitions' final stages gave byte-identical databases but new GDS files, and their sign-off runs had to be made again for the top's levels check.
+- Flat timing of the whole hierarchy on make's top at b1cd7ba fails with hold -36.5 ps at SS and -35.3 ps at FF in function mode, -29.7 and -32.7 ps in shift mode, and setup -55.3 ps at SS (runs/top_close.rst); on the balanced layout it read hold -35.0 ps at SS and -34.1 ps at FF (lane 0's drain into its clk_dram page register, the remap's backing store into its miss unit), paths between a partition's two clocks that the top's views cannot carry, and setup -54.8 ps at SS; on the fourth run the remap's write buffer into its backing store had read -83.8 ps. The cause is the derate on the top's tree after the two clocks part (368 and 420 ps at SS to lane 0's pins, about 39 ps at 5% early and late), which the partitions' own sign-off does not count; it needs a divider gate at each partition or an inter-clock hold uncertainty in the partitions' constraints, both changes of revision A (runs/top_close.rst). The tree stage's own padding still counts each clock with its own insertion delay; the balance round corrects it on the routed clock.
 - The gate after the tree is missed in all three attempts (third: hold -9.2 ps at FF, 14 slew pins, 4,754 hold buffers and 1,576 delay cells against the target of hundreds).
-- Own checks on the balanced layout (runs/top_close.rst): scan shift through all 42 chains (longest 3,183 flops), the four-state reset simulation at RTL and on the three final netlists, and SLVT share (top 0.44%) pass; utilization failed in this checkout's build, which has no placement report of the top (its top was made from the fourth run's routing), and passes on the release build's identical layout. In the release run's make signoff every own check passes on both hierarchies but flat timing (runs/release.rst).
+- Own checks on make's top at b1cd7ba (runs/top_close.rst): scan shift through all 42 chains (longest 3,183 flops), the four-state reset simulation at RTL and on the three final netlists together, SLVT share (top 0.54%), the top's views on the forwarded clock outputs and the forwarded-clock report pass; flat timing fails (above), and utilization fails in this checkout's build, which has no placement report of the top (its top was made from the fourth run's routing), and passes on the release build's identical layout of the balanced top. In the release run's make signoff every own check passes on both hierarchies but flat timing (runs/release.rst).
 - The skew between each forwarded clock and its port's data is measured, not judged, since the specification gives no limit: on the balanced top each forwarded clock leads its port registers by 163.9 to 251.9 ps at SS and 91.2 to 147.3 ps at FF (make report-forwarded-clocks, runs/forwarded_clocks.rst; doc/integration.rst). The top's views of the release build relate each forwarded clock output to itself, with unset tables; the view stage now times them from clk_core (flow/clp_top/views.tcl, runs/top_views.rst, checked by make check-top-views), and the hand-off must be written again before the chip times from it.
 - A weakness found by reading the flow: the fix stage of the partitions and ECOs (flow/lib/fix.tcl) routes again only the nets of cells whose master or place changed, so a pin swap by setup repair keeps wires that end on the old pins. The top's fix stage has this fixed; the library's is not, since changing it reruns the frozen partitions.
 - Revision B (runs/eco.rst): both ECOs were rebuilt on the current flow. ECO 1 has SIGNOFF PASS (147 cells added, +8.6 / +8.0 ps). ECO 2 meets setup and hold (+0.3 / +8.0 ps) and adds 250 cells against the goal of 150, missed after three attempts at the patch's structure. Revision B's top was rebuilt on the balanced top (make top-b); its sign-off timing reads as revision A's top (setup -70.3 ps at SS, hold met, 40 slew pins), and its levels check fails on ECO 2's open cell goal (runs/top_balance.rst). The hand-off of both revisions was built by make handoff on the balanced top in the release build (runs/release.rst).
 - Release 1.0 (below, confirmed by make signoff at its own commit) carries the misses listed here: the top's setup and slew at SS (revision A and B), ECO 2's cell count, revision B's levels check (which follows from ECO 2's open goal) and flat timing of both hierarchies. The rest of its make signoff passes, both partitions and ECO 1 with SIGNOFF PASS.
 
-Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) the balanced layout (commit 59807a3, runs/top_balance.rst) the closing stage's trials (commits 1008815 to b9b0f74, runs/top_close.rst; trial 7's sign-off runs from a worktree at 92537c2) and the release run (make signoff in the release build at d193060, both tops run again there with --record, runs/release.rst). This README describes main at the commit that carries it.
+Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) the balanced layout (commit 59807a3, runs/top_balance.rst) the closing stage's trials (commits 1008815 to b9b0f74, runs/top_close.rst; trial 7's sign-off runs from a worktree at 92537c2), make's top through the closing stage with its whole sign-off run and own checks in this checkout's build at b1cd7ba (runs/top_close.rst) and the release run (make signoff in the release build at d193060, both tops run again there with --record, runs/release.rst). This README describes main at the commit that carries it.
 
 ## Release 1.0
 
