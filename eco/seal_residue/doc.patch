@@ -1,8 +1,6 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index 6ebafff..3d99461 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -85,7 +85,7 @@ A configuration read returns the register in hr_data[63:0] with the other bits z
+@@ -85,7 +85,7 @@
       - SEAL_RESIDUE
       - read/write
       - 0x0
@@ -11,7 +9,7 @@ index 6ebafff..3d99461 100644
     * - 0x02
       - FLUSH
       - write starts, read gives bit 0 busy
-@@ -201,7 +201,7 @@ A page is 32,768 bits, held as 256 rows of 128 bits in a lane's page buffer and
+@@ -201,7 +201,7 @@
  
  Each lane keeps one open page and a fill pointer F, the number of bits used. A compressed line starts at F. A raw line starts at F rounded up to a multiple of 256. When the line would end beyond bit 32,768, the open page is sealed and the line starts at bit 0 of the next page. A sealed page becomes the draining page, is written to DRAM in beat order, and stays readable from its buffer until its last beat has been accepted and every read that chose it has finished. Lines never straddle pages.
  
@@ -20,20 +18,18 @@ index 6ebafff..3d99461 100644
  
  A lane takes its first page when its first line needs one, and requests the next page from its free-page list as soon as it opens a page, so it holds at most one prefetched page. A line that needs a page when none is prefetched requests one and waits for the answer. The next page comes from the lane's free-page list in the remap. A lane that has no page when a line needs one does not store the line: its mapping is written with the poison flag, a later read of it returns POISON, and CNT_POISONED counts it. A free-list push by a configuration write makes the next line stored again.
  
-diff --git a/doc/specification.rst b/doc/specification.rst
-index b842b3d..6fabe59 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -102,7 +102,7 @@ Lane
+@@ -147,7 +147,7 @@
     * - decompressor
-      - expands two words a cycle onto lr_, in mapping order
+      - expands two words a cycle onto ``lr_``, in mapping order
  
 -The seal decision is the carry out of the fill pointer plus an operand computed a stage earlier from the line's size and, for a raw line, its alignment to 256 bits. The loop from the fill register through the adder back to the fill register is the lane's one-cycle loop, and nothing else is added to it.
 +The seal decision is the OR of two carries out of the fill pointer. The overflow carry adds an operand computed a stage earlier from the line's size and, for a raw line, its alignment to 256 bits. The residue carry adds 32,767 + 8 x residue, formed from a copy of the residue that is registered together with the fill when a line is placed, so that the residue of that line decides. The two adders work side by side, and their OR merges with the page-open term that selects the next fill. The loop from the fill register through the adder back to the fill register is the lane's one-cycle loop, and nothing else is added to it.
  
  A raw line takes exactly four rows and two DRAM beats, and a page of raw lines fills and drains in 256 cycles. Every encoding but codes 4 and 6 fits in two beats wherever it lies. A line of code 4 or 6 can span three beats, and a lane reading only such lines from DRAM reads one line every 6 cycles.
  
-@@ -211,4 +211,4 @@ The host ports have 380 ps of clk_core outside the block, the lane ports 850 ps
+@@ -413,4 +413,4 @@
  ECO readiness
  -------------
  

@@ -1,8 +1,6 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index 3d99461..e9a2bf3 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -171,6 +171,10 @@ A written line is stored in the smallest encoding that holds it. The stream is w
+@@ -171,6 +171,10 @@
       - 64-bit base, eight 8-bit deltas
       - every 64-bit delta fits in 8 signed bits
       - 132
@@ -13,7 +11,7 @@ index 3d99461..e9a2bf3 100644
     * - 5
       - 32-bit base, sixteen 8-bit deltas
       - every 32-bit delta fits in 8 signed bits
-@@ -192,7 +196,11 @@ A written line is stored in the smallest encoding that holds it. The stream is w
+@@ -192,7 +196,11 @@
       - always
       - 512
  
@@ -26,11 +24,9 @@ index 3d99461..e9a2bf3 100644
  
  Pages and packing
  -----------------
-diff --git a/doc/specification.rst b/doc/specification.rst
-index 6fabe59..19cd354 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -211,4 +211,4 @@ The host ports have 380 ps of clk_core outside the block, the lane ports 850 ps
+@@ -413,4 +413,4 @@
  ECO readiness
  -------------
  

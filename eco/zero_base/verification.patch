@@ -1,29 +1,27 @@
-diff --git a/doc/verification.rst b/doc/verification.rst
-index 48ecd7f..9d13cc6 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -5,7 +5,7 @@ The system testbench (tb/clp_tb.sv) drives clp_top at its ports and checks every
+@@ -5,7 +5,7 @@
  
- On every run the bench checks each hr_ response and its status in order, each page written to DRAM against the reference packing in beat order, that each DRAM read asks for exactly the beats of one stored line, every write-back record with its check bits, that valid and payload hold until a transfer, that ports go quiet within 10 clk_core cycles (20 on the DRAM side) of a reset, and the phase and period of the forwarded clocks.
+ On every run the bench checks each ``hr_`` response and its status in order, each page written to DRAM against the reference packing in beat order, that each DRAM read asks for exactly the beats of one stored line, every write-back record with its check bits, that valid and payload hold until a transfer, that ports go quiet within 10 clk_core cycles (20 on the DRAM side) of a reset, and the phase and period of the forwarded clocks.
  
 -The workload data mix, mix-a, is 10% zero lines, 10% repeated words, 20% code 2, 15% code 5, 15% code 3, 10% code 6, 10% code 4 and 10% raw.
 +The workload data mix, mix-b, is 10% zero lines, 10% repeated words, 10% code 2, 10% code 7, 15% code 5, 15% code 3, 10% code 6, 10% code 4 and 10% raw. The random runs draw their lines from it too. Revision A's mix-a had 20% code 2 and no code 7.
  
  The sign-off allows twelve runs, so the cases of revision B are phases of the corners run and follow it in its test plusarg. Each phase starts from a reset with the next seed, as a run of its own would, so its lines are the ones it had as a run.
  
-@@ -15,7 +15,7 @@ The sign-off allows twelve runs, so the cases of revision B are phases of the co
+@@ -15,7 +15,7 @@
     * - plusargs
       - content
     * - +test=workload
 -     - mix-a at a seal residue of 16 bytes (+residue=N sets another); a warm-up writes all 1,024 lines of the window, then 8,192 reads and writes with no read of a line written in the last 192 operations. Prints FIGURE lines_per_kcycle and words_per_cycle
 +     - mix-b at a seal residue of 16 bytes (+residue=N sets another); a warm-up writes all 1,024 lines of the window, then 8,192 reads and writes with no read of a line written in the last 192 operations. Prints FIGURE lines_per_kcycle and words_per_cycle
     * - +test=basic +seed=1
-      - register reset values and unlisted registers; every encoding, the edge of each delta range and one value past it; compression disabled; read-after-write and write-after-read back to back; neighbouring lines of all four lanes (DR-01); 288 reads on one lane (DR-09); a page filled to exactly 32,768 bits and read while open, while draining and from DRAM; the raw-alignment seal; exact counters; the mapping credits of each lane, with its page reads accepted and never answered, so that exactly 12 requests go out on pgN_rq_ before hw_ stops
+      - register reset values and unlisted registers; every encoding, the edge of each delta range and one value past it; compression disabled; read-after-write and write-after-read back to back; neighbouring lines of all four lanes (DR-01); 288 reads on one lane (DR-09); a page filled to exactly 32,768 bits and read while open, while draining and from DRAM; the raw-alignment seal; exact counters; the mapping credits of each lane, with its page reads accepted and never answered, so that exactly 12 requests go out on ``pgN_rq_`` before ``hw_`` stops
     * - +test=stress +seed=1, +seed=2
-@@ -34,12 +34,14 @@ The sign-off allows twelve runs, so the cases of revision B are phases of the co
+@@ -34,12 +34,14 @@
       - from a random start state, resets at their minimum length, core alone, DRAM alone and both together, started just after a page-write, page-read or backing-store beat, in both clk_dram phases and both release phases
     * - +test=directed +seed=8
-      - a lane's free list filled to 64 pages and one push dropped, pages used in push order through a wrap of the list, exact FREE_PAGEn and STATUS; pseudo-LRU victims of two sets predicted and checked on rm_; CNT_HITS, CNT_MISSES and CNT_WRITEBACKS exact
+      - a lane's free list filled to 64 pages and one push dropped, pages used in push order through a wrap of the list, exact FREE_PAGEn and STATUS; pseudo-LRU victims of two sets predicted and checked on ``rm_``; CNT_HITS, CNT_MISSES and CNT_WRITEBACKS exact
 -   * - +test=corners,seal_residue +seed=9
 +   * - +test=corners,seal_residue,zero_base +seed=9
       - a 64-bit delta that misses a wide code at each of the 32 positions of its high half, with and without a borrow, on every lane; a page filled to exactly 32,768 bits and read while open, draining and from DRAM; reads of a draining page answered before its last beat; a flush held by pg0_wr_ready low for 3,000 cycles; hits of every lane answered with the write-back buffer full, and younger updates held behind an allocation that waits for buffer room; 40 pages pushed to lane 0 and 34 used in push order
