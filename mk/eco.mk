@@ -93,7 +93,7 @@ $(foreach corner,$(CORNERS),$(BUILD)/clp_lane_$(1)/clp_lane_$(corner).lib): $(BU
 eco: $(BUILD)/clp_lane_$(1)/final.gds $(BUILD)/clp_lane_$(1)/final.v $(BUILD)/clp_lane_$(1)/final.sdc \
   $(BUILD)/clp_lane_$(1)/clp_lane.lef $(ECO_TREE)/$(1)/clp_lane.json
 endef
-$(eval $(call eco_flow_rules,seal_residue,$(BUILD)/clp_lane/final.odb,))
+$(eval $(call eco_flow_rules,seal_residue,$(BUILD)/clp_lane/final.odb,$(BUILD)/clp_lane/final.odb))
 $(eval $(call eco_flow_rules,zero_base,$(BUILD)/clp_lane_seal_residue/final.odb,$(BUILD)/clp_lane_seal_residue/final.odb))
 
 signoff-eco: eco
