@@ -66,7 +66,7 @@ Every host operation enters on the ``hw_`` channel. Reads and configuration read
 Configuration registers
 -----------------------
 
-A configuration read returns the register in hr_data[63:0] with the other bits zero. Unlisted registers read as zero and ignore writes. Counters are 32 bits and wrap.
+A configuration read returns the register in hr_data[63:0] with the other bits zero. Unlisted registers read as zero and ignore writes. Bits outside a register's fields read as zero. Counters are 32 bits and wrap.
 
 .. list-table::
    :header-rows: 1
@@ -110,12 +110,12 @@ A configuration read returns the register in hr_data[63:0] with the other bits z
      - CNT_WRITES
      - read only
      - 0
-     - lines written
+     - host writes, poisoned ones included
    * - 0x11
      - CNT_READS
      - read only
      - 0
-     - lines read
+     - host reads, whatever their status
    * - 0x12
      - CNT_POISONED
      - read only
@@ -226,7 +226,7 @@ The remap caches one entry for each line. The entry holds 57 data bits and 7 che
    * - [50]
      - poison: the line was not stored
    * - [51]
-     - dirty: the cached entry differs from the backing store. A fetched entry is filled clean whatever this bit holds
+     - dirty: the cached entry differs from the backing store. A fetched entry is filled clean whatever this bit holds. A written-back entry has this bit set
    * - [56:52]
      - zero
    * - [63:57]
@@ -434,7 +434,7 @@ The partitions connect to the top's units and to each other through the top, wit
 Ordering
 --------
 
-A read after a write to the same address returns that write's line, and a read before a write returns the older line. Reads and configuration reads return in request order across lanes. The top holds a read at ingress while a write to the same address is between dispatch and the remap's acknowledgment, and while its lane has no mapping credit. The remap never takes an update ahead of an earlier lookup. A lane serves reads in mapping order.
+A read after a write to the same address returns that write's line, and a read before a write returns the older line. Reads and configuration reads return in request order across lanes. The top holds a read at ingress while a write to the same address is between dispatch and the remap's acknowledgment, and while its lane has no mapping credit. A held operation has been accepted on ``hw_``, and hw_ready stays high until two more operations wait behind it. The remap never takes an update ahead of an earlier lookup. A lane serves reads in mapping order.
 
 Flush
 -----
@@ -444,9 +444,9 @@ A write of 1 to FLUSH holds every later host operation at ingress until the flus
 Clocks and resets
 -----------------
 
-clk_dram is clk_core divided by two at the top. Every rising edge of clk_dram coincides with a rising edge of clk_core. The divider is never held in reset, so clk_dram runs through every reset. Its phase is fixed as a joint reset ends: counting the first clk_core edge that samples either reset released as edge 1, clk_dram rises at edge 5 and then at every second edge. Before edge 5 it rises at most once, at edge 1, 2 or 3, in its old phase. At power-up both resets must be asserted together, because the phase of clk_dram is unknown before the first joint reset ends. In shift mode (test_mode at 1) clk_dram is clk_core. Counting the first clk_core edge after test_mode falls as edge 1, clk_dram first rises at edge 2 and then at every second edge. scan_en must be low before test_mode falls.
+clk_dram is clk_core divided by two at the top. Every rising edge of clk_dram coincides with a rising edge of clk_core. The divider is never held in reset, so clk_dram runs through every reset. Its phase is fixed as a joint reset ends: counting the first clk_core edge that samples either reset released as edge 1, clk_dram rises at edge 5 and then at every second edge. Before edge 5 it keeps its old phase, rising at edges 1 and 3 or at edge 2 only. At power-up both resets must be asserted together, because the phase of clk_dram is unknown before the first joint reset ends. In shift mode (test_mode at 1) clk_dram is clk_core. Counting the first clk_core edge after test_mode falls as edge 1, clk_dram first rises at edge 2 and then at every second edge. scan_en must be low before test_mode falls.
 
-rst_core_n and rst_dram_n are asynchronous at the top. Each is synchronized in its own domain (two stages), passes two further stages, and reaches every partition and the top's own logic through five pipeline registers, so a port of either domain goes to its reset state 9 edges of its own clock after the edge that first samples the reset asserted, and leaves it 9 edges after the edge that first samples it released. While a domain is in reset, every port whose logic lies in that domain holds its valid and ready low.
+rst_core_n and rst_dram_n are asynchronous at the top. Each is synchronized in its own domain (two stages), passes two further stages, and reaches every partition and the top's own logic through five pipeline registers, so a port of either domain goes to its reset state 9 edges of its own clock after the edge that first samples the reset asserted, and leaves it 9 edges after the edge that first samples it released. pgN_rq_valid and pgN_rd_ready go low one edge earlier, 8 edges after the edge that first samples rst_dram_n asserted. While a domain is in reset, every port whose logic lies in that domain holds its valid and ready low.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -464,7 +464,7 @@ rst_core_n and rst_dram_n are asynchronous at the top. Each is synchronized in i
      - 26 clk_core cycles
      - the above, the divider clear and the first clk_dram edge after it
 
-After rst_core_n the remap writes every tag row invalid, one row a cycle for 256 cycles, and ``hw_`` is not ready until that sweep has ended. The first operation can be accepted 256 cycles after the remap leaves reset.
+After rst_core_n the remap writes every tag row invalid, one row a cycle for 256 cycles, and ``hw_`` is not ready until that sweep has ended. The first operation can be accepted at the 267th clk_core edge after the edge that first samples rst_core_n released.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -478,6 +478,8 @@ After rst_core_n the remap writes every tag row invalid, one row a cycle for 256
 
 Latencies
 ---------
+
+A latency of N cycles runs from the edge that takes the request to the edge after which the result is valid.
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +536,7 @@ Collisions
    * - a FREE_PAGE write, then a write to that lane
      - the line finds the page. A line written before the push while the list was empty may be stored in the pushed page or poisoned, because its page decision can come arbitrarily late behind remap misses; a read of the lane's last written line settles every earlier line of the lane
    * - a configuration write in mid-traffic
-     - takes effect in order: CTRL and SEAL_RESIDUE reach the lanes before the first beat of any later write
+     - takes effect in order. A CTRL or SEAL_RESIDUE write waits at ingress until every earlier write has been acknowledged, so it applies to every later line and to no earlier one
    * - a configuration read of FREE_PAGEn or STATUS after a FREE_PAGE or LOW_WATER write
      - returns the updated value
    * - a FLUSH write
@@ -545,4 +547,4 @@ SEC-DED code
 
 The remap's entries use a Hsiao code of 64 bits with 57 data bits. Check bit j is the parity of the data bits whose column has bit j set, and the all-zero entry is a codeword. A syndrome of odd weight is corrected, and a non-zero syndrome of even weight is uncorrectable. The columns of data bits 0 to 56, in hexadecimal, are: 07 0b 13 23 43 0d 15 25 45 19 29 49 31 51 61 0e 16 26 46 1a 2a 4a 32 52 62 1c 2c 4c 34 54 64 38 58 68 70 1f 2f 4f 37 57 67 3b 5b 6b 73 3d 5d 6d 75 79 3e 5e 6e 76 7a 7c 7f.
 
-A fetched entry with an uncorrectable error gives MAP_NONE with DATA_ERROR and is not kept. A single-bit error is corrected in the mapping and counted; it is not written back in place. An entry is counted each time it is decoded: a fetched entry when the remap takes it on ``rm_rsp_``, or a cached entry that the pipeline reads for a hit or as a victim. A syndrome of odd weight, a check-bit error included, counts in CNT_ECC_CORRECTED, and a non-zero syndrome of even weight in CNT_ECC_FATAL. A line fetched again counts again. A miss served from the write-back buffer and a response discarded after a core reset are not counted. A write-back under way on ``rm_`` when a core reset reaches the remap is finished but not counted in CNT_WRITEBACKS.
+A fetched entry with an uncorrectable error gives MAP_NONE with DATA_ERROR and is not kept. A single-bit error is corrected in the mapping and counted; it is not written back in place. A fetched entry is filled corrected, so its single-bit error counts once, when it is fetched. An entry is counted each time it is decoded: a fetched entry when the remap takes it on ``rm_rsp_``, or a cached entry that the pipeline reads for a hit or as a victim. A syndrome of odd weight, a check-bit error included, counts in CNT_ECC_CORRECTED, and a non-zero syndrome of even weight in CNT_ECC_FATAL. A line fetched again counts again. A miss served from the write-back buffer and a response discarded after a core reset are not counted. A write-back under way on ``rm_`` when a core reset reaches the remap is finished but not counted in CNT_WRITEBACKS.

@@ -100,7 +100,7 @@ After the tree is built, every branch is delayed at its entry to the latest bran
 
 The tree stage balances on placement estimates, and its padding of a partition's pins counts each clock with that clock's own insertion delay, which puts a partition's clk_dram pin behind its clk_core pin by the difference (86 ps in the remap). A partition's constraints take both its clocks at its ports with no latency between them, and the paths between them are timed inside it on that, so the routed top drives a partition's two clock pins together. The fix stage therefore begins with a balance round on the routed clock, with the routing's extracted parasitics at SS: every clk_core group (each partition's registers, its pin's arrival plus its insertion delay, and each cluster root's registers) is brought to the median of those groups; each partition's clk_dram pin to its clk_core pin as that then stands; and each clk_dram root to its partition's clk_dram registers. A group moves by whole delay buffers (BUFx8, about 23 ps at SS) added in front of its pin or root, or taken from the delay buffers already there; the layout is then routed again from its placement, and the repair rounds follow. On the fourth run of the third attempt, without this round, the remap's clk_dram pin stood 90 ps after its clk_core pin and flat timing read hold -83.8 ps at SS inside the remap, and the centre's registers and lane 3's link stages stood 59 ps apart. The tree stage's own padding rule is not yet changed to match.
 
-A closing stage on the fix stage's layout is in development (make close-clp_top) and is not yet in the path to the final stage. Its rounds take one corner and one mode each (setup, slew and capacitance at SS in function mode twice, then hold at FF in function and in shift mode, then a last look at SS), and a round repairs only where setup at SS misses 3 ps or hold at FF 10 ps. It then repairs setup to 20 ps and slew and capacitance to 20% under their limits, since the routes of the repaired nets come out longer than their estimates. The parasitics are read before the constraints, because the port budgets count from the register whose arrival is nearest the mean, found when the constraints are read: found on unextracted wires, as in the fix stage's rounds, it was a register 18 ps earlier than the sign-off's, and every input path read 18 ps better than at sign-off. Hold buffers on setup paths that miss their margin are taken out in the first round at SS, and the fast rounds put hold delay back with the nets of the setup paths under 50 ps closed to their first repair, because the hold repair inserts at the first driver on a path whose loads miss hold, which for an input is the port's own net, ahead of every other load. After a repair the touched nets are routed again globally by an incremental route, and the detailed router routes the whole layout on the guides. An incremental detailed route stopped on DRT-1231 on a flop that had not changed. In its first round at SS the stage delays the clock of each clock gate whose enable has less than 20 ps of setup by up to two BUFx8 in front of the gate's clock pin, within the setup that the gate's registers launch with less 100 ps, because these enables' data paths cross the north band and every route moved them; a gate over a partition's pin, the clock mux or a macro, or whose registers take or drive a port (the host's port registers stand on one target), keeps its clock. The hold that the skew takes from the paths into the gated registers is repaired at SS to 5 ps in the slow rounds, with the setup-critical nets closed, and at FF by the fast rounds. The repairs time each net that they change on its placement estimate and every other net on the extraction, because without a parasitics source they fell back to wire-load models and timed a new buffer's net with no wire. After the rounds a last step swaps threshold voltage only, with no routing, since the kit's R, L and SL cells of one function share pins and obstructions: the data-path cells of the paths under 5 ps of setup at SS, and the drivers of nets over their slew or capacitance limit, go to their SL twins; cells on the clock network, hold buffers and registers keep their flavour; swaps on hold paths under 0 ps at SS or 3 ps at FF in either mode are undone, and a last look at SS gives the stage's figures. Every full route of the rounds moved the long paths across the north band by 10 to 40 ps, which no repair before the route could foresee.
+A closing stage (make close-clp_top) follows the fix stage, and the top's final stage reads its database. Its rounds take one corner and one mode each (setup, slew and capacitance at SS in function mode twice, then hold at FF in function and in shift mode, then a last look at SS), and a round repairs only where setup at SS misses 3 ps or hold at FF 10 ps. It then repairs setup to 20 ps and slew and capacitance to 20% under their limits, since the routes of the repaired nets come out longer than their estimates. The parasitics are read before the constraints, because the port budgets count from the register whose arrival is nearest the mean, found when the constraints are read: found on unextracted wires, as in the fix stage's rounds, it was a register 18 ps earlier than the sign-off's, and every input path read 18 ps better than at sign-off. Hold buffers on setup paths that miss their margin are taken out in the first round at SS, and the fast rounds put hold delay back with the nets of the setup paths under 50 ps closed to their first repair, because the hold repair inserts at the first driver on a path whose loads miss hold, which for an input is the port's own net, ahead of every other load. After a repair the touched nets are routed again globally by an incremental route, and the detailed router routes the whole layout on the guides. An incremental detailed route stopped on DRT-1231 on a flop that had not changed. In its first round at SS the stage delays the clock of each clock gate whose enable has less than 20 ps of setup by up to two BUFx8 in front of the gate's clock pin, within the setup that the gate's registers launch with less 100 ps, because these enables' data paths cross the north band and every route moved them; a gate over a partition's pin, the clock mux or a macro, or whose registers take or drive a port (the host's port registers stand on one target), keeps its clock. The hold that the skew takes from the paths into the gated registers is repaired at SS to 5 ps in the slow rounds, with the setup-critical nets closed, and at FF by the fast rounds. The repairs time each net that they change on its placement estimate and every other net on the extraction, because without a parasitics source they fell back to wire-load models and timed a new buffer's net with no wire. After the rounds a last step swaps threshold voltage only, with no routing, since the kit's R, L and SL cells of one function share pins and obstructions: the data-path cells of the paths under 5 ps of setup at SS, and the drivers of nets over their slew or capacitance limit, go to their SL twins; cells on the clock network, hold buffers and registers keep their flavour; swaps on hold paths under 0 ps at SS or 3 ps at FF in either mode are undone, and a last look at SS gives the stage's figures. Every full route of the rounds moved the long paths across the north band by 10 to 40 ps, which no repair before the route could foresee.
 
 The host's port registers must lie within 5% of the period (47.05 ps for clk_core) of the mean arrival of all the top's registers of their clock at every corner, and no clock pin may see more than 60 ps of slew at TT.
 
@@ -145,11 +145,11 @@ Lane
    * - extractor
      - funnel-shifts rows or beats so that the line's first bit is bit 0
    * - decompressor
-     - expands two words a cycle onto ``lr_``, in mapping order
+     - expands WORDS_PER_CYCLE words a cycle (one at the delivered setting) onto ``lr_``, in mapping order
 
 The seal decision is the carry out of the fill pointer plus an operand computed a stage earlier from the line's size and, for a raw line, its alignment to 256 bits. The loop from the fill register through the adder back to the fill register is the lane's one-cycle loop, and nothing else is added to it.
 
-A raw line takes exactly four rows and two DRAM beats, and a page of raw lines fills and drains in 256 cycles. Every encoding but codes 4 and 6 fits in two beats wherever it lies. A line of code 4 or 6 can span three beats, and a lane reading only such lines from DRAM reads one line every 6 cycles.
+A raw line takes exactly four rows and two DRAM beats. At WORDS_PER_CYCLE = 1 a page of 64 raw lines fills in 512 cycles and drains in 256. Every encoding but codes 4 and 6 fits in two beats wherever it lies. A line of code 4 or 6 can span three beats, and a lane reading only such lines from DRAM reads one line every 8 cycles at WORDS_PER_CYCLE = 1.
 
 Remap
 -----

@@ -105,8 +105,8 @@ $(eval $(call handoff_manifest,B))
 handoff: $(HANDOFF_DIR)/A/MANIFEST $(HANDOFF_DIR)/B/MANIFEST
 
 # Revision B's hierarchy for the own checks. The top's placement report and chain lists are
-# revision A's, whose placement and netlist it keeps. The lane's start is revision A's placed
-# lane, from which the ECOs start; the ECOs write no scan chain list, so none is linked.
+# revision A's, whose placement and netlist it keeps. The lane is ECO 2's, with the scan chain
+# list that its ECO stage writes, and revision A's placement report, from which the ECOs start.
 FLOW_B := build/flow_b
 FINAL_NETLISTS_B := $(foreach level,$(LEVELS),$(FLOW_B)/$(level)/final.v)
 

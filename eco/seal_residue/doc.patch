@@ -22,12 +22,12 @@
 +++ b/doc/specification.rst
 @@ -147,7 +147,7 @@
     * - decompressor
-      - expands two words a cycle onto ``lr_``, in mapping order
+      - expands WORDS_PER_CYCLE words a cycle (one at the delivered setting) onto ``lr_``, in mapping order
  
 -The seal decision is the carry out of the fill pointer plus an operand computed a stage earlier from the line's size and, for a raw line, its alignment to 256 bits. The loop from the fill register through the adder back to the fill register is the lane's one-cycle loop, and nothing else is added to it.
 +The seal decision is the OR of two carries out of the fill pointer. The overflow carry adds an operand computed a stage earlier from the line's size and, for a raw line, its alignment to 256 bits. The residue carry adds 32,767 + 8 x residue, formed from a copy of the residue that is registered together with the fill when a line is placed, so that the residue of that line decides. The two adders work side by side, and their OR merges with the page-open term that selects the next fill. The loop from the fill register through the adder back to the fill register is the lane's one-cycle loop, and nothing else is added to it.
  
- A raw line takes exactly four rows and two DRAM beats, and a page of raw lines fills and drains in 256 cycles. Every encoding but codes 4 and 6 fits in two beats wherever it lies. A line of code 4 or 6 can span three beats, and a lane reading only such lines from DRAM reads one line every 6 cycles.
+ A raw line takes exactly four rows and two DRAM beats. At WORDS_PER_CYCLE = 1 a page of 64 raw lines fills in 512 cycles and drains in 256. Every encoding but codes 4 and 6 fits in two beats wherever it lies. A line of code 4 or 6 can span three beats, and a lane reading only such lines from DRAM reads one line every 8 cycles at WORDS_PER_CYCLE = 1.
  
 @@ -413,4 +413,4 @@
  ECO readiness

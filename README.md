@@ -29,7 +29,7 @@ Netlist freeze of the partitions (revision A): clp_lane and clp_remap are frozen
 | host port skew at SS, clk_core | 47.05 ps | top 27.7 ps on make's top at b1cd7ba, clock slew 38.5 ps at TT (whole sign-off run, runs/top_close.rst); 23.5 ps on the balanced layout, clock slew 40.3 ps at TT (runs/top_balance.rst); 25.1 ps (third layout, third attempt; 74.3 ps on the first layout, 55.3 ps on the second); clock slew 38.0 ps at TT against 60 | runs/top_attempt3c.rst |
 | SLVT share | at most 25% | lane 0.2%, remap 0.11%, top 0.54% (make's top at b1cd7ba) | stage reports, scripts/check_slvt.tcl |
 | channels between partitions | at most 12 um | 10.8 um | flow/clp_top/floorplan.tcl, check_floorplan |
-| outline | strip of about 7:1 | 1021.25 x 152.28 um, 6.7:1 (north band 33.48 um, south band 20.52 um, doc/specification.rst) | flow/clp_top/floorplan.tcl |
+| outline | strip of about 7:1 | 1021.25 x 152.28 um, 6.7:1 (north band 29.16 um, south band 24.84 um, doc/specification.rst) | flow/clp_top/floorplan.tcl |
 | coverage, lines and branches | 90% | lane 99.7% / 99.7%, remap 99.6% / 98.3% | partitions' whole runs, revision A |
 | mutants | 85% and 70% | lane 100% / 95%, remap 93.3% / 100% | partitions' whole runs, revision A |
 | DRC, LVS, routing | clean | lane and remap clean (revision A, ECO 1); make's top at b1cd7ba: deck, routing and LVS pass (whole sign-off run); top, third layout, third attempt: the deck passes (330 of 1,648 windows, 258 rules), routing and LVS pass (0 violations, shorts and opens); the second layout had 1,953 router violations and 126 LVS shorts | whole runs, runs/top_attempt3c.rst, runs/top_pass.rst |
