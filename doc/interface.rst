@@ -472,7 +472,7 @@ After rst_core_n the remap writes every tag row invalid, one row a cycle for 256
    * - reset
      - outcome
    * - rst_core_n alone
-     - Every operation in flight at the top, in the lanes and in the remap is lost, and reads not yet answered on ``hr_`` get no answer. Registers and counters return to their reset values. The open pages and every mapping that was not written back are lost, so a core reset must follow a flush. The DRAM side keeps running: a lane finishes the page-write beat that it holds and starts no new one, and discards every page-read beat still owed for requests sent before the reset before it accepts a later one. The remap's DRAM side finishes a transfer that it holds and discards the responses owed for fetches sent before the reset (up to 3).
+     - Every operation in flight at the top, in the lanes and in the remap is lost, and reads not yet answered on ``hr_`` get no answer. Registers and counters return to their reset values. The open pages and every mapping that was not written back are lost, so a core reset must follow a flush. The DRAM side keeps running: a lane finishes the page-write beat that it holds and starts no new one, and discards every page-read beat still owed for requests sent before the reset before it accepts a later one. The remap's DRAM side finishes a transfer that it holds, discards the responses owed for fetches sent before the reset, however many core resets follow while they are owed, and sends no fetch before it has discarded them.
    * - rst_dram_n alone
      - The top's logic and host traffic go on. A lane restarts the page it was draining from beat 0 once rst_dram_n is released. Every read of a lane that waits for DRAM beats, from the cycle its mapping arrives until its last beat is accepted, returns ABORTED on ``hr_``, in order. Reads from the page buffers complete normally. The remap sends again, whole, a fetch or write-back that had not completed. The channel front ends and the backing store share rst_dram_n, so no beat or response owed before the reset arrives after it.
 

@@ -1525,6 +1525,63 @@ module clp_tb;
     flush();
   endtask
 
+  // core resets back to back, each finding a fetch unanswered
+
+  localparam logic [31:0] OWED_BASE = 32'h0e00_0000;
+  localparam int OWED_LINES = 100;
+  localparam int OWED_ANSWER_CYCLES = 1500;
+  localparam int OWED_READS = 8;
+
+  task automatic wait_fetch_taken(longint fetches_before, int limit);
+    longint since;
+    since = cycle;
+    while (store_fetches == fetches_before && cycle - since < limit)
+      @(posedge clk_core);
+    if (store_fetches == fetches_before)
+      model.fail($sformatf("no fetch was taken on rm_req_ within %0d cycles of a read after rst_core_n", limit));
+  endtask
+
+  // The backing store answers a fetch only after several core resets with their sweeps, so a remap that sends each
+  // fetch at once owes one answer for every reset before the last. All must be discarded, and each read gets its line.
+  task automatic owed_answers(int owed, ref int next_line);
+    longint fetches_before;
+    model.rm_latency = OWED_ANSWER_CYCLES;
+    for (int k = 0; k < owed; k++) begin
+      reset_pulse(1, 0, CORE_RESET_MIN_CYCLES, 0, clp_ref_pkg::drive_skew * 3);
+      drop_queue();
+      fetches_before = store_fetches;
+      read_line(OWED_BASE + 32'(next_line));
+      next_line++;
+      wait_fetch_taken(fetches_before, 4 * OWED_ANSWER_CYCLES);
+    end
+    reset_pulse(1, 0, CORE_RESET_MIN_CYCLES, 0, clp_ref_pkg::drive_skew * 3);
+    drop_queue();
+    $display("FIGURE owed_answers_%0d %0d", owed, u_store.pending.size());
+
+    model.rm_latency = 1;
+    for (int k = 0; k < OWED_READS; k++) begin
+      read_line(OWED_BASE + 32'(next_line));
+      next_line++;
+    end
+    wait_idle();
+  endtask
+
+  task automatic run_reset_owed();
+    int next_line;
+    start(32, 32);
+    for (int l = 0; l < LANES; l++)
+      push_pages(l, 4);
+    for (int i = 0; i < OWED_LINES; i++)
+      write_line(OWED_BASE + 32'(i), model.line_of_code(CODE_RAW));
+    flush();
+    wait_idle(200);
+
+    next_line = 0;
+    owed_answers(4, next_line);
+    owed_answers(8, next_line);
+    read_counters();
+  endtask
+
   // directed run
 
   // remap shadow with the replacement rule that the run checks: an allocation takes the lowest invalid way, and
@@ -2131,6 +2188,7 @@ module clp_tb;
       "reset_min": run_reset_min();
       "directed": run_directed();
       "corners": run_corners();
+      "reset_owed": run_reset_owed();
       default: model.fail($sformatf("unknown run %s", test_name));
     endcase
     wait_idle();
