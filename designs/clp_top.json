@@ -56,8 +56,7 @@
       "+test=reset_alone +seed=6",
       "+test=reset_min +seed=7 +verilator+rand+reset+2",
       "+test=directed +seed=8",
-      "+test=corners +seed=9",
-      "+test=reset_owed +seed=10"
+      "+test=corners +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

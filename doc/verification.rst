@@ -27,15 +27,13 @@ The workload data mix, mix-a, is 10% zero lines, 10% repeated words, 20% code 2,
    * - +test=persist +seed=5
      - 1,536 lines, some poisoned; flush, with pages and mappings checked in DRAM and the backing store; core reset; every line read back (R2-1); 12 stored headers overwritten with reserved codes; in fetched entries a single-bit error at each of the 64 bit positions, data and check bits, each read back exactly, and 8 double errors; exact ECC counters
    * - +test=reset_alone +seed=6
-     - rst_core_n alone in mid-traffic with an operation waiting at ``hw_`` and a write-back held on ``rm_`` until after the reset; rst_dram_n alone during drains and DRAM reads; operations from the first cycle after each reset (R2-3); six rst_dram_n pulses with 12 reads of one lane held behind a stalled ``hr_``, each read's outcome exact
+     - rst_core_n alone in mid-traffic with an operation waiting at ``hw_`` and a write-back held on ``rm_`` until after the reset; rst_dram_n alone during drains and DRAM reads; operations from the first cycle after each reset (R2-3); six rst_dram_n pulses with 12 reads of one lane held behind a stalled ``hr_``, each read's outcome exact; then, from a joint reset (the part that +test=reset_owed runs alone), 100 raw lines flushed; rst_core_n alone for 12 cycles, each pulse as soon as the fetch of a read that misses has been taken on ``rm_req_``, while the backing store answers 1,500 clk_dram cycles after a fetch, so that a remap that sends each fetch at once owes 4 and then 8 answers at the last pulse; then 8 reads that miss, with the backing store answering in 1 cycle, each read's line and status exact
    * - +test=reset_min +seed=7
      - from a random start state, resets at their minimum length, core alone, DRAM alone and both together, started just after a page-write, page-read or backing-store beat, in both clk_dram phases and both release phases
    * - +test=directed +seed=8
      - a lane's free list filled to 64 pages and one push dropped, pages used in push order through a wrap of the list, exact FREE_PAGEn and STATUS; pseudo-LRU victims of two sets predicted and checked on ``rm_``; CNT_HITS, CNT_MISSES and CNT_WRITEBACKS exact
    * - +test=corners +seed=9
      - a 64-bit delta that misses a wide code at each of the 32 positions of its high half, with and without a borrow, on every lane; a page filled to exactly 32,768 bits and read while open, draining and from DRAM; reads of a draining page answered before its last beat; a flush held by pg0_wr_ready low for 3,000 cycles; hits of every lane answered with the write-back buffer full, and younger updates held behind an allocation that waits for buffer room; 40 pages pushed to lane 0 and 34 used in push order
-   * - +test=reset_owed +seed=10
-     - 100 raw lines flushed; rst_core_n alone for 12 cycles, each pulse as soon as the fetch of a read that misses has been taken on ``rm_req_``, while the backing store answers 1,500 clk_dram cycles after a fetch, so that a remap that sends each fetch at once owes 4 and then 8 answers at the last pulse; then 8 reads that miss, with the backing store answering in 1 cycle, each read's line and status exact
 
 Unit benches under tb/unit/ test each unit against a reference written in the bench: the compressor and decompressor at W = 1 and 2 with a round trip, the read side at every alignment and source, the lane's write side and the whole lane, the remap (including the 5-edge hit under allocating updates), and the top's units with stand-ins for the partitions. `make unit` runs them.
 

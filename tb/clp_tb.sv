@@ -1446,6 +1446,9 @@ module clp_tb;
     for (int round = 0; round < 6; round++)
       dram_reset_reads((round % 2 == 0) ? 3 : round / 2, base, 128);
     read_counters();
+
+    // answers owed across back-to-back core resets
+    run_reset_owed();
   endtask
 
   // reset at minimum length from a random state, at each clk_core cycle of a clk_dram transfer

@@ -20,7 +20,6 @@ runs=(
   "+test=reset_min +seed=7 +verilator+rand+reset+2"
   "+test=directed +seed=8"
   "+test=corners +seed=9"
-  "+test=reset_owed +seed=10"
 )
 
 # the design's files in the order of its design description, then the macro models and the bench

@@ -1,42 +1,42 @@
 diff --git a/designs/clp_lane.json b/designs/clp_lane.json
-index 24c7c5d..7f4b583 100644
+index dcf26fd..e1d7848 100644
 --- a/designs/clp_lane.json
 +++ b/designs/clp_lane.json
 @@ -61,7 +61,7 @@
        "+test=reset_alone +seed=6",
        "+test=reset_min +seed=7 +verilator+rand+reset+2",
        "+test=directed +seed=8",
--      "+test=corners +seed=9",
-+      "+test=corners,seal_residue +seed=9",
-       "+test=reset_owed +seed=10"
+-      "+test=corners +seed=9"
++      "+test=corners,seal_residue +seed=9"
      ],
      "instance": "dut.u_lane0"
+   },
 diff --git a/designs/clp_remap.json b/designs/clp_remap.json
-index d2a5b10..7310aaa 100644
+index 2358206..6277985 100644
 --- a/designs/clp_remap.json
 +++ b/designs/clp_remap.json
 @@ -61,7 +61,7 @@
        "+test=reset_alone +seed=6",
        "+test=reset_min +seed=7 +verilator+rand+reset+2",
        "+test=directed +seed=8",
--      "+test=corners +seed=9",
-+      "+test=corners,seal_residue +seed=9",
-       "+test=reset_owed +seed=10"
+-      "+test=corners +seed=9"
++      "+test=corners,seal_residue +seed=9"
      ],
      "instance": "dut.u_remap"
+   },
 diff --git a/designs/clp_top.json b/designs/clp_top.json
-index c35f650..b9bc344 100644
+index 8bb3381..348b00d 100644
 --- a/designs/clp_top.json
 +++ b/designs/clp_top.json
 @@ -56,7 +56,7 @@
        "+test=reset_alone +seed=6",
        "+test=reset_min +seed=7 +verilator+rand+reset+2",
        "+test=directed +seed=8",
--      "+test=corners +seed=9",
-+      "+test=corners,seal_residue +seed=9",
-       "+test=reset_owed +seed=10"
+-      "+test=corners +seed=9"
++      "+test=corners,seal_residue +seed=9"
      ]
    },
+   "spec": "doc/specification.rst",
 diff --git a/model/clp_ref_pkg.sv b/model/clp_ref_pkg.sv
 index f246182..167fac4 100644
 --- a/model/clp_ref_pkg.sv
@@ -113,7 +113,7 @@ index f246182..167fac4 100644
            page = lanes[lane].unbound.pop_back();
          end
 diff --git a/tb/clp_tb.sv b/tb/clp_tb.sv
-index e9d9eed..63ccef9 100644
+index 976fa8a..4c96123 100644
 --- a/tb/clp_tb.sv
 +++ b/tb/clp_tb.sv
 @@ -843,7 +843,11 @@ module clp_tb;
@@ -153,7 +153,7 @@ index e9d9eed..63ccef9 100644
      base = 32'h0400_0000;
  
      // lane 1: 63 raw lines, then 324 + 164 + 6 x 4 bits, exactly full
-@@ -2135,12 +2142,134 @@ module clp_tb;
+@@ -2138,12 +2145,134 @@ module clp_tb;
      read_counters();
    endtask
  
@@ -288,7 +288,7 @@ index e9d9eed..63ccef9 100644
      if (expected.size() != 0)
        model.fail($sformatf("%0d responses never came", expected.size()));
      if (model.errors == 0)
-@@ -2150,6 +2279,40 @@ module clp_tb;
+@@ -2153,6 +2282,40 @@ module clp_tb;
      $finish;
    endtask
  
@@ -329,7 +329,7 @@ index e9d9eed..63ccef9 100644
    initial begin
      model = clp_ref_pkg::the_model();
      model.seal_without_page = SEAL_WITHOUT_PAGE;
-@@ -2172,26 +2335,34 @@ module clp_tb;
+@@ -2175,26 +2338,34 @@ module clp_tb;
      model.trace = $test$plusargs("trace");
      if (!$value$plusargs("window=%d", window_length))
        window_length = 8192;
@@ -381,7 +381,7 @@ index e9d9eed..63ccef9 100644
    end
  
 diff --git a/tb/run_bench.sh b/tb/run_bench.sh
-index 62dd999..058a7d8 100755
+index e8a653a..bff7968 100755
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
 @@ -19,7 +19,7 @@ runs=(
@@ -390,9 +390,9 @@ index 62dd999..058a7d8 100755
    "+test=directed +seed=8"
 -  "+test=corners +seed=9"
 +  "+test=corners,seal_residue +seed=9"
-   "+test=reset_owed +seed=10"
  )
  
+ # the design's files in the order of its design description, then the macro models and the bench
 diff --git a/tb/unit/clp_lane_tb.sv b/tb/unit/clp_lane_tb.sv
 index 8ee1b10..bfac0bf 100644
 --- a/tb/unit/clp_lane_tb.sv

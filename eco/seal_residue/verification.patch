@@ -22,7 +22,7 @@
     * - +test=rates
       - a raw stream written and read back, and lines of codes 4 and 6 read from DRAM, each with its rate
     * - +test=remap +seed=3
-@@ -32,17 +34,19 @@
+@@ -32,15 +34,17 @@
       - from a random start state, resets at their minimum length, core alone, DRAM alone and both together, started just after a page-write, page-read or backing-store beat, in both clk_dram phases and both release phases
     * - +test=directed +seed=8
       - a lane's free list filled to 64 pages and one push dropped, pages used in push order through a wrap of the list, exact FREE_PAGEn and STATUS; pseudo-LRU victims of two sets predicted and checked on ``rm_``; CNT_HITS, CNT_MISSES and CNT_WRITEBACKS exact
@@ -31,8 +31,6 @@
       - a 64-bit delta that misses a wide code at each of the 32 positions of its high half, with and without a borrow, on every lane; a page filled to exactly 32,768 bits and read while open, draining and from DRAM; reads of a draining page answered before its last beat; a flush held by pg0_wr_ready low for 3,000 cycles; hits of every lane answered with the write-back buffer full, and younger updates held behind an allocation that waits for buffer room; 40 pages pushed to lane 0 and 34 used in push order
 +   * - seal_residue, a phase of the corners run (seed 10)
 +     - one lane at a time, from a page filled with raw and zero lines: a raw line at 32,000 at a residue of 40 bytes; a raw line that fills the page at 1 byte; residue 0 on an exactly full page and on a raw line at 32,000; 256 bits left at 32 bytes, then 252; zero lines around 504 bits left at 63 bytes, the last page left to the flush; the residue raised and lowered between two lines. Every line's offset is checked, and after each line exactly the pages that it seals reach DRAM. A page short of the residue stays open until the next line, which starts a new page, or until the flush. Every mapping is checked in the backing store. Revision A's RTL fails it, and so does a packer that takes the residue at the next line's seal decision instead of the one registered with the line (applied by hand)
-    * - +test=reset_owed +seed=10
-      - 100 raw lines flushed; rst_core_n alone for 12 cycles, each pulse as soon as the fetch of a read that misses has been taken on ``rm_req_``, while the backing store answers 1,500 clk_dram cycles after a fetch, so that a remap that sends each fetch at once owes 4 and then 8 answers at the last pulse; then 8 reads that miss, with the backing store answering in 1 cycle, each read's line and status exact
  
 -Unit benches under tb/unit/ test each unit against a reference written in the bench: the compressor and decompressor at W = 1 and 2 with a round trip, the read side at every alignment and source, the lane's write side and the whole lane, the remap (including the 5-edge hit under allocating updates), and the top's units with stand-ins for the partitions. `make unit` runs them.
 +Unit benches under tb/unit/ test each unit against a reference written in the bench: the compressor and decompressor at W = 1 and 2 with a round trip, the read side at every alignment and source, the lane's write side and the whole lane at seal residues of 0 to 63 bytes, the remap (including the 5-edge hit under allocating updates), and the top's units with stand-ins for the partitions. `make unit` runs them.

@@ -1,42 +1,42 @@
 diff --git a/designs/clp_lane.json b/designs/clp_lane.json
-index 7f4b583..71c3131 100644
+index e1d7848..d01b0fa 100644
 --- a/designs/clp_lane.json
 +++ b/designs/clp_lane.json
 @@ -61,7 +61,7 @@
        "+test=reset_alone +seed=6",
        "+test=reset_min +seed=7 +verilator+rand+reset+2",
        "+test=directed +seed=8",
--      "+test=corners,seal_residue +seed=9",
-+      "+test=corners,seal_residue,zero_base +seed=9",
-       "+test=reset_owed +seed=10"
+-      "+test=corners,seal_residue +seed=9"
++      "+test=corners,seal_residue,zero_base +seed=9"
      ],
      "instance": "dut.u_lane0"
+   },
 diff --git a/designs/clp_remap.json b/designs/clp_remap.json
-index 7310aaa..b68c59d 100644
+index 6277985..4627f7c 100644
 --- a/designs/clp_remap.json
 +++ b/designs/clp_remap.json
 @@ -61,7 +61,7 @@
        "+test=reset_alone +seed=6",
        "+test=reset_min +seed=7 +verilator+rand+reset+2",
        "+test=directed +seed=8",
--      "+test=corners,seal_residue +seed=9",
-+      "+test=corners,seal_residue,zero_base +seed=9",
-       "+test=reset_owed +seed=10"
+-      "+test=corners,seal_residue +seed=9"
++      "+test=corners,seal_residue,zero_base +seed=9"
      ],
      "instance": "dut.u_remap"
+   },
 diff --git a/designs/clp_top.json b/designs/clp_top.json
-index b9bc344..32c1da0 100644
+index 348b00d..da920a6 100644
 --- a/designs/clp_top.json
 +++ b/designs/clp_top.json
 @@ -56,7 +56,7 @@
        "+test=reset_alone +seed=6",
        "+test=reset_min +seed=7 +verilator+rand+reset+2",
        "+test=directed +seed=8",
--      "+test=corners,seal_residue +seed=9",
-+      "+test=corners,seal_residue,zero_base +seed=9",
-       "+test=reset_owed +seed=10"
+-      "+test=corners,seal_residue +seed=9"
++      "+test=corners,seal_residue,zero_base +seed=9"
      ]
    },
+   "spec": "doc/specification.rst",
 diff --git a/model/clp_ref_pkg.sv b/model/clp_ref_pkg.sv
 index 167fac4..bef7777 100644
 --- a/model/clp_ref_pkg.sv
@@ -234,7 +234,7 @@ index 167fac4..bef7777 100644
  
      // an entry as fetched, with the bits that a test flips on its way back. A fetch that a core reset made
 diff --git a/tb/clp_tb.sv b/tb/clp_tb.sv
-index 63ccef9..aa7dd3a 100644
+index 4c96123..1d8f3db 100644
 --- a/tb/clp_tb.sv
 +++ b/tb/clp_tb.sv
 @@ -772,13 +772,15 @@ module clp_tb;
@@ -282,7 +282,7 @@ index 63ccef9..aa7dd3a 100644
          corrupted++;
      end
      for (int i = 3; i < 1536 && (singles < 64 || doubles < 8); i += 7) begin
-@@ -2263,6 +2265,254 @@ module clp_tb;
+@@ -2266,6 +2268,254 @@ module clp_tb;
      read_counters();
    endtask
  
@@ -537,7 +537,7 @@ index 63ccef9..aa7dd3a 100644
    task automatic finish_run();
      $display("FIGURE cycles %0d", cycle);
      $display("FIGURE host_reads %0d", host_read_count);
-@@ -2358,6 +2608,7 @@ module clp_tb;
+@@ -2361,6 +2611,7 @@ module clp_tb;
          "directed": run_directed();
          "corners": run_corners();
          "seal_residue": run_seal_residue();
@@ -545,7 +545,7 @@ index 63ccef9..aa7dd3a 100644
          "reset_owed": run_reset_owed();
          default: model.fail($sformatf("unknown run %s", phases[k]));
        endcase
-@@ -2372,7 +2623,7 @@ module clp_tb;
+@@ -2375,7 +2626,7 @@ module clp_tb;
      line_t line;
      line_t back;
      for (int n = 0; n < 200; n++) begin
@@ -555,7 +555,7 @@ index 63ccef9..aa7dd3a 100644
        if (!expand(encoding.stream, int'(encoding.size), back) || back != line)
          model.fail($sformatf("reference model: code %0d does not expand to its line", encoding.code));
 diff --git a/tb/run_bench.sh b/tb/run_bench.sh
-index 058a7d8..9652739 100755
+index bff7968..052247a 100755
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
 @@ -19,7 +19,7 @@ runs=(
@@ -564,9 +564,9 @@ index 058a7d8..9652739 100755
    "+test=directed +seed=8"
 -  "+test=corners,seal_residue +seed=9"
 +  "+test=corners,seal_residue,zero_base +seed=9"
-   "+test=reset_owed +seed=10"
  )
  
+ # the design's files in the order of its design description, then the macro models and the bench
 diff --git a/tb/unit/clp_lane_compress_tb.sv b/tb/unit/clp_lane_compress_tb.sv
 index 12a77d1..29ea90c 100644
 --- a/tb/unit/clp_lane_compress_tb.sv

@@ -18,7 +18,7 @@
     * - +test=basic +seed=1
       - register reset values and unlisted registers; every encoding, the edge of each delta range and one value past it; compression disabled; read-after-write and write-after-read back to back; neighbouring lines of all four lanes (DR-01); 288 reads on one lane (DR-09); a page filled to exactly 32,768 bits and read while open, while draining and from DRAM; the raw-alignment seal; exact counters; the mapping credits of each lane, with its page reads accepted and never answered, so that exactly 12 requests go out on ``pgN_rq_`` before ``hw_`` stops
     * - +test=stress +seed=1, +seed=2
-@@ -34,14 +34,16 @@
+@@ -34,12 +34,14 @@
       - from a random start state, resets at their minimum length, core alone, DRAM alone and both together, started just after a page-write, page-read or backing-store beat, in both clk_dram phases and both release phases
     * - +test=directed +seed=8
       - a lane's free list filled to 64 pages and one push dropped, pages used in push order through a wrap of the list, exact FREE_PAGEn and STATUS; pseudo-LRU victims of two sets predicted and checked on ``rm_``; CNT_HITS, CNT_MISSES and CNT_WRITEBACKS exact
@@ -29,8 +29,6 @@
       - one lane at a time, from a page filled with raw and zero lines: a raw line at 32,000 at a residue of 40 bytes; a raw line that fills the page at 1 byte; residue 0 on an exactly full page and on a raw line at 32,000; 256 bits left at 32 bytes, then 252; zero lines around 504 bits left at 63 bytes, the last page left to the flush; the residue raised and lowered between two lines. Every line's offset is checked, and after each line exactly the pages that it seals reach DRAM. A page short of the residue stays open until the next line, which starts a new page, or until the flush. Every mapping is checked in the backing store. Revision A's RTL fails it, and so does a packer that takes the residue at the next line's seal decision instead of the one registered with the line (applied by hand)
 +   * - zero_base, a phase of the corners run (seed 11)
 +     - lines of code 7 worked out by hand and checked in the model: each mask bit alone and all seven, words that fit both ways, deltas at 127 and -128 and across the signed wrap, a line that fits codes 7 and 5 and one that fits code 5 only, lines that a smaller encoding takes, and words one past 8 signed bits. They are written on every lane, with the edge lines of code 7, and read from the open page and from DRAM, then written once more with compression disabled. Lane 2 fills a page with 234 lines of code 7 and reads them while the page is open, while its drain is held and from DRAM. Reserved codes 8 to 15 written over stored headers of code 7 and of other codes return DATA_ERROR. Pages in revision A's encodings, put into DRAM with their mappings in the backing store, are read, partly written over and read again. Revision A's RTL fails it
-    * - +test=reset_owed +seed=10
-      - 100 raw lines flushed; rst_core_n alone for 12 cycles, each pulse as soon as the fetch of a read that misses has been taken on ``rm_req_``, while the backing store answers 1,500 clk_dram cycles after a fetch, so that a remap that sends each fetch at once owes 4 and then 8 answers at the last pulse; then 8 reads that miss, with the backing store answering in 1 cycle, each read's line and status exact
  
 -Unit benches under tb/unit/ test each unit against a reference written in the bench: the compressor and decompressor at W = 1 and 2 with a round trip, the read side at every alignment and source, the lane's write side and the whole lane at seal residues of 0 to 63 bytes, the remap (including the 5-edge hit under allocating updates), and the top's units with stand-ins for the partitions. `make unit` runs them.
 +Unit benches under tb/unit/ test each unit against a reference written in the bench: the compressor and decompressor at W = 1 and 2 with a round trip, code 7 included, the read side at every alignment and source, the lane's write side and the whole lane at seal residues of 0 to 63 bytes, the remap (including the 5-edge hit under allocating updates), and the top's units with stand-ins for the partitions. `make unit` runs them.
