@@ -501,3 +501,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      -
      -
      - forwarded_clocks.rst
+   * - the remap's owed fetch answers mended (c8b326e); every level rebuilt by make in an empty build at 3cec8e9, the partitions' whole runs with --record
+     - clp_lane, clp_remap
+     - sign-off
+     - lane +8.7, remap +56.3 at SS
+     - 0
+     - lane +1.4, remap +4.9 at FF
+     -
+     - clean
+     - lane 39,258, remap 20,241 placed
+     -
+     - remap_owed.rst

@@ -26,6 +26,8 @@ clp_lane,bench_lane3_reads_held_by_credit,12
 clp_lane,bench_lines_per_kcycle,512
 clp_lane,bench_out_of_cache_lines_per_kcycle,88
 clp_lane,bench_out_of_cache_write_lines_per_kcycle,251
+clp_lane,bench_owed_answers_4,1
+clp_lane,bench_owed_answers_8,1
 clp_lane,bench_raw_dram_requests,1024
 clp_lane,bench_raw_read_lines_per_kcycle,514
 clp_lane,bench_raw_write_lines_per_kcycle,500
@@ -38,18 +40,18 @@ clp_lane,bench_writeback_buffer_hit_1,1
 clp_lane,bench_writeback_buffer_hit_2,1
 clp_lane,bench_writeback_buffer_hit_3,1
 clp_lane,bench_writebacks,1024
-clp_lane,cell_area_um2,5825.31
+clp_lane,cell_area_um2,5817.49
 clp_lane,core_area_um2,18631.1
 clp_lane,die_area_um2,19267.1
 clp_lane,excepted_endpoints,0
 clp_lane,exceptions,1
-clp_lane,hold_slack_ns,0.003474
+clp_lane,hold_slack_ns,0.001417
 clp_lane,period_ns,0.941
-clp_lane,power_mw,23.7403
-clp_lane,setup_slack_ns,0.01548
+clp_lane,power_mw,23.7228
+clp_lane,setup_slack_ns,0.008747
 clp_lane,synth_cells,35567
 clp_lane,timed_endpoints,40114
-clp_lane,wire_length_um,292215
+clp_lane,wire_length_um,287297
 clp_lane-seal_residue,bench_code4_dram_requests,1024
 clp_lane-seal_residue,bench_code4_read_lines_per_kcycle,514
 clp_lane-seal_residue,bench_code6_dram_requests,1024
@@ -189,6 +191,8 @@ clp_remap,bench_lane3_reads_held_by_credit,12
 clp_remap,bench_lines_per_kcycle,512
 clp_remap,bench_out_of_cache_lines_per_kcycle,88
 clp_remap,bench_out_of_cache_write_lines_per_kcycle,251
+clp_remap,bench_owed_answers_4,1
+clp_remap,bench_owed_answers_8,1
 clp_remap,bench_raw_dram_requests,1024
 clp_remap,bench_raw_read_lines_per_kcycle,514
 clp_remap,bench_raw_write_lines_per_kcycle,500
@@ -201,18 +205,18 @@ clp_remap,bench_writeback_buffer_hit_1,1
 clp_remap,bench_writeback_buffer_hit_2,1
 clp_remap,bench_writeback_buffer_hit_3,1
 clp_remap,bench_writebacks,1024
-clp_remap,cell_area_um2,2805.78
+clp_remap,cell_area_um2,2836.52
 clp_remap,core_area_um2,14085
 clp_remap,die_area_um2,14616.4
 clp_remap,excepted_endpoints,0
 clp_remap,exceptions,1
-clp_remap,hold_slack_ns,0.001341
+clp_remap,hold_slack_ns,0.004945
 clp_remap,period_ns,0.941
-clp_remap,power_mw,48.8609
-clp_remap,setup_slack_ns,0.014491
-clp_remap,synth_cells,16669
+clp_remap,power_mw,48.8804
+clp_remap,setup_slack_ns,0.056325
+clp_remap,synth_cells,16479
 clp_remap,timed_endpoints,19493
-clp_remap,wire_length_um,143629
+clp_remap,wire_length_um,142996
 clp_top,bench_code4_dram_requests,1024
 clp_top,bench_code4_read_lines_per_kcycle,514
 clp_top,bench_code6_dram_requests,1024

@@ -4,44 +4,46 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off** as a whole. The partitions are frozen as revision A and both say SIGNOFF PASS on the flow of commit c10f3c0, run again in this checkout's build at commit b1cd7ba. The top is re-implemented around its data flow and clock (its third layout), and make now builds it through a closing stage after the fix stage (runs/top_close.rst). Its rounds read the extracted parasitics before the constraints, take hold buffers off failing setup paths, delay the clock of gates whose enables the repair cannot reach, time the nets that they change on their placement estimates and route the whole layout again on the kept guides, and threshold-voltage swaps on the routed layout end it. On make's top at b1cd7ba the stage ends at setup +12.1 ps at SS and hold +8.8 ps at FF with no slew or capacitance pin, and the top's whole sign-off run of that layout says **SIGNOFF PASS** (29 passed, every group run: slack +12.1 ps at SS and +8.8 ps of hold at FF, electrical, clocks, the deck, LVS, routing, static drop, levels). The block as a whole is not yet signed off by one make signoff of a clean checkout, and HEAD's closing stage and GDS writer have changed since that build (below). Flat timing of the whole hierarchy still misses hold by up to 36.5 ps between a partition's two clocks. Of revision B's ECOs, ECO 1 has SIGNOFF PASS on the lane and ECO 2 meets timing but adds 250 cells against its goal of 150 (runs/eco.rst); revision B's top was not rebuilt on make's new top. Release 1.0 (below) predates the closing stage. The figures below name their runs, and signoff/pending lists every open item.
+It is **not signed off** as a whole. The remap's RTL changed after the RTL and netlist freeze, for a failing case: after four or more core resets with a fetch owed, its DRAM side took a stale fetch answer for a new fetch, and a read returned another line's data. Since commit c8b326e the remap sends no fetch while answers owed from before a core reset are still being discarded (runs/remap_owed.rst). This checkout's build started empty on a new machine, and make rebuilt every level on that RTL at commit 3cec8e9. The lane gave revision A's stage figures again, and the lane and the remap each say SIGNOFF PASS in whole runs with --record (figures below). The top is being rebuilt by make over the new remap: its routing stage ended with 0 violations, and its fix and closing stages had not ended when this README was written, so the top's sign-off run, revision B's top and the own checks of both hierarchies have not run on the new remap. The top's figures below are those of make's top at b1cd7ba, built over the remap before the mend. There the closing stage ended at setup +12.1 ps at SS and hold +8.8 ps at FF with no slew or capacitance pin, and the top's whole sign-off run said **SIGNOFF PASS** (29 passed, every group run). The closing stage follows the fix stage (runs/top_close.rst): its rounds read the extracted parasitics before the constraints, take hold buffers off failing setup paths, delay the clock of gates whose enables the repair cannot reach, time the nets that they change on their placement estimates and route the whole layout again on the kept guides, and threshold-voltage swaps on the routed layout end it. Flat timing of the whole hierarchy still misses hold by up to 36.5 ps between a partition's two clocks. Of revision B's ECOs, ECO 1 was rebuilt in this build; ECO 2's stage found no proven patch here, where it had found one of 213 gates on the earlier machine (runs/eco.rst, below), so revision B's lane and top are not rebuilt. Release 1.0 (below) predates the closing stage and the mend. The figures below name their runs, and signoff/pending lists every open item.
 
-RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record.
+RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record. The one change since is the remap store's of commit c8b326e (runs/remap_owed.rst).
 
-Netlist freeze of the partitions (revision A): clp_lane and clp_remap are frozen as built by make from commit c10f3c0, with the lane's spare cells; both have SIGNOFF PASS on that flow (runs/revision_a.rst). After the freeze a partition changes only for a reason from a report, a review or a failing test, written in its commit and run record. The ECOs of revision B start from these databases.
+Netlist freeze of the partitions (revision A): clp_lane is frozen as built by make from commit c10f3c0, with its spare cells (runs/revision_a.rst). clp_remap was frozen at the same commit and is now revision A as built by make from commit c8b326e, whose RTL mends the owed fetch answers (runs/remap_owed.rst). Both have SIGNOFF PASS in this checkout's build. After the freeze a partition changes only for a reason from a report, a review or a failing test, written in its commit and run record. The ECOs of revision B start from these databases.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
-| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps, remap +14.5 / +9.1 ps (revision A); ECO 1's lane +8.6 / +8.0 ps, ECO 2's +0.3 / +8.0 ps; **top +12.1 / +8.8 ps** (make's top through the closing stage at b1cd7ba, whole sign-off run); -70.3 ps at SS with the balance round alone (release 1.0), -150.0 ps and -14.4 ps on the third attempt; trial 7 +11.0 / +8.5 ps | partitions' whole runs (runs/revision_a.rst), runs/eco.rst (rebuild), sign-off timing in runs/top_balance.rst; the release run's whole runs of every configuration (runs/release.rst) |
+| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps (revision A, rebuilt at 3cec8e9), remap +56.3 / +4.9 ps (c8b326e's RTL, at 3cec8e9; +14.5 / +9.1 ps before the mend); ECO 1's lane +8.6 / +8.0 ps, ECO 2's +0.3 / +8.0 ps; **top +12.1 / +8.8 ps** (make's top through the closing stage at b1cd7ba, whole sign-off run); -70.3 ps at SS with the balance round alone (release 1.0), -150.0 ps and -14.4 ps on the third attempt; trial 7 +11.0 / +8.5 ps | partitions' whole runs (runs/remap_owed.rst, runs/revision_a.rst), runs/eco.rst (rebuild), sign-off timing in runs/top_balance.rst; the release run's whole runs of every configuration (runs/release.rst) |
 | top slack after its clock tree and hold repair, global route, SS setup / SS hold / FF hold | setup -47 ps, hold 0 (the gate before routing) | third attempt: -21.8 / +15.6 / -9.2 ps, 14 slew and capacitance pins, 4,754 hold buffers and 1,576 delay cells (missed); second attempt: -11.9 / +4.8 / -3.8 ps with about 2,170; 14,790 buffers on the second layout | runs/top_attempt3c.rst, runs/top_attempt3b.rst |
 | top at placement, global route with the partitions blocked, SS, ideal clocks | no overflow, setup -47 ps | third layout, second attempt: no overflow, setup -41.5 ps (met); -517.9 ps in the first attempt, whose global route halved M7 over the partitions | runs/top_attempt3b.rst, runs/top_grt.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
 | remap hit to the farthest lane | at most 7 cycles | 7 | scripts/check_hit_latency.sh |
-| lane cells (planned 50,000; limit 75,000 synthesized) | | 35,567 synthesized, 39,258 placed with spares, scan, tree and repair | lane's whole run, revision A |
-| remap cells (planned 38,000; limit 57,000 synthesized) | | 16,669 synthesized, 20,017 placed | remap's whole run, revision A |
+| lane cells (planned 50,000; limit 75,000 synthesized) | | 35,567 synthesized, 39,258 placed with spares, scan, tree and repair | lane's whole runs, revision A and at 3cec8e9 |
+| remap cells (planned 38,000; limit 57,000 synthesized) | | 16,479 synthesized, 20,241 placed (16,669 and 20,017 before the mend) | remap's whole run at 3cec8e9 (runs/remap_owed.rst) |
 | top cells (planned 36,000; limit 54,000 synthesized) | | 34,376 (buffers and ties aside) | signoff --only size |
 | placed cells of the whole block | about 129,000 (requirements' estimate) | 181,280 as the sign-off's levels check counts them (third layout, third attempt); four lanes of 39,258, the remap's 20,017 and the top's 51,378 by the stage reports | sign-off run without the deck (runs/top_attempt3c.rst), whole runs |
 | utilization, start and final | lane 44%, remap 50% at start | lane 43.5% / 46.3%, remap 50.1% / 52.4%, top 64.6% / 65.4% (revision A, balanced top) | scripts/check_utilization.sh on the release build (runs/top_close.rst) |
-| static drop per rail | 1.0% per partition, 2.0% top | lane 0.52%, remap 0.91% (worst rail, revision A); **top 1.45% VDD, 1.38% VSS** (make's top at b1cd7ba, whole sign-off run; 1.45% and 1.36% on the third attempt), grid of flow/clp_top/pdn.tcl | whole runs, runs/top_attempt3c.rst |
+| static drop per rail | 1.0% per partition, 2.0% top | lane 0.52%, remap 0.76% (worst rail, whole runs at 3cec8e9; the remap 0.91% before the mend); **top 1.45% VDD, 1.38% VSS** (make's top at b1cd7ba, whole sign-off run; 1.45% and 1.36% on the third attempt), grid of flow/clp_top/pdn.tcl | whole runs, runs/top_attempt3c.rst |
 | host port skew at SS, clk_core | 47.05 ps | top 27.7 ps on make's top at b1cd7ba, clock slew 38.5 ps at TT (whole sign-off run, runs/top_close.rst); 23.5 ps on the balanced layout, clock slew 40.3 ps at TT (runs/top_balance.rst); 25.1 ps (third layout, third attempt; 74.3 ps on the first layout, 55.3 ps on the second); clock slew 38.0 ps at TT against 60 | runs/top_attempt3c.rst |
-| SLVT share | at most 25% | lane 0.2%, remap 0.11%, top 0.54% (make's top at b1cd7ba) | stage reports, scripts/check_slvt.tcl |
+| SLVT share | at most 25% | lane 0.2%, remap 0.2% (final stage at 3cec8e9; 0.11% before the mend), top 0.54% (make's top at b1cd7ba) | stage reports, scripts/check_slvt.tcl |
 | channels between partitions | at most 12 um | 10.8 um | flow/clp_top/floorplan.tcl, check_floorplan |
 | outline | strip of about 7:1 | 1021.25 x 152.28 um, 6.7:1 (north band 29.16 um, south band 24.84 um, doc/specification.rst) | flow/clp_top/floorplan.tcl |
-| coverage, lines and branches | 90% | lane 99.7% / 99.7%, remap 99.6% / 98.3% | partitions' whole runs, revision A |
-| mutants | 85% and 70% | lane 100% / 95%, remap 93.3% / 100% | partitions' whole runs, revision A |
-| DRC, LVS, routing | clean | lane and remap clean (revision A, ECO 1); make's top at b1cd7ba: deck, routing and LVS pass (whole sign-off run); top, third layout, third attempt: the deck passes (330 of 1,648 windows, 258 rules), routing and LVS pass (0 violations, shorts and opens); the second layout had 1,953 router violations and 126 LVS shorts | whole runs, runs/top_attempt3c.rst, runs/top_pass.rst |
+| coverage, lines and branches | 90% | lane 99.7% / 99.7%, remap 99.6% / 98.3% | partitions' whole runs at 3cec8e9 (the same as revision A's) |
+| mutants | 85% and 70% | lane 100% / 95%, remap 93.3% / 100% | partitions' whole runs at 3cec8e9 (the same as revision A's) |
+| DRC, LVS, routing | clean | lane and remap clean (whole runs at 3cec8e9; revision A, ECO 1); make's top at b1cd7ba: deck, routing and LVS pass (whole sign-off run); top, third layout, third attempt: the deck passes (330 of 1,648 windows, 258 rules), routing and LVS pass (0 violations, shorts and opens); the second layout had 1,953 router violations and 126 LVS shorts | whole runs, runs/top_attempt3c.rst, runs/top_pass.rst |
 
 ## Status
 
-Closed: specification and interface, the Murphi models, reference model and system testbench, RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make for every level, the partitions (revision A, SIGNOFF PASS for clp_lane and clp_remap on the flow of c10f3c0, netlist freeze declared above), the lane's spare cells, and the own checks with their bad inputs: on the final netlists of the third top layout's third attempt scan shift through all 42 chains (longest 3,183 flops), four-state reset simulation at RTL and gate level, SLVT share and utilization pass; the remap hit latency and floorplan checks read the RTL and the floorplans, which did not change, and passed when last run (first top layout). Flat timing of the whole hierarchy runs and fails with the top's figures. Revision B's RTL, bench, model and document patches (eco/) apply by make eco-sources, and every run of the system testbench and the unit benches passes in both revision-B trees (runs/revision_b_bench.rst). ECO 1 is signed off on the lane as a scripted stage on revision A's routed database (SIGNOFF PASS, runs/eco.rst), and the seal loop's routed slack is recorded for the design review (+263.2 ps on revision A, +194.4 ps after ECO 1).
+Closed: specification and interface, the Murphi models, reference model and system testbench, RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make for every level, the partitions (revision A, SIGNOFF PASS for clp_lane and for clp_remap with the mend of c8b326e in this checkout's build at 3cec8e9, netlist freeze declared above), the lane's spare cells, and the own checks with their bad inputs: on the final netlists of the third top layout's third attempt scan shift through all 42 chains (longest 3,183 flops), four-state reset simulation at RTL and gate level, SLVT share and utilization pass; the remap hit latency and floorplan checks read the RTL and the floorplans, which did not change, and passed when last run (first top layout). Flat timing of the whole hierarchy runs and fails with the top's figures. Revision B's RTL, bench, model and document patches (eco/) apply by make eco-sources, and every run of the system testbench and the unit benches passes in both revision-B trees (runs/revision_b_bench.rst). ECO 1 is signed off on the lane as a scripted stage on revision A's routed database (SIGNOFF PASS, runs/eco.rst), and the seal loop's routed slack is recorded for the design review (+263.2 ps on revision A, +194.4 ps after ECO 1).
 
 The whole block's placed cells (about 228,000 by the stage reports, 181,280 as the sign-off's levels check counts them on the third attempt) are far above the requirements' estimate of about 129,000. The lane synthesizes to 35,567 cells at WORDS_PER_CYCLE = 1, the smallest setting that meets the throughput goal, against the 25,000 the estimate assumed, and four lanes carry that. The top's line buffering follows from the 64-bit lane links: the write hub holds two 512-bit lines for each lane and the read hub one. Nothing was padded or cut to move a count.
 
 Open (signoff/pending, runs/):
 
+- The mend of the remap's owed fetch answers (commit c8b326e, runs/remap_owed.rst) has its bench case (in the reset_alone run; it fails on the RTL before the mend) and the remap's whole run with SIGNOFF PASS. The top over the new remap was being built by make at 3cec8e9 (routing ended with 0 violations, setup -118.4 ps at SS before the fix stage), and its sign-off run, revision B's top and the own checks of both hierarchies are still to run on it.
+- ECO 2's stage finds no proven patch in this checkout's build: two runs of make eco on the same inputs end after six proof rounds with five endpoints of u_compress differing, where the earlier machine's build proved 213 gates in three rounds, and the two runs differ in pattern counts, so the search does not repeat exactly (runs/remap_owed.rst, signoff/pending eco2_patch_search). Until it is mended, revision B's lane and top cannot be rebuilt, and revision B's figures below are from the earlier machine.
 - The top, third layout (runs/top_attempt3c.rst, runs/top_balance.rst, runs/top_close.rst). The fix stage's layout with its balance round missed setup by 70.3 ps at SS with 40 slew pins at sign-off (commit 59807a3; release 1.0). make now runs the closing stage on it (commit 33f3aa9's stage, 2 h 46 min at 8 threads, 0 routing violations in every round), and the final stage reads the closing stage's database. The top's whole sign-off run of make's layout at b1cd7ba (signoff run -j 11 --record, build/signoff/clp_top) says SIGNOFF PASS with 29 passed: setup +12.1 ps at SS, +144.8 ps at TT, +209.6 ps at FF; hold +19.0, +16.7 and +8.8 ps in both modes; worst slew 298.1 ps against 320 at SS; host port skew 27.7 ps at SS and clock slew 38.5 ps at TT; the deck, LVS, routing and levels pass; static drop 1.45% VDD and 1.38% VSS. The pending rows clp_top:slack and clp_top:electrical are removed. This is a run of the checkout's build, not of a clean checkout's make signoff, which is next.
 - The closing stage's first slow round of b1cd7ba's build timed the nets that took its 17 removed hold buffers' loads with no wire, since the estimator does not see odb edits (a probe, runs/top_close.rst). Commit 6474190 estimates them from their placement; the stage with it has not been run whole, so make's next top will differ from b1cd7ba's. The fix stage alone still does not converge (each route from placement leaves misses of 5 to 30 ps), which is why the closing stage follows it. Commit 2f538d8 writes GDS without time stamps: this session's rerun of the partitions' final stages gave byte-identical databases but new GDS files, and their sign-off runs had to be made again for the top's levels check.
 - Flat timing of the whole hierarchy on make's top at b1cd7ba fails with hold -36.5 ps at SS and -35.3 ps at FF in function mode, -29.7 and -32.7 ps in shift mode, and setup -55.3 ps at SS (runs/top_close.rst); on the balanced layout it read hold -35.0 ps at SS and -34.1 ps at FF (lane 0's drain into its clk_dram page register, the remap's backing store into its miss unit), paths between a partition's two clocks that the top's views cannot carry, and setup -54.8 ps at SS; on the fourth run the remap's write buffer into its backing store had read -83.8 ps. The cause is the derate on the top's tree after the two clocks part (368 and 420 ps at SS to lane 0's pins, about 39 ps at 5% early and late), which the partitions' own sign-off does not count; it needs a divider gate at each partition or an inter-clock hold uncertainty in the partitions' constraints, both changes of revision A (runs/top_close.rst). The tree stage's own padding still counts each clock with its own insertion delay; the balance round corrects it on the routed clock.
@@ -52,7 +54,7 @@ Open (signoff/pending, runs/):
 - Revision B (runs/eco.rst): both ECOs were rebuilt on the current flow. ECO 1 has SIGNOFF PASS (147 cells added, +8.6 / +8.0 ps). ECO 2 meets setup and hold (+0.3 / +8.0 ps) and adds 250 cells against the goal of 150, missed after three attempts at the patch's structure. Revision B's top was rebuilt on the balanced top (make top-b); its sign-off timing reads as revision A's top (setup -70.3 ps at SS, hold met, 40 slew pins), and its levels check fails on ECO 2's open cell goal (runs/top_balance.rst). The hand-off of both revisions was built by make handoff on the balanced top in the release build (runs/release.rst).
 - Release 1.0 (below, confirmed by make signoff at its own commit) carries the misses listed here: the top's setup and slew at SS (revision A and B), ECO 2's cell count, revision B's levels check (which follows from ECO 2's open goal) and flat timing of both hierarchies. The rest of its make signoff passes, both partitions and ECO 1 with SIGNOFF PASS.
 
-Figures come from the runs named in the table: the partitions' whole runs of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) the balanced layout (commit 59807a3, runs/top_balance.rst) the closing stage's trials (commits 1008815 to b9b0f74, runs/top_close.rst; trial 7's sign-off runs from a worktree at 92537c2), make's top through the closing stage with its whole sign-off run and own checks in this checkout's build at b1cd7ba (runs/top_close.rst) and the release run (make signoff in the release build at d193060, both tops run again there with --record, runs/release.rst). This README describes main at the commit that carries it.
+Figures come from the runs named in the table: the partitions' whole runs in this checkout's build at commit 3cec8e9 (runs/remap_owed.rst), those of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) the balanced layout (commit 59807a3, runs/top_balance.rst) the closing stage's trials (commits 1008815 to b9b0f74, runs/top_close.rst; trial 7's sign-off runs from a worktree at 92537c2), make's top through the closing stage with its whole sign-off run and own checks in this checkout's build at b1cd7ba (runs/top_close.rst) and the release run (make signoff in the release build at d193060, both tops run again there with --record, runs/release.rst). This README describes main at the commit that carries it.
 
 ## Release 1.0
 
