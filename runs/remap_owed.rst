@@ -91,7 +91,7 @@ Not yet run on the new remap: the top's stages after routing (the fix and closin
 ECO 2
 -----
 
-Revision B's lanes were rebuilt in the same build. ECO 1's stage found the patch of its record again (the seal net _11419_ from 59 gates, proved in the second round) and its fix stage ended at setup +8.6 ps. ECO 2's stage found no proven patch in two runs of make eco on the same inputs:
+Revision B's lanes were rebuilt in the same build. ECO 1's stage found the patch of its record again (the seal net _11419_ from 59 gates, proved in the second round) and its fix stage ended at setup +8.6 ps. Its whole run (signoff run -j 3 signoff/clp_lane_seal_residue.toml --record) says SIGNOFF PASS with 29 passed, every figure as in its record: setup +8.6 ps, hold +8.0 ps, 147 cells added, 39,401 placed, frozen and the bench with the new case pass. ECO 2's stage found no proven patch in two runs of make eco on the same inputs:
 
 .. code-block:: text
 
@@ -104,4 +104,4 @@ Revision B's lanes were rebuilt in the same build. ECO 1's stage found the patch
    eco: proof 6, 5 endpoints differ, 0 undecided
    eco: no proven patch after 6 rounds
 
-The five endpoints left are u_compress.emit_low[175], [177] and [179], out_bits[3] and out_last. The earlier machine's build proved a patch of 213 gates in three rounds (runs/eco.rst). The two runs here agree in every proof round but differ in the pattern counts of some steps after the second proof, so the search does not repeat exactly from the same inputs. The cause was not found in this session. Revision B's lane, its sign-off run and revision B's top wait for it (signoff/pending).
+The five endpoints left are u_compress.emit_low[175], [177] and [179], out_bits[3] and out_last. The earlier machine's build proved a patch of 213 gates in three rounds (runs/eco.rst). The two runs here agree in every proof round but differ in the pattern counts of some steps after the second proof, so the search does not repeat exactly from the same inputs. Two further runs of the stage by hand, with PYTHONHASHSEED set to 0 and to 1 (probes in /var/cache, not committed), ended in the same six proof rounds, so Python's string hashing does not decide the outcome. The cause was not found in this session. Revision B's lane, its sign-off run and revision B's top wait for it (signoff/pending).

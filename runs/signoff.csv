@@ -79,6 +79,8 @@ clp_lane-seal_residue,bench_lane3_reads_held_by_credit,12
 clp_lane-seal_residue,bench_lines_per_kcycle,512
 clp_lane-seal_residue,bench_out_of_cache_lines_per_kcycle,88
 clp_lane-seal_residue,bench_out_of_cache_write_lines_per_kcycle,251
+clp_lane-seal_residue,bench_owed_answers_4,1
+clp_lane-seal_residue,bench_owed_answers_8,1
 clp_lane-seal_residue,bench_raw_dram_requests,1024
 clp_lane-seal_residue,bench_raw_read_lines_per_kcycle,514
 clp_lane-seal_residue,bench_raw_write_lines_per_kcycle,500
