@@ -1692,8 +1692,15 @@ def main():
             break
         if not examples:
             raise SystemExit("eco: the proof neither holds nor gives a counterexample (%s.log)" % work)
-        # the newest counterexamples first: the forced block holds one block of patterns
-        FORCED[:] = (examples + FORCED)[:BLOCK]
+        # each round's counterexamples join the forced block after those of the rounds before,
+        # which keep their places: with the newest first, the 480 counterexamples of one wrong
+        # select in ECO 2's fifth proof pushed out the earlier rounds' few, and the sixth round
+        # failed again on an endpoint (out_last) that the third and fourth proofs had shown.
+        # a round whose counterexamples find no room would repeat the round before, so it stops
+        room = BLOCK - len(FORCED)
+        if room <= 0:
+            raise SystemExit("eco: the forced block is full (%d counterexamples) after proof %d" % (len(FORCED), round))
+        FORCED.extend(examples[:room])
     else:
         raise SystemExit("eco: no proven patch after %d rounds" % options.rounds)
     write_patch(options.out, patch, changed, flops, removed)
