@@ -37,7 +37,10 @@ set started [clock seconds]
 dump_netlist $out/eco_start.txt
 exec env DESIGN=$design OUT=$out THREADS=$::env(THREADS) NETLIST=$out/synth.v DUMP=$out/eco_target.txt \
   openroad -no_init -exit -threads $::env(THREADS) flow/lib/eco_netlist.tcl > $out/eco_netlist.log 2>@1
-if {[catch {exec python3 flow/lib/eco.py --start $out/eco_start.txt --target $out/eco_target.txt \
+# the search iterates over sets of names, whose order follows Python's string hashing, which is
+# salted per process: two runs of ECO 2 with the same inputs proved patches that differ in one
+# rewired pin (u_expand.cell2229/B on one of two equal nets). A fixed seed makes the patch repeat
+if {[catch {exec env PYTHONHASHSEED=0 python3 flow/lib/eco.py --start $out/eco_start.txt --target $out/eco_target.txt \
   --liberty {*}[cell_libs SS $vts] --prefix $step --scan-map $scan_flop_map \
   --inverter INVx1_ASAP7_75t_L --or-gate OR2x2_ASAP7_75t_L --and-gate AND2x2_ASAP7_75t_L \
   --or-and-gate OA21x2_ASAP7_75t_L --and-or-gate AO21x1_ASAP7_75t_L --multiplexer AO22x1_ASAP7_75t_L \
