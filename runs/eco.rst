@@ -24,7 +24,7 @@ The stage (flow/clp_lane/eco.tcl, ECO=STEP) reads the database that the step sta
      - AO22, with t and its complement
      - a term that replaces the old one under t, such as a word's own byte in place of its delta
 
-The select t is a function of the new netlist, or the complement of one through an inverter. The search tries the narrowest selects that cover the patterns to mend, and the narrowest that the database already has, so that a select built for one bit serves the bits after it. Gates of the patch stay matches of their function, however rare it is on the patterns. What no step mends is built endpoint by endpoint. The patch is then proved: ABC sweeps and solves a miter of the whole patched netlist against the new one, endpoint by endpoint, and every counterexample joins the patterns for another search. A patch is written only once the proof holds for every endpoint.
+The select t is a function of the new netlist, or the complement of one through an inverter. The search tries the narrowest selects that cover the patterns to mend, and the narrowest that the database already has, so that a select built for one bit serves the bits after it. Gates of the patch stay matches of their function, however rare it is on the patterns. What no step mends is built endpoint by endpoint. The patch is then proved: ABC sweeps and solves a miter of the whole patched netlist against the new one, endpoint by endpoint, and each proof's counterexamples join a forced block of 256 patterns for another search, after those of the proofs before (runs/eco2_search.rst). The search runs with a fixed string-hash seed, so that its patch repeats. A patch is written only once the proof holds for every endpoint.
 
 A gate of the patch takes a spare of its kind (spare_REGION_N) that lies within 20 um of where the gate belongs, and is otherwise placed there new. New registers get the scan twin of their flop, the clock leaf of the nearest register with the same clock root (a leaf over 50 ps of slew at SS on the start's final parasitics is passed over) and that register's place in its scan chain. The stage writes the layout's chain list (scan_chains_cts.txt) from the start's, with each new register after the flop it follows, so that the scan shift check can judge the layout. Every cell of the start stays LOCKED through detailed placement, so that only the new cells are legalized. The nets whose pins changed lose their wires and are routed again by an incremental global route and a detailed route. The fix stage (flow/lib/fix.tcl), the final stage with fill, netlist, SPEF and GDS, and the views follow in the step's folder.
 
@@ -107,7 +107,7 @@ The ECO rules keep the fix stage and its 10 ps margin all the same. The margin w
 ECO 2: zero base
 ----------------
 
-The compressor gets code 7: a narrow test for each word, a fit bit for the line, a zero-base bit in seven of the eight word slots, code 7 in the encoder's priority and its fields in the emitted line. The expander gets the eighth line mode and a base gated off for the words of the mask. ECO 2 starts from ECO 1's final database, and about 680 of its endpoints change their function (678 to 685, by the patterns of the run), most of them bits of the emitted line (emit_low, emit_top, out_data), whose multiplexer selects all change together.
+The compressor gets code 7: a narrow test for each word, a fit bit for the line, a zero-base bit in seven of the eight word slots, code 7 in the encoder's priority and its fields in the emitted line. The expander gets the eighth line mode and a base gated off for the words of the mask. ECO 2 starts from ECO 1's final database, and about 680 of its endpoints change their function (678 to 685, by the patterns of the run), most of them bits of the emitted line (emit_low, emit_top, out_data), whose multiplexer selects all change together. The figures of this section are those of the earlier machine's build (commit c4a03fd). ECO 2 was rebuilt at commit 35ac847, after the search's forced block was mended, and its figures there are in runs/eco2_search.rst.
 
 First two attempts
 ^^^^^^^^^^^^^^^^^^

@@ -512,3 +512,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      - lane 39,258, remap 20,241 placed
      -
      - remap_owed.rst
+   * - ECO 2's patch search mended (forced block, hash seed; 9c32507, 35ac847); ECO 2 rebuilt by make eco at 35ac847
+     - clp_lane
+     - ECO stage (205 gates proved in 3 rounds, 210 cells added), fix stage (two rounds), GDS, views
+     - +3.4
+     - 0
+     - +10.1 FF, +26.4 SS
+     - not reported (incremental)
+     - 0
+     - 39,616
+     - 5,858 / 18,631 (46.5% with the SRAMs)
+     - eco2_search.rst

@@ -104,4 +104,4 @@ Revision B's lanes were rebuilt in the same build. ECO 1's stage found the patch
    eco: proof 6, 5 endpoints differ, 0 undecided
    eco: no proven patch after 6 rounds
 
-The five endpoints left are u_compress.emit_low[175], [177] and [179], out_bits[3] and out_last. The earlier machine's build proved a patch of 213 gates in three rounds (runs/eco.rst). The two runs here agree in every proof round but differ in the pattern counts of some steps after the second proof, so the search does not repeat exactly from the same inputs. Two further runs of the stage by hand, with PYTHONHASHSEED set to 0 and to 1 (probes in /var/cache, not committed), ended in the same six proof rounds, so Python's string hashing does not decide the outcome. The cause was not found in this session. Revision B's lane, its sign-off run and revision B's top wait for it (signoff/pending).
+The five endpoints left are u_compress.emit_low[175], [177] and [179], out_bits[3] and out_last. The earlier machine's build proved a patch of 213 gates in three rounds (runs/eco.rst). The two runs here agree in every proof round but differ in the pattern counts of some steps after the second proof, so the search does not repeat exactly from the same inputs. Two further runs of the stage by hand, with PYTHONHASHSEED set to 0 and to 1 (probes in /var/cache, not committed), ended in the same six proof rounds, so Python's string hashing does not decide the outcome. The cause was not found in this session. The cause, in the search's forced block, and its mend are in runs/eco2_search.rst.

@@ -1,0 +1,98 @@
+ECO 2's patch search in this build
+==================================
+
+In this checkout's build (an empty build folder at commit 3cec8e9, runs/remap_owed.rst) make eco found no proven patch for ECO 2: every run ended after six proof rounds with 13, 6, 1, 1, 480 and 5 endpoints differing. This record gives the cause, the change to the search (commits 9c32507 and 35ac847), and the rebuild and whole sign-off run of ECO 2's lane on it. The netlist dumps of the failing runs (eco_start.txt and eco_target.txt) are byte for byte those of the make run below, so the offline trials ran on the stage's own inputs.
+
+Cause
+-----
+
+Each proof's counterexamples are forced into one block of 256 patterns for the next search, which starts again from the start's netlist. The search put the newest counterexamples first and cut the list at 256. The fifth round chose a wrong function for one select, which the patterns did not tell from the right one, and its proof failed on 480 endpoints. Those 480 counterexamples pushed the 21 of the earlier rounds out of the block. The sixth round then failed again on endpoints that earlier proofs had shown: u_compress.out_last (the third and fourth proofs) and u_compress.out_bits[3] (the first).
+
+Change
+------
+
+- Commit 9c32507: each proof's counterexamples join the block after those of the earlier proofs, which keep their places. A round whose counterexamples find no room stops the search with its reason, since it would repeat the round before.
+- Commit 35ac847: the ECO stage runs the search with PYTHONHASHSEED=0. The search iterates over sets of names, whose order follows Python's salted string hashing. Two runs with salted hashes proved patches that differ in one rewired pin, u_expand.cell2229/B, which goes on _07625_ in one and on ex_stream[3] in the other (two equal nets).
+
+ECO 1's search proves in its second round with 6 counterexamples, so neither change reaches it. make eco ran ECO 1's stage again on the changed scripts. Its routed database was byte for byte the one before, so make ran none of ECO 1's later stages, and its final database, netlist, GDS, SPEF and views are unchanged (sha256 compared). ECO 1's sign-off run of runs/remap_owed.rst therefore stands.
+
+Offline trials
+--------------
+
+flow/lib/eco.py with the stage's arguments, on the dumps of the failing probe, one Python process each (scripts in /var/cache, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - search
+     - endpoints differing after each proof
+     - result
+   * - newest counterexamples first (as before), 12 rounds allowed, salted hash
+     - 13, 6, 1, 1, 403, 12, 1
+     - stopped after the seventh proof; the fifth round differs from the make runs' 480 with another hash salt
+   * - newest first, at most 32 counterexamples of a proof kept, 10 rounds, salted hash
+     - 13, 6, 1, 1, 403, 3, 0
+     - 207 gates, 12 new registers, 917 pins rewired, 24 cells removed; not taken
+   * - earlier counterexamples first (commit 9c32507), 10 rounds, salted hash
+     - 13, 6, 0
+     - 205 gates, 12 new registers, 1,000 pins rewired, 21 cells removed
+   * - the same with PYTHONHASHSEED=0, two runs
+     - 13, 6, 0
+     - the same two logs, and the patch of the row above, byte for byte
+
+Why the earlier machine's build proved its patch (213 gates) in three rounds with the old order was not found. Its netlist dumps were not kept, so they could not be compared with this build's.
+
+Weakness, by reasoning: the forced block holds 256 counterexamples. A search whose proofs give more than that in all stops with "the forced block is full". It does not go on with a search that would repeat. No run here came near that bound: before the proof that held, the two failing proofs showed 13 and 6 endpoints.
+
+ECO 2 rebuilt by make
+---------------------
+
+make eco at commit 35ac847, with 4 threads as pinned. The search proved the patch of the offline trials, byte for byte (eco_patch.tcl), in 1,386 s:
+
+.. code-block:: text
+
+   eco: 685 endpoints changed, 12 new registers, 0 registers gone
+   eco: proof 1, 13 endpoints differ, 0 undecided
+   eco: proof 2, 6 endpoints differ, 0 undecided
+   eco: proof 3, 0 endpoints differ, 0 undecided
+   eco: 205 gates added (AND2 22, AND3 6, AND4 15, AND5 3, AO21 5, AO221 1, AOI21 3, BUF 22, INV 8, NAND2 12, NOR2 3, OA21 61, OA211 1, OAI21 1, OAI22 4, OR2 10, OR3 12, OR4 12, OR5 4), 12 new registers, 1000 pins rewired, 21 gates and registers removed
+
+.. list-table:: ECO 2's stages in this build (eco.rpt, fix.log, final.rpt)
+   :header-rows: 1
+
+   * - figure
+     - this build (commit 35ac847)
+     - earlier machine's build (commit c4a03fd, runs/eco.rst)
+   * - gates of the patch, registers, proof rounds
+     - 205, 12, 3
+     - 213, 12, 3
+   * - cells added, removed, moved, resized by the ECO stage; spares used
+     - 210, 21, 0, 0; 7
+     - 218, 27, 0, 0; 7
+   * - nets routed again by the ECO stage, router violations left
+     - 565, 0
+     - 580, 0
+   * - setup at SS before the fix stage
+     - -266.0 ps
+     - -531.0 ps
+   * - fix stage
+     - round 1: 8 buffers on 4 overloaded nets split in two, 1 clock buffer beside slow flops, 168 nets routed again; round 2: 71 nets routed again
+     - three rounds (runs/eco.rst)
+   * - setup at SS after each round of the fix stage
+     - -34.9 ps, +3.4 ps
+     - -42.3 ps, -10.2 ps, -13.8 ps
+   * - hold after the fix stage, FF / SS
+     - +10.1 / +26.4 ps
+     - +10.1 / +26.4 ps
+   * - placed cells (final stage), utilization
+     - 39,616, 46.5%
+     - 39,631, 46.5%
+
+.. image:: img/clp_lane_zero_base_final.png
+   :width: 900
+
+ECO 2's routed lane in this build (flow/lib/image.tcl on build/flow/clp_lane_zero_base/final.gds, resized to 900 pixels).
+
+The whole sign-off run on this layout (signoff run -j 7 signoff/clp_lane_zero_base.toml --record) had not ended when this record was written.
+
+Figures: build/flow/clp_lane_zero_base (eco.log, eco_patch.log, fix.log, final.log, the views' logs), build/signoff/clp_lane_zero_base (whole run), the offline trials' logs under /var/cache/tonguefish/s15.
