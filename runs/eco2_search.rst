@@ -93,6 +93,21 @@ make eco at commit 35ac847, with 4 threads as pinned. The search proved the patc
 
 ECO 2's routed lane in this build (flow/lib/image.tcl on build/flow/clp_lane_zero_base/final.gds, resized to 900 pixels).
 
-The whole sign-off run on this layout (signoff run -j 7 signoff/clp_lane_zero_base.toml --record) had not ended when this record was written.
+Sign-off
+--------
+
+The whole run (signoff run -j 7 signoff/clp_lane_zero_base.toml --record, build/signoff/clp_lane_zero_base) says SIGNOFF FAIL with 27 passed. Frozen fails and goals is open:
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 6 items passed, 335 s
+           fail clock_tree: 5 changes: clock_slew_buffer5123 (added), u_compress.delta_even[161]_reg (was on clkbuf_3_4_0_u_compress.g_slot[5].u_slot_gate.gated_clk.Y, is on clock_slew_buffer5123.Y), ...
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail cells_added: 236 (at most 150)
+   SIGNOFF FAIL clp_lane-zero_base (not signed off): 27 passed; failed: frozen; open: goals
+
+Slack passes at setup +3.4 ps and hold +8.0 ps, and clock slew at TT reads 48.1 ps against 60. Equivalence, the bench, coverage, mutants, LVS, routing and the deck pass. The frozen figures are 236 cells added, 21 removed, 59 resized, 4 moved and 820 nets routed again. runs/signoff.csv was restored after the run, since a failed run's figures are not recorded.
+
+The clock tree change comes from the fix stage (flow/lib/fix.tcl), not from the patch. The ECO stage put u_compress.g_slot[5].slot_zero_base_reg on the leaf of clkbuf_3_4_0 of slot 5's clock gate, which had 38.8 ps of slew at SS on the start's parasitics. After that leaf's wire was routed again, four of its registers read over 60 ps at SS. The fix stage gives such registers a clock buffer of their own (BUFx8, clock_slew_buffer5123), and that breaks the frozen tree. The fix stage judges clock slew at SS, while the sign-off judges it at TT. On the earlier machine's build of ECO 2 the frozen check passed (release 1.0, runs/release.rst). To mend this, the fix stage must not change the clock tree of an ECO layout, and a new register's leaf must stay within the limit after its wire is routed again. Either way flow/lib/fix.tcl or flow/clp_lane/eco.tcl changes. A change to flow/lib/fix.tcl also runs the frozen partitions' fix stages again. The flow has not been changed for it yet (signoff/pending, clp_lane-zero_base:frozen:clock_tree).
 
 Figures: build/flow/clp_lane_zero_base (eco.log, eco_patch.log, fix.log, final.log, the views' logs), build/signoff/clp_lane_zero_base (whole run), the offline trials' logs under /var/cache/tonguefish/s15.

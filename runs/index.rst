@@ -514,10 +514,10 @@ One row for each run that decided something. Timing at placement is at SS with i
      - remap_owed.rst
    * - ECO 2's patch search mended (forced block, hash seed; 9c32507, 35ac847); ECO 2 rebuilt by make eco at 35ac847
      - clp_lane
-     - ECO stage (205 gates proved in 3 rounds, 210 cells added), fix stage (two rounds), GDS, views
+     - ECO stage (205 gates proved in 3 rounds, 210 cells added), fix stage (two rounds), GDS, views, whole sign-off run (SIGNOFF FAIL: frozen, the fix stage's clock buffer; goals open, 236 cells added)
      - +3.4
      - 0
-     - +10.1 FF, +26.4 SS
+     - +8.0 at sign-off (+10.1 FF, +26.4 SS in the fix stage)
      - not reported (incremental)
      - 0
      - 39,616
