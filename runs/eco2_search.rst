@@ -6,7 +6,7 @@ In this checkout's build (an empty build folder at commit 3cec8e9, runs/remap_ow
 Cause
 -----
 
-Each proof's counterexamples are forced into one block of 256 patterns for the next search, which starts again from the start's netlist. The search put the newest counterexamples first and cut the list at 256. The fifth round chose a wrong function for one select, which the patterns did not tell from the right one, and its proof failed on 480 endpoints. Those 480 counterexamples pushed the 21 of the earlier rounds out of the block. The sixth round then failed again on endpoints that earlier proofs had shown: u_compress.out_last (the third and fourth proofs) and u_compress.out_bits[3] (the first).
+Each proof's counterexamples are forced into one block of 256 patterns for the next search, which starts again from the start's netlist. ABC gives one counterexample for each endpoint that differs (five for the five of the sixth proof, read again from its miter). The search put the newest counterexamples first and cut the list at 256. The fifth round chose a wrong function for one select, which the patterns did not tell from the right one, and its proof failed on 480 endpoints. Those 480 counterexamples pushed the 21 of the four earlier proofs out of the block. The sixth round then failed again on endpoints that earlier proofs had shown: u_compress.out_last (the third and fourth proofs) and u_compress.out_bits[3] (the first).
 
 Change
 ------
