@@ -434,7 +434,7 @@ The partitions connect to the top's units and to each other through the top, wit
 Ordering
 --------
 
-A read after a write to the same address returns that write's line, and a read before a write returns the older line. Reads and configuration reads return in request order across lanes. The top holds a read at ingress while a write to the same address is between dispatch and the remap's acknowledgment, and while its lane has no mapping credit. A held operation has been accepted on ``hw_``, and hw_ready stays high until two more operations wait behind it. The remap never takes an update ahead of an earlier lookup. A lane serves reads in mapping order.
+A read after a write to the same address returns that write's line, and a read before a write returns the older line. Reads and configuration reads return in request order across lanes. The top holds a read at ingress while a write to the same address is between dispatch and the remap's acknowledgment, and while its lane has no mapping credit. A held operation has been accepted on ``hw_``. Once one more operation has been accepted behind it, hw_ready stays high for one edge and then falls, so one or two operations wait behind a held one. The remap never takes an update ahead of an earlier lookup. A lane serves reads in mapping order.
 
 Flush
 -----
@@ -472,7 +472,7 @@ After rst_core_n the remap writes every tag row invalid, one row a cycle for 256
    * - reset
      - outcome
    * - rst_core_n alone
-     - Every operation in flight at the top, in the lanes and in the remap is lost, and reads not yet answered on ``hr_`` get no answer. Registers and counters return to their reset values. The open pages and every mapping that was not written back are lost, so a core reset must follow a flush. The DRAM side keeps running: a lane finishes the page-write beat that it holds and starts no new one, and discards every page-read beat still owed for requests sent before the reset before it accepts a later one. The remap's DRAM side finishes a transfer that it holds, discards the responses owed for fetches sent before the reset, however many core resets follow while they are owed, and sends no fetch before it has discarded them.
+     - Every operation in flight at the top, in the lanes and in the remap is lost, and reads not yet answered on ``hr_`` get no answer. Registers and counters return to their reset values. The open pages and every mapping that was not written back are lost, so a core reset must follow a flush. The DRAM side keeps running: a lane finishes the page-write beat that it holds and starts no new one, and discards every page-read beat still owed for requests sent before the reset before it accepts a later one. The remap's DRAM side finishes a transfer that it holds and discards the responses owed for fetches sent before the reset, however many core resets follow while they are owed. It sends no fetch while one of them is still owed, except that a fetch can follow at once one that it held at the reset.
    * - rst_dram_n alone
      - The top's logic and host traffic go on. A lane restarts the page it was draining from beat 0 once rst_dram_n is released. Every read of a lane that waits for DRAM beats, from the cycle its mapping arrives until its last beat is accepted, returns ABORTED on ``hr_``, in order. Reads from the page buffers complete normally. The remap sends again, whole, a fetch or write-back that had not completed. The channel front ends and the backing store share rst_dram_n, so no beat or response owed before the reset arrives after it.
 

@@ -6,7 +6,7 @@ The remap's DRAM side must discard every fetch response owed from before a core 
 Cause and mend
 --------------
 
-The discard count grew by one for each core reset that found a fetch owed, and nothing bounded the number of resets or the backing store's answer time. Since commit c8b326e the store offers no fetch while its discard count is not zero. A response that the store takes is then always that of the fetch in flight, and the owed and discard counts never exceed one each, however many core resets follow. A wider count alone would only have moved the limit.
+The discard count grew by one for each core reset that found a fetch owed, and nothing bounded the number of resets or the backing store's answer time. Since commit c8b326e the store offers no fetch while its discard count is not zero. A response that the store takes is then always that of the fetch in flight, and however many core resets follow, the discard count never exceeds two and the owed count one: a fetch held at a reset is counted as owed only when it is taken, and the next fetch can be loaded at that edge. A wider count alone would only have moved the limit.
 
 The other counts of owed replies were read for the same wrap. The lane's page-read port counts owed beats in $clog2(3 * TAGS + 1) bits and sends no request while it discards. The lane's free-page request and the top's mapping credits are answered within the core domain and are reset with it.
 

@@ -118,9 +118,10 @@ module clp_remap_store
   assign wb_retire = observe && done;
   assign wb_rewind = !rst_dram_n;
 
-  // offer, fetch first. No fetch is offered while responses owed from before a core reset are
-  // still being discarded, so that a response taken is always that of the fetch in flight;
-  // this bounds the owed and discarded counts at one each, however many core resets follow
+  // offer, fetch first. A fetch is offered only while the discard count is zero, so that a
+  // response taken is always that of the fetch in flight. A fetch held at a core reset is
+  // counted only when it is taken, and the next fetch can be loaded at that edge: however many
+  // core resets follow, the discard count stays within two and the owed count within one
   assign offer_fetch = (fetch_state == FETCH_OFFER) && (discard == 2'd0);
   assign offer_valid = offer_fetch || wb_valid;
   assign offer_beat0 = offer_fetch ? {RM_FETCH, 28'd0, fetch_addr} : {RM_WRITEBACK, 28'd0, wb_addr};

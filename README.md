@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off** as a whole. The remap's RTL changed after the RTL and netlist freeze, for a failing case: after four or more core resets with a fetch owed, its DRAM side took a stale fetch answer for a new fetch, and a read returned another line's data. Since commit c8b326e the remap sends no fetch while answers owed from before a core reset are still being discarded (runs/remap_owed.rst). This checkout's build started empty on a new machine, and make rebuilt every level on that RTL at commit 3cec8e9. The lane gave revision A's stage figures again, and the lane and the remap each say SIGNOFF PASS in whole runs with --record (figures below). The top is being rebuilt by make over the new remap: its routing stage ended with 0 violations, four of the fix stage's seven rounds had ended when this README was written, and the closing stage had not started, so the top's sign-off run, revision B's top and the own checks of both hierarchies have not run on the new remap. The top's figures below are those of make's top at b1cd7ba, built over the remap before the mend. There the closing stage ended at setup +12.1 ps at SS and hold +8.8 ps at FF with no slew or capacitance pin, and the top's whole sign-off run said **SIGNOFF PASS** (29 passed, every group run). The closing stage follows the fix stage (runs/top_close.rst): its rounds read the extracted parasitics before the constraints, take hold buffers off failing setup paths, delay the clock of gates whose enables the repair cannot reach, time the nets that they change on their placement estimates and route the whole layout again on the kept guides, and threshold-voltage swaps on the routed layout end it. Flat timing of the whole hierarchy still misses hold by up to 36.5 ps between a partition's two clocks. Of revision B's ECOs, ECO 1 was rebuilt in this build and says SIGNOFF PASS again (+8.6 / +8.0 ps, 147 cells added); ECO 2's patch search found no proven patch in this build until its forced block was mended (runs/eco2_search.rst): make eco at 35ac847 rebuilt ECO 2's lane with a patch of 205 gates. Its whole sign-off run says SIGNOFF FAIL: the fix stage gave four registers of one leaf a clock buffer, which the frozen clock tree does not allow, and 236 cells are added against 150. Revision B's top is not rebuilt yet. Release 1.0 (below) predates the closing stage and the mend. The figures below name their runs, and signoff/pending lists every open item.
+It is **not signed off** as a whole. The remap's RTL changed after the RTL and netlist freeze, for a failing case: after four or more core resets with a fetch owed, its DRAM side took a stale fetch answer for a new fetch, and a read returned another line's data. Since commit c8b326e the remap sends no fetch while answers owed from before a core reset are still being discarded, except one that follows at once a fetch held at the reset, so at most two such answers are owed at a time and an answer taken is always that of the fetch in flight (runs/remap_owed.rst). This checkout's build started empty on a new machine, and make rebuilt every level on that RTL at commit 3cec8e9. The lane gave revision A's stage figures again, and the lane and the remap each say SIGNOFF PASS in whole runs with --record (figures below). The top is being rebuilt by make over the new remap: its routing stage ended with 0 violations, four of the fix stage's seven rounds had ended when this README was written, and the closing stage had not started, so the top's sign-off run, revision B's top and the own checks of both hierarchies have not run on the new remap. The top's figures below are those of make's top at b1cd7ba, built over the remap before the mend. There the closing stage ended at setup +12.1 ps at SS and hold +8.8 ps at FF with no slew or capacitance pin, and the top's whole sign-off run said **SIGNOFF PASS** (29 passed, every group run). The closing stage follows the fix stage (runs/top_close.rst): its rounds read the extracted parasitics before the constraints, take hold buffers off failing setup paths, delay the clock of gates whose enables the repair cannot reach, time the nets that they change on their placement estimates and route the whole layout again on the kept guides, and threshold-voltage swaps on the routed layout end it. Flat timing of the whole hierarchy still misses hold by up to 36.5 ps between a partition's two clocks. Of revision B's ECOs, ECO 1 was rebuilt in this build and says SIGNOFF PASS again (+8.6 / +8.0 ps, 147 cells added); ECO 2's patch search found no proven patch in this build until its forced block was mended (runs/eco2_search.rst): make eco at 35ac847 rebuilt ECO 2's lane with a patch of 205 gates. Its whole sign-off run says SIGNOFF FAIL: the fix stage gave four registers of one leaf a clock buffer, which the frozen clock tree does not allow, and 236 cells are added against 150. Revision B's top is not rebuilt yet. Release 1.0 (below) predates the closing stage and the mend. The figures below name their runs, and signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record. The one change since is the remap store's of commit c8b326e (runs/remap_owed.rst).
 
