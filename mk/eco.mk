@@ -70,7 +70,7 @@ $(BUILD)/clp_lane_$(1)/fix.sha: $(BUILD)/clp_lane_$(1)/route.odb $(ECO_REPAIR_IN
 	$$(call stamp,$(BUILD)/clp_lane_$(1)/route.odb $(ECO_REPAIR_INPUTS))
 
 $(BUILD)/clp_lane_$(1)/fix.odb: $(BUILD)/clp_lane_$(1)/fix.sha
-	$$(call run,fix,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) THREADS=$(call stage_threads,clp_lane_$(1),fix) $(OPENROAD) -threads $(call stage_threads,clp_lane_$(1),fix) flow/lib/fix.tcl)
+	$$(call run,fix,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) FROZEN_TREE=1 THREADS=$(call stage_threads,clp_lane_$(1),fix) $(OPENROAD) -threads $(call stage_threads,clp_lane_$(1),fix) flow/lib/fix.tcl)
 
 $(BUILD)/clp_lane_$(1)/final.sha: $(BUILD)/clp_lane_$(1)/fix.odb $(ECO_FINAL_INPUTS) FORCE
 	$$(call stamp,$(BUILD)/clp_lane_$(1)/fix.odb $(ECO_FINAL_INPUTS))

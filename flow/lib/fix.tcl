@@ -92,6 +92,10 @@ puts "fix: $electrical slew and capacitance violations, [llength $overloaded] si
 # rebuilt lane's request registers by the south ports sat on leaves whose routed wire took them
 # to 150 ps, so register clock pins over the limit at the slow corner are gathered by leaf
 set clock_slew_limit 60.0
+# an ECO layout's clock tree is frozen (the sign-off's frozen check): with FROZEN_TREE=1 the stage
+# adds no clock buffer, and register clock pins over the limit at the slow corner are reported but
+# give no further round, since no repair here may change the tree
+set frozen_tree [expr {[info exists ::env(FROZEN_TREE)] && $::env(FROZEN_TREE) eq "1"}]
 proc slow_clock_pins {limit} {
   set leaves {}
   foreach pin [all_registers -clock_pins] {
@@ -151,7 +155,7 @@ proc prune_clock_branch {net} {
 }
 
 set changed [expr {$slow_setup < $setup_margin || min($slow_hold, $fast_hold) < $hold_margin || $electrical ||
-  $slow_clock || [llength $port_moves] || [llength [stray_latches]]}]
+  ($slow_clock && !$frozen_tree) || [llength $port_moves] || [llength [stray_latches]]}]
 if {$changed} {
   set before {}
   foreach inst [$block getInsts] {
@@ -239,8 +243,10 @@ if {$changed} {
   # are looked up one at a time, since a list of the database's escaped names is escaped twice
   # the leaves are taken afresh, since a port register may have moved to another leaf above
   set current {}
-  foreach iterm [concat {*}[dict values $slow_leaves]] {
-    dict lappend current [[$iterm getNet] getName] $iterm
+  if {!$frozen_tree} {
+    foreach iterm [concat {*}[dict values $slow_leaves]] {
+      dict lappend current [[$iterm getNet] getName] $iterm
+    }
   }
   dict for {leaf iterms} $current {
     set sx 0
@@ -349,8 +355,12 @@ if {$changed} {
   puts [format "fix: after, setup %.1f ps, hold %.1f ps (slow) %.1f ps (fast)" $slow_setup $slow_hold $fast_hold]
   port_skew_report after [port_register_pins]
   set slow_clock_after [llength [concat {*}[dict values [slow_clock_pins $clock_slew_limit]]]]
-  set electrical_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $slow_clock_after}]
-  puts "fix: after, $electrical_after slew and capacitance violations, $slow_clock_after of them register clock pins over $clock_slew_limit ps"
+  set electrical_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + ($frozen_tree ? 0 : $slow_clock_after)}]
+  if {$frozen_tree} {
+    puts "fix: after, $electrical_after slew and capacitance violations; $slow_clock_after register clock pins over $clock_slew_limit ps, left to the frozen tree"
+  } else {
+    puts "fix: after, $electrical_after slew and capacitance violations, $slow_clock_after of them register clock pins over $clock_slew_limit ps"
+  }
   report_check_types -max_slew -max_capacitance -violators -corner slow
 }
 report_stage fix
