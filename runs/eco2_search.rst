@@ -91,12 +91,12 @@ make eco at commit 35ac847, with 4 threads as pinned. The search proved the patc
 .. image:: img/clp_lane_zero_base_final.png
    :width: 900
 
-ECO 2's routed lane in this build (flow/lib/image.tcl on build/flow/clp_lane_zero_base/final.gds, resized to 900 pixels).
+ECO 2's routed lane in this build at commit c1de7a6 (flow/lib/image.tcl on build/flow/clp_lane_zero_base, resized to 900 pixels).
 
 Sign-off
 --------
 
-The whole run (signoff run -j 7 signoff/clp_lane_zero_base.toml --record, build/signoff/clp_lane_zero_base) says SIGNOFF FAIL with 27 passed. Frozen fails and goals is open:
+The whole run on commit 35ac847's layout (signoff run -j 7 signoff/clp_lane_zero_base.toml --record) said SIGNOFF FAIL with 27 passed. Frozen fails and goals is open:
 
 .. code-block:: text
 
@@ -108,6 +108,71 @@ The whole run (signoff run -j 7 signoff/clp_lane_zero_base.toml --record, build/
 
 Slack passes at setup +3.4 ps and hold +8.0 ps, and clock slew at TT reads 48.1 ps against 60. Equivalence, the bench, coverage, mutants, LVS, routing and the deck pass. The frozen figures are 236 cells added, 21 removed, 59 resized, 4 moved and 820 nets routed again. runs/signoff.csv was restored after the run, since a failed run's figures are not recorded.
 
-The clock tree change comes from the fix stage (flow/lib/fix.tcl), not from the patch. The ECO stage put u_compress.g_slot[5].slot_zero_base_reg on the leaf of clkbuf_3_4_0 of slot 5's clock gate, which had 38.8 ps of slew at SS on the start's parasitics. After that leaf's wire was routed again, four of its registers read over 60 ps at SS. The fix stage gives such registers a clock buffer of their own (BUFx8, clock_slew_buffer5123), and that breaks the frozen tree. The fix stage judges clock slew at SS, while the sign-off judges it at TT. On the earlier machine's build of ECO 2 the frozen check passed (release 1.0, runs/release.rst). To mend this, the fix stage must not change the clock tree of an ECO layout, and a new register's leaf must stay within the limit after its wire is routed again. Either way flow/lib/fix.tcl or flow/clp_lane/eco.tcl changes. A change to flow/lib/fix.tcl also runs the frozen partitions' fix stages again. The flow has not been changed for it yet (signoff/pending, clp_lane-zero_base:frozen:clock_tree).
+The clock tree change comes from the fix stage (flow/lib/fix.tcl), not from the patch. The ECO stage put u_compress.g_slot[5].slot_zero_base_reg on the leaf of clkbuf_3_4_0 of slot 5's clock gate, which had 38.8 ps of slew at SS on the start's parasitics. After that leaf's wire was routed again, four of its registers read over 60 ps at SS. The fix stage gives such registers a clock buffer of their own (BUFx8, clock_slew_buffer5123), and that breaks the frozen tree. The fix stage judges clock slew at SS, while the sign-off judges it at TT. On the earlier machine's build of ECO 2 the frozen check passed (release 1.0, runs/release.rst). To mend this, the fix stage must not change the clock tree of an ECO layout, and a new register's leaf must stay within the limit after its wire is routed again. The mend follows.
 
-Figures: build/flow/clp_lane_zero_base (eco.log, eco_patch.log, fix.log, final.log, the views' logs), build/signoff/clp_lane_zero_base (whole run), the offline trials' logs under /var/cache/tonguefish/s15.
+Figures: build/flow/clp_lane_zero_base (eco.log and eco_patch.log of commit 35ac847; its fix.log, final.log and views' logs were written again at commit c1de7a6, below), the whole run of commit 35ac847 in build/signoff/clp_lane_zero_base, since replaced by the run below, and the offline trials' logs under /var/cache/tonguefish/s15.
+
+Frozen clock tree
+-----------------
+
+Commit c1de7a6 gives the fix stage a setting for ECO layouts. mk/eco.mk runs the ECO steps' fix stages with FROZEN_TREE=1, and flow/lib/fix.tcl then adds no clock buffer. Register clock pins over 60 ps at SS are still reported, but they no longer call for another round, since no repair in this stage may change the tree. The partitions' own fix stages run as before.
+
+Before the change went in, a probe ran ECO 2's fix and final stages with the buffer left out, outside make, on make's routed database with 4 threads, and then the sign-off's frozen, clocks and slack checks on its layout. Frozen passed on clock_tree, clocks passed with 58.3 ps of clock slew at TT, and slack passed at setup +4.8 ps and hold +8.0 ps.
+
+Every fix stage whose script changed was then run again by make (commit c1de7a6, pinned thread counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - lane's fix stage (revision A, 8 threads)
+     - fix.odb byte for byte as before (sha256), so its final stage and views did not run
+   * - remap's fix stage (4 threads)
+     - fix.odb byte for byte as before; its synthesis ran again for commit d9ce714's comment and gave synth.v byte for byte
+   * - ECO 1's fix stage (4 threads)
+     - fix.odb byte for byte as before: no clock pin was over the limit, so the setting changes nothing there, and ECO 1's SIGNOFF PASS stands
+   * - ECO 2's fix stage (4 threads)
+     - round 1: 8 buffers on 4 overloaded nets split in two, no clock buffer, 166 nets routed again, setup -35.8 ps; round 2: 73 nets routed again, setup +4.8 ps at SS, hold +10.1 ps at FF; fix.odb byte for byte the probe's
+
+.. code-block:: text
+
+   fix: 4 register clock pins over 60.0 ps of slew on 1 leaves
+   fix: 0 clock buffers beside slow flops
+   fix: after, setup 4.8 ps, hold 26.4 ps (slow) 10.1 ps (fast)
+   fix: after, 0 slew and capacitance violations; 4 register clock pins over 60.0 ps, left to the frozen tree
+
+ECO 2's whole run on this layout (signoff run -j 7 --record signoff/clp_lane_zero_base.toml, build/signoff/clp_lane_zero_base, commit c1de7a6):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 275 s
+   PASS  clocks       16 of 16 items passed, 874 s
+   PASS  slack        36 of 36 items passed, 196 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail cells_added: 233 (at most 150)
+   SIGNOFF OPEN clp_lane-zero_base (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: ECO 2's sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - commit 35ac847 (fix stage's clock buffer)
+     - commit c1de7a6 (frozen tree)
+   * - verdict
+     - FAIL (frozen), goals open
+     - OPEN (goals)
+   * - setup at SS / hold at FF
+     - +3.4 / +8.0 ps
+     - +4.8 / +8.0 ps
+   * - clock slew at TT (limit 60 ps)
+     - 48.1 ps
+     - 58.3 ps
+   * - cells added, removed, resized, moved; nets routed again
+     - 236, 21, 59, 4; 820
+     - 233, 21, 61, 4; 818
+   * - placed cells, power
+     - 39,616, 23.885 mW
+     - 39,613, 23.885 mW
+
+The run rewrote ECO 2's rows of runs/signoff.csv. Goals stays open on 233 cells added against 150 (signoff/pending, clp_lane-zero_base:goals:cells_added). Weakness: the leaf of slot 5's clock gate keeps 1.7 ps to the clock slew limit at TT, and four of its registers stay over 60 ps at SS, where the sign-off does not judge clock slew. A register placed nearer its leaf's driver by the ECO stage would leave more, but that stage was not changed.

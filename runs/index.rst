@@ -523,3 +523,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 39,616
      - 5,858 / 18,631 (46.5% with the SRAMs)
      - eco2_search.rst
+   * - ECO 2's fix stage leaves the frozen tree alone (FROZEN_TREE, c1de7a6); the partitions' and ECO 1's fix stages gave their databases again byte for byte
+     - clp_lane
+     - fix stage (two rounds, no clock buffer), GDS, views, whole sign-off run (SIGNOFF OPEN: goals, 233 cells added; 28 passed, frozen and clocks among them)
+     - +4.8
+     - 0
+     - +8.0 at sign-off (+10.1 FF, +26.4 SS in the fix stage)
+     - not reported (incremental)
+     - 0
+     - 39,613
+     - 5,857 / 18,631 (46.5% with the SRAMs)
+     - eco2_search.rst
