@@ -26,7 +26,7 @@ The stage (flow/clp_lane/eco.tcl, ECO=STEP) reads the database that the step sta
 
 The select t is a function of the new netlist, or the complement of one through an inverter. The search tries the narrowest selects that cover the patterns to mend, and the narrowest that the database already has, so that a select built for one bit serves the bits after it. Gates of the patch stay matches of their function, however rare it is on the patterns. What no step mends is built endpoint by endpoint. The patch is then proved: ABC sweeps and solves a miter of the whole patched netlist against the new one, endpoint by endpoint, and each proof's counterexamples join a forced block of 256 patterns for another search, after those of the proofs before (runs/eco2_search.rst). The search runs with a fixed string-hash seed, so that its patch repeats. A patch is written only once the proof holds for every endpoint.
 
-A gate of the patch takes a spare of its kind (spare_REGION_N) that lies within 20 um of where the gate belongs, and is otherwise placed there new. New registers get the scan twin of their flop, the clock leaf of the nearest register with the same clock root (a leaf over 50 ps of slew at SS on the start's final parasitics is passed over) and that register's place in its scan chain. The stage writes the layout's chain list (scan_chains_cts.txt) from the start's, with each new register after the flop it follows, so that the scan shift check can judge the layout. Every cell of the start stays LOCKED through detailed placement, so that only the new cells are legalized. The nets whose pins changed lose their wires and are routed again by an incremental global route and a detailed route. The fix stage (flow/lib/fix.tcl), the final stage with fill, netlist, SPEF and GDS, and the views follow in the step's folder.
+A gate of the patch takes a spare of its kind (spare_REGION_N) that lies within 20 um of where the gate belongs, and is otherwise placed there new. New registers get the scan twin of their flop, the clock leaf of the nearest register with the same clock root (a leaf over 50 ps of slew at SS on the start's final parasitics is passed over) and that register's place in its scan chain. The stage writes the layout's chain list (scan_chains_cts.txt) from the start's, with each new register after the flop it follows, so that the scan shift check can judge the layout. Every cell of the start stays LOCKED through detailed placement, so that only the new cells are legalized. The nets whose pins changed lose their wires and are routed again by an incremental global route and a detailed route. The fix stage (flow/lib/fix.tcl, run with FROZEN_TREE=1 so that it adds no clock buffer to the frozen tree), the final stage with fill, netlist, SPEF and GDS, and the views follow in the step's folder.
 
 Revision A's database is hashed into ECO 1's stamp but is not made again by the ECO rules. Its stages' stamps follow flow files that have changed since it was built, and on main's flow a make of an ECO target started the lane's floorplan stage again. That run was stopped before it wrote a database, and the stage's stamp and log were restored from the build it had started from.
 
