@@ -78,6 +78,14 @@ The build folder of this machine started empty, so make built every level from t
      - 0.76
      - 48.88
      - 16,479 / 20,241
+   * - remap again, RTL of d9ce714 (comment above offer_fetch), same layout (signoff run -j 7 --record at c1de7a6)
+     - PASS (28 passed)
+     - +56.3 / +4.9
+     - 97.1
+     - 48.0
+     - 0.76
+     - 48.88
+     - 16,479 / 20,241
 
 .. image:: img/clp_remap_final.png
    :width: 900
@@ -86,7 +94,7 @@ The remap's routed layout at 3cec8e9 (make runs/img/clp_remap_final.png).
 
 The lane's figures equal those of its revision A run, so the rebuild on this machine repeated the frozen lane. The remap's coverage is 99.6% of lines and 98.3% of branches, and its mutants 93.3% and 100% (control). In both runs equivalence, the deck (0 violations), LVS and routing pass. Both runs rewrote their rows of runs/signoff.csv, which until now held the lane's figures from before the netlist freeze (setup +15.5 ps, hold +3.5 ps) and the remap's from the run before its mend.
 
-Not yet run on the new remap: the top's stages after routing (the fix and closing stages were running when this record was written; routing ended with 0 violations and setup -118.4 ps at SS before the fix stage), the top's sign-off run, revision B's top and the own checks of both hierarchies. The fix stage's session stopped after its balance round (fix_balance.odb) when the session that ran it ended. Its later rounds were run from that database with the stage's own commands, thread count (8) and file names, as in flow/clp_top/fix.tcl's loop, so that the stage's fix.odb is the one that make would write and make goes on from the closing stage. At the slow rounds' start, setup read -23.8 ps (slow) and -42.8 ps (slow_end) at SS, and hold read -28.5 ps and -24.4 ps at FF at the start of the two fast rounds. Each round so far touched more than 400 nets, or stopped in detailed routing, and routed the whole layout again (50 to 80 minutes a round beside the ECO runs).
+Not yet run on the new remap: the top's stages after its fix stage (routing ended with 0 violations and setup -118.4 ps at SS before the fix stage; the fix stage has ended, and make handoff was running the closing stage when this record was written), the top's sign-off run, revision B's top and the own checks of both hierarchies. The fix stage's session stopped after its balance round (fix_balance.odb) when the session that ran it ended. Its later rounds were run from that database with the stage's own commands, thread count (8) and file names, as in flow/clp_top/fix.tcl's loop, so that the stage's fix.odb is the one that make would write and make goes on from the closing stage. At the slow rounds' start, setup read -23.8 ps (slow) and -42.8 ps (slow_end) at SS, and hold read -28.5 ps and -24.4 ps at FF at the start of the two fast rounds. The session that ran them ended during the reroute of round slow_end, whose repair part had ended and written its placement, so the next session routed that placement with the same command and ran the rounds fast_end and fast_shift_end. At their start hold read -2.6 ps and -6.7 ps at FF. Every round touched more than 400 nets, or stopped in detailed routing (DRT-1231), and routed the whole layout again (60 to 100 minutes a round beside the ECO runs).
 
 ECO 2
 -----

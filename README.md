@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off** as a whole. The remap's RTL changed after the RTL and netlist freeze, for a failing case: after four or more core resets with a fetch owed, its DRAM side took a stale fetch answer for a new fetch, and a read returned another line's data. Since commit c8b326e the remap sends no fetch while answers owed from before a core reset are still being discarded, except one that follows at once a fetch held at the reset, so at most two such answers are owed at a time and an answer taken is always that of the fetch in flight (runs/remap_owed.rst). This checkout's build started empty on a new machine, and make rebuilt every level on that RTL at commit 3cec8e9. The lane gave revision A's stage figures again, and the lane and the remap each say SIGNOFF PASS in whole runs with --record (figures below). The top is being rebuilt by make over the new remap: its routing stage ended with 0 violations, four of the fix stage's seven rounds had ended when this README was written, and the closing stage had not started, so the top's sign-off run, revision B's top and the own checks of both hierarchies have not run on the new remap. The top's figures below are those of make's top at b1cd7ba, built over the remap before the mend. There the closing stage ended at setup +12.1 ps at SS and hold +8.8 ps at FF with no slew or capacitance pin, and the top's whole sign-off run said **SIGNOFF PASS** (29 passed, every group run). The closing stage follows the fix stage (runs/top_close.rst): its rounds read the extracted parasitics before the constraints, take hold buffers off failing setup paths, delay the clock of gates whose enables the repair cannot reach, time the nets that they change on their placement estimates and route the whole layout again on the kept guides, and threshold-voltage swaps on the routed layout end it. Flat timing of the whole hierarchy still misses hold by up to 36.5 ps between a partition's two clocks. Of revision B's ECOs, ECO 1 was rebuilt in this build and says SIGNOFF PASS again (+8.6 / +8.0 ps, 147 cells added); ECO 2's patch search found no proven patch in this build until its forced block was mended (runs/eco2_search.rst): make eco rebuilt ECO 2's lane with a patch of 205 gates, and since commit c1de7a6 the ECO layouts' fix stage leaves the frozen clock tree alone. ECO 2's whole sign-off run on that layout says SIGNOFF OPEN with 28 passed: only its cell goal is open, at 233 cells added against 150. Revision B's top is not rebuilt yet. Release 1.0 (below) predates the closing stage and the mend. The figures below name their runs, and signoff/pending lists every open item.
+It is **not signed off** as a whole. The remap's RTL changed after the RTL and netlist freeze, for a failing case: after four or more core resets with a fetch owed, its DRAM side took a stale fetch answer for a new fetch, and a read returned another line's data. Since commit c8b326e the remap sends no fetch while answers owed from before a core reset are still being discarded, except one that follows at once a fetch held at the reset, so at most two such answers are owed at a time and an answer taken is always that of the fetch in flight (runs/remap_owed.rst). This checkout's build started empty on a new machine, and make rebuilt every level on that RTL at commit 3cec8e9. The lane gave revision A's stage figures again, and the lane and the remap each say SIGNOFF PASS in whole runs with --record (figures below). The remap's run was made again on the RTL of d9ce714, whose one change there is a comment, and says SIGNOFF PASS with the same figures. The top is being rebuilt by make over the new remap: its routing stage ended with 0 violations, the fix stage's seven rounds have ended, and make handoff was running the closing stage when this README was written, so the top's sign-off run, revision B's top and the own checks of both hierarchies have not run on the new remap. The top's figures below are those of make's top at b1cd7ba, built over the remap before the mend. There the closing stage ended at setup +12.1 ps at SS and hold +8.8 ps at FF with no slew or capacitance pin, and the top's whole sign-off run said **SIGNOFF PASS** (29 passed, every group run). The closing stage follows the fix stage (runs/top_close.rst): its rounds read the extracted parasitics before the constraints, take hold buffers off failing setup paths, delay the clock of gates whose enables the repair cannot reach, time the nets that they change on their placement estimates and route the whole layout again on the kept guides, and threshold-voltage swaps on the routed layout end it. Flat timing of the whole hierarchy still misses hold by up to 36.5 ps between a partition's two clocks. Of revision B's ECOs, ECO 1 was rebuilt in this build and says SIGNOFF PASS again (+8.6 / +8.0 ps, 147 cells added); ECO 2's patch search found no proven patch in this build until its forced block was mended (runs/eco2_search.rst): make eco rebuilt ECO 2's lane with a patch of 205 gates, and since commit c1de7a6 the ECO layouts' fix stage leaves the frozen clock tree alone. ECO 2's whole sign-off run on that layout says SIGNOFF OPEN with 28 passed: only its cell goal is open, at 233 cells added against 150. Revision B's top is not rebuilt yet. Release 1.0 (below) predates the closing stage and the mend. The figures below name their runs, and signoff/pending lists every open item.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record. The one change since is the remap store's of commit c8b326e (runs/remap_owed.rst).
 
@@ -42,7 +42,7 @@ The whole block's placed cells (about 228,000 by the stage reports, 181,280 as t
 
 Open (signoff/pending, runs/):
 
-- The mend of the remap's owed fetch answers (commit c8b326e, runs/remap_owed.rst) has its bench case (in the reset_alone run; it fails on the RTL before the mend) and the remap's whole run with SIGNOFF PASS. The top over the new remap was being built by make at 3cec8e9 (routing ended with 0 violations, setup -118.4 ps at SS before the fix stage), and its sign-off run, revision B's top and the own checks of both hierarchies are still to run on it.
+- The mend of the remap's owed fetch answers (commit c8b326e, runs/remap_owed.rst) has its bench case (in the reset_alone run; it fails on the RTL before the mend) and the remap's whole run with SIGNOFF PASS. The top over the new remap is being built by make (routing at 3cec8e9 ended with 0 violations, setup -118.4 ps at SS before the fix stage; the fix stage's seven rounds have ended, the last three at hold -2.6 ps and -6.7 ps at FF at their start), its closing stage was running when this README was written, and its sign-off run, revision B's top and the own checks of both hierarchies are still to run on it.
 - ECO 2's patch search (flow/lib/eco.py) now keeps each proof's counterexamples after the earlier ones in its forced block and runs with a fixed string-hash seed (commits 9c32507 and 35ac847, runs/eco2_search.rst). Before, one wrong select's 480 counterexamples pushed the earlier proofs' out of the block, and make eco found no proven patch in this build. make eco at 35ac847 proved a patch of 205 gates in three rounds; the ECO stage added 210 cells with 0 router violations, and the fix stage ended at setup +3.4 ps at SS and hold +10.1 ps at FF. ECO 1's stage gave its routed database again, byte for byte. On that layout the fix stage gave four registers of slot 5's clock leaf a clock buffer of their own (over 60 ps at SS after the leaf's wire was routed again), and the frozen check failed. Since commit c1de7a6 the ECO steps' fix stages run with FROZEN_TREE=1 and add no clock buffer. make then ran the partitions' and ECO 1's fix stages again and got their databases byte for byte, and ECO 2's fix stage ended at setup +4.8 ps at SS and hold +10.1 ps at FF. ECO 2's whole sign-off run at c1de7a6 says SIGNOFF OPEN with 28 passed: frozen and clocks pass (clock slew 58.3 ps at TT against 60), setup +4.8 ps, hold +8.0 ps, and goals is open at 233 cells added against 150 (signoff/pending). Revision B's top waits for revision A's top.
 - The top, third layout (runs/top_attempt3c.rst, runs/top_balance.rst, runs/top_close.rst). The fix stage's layout with its balance round missed setup by 70.3 ps at SS with 40 slew pins at sign-off (commit 59807a3; release 1.0). make now runs the closing stage on it (commit 33f3aa9's stage, 2 h 46 min at 8 threads, 0 routing violations in every round), and the final stage reads the closing stage's database. The top's whole sign-off run of make's layout at b1cd7ba (signoff run -j 11 --record, build/signoff/clp_top) says SIGNOFF PASS with 29 passed: setup +12.1 ps at SS, +144.8 ps at TT, +209.6 ps at FF; hold +19.0, +16.7 and +8.8 ps in both modes; worst slew 298.1 ps against 320 at SS; host port skew 27.7 ps at SS and clock slew 38.5 ps at TT; the deck, LVS, routing and levels pass; static drop 1.45% VDD and 1.38% VSS. The pending rows clp_top:slack and clp_top:electrical are removed. This is a run of the checkout's build, not of a clean checkout's make signoff, which is next.
 - The closing stage's first slow round of b1cd7ba's build timed the nets that took its 17 removed hold buffers' loads with no wire, since the estimator does not see odb edits (a probe, runs/top_close.rst). Commit 6474190 estimates them from their placement; the stage with it has not been run whole, so make's next top will differ from b1cd7ba's. The fix stage alone still does not converge (each route from placement leaves misses of 5 to 30 ps), which is why the closing stage follows it. Commit 2f538d8 writes GDS without time stamps: this session's rerun of the partitions' final stages gave byte-identical databases but new GDS files, and their sign-off runs had to be made again for the top's levels check.
