@@ -910,7 +910,10 @@ class Patch:
             elif form == "and target":
                 part = part & value[gain_columns]
             counts = gain_counts(part, (gain_high, gain_low), gain_columns)
-            order = np.argsort(-counts)[:4 * limit]
+            # a stable sort: NumPy's default sort orders equal counts by the kernel that the CPU
+            # dispatches (AVX2, AVX-512 or none), so the same inputs gave different patches on
+            # different machines
+            order = np.argsort(-counts, kind="stable")[:4 * limit]
             for row, count in zip(rows[order], counts[order]):
                 cost = self.cost(sources[row]) + (0 if form == "target" else 1)
                 if count > 0 and cost < 10 ** 6:
