@@ -45,6 +45,7 @@ step "lane early" signoff_step lane_early signoff/clp_lane.toml --early build/fl
 step "remap early" signoff_step remap_early signoff/clp_remap.toml --early build/flow/clp_remap/synth.v
 step "top early" signoff_step top_early signoff/clp_top.toml --early build/flow/clp_top/synth.v
 step "floorplan check" make --no-print-directory check-floorplan-ci
+step "top stages resume trial" tests/flow_resume/trial.sh
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
