@@ -35,6 +35,28 @@ exec env DB=$fix_input SPEF=$out/fix_before.spef openroad -no_init -exit -thread
 read_spef -corner slow $out/fix_before.spef
 read_spef -corner fast $out/fix_before.spef
 
+proc repair_timing_kept {} {
+  global setup_margin hold_margin out
+  set kept {}
+  while {[catch {repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose} message]} {
+    set net ""
+    foreach {match name} [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} [exec cat $out/fix.log]] {
+      if {$name ni $kept} {
+        set net $name
+      }
+    }
+    if {$net eq "" || [llength $kept] >= 8} {
+      fail "repair_timing stopped: $message"
+    }
+    puts "fix: repair_timing stopped on net $net (RSZ-0074): the net is kept from the repair, which runs again"
+    set_dont_touch [get_nets $net]
+    lappend kept $net
+  }
+  if {[llength $kept]} {
+    unset_dont_touch [get_nets $kept]
+  }
+}
+
 proc slack_figures {} {
   set figures {}
   foreach corner {slow fast} {
@@ -279,7 +301,10 @@ if {$changed} {
   set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  # rebuffering builds a net's tree from its global route; on ECO 2's layout the second round's
+  # repair stopped on a net whose route reached 1 of its 7 pins (RSZ-0074, net1643), with two
+  # different patches. such a net is kept from the repair (dont_touch) and the repair runs on
+  repair_timing_kept
   set_case_analysis 0 [get_ports scan_en]
   if {[llength $slew_buffers]} {
     unset_dont_touch $slew_buffers
