@@ -35,6 +35,17 @@ exec env DB=$fix_input SPEF=$out/fix_before.spef openroad -no_init -exit -thread
 read_spef -corner slow $out/fix_before.spef
 read_spef -corner fast $out/fix_before.spef
 
+# a cell's master, place and the nets on its pins: a pin swap by setup repair changes only the
+# last, and the swapped nets' wires, which still end on the old pins, must be routed again
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+
 proc repair_timing_kept {} {
   global setup_margin hold_margin out
   set kept {}
@@ -181,7 +192,7 @@ set changed [expr {$slow_setup < $setup_margin || min($slow_hold, $fast_hold) < 
 if {$changed} {
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [cell_state $inst]
   }
 
   # the top gives the global router an empty M8, as in its routing stage
@@ -317,11 +328,11 @@ if {$changed} {
   orient_to_rows
   check_placement -verbose
 
-  # nets on changed, new or moved cells are routed again
+  # nets on changed, new or moved cells, and on cells whose pins changed nets, are routed again
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    set now [cell_state $inst]
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
