@@ -36,7 +36,8 @@ read_spef -corner slow $out/fix_before.spef
 read_spef -corner fast $out/fix_before.spef
 
 # a cell's master, place and the nets on its pins: a pin swap by setup repair changes only the
-# last, and the swapped nets' wires, which still end on the old pins, must be routed again
+# order of the last, and the swapped nets' wires, which still end on the old pins, must be routed
+# again
 proc cell_state {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -328,12 +329,19 @@ if {$changed} {
   orient_to_rows
   check_placement -verbose
 
-  # nets on changed, new or moved cells, and on cells whose pins changed nets, are routed again
+  # nets on changed, new or moved cells, and on cells whose pins swapped their nets, are routed
+  # again. a load moved onto a new buffer's net keeps its other wires: the buffer's nets are routed
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [cell_state $inst]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    set again [expr {![dict exists $before $name]}]
+    if {!$again} {
+      lassign [dict get $before $name] master location pins
+      set again [expr {$master ne [lindex $now 0] || $location ne [lindex $now 1] ||
+        ($pins ne [lindex $now 2] && [lsort $pins] eq [lsort [lindex $now 2]])}]
+    }
+    if {$again} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
