@@ -534,3 +534,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      - 39,613
      - 5,857 / 18,631 (46.5% with the SRAMs)
      - eco2_search.rst
+   * - rebuild on a new machine (make from aae3dd9): clp_lane, clp_remap and ECO 1 signed off again with their recorded figures; the ECO search's stable sort (5fa4c02); the library fix stage's RSZ-0074 and pin-swap mends (b444151, 784aa04); the top's fix rounds with resume notes (53fda2c)
+     - all
+     - partitions and ECO 1: whole sign-off runs (SIGNOFF PASS); ECO 2: fix stage; top: fix stage, five of seven rounds
+     - lane +8.7, remap +56.3, ECO 1 +8.6; top -118.4 at routing
+     - 0 (partitions); -785.8 (top at routing)
+     - lane +1.4, remap +4.9, ECO 1 +8.0 at sign-off
+     - 0 (top)
+     - 0
+     - lane 39,258, remap 20,241; top 51,194 at routing
+     - lane 5,817.5, remap 2,836.5 (sign-off cell area); top 8,224.9 / 152,985.5 at routing
+     - new_machine.rst

@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off** as a whole. The remap's RTL changed after the RTL and netlist freeze, for a failing case: after four or more core resets with a fetch owed, its DRAM side took a stale fetch answer for a new fetch, and a read returned another line's data. Since commit c8b326e the remap sends no fetch while answers owed from before a core reset are still being discarded, except one that follows at once a fetch held at the reset, so at most two such answers are owed at a time and an answer taken is always that of the fetch in flight (runs/remap_owed.rst). This checkout's build started empty on a new machine, and make rebuilt every level on that RTL at commit 3cec8e9. The lane gave revision A's stage figures again, and the lane and the remap each say SIGNOFF PASS in whole runs with --record (figures below). The remap's run was made again on the RTL of d9ce714, whose one change there is a comment, and says SIGNOFF PASS with the same figures. The top is being rebuilt by make over the new remap: its routing stage ended with 0 violations, the fix stage's seven rounds have ended, and make handoff was running the closing stage when this README was written, so the top's sign-off run, revision B's top and the own checks of both hierarchies have not run on the new remap. The top's figures below are those of make's top at b1cd7ba, built over the remap before the mend. There the closing stage ended at setup +12.1 ps at SS and hold +8.8 ps at FF with no slew or capacitance pin, and the top's whole sign-off run said **SIGNOFF PASS** (29 passed, every group run). The closing stage follows the fix stage (runs/top_close.rst): its rounds read the extracted parasitics before the constraints, take hold buffers off failing setup paths, delay the clock of gates whose enables the repair cannot reach, time the nets that they change on their placement estimates and route the whole layout again on the kept guides, and threshold-voltage swaps on the routed layout end it. Flat timing of the whole hierarchy still misses hold by up to 36.5 ps between a partition's two clocks. Of revision B's ECOs, ECO 1 was rebuilt in this build and says SIGNOFF PASS again (+8.6 / +8.0 ps, 147 cells added); ECO 2's patch search found no proven patch in this build until its forced block was mended (runs/eco2_search.rst): make eco rebuilt ECO 2's lane with a patch of 205 gates, and since commit c1de7a6 the ECO layouts' fix stage leaves the frozen clock tree alone. ECO 2's whole sign-off run on that layout says SIGNOFF OPEN with 28 passed: only its cell goal is open, at 233 cells added against 150. Revision B's top is not rebuilt yet. Release 1.0 (below) predates the closing stage and the mend. The figures below name their runs, and signoff/pending lists every open item.
+It is **not signed off** as a whole. This checkout's build started empty on a new machine, and make rebuilt every level from the committed files (runs/new_machine.rst). Signed off there, each by a whole run with SIGNOFF PASS: clp_lane (revision A, 28 passed, setup +8.7 ps, hold +1.4 ps), clp_remap with the mend of its owed fetch answers (commit c8b326e, runs/remap_owed.rst; 28 passed, +56.3 / +4.9 ps) and ECO 1's lane (29 passed, +8.6 / +8.0 ps), each with the figures recorded before, so runs/signoff.csv did not change. Open: the top over the mended remap is being rebuilt by make: its routing ended with 0 violations and setup -118.4 ps at SS, as in the earlier build, and five of its fix stage's seven rounds had ended when this README was written. Its closing, final and view stages, its whole sign-off run, revision B's top and the own checks of both hierarchies have not run on the mended remap. The fix and closing stages now go on from their last ended round when a session stops inside them (commit 53fda2c). The top's figures in the table below are those of make's top at b1cd7ba, built over the remap before the mend, whose whole run said SIGNOFF PASS (29 passed). ECO 2's lane is being rebuilt on a new patch, since the patch search's default sort made the patch depend on the CPU's vector unit (the search sorts stably since commit 5fa4c02): its ECO stage added 214 cells with 0 router violations, and its fix stage, mended for a repair that stopped on one net's global route (RSZ-0074) and for pin swaps left on old wires (commits b444151 and 784aa04), was in its first round when this README was written. ECO 2's last whole run, on the earlier machine's patch at c1de7a6, said SIGNOFF OPEN with only its cell goal open (233 cells added against 150). Flat timing of the whole hierarchy misses hold by up to 36.5 ps between a partition's two clocks (b1cd7ba). signoff/pending lists every open item with its figure.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record. The one change since is the remap store's of commit c8b326e (runs/remap_owed.rst).
 
@@ -15,7 +15,7 @@ Netlist freeze of the partitions (revision A): clp_lane is frozen as built by ma
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
-| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps (revision A, rebuilt at 3cec8e9), remap +56.3 / +4.9 ps (c8b326e's RTL, at 3cec8e9; +14.5 / +9.1 ps before the mend); ECO 1's lane +8.6 / +8.0 ps, ECO 2's +4.8 / +8.0 ps (make eco at c1de7a6, runs/eco2_search.rst); **top +12.1 / +8.8 ps** (make's top through the closing stage at b1cd7ba, whole sign-off run); -70.3 ps at SS with the balance round alone (release 1.0), -150.0 ps and -14.4 ps on the third attempt; trial 7 +11.0 / +8.5 ps | partitions' whole runs (runs/remap_owed.rst, runs/revision_a.rst), runs/eco.rst (rebuild), sign-off timing in runs/top_balance.rst; the release run's whole runs of every configuration (runs/release.rst) |
+| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps (revision A; the same in this checkout's build, runs/new_machine.rst), remap +56.3 / +4.9 ps (c8b326e's RTL; the same in this build; +14.5 / +9.1 ps before the mend); ECO 1's lane +8.6 / +8.0 ps (the same in this build), ECO 2's +4.8 / +8.0 ps (make eco at c1de7a6 on the earlier machine, runs/eco2_search.rst; rebuilt in this build on a new patch, not yet signed off); **top +12.1 / +8.8 ps** (make's top through the closing stage at b1cd7ba, whole sign-off run); -70.3 ps at SS with the balance round alone (release 1.0), -150.0 ps and -14.4 ps on the third attempt; trial 7 +11.0 / +8.5 ps | partitions' whole runs (runs/remap_owed.rst, runs/revision_a.rst), runs/eco.rst (rebuild), sign-off timing in runs/top_balance.rst; the release run's whole runs of every configuration (runs/release.rst) |
 | top slack after its clock tree and hold repair, global route, SS setup / SS hold / FF hold | setup -47 ps, hold 0 (the gate before routing) | third attempt: -21.8 / +15.6 / -9.2 ps, 14 slew and capacitance pins, 4,754 hold buffers and 1,576 delay cells (missed); second attempt: -11.9 / +4.8 / -3.8 ps with about 2,170; 14,790 buffers on the second layout | runs/top_attempt3c.rst, runs/top_attempt3b.rst |
 | top at placement, global route with the partitions blocked, SS, ideal clocks | no overflow, setup -47 ps | third layout, second attempt: no overflow, setup -41.5 ps (met); -517.9 ps in the first attempt, whose global route halved M7 over the partitions | runs/top_attempt3b.rst, runs/top_grt.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
@@ -36,25 +36,22 @@ Netlist freeze of the partitions (revision A): clp_lane is frozen as built by ma
 
 ## Status
 
-Closed: specification and interface, the Murphi models, reference model and system testbench, RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make for every level, the partitions (revision A, SIGNOFF PASS for clp_lane and for clp_remap with the mend of c8b326e in this checkout's build at 3cec8e9, netlist freeze declared above), the lane's spare cells, and the own checks with their bad inputs: on the final netlists of the third top layout's third attempt scan shift through all 42 chains (longest 3,183 flops), four-state reset simulation at RTL and gate level, SLVT share and utilization pass; the remap hit latency and floorplan checks read the RTL and the floorplans, which did not change, and passed when last run (first top layout). Flat timing of the whole hierarchy runs and fails with the top's figures. Revision B's RTL, bench, model and document patches (eco/) apply by make eco-sources, and every run of the system testbench and the unit benches passes in both revision-B trees (runs/revision_b_bench.rst). ECO 1 is signed off on the lane as a scripted stage on revision A's routed database (SIGNOFF PASS, runs/eco.rst), and the seal loop's routed slack is recorded for the design review (+263.2 ps on revision A, +194.4 ps after ECO 1).
+Closed: specification and interface, the Murphi models, reference model and system testbench, RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make for every level, the partitions (revision A, SIGNOFF PASS for clp_lane and for clp_remap with the mend of c8b326e, again in this checkout's build on a new machine, runs/new_machine.rst; netlist freeze declared above), the lane's spare cells, and the own checks with their bad inputs: on the final netlists of the third top layout's third attempt scan shift through all 42 chains (longest 3,183 flops), four-state reset simulation at RTL and gate level, SLVT share and utilization pass; the remap hit latency and floorplan checks read the RTL and the floorplans, which did not change, and passed when last run (first top layout). Flat timing of the whole hierarchy runs and fails with the top's figures. Revision B's RTL, bench, model and document patches (eco/) apply by make eco-sources, and every run of the system testbench and the unit benches passes in both revision-B trees (runs/revision_b_bench.rst). ECO 1 is signed off on the lane as a scripted stage on revision A's routed database (SIGNOFF PASS, runs/eco.rst, again in this checkout's build), and the seal loop's routed slack is recorded for the design review (+263.2 ps on revision A, +194.4 ps after ECO 1).
 
 The whole block's placed cells (about 228,000 by the stage reports, 181,280 as the sign-off's levels check counts them on the third attempt) are far above the requirements' estimate of about 129,000. The lane synthesizes to 35,567 cells at WORDS_PER_CYCLE = 1, the smallest setting that meets the throughput goal, against the 25,000 the estimate assumed, and four lanes carry that. The top's line buffering follows from the 64-bit lane links: the write hub holds two 512-bit lines for each lane and the read hub one. Nothing was padded or cut to move a count.
 
 Open (signoff/pending, runs/):
 
-- The mend of the remap's owed fetch answers (commit c8b326e, runs/remap_owed.rst) has its bench case (in the reset_alone run; it fails on the RTL before the mend) and the remap's whole run with SIGNOFF PASS. The top over the new remap is being built by make (routing at 3cec8e9 ended with 0 violations, setup -118.4 ps at SS before the fix stage; the fix stage's seven rounds have ended, the last three at hold -2.6 ps and -6.7 ps at FF at their start), its closing stage was running when this README was written, and its sign-off run, revision B's top and the own checks of both hierarchies are still to run on it.
-- ECO 2's patch search (flow/lib/eco.py) now keeps each proof's counterexamples after the earlier ones in its forced block and runs with a fixed string-hash seed (commits 9c32507 and 35ac847, runs/eco2_search.rst). Before, one wrong select's 480 counterexamples pushed the earlier proofs' out of the block, and make eco found no proven patch in this build. make eco at 35ac847 proved a patch of 205 gates in three rounds; the ECO stage added 210 cells with 0 router violations, and the fix stage ended at setup +3.4 ps at SS and hold +10.1 ps at FF. ECO 1's stage gave its routed database again, byte for byte. On that layout the fix stage gave four registers of slot 5's clock leaf a clock buffer of their own (over 60 ps at SS after the leaf's wire was routed again), and the frozen check failed. Since commit c1de7a6 the ECO steps' fix stages run with FROZEN_TREE=1 and add no clock buffer. make then ran the partitions' and ECO 1's fix stages again and got their databases byte for byte, and ECO 2's fix stage ended at setup +4.8 ps at SS and hold +10.1 ps at FF. ECO 2's whole sign-off run at c1de7a6 says SIGNOFF OPEN with 28 passed: frozen and clocks pass (clock slew 58.3 ps at TT against 60), setup +4.8 ps, hold +8.0 ps, and goals is open at 233 cells added against 150 (signoff/pending). Revision B's top waits for revision A's top.
-- The top, third layout (runs/top_attempt3c.rst, runs/top_balance.rst, runs/top_close.rst). The fix stage's layout with its balance round missed setup by 70.3 ps at SS with 40 slew pins at sign-off (commit 59807a3; release 1.0). make now runs the closing stage on it (commit 33f3aa9's stage, 2 h 46 min at 8 threads, 0 routing violations in every round), and the final stage reads the closing stage's database. The top's whole sign-off run of make's layout at b1cd7ba (signoff run -j 11 --record, build/signoff/clp_top) says SIGNOFF PASS with 29 passed: setup +12.1 ps at SS, +144.8 ps at TT, +209.6 ps at FF; hold +19.0, +16.7 and +8.8 ps in both modes; worst slew 298.1 ps against 320 at SS; host port skew 27.7 ps at SS and clock slew 38.5 ps at TT; the deck, LVS, routing and levels pass; static drop 1.45% VDD and 1.38% VSS. The pending rows clp_top:slack and clp_top:electrical are removed. This is a run of the checkout's build, not of a clean checkout's make signoff, which is next.
-- The closing stage's first slow round of b1cd7ba's build timed the nets that took its 17 removed hold buffers' loads with no wire, since the estimator does not see odb edits (a probe, runs/top_close.rst). Commit 6474190 estimates them from their placement; the stage with it has not been run whole, so make's next top will differ from b1cd7ba's. The fix stage alone still does not converge (each route from placement leaves misses of 5 to 30 ps), which is why the closing stage follows it. Commit 2f538d8 writes GDS without time stamps: this session's rerun of the partitions' final stages gave byte-identical databases but new GDS files, and their sign-off runs had to be made again for the top's levels check.
-- Flat timing of the whole hierarchy on make's top at b1cd7ba fails with hold -36.5 ps at SS and -35.3 ps at FF in function mode, -29.7 and -32.7 ps in shift mode, and setup -55.3 ps at SS (runs/top_close.rst); on the balanced layout it read hold -35.0 ps at SS and -34.1 ps at FF (lane 0's drain into its clk_dram page register, the remap's backing store into its miss unit), paths between a partition's two clocks that the top's views cannot carry, and setup -54.8 ps at SS; on the fourth run the remap's write buffer into its backing store had read -83.8 ps. The cause is the derate on the top's tree after the two clocks part (368 and 420 ps at SS to lane 0's pins, about 39 ps at 5% early and late), which the partitions' own sign-off does not count; it needs a divider gate at each partition or an inter-clock hold uncertainty in the partitions' constraints, both changes of revision A (runs/top_close.rst). The tree stage's own padding still counts each clock with its own insertion delay; the balance round corrects it on the routed clock.
-- The gate after the tree is missed in all three attempts (third: hold -9.2 ps at FF, 14 slew pins, 4,754 hold buffers and 1,576 delay cells against the target of hundreds).
-- Own checks on make's top at b1cd7ba (runs/top_close.rst): scan shift through all 42 chains (longest 3,183 flops), the four-state reset simulation at RTL and on the three final netlists together, SLVT share (top 0.54%), the top's views on the forwarded clock outputs and the forwarded-clock report pass; flat timing fails (above), and utilization fails in this checkout's build, which has no placement report of the top (its top was made from the fourth run's routing), and passes on the release build's identical layout of the balanced top. In the release run's make signoff every own check passes on both hierarchies but flat timing (runs/release.rst).
-- The skew between each forwarded clock and its port's data is measured, not judged, since the specification gives no limit: on the balanced top each forwarded clock leads its port registers by 163.9 to 251.9 ps at SS and 91.2 to 147.3 ps at FF (make report-forwarded-clocks, runs/forwarded_clocks.rst; doc/integration.rst). The top's views of the release build relate each forwarded clock output to itself, with unset tables; the view stage now times them from clk_core (flow/clp_top/views.tcl, runs/top_views.rst, checked by make check-top-views), and the hand-off must be written again before the chip times from it.
-- A weakness found by reading the flow: the fix stage of the partitions and ECOs (flow/lib/fix.tcl) routes again only the nets of cells whose master or place changed, so a pin swap by setup repair keeps wires that end on the old pins. The top's fix stage has this fixed; the library's is not, since changing it reruns the frozen partitions.
-- Revision B (runs/eco.rst): both ECOs were rebuilt on the current flow. ECO 1 has SIGNOFF PASS (147 cells added, +8.6 / +8.0 ps). ECO 2 meets setup and hold (+4.8 / +8.0 ps in this build) and adds 233 cells against the goal of 150 (250 on the earlier machine), missed after three attempts at the patch's structure. Revision B's top was rebuilt on the balanced top (make top-b); its sign-off timing reads as revision A's top (setup -70.3 ps at SS, hold met, 40 slew pins), and its levels check fails on ECO 2's open cell goal (runs/top_balance.rst). The hand-off of both revisions was built by make handoff on the balanced top in the release build (runs/release.rst).
-- Release 1.0 (below, confirmed by make signoff at its own commit) carries the misses listed here: the top's setup and slew at SS (revision A and B), ECO 2's cell count, revision B's levels check (which follows from ECO 2's open goal) and flat timing of both hierarchies. The rest of its make signoff passes, both partitions and ECO 1 with SIGNOFF PASS.
-
-Figures come from the runs named in the table: the partitions' whole runs in this checkout's build at commit 3cec8e9 (runs/remap_owed.rst), those of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) the balanced layout (commit 59807a3, runs/top_balance.rst) the closing stage's trials (commits 1008815 to b9b0f74, runs/top_close.rst; trial 7's sign-off runs from a worktree at 92537c2), make's top through the closing stage with its whole sign-off run and own checks in this checkout's build at b1cd7ba (runs/top_close.rst) and the release run (make signoff in the release build at d193060, both tops run again there with --record, runs/release.rst), and ECO 2's rebuild by make eco at c1de7a6 with its whole sign-off run (runs/eco2_search.rst). This README describes main at the commit that carries it.
+- The top over the mended remap (runs/new_machine.rst). make rebuilt it in this build through routing (0 violations, setup -118.4 ps at SS, 51,194 cells) and was running its fix stage when this README was written (five of seven rounds ended, about 32 minutes a round at 8 threads). Each round of the fix and closing stages writes a note of the stage's stamp and its databases' sha256, so make goes on from the last ended round if the build folder survives. Still to run on the mended remap: the closing, final and view stages, the top's whole sign-off run, revision B's top and its run, and the own checks of both hierarchies (make own-checks, make own-checks-b).
+- ECO 2 (runs/new_machine.rst, runs/eco2_search.rst): rebuilt in this build on the stable sort's patch (212 gates; the ECO stage added 214 cells with 10 spares and 0 router violations); its fix stage under commit 784aa04 was in its first round when this README was written, and its final stage, views and whole sign-off run on this patch have not been made. Its cell goal stays open (233 cells added against 150 in its last whole run, on the earlier machine at c1de7a6, after three attempts at the patch's structure).
+- Flat timing of the whole hierarchy on make's top at b1cd7ba fails with hold -36.5 ps at SS and -35.3 ps at FF in function mode, -29.7 and -32.7 ps in shift mode, and setup -55.3 ps at SS (runs/top_close.rst), on paths between a partition's two clocks that the top's views cannot carry. The cause is the derate on the top's tree after the two clocks part (about 39 ps at 5% early and late on lane 0's 368 and 420 ps), which the partitions' own sign-off does not count; it needs a divider gate at each partition or an inter-clock hold uncertainty in the partitions' constraints, both changes of revision A.
+- The gate after the tree is missed (third attempt: hold -9.2 ps at FF, 14 slew pins, 4,754 hold buffers and 1,576 delay cells against the target of hundreds, runs/top_attempt3c.rst).
+- Own checks, last run on make's top at b1cd7ba (runs/top_close.rst): scan shift through all 42 chains, the four-state reset simulation at RTL and on the three final netlists, SLVT share (top 0.54%), the top's views on the forwarded clock outputs and the forwarded-clock report pass; flat timing fails (above); utilization failed there for want of the top's placement report in that build.
+- The skew between each forwarded clock and its port's data is measured, not judged, since the specification gives no limit: each forwarded clock leads its port registers by 163.9 to 251.9 ps at SS and 91.2 to 147.3 ps at FF on the balanced top (runs/forwarded_clocks.rst).
+- A weakness of the library's fix stage (flow/lib/fix.tcl), used by the partitions and the ECOs, seen in ECO 2's runs: after DRT-1231 it destroys that net's wire and calls detailed_route again in the same session, which on one ECO 2 layout carried the stopped pass's 327 violations through all 64 passes (runs/new_machine.rst). The top's fix stage routes again from placement in a session of its own. Its other weakness, pin swaps that kept their old wires, is mended since commit 784aa04.
+- Revision B's top was last rebuilt on the balanced top (make top-b, runs/top_balance.rst): setup -70.3 ps at SS, 40 slew pins at SS, and its levels check fails on ECO 2's open cell goal (pending rows clp_top-b:slack:setup/func/SS, clp_top-b:electrical:slew/*/SS, clp_top-b:levels). It waits for revision A's top over the mended remap.
+- Release 1.0 (below) predates the closing stage and the mend, and carries the misses of its own table.
+Figures come from the runs named in the table: the whole runs of clp_lane, clp_remap and ECO 1 and the top's stages up to its fix rounds in this checkout's build on a new machine, make from commit aae3dd9 on (runs/new_machine.rst), the partitions' whole runs in the earlier machine's build at commit 3cec8e9 (runs/remap_owed.rst), those of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) the balanced layout (commit 59807a3, runs/top_balance.rst) the closing stage's trials (commits 1008815 to b9b0f74, runs/top_close.rst; trial 7's sign-off runs from a worktree at 92537c2), make's top through the closing stage with its whole sign-off run and own checks in an earlier machine's build at b1cd7ba (runs/top_close.rst) and the release run (make signoff in the release build at d193060, both tops run again there with --record, runs/release.rst), and ECO 2's rebuild by make eco at c1de7a6 with its whole sign-off run on the earlier machine (runs/eco2_search.rst). This README describes main at the commit that carries it.
 
 ## Release 1.0
 
