@@ -392,7 +392,7 @@ The partitions connect to the top's units and to each other through the top, wit
      - CTRL and SEAL_RESIDUE as levels. cfg_flush is a one-cycle pulse that seals the open page, if it holds a line, once every line already accepted on ``lw_`` is packed. cfg_flush_done is a one-cycle pulse when no page is open and the last beat of every sealed page has been accepted on ``pg_wr_``
    * - ``lr_``
      - lr_valid, lr_ready, lr_data[64*WORDS_PER_CYCLE-1:0], lr_last, lr_status[1:0]
-     - a read line in 8 / WORDS_PER_CYCLE beats, in mapping order, status the same on every beat. A read returns its mapping credit one cycle after the read hub merges its line onto ``hr_``
+     - a read line in 8 / WORDS_PER_CYCLE beats, in mapping order, status the same on every beat. A read returns its mapping credit one cycle after the read hub merges its line onto ``hr_``. While hr_ready is low, the hub merges one more line behind the one on ``hr_``.
    * - ``up_``
      - up_valid, up_ready, up_addr[29:0], up_page[23:0], up_offset[14:0], up_size[9:0], up_poison
      - the update of the remap for each stored line, in ``lw_`` order
