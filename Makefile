@@ -32,17 +32,21 @@ FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth.v $(FLOW_common) flow/lib/scan.tcl flow/l
 PLACE_INPUTS = $(BUILD)/$(1)/floorplan.odb $(FLOW_common) flow/lib/scan.tcl flow/lib/place.tcl \
   $(wildcard flow/$(1)/spares.tcl flow/$(1)/place_repair.tcl) flow/$(1)/setup.tcl constraints/$(1).func.sdc $(VIEWS_$(1))
 
-# a stage reruns when the content of its inputs changes: its stamp is rewritten only then
+# a stage reruns when the content of its inputs changes: its stamp is rewritten only then.
+# A stage that was cut off (a STAMP.sha.running marker left by run) is run again: its
+# script may have written its target before it ended
 define stamp
 @mkdir -p $(@D)
 @cat $(1) > /dev/null
+@if [ -e $@.running ]; then rm -f $@ $@.running; fi
 @sha256sum $(1) | sha256sum | cut -d' ' -f1 > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 define run
 @echo "$(1) $(2)"
-@$(3) > $(BUILD)/$(2)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(2)/$(1).log; exit 1; }
+@$(if $(filter %.sha,$<),touch $<.running &&) $(3) > $(BUILD)/$(2)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(2)/$(1).log; exit 1; }
+@$(if $(filter %.sha,$<),rm -f $<.running)
 endef
 
 .DELETE_ON_ERROR:

@@ -46,6 +46,7 @@ step "remap early" signoff_step remap_early signoff/clp_remap.toml --early build
 step "top early" signoff_step top_early signoff/clp_top.toml --early build/flow/clp_top/synth.v
 step "floorplan check" make --no-print-directory check-floorplan-ci
 step "top stages resume trial" tests/flow_resume/trial.sh
+step "stage cut-off trial" tests/flow_cutoff/trial.sh
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

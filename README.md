@@ -86,7 +86,7 @@ Every verdict and figure equals that of the first make signoff in the same build
 
 ## Use
 
-The test command is `make check` (CI runs it through .ci/run). It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, lock and design on the partitions, the unit benches, the lane flow through global placement, synthesis of the remap and the top, `signoff run --early` on every level, the floorplan check, and the trial of the top's fix and closing stages going on from their last ended round (tests/flow_resume/trial.sh, with openroad stood in), and ends with a line of passed and failed steps.
+The test command is `make check` (CI runs it through .ci/run). It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, lock and design on the partitions, the unit benches, the lane flow through global placement, synthesis of the remap and the top, `signoff run --early` on every level, the floorplan check, the trial of the top's fix and closing stages going on from their last ended round (tests/flow_resume/trial.sh, with openroad stood in), and the trial of a stage cut off after its script wrote its target, which must run again (tests/flow_cutoff/trial.sh, with make's stamp and run macros and a stand-in stage), and ends with a line of passed and failed steps.
 
 Other targets: `make synth`, `make floorplan`, `make place` (every level, or `place-clp_lane` and so on), `make model` (the Murphi models, outside CI; needs the Debian package rumur), `make signoff` (every level of both revisions from a clean checkout, then the sign-off command on each configuration, the ECO steps and clp_top_b among them, and `make own-checks`: reset, hit latency, SLVT, scan shift, flat timing, floorplan, utilization and every check against its bad input, with the checks that read layouts run again on revision B's hierarchy; the partitions' four sign-off runs (3 cores each) and the own checks stand side by side, then the two tops' runs follow one after the other on 8 cores each, since two top runs side by side exceeded the machine's memory; each run's log and exit status are kept in build/signoff), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for every level of both revisions, into build/handoff/A and build/handoff/B with a manifest), `make top-b` (revision B's top: revision A's routed top over revision B's lane views, in build/flow/clp_top_b). Each stage runs at the thread count that made its recorded database (PINNED_THREADS in the Makefile: the lane 8, its floorplan 4; the remap 4, its tree and routing 7; the top 8; the ECO stages and revision B's top 4), since a stage repeats its result exactly only at the count it ran with; THREADS (default 4) sets the rest. Stages rerun when the content of their inputs changes.
 
