@@ -40,7 +40,7 @@ eco_rtl = $(ECO_TREE)/$(1)/rtl/common/clp_pkg.sv \
   $(sort $(shell ls $(ECO_TREE)/$(1)/rtl/lane/*.sv))
 ECO_STAGE_INPUTS = $(FLOW_common) flow/lib/eco.tcl flow/lib/eco.py flow/lib/eco_netlist.tcl \
   flow/clp_lane/eco.tcl flow/clp_lane/setup.tcl
-ECO_REPAIR_INPUTS = $(FLOW_common) flow/lib/fix.tcl flow/lib/extract.tcl flow/lib/port_skew.tcl \
+ECO_REPAIR_INPUTS = $(FLOW_common) flow/lib/fix.tcl flow/clp_lane/fix_eco.tcl flow/lib/extract.tcl flow/lib/port_skew.tcl \
   flow/clp_lane/setup.tcl constraints/clp_lane.func.sdc
 ECO_FINAL_INPUTS = $(FLOW_common) flow/lib/final.tcl flow/lib/gds.py flow/clp_lane/setup.tcl \
   constraints/clp_lane.func.sdc
@@ -70,7 +70,7 @@ $(BUILD)/clp_lane_$(1)/fix.sha: $(BUILD)/clp_lane_$(1)/route.odb $(ECO_REPAIR_IN
 	$$(call stamp,$(BUILD)/clp_lane_$(1)/route.odb $(ECO_REPAIR_INPUTS))
 
 $(BUILD)/clp_lane_$(1)/fix.odb: $(BUILD)/clp_lane_$(1)/fix.sha
-	$$(call run,fix,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) FROZEN_TREE=1 THREADS=$(call stage_threads,clp_lane_$(1),fix) $(OPENROAD) -threads $(call stage_threads,clp_lane_$(1),fix) flow/lib/fix.tcl)
+	$$(call run,fix,clp_lane_$(1),DESIGN=clp_lane OUT=$(BUILD)/clp_lane_$(1) FROZEN_TREE=1 ECO=$(1) FIX_SETTINGS=flow/clp_lane/fix_eco.tcl THREADS=$(call stage_threads,clp_lane_$(1),fix) $(OPENROAD) -threads $(call stage_threads,clp_lane_$(1),fix) flow/lib/fix.tcl)
 
 $(BUILD)/clp_lane_$(1)/final.sha: $(BUILD)/clp_lane_$(1)/fix.odb $(ECO_FINAL_INPUTS) FORCE
 	$$(call stamp,$(BUILD)/clp_lane_$(1)/fix.odb $(ECO_FINAL_INPUTS))

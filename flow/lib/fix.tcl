@@ -152,6 +152,12 @@ puts "fix: $slow_clock register clock pins over $clock_slew_limit ps of slew on 
 # 3.0 ps at FF and 1.1 ps at TT, which this stage does not load
 set setup_margin 3
 set hold_margin 10
+# an ECO lane's stage takes its setup margin from FIX_SETTINGS, by ECO (flow/clp_lane/fix_eco.tcl)
+if {[info exists ::env(FIX_SETTINGS)]} {
+  source $::env(FIX_SETTINGS)
+  set setup_margin [dict get $eco_setup_margin $::env(ECO)]
+}
+puts "fix: setup margin $setup_margin ps, hold margin $hold_margin ps"
 
 # a lockup latch belongs beside the last flop of the chain's first domain, on that flop's clock
 # leaf. placed at stitching, it was left on a long clock wire of its own (101 ps of clock slew)
