@@ -50,22 +50,25 @@ proc cell_state {inst} {
 proc repair_timing_kept {} {
   global setup_margin hold_margin out
   set kept {}
+  set kept_cells {}
   while {[catch {repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose} message]} {
-    set net ""
-    foreach {match name} [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} [exec cat $out/fix.log]] {
-      if {$name ni $kept} {
-        set net $name
-      }
-    }
-    if {$net eq "" || [llength $kept] >= 8} {
+    # the net of the stop is the last one that the stage's log names
+    set net [lindex [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} [exec cat $out/fix.log]] end]
+    if {![string match *RSZ-0074* $message] || $net eq "" || $net in $kept || [llength $kept] >= 8} {
       fail "repair_timing stopped: $message"
     }
-    puts "fix: repair_timing stopped on net $net (RSZ-0074): the net is kept from the repair, which runs again"
+    # the net alone kept was not enough: ECO 2's round 2 at a 20 ps margin stopped again on
+    # net1643, since a repair of a cell on it estimates the net again. its cells are kept too
+    set cells [get_cells -of_objects [get_nets $net]]
+    puts "fix: repair_timing stopped on net $net (RSZ-0074): the net and its [llength $cells] cells are kept from the repair, which runs again"
     set_dont_touch [get_nets $net]
+    set_dont_touch $cells
     lappend kept $net
+    lappend kept_cells {*}$cells
   }
   if {[llength $kept]} {
     unset_dont_touch [get_nets $kept]
+    unset_dont_touch $kept_cells
   }
 }
 
