@@ -1,0 +1,55 @@
+ECO 2's fix stage: a setup margin of its own
+============================================
+
+ECO 2's lane (clp_lane_zero_base) on the stable sort's patch (212 gates, 214 cells added by the ECO stage, runs/new_machine.rst) is repaired by the library's fix stage (flow/lib/fix.tcl, 4 threads, the tree frozen), as ECO 1's lane and the partitions are. That stage repairs on the extracted parasitics of the routed database, estimates the nets that it changes from their global routes, routes only those nets again and reads its result from a new extraction, for up to three rounds. This record gives why ECO 2 takes a setup margin of 20 ps there, where ECO 1 and the partitions keep 3 ps, the second mend for a repair that stops on one net's global route (RSZ-0074), and the stage's result.
+
+At the margin of 3 ps (earlier machine's build, commit 784aa04)
+----------------------------------------------------------------
+
+The stage's log and report of that run (fix.log, fix.rpt of clp_lane_zero_base), setup at SS in function mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - before
+     - nets routed again
+     - repair's own estimate at its end
+     - after extraction
+   * - 1
+     - -427.2 ps
+     - 167
+     - (not met)
+     - -51.9 ps
+   * - 2
+     - -51.9 ps
+     - 52
+     - +3.25 ps
+     - -7.6 ps
+   * - 3
+     - -7.6 ps
+     - 64
+     - +3.8 ps
+     - -6.1 ps
+
+Hold after round 3: +26.4 ps at SS and +10.0 ps at FF; 39,609 cells. Rounds 2 and 3 each met the margin on the estimate and missed it by 10 to 11 ps once routed: the repaired nets came out slower routed than their global routes gave. The worst path after round 3 (report_checks on fix.odb with its extraction) starts at fit_zero_base_reg, a register that the ECO added on the delayed registers' branch of the tree (clock arrival 364 ps), and ends at emit_low[338]_reg, on the gated emit_shift_clk branch (303 ps): 61 ps of the period go to the skew between the two branches, which the frozen tree keeps, and the path runs through two pairs of buffers that the repair added (place1143 and place1142, place1137 and place1136) and a hold buffer (hold4366).
+
+A further round at 20 ps, run by hand from that layout with the same script (the margin alone changed), repaired 32 nets (5 cells resized, 2 buffers inserted, 2 cells cloned) to +20.4 ps on its estimate and read +0.9 ps after extraction. So the margin that the stage needs on ECO 2's layout is about the gap between estimate and extraction seen in rounds 2 and 3 (10 to 20 ps), and a 3 ps margin leaves the miss. The partitions and ECO 1, whose fix stages end well above 3 ps on their extraction (+8.7, +56.3 and +8.6 ps), keep 3 ps, which leaves their layouts and sign-off runs as they are.
+
+Change (commit 0e83d82): flow/clp_lane/fix_eco.tcl gives each ECO's margin (ECO 1 3 ps, ECO 2 20 ps); make passes it to ECO lanes' fix stages (FIX_SETTINGS), and the stage prints the margins it uses.
+
+RSZ-0074 at 20 ps
+-----------------
+
+make eco under 0e83d82 (earlier machine): round 1 ended at -38.6 ps after extraction (182 nets routed again). Round 2's repair stopped with RSZ-0074 on net1643 (``found route to 1 pins, expected 7``), the net that stopped both patches' layouts before (runs/new_machine.rst). Its driver is a repair buffer (place1643, BUFx2 at 175.77, 30.78 um) with six OA22 loads beside it and one ECO cell (u_expand.eco_zero_base_24 at 173.34, 38.07 um). The mend of b444151 kept the net from the repair and ran it again; the repair then resized or moved cells on the net, which estimated the net again from its global route, and stopped on net1643 a second time, so the stage failed.
+
+Mend (commit 338f296): a repair stopped by RSZ-0074 keeps the net and every cell on it from the repair (dont_touch), takes the net's name from the log's last RSZ-0074 message only, fails the stage on any other stop, on a net already kept, or at eight kept nets, and frees the nets and cells after the repair.
+
+Result in the second rebuild
+----------------------------
+
+make at 338f296 on a new machine (runs/new_machine.rst, "A second rebuild from an empty build folder"): the ECO stage proved the same patch (212 gates, 214 cells added), and the fix stage repeated the earlier machine's round 1 (setup -427.2 to -38.6 ps at SS, 182 nets routed again, hold +26.4 ps at SS and +10.0 ps at FF). Round 2 stopped on net1643 (RSZ-0074), kept the net and its 8 cells, ran the repair again, and stopped on the same net at its first repair (22 endpoints below the margin, 0 below zero on the estimate), so the stage failed and make did not go on to ECO 2's final stage.
+
+A trial in the same build, not committed: a second stop on a kept net ran the repair once more with ``-skip_buffering``, so that its moves were only buffer removal, Vt swap, sizing, pin swap and cloning (RSZ-0100 lists that sequence). It stopped on net1643 again after iteration 0. So the tree of net1643 is not built only by rebuffering: another move, or the estimate of the net's parasitics after a change next to it, builds it from the same global route, and dont_touch on the net and its cells does not keep the repair from it. The trial's change was taken out, and the stage stays as at 338f296.
+
+Open: ECO 2's fix stage ends with this stop in round 2 on both machines, so ECO 2's final stage, views and whole sign-off run on this patch, and revision B's top over it, have not been made. The cause lies in net1643's global route on round 2's input (route to 1 of its 7 pins, at grid 175845, 31065); why the global router leaves it so was not found. Not yet tried: estimating that one net from placement, or routing it again globally, before the repair.
