@@ -545,3 +545,25 @@ One row for each run that decided something. Timing at placement is at SS with i
      - lane 39,258, remap 20,241; top 51,194 at routing
      - lane 5,817.5, remap 2,836.5 (sign-off cell area); top 8,224.9 / 152,985.5 at routing
      - new_machine.rst
+   * - a second rebuild from an empty build folder (make from 338f296): clp_lane, clp_remap and ECO 1 signed off again with their recorded figures; the top through routing and its fix stage's round balance
+     - all
+     - partitions and ECO 1: whole sign-off runs (SIGNOFF PASS); top: fix stage, round balance of seven
+     - lane +8.7, remap +56.3, ECO 1 +8.6; top -118.4 at routing
+     - 0 (partitions); -785.8 (top at routing)
+     - lane +1.4, remap +4.9, ECO 1 +8.0 at sign-off
+     - 0 (top)
+     - 0
+     - lane 39,258, remap 20,241; top 51,194 at routing
+     - top 8,224.9 / 152,985.5 at routing
+     - new_machine.rst
+   * - ECO 2's fix stage at a 20 ps setup margin (0e83d82) and its RSZ-0074 stops (338f296; a trial without rebuffering)
+     - clp_lane
+     - fix stage: round 1, then round 2 stops with RSZ-0074 on net1643 on both machines
+     - -38.6 after round 1 (-6.1 at the 3 ps margin, earlier machine)
+     -
+     - +10.0 at FF after round 1
+     -
+     - 0 after round 1
+     -
+     -
+     - eco2_margin.rst

@@ -133,3 +133,42 @@ The top over the mended remap, by the same make run: synthesis 23:04, floorplan 
 The top after round slow_end (fix_slow_end.odb), with the four lanes and the remap as blocks and the top's logic in the bands north and south of them (make flow/lib/image.tcl, resized).
 
 Each ended round left its note (fix_ROUND.resume, and fix_ROUND_placed.resume for its placement). The rounds fast_end and fast_shift_end, the closing stage, the final and view stages, the top's whole sign-off run, revision B's top and the own checks had not run when this record was landed, since the session that ran them ended. The round fast_end was running when this record was landed. make handoff goes on from the last ended round if the build folder survives; otherwise the top is rebuilt whole (about 2 h from an empty build folder to the top's routing and 4 h for its fix stage on this machine).
+
+A second rebuild from an empty build folder
+-------------------------------------------
+
+A later session found its build folder gone again (a new machine of the same kind), so ``taskset -c 0-14 make -k -j3 handoff`` at commit 338f296 rebuilt every level from the committed files. Stage ends (log and file times of that session): the remap's fix stage at 01:59, the lane's at 02:11, the top's floorplan at 02:23, placement 02:29, the tree stage 03:20, routing 04:36, and the fix stage's round balance at 05:50 (72 minutes, beside the ECO stages and sign-off runs). Every figure below equals the first rebuild's:
+
+.. code-block:: text
+
+   clp_remap fix: after, setup 56.3 ps, hold 13.3 ps (slow) 4.9 ps (fast)     cells 20241
+   clp_lane  fix: after, setup 8.7 ps, hold 18.1 ps (slow) 1.4 ps (fast)      cells 39258
+   clp_lane_seal_residue fix: after, setup 8.6 ps, hold 26.4 ps (slow) 10.1 ps (fast)
+   clp_top   route: 0 violations, wns_ps -118.4, tns_ps -785.8, cells 51194, utilization_pct 65.3
+   clp_top   fix_balance: before, slow func setup -105.3 ps, hold -23.0 ps; 139 slew and capacitance violations; routed again, 0 violations
+   clp_top   fix_fast: before, fast func setup 225.3 ps, hold -28.5 ps; 105 slew and capacitance violations
+
+.. image:: img/clp_top_rebuild2_fix_balance.png
+   :width: 900
+
+The top after round balance of this rebuild (fix_balance.odb): the four lanes and the remap as blocks, the top's logic in the bands north and south of them (flow/lib/image.tcl, resized).
+
+Whole sign-off runs, each ``signoff run -j 4 --record signoff/NAME.toml --out build/signoff/NAME`` on cores 11 to 14 beside make, one after another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup / hold (ps)
+   * - clp_remap
+     - SIGNOFF PASS, 28 passed
+     - +56.3 / +4.9
+   * - clp_lane
+     - SIGNOFF PASS, 28 passed
+     - +8.7 / +1.4
+   * - clp_lane_seal_residue (ECO 1)
+     - SIGNOFF PASS, 29 passed
+     - +8.6 / +8.0
+
+runs/signoff.csv did not change under --record. ECO 2's ECO stage proved the stable sort's patch again (proofs with 13, 5, 32 and 0 endpoints differing; 212 gates, 214 cells added, 10 spares used, 25 removed). Its fix stage at the 20 ps margin of commit 0e83d82 and the RSZ-0074 mend of 338f296 took setup from -427.2 to -38.6 ps at SS in round 1 (182 nets routed again), as on the earlier machine, and round 2 stopped on net1643 again with the net and its 8 cells kept; a trial of a further mend and the stage's end are in runs/eco2_margin.rst.
