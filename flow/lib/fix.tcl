@@ -51,16 +51,20 @@ proc repair_timing_kept {} {
   global setup_margin hold_margin out
   set kept {}
   set kept_cells {}
-  while {[catch {repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose} message]} {
+  set skip {}
+  while {[catch {repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$skip -verbose} message]} {
     # the net of the stop is the last one that the stage's log names
     set net [lindex [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} [exec cat $out/fix.log]] end]
     if {![string match *RSZ-0074* $message] || $net eq "" || $net in $kept || [llength $kept] >= 8} {
       fail "repair_timing stopped: $message"
     }
-    # the net alone kept was not enough: ECO 2's round 2 at a 20 ps margin stopped again on
-    # net1643, since a repair of a cell on it estimates the net again. its cells are kept too
+    # the net and its cells kept were not enough: ECO 2's round 2 at a 20 ps margin stopped on
+    # net1643 again, whose driver is a buffer that buffer removal still judged. the repair after a
+    # stop runs without buffer removal; it then stopped on two other nets in turn, each kept, and
+    # ended (runs/eco2_margin.rst)
     set cells [get_cells -of_objects [get_nets $net]]
-    puts "fix: repair_timing stopped on net $net (RSZ-0074): the net and its [llength $cells] cells are kept from the repair, which runs again"
+    set skip -skip_buffer_removal
+    puts "fix: repair_timing stopped on net $net (RSZ-0074): the net and its [llength $cells] cells are kept from the repair, which runs again without buffer removal"
     set_dont_touch [get_nets $net]
     set_dont_touch $cells
     lappend kept $net
