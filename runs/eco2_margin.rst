@@ -52,4 +52,34 @@ make at 338f296 on a new machine (runs/new_machine.rst, "A second rebuild from a
 
 A trial in the same build, not committed: a second stop on a kept net ran the repair once more with ``-skip_buffering``, so that its moves were only buffer removal, Vt swap, sizing, pin swap and cloning (RSZ-0100 lists that sequence). It stopped on net1643 again after iteration 0. So the tree of net1643 is not built only by rebuffering: another move, or the estimate of the net's parasitics after a change next to it, builds it from the same global route, and dont_touch on the net and its cells does not keep the repair from it. The trial's change was taken out, and the stage stays as at 338f296.
 
-Open: ECO 2's fix stage ends with this stop in round 2 on both machines, so ECO 2's final stage, views and whole sign-off run on this patch, and revision B's top over it, have not been made. The cause lies in net1643's global route on round 2's input (route to 1 of its 7 pins, at grid 175845, 31065); why the global router leaves it so was not found. Not yet tried: estimating that one net from placement, or routing it again globally, before the repair.
+Buffer removal after a stop (commit 6fbe03d)
+---------------------------------------------
+
+A third build from an empty build folder (make -k -j3 handoff at ae3da44 on a new machine, runs/new_machine.rst, "A third rebuild from an empty build folder") gave ECO 2's round 1 again (-427.2 to -38.6 ps at SS, 182 nets routed again) and its stop in round 2 on net1643, with the net and its 8 cells kept. Round 1's database was copied aside while round 2 ran, and round 2 was run again by hand from it (FIX_ROUND=2, the stage's environment, 4 threads, a scratch copy of the script with prints added).
+
+What the database holds for net1643 at round 2's start: a detailed-routed wire and 18 guide boxes on M1 to M3 that join the driver (place1643, now a BUFx4f at 176.11, 30.92 um) to all seven loads, the ECO cell u_expand.eco_zero_base_24 included. The guides are not broken, yet the repair's tree from the global route reaches one load.
+
+Trials from that database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to round 2 (scratch copy)
+     - result
+   * - a load pin of net1643 disconnected and connected again after the stop, so that the incremental global router routes the net anew
+     - stopped on net1643 again; ended by hand
+   * - after the first stop, the repair runs again with -skip_buffer_removal, each stopped net and its cells kept
+     - stopped on _06960_ (driver u_expand.beat[3]_reg/QN, route to 1 of 3 pins) and then on net1665 (driver place1665, 1 of 19), kept each, and ended its repair at +21.2 ps on its estimate; 142 nets routed again
+
+So the net that stopped the earlier runs twice was built by buffer removal, which the kept net and cells do not hold off, and the same flaw of the tree from the global route stands on other nets, which the other moves then meet one at a time. Commit 6fbe03d puts the second trial's change into flow/lib/fix.tcl: after the first RSZ-0074 stop the repair runs without buffer removal, with the limit of eight kept nets as before. The partitions' and ECO 1's stages do not stop on RSZ-0074, and make gave their fix databases again unchanged (their final databases were not made again).
+
+The trial's round 2 then met another known weakness of the stage: its detailed route stopped with DRT-1231 (``Pin u_expand.line_stream\[498\]_reg/SE does not have access point``) after its passes had come down to 24 violations; the stage destroyed that net's wire and routed again in the same session, which came down from 636 to 24 violations and kept those 24 through its passes. The stage read setup +9.8 ps and hold +26.4 ps at SS, +10.0 ps at FF, 0 slew and capacitance violations, and wrote its database with the 24 router violations, since it neither counts them nor runs a further round for them. That layout would fail the sign-off's routing check.
+
+.. image:: img/clp_lane_zero_base_fix_trial.png
+   :width: 900
+
+ECO 2's lane after the trial's round 2 (scratch fix.odb, with the 24 router violations; flow/lib/image.tcl, resized).
+
+make eco at 6fbe03d, started in the same build after the commit, ran the lane's and ECO 1's fix stages again and had begun ECO 2's fix stage when this record was landed; its result is not in this record.
+
+Open: ECO 2's fix stage under 6fbe03d has been run through round 2 only by hand, where it ended with 24 router violations after DRT-1231; make's own run of it, the final stage, views and whole sign-off run on this patch, and revision B's top over it, have not been made. The stage's retry after DRT-1231 in the same session, and its writing a database with router violations, are the next things to mend.

@@ -567,3 +567,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      -
      -
      - eco2_margin.rst
+   * - a third rebuild from an empty build folder (make from ae3da44): every stage figure as in both earlier rebuilds; the top through routing and round balance; ECO 2's RSZ-0074 trials and the change of 6fbe03d (buffer removal skipped after a stop)
+     - all
+     - stage reports only, no whole sign-off run; ECO 2: round 2 by hand from make's round 1
+     - lane +8.7, remap +56.3, ECO 1 +8.6 (fix stages); top -118.4 at routing; ECO 2 +9.8 after the trial's round 2
+     - -785.8 (top at routing)
+     - lane +1.4, remap +4.9, ECO 1 +10.1 at FF (fix stages); ECO 2 +10.0 at FF (trial)
+     - 0 (top)
+     - 0 (top at routing); 24 router violations (ECO 2 trial)
+     - lane 39,258, remap 20,241; top 51,194 at routing
+     -
+     - new_machine.rst, eco2_margin.rst

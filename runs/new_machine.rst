@@ -172,3 +172,22 @@ Whole sign-off runs, each ``signoff run -j 4 --record signoff/NAME.toml --out bu
      - +8.6 / +8.0
 
 runs/signoff.csv did not change under --record. ECO 2's ECO stage proved the stable sort's patch again (proofs with 13, 5, 32 and 0 endpoints differing; 212 gates, 214 cells added, 10 spares used, 25 removed). Its fix stage at the 20 ps margin of commit 0e83d82 and the RSZ-0074 mend of 338f296 took setup from -427.2 to -38.6 ps at SS in round 1 (182 nets routed again), as on the earlier machine, and round 2 stopped on net1643 again with the net and its 8 cells kept; a trial of a further mend and the stage's end are in runs/eco2_margin.rst.
+
+A third rebuild from an empty build folder
+------------------------------------------
+
+A later session found its build folder gone again (a new machine of the same kind) and ran ``taskset -c 0-14 make -k -j3 handoff`` at commit ae3da44 from 14:56, with no sign-off run beside it. Stage ends (file times of that session): the remap's fix stage 15:36 and final stage 15:38, the lane's final stage 16:02, the top's floorplan 16:09, placement 16:13, the tree stage 16:56, routing 17:57, ECO 1's ECO stage 16:22 and final stage 16:48, ECO 2's ECO stage 17:44, and the top's round balance 19:06 (69 minutes, mostly its routing again from placement). Every figure equals both earlier rebuilds':
+
+.. code-block:: text
+
+   clp_remap fix: after, setup 56.3 ps, hold 13.3 ps (slow) 4.9 ps (fast)
+   clp_lane  fix: after, setup 8.7 ps, hold 18.1 ps (slow) 1.4 ps (fast)
+   clp_lane_seal_residue fix: after, setup 8.6 ps, hold 26.4 ps (slow) 10.1 ps (fast)
+   clp_lane_zero_base eco: 214 cells added, 10 spares used, 25 removed, 0 moved, 0 resized
+   clp_lane_zero_base fix round 1: before, setup -427.2 ps; after, setup -38.6 ps, hold 26.4 ps (slow) 10.0 ps (fast)
+   clp_top   route: 0 violations after detailed routing, wns_ps -118.4, cells 51194, utilization_pct 65.3
+   clp_top   fix_balance: before, slow func setup -105.3 ps, hold -23.0 ps; 139 slew and capacitance violations
+   clp_top   fix_fast: before, fast func setup 225.3 ps, hold -28.5 ps; 105 slew and capacitance violations;
+             2519 nets touched, more than 400: the layout is routed again from its placement
+
+ECO 2's fix stage stopped in round 2 on net1643 as before. Its round 1 database, copied aside while round 2 ran, served the trials of runs/eco2_margin.rst ("Buffer removal after a stop"), whose change is commit 6fbe03d. make eco at 6fbe03d then ran the lane's and ECO 1's fix stages again for the changed script; the lane's final database kept its time (16:02), so its fix database came out unchanged. The top's round fast was routing again from its placement when this record was landed, and the top's later rounds, closing, final and view stages and whole sign-off run did not run in this session. No whole sign-off run was made in this build.
