@@ -71,7 +71,7 @@ Trials from that database:
    * - after the first stop, the repair runs again with -skip_buffer_removal, each stopped net and its cells kept
      - stopped on _06960_ (driver u_expand.beat[3]_reg/QN, route to 1 of 3 pins) and then on net1665 (driver place1665, 1 of 19), kept each, and ended its repair at +21.2 ps on its estimate; 142 nets routed again
 
-So the net that stopped the earlier runs twice was built by buffer removal, which the kept net and cells do not hold off, and the same flaw of the tree from the global route stands on other nets, which the other moves then meet one at a time. Commit 6fbe03d puts the second trial's change into flow/lib/fix.tcl: after the first RSZ-0074 stop the repair runs without buffer removal, with the limit of eight kept nets as before. The partitions' and ECO 1's stages do not stop on RSZ-0074, and make gave their fix databases again unchanged (their final databases were not made again).
+So the net that stopped the earlier runs twice was built by buffer removal, which the kept net and cells do not hold off, and the same flaw of the tree from the global route stands on other nets, which the other moves then meet one at a time. Commit 6fbe03d puts the second trial's change into flow/lib/fix.tcl: after the first RSZ-0074 stop the repair runs without buffer removal, with the limit of eight kept nets as before. The partitions' and ECO 1's stages do not stop on RSZ-0074; make eco at 6fbe03d ran the lane's and ECO 1's fix stages again and gave their fix databases unchanged, since their final stages, whose stamps follow those databases' content, did not run again (the remap's stage has not run under 6fbe03d).
 
 The trial's round 2 then met another known weakness of the stage: its detailed route stopped with DRT-1231 (``Pin u_expand.line_stream\[498\]_reg/SE does not have access point``) after its passes had come down to 24 violations; the stage destroyed that net's wire and routed again in the same session, which came down from 636 to 24 violations and kept those 24 through its passes. The stage read setup +9.8 ps and hold +26.4 ps at SS, +10.0 ps at FF, 0 slew and capacitance violations, and wrote its database with the 24 router violations, since it neither counts them nor runs a further round for them. That layout would fail the sign-off's routing check.
 
@@ -80,6 +80,6 @@ The trial's round 2 then met another known weakness of the stage: its detailed r
 
 ECO 2's lane after the trial's round 2 (scratch fix.odb, with the 24 router violations; flow/lib/image.tcl, resized).
 
-make eco at 6fbe03d, started in the same build after the commit, ran the lane's and ECO 1's fix stages again and had begun ECO 2's fix stage when this record was landed; its result is not in this record.
+make eco at 6fbe03d, started in the same build after the commit, began ECO 2's fix stage at 19:47 (session clock); its result is not in this record unless a section below gives it.
 
 Open: ECO 2's fix stage under 6fbe03d has been run through round 2 only by hand, where it ended with 24 router violations after DRT-1231; make's own run of it, the final stage, views and whole sign-off run on this patch, and revision B's top over it, have not been made. The stage's retry after DRT-1231 in the same session, and its writing a database with router violations, are the next things to mend.
