@@ -80,6 +80,6 @@ The trial's round 2 then met another known weakness of the stage: its detailed r
 
 ECO 2's lane after the trial's round 2 (scratch fix.odb, with the 24 router violations; flow/lib/image.tcl, resized).
 
-make eco at 6fbe03d, started in the same build after the commit, began ECO 2's fix stage at 19:47 (session clock); its result is not in this record unless a section below gives it.
+make eco at 6fbe03d, started in the same build after the commit, began ECO 2's fix stage at 19:47 (session clock). Its round 1 read -38.6 ps again, and its round 2 repeated the trial's repair: it stopped on net1643, _06960_ and net1665 in turn, kept each, and routed the same 142 nets again. Its detailed route was running when this record was landed, so the stage's end is not in this record.
 
 Open: ECO 2's fix stage under 6fbe03d has been run through round 2 only by hand, where it ended with 24 router violations after DRT-1231; make's own run of it, the final stage, views and whole sign-off run on this patch, and revision B's top over it, have not been made. The stage's retry after DRT-1231 in the same session, and its writing a database with router violations, are the next things to mend.

@@ -43,7 +43,7 @@ The whole block's placed cells (about 228,000 by the stage reports, 181,280 as t
 Open (signoff/pending, runs/):
 
 - The top over the mended remap (runs/new_machine.rst). make rebuilt it in this build through routing (0 violations, setup -118.4 ps at SS, 51,194 cells) and was running its fix stage when this README was written (round balance ended in 69 minutes; round fast routing again from its placement). From an empty build folder a session reaches about round balance or fast: the whole top needs its seven fix rounds (about 35 to 70 minutes each, each routed again from placement) and its closing stage (2 h 46 min in an earlier build) after about 3 h to routing, more than one session holds. Each round of the fix and closing stages writes a note of the stage's stamp and its databases' sha256, so make goes on from the last ended round if the build folder survives; otherwise the top is made again from its synthesis (about 3.5 h to the end of round balance on this machine). Still to run on the mended remap: the rest of the fix stage, the closing, final and view stages, the top's whole sign-off run, revision B's top and its run, the own checks of both hierarchies (make own-checks, make own-checks-b) and the hand-off views of both revisions. Until then the last finished top layout is make's top at b1cd7ba, over the remap before the mend.
-- ECO 2 (runs/eco2_margin.rst, runs/new_machine.rst, runs/eco2_search.rst): rebuilt in this build on the stable sort's patch (212 gates; the ECO stage added 214 cells with 10 spares and 0 router violations). Its fix stage repairs to 20 ps of setup margin, since at 3 ps the repaired nets read 10 to 11 ps slower routed than estimated and the stage ended at -6.1 ps (earlier machine). Round 1 reads -38.6 ps at SS. Round 2's repair stopped with RSZ-0074 on net1643 (its tree from the global route reaches 1 of its 7 pins, though the net's 18 guides join all of them) in three builds, also with the net and its 8 cells kept (commit 338f296). With buffer removal skipped after the first stop (commit 6fbe03d), a run of round 2 by hand from make's round 1 kept net1643, _06960_ and net1665 in turn and ended its repair; its detailed route then stopped with DRT-1231, and the same-session retry left 24 router violations (setup +9.8 ps, hold +10.0 ps at FF, 0 slew misses). make eco's own run of the stage under 6fbe03d had not ended at this README's commit, so ECO 2's final stage, views and whole sign-off run on this patch have not been made. Revision B's top waits for it. Its cell goal stays open (233 cells added against 150 in its last whole run, on the earlier machine at c1de7a6, after three attempts at the patch's structure).
+- ECO 2 (runs/eco2_margin.rst, runs/new_machine.rst, runs/eco2_search.rst): rebuilt in this build on the stable sort's patch (212 gates; the ECO stage added 214 cells with 10 spares and 0 router violations). Its fix stage repairs to 20 ps of setup margin, since at 3 ps the repaired nets read 10 to 11 ps slower routed than estimated and the stage ended at -6.1 ps (earlier machine). Round 1 reads -38.6 ps at SS. Round 2's repair stopped with RSZ-0074 on net1643 (its tree from the global route reaches 1 of its 7 pins, though the net's 18 guides join all of them) in three builds, also with the net and its 8 cells kept (commit 338f296). With buffer removal skipped after the first stop (commit 6fbe03d), a run of round 2 by hand from make's round 1 kept net1643, _06960_ and net1665 in turn and ended its repair; its detailed route then stopped with DRT-1231, and the same-session retry left 24 router violations (setup +9.8 ps, hold +10.0 ps at FF, 0 slew misses). make eco's own run of the stage under 6fbe03d repeated that repair (the same three nets kept, 142 nets routed again) and was in its detailed route at this README's commit, so ECO 2's final stage, views and whole sign-off run on this patch have not been made. Revision B's top waits for it. Its cell goal stays open (233 cells added against 150 in its last whole run, on the earlier machine at c1de7a6, after three attempts at the patch's structure).
 - Flat timing of the whole hierarchy on make's top at b1cd7ba fails with hold -36.5 ps at SS and -35.3 ps at FF in function mode, -29.7 and -32.7 ps in shift mode, and setup -55.3 ps at SS (runs/top_close.rst), on paths between a partition's two clocks that the top's views cannot carry. The cause is the derate on the top's tree after the two clocks part (about 39 ps at 5% early and late on lane 0's 368 and 420 ps), which the partitions' own sign-off does not count; it needs a divider gate at each partition or an inter-clock hold uncertainty in the partitions' constraints, both changes of revision A.
 - The gate after the tree is missed (third attempt: hold -9.2 ps at FF, 14 slew pins, 4,754 hold buffers and 1,576 delay cells against the target of hundreds, runs/top_attempt3c.rst).
 - Own checks, last run on make's top at b1cd7ba (runs/top_close.rst): scan shift through all 42 chains, the four-state reset simulation at RTL and on the three final netlists, SLVT share (top 0.54%), the top's views on the forwarded clock outputs and the forwarded-clock report pass; flat timing fails (above); utilization failed there for want of the top's placement report in that build.
