@@ -33,9 +33,9 @@ The workload data mix, mix-a, is 10% zero lines, 10% repeated words, 20% code 2,
    * - +test=directed +seed=8
      - a lane's free list filled to 64 pages and one push dropped, pages used in push order through a wrap of the list, exact FREE_PAGEn and STATUS; pseudo-LRU victims of two sets predicted and checked on ``rm_``; CNT_HITS, CNT_MISSES and CNT_WRITEBACKS exact
    * - +test=corners +seed=9
-     - a 64-bit delta that misses a wide code at each of the 32 positions of its high half, with and without a borrow, on every lane; a page filled to exactly 32,768 bits and read while open, draining and from DRAM; reads of a draining page answered before its last beat; a flush held by pg0_wr_ready low for 3,000 cycles; hits of every lane answered with the write-back buffer full, and younger updates held behind an allocation that waits for buffer room; 40 pages pushed to lane 0 and 34 used in push order
+     - a 64-bit delta that misses a wide code at each of the 32 positions of its high half, with and without a borrow, on every lane; a 32-bit delta that misses code 5 or 6 at one bit of its fit test (bits 7 to 31 and 15 to 31: all ones but that bit, or all zeros but that bit), at each position, as the even and as the odd half of a 64-bit word, on every lane; a page filled to exactly 32,768 bits and read while open, draining and from DRAM; reads of a draining page answered before its last beat; a flush held by pg0_wr_ready low for 3,000 cycles; hits of every lane answered with the write-back buffer full, and younger updates held behind an allocation that waits for buffer room; 40 pages pushed to lane 0 and 34 used in push order
 
-Unit benches under tb/unit/ test each unit against a reference written in the bench: the compressor and decompressor at W = 1 and 2 with a round trip, the read side at every alignment and source, the lane's write side and the whole lane, the remap (including the 5-edge hit under allocating updates), and the top's units with stand-ins for the partitions. `make unit` runs them.
+Unit benches under tb/unit/ test each unit against a reference written in the bench: the compressor and decompressor at W = 1 and 2 with a round trip (the compressor also with the 168 narrow-delta lines of the corners run's kind, each missing code 5 or 6 at one bit of its fit test), the read side at every alignment and source, the lane's write side and the whole lane, the remap (including the 5-edge hit under allocating updates), and the top's units with stand-ins for the partitions. `make unit` runs them.
 
 Checks that the bench leaves loose
 ----------------------------------
@@ -49,7 +49,7 @@ The sign-off mutant check catches 28 of 30 drawn mutants and 20 of 20 in control
 
 The remap's own whole sign-off run drew other mutants and caught 24 of 30 (80%): the hit event stuck at 0, two faults in the free list's tail beyond 32 pages, two in the pseudo-LRU state and one inverted clock at a lookup queue's clock gate survived. The directed run (+test=directed +seed=8) reads CNT_HITS, CNT_MISSES and CNT_WRITEBACKS exactly over a sequence whose hits and victims it predicts, fills a lane's free list to 64 pages and checks the pages in push order on the DRAM channel, and checks each dirty victim of two sets that differ in set-address bit 5 against the write-backs on ``rm_``. Each of the first five survivors, applied by hand to a copy of the RTL, fails it. The clock-gate inversion is not caught. A run of the remap's mutant check that included the directed run (signoff --only mutants at commit d304482's parent) caught 28 of 30 and 18 of 20 in control logic.
 
-Four of those and five survivors of the lane's whole run were then taken on by the corners run (+test=corners +seed=9). Applied by hand to a copy of the RTL, seven fail it: the free count's bit 5 where a push is placed, '!hit' stuck at 1 in the update retry, the retry terms stuck at 0 in the wait for write-back room, a fit step stuck at 1, cfg_flush_done inverted, the drain's yield to reads stuck at 0, and the pack's spill term stuck at 1. Two are equivalent in practice and have no test. An inverted clock at a lookup entry's clock gate loads the entry on the falling edge of the push cycle from rising-edge flops, and the entry is never read while it is written, so only a half-cycle timing path and scan shift could show it. early_close stuck at 0 writes the partial row one cycle later through the alignment write ahead of the raw line, which a lane hides at one word a cycle (8 cycles a line, a raw line needs 5); it must be looked at again if two words a cycle return. No whole sign-off run has yet included the corners run. The rules it pins down (first-in first-out free lists that drop a 65th push, one prefetched page, a tree pseudo-LRU of three bits a set with the lowest invalid way taken first, and exact hit and miss counts) are the ones the specification states or that the run asserts, and the last two need a sentence each in the specification.
+Four of those and five survivors of the lane's whole run were then taken on by the corners run (+test=corners +seed=9). Applied by hand to a copy of the RTL, seven fail it: the free count's bit 5 where a push is placed, '!hit' stuck at 1 in the update retry, the retry terms stuck at 0 in the wait for write-back room, a fit step stuck at 1, cfg_flush_done inverted, the drain's yield to reads stuck at 0, and the pack's spill term stuck at 1. Two are equivalent in practice and have no test. An inverted clock at a lookup entry's clock gate loads the entry on the falling edge of the push cycle from rising-edge flops, and the entry is never read while it is written, so only a half-cycle timing path and scan shift could show it. early_close stuck at 0 writes the partial row one cycle later through the alignment write ahead of the raw line, which a lane hides at one word a cycle (8 cycles a line, a raw line needs 5); it must be looked at again if two words a cycle return. No whole sign-off run has yet included the corners run. In clp_lane_compress_fit, code 5's all-ones test of the even word without bit 31 (``&low[30:7]`` for ``&low[31:7]``) takes a line whose even word lies 2^31 - 128 to 2^31 - 1 above the base word as code 5 and keeps only the low byte of that delta. The narrow-delta lines of the corners run and of the compressor's unit bench hold such a word. Applied by hand to a copy of the RTL, the fault fails both: the corners run stops after 42 failures, the first on the lane 0 page beat that holds line 0b080188, a raw line in the model, and the compressor's unit bench fails at W = 1 and 2 on the same kind of line. Without the fault, all 12 runs of the system bench and the six datapath unit benches pass. The rules it pins down (first-in first-out free lists that drop a 65th push, one prefetched page, a tree pseudo-LRU of three bits a set with the lowest invalid way taken first, and exact hit and miss counts) are the ones the specification states or that the run asserts, and the last two need a sentence each in the specification.
 
 Own checks
 ----------

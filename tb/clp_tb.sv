@@ -1874,6 +1874,7 @@ module clp_tb;
   // corner cases
 
   localparam logic [31:0] COMPARE_BASE = 32'h0b00_0000;
+  localparam logic [31:0] NARROW_BASE = 32'h0b08_0000;
   localparam logic [31:0] FULL_PAGE_BASE = 32'h0b10_0000;
   localparam logic [31:0] HELD_FLUSH_BASE = 32'h0b20_0000;
   localparam logic [31:0] STORE_HELD_BASE = 32'h0c00_0000;
@@ -1921,6 +1922,58 @@ module clp_tb;
         end
     for (int i = 0; i < 4 * index; i++)
       read_line(COMPARE_BASE + 32'(i));
+    wait_idle();
+  endtask
+
+  // A line whose 32-bit words sit within a narrow code's range of the base word but one, whose delta misses that
+  // range at a single bit: the delta's bits from width - 1 up are all ones but the bit at the position (below the
+  // range), or all zeros but that bit (above it). Its right code comes after the narrow code in the order of
+  // size, so a fit test that ignores that bit puts the line in the narrow code and loses the far word's delta.
+  function automatic line_t narrow_edge_line(int width, bit below, int position, int word);
+    line_t line;
+    logic [63:0] draw;
+    logic [31:0] base;
+    logic [31:0] far;
+    encoding_t encoding;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      draw = model.next64();
+      base = draw[31:0];
+      line[31:0] = base;
+      for (int j = 1; j < 16; j++)
+        line[32*j +: 32] = base + 32'(model.below(64)) - 32'd32;
+      far = below ? ~(32'd1 << position) : (32'd1 << position);
+      for (int b = 0; b < width - 1; b++)
+        far[b] = draw[32 + b];
+      line[32*word +: 32] = base + far;
+      encoding = compress(line, 1);
+      if (width == 8 ? encoding.code inside {CODE_B8D2, CODE_B4D2, CODE_B8D4, CODE_RAW}
+                     : encoding.code inside {CODE_B8D4, CODE_RAW})
+        return line;
+    end
+    model.fail($sformatf("no narrow edge line for width %0d, position %0d", width, position));
+    return line;
+  endfunction
+
+  // codes 5 (8-bit deltas, bits 7 to 31 tested) and 6 (16-bit deltas, bits 15 to 31), both signs, with the far
+  // word the even (low) and the odd (high) half of a 64-bit word, on every lane
+  task automatic narrow_edges();
+    int index;
+    int word;
+    int width;
+    index = 0;
+    for (int code = 0; code < 2; code++) begin
+      width = code ? 16 : 8;
+      for (int position = width - 1; position < 32; position++)
+        for (int below = 0; below < 2; below++)
+          for (int odd = 0; odd < 2; odd++) begin
+            word = odd ? 1 + 2 * (position % 8) : 2 + 2 * (position % 7);
+            for (int l = 0; l < LANES; l++)
+              write_line(NARROW_BASE + 32'(4 * index + l), narrow_edge_line(width, below[0], position, word));
+            index++;
+          end
+    end
+    for (int i = 0; i < 4 * index; i++)
+      read_line(NARROW_BASE + 32'(i));
     wait_idle();
   endtask
 
@@ -2129,6 +2182,7 @@ module clp_tb;
       push_pages(l, 16);
     wait_sent();
     compare_edges();
+    narrow_edges();
     flush();
     check_pages(0, u_channel0.pages_begun.size());
     full_page_rows();

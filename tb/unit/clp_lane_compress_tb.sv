@@ -240,6 +240,8 @@ module clp_lane_compress_tb;
   logic [511:0] line;
   logic [63:0] base;
   logic [31:0] base32;
+  logic [31:0] far;
+  logic [31:0] low_mask;
   int directed_first;
 
   initial begin
@@ -301,6 +303,26 @@ module clp_lane_compress_tb;
       add_line(lines[n]);
     enable_mode = 0;
     wait_done();
+
+    // narrow deltas that miss the 8- or 16-bit range at one bit of its fit test: bits from bits - 1 up all ones
+    // but the one at the position, or all zeros but that one; each position, both signs, the far word the even
+    // and the odd half of a 64-bit word
+    enable_mode = 1;
+    for (int bits = 8; bits <= 16; bits = bits * 2)
+      for (int position = bits - 1; position < 32; position++)
+        for (int below = 0; below < 2; below++)
+          for (int odd = 0; odd < 2; odd++) begin
+            base32 = $urandom;
+            for (int j = 0; j < 16; j++)
+              line[32*j +: 32] = base32 + 32'(j % 3);
+            low_mask = (32'(1) << (bits - 1)) - 1;
+            far = below ? ~(32'(1) << position) : (32'(1) << position);
+            far = (far & ~low_mask) | (32'($urandom) & low_mask);
+            line[32*(odd ? 1 + 2 * (position % 8) : 2 + 2 * (position % 7)) +: 32] = base32 + far;
+            add_line(line);
+          end
+    wait_done();
+    $display("narrow edge lines checked: %0d", 2 * 2 * ((32 - 7) + (32 - 15)));
 
     // full rate
     enable_mode = 1;
