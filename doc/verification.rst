@@ -45,7 +45,7 @@ Some outcomes depend on timing that the interface document leaves free, and the 
 Mutants
 -------
 
-The sign-off mutant check catches 28 of 30 drawn mutants and 20 of 20 in control logic on the system bench (run of commit "Bench: tests for five surviving mutants"). Two survive, and no test at the top's ports can reach them. In clp_lane_update, up_valid stuck at 0 in the queue's empty test changes only when cfg_flush_done fires, but the top sends cfg_flush only after every write has been acknowledged, when that queue is always empty. In clp_remap_freelist, an fp_page loaded on an empty answer is never used, because the lane takes a page only when fp_empty is clear. A bench of the partition could reach both once the interface document fixes those two behaviours.
+The sign-off mutant check catches 28 of 30 drawn mutants and 20 of 20 in control logic on the system bench (run of commit "Bench: tests for five surviving mutants", and again in make check at commit 21f768d, with the same two survivors). Two survive, and no test at the top's ports can reach them. In clp_lane_update, up_valid stuck at 0 in the queue's empty test changes only when cfg_flush_done fires, but the top sends cfg_flush only after every write has been acknowledged, when that queue is always empty. In clp_remap_freelist, an fp_page loaded on an empty answer is never used, because the lane takes a page only when fp_empty is clear. A bench of the partition could reach both once the interface document fixes those two behaviours.
 
 The remap's own whole sign-off run drew other mutants and caught 24 of 30 (80%): the hit event stuck at 0, two faults in the free list's tail beyond 32 pages, two in the pseudo-LRU state and one inverted clock at a lookup queue's clock gate survived. The directed run (+test=directed +seed=8) reads CNT_HITS, CNT_MISSES and CNT_WRITEBACKS exactly over a sequence whose hits and victims it predicts, fills a lane's free list to 64 pages and checks the pages in push order on the DRAM channel, and checks each dirty victim of two sets that differ in set-address bit 5 against the write-backs on ``rm_``. Each of the first five survivors, applied by hand to a copy of the RTL, fails it. The clock-gate inversion is not caught. A run of the remap's mutant check that included the directed run (signoff --only mutants at commit d304482's parent) caught 28 of 30 and 18 of 20 in control logic.
 
