@@ -18,7 +18,10 @@ $(ECO_TREE)/$(1)/.applied: $(ECO_TREE)/$(1).sha
 	@cp -r $(ECO_SOURCES) $(ECO_TREE)/$(1)/
 	@for patch in $(2); do \
 	  echo "eco: $(1) <- $$$$patch"; \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_TREE)/$(1) < $$$$patch || exit 1; \
+	  out=$$$$(patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE)/$(1) < $$$$patch 2>&1) || { echo "$$$$out"; exit 1; }; \
+	  if echo "$$$$out" | grep -v '^patching file ' | grep -q .; then \
+	    echo "$$$$out"; echo "eco: $$$$patch does not apply exactly"; exit 1; \
+	  fi; \
 	done
 	@touch $$@
 
@@ -40,7 +43,7 @@ eco_rtl = $(ECO_TREE)/$(1)/rtl/common/clp_pkg.sv \
   $(sort $(shell ls $(ECO_TREE)/$(1)/rtl/lane/*.sv))
 ECO_STAGE_INPUTS = $(FLOW_common) flow/lib/eco.tcl flow/lib/eco.py flow/lib/eco_netlist.tcl \
   flow/clp_lane/eco.tcl flow/clp_lane/setup.tcl
-ECO_REPAIR_INPUTS = $(FLOW_common) flow/lib/fix.tcl flow/clp_lane/fix_eco.tcl flow/lib/extract.tcl flow/lib/port_skew.tcl \
+ECO_REPAIR_INPUTS = $(FLOW_common) flow/lib/fix.tcl flow/lib/fix_route.tcl flow/clp_lane/fix_eco.tcl flow/lib/extract.tcl flow/lib/port_skew.tcl \
   flow/clp_lane/setup.tcl constraints/clp_lane.func.sdc
 ECO_FINAL_INPUTS = $(FLOW_common) flow/lib/final.tcl flow/lib/gds.py flow/clp_lane/setup.tcl \
   constraints/clp_lane.func.sdc

@@ -38,6 +38,7 @@ step "top lock, design, bench, coverage, mutants" signoff_step top_function sign
 step "lane lock, design" signoff_step lane_design signoff/clp_lane.toml --only lock,design
 step "remap lock, design" signoff_step remap_design signoff/clp_remap.toml --only lock,design
 step "unit benches" make --no-print-directory unit
+step "revision B sources and benches" tests/eco_sources/check.sh
 step "lane flow to global placement" make --no-print-directory ci-flow THREADS="$threads"
 step "remap synthesis" make --no-print-directory synth-clp_remap THREADS="$threads"
 step "top synthesis" make --no-print-directory synth-clp_top THREADS="$threads"

@@ -113,7 +113,7 @@ index f246182..167fac4 100644
            page = lanes[lane].unbound.pop_back();
          end
 diff --git a/tb/clp_tb.sv b/tb/clp_tb.sv
-index 976fa8a..4c96123 100644
+index cfc2e1b..e3b22e5 100644
 --- a/tb/clp_tb.sv
 +++ b/tb/clp_tb.sv
 @@ -843,7 +843,11 @@ module clp_tb;
@@ -153,7 +153,7 @@ index 976fa8a..4c96123 100644
      base = 32'h0400_0000;
  
      // lane 1: 63 raw lines, then 324 + 164 + 6 x 4 bits, exactly full
-@@ -2138,12 +2145,134 @@ module clp_tb;
+@@ -2192,12 +2199,134 @@ module clp_tb;
      read_counters();
    endtask
  
@@ -288,7 +288,7 @@ index 976fa8a..4c96123 100644
      if (expected.size() != 0)
        model.fail($sformatf("%0d responses never came", expected.size()));
      if (model.errors == 0)
-@@ -2153,6 +2282,40 @@ module clp_tb;
+@@ -2207,6 +2336,40 @@ module clp_tb;
      $finish;
    endtask
  
@@ -329,7 +329,7 @@ index 976fa8a..4c96123 100644
    initial begin
      model = clp_ref_pkg::the_model();
      model.seal_without_page = SEAL_WITHOUT_PAGE;
-@@ -2175,26 +2338,34 @@ module clp_tb;
+@@ -2229,26 +2392,34 @@ module clp_tb;
      model.trace = $test$plusargs("trace");
      if (!$value$plusargs("window=%d", window_length))
        window_length = 8192;

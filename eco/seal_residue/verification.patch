@@ -28,12 +28,12 @@
       - a lane's free list filled to 64 pages and one push dropped, pages used in push order through a wrap of the list, exact FREE_PAGEn and STATUS; pseudo-LRU victims of two sets predicted and checked on ``rm_``; CNT_HITS, CNT_MISSES and CNT_WRITEBACKS exact
 -   * - +test=corners +seed=9
 +   * - +test=corners,seal_residue +seed=9
-      - a 64-bit delta that misses a wide code at each of the 32 positions of its high half, with and without a borrow, on every lane; a page filled to exactly 32,768 bits and read while open, draining and from DRAM; reads of a draining page answered before its last beat; a flush held by pg0_wr_ready low for 3,000 cycles; hits of every lane answered with the write-back buffer full, and younger updates held behind an allocation that waits for buffer room; 40 pages pushed to lane 0 and 34 used in push order
+      - a 64-bit delta that misses a wide code at each of the 32 positions of its high half, with and without a borrow, on every lane; a 32-bit delta that misses code 5 or 6 at one bit of its fit test (bits 7 to 31 and 15 to 31: all ones but that bit, or all zeros but that bit), at each position, as the even and as the odd half of a 64-bit word, on every lane; a page filled to exactly 32,768 bits and read while open, draining and from DRAM; reads of a draining page answered before its last beat; a flush held by pg0_wr_ready low for 3,000 cycles; hits of every lane answered with the write-back buffer full, and younger updates held behind an allocation that waits for buffer room; 40 pages pushed to lane 0 and 34 used in push order
 +   * - seal_residue, a phase of the corners run (seed 10)
 +     - one lane at a time, from a page filled with raw and zero lines: a raw line at 32,000 at a residue of 40 bytes; a raw line that fills the page at 1 byte; residue 0 on an exactly full page and on a raw line at 32,000; 256 bits left at 32 bytes, then 252; zero lines around 504 bits left at 63 bytes, the last page left to the flush; the residue raised and lowered between two lines. Every line's offset is checked, and after each line exactly the pages that it seals reach DRAM. A page short of the residue stays open until the next line, which starts a new page, or until the flush. Every mapping is checked in the backing store. Revision A's RTL fails it, and so does a packer that takes the residue at the next line's seal decision instead of the one registered with the line (applied by hand)
  
--Unit benches under tb/unit/ test each unit against a reference written in the bench: the compressor and decompressor at W = 1 and 2 with a round trip, the read side at every alignment and source, the lane's write side and the whole lane, the remap (including the 5-edge hit under allocating updates), and the top's units with stand-ins for the partitions. `make unit` runs them.
-+Unit benches under tb/unit/ test each unit against a reference written in the bench: the compressor and decompressor at W = 1 and 2 with a round trip, the read side at every alignment and source, the lane's write side and the whole lane at seal residues of 0 to 63 bytes, the remap (including the 5-edge hit under allocating updates), and the top's units with stand-ins for the partitions. `make unit` runs them.
+-Unit benches under tb/unit/ test each unit against a reference written in the bench: the compressor and decompressor at W = 1 and 2 with a round trip (the compressor also with the 168 narrow-delta lines of the corners run's kind, each missing code 5 or 6 at one bit of its fit test), the read side at every alignment and source, the lane's write side and the whole lane, the remap (including the 5-edge hit under allocating updates), and the top's units with stand-ins for the partitions. `make unit` runs them.
++Unit benches under tb/unit/ test each unit against a reference written in the bench: the compressor and decompressor at W = 1 and 2 with a round trip (the compressor also with the 168 narrow-delta lines of the corners run's kind, each missing code 5 or 6 at one bit of its fit test), the read side at every alignment and source, the lane's write side and the whole lane at seal residues of 0 to 63 bytes, the remap (including the 5-edge hit under allocating updates), and the top's units with stand-ins for the partitions. `make unit` runs them.
  
  Checks that the bench leaves loose
  ----------------------------------

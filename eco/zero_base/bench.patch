@@ -234,7 +234,7 @@ index 167fac4..bef7777 100644
  
      // an entry as fetched, with the bits that a test flips on its way back. A fetch that a core reset made
 diff --git a/tb/clp_tb.sv b/tb/clp_tb.sv
-index 4c96123..1d8f3db 100644
+index e3b22e5..3d58df7 100644
 --- a/tb/clp_tb.sv
 +++ b/tb/clp_tb.sv
 @@ -772,13 +772,15 @@ module clp_tb;
@@ -282,7 +282,7 @@ index 4c96123..1d8f3db 100644
          corrupted++;
      end
      for (int i = 3; i < 1536 && (singles < 64 || doubles < 8); i += 7) begin
-@@ -2266,6 +2268,254 @@ module clp_tb;
+@@ -2320,6 +2322,254 @@ module clp_tb;
      read_counters();
    endtask
  
@@ -296,7 +296,7 @@ index 4c96123..1d8f3db 100644
 +  localparam int ZERO_BASE_STREAM_LINES = 235;
 +  localparam logic [63:0] FAR_BASE = 64'h0123_4567_89ab_cdef;
 +  localparam logic [63:0] WRAP_BASE = 64'h7fff_ffff_ffff_fff0;
-+  localparam logic [63:0] NARROW_BASE = 64'h0000_0060_0000_0000;
++  localparam logic [63:0] NARROW_WORD_BASE = 64'h0000_0060_0000_0000;
 +
 +  typedef struct {
 +    line_t line;
@@ -344,8 +344,8 @@ index 4c96123..1d8f3db 100644
 +                       ZERO_BASE_CODE, 8'h08, "deltas at 127 and -128");
 +
 +    // the zero base comes before the 32-bit base
-+    add_zero_base_case('{NARROW_BASE, 5, -3, 6, 0, 127, -128, 1}, ZERO_BASE_CODE, 8'hfe, "fits codes 7 and 5");
-+    add_zero_base_case('{NARROW_BASE, 5, -3, 64'h1_0000_0000, 0, 127, -128, 1}, 5, 0, "fits code 5 only");
++    add_zero_base_case('{NARROW_WORD_BASE, 5, -3, 6, 0, 127, -128, 1}, ZERO_BASE_CODE, 8'hfe, "fits codes 7 and 5");
++    add_zero_base_case('{NARROW_WORD_BASE, 5, -3, 64'h1_0000_0000, 0, 127, -128, 1}, 5, 0, "fits code 5 only");
 +
 +    // smaller encodings win
 +    add_zero_base_case('{3, -97, 103, 0, -1, 127, -125, 50}, 2, 0, "small words within 8-bit deltas");
@@ -537,7 +537,7 @@ index 4c96123..1d8f3db 100644
    task automatic finish_run();
      $display("FIGURE cycles %0d", cycle);
      $display("FIGURE host_reads %0d", host_read_count);
-@@ -2361,6 +2611,7 @@ module clp_tb;
+@@ -2415,6 +2665,7 @@ module clp_tb;
          "directed": run_directed();
          "corners": run_corners();
          "seal_residue": run_seal_residue();
@@ -545,7 +545,7 @@ index 4c96123..1d8f3db 100644
          "reset_owed": run_reset_owed();
          default: model.fail($sformatf("unknown run %s", phases[k]));
        endcase
-@@ -2375,7 +2626,7 @@ module clp_tb;
+@@ -2429,7 +2680,7 @@ module clp_tb;
      line_t line;
      line_t back;
      for (int n = 0; n < 200; n++) begin
@@ -568,7 +568,7 @@ index bff7968..052247a 100755
  
  # the design's files in the order of its design description, then the macro models and the bench
 diff --git a/tb/unit/clp_lane_compress_tb.sv b/tb/unit/clp_lane_compress_tb.sv
-index 12a77d1..29ea90c 100644
+index 8ff5c4d..f5f64ff 100644
 --- a/tb/unit/clp_lane_compress_tb.sv
 +++ b/tb/unit/clp_lane_compress_tb.sv
 @@ -6,6 +6,7 @@ module clp_lane_compress_tb;
@@ -597,9 +597,9 @@ index 12a77d1..29ea90c 100644
      while (!(in_valid && in_ready))
        @(posedge clk);
      repeat (8 * BEATS_PER_LINE)
-@@ -241,9 +242,10 @@ module clp_lane_compress_tb;
-   logic [63:0] base;
-   logic [31:0] base32;
+@@ -243,9 +244,10 @@ module clp_lane_compress_tb;
+   logic [31:0] far;
+   logic [31:0] low_mask;
    int directed_first;
 +  int zero_base_first;
  
@@ -609,7 +609,7 @@ index 12a77d1..29ea90c 100644
        code_seen[c] = 0;
      repeat (4)
        @(posedge clk);
-@@ -292,6 +294,30 @@ module clp_lane_compress_tb;
+@@ -294,6 +296,30 @@ module clp_lane_compress_tb;
        if (code != int'($signed(directed_code[n])))
          fail($sformatf("reference gives code %0d for directed line %0d, expected %0d", code, n, $signed(directed_code[n])));
      end
@@ -640,7 +640,7 @@ index 12a77d1..29ea90c 100644
      enable_mode = 1;
      wait_done();
      $display("directed lines checked: %0d", line_count - directed_first);
-@@ -310,7 +336,7 @@ module clp_lane_compress_tb;
+@@ -332,7 +358,7 @@ module clp_lane_compress_tb;
      valid_percent = 70;
      ready_percent = 60;
      for (int n = 0; n < 3000; n++)
@@ -649,7 +649,7 @@ index 12a77d1..29ea90c 100644
      wait_done();
  
      valid_percent = 100;
-@@ -318,7 +344,7 @@ module clp_lane_compress_tb;
+@@ -340,7 +366,7 @@ module clp_lane_compress_tb;
      stall_max = 24;
      enable_mode = 2;
      for (int n = 0; n < 3000; n++)
@@ -658,7 +658,7 @@ index 12a77d1..29ea90c 100644
      wait_done();
  
      valid_percent = 50;
-@@ -326,7 +352,7 @@ module clp_lane_compress_tb;
+@@ -348,7 +374,7 @@ module clp_lane_compress_tb;
      stall_max = 0;
      enable_mode = 1;
      for (int n = 0; n < 2000; n++)
@@ -667,7 +667,7 @@ index 12a77d1..29ea90c 100644
      wait_done();
  
      // resets in mid-traffic, 1 to 3 cycles long
-@@ -334,7 +360,7 @@ module clp_lane_compress_tb;
+@@ -356,7 +382,7 @@ module clp_lane_compress_tb;
      ready_percent = 80;
      for (int n = 0; n < 40; n++) begin
        for (int k = 0; k < 20; k++)
@@ -676,7 +676,7 @@ index 12a77d1..29ea90c 100644
        repeat (1 + $urandom % (30 * BEATS_PER_LINE))
          @(posedge clk);
        rst_n <= 1'b0;
-@@ -345,9 +371,10 @@ module clp_lane_compress_tb;
+@@ -367,9 +393,10 @@ module clp_lane_compress_tb;
      wait_done();
      $display("resets in mid-traffic: 40, lines checked after them: %0d", checked_line);
  

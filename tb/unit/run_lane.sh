@@ -1,5 +1,6 @@
 #!/bin/sh
 # usage: tb/unit/run_lane.sh [verilator|icarus|both] [seed]
+# LINT_ONLY=1 elaborates each bench with Verilator and runs nothing (tests/eco_sources/check.sh)
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -20,6 +21,15 @@ run() {
   top=$2
   dir=$3
   files=$4
+  if [ "${LINT_ONLY:-0}" = 1 ]; then
+    if verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$top" $files > "$dir/$name.lint.log" 2>&1; then
+      echo "lint $name: elaborates"
+    else
+      echo "lint $name: FAIL, see $dir/$name.lint.log"
+      status=1
+    fi
+    return 0
+  fi
   if [ "$simulator" != icarus ]; then
     log="$dir/$name.verilator.log"
     if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \

@@ -1,5 +1,6 @@
 #!/bin/sh
 # usage: tb/unit/run_lane_datapath.sh [verilator|icarus|both]
+# LINT_ONLY=1 elaborates each bench with Verilator and runs nothing (tests/eco_sources/check.sh)
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -28,6 +29,17 @@ for words in 2 1; do
     esac
     top=clp_lane_${bench}_tb
     files="$dir/clp_pkg.sv $sources tb/unit/clp_lane_format_ref.sv tb/unit/$top.sv"
+
+    if [ "${LINT_ONLY:-0}" = 1 ]; then
+      if verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style --unroll-count 4 --top-module "$top" \
+           $files > "$dir/$bench.lint.log" 2>&1; then
+        echo "lint W=$words $bench: elaborates"
+      else
+        echo "lint W=$words $bench: FAIL, see $dir/$bench.lint.log"
+        status=1
+      fi
+      continue
+    fi
 
     if [ "$simulator" != icarus ]; then
       log="$dir/$bench.verilator.log"

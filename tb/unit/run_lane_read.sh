@@ -1,5 +1,6 @@
 #!/bin/sh
 # usage: tb/unit/run_lane_read.sh [seed ...], seeds 1 2 3 by default
+# LINT_ONLY=1 elaborates each bench with Verilator and runs nothing (tests/eco_sources/check.sh)
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -34,6 +35,17 @@ for config in base w2_credits8 w1_credits8; do
   fi
   dir=$out/$config
   mkdir -p "$dir"
+
+  if [ "${LINT_ONLY:-0}" = 1 ]; then
+    if verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SYNCASYNCNET -Wno-TIMESCALEMOD \
+         --top-module clp_lane_read_tb $pkg $rtl > "$dir/lint.log" 2>&1; then
+      echo "lint $config: elaborates"
+    else
+      echo "lint $config: FAIL, see $dir/lint.log"
+      status=1
+    fi
+    continue
+  fi
 
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SYNCASYNCNET -Wno-TIMESCALEMOD \
     --top-module clp_lane_read_tb -Mdir "$dir/verilator" -o tb $pkg $rtl > "$dir/verilator_build.log" 2>&1

@@ -1,4 +1,5 @@
 #!/bin/sh
+# LINT_ONLY=1 elaborates each bench with Verilator and runs nothing (tests/eco_sources/check.sh)
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/remap/tb
@@ -46,6 +47,15 @@ run_icarus() {
   grep -E "^(PHASE|RESULT|ERROR|  done)" "$out/icarus.log" || true
   grep -q "^TEST PASSED" "$out/icarus.log"
 }
+
+if [ "${LINT_ONLY:-0}" = 1 ]; then
+  if verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style --top-module clp_remap_tb $sources > "$out/lint.log" 2>&1; then
+    echo "lint remap: elaborates"
+    exit 0
+  fi
+  echo "lint remap: FAIL, see $out/lint.log"
+  exit 1
+fi
 
 for seed in 1 2 3; do
   echo "verilator seed $seed"
