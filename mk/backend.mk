@@ -2,7 +2,7 @@ CTS_INPUTS = $(BUILD)/$(1)/place.odb $(FLOW_common) flow/lib/scan.tcl $(call sta
   constraints/$(1).func.sdc $(VIEWS_$(1))
 ROUTE_INPUTS = $(BUILD)/$(1)/cts.odb $(FLOW_common) $(call stage_script,$(1),route) $(wildcard flow/$(1)/grt.tcl) flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1))
-FIX_INPUTS = $(BUILD)/$(1)/route.odb $(FLOW_common) $(call stage_script,$(1),fix) $(wildcard flow/$(1)/fix_round.tcl flow/$(1)/balance.tcl) $(wildcard flow/$(1)/grt.tcl) flow/lib/rows.tcl flow/lib/extract.tcl flow/lib/port_skew.tcl flow/$(1)/setup.tcl \
+FIX_INPUTS = $(BUILD)/$(1)/route.odb $(FLOW_common) $(call stage_script,$(1),fix) $(if $(filter flow/lib/fix.tcl,$(call stage_script,$(1),fix)),flow/lib/fix_route.tcl) $(wildcard flow/$(1)/fix_round.tcl flow/$(1)/balance.tcl) $(wildcard flow/$(1)/grt.tcl) flow/lib/rows.tcl flow/lib/extract.tcl flow/lib/port_skew.tcl flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1))
 FINAL_INPUTS = $(BUILD)/$(1)/$(call final_from,$(1)).odb $(FLOW_common) flow/lib/final.tcl flow/lib/gds.py flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc $(VIEWS_$(1)) $(GDS_$(1))

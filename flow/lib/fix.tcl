@@ -203,6 +203,22 @@ proc prune_clock_branch {net} {
 
 set changed [expr {$slow_setup < $setup_margin || min($slow_hold, $fast_hold) < $hold_margin || $electrical ||
   ($slow_clock && !$frozen_tree) || [llength $port_moves] || [llength [stray_latches]]}]
+# the router's violations: the last count in its log, and the entries of its report. a log
+# without a count is not read as clean
+proc route_violations {log_file report} {
+  set log [open $log_file]
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} [read $log]]
+  close $log
+  if {![llength $counts]} {
+    fail "no violation count in $log_file"
+  }
+  set entries 0
+  if {[file exists $report]} {
+    set entries [regexp -all -line {^\s*violation type} [exec cat $report]]
+  }
+  return [expr {max([lindex $counts end], $entries)}]
+}
+set routed_apart 0
 if {$changed} {
   set before {}
   foreach inst [$block getInsts] {
@@ -376,13 +392,15 @@ if {$changed} {
   global_connect
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
-  # the router can stop on a pin without access point on a net that was not touched (DRT-1231);
-  # that net loses its wire too and routing starts again
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $out/fix_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-      break
-    }
-    set log [open $out/fix.log]
+  # the router can stop on a pin without access point on a net that was not touched (DRT-1231).
+  # freeing the named nets and routing again in the same session left 24 violations on ECO 2's
+  # layout (round 2 under 6fbe03d), so those nets lose their wires and the layout is routed in a
+  # session of its own, as the top's rounds do; so is a layout that the router leaves with a
+  # violation. a violation left after two such sessions stops the stage
+  file delete -force $out/fix_drc.rpt
+  set route_log $out/fix_${round}_route.log
+  if {[catch {tee -file $route_log [list detailed_route -output_drc $out/fix_drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
+    set log [open $route_log]
     set text [read $log]
     close $log
     set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
@@ -393,14 +411,40 @@ if {$changed} {
       odb::dbWire_destroy [[$iterm getNet] getWire]
       incr rerouted
     }
-    puts "fix: detailed routing stopped ($message), $rerouted nets routed again"
     if {!$rerouted} {
       fail "detailed routing stopped: $message"
+    }
+    puts "fix: detailed routing stopped ($message): $rerouted nets lose their wires, and the layout is routed in a session of its own"
+    set routed_apart 1
+  } else {
+    set violations [route_violations $route_log $out/fix_drc.rpt]
+    if {$violations} {
+      puts "fix: $violations violations after detailed routing: the layout is routed again in a session of its own"
+      set routed_apart 1
+    }
+  }
+  if {$routed_apart} {
+    write_db $out/fix_${round}_unrouted.odb
+    set route_in $out/fix_${round}_unrouted.odb
+    for {set attempt 1} {1} {incr attempt} {
+      set route_log $out/fix_${round}_route_$attempt.log
+      exec env ROUTE_IN=$route_in ROUTE_OUT=$out/fix.odb ROUTE_DRC=$out/fix_drc.rpt \
+        openroad -no_init -exit -threads $::env(THREADS) flow/lib/fix_route.tcl > $route_log 2>@1
+      set violations [route_violations $route_log $out/fix_drc.rpt]
+      puts "fix: detailed routing in a session of its own ($route_log): $violations violations"
+      if {!$violations} break
+      if {$attempt == 2} {
+        fail "$violations violations after detailed routing in two sessions of its own"
+      }
+      set route_in $out/fix.odb
     }
   }
 }
 
-write_db $out/fix.odb
+# the routed layout; a round routed in a session of its own has written it there
+if {!$routed_apart} {
+  write_db $out/fix.odb
+}
 
 # the figures after the fix, on the repaired layout's own extraction
 if {$changed} {
