@@ -34,3 +34,32 @@ ECO 1 seals a page whose line leaves fewer than 8 x residue bits, by a carry fro
      -
 
 Weaknesses: the interface does not say which residue a line in flight takes, and the benches avoid that case (the stress runs flush before a residue write); ECO 1's second directed case (residue 1 on an exactly full page) behaves as revision A and does not tell the two apart; a page left open for the residue is watched for 1,500 cycles in the system bench and 600 in the packer's bench; no signoff mutant run has been made on revision B.
+
+Patches made again at e4ee468
+-----------------------------
+
+At 73e4392 make eco-sources stopped: eco/seal_residue/verification.patch and eco/zero_base/verification.patch held the corners row and the unit-bench sentence of doc/verification.rst as they were before that commit, and eco/zero_base/bench.patch declared a 64-bit NARROW_BASE in tb/clp_tb.sv beside the 32-bit NARROW_BASE that commit 21f768d gave the narrow-delta lines, so that the zero_base tree's system bench no longer built under Verilator (duplicate declaration). Three hunks of each bench patch applied at an offset of 54 lines and one hunk of eco/zero_base/bench.patch in tb/unit/clp_lane_compress_tb.sv with fuzz 2, which patch -s accepted silently.
+
+Commit e4ee468 makes the bench and verification patches again from the trees of revision A with ECO 1 and of revision B, built from the sources of 73e4392 with the rejected hunks merged by hand (the corners row gains its phases, the unit-bench sentence its residues and code 7), and renames the zero_base bench's constant to NARROW_WORD_BASE. The rtl.patch and doc.patch files are unchanged, so both trees' RTL is byte for byte what it was. Every patch now applies with no offset and no fuzz, and make eco-sources stops on any output of patch other than 'patching file'.
+
+make check gains the step "revision B sources and benches" (tests/eco_sources/check.sh): make eco-sources, then in each tree the system testbench and every unit bench elaborated with Verilator with each bench's own flags (lint only: nothing is compiled to C++ or run), then a copy of revision B's tree with one bench constant declared twice, which must fail. It takes 52 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (session scratch folder)
+     - result
+   * - the new step, with the new rule and run scripts, on a clean clone of 73e4392
+     - FAIL: "eco: eco/seal_residue/bench.patch does not apply exactly" (hunks 5 to 7 at offset 54)
+   * - the new step at e4ee468's sources
+     - pass: both trees made, the system bench and 14 unit-bench builds elaborate in each tree, the bad tree fails on "Duplicate declaration of signal"
+   * - system testbench, all 12 runs (tb/run_bench.sh, Verilator), revision A with ECO 1
+     - pass; the corners run with its seal_residue phase 13.1 s
+   * - system testbench, all 12 runs, revision B
+     - pass; the corners run with its seal_residue and zero_base phases 17.6 s
+   * - unit benches (every tb/unit/run_*.sh, as make unit), revision A with ECO 1
+     - pass: lane write side and whole lane at W = 2 and 1, the six datapath benches, the read side (9 Verilator and 3 Icarus runs), the remap (3 seeds), the top's units
+   * - unit benches, revision B
+     - pass, the same list
+
+The system bench's build under Verilator took 51 minutes in each tree here, beside the layout runs; the step in make check therefore elaborates and does not build. A tree whose bench elaborates but fails in the C++ compiler would pass the step (a weakness of the step); the whole sign-off runs of the ECO lanes build and run the bench of their trees.
