@@ -53,6 +53,8 @@ make check gains the step "revision B sources and benches" (tests/eco_sources/ch
      - FAIL: "eco: eco/seal_residue/bench.patch does not apply exactly" (hunks 5 to 7 at offset 54)
    * - the new step at e4ee468's sources
      - pass: both trees made, the system bench and 14 unit-bench builds elaborate in each tree, the bad tree fails on "Duplicate declaration of signal"
+   * - .ci/run with an empty HOME in a clean clone of 1b2c1aa (pinned to 3 cores beside the layout runs, 55 minutes)
+     - make check: 14 passed, 0 failed; the new step as above; the top's mutant check 93.3% (28 of 30), 100% in control logic
    * - system testbench, all 12 runs (tb/run_bench.sh, Verilator), revision A with ECO 1
      - pass; the corners run with its seal_residue phase 13.1 s
    * - system testbench, all 12 runs, revision B

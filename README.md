@@ -36,7 +36,7 @@ Netlist freeze of the partitions (revision A): clp_lane is frozen as built by ma
 
 ## Status
 
-Closed: specification and interface, the Murphi models, reference model and system testbench, RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make for every level, the partitions (revision A, SIGNOFF PASS for clp_lane and for clp_remap with the mend of c8b326e, again in this checkout's build on a new machine, runs/new_machine.rst; netlist freeze declared above), the lane's spare cells, and the own checks with their bad inputs: on the final netlists of the third top layout's third attempt scan shift through all 42 chains (longest 3,183 flops), four-state reset simulation at RTL and gate level, SLVT share and utilization pass; the remap hit latency and floorplan checks read the RTL and the floorplans, which did not change, and passed when last run (first top layout). Flat timing of the whole hierarchy runs and fails with the top's figures. Revision B's RTL, bench, model and document patches (eco/) apply exactly by make eco-sources (made again at e4ee468 against the current sources), and every run of the system testbench and the unit benches passes in both revision-B trees at e4ee468 (runs/revision_b_bench.rst, "Patches made again at e4ee468"); make check's step "revision B sources and benches" fails when a patch does not apply exactly or a bench of either tree does not elaborate. ECO 1 is signed off on the lane as a scripted stage on revision A's routed database (SIGNOFF PASS, runs/eco.rst, again in this checkout's build), and the seal loop's routed slack is recorded for the design review (+263.2 ps on revision A, +194.4 ps after ECO 1). The system bench's corners run and the compressor's unit bench hold one line for each bit of the fit tests of codes 5 and 6 (bits 7 to 31 and 15 to 31, both signs, the even and the odd word), so a fit test that ignores one bit fails them (doc/verification.rst, Mutants); make check at commit 21f768d, run from a clean clone as CI runs it, passed its 13 steps, with the top's sign-off mutant check at 28 of 30 and 20 of 20 in control logic.
+Closed: specification and interface, the Murphi models, reference model and system testbench, RTL (frozen), constraints of both modes, the flow from synthesis to GDS and views in make for every level, the partitions (revision A, SIGNOFF PASS for clp_lane and for clp_remap with the mend of c8b326e, again in this checkout's build on a new machine, runs/new_machine.rst; netlist freeze declared above), the lane's spare cells, and the own checks with their bad inputs: on the final netlists of the third top layout's third attempt scan shift through all 42 chains (longest 3,183 flops), four-state reset simulation at RTL and gate level, SLVT share and utilization pass; the remap hit latency and floorplan checks read the RTL and the floorplans, which did not change, and passed when last run (first top layout). Flat timing of the whole hierarchy runs and fails with the top's figures. Revision B's RTL, bench, model and document patches (eco/) apply exactly by make eco-sources (made again at e4ee468 against the current sources), and every run of the system testbench and the unit benches passes in both revision-B trees at e4ee468 (runs/revision_b_bench.rst, "Patches made again at e4ee468"); make check's step "revision B sources and benches" fails when a patch does not apply exactly or a bench of either tree does not elaborate. ECO 1 is signed off on the lane as a scripted stage on revision A's routed database (SIGNOFF PASS, runs/eco.rst, again in this checkout's build), and the seal loop's routed slack is recorded for the design review (+263.2 ps on revision A, +194.4 ps after ECO 1). The system bench's corners run and the compressor's unit bench hold one line for each bit of the fit tests of codes 5 and 6 (bits 7 to 31 and 15 to 31, both signs, the even and the odd word), so a fit test that ignores one bit fails them (doc/verification.rst, Mutants); make check at commit 1b2c1aa, run by .ci/run with an empty HOME from a clean clone, passed its 14 steps (revision B sources and benches among them), with the top's sign-off mutant check at 28 of 30 and 20 of 20 in control logic.
 
 The whole block's placed cells (about 228,000 by the stage reports, 181,280 as the sign-off's levels check counts them on the third attempt) are far above the requirements' estimate of about 129,000. The lane synthesizes to 35,567 cells at WORDS_PER_CYCLE = 1, the smallest setting that meets the throughput goal, against the 25,000 the estimate assumed, and four lanes carry that. The top's line buffering follows from the 64-bit lane links: the write hub holds two 512-bit lines for each lane and the read hub one. Nothing was padded or cut to move a count.
 
