@@ -83,3 +83,34 @@ ECO 2's lane after the trial's round 2 (scratch fix.odb, with the 24 router viol
 make eco at 6fbe03d, started in the same build after the commit, began ECO 2's fix stage at 19:47 (session clock). Its round 1 read -38.6 ps again, and its round 2 repeated the trial's repair: it stopped on net1643, _06960_ and net1665 in turn, kept each, and routed the same 142 nets again. Its detailed route was running when this record was landed, so the stage's end is not in this record.
 
 Open: ECO 2's fix stage under 6fbe03d has been run through round 2 only by hand, where it ended with 24 router violations after DRT-1231; make's own run of it, the final stage, views and whole sign-off run on this patch, and revision B's top over it, have not been made. The stage's retry after DRT-1231 in the same session, and its writing a database with router violations, are the next things to mend.
+
+Round 2 routed in a session of its own (cafd367)
+------------------------------------------------
+
+Commit cafd367 changes the library's fix stage (flow/lib/fix.tcl): the first detailed route's log is read, and after a DRT-1231 stop (the named nets lose their wires) or a route that leaves a violation, the layout is written and routed by flow/lib/fix_route.tcl in a new openroad session; a violation left after two such sessions, or a log without a violation count, stops the stage.
+
+make -k -j3 handoff-clp_top eco, in a fourth build from an empty build folder (runs/new_machine.rst, "A fourth rebuild from an empty build folder"), ran ECO 2's fix stage under it at 4 threads. Its stage log:
+
+.. code-block:: text
+
+   fix: round 1 on build/flow/clp_lane_zero_base/route.odb
+   fix: before, setup -427.2 ps, hold 26.4 ps (slow) 9.7 ps (fast)
+   fix: 182 nets routed again
+   fix: after, setup -38.6 ps, hold 26.4 ps (slow) 10.0 ps (fast)
+   fix: round 2 on build/flow/clp_lane_zero_base/fix.odb
+   fix: repair_timing stopped on net net1643 (RSZ-0074): the net and its 8 cells are kept from the repair, which runs again without buffer removal
+   fix: repair_timing stopped on net _06960_ (RSZ-0074): the net and its 4 cells are kept from the repair, which runs again without buffer removal
+   fix: repair_timing stopped on net net1665 (RSZ-0074): the net and its 20 cells are kept from the repair, which runs again without buffer removal
+   fix: 142 nets routed again
+   fix: detailed routing stopped (DRT-1231): 1 nets lose their wires, and the layout is routed in a session of its own
+   fix: detailed routing in a session of its own (build/flow/clp_lane_zero_base/fix_2_route_1.log): 0 violations
+   fix: after, setup 9.8 ps, hold 26.4 ps (slow) 10.0 ps (fast)
+   fix: after, 0 slew and capacitance violations; 3 register clock pins over 60.0 ps, left to the frozen tree
+
+The same-session route of round 2 came down to 560 and then 24 violations and stopped on the same pin as the trial (``u_expand.line_stream\[498\]_reg/SE``). The new session's router found access to every pin and went from 612 violations after its first pass to 34, 27 and 0 (fix_2_route_1.log). No third round followed, since nothing was left below zero or over a limit. ECO 2's final stage and its three views then ran in the same make.
+
+
+.. image:: img/clp_lane_zero_base_fix2_apart.png
+   :width: 900
+
+ECO 2's lane after its final stage on this fix stage's database (flow/lib/image.tcl, resized).

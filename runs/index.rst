@@ -578,3 +578,14 @@ One row for each run that decided something. Timing at placement is at SS with i
      - lane 39,258, remap 20,241; top 51,194 at routing
      -
      - new_machine.rst, eco2_margin.rst
+   * - a fourth rebuild from an empty build folder (make at cafd367): every stage figure as in the earlier rebuilds; the top through routing and round balance; ECO 2's round 2 routed in a session of its own after DRT-1231, then its final stage and views
+     - all
+     - stage reports; ECO 2: fix, final and views
+     - lane +8.7, remap +56.3, ECO 1 +8.6, ECO 2 +9.8 (fix stages); top -118.4 at routing
+     - -785.8 (top at routing)
+     - lane +1.4, remap +4.9, ECO 1 +10.1, ECO 2 +10.0 at FF (fix stages)
+     - 0 (top)
+     - 0 (top at routing; ECO 2 after its fix stage)
+     - lane 39,258, remap 20,241; top 51,194 at routing
+     -
+     - new_machine.rst, eco2_margin.rst

@@ -191,3 +191,24 @@ A later session found its build folder gone again (a new machine of the same kin
              2519 nets touched, more than 400: the layout is routed again from its placement
 
 ECO 2's fix stage stopped in round 2 on net1643 as before. Its round 1 database, copied aside while round 2 ran, served the trials of runs/eco2_margin.rst ("Buffer removal after a stop"), whose change is commit 6fbe03d. make eco at 6fbe03d then ran the lane's and ECO 1's fix stages again for the changed script; the lane's final database kept its time (16:02), so its fix database came out unchanged. The top's round fast was routing again from its placement when this record was landed, and the top's later rounds, closing, final and view stages and whole sign-off run did not run in this session. No whole sign-off run was made in this build.
+
+A fourth rebuild from an empty build folder
+-------------------------------------------
+
+The next session found the build folder empty once more. It ran ``taskset -c 0-14 make -k -j3 handoff-clp_top eco`` from 19:39 (session clock) on the working tree that became commits e4ee468 (revision B's patches made again) and cafd367 (the fix stage's routing in a session of its own); stamps follow content, so this is make at cafd367. A first start at 19:31 was stopped after 8 minutes, before any stage that reads the changed files had run, so that every stage's stamp would include flow/lib/fix_route.tcl. The system benches and the CI trial of runs/revision_b_bench.rst ran beside it, and the sign-off run of ECO 2's lane after its views. Stage ends (file times): the remap's fix stage 20:24, final 20:26 and views 20:30; the lane's fix stage 20:49, final 20:52 and views 20:56; ECO 1's ECO stage 21:20, fix 21:45, final 21:48 and views 21:55; ECO 2's ECO stage 22:51, fix 00:15, final 00:18 and views 00:23; the top's floorplan 21:00, placement 21:06, tree 21:57, routing 23:05 and round balance 00:23.
+
+.. code-block:: text
+
+   clp_remap fix: after, setup 56.3 ps, hold 13.3 ps (slow) 4.9 ps (fast)
+   clp_lane  fix: after, setup 8.7 ps, hold 18.1 ps (slow) 1.4 ps (fast)
+   clp_lane_seal_residue eco: 72 cells added, 11 spares used, 4 removed, 0 moved, 0 resized
+   clp_lane_seal_residue fix: after, setup 8.6 ps, hold 26.4 ps (slow) 10.1 ps (fast)
+   clp_lane_zero_base eco: 214 cells added, 10 spares used, 25 removed, 0 moved, 0 resized
+   clp_lane_zero_base fix round 1: before, setup -427.2 ps; after, setup -38.6 ps, hold 26.4 ps (slow) 10.0 ps (fast)
+   clp_lane_zero_base fix round 2: DRT-1231, routed in a session of its own to 0 violations;
+                                   after, setup 9.8 ps, hold 26.4 ps (slow) 10.0 ps (fast)
+   clp_top   route: 0 violations after detailed routing, wns_ps -118.4, cells 51194
+   clp_top   fix_balance: before, slow func setup -105.3 ps, hold -23.0 ps; 139 slew and capacitance violations;
+             the clock's groups were balanced: the layout is routed again from its placement
+
+Every figure of the partitions, ECO 1, ECO 2's round 1 and the top through round balance equals the earlier rebuilds'. In the lane's, the remap's and ECO 1's fix stages the first detailed route left no violation, so the new code path was not taken there. ECO 2's round 2 is in runs/eco2_margin.rst ("Round 2 routed in a session of its own"). The top's round fast was running when this record was landed; its later rounds, closing, final and view stages and whole sign-off run, revision B's top, the own checks and the hand-off views did not run in this session.
