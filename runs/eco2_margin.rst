@@ -114,3 +114,20 @@ The same-session route of round 2 came down to 560 and then 24 violations and st
    :width: 900
 
 ECO 2's lane after its final stage on this fix stage's database (flow/lib/image.tcl, resized).
+
+Whole sign-off run of this layout: ``signoff run -j 6 signoff/clp_lane_zero_base.toml --out build/signoff/clp_lane_zero_base --record``, started after the views (00:25 to 01:03, session clock, beside the top's fix stage):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  routing       6 of 6 items passed
+   PASS  drc           3 of 3 items passed
+   PASS  lvs           7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  mutants       2 of 2 items passed
+   OPEN  goals         2 of 3 items passed
+           fail cells_added: 243 (at most 150)
+   SIGNOFF OPEN clp_lane-zero_base (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv now holds this run's figures for ECO 2's lane (setup +9.8 ps, hold +8.0 ps, cell area 5,857.3 um2). The cell goal stays a listed miss (signoff/pending, clp_lane-zero_base:goals:cells_added): 243 cells added, 214 of them by the ECO stage and the rest by the fix stage's repair.
+

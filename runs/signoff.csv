@@ -156,18 +156,18 @@ clp_lane-zero_base,bench_writeback_buffer_hit_1,1
 clp_lane-zero_base,bench_writeback_buffer_hit_2,1
 clp_lane-zero_base,bench_writeback_buffer_hit_3,1
 clp_lane-zero_base,bench_writebacks,1024
-clp_lane-zero_base,cell_area_um2,5857.41
+clp_lane-zero_base,cell_area_um2,5857.3
 clp_lane-zero_base,core_area_um2,18631.1
 clp_lane-zero_base,die_area_um2,19267.1
 clp_lane-zero_base,excepted_endpoints,0
 clp_lane-zero_base,exceptions,1
 clp_lane-zero_base,hold_slack_ns,0.008021
 clp_lane-zero_base,period_ns,0.941
-clp_lane-zero_base,power_mw,23.885
-clp_lane-zero_base,setup_slack_ns,0.004806
+clp_lane-zero_base,power_mw,23.8881
+clp_lane-zero_base,setup_slack_ns,0.009756
 clp_lane-zero_base,synth_cells,35282
 clp_lane-zero_base,timed_endpoints,40208
-clp_lane-zero_base,wire_length_um,295284
+clp_lane-zero_base,wire_length_um,295461
 clp_remap,bench_code4_dram_requests,1024
 clp_remap,bench_code4_read_lines_per_kcycle,514
 clp_remap,bench_code6_dram_requests,1024

@@ -4,7 +4,7 @@ Tonguefish-CLP is the compressed line packer of a CXL memory-expansion controlle
 
 ![clp_lane routed](runs/img/clp_lane_final.png)
 
-It is **not signed off** as a whole, and the block as laid out does not yet hold the remap's mend of its owed fetch answers (commit c8b326e) at the top. This checkout's build started empty on a new machine for the third time, and make rebuilt every level from the committed files (runs/new_machine.rst, "A third rebuild from an empty build folder"); every stage figure equals the earlier builds'. Signed off, each by a whole run with SIGNOFF PASS in the second rebuild (make from 338f296, runs/new_machine.rst; no whole run was made in the third): clp_lane (revision A, 28 passed, setup +8.7 ps, hold +1.4 ps), clp_remap with the mend (28 passed, +56.3 / +4.9 ps, runs/remap_owed.rst) and ECO 1's lane (29 passed, +8.6 / +8.0 ps). Open: the top over the mended remap. make rebuilt it through routing (0 violations, setup -118.4 ps at SS, 51,194 cells, as in both earlier builds), and its fix stage had ended round balance of its seven rounds in each of the last two builds, which is as far as a session gets from an empty build folder; its closing, final and view stages, its whole sign-off run, revision B's top and the own checks of both hierarchies have not run on the mended remap. The top's figures in the table below are those of make's top at b1cd7ba, the last finished top layout, built over the remap before the mend, whose whole run said SIGNOFF PASS (29 passed). ECO 2's lane on the stable sort's patch (212 gates, 214 cells added by its ECO stage): its fix stage repairs to a 20 ps setup margin (commit 0e83d82); its second round stopped on one net's tree from the global route (RSZ-0074, net1643) in three builds, and since commit 6fbe03d a stopped repair runs again without buffer removal, which a run of round 2 by hand took through its repair to setup +9.8 ps and hold +10.0 ps at FF, but with 24 router violations left after a DRT-1231 stop (runs/eco2_margin.rst), so its final stage, views and whole run on this patch, and revision B's top over it, have not been made. ECO 2's last whole run, on the earlier machine's patch at c1de7a6, said SIGNOFF OPEN with only its cell goal open (233 cells added against 150). Revision B's top's three pending rows rest on its run over the balanced top (commit 7d04805), from before the remap's mend. Flat timing of the whole hierarchy misses hold by up to 36.5 ps between a partition's two clocks (b1cd7ba). signoff/pending lists every open item with its figure.
+It is **not signed off** as a whole, and the block as laid out does not yet hold the remap's mend of its owed fetch answers (commit c8b326e) at the top. This checkout's build started empty for the fourth time, and make at cafd367 rebuilt the partitions, both ECO lanes and the top through its fix stage's first round from the committed files (runs/new_machine.rst, "A fourth rebuild from an empty build folder"); every stage figure equals the earlier builds'. Signed off, each by a whole run with SIGNOFF PASS in the second rebuild (make from 338f296, runs/new_machine.rst; no whole run of these was made in the third or fourth): clp_lane (revision A, 28 passed, setup +8.7 ps, hold +1.4 ps), clp_remap with the mend (28 passed, +56.3 / +4.9 ps, runs/remap_owed.rst) and ECO 1's lane (29 passed, +8.6 / +8.0 ps). Open: the top over the mended remap. make rebuilt it through routing (0 violations, setup -118.4 ps at SS, 51,194 cells, as in both earlier builds), and its fix stage had ended round balance of its seven rounds in each of the last three builds, which is as far as a session gets from an empty build folder; its closing, final and view stages, its whole sign-off run, revision B's top and the own checks of both hierarchies have not run on the mended remap. The top's figures in the table below are those of make's top at b1cd7ba, the last finished top layout, built over the remap before the mend, whose whole run said SIGNOFF PASS (29 passed). ECO 2's lane on the stable sort's patch (212 gates, 214 cells added by its ECO stage): its fix stage repairs to a 20 ps setup margin (commit 0e83d82), a stopped repair runs again without buffer removal (commit 6fbe03d), and since commit cafd367 a layout whose detailed route stops on DRT-1231 or leaves a violation is routed in a session of its own. make's fix stage then ended round 2 with 0 router violations, setup +9.8 ps and hold +10.0 ps at FF, and its final stage and views ran (runs/eco2_margin.rst, "Round 2 routed in a session of its own"). Its whole sign-off run on this layout (signoff run signoff/clp_lane_zero_base.toml --record, -j 6, 44 minutes) said SIGNOFF OPEN, 28 passed, setup +9.8 ps and hold +8.0 ps, with only its cell goal open (243 cells added against 150; runs/signoff.csv). Revision B's top over this lane has not been made. Revision B's top's three pending rows rest on its run over the balanced top (commit 7d04805), from before the remap's mend. Flat timing of the whole hierarchy misses hold by up to 36.5 ps between a partition's two clocks (b1cd7ba). signoff/pending lists every open item with its figure.
 
 RTL freeze: the RTL is frozen at commit fa1b213 ("Timing fix stage on the routed database"). A later RTL change needs a reason from a report, a review or a failing test, written in its commit and run record. The one change since is the remap store's of commit c8b326e (runs/remap_owed.rst).
 
@@ -15,7 +15,7 @@ Netlist freeze of the partitions (revision A): clp_lane is frozen as built by ma
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core period | 941 ps (1.0627 GHz) | constrained at 941.0 ps in every SDC | constraints/ |
-| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps (revision A; the same in this checkout's build, runs/new_machine.rst), remap +56.3 / +4.9 ps (c8b326e's RTL; the same in this build; +14.5 / +9.1 ps before the mend); ECO 1's lane +8.6 / +8.0 ps (the same in this build), ECO 2's +4.8 / +8.0 ps (make eco at c1de7a6 on the earlier machine, runs/eco2_search.rst; rebuilt in this build on a new patch, not yet signed off); **top +12.1 / +8.8 ps** (make's top through the closing stage at b1cd7ba, whole sign-off run); -70.3 ps at SS with the balance round alone (release 1.0), -150.0 ps and -14.4 ps on the third attempt; trial 7 +11.0 / +8.5 ps | partitions' whole runs (runs/remap_owed.rst, runs/revision_a.rst), runs/eco.rst (rebuild), sign-off timing in runs/top_balance.rst; the release run's whole runs of every configuration (runs/release.rst) |
+| setup and hold slack, routed, worst corner | 0 | lane +8.7 / +1.4 ps (revision A; the same in this checkout's build, runs/new_machine.rst), remap +56.3 / +4.9 ps (c8b326e's RTL; the same in this build; +14.5 / +9.1 ps before the mend); ECO 1's lane +8.6 / +8.0 ps (the same in this build), ECO 2's +9.8 / +8.0 ps (make at cafd367 in this build, whole run SIGNOFF OPEN on its cell goal alone, runs/eco2_margin.rst; +4.8 / +8.0 ps at c1de7a6 on an earlier patch); **top +12.1 / +8.8 ps** (make's top through the closing stage at b1cd7ba, whole sign-off run); -70.3 ps at SS with the balance round alone (release 1.0), -150.0 ps and -14.4 ps on the third attempt; trial 7 +11.0 / +8.5 ps | partitions' whole runs (runs/remap_owed.rst, runs/revision_a.rst), runs/eco.rst (rebuild), sign-off timing in runs/top_balance.rst; the release run's whole runs of every configuration (runs/release.rst) |
 | top slack after its clock tree and hold repair, global route, SS setup / SS hold / FF hold | setup -47 ps, hold 0 (the gate before routing) | third attempt: -21.8 / +15.6 / -9.2 ps, 14 slew and capacitance pins, 4,754 hold buffers and 1,576 delay cells (missed); second attempt: -11.9 / +4.8 / -3.8 ps with about 2,170; 14,790 buffers on the second layout | runs/top_attempt3c.rst, runs/top_attempt3b.rst |
 | top at placement, global route with the partitions blocked, SS, ideal clocks | no overflow, setup -47 ps | third layout, second attempt: no overflow, setup -41.5 ps (met); -517.9 ps in the first attempt, whose global route halved M7 over the partitions | runs/top_attempt3b.rst, runs/top_grt.rst |
 | throughput, lines per 1,000 cycles per word | at least 475 | 512 (W = 1) | bench run test=workload |
@@ -42,16 +42,15 @@ The whole block's placed cells (about 228,000 by the stage reports, 181,280 as t
 
 Open (signoff/pending, runs/):
 
-- The top over the mended remap (runs/new_machine.rst). make rebuilt it in this build through routing (0 violations, setup -118.4 ps at SS, 51,194 cells) and was running its fix stage when this README was written (round balance ended in 69 minutes; round fast routing again from its placement). From an empty build folder a session reaches about round balance or fast: the whole top needs its seven fix rounds (about 35 to 70 minutes each, each routed again from placement) and its closing stage (2 h 46 min in an earlier build) after about 3 h to routing, more than one session holds. Each round of the fix and closing stages writes a note of the stage's stamp and its databases' sha256, so make goes on from the last ended round if the build folder survives; otherwise the top is made again from its synthesis (about 3.5 h to the end of round balance on this machine). Still to run on the mended remap: the rest of the fix stage, the closing, final and view stages, the top's whole sign-off run, revision B's top and its run, the own checks of both hierarchies (make own-checks, make own-checks-b) and the hand-off views of both revisions. Until then the last finished top layout is make's top at b1cd7ba, over the remap before the mend.
-- ECO 2 (runs/eco2_margin.rst, runs/new_machine.rst, runs/eco2_search.rst): rebuilt in this build on the stable sort's patch (212 gates; the ECO stage added 214 cells with 10 spares and 0 router violations). Its fix stage repairs to 20 ps of setup margin, since at 3 ps the repaired nets read 10 to 11 ps slower routed than estimated and the stage ended at -6.1 ps (earlier machine). Round 1 reads -38.6 ps at SS. Round 2's repair stopped with RSZ-0074 on net1643 (its tree from the global route reaches 1 of its 7 pins, though the net's 18 guides join all of them) in three builds, also with the net and its 8 cells kept (commit 338f296). With buffer removal skipped after the first stop (commit 6fbe03d), a run of round 2 by hand from make's round 1 kept net1643, _06960_ and net1665 in turn and ended its repair; its detailed route then stopped with DRT-1231, and the same-session retry left 24 router violations (setup +9.8 ps, hold +10.0 ps at FF, 0 slew misses). make eco's own run of the stage under 6fbe03d repeated that repair (the same three nets kept, 142 nets routed again) and was in its detailed route at this README's commit, so ECO 2's final stage, views and whole sign-off run on this patch have not been made. Revision B's top waits for it. Its cell goal stays open (233 cells added against 150 in its last whole run, on the earlier machine at c1de7a6, after three attempts at the patch's structure).
+- The top over the mended remap (runs/new_machine.rst). make rebuilt it in this build through routing (0 violations, setup -118.4 ps at SS, 51,194 cells) and was running its fix stage when this README was written (round balance ended in 78 minutes; round fast was routing again from its placement). From an empty build folder a session reaches about round balance or fast: the whole top needs its seven fix rounds (about 35 to 70 minutes each, each routed again from placement) and its closing stage (2 h 46 min in an earlier build) after about 3 h to routing, more than one session holds. Each round of the fix and closing stages writes a note of the stage's stamp and its databases' sha256, so make goes on from the last ended round if the build folder survives; otherwise the top is made again from its synthesis (about 3.5 h to the end of round balance on this machine). Still to run on the mended remap: the rest of the fix stage, the closing, final and view stages, the top's whole sign-off run, revision B's top and its run, the own checks of both hierarchies (make own-checks, make own-checks-b) and the hand-off views of both revisions. Until then the last finished top layout is make's top at b1cd7ba, over the remap before the mend.
+- ECO 2 (runs/eco2_margin.rst, runs/new_machine.rst, runs/eco2_search.rst): rebuilt in this build on the stable sort's patch (212 gates; the ECO stage added 214 cells with 10 spares and 0 router violations). Its fix stage repairs to 20 ps of setup margin, since at 3 ps the repaired nets read 10 to 11 ps slower routed than estimated and the stage ended at -6.1 ps (earlier machine). Round 1 reads -38.6 ps at SS. Round 2's repair stops with RSZ-0074 on net1643, _06960_ and net1665 in turn, keeps each (commit 6fbe03d) and routes 142 nets again; its detailed route stops with DRT-1231 on u_expand.line_stream[498]_reg/SE after coming down to 24 violations, in this build as in the run by hand of the last one. Since commit cafd367 the stage then routes the layout in a new session, which here ended with 0 violations (612, 34, 27, 0 over its passes); round 2 ends at setup +9.8 ps, hold +10.0 ps at FF and 0 slew misses, and the final stage and views follow. Its whole sign-off run on this layout (signoff run signoff/clp_lane_zero_base.toml --record, -j 6, 44 minutes) said SIGNOFF OPEN, 28 passed, setup +9.8 ps and hold +8.0 ps, with only its cell goal open (243 cells added against 150; runs/signoff.csv). Revision B's top, its whole run and the own checks of revision B's hierarchy wait for revision A's top. Its cell goal stays open (233 cells added against 150 in its last whole run, on the earlier machine at c1de7a6, after three attempts at the patch's structure).
 - Flat timing of the whole hierarchy on make's top at b1cd7ba fails with hold -36.5 ps at SS and -35.3 ps at FF in function mode, -29.7 and -32.7 ps in shift mode, and setup -55.3 ps at SS (runs/top_close.rst), on paths between a partition's two clocks that the top's views cannot carry. The cause is the derate on the top's tree after the two clocks part (about 39 ps at 5% early and late on lane 0's 368 and 420 ps), which the partitions' own sign-off does not count; it needs a divider gate at each partition or an inter-clock hold uncertainty in the partitions' constraints, both changes of revision A.
 - The gate after the tree is missed (third attempt: hold -9.2 ps at FF, 14 slew pins, 4,754 hold buffers and 1,576 delay cells against the target of hundreds, runs/top_attempt3c.rst).
 - Own checks, last run on make's top at b1cd7ba (runs/top_close.rst): scan shift through all 42 chains, the four-state reset simulation at RTL and on the three final netlists, SLVT share (top 0.54%), the top's views on the forwarded clock outputs and the forwarded-clock report pass; flat timing fails (above); utilization failed there for want of the top's placement report in that build.
 - The skew between each forwarded clock and its port's data is measured, not judged, since the specification gives no limit: each forwarded clock leads its port registers by 163.9 to 251.9 ps at SS and 91.2 to 147.3 ps at FF on the balanced top (runs/forwarded_clocks.rst).
-- A weakness of the library's fix stage (flow/lib/fix.tcl), used by the partitions and the ECOs, seen in ECO 2's runs: after DRT-1231 it destroys that net's wire and calls detailed_route again in the same session, which on one ECO 2 layout carried the stopped pass's 327 violations through all 64 passes (runs/new_machine.rst), and on the round 2 by hand of runs/eco2_margin.rst 24; the stage then writes its database with those violations, since it neither counts them nor runs a further round for them. The top's fix stage routes again from placement in a session of its own. Its other weakness, pin swaps that kept their old wires, is mended since commit 784aa04.
 - Revision B's top was last rebuilt on the balanced top, over the remap before its mend (make top-b, runs/top_balance.rst): setup -70.3 ps at SS, 40 slew pins at SS, and its levels check fails on ECO 2's open cell goal. Its pending rows (clp_top-b:slack:setup/func/SS, clp_top-b:electrical:slew/*/SS, clp_top-b:levels) rest on that run and have not been checked against a run over the mended remap; the levels row names the whole check. It waits for revision A's top over the mended remap and ECO 2's views.
 - Release 1.0 (below) predates the closing stage and the mend, and carries the misses of its own table.
-Figures come from the runs named in the table: the stage reports of this checkout's build, make from commit ae3da44 and make eco from 6fbe03d, with ECO 2's round 2 by hand (runs/new_machine.rst, "A third rebuild from an empty build folder", runs/eco2_margin.rst), the whole runs of clp_lane, clp_remap and ECO 1 and the top's stages up to its fix rounds in the second rebuild, make from commit 338f296 (runs/new_machine.rst, "A second rebuild from an empty build folder"), and the same in the first new machine's build from commit aae3dd9 on, the partitions' whole runs in the earlier machine's build at commit 3cec8e9 (runs/remap_owed.rst), those of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) the balanced layout (commit 59807a3, runs/top_balance.rst) the closing stage's trials (commits 1008815 to b9b0f74, runs/top_close.rst; trial 7's sign-off runs from a worktree at 92537c2), make's top through the closing stage with its whole sign-off run and own checks in an earlier machine's build at b1cd7ba (runs/top_close.rst) and the release run (make signoff in the release build at d193060, both tops run again there with --record, runs/release.rst), and ECO 2's rebuild by make eco at c1de7a6 with its whole sign-off run on the earlier machine (runs/eco2_search.rst). This README describes main at the commit that carries it.
+Figures come from the runs named in the table: the stage reports of this checkout's build, make at commit cafd367 with ECO 2's whole sign-off run on its layout (runs/new_machine.rst, "A fourth rebuild from an empty build folder", runs/eco2_margin.rst), those of the third rebuild, make from commit ae3da44 and make eco from 6fbe03d, with ECO 2's round 2 by hand (runs/new_machine.rst, "A third rebuild from an empty build folder"), the whole runs of clp_lane, clp_remap and ECO 1 and the top's stages up to its fix rounds in the second rebuild, make from commit 338f296 (runs/new_machine.rst, "A second rebuild from an empty build folder"), and the same in the first new machine's build from commit aae3dd9 on, the partitions' whole runs in the earlier machine's build at commit 3cec8e9 (runs/remap_owed.rst), those of revision A (flow of c10f3c0), the ECOs' whole runs on the current flow (runs/eco.rst), the top's first and second layouts (flows of 4f2901d and a5dafff), the third layout's second attempt (runs/top_attempt3b.rst), its third attempt and fourth run (runs/top_attempt3c.rst) the balanced layout (commit 59807a3, runs/top_balance.rst) the closing stage's trials (commits 1008815 to b9b0f74, runs/top_close.rst; trial 7's sign-off runs from a worktree at 92537c2), make's top through the closing stage with its whole sign-off run and own checks in an earlier machine's build at b1cd7ba (runs/top_close.rst) and the release run (make signoff in the release build at d193060, both tops run again there with --record, runs/release.rst), and ECO 2's rebuild by make eco at c1de7a6 with its whole sign-off run on the earlier machine (runs/eco2_search.rst). This README describes main at the commit that carries it.
 
 ## Release 1.0
 
